@@ -58,16 +58,16 @@ bucket and the fingerprint:
 
 The constants are listed in the next table.
 
-=====  ============  =====  ============  =====  ============
- i      Q[i]          i      Q[i]          i      Q[i]
-=====  ============  =====  ============  =====  ============
- 0      446F8CD1      6      494CA2EA      12     10A371EE
- 1      2E4895B8      7      B96FAA5C      13     D004E2F3
- 2      1CD5C401      8      6661E16F      14     6AF85696
- 3      C6042F9F      9      CC9101DC      15     09653848
- 4      C9663A09      10     CCBE8AAB      16     17CE8866
- 5      9D381001      11     A5D96A3D      17     45604E7C
-=====  ============  =====  ============  =====  ============
+=====  ==========  =====  ==========  =====  ==========
+ i      Q[i]        i      Q[i]        i      Q[i]
+=====  ==========  =====  ==========  =====  ==========
+ 0      446F8CD1    6      494CA2EA    12     10A371EE
+ 1      2E4895B8    7      B96FAA5C    13     D004E2F3
+ 2      1CD5C401    8      6661E16F    14     6AF85696
+ 3      C6042F9F    9      CC9101DC    15     09653848
+ 4      C9663A09    10     CCBE8AAB    16     17CE8866
+ 5      9D381001    11     A5D96A3D    17     45604E7C
+=====  ==========  =====  ==========  =====  ==========
 
 1.3 Table
 ---------
@@ -77,16 +77,16 @@ slots (3,072 slots a lane, 12,288 in all). A bucket is one word of the
 lane's bucket SRAM. Slot s of bucket b is held in key SRAM s/2 at address b,
 in half s%2. The bucket word has the format given in the next table.
 
-============  ===========  ==============================================
- Bits          Field        Meaning
-============  ===========  ==============================================
- [95:0]        fp           fingerprint of slot s in bits [8s+7:8s]
- [99:96]       count        slots in use, 0 to 12, filled from slot 0
- [107:100]     next         bucket that this bucket links to
- [108]         linked       ``next`` is valid
- [116:109]     gen          generation in which the word was written
- [127:117]     --           zero
-============  ===========  ==============================================
+===========  ========  ===========================================
+ Bits         Field     Meaning
+===========  ========  ===========================================
+ [95:0]       fp        fingerprint of slot s in bits [8s+7:8s]
+ [99:96]      count     slots in use, 0 to 12, filled from slot 0
+ [107:100]    next      bucket that this bucket links to
+ [108]        linked    ``next`` is valid
+ [116:109]    gen       generation in which the word was written
+ [127:117]    --        zero
+===========  ========  ===========================================
 
 A key word holds two entries, half 0 in bits [63:0] and half 1 in bits
 [127:64]. Each half is {row ID, key}, with the key in the low 32 bits.
@@ -256,20 +256,20 @@ cycle in which its beat is accepted at ``s_tup_`` to the first cycle in
 which the beat that holds its match is valid at ``m_res_``. The budget is
 given in the next table.
 
-=========================================================  ======  ======
- Section                                                    Inner   End
-=========================================================  ======  ======
- Top input register                                         1       1
- Dispatch input buffer, hash and queue write, queue read,   5       5
+==========================================================  =======  =====
+ Section                                                     Inner    End
+==========================================================  =======  =====
+ Top input register                                          1        1
+ Dispatch input buffer, hash and queue write, queue read,    5        5
  read register, request register
- Bus station out                                            0       1
- Lane L1 to L6                                              6       6
- Bus station back                                           0       1
- Dispatch result register, FIFO write, FIFO read, read      5       5
+ Bus station out                                             0        1
+ Lane L1 to L6                                               6        6
+ Bus station back                                            0        1
+ Dispatch result register, FIFO write, FIFO read, read       5        5
  register, packer register
- Top output register                                        1       1
- Total                                                      18      20
-=========================================================  ======  ======
+ Top output register                                         1        1
+ Total                                                       18       20
+==========================================================  =======  =====
 
 The limit is 29 cycles.
 
@@ -291,13 +291,13 @@ sustained rate is two probes a cycle.
 
 The clocks are listed in the next table.
 
-===========  ============  ===================================================
- Clock        Period        Source
-===========  ============  ===================================================
- ``clk``      888.888 ps    port ``clk``, west edge
- ``ctl_clk``  1777.776 ps   ``clk`` divided by two in ``hje_clock_divider``,
-                            defined on the buffer after the divider register
-===========  ============  ===================================================
+=============  =============  ==================================================
+ Clock          Period         Source
+=============  =============  ==================================================
+ ``clk``        888.888 ps     port ``clk``, west edge
+ ``ctl_clk``    1777.776 ps    ``clk`` divided by two in ``hje_clock_divider``,
+                               defined on the buffer after the divider register
+=============  =============  ==================================================
 
 The partitions see ``clk`` only. ``ctl_clk`` clocks the AXI4-Lite slave,
 the CSR block and the sensor interface. The output ``ctl_phase`` is
@@ -317,35 +317,35 @@ There are two reset pins, each asserted asynchronously and released through
 a synchronizer of its own domain. Flip-flops use synchronous resets from the
 synchronizers. The next table lists what each reset does.
 
-=============  ================================================================
- Pin            Effect
-=============  ================================================================
- ``rst_n``      Resets the core domain: top input and output stages, bus
-                stations, droop path, counters, dispatch and lanes. The
-                table is cleared after release. ``s_tup_tready`` and
-                ``m_res_tvalid`` are low from the cycle after the pin falls.
-                Beats and matches in flight are lost.
- ``ctl_rst_n``  Resets the control domain: AXI4-Lite slave, CSR block and
-                sensor interface. ``s_axil_awready``, ``wready``,
-                ``arready``, ``bvalid`` and ``rvalid`` are low from the
-                ``ctl_clk`` edge after the pin falls. A transfer in flight
-                is lost. The core domain and its counters run on.
- both           As both of the above. The divider is held while both pins
-                are low, so ``ctl_clk`` and ``ctl_phase`` stop, and it
-                restarts two ``clk`` edges after the first pin rises.
-=============  ================================================================
+===============  ==============================================================
+ Pin              Effect
+===============  ==============================================================
+ ``rst_n``        Resets the core domain: top input and output stages, bus
+                  stations, droop path, counters, dispatch and lanes. The
+                  table is cleared after release. ``s_tup_tready`` and
+                  ``m_res_tvalid`` are low from the cycle after the pin falls.
+                  Beats and matches in flight are lost.
+ ``ctl_rst_n``    Resets the control domain: AXI4-Lite slave, CSR block and
+                  sensor interface. ``s_axil_awready``, ``wready``,
+                  ``arready``, ``bvalid`` and ``rvalid`` are low from the
+                  ``ctl_clk`` edge after the pin falls. A transfer in flight
+                  is lost. The core domain and its counters run on.
+ both             As both of the above. The divider is held while both pins
+                  are low, so ``ctl_clk`` and ``ctl_phase`` stop, and it
+                  restarts two ``clk`` edges after the first pin rises.
+===============  ==============================================================
 
 The core reset reaches the dispatch, every bus station and every lane on
 the same ``clk`` edge. No port accepts a transfer while the logic behind
 it is in reset. The minimum lengths are given in the next table.
 
-==================================  =============================================
- Case                                Minimum low time
-==================================  =============================================
- ``rst_n`` alone                     16 ``clk`` cycles
- ``ctl_rst_n`` alone                 8 ``ctl_clk`` cycles (16 ``clk`` cycles)
- both together                       16 ``clk`` cycles with both low
-==================================  =============================================
+=====================  ==========================================
+ Case                   Minimum low time
+=====================  ==========================================
+ ``rst_n`` alone        16 ``clk`` cycles
+ ``ctl_rst_n`` alone    8 ``ctl_clk`` cycles (16 ``clk`` cycles)
+ both together          16 ``clk`` cycles with both low
+=====================  ==========================================
 
 After ``rst_n`` rises, ``s_tup_tready`` may rise after 4 ``clk`` cycles; the
 lanes then spend 256 cycles on the clear, during which requests wait in
@@ -362,13 +362,13 @@ selects ``clk`` for the control domain through ``hje_clock_mux``, so every
 chain shifts at 100 MHz. Stuck-at capture runs at the shift clock with
 ``scan_en`` low and ``test_mode`` high.
 
-=========  ============  ========================  ===========================
- Mode       ``clk``       Control domain            Case analysis
-=========  ============  ========================  ===========================
- func       888.888 ps    ``ctl_clk``, 1777.776 ps  ``scan_en`` 0, ``test_mode`` 0
- shift      10 ns         ``clk`` through the mux   ``scan_en`` 1, ``test_mode`` 1
- capture    10 ns         ``clk`` through the mux   ``scan_en`` 0, ``test_mode`` 1
-=========  ============  ========================  ===========================
+=========  ============  ==========================  ================================
+ Mode       ``clk``       Control domain              Case analysis
+=========  ============  ==========================  ================================
+ func       888.888 ps    ``ctl_clk``, 1777.776 ps    ``scan_en`` 0, ``test_mode`` 0
+ shift      10 ns         ``clk`` through the mux     ``scan_en`` 1, ``test_mode`` 1
+ capture    10 ns         ``clk`` through the mux     ``scan_en`` 0, ``test_mode`` 1
+=========  ============  ==========================  ================================
 
 The capture mode is timed for hold as well as setup, because the control
 flops launch earlier there than in ``func``, where the divider and its
