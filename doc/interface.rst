@@ -53,9 +53,12 @@ The tuple input is an AXI4-Stream slave on the north edge, clocked by
  ``s_tup_tready``    out    beat accepted when both are high
 ==================  =====  ==================================================
 
-``s_tup_tready`` is driven from a register. It is low in reset, while the
-input buffer is full, and from the beat after a ``tlast`` until the side's
-barrier opens.
+``s_tup_tready`` is driven from a register. It is low in reset and while
+the dispatch's input buffer is full. After a beat with ``tlast`` it stays low
+until that side's barrier has opened, so the first beat of the next side is
+accepted only then. The dispatch returns the credit of a beat with
+``tlast`` only when the barrier opens, and the input stage raises
+``s_tup_tready`` again once it holds all six credits.
 
 1.3 Result output
 -----------------
@@ -149,7 +152,10 @@ A counter read during traffic returns a value that the counter held in one
 of the two ``clk`` cycles before the read was accepted. The figures count tuples, matches and
 sides as seen at the ports, so after a workload ``BUILD_TUPLES`` and
 ``PROBE_TUPLES`` equal the tuples sent and ``MATCHES`` the matches received.
-A ``SENSOR`` write ignores ``wstrb`` and writes bits [15:0].
+A ``SENSOR`` write ignores ``wstrb`` and writes bits [15:0]. Bits that the
+table does not name read zero, ``STAT_CLEAR`` reads zero, and writes to
+read-only registers are ignored. ``DROOP_CYCLES`` counts exactly the
+``clk`` cycles in which the synchronized alarm is high.
 
 3. Sensor
 =========
@@ -233,16 +239,17 @@ The next table lists the ports of ``hje_lane``.
 The next table lists the ports of ``hje_dispatch``. Lane buses are packed
 with lane k in the k-th slice.
 
-===========================  =====  ==============================================
+===========================  =====  ======================================================
  Port                         Dir    Description
-===========================  =====  ==============================================
+===========================  =====  ======================================================
  ``clk``, ``rst_n``           in     as for the lane
  ``tup_valid``                in     beat valid (north middle)
  ``tup_data``                 in     [127:0], as ``s_tup_tdata``
  ``tup_present``              in     [1:0], tuple i present
  ``tup_probe``                in     ``tuser`` of the beat
  ``tup_last``                 in     ``tlast`` of the beat
- ``tup_credit``               out    one input buffer entry freed (4 entries)
+ ``tup_credit``               out    one input buffer entry freed (6 entries); for a beat
+                                     with ``tup_last`` only once the barrier opens
  ``lane_req_valid``           out    [3:0]
  ``lane_req_op``              out    [7:0]
  ``lane_req_key``             out    [127:0]
@@ -266,7 +273,7 @@ with lane k in the k-th slice.
  ``stat_side``                out    a beat with ``out_last`` was sent this cycle
  ``scan_en``, ``scan_in``,    --     as for the lane
  ``scan_out``
-===========================  =====  ==============================================
+===========================  =====  ======================================================
 
 The partitions have no configuration inputs: the CSR block only reads
 counters and the sensor.

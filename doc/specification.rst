@@ -160,6 +160,13 @@ also waits until the beat with that side's ``tlast`` has left the
 dispatch's output register. End markers are not counted as matches and use
 no result credit.
 
+The barrier also closes the tuple input. The dispatch returns the input
+credit of the beat with ``tlast`` only when the barrier opens, and the top's
+input stage holds ``s_tup_tready`` low after a ``tlast`` until it has every
+credit back. The first beat of a side is therefore accepted only once the
+previous side is complete, and a probe side's beats are never held off by the
+build side before it.
+
 1.7 Result packing
 ------------------
 
@@ -239,7 +246,7 @@ cycle.
 2.2 Dispatch
 ------------
 
-The dispatch captures each beat into a 4-entry input buffer, hashes both
+The dispatch captures each beat into a 6-entry input buffer, hashes both
 tuples in the next cycle and writes each present tuple into one of its
 lane's two queue SRAMs (64 words each). The two SRAMs of a lane are written
 and read alternately, so two tuples of one beat for one lane are written in
@@ -397,6 +404,7 @@ The buffers are sized for one credit round trip. The longest is the
 request loop to an end lane: request register, bus station, lane input
 register, buffer read, credit register, bus station and credit counter,
 seven cycles against eight entries. The result FIFO holds 64 matches, which
-covers the 13-cycle loop through the packer. The dispatch's input buffer
-covers the 4-cycle loop from the top input register, and the top output
+covers the 13-cycle loop through the packer. The dispatch's 6-entry input
+buffer covers the 5-cycle loop from the top input register with one entry to
+spare, and the top output
 stage's 3 beats the loop from the packer.

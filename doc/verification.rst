@@ -1,0 +1,201 @@
+.. ------------------------------------------------------------------
+.. verification.rst
+.. Testbench, reference model and bench runs
+.. ------------------------------------------------------------------
+
+#############################
+Hokitika-HJE verification
+#############################
+
+The top-level testbench ``hje_tb`` (``tb/hje_tb.sv``) drives ``hje_top``
+through its ports alone and checks every match, every register and every
+handshake against the specification and the interface document. It was
+written from those two documents, without the RTL. Expected results come
+from the reference model ``model/hje_model.py``, through input files that
+``tests/generate_cases.py`` writes into ``tests/cases/``.
+
+1. Reference model
+==================
+
+The model follows the specification, section 1, step by step. It hashes
+each key with the listed H3 constants, keeps per lane 256 buckets of 12
+slots with counts, links and a free-slot count, executes builds in arrival
+order with the chain walk and the forward search, drops a build when the
+lane has no free slot, and gives every match of every probe by walking the
+whole chain. The table is emptied at the end of every probe side, which is
+what the generation step does. The model also counts the six core counters
+of the interface document, section 2, and the bucket reads of each lane.
+
+``python3 model/hje_model.py`` runs the model's own test: 40 random traffic
+mixes are compared with a brute-force join, the chain case of bucket 5, 6
+and 7 is built and probed, and a lane filled past 3,072 entries must drop
+exactly the excess. A copy of the model that stops its probes after one hop
+fails this test.
+
+2. Test cases
+=============
+
+``python3 tests/generate_cases.py`` runs the model test, then writes three
+files for each case with fixed seeds, so the output is the same on every
+run. Each case is also checked against the brute-force join when it has no
+drops. The formats are given in the next table.
+
+=======================  ======  =====================================================
+ File                     Bits    Content of one line
+=======================  ======  =====================================================
+ ``NAME_beats.hex``       160     idle cycles before the beat [159:152], flags
+                                  [151:144] (0 ``tuser``, 1 ``tlast``, 2 wait for every
+                                  result first, 7 end of list), ``tkeep`` [143:128],
+                                  ``tdata`` [127:0]
+ ``NAME_expect.hex``      80      tag [79:72] (01 match, 02 end of probe side with the
+                                  match count, FF end of list), lane [71:64],
+                                  {build row ID, probe row ID} [63:0]
+ ``NAME_count.hex``       32      the six core counters in map order, then the number
+                                  of beats and of probe sides
+=======================  ======  =====================================================
+
+Row IDs are unique random values within a case, so every match is a
+distinct pair. Absent tuples carry random data, and many are marked by
+partial ``tkeep`` patterns (for example 0x7F or 0x01 in their half).
+
+3. Testbench
+============
+
+3.1 Stimulus and checks
+-----------------------
+
+The bench drives every input shortly after a rising edge of ``clk`` and
+samples every output at the falling edge, so no check depends on the order
+of events at an edge. The tuple driver offers the beats of a case in order
+and holds each until it is taken. The result monitor takes the expected
+matches of one probe side at a time and accepts them in any order, as a
+multiset. A match that is not expected in the current side, a duplicate,
+or a ``tlast`` beat with matches still missing is an error, so a match
+reordered across ``tlast`` is caught. Each beat is also checked for whole
+slots in ``tkeep``, filled slots contiguous from slot 0, zero in empty
+slots, lanes rising from slot 0, no empty beat without ``tlast``, and a
+beat that is held while ``m_res_tready`` is low must not change.
+
+At the end of each case the six counters are read over AXI4-Lite and
+compared with the model. The AXI4-Lite master changes its inputs only just
+after a ``clk`` edge that ends a cycle with ``ctl_phase`` high, and samples
+the slave in that cycle. ``ctl_phase`` must toggle in every cycle except
+while both reset pins are low and for five cycles after the first of them
+rises.
+
+3.2 Reset checks
+----------------
+
+The reset pins are asserted shortly after a ``clk`` edge. The checks that
+the bench makes around each reset are given in the next table.
+
+===============================  ====================================================
+ Window                           Check
+===============================  ====================================================
+ ``rst_n`` low, from the next     ``s_tup_tready`` and ``m_res_tvalid`` low
+ cycle on
+ first 4 cycles after ``rst_n``   ``s_tup_tready`` low
+ rises
+ ``ctl_rst_n`` low, from the      ``awready``, ``wready``, ``arready``, ``bvalid``
+ second ``ctl_clk`` edge on       and ``rvalid`` low
+ first 2 ``ctl_clk`` edges        no AXI4-Lite handshake, ``bvalid`` and ``rvalid``
+ after ``ctl_rst_n`` rises        low
+ a ``tlast`` accepted             no beat accepted in the next 8 cycles, because the
+                                  barrier needs the end markers' round trip
+===============================  ====================================================
+
+A master that is reset drops its valids at once, and the bench does the
+same. Matches that leave before a core reset are only checked to belong to
+the interrupted case. Traffic after the reset is checked in full against a
+fresh model, and the counters must hold only that traffic.
+
+3.3 Figures
+-----------
+
+The workload run prints ``FIGURE probe_rate_milli N``, where N is
+``floor(1000 * probes / cycles)`` over the cycles from the first to the last
+accepted probe beat, inclusive. The latency run prints ``FIGURE
+single_hit_latency_cycles N``, the largest over the four lanes of the cycles
+from the edge that accepts the probe beat to the first cycle in which the
+beat holding its match is valid. The bench prints a note when a figure
+misses its target (2000 and 29), and the sign-off goals judge it.
+
+4. Runs
+=======
+
+Every run starts with both reset pins low for 20 cycles and a watchdog of
+25,000 cycles (40,000 for ``workload``, ``partitions``, ``full_lane`` and
+``ctl_reset``). The runs are listed in the next table with the review
+finding that each covers.
+
+===========================  ===========================================================  ==============
+ Plusargs                     Content and checks                                           Findings
+===========================  ===========================================================  ==============
+ ``+test=workload``           9,216 builds of distinct uniform keys, 8,192 probes drawn    R5, L1
+                              from them, both tuples on every beat, ``m_res_tready``
+                              high; every match, the counters, ``probe_rate_milli``
+ ``+test=latency``            one single-hit probe per lane into an idle engine;           latency limit
+                              ``single_hit_latency_cycles``
+ ``+test=partitions``         ordinary partitions, sides of one tuple in either half,      R1, R7
+                              empty build and probe sides, no matches, matches in lane 2
+                              only, equal build keys, two build sides in a row, probe
+                              sides in a row, partial ``tkeep``, then short partitions to
+                              276 probe sides, each probing the keys built 256 probe
+                              sides before, which must not match after the wrap
+ ``+test=hazards``            back-to-back builds into one bucket and one key word, an     R6, L2, S1, S2
+                              overflow into 81 followed by a build with home 81, bucket 5
+                              full, 6 at 11 and 7 at 3 with builds X and Y home 5 back to
+                              back (chain 5, 6, 7), a build at the end of a side that
+                              searches 40 full buckets, probed by the next side at once
+ ``+test=full_lane``          3,112 builds into lane 0, spread unevenly so that chains     L3
+                              form, among builds of other lanes; ``DROPS`` is 40 and the
+                              next partition builds into lane 0 again
+ ``+test=backpressure``       duplicate keys (about 3 matches a probe), random ready at    R7, R8
+                              50%, low stretches of up to 320 cycles, ready low for 60
+                              cycles after every probe side's last beat, input gaps
+ ``+test=core_reset``         ``rst_n`` for 16 cycles at 5 offsets into traffic, beat      R4, S4
+                              offered in the first cycle after, AXI4-Lite traffic on
+                              ``ctl_phase`` throughout (a transfer must complete during
+                              each reset), counters after each
+ ``+test=ctl_reset``          ``ctl_rst_n`` for 16 cycles at each of 8 ``clk`` cycles of   R2, R4
+                              a write and of a read, access at the first ``ctl_clk``
+                              edge after, THRESH kept, core traffic checked throughout
+ ``+test=both_resets``        both pins for 16 cycles from traffic, released core first,   R2, R3
+                              control first (6 cycles apart) and together; traffic,
+                              AXI4-Lite and counters after each
+ ``+test=axil``               ID, STATUS, every sensor register, unmapped addresses,       L6
+                              address bits [1:0], ``wstrb`` on STAT_CLEAR and SENSOR,
+                              writes to read-only registers, a read and a write on one
+                              edge, droop through the package (100 cycles) and through
+                              CTRL bit 0, ``DROOP_CYCLES``, no match for 450 cycles of a
+                              600-cycle alarm during a probe side, then every match
+ ``+test=workload +seed=2``   the workload with a second key set                           R5
+ ``+test=random``             30 random sides with partial ``tkeep``, duplicate keys,      R7, R8
+                              input gaps, random ready and droop pulses of 1 to 40
+                              cycles, whose sum ``DROOP_CYCLES`` must equal
+===========================  ===========================================================  ==============
+
+5. Build
+========
+
+The bench is built as the sign-off builds it, from the project's root::
+
+    verilator --binary --timing -Wno-fatal --top-module hje_tb \
+        tb/hje_sensor_stim.sv tb/vt_sensor_model.sv rtl/*.sv tb/hje_tb.sv ...
+
+with ``rtl/vt_sensor.sv`` left out, the kit's cell models and SRAM model
+(with writes that replace the word) and ``views/fakeregfile_64x64.sv``.
+The package ``hje_sensor_stim`` must come before the bench. Each run reads
+its case files from ``tests/cases/`` and fails when they are missing.
+
+6. Limits of the bench
+======================
+
+The bench sees the ports only. It cannot measure the droop delay to each
+lane's ``throttle`` register, so that figure comes from a simulation of the
+project's own. It checks that no match leaves during a long alarm, but not
+that bucket reads stop within 6 cycles. The order of matches within a side
+and the lane of each is checked only as far as the interface document
+fixes it. Reads of ``STAT_CLEAR`` are not checked because the map gives no
+value for them. The bit fields of STATUS above bit 1 and of SENSOR above
+bit 15 are expected to read zero.

@@ -1,0 +1,1301 @@
+// ------------------------------------------------------------------
+// hje_tb.sv
+// Self-checking top-level testbench
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module hje_tb;
+
+    // ==============================================================
+    // Constants
+    // ==============================================================
+
+    localparam int BEAT_MAX   = 16384;
+    localparam int EXPECT_MAX = 16384;
+    localparam int ERROR_MAX  = 30;
+
+    localparam realtime CONTROL_DELAY = 0.05;
+    localparam realtime DRIVE_DELAY   = 0.1;
+
+    localparam logic [31:0] ID_VALUE    = 32'h484A4501;
+    localparam logic [31:0] VT_ID_VALUE = 32'h00005654;
+
+    localparam logic [11:0] ADDR_ID           = 12'h000;
+    localparam logic [11:0] ADDR_STATUS       = 12'h004;
+    localparam logic [11:0] ADDR_STAT_CLEAR   = 12'h008;
+    localparam logic [11:0] ADDR_COUNTERS     = 12'h010;
+    localparam logic [11:0] ADDR_DROOP_CYCLES = 12'h028;
+    localparam logic [11:0] ADDR_SENSOR       = 12'h100;
+    localparam logic [11:0] ADDR_THRESH       = 12'h10C;
+    localparam logic [11:0] ADDR_CTRL         = 12'h110;
+
+    localparam int COUNTERS = 6;
+
+    // ==============================================================
+    // Design under test
+    // ==============================================================
+
+    logic         clk = 1'b0;
+    logic         rst_n;
+    logic         ctl_rst_n;
+    logic         test_mode;
+    logic         scan_en;
+    logic [23:0]  scan_in;
+    logic [23:0]  scan_out;
+    logic         ctl_phase;
+
+    logic [127:0] s_tup_tdata;
+    logic [15:0]  s_tup_tkeep;
+    logic         s_tup_tuser;
+    logic         s_tup_tlast;
+    logic         s_tup_tvalid;
+    logic         s_tup_tready;
+
+    logic [255:0] m_res_tdata;
+    logic [31:0]  m_res_tkeep;
+    logic         m_res_tlast;
+    logic         m_res_tvalid;
+    logic         m_res_tready;
+
+    logic [11:0]  s_axil_awaddr;
+    logic         s_axil_awvalid;
+    logic         s_axil_awready;
+    logic [31:0]  s_axil_wdata;
+    logic [3:0]   s_axil_wstrb;
+    logic         s_axil_wvalid;
+    logic         s_axil_wready;
+    logic [1:0]   s_axil_bresp;
+    logic         s_axil_bvalid;
+    logic         s_axil_bready;
+    logic [11:0]  s_axil_araddr;
+    logic         s_axil_arvalid;
+    logic         s_axil_arready;
+    logic [31:0]  s_axil_rdata;
+    logic [1:0]   s_axil_rresp;
+    logic         s_axil_rvalid;
+    logic         s_axil_rready;
+
+    hje_top dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ctl_rst_n      (ctl_rst_n),
+        .test_mode      (test_mode),
+        .ctl_phase      (ctl_phase),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .s_tup_tdata    (s_tup_tdata),
+        .s_tup_tkeep    (s_tup_tkeep),
+        .s_tup_tuser    (s_tup_tuser),
+        .s_tup_tlast    (s_tup_tlast),
+        .s_tup_tvalid   (s_tup_tvalid),
+        .s_tup_tready   (s_tup_tready),
+        .m_res_tdata    (m_res_tdata),
+        .m_res_tkeep    (m_res_tkeep),
+        .m_res_tlast    (m_res_tlast),
+        .m_res_tvalid   (m_res_tvalid),
+        .m_res_tready   (m_res_tready),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (s_axil_awready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (s_axil_wready),
+        .s_axil_bresp   (s_axil_bresp),
+        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (s_axil_arready),
+        .s_axil_rdata   (s_axil_rdata),
+        .s_axil_rresp   (s_axil_rresp),
+        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready)
+    );
+
+    // ==============================================================
+    // Run state
+    // ==============================================================
+
+    string       test_name;
+    int          seed;
+    realtime     period_ns;
+    int unsigned cycle;
+    int unsigned cycle_limit;
+    int          errors;
+
+    // driver
+    bit          drv_running;
+    bit          drv_done;
+    bit          drv_offering;
+    bit          drv_idle_loaded;
+    int          drv_idle_left;
+    int          drv_ptr;
+    int          drv_gap_pct;
+    bit          drv_side_open;
+    bit          drv_side_probe;
+    int          drv_probe_sides;
+    int unsigned probe_first_cycle;
+    int unsigned probe_last_cycle;
+    int          probes_accepted;
+    int unsigned side_accept_cycle [int];
+    bit          tlast_seen;
+    int unsigned tlast_cycle;
+    int          barrier_violations;
+
+    // result ready
+    bit          ready_random;
+    int          ready_high_pct;
+    int          ready_long_permil;
+    int          ready_long_max;
+    int          ready_after_last;
+    int          ready_low_left;
+
+    // monitor
+    typedef enum int {MON_OFF, MON_CHECK, MON_LOOSE} monitor_mode_t;
+
+    monitor_mode_t mon_mode;
+    int            mon_ptr;
+    bit            mon_side_loaded;
+    int            mon_sides_done;
+    int            mon_sides_expected;
+    int            mon_pending_total;
+    int            mon_pending [logic [63:0]];
+    int            mon_lane [logic [63:0]];
+    int            matches_received;
+    int            empty_last_beats;
+    int unsigned   first_result_cycle [int];
+    int unsigned   quiet_from;
+    int unsigned   quiet_to;
+    bit            prev_res_valid;
+    bit            prev_res_ready;
+    logic [255:0]  prev_res_data;
+    logic [31:0]   prev_res_keep;
+    logic          prev_res_last;
+
+    // resets and AXI4-Lite
+    int unsigned core_fall_cycle;
+    int unsigned core_rise_cycle;
+    int          ctl_edges_since_fall;
+    int          ctl_edges_since_rise;
+    bit          phase_check_on;
+    bit          prev_phase;
+    bit          axil_abort;
+    int unsigned axil_write_cycle;
+    int          axil_transfers;
+
+    task automatic fail(input string text);
+        errors++;
+        if (errors <= ERROR_MAX) begin
+            $display("ERROR cycle %0d: %s", cycle, text);
+        end
+        if (errors == ERROR_MAX) begin
+            $display("BENCH FAIL %0d errors, stopped", errors);
+            $finish;
+        end
+    endtask
+
+    task automatic tick();
+        @(posedge clk);
+        #(CONTROL_DELAY);
+    endtask
+
+    task automatic ticks(input int count);
+        repeat (count) tick();
+    endtask
+
+    // ==============================================================
+    // Case files
+    // ==============================================================
+
+    logic [159:0] beat_mem   [0:BEAT_MAX-1];
+    logic [79:0]  expect_mem [0:EXPECT_MAX-1];
+    logic [31:0]  count_mem  [0:7];
+    string        case_name;
+
+    bit           allowed [logic [63:0]];
+    longint       expected_count [COUNTERS];
+
+    task automatic load_case(input string name);
+        case_name = name;
+        $readmemh($sformatf("tests/cases/%s_beats.hex", name), beat_mem);
+        $readmemh($sformatf("tests/cases/%s_expect.hex", name), expect_mem);
+        $readmemh($sformatf("tests/cases/%s_count.hex", name), count_mem);
+        if (count_mem[6] == 0 || count_mem[6] >= BEAT_MAX || beat_mem[count_mem[6]][151] !== 1'b1) begin
+            fail($sformatf("case %s not read, run tests/generate_cases.py", name));
+        end
+    endtask
+
+    // Noise cases are cut by a reset, so any match of the case is allowed
+    task automatic load_allowed();
+        allowed.delete();
+        for (int index = 0; index < EXPECT_MAX; index++) begin
+            if (expect_mem[index][79:72] == 8'hFF) break;
+            if (expect_mem[index][79:72] == 8'h01) allowed[expect_mem[index][63:0]] = 1'b1;
+        end
+    endtask
+
+    task automatic add_case_counts();
+        for (int index = 0; index < COUNTERS; index++) begin
+            expected_count[index] += longint'(count_mem[index]);
+        end
+    endtask
+
+    task automatic clear_case_counts();
+        for (int index = 0; index < COUNTERS; index++) begin
+            expected_count[index] = 0;
+        end
+    endtask
+
+    // ==============================================================
+    // Tuple stream driver
+    // ==============================================================
+
+    task automatic stream_start();
+        drv_running     = 1'b1;
+        drv_done        = 1'b0;
+        drv_offering    = 1'b0;
+        drv_idle_loaded = 1'b0;
+        drv_ptr         = 0;
+        drv_side_open   = 1'b0;
+        drv_probe_sides = 0;
+        probes_accepted = 0;
+        side_accept_cycle.delete();
+    endtask
+
+    task automatic stream_stop();
+        drv_running  = 1'b0;
+        drv_offering = 1'b0;
+    endtask
+
+    task automatic stream_accepted();
+        logic [159:0] beat;
+        int           present;
+        beat    = {8'h00, 6'h00, s_tup_tlast, s_tup_tuser, s_tup_tkeep, s_tup_tdata};
+        present = int'(&s_tup_tkeep[7:0]) + int'(&s_tup_tkeep[15:8]);
+        if (beat[143:0] !== beat_mem[drv_ptr][143:0] || beat[145] !== beat_mem[drv_ptr][145]) begin
+            fail("tuple driver lost its place");
+        end
+        // No side boundary can be crossed in fewer cycles than the end marker round trip
+        if (tlast_seen && cycle <= tlast_cycle + 8) begin
+            barrier_violations++;
+            if (barrier_violations == 1) begin
+                fail($sformatf("beat accepted %0d cycles after a tlast, before the barrier can open",
+                               cycle - tlast_cycle));
+            end
+        end
+        tlast_seen = 1'b0;
+        if (!drv_side_open) begin
+            drv_side_open  = 1'b1;
+            drv_side_probe = s_tup_tuser;
+            if (drv_side_probe) side_accept_cycle[drv_probe_sides] = cycle;
+        end
+        if (drv_side_probe) begin
+            if (probes_accepted == 0 && present != 0) probe_first_cycle = cycle;
+            if (present != 0) probe_last_cycle = cycle;
+            probes_accepted += present;
+        end
+        if (s_tup_tlast) begin
+            tlast_seen    = 1'b1;
+            tlast_cycle   = cycle;
+            drv_side_open = 1'b0;
+            if (drv_side_probe) begin
+                drv_probe_sides++;
+                if (ready_after_last > 0) ready_low_left = ready_after_last;
+            end
+        end
+        drv_ptr++;
+        drv_offering    = 1'b0;
+        drv_idle_loaded = 1'b0;
+    endtask
+
+    task automatic stream_drive();
+        logic [159:0] beat;
+        if (drv_offering) return;
+        s_tup_tvalid = 1'b0;
+        s_tup_tdata  = {$urandom, $urandom, $urandom, $urandom};
+        s_tup_tkeep  = 16'($urandom);
+        s_tup_tuser  = 1'($urandom);
+        s_tup_tlast  = 1'($urandom);
+        if (!drv_running) return;
+        beat = beat_mem[drv_ptr];
+        if (beat[151]) begin
+            drv_running = 1'b0;
+            drv_done    = 1'b1;
+            return;
+        end
+        if (!drv_idle_loaded) begin
+            drv_idle_left   = int'(beat[159:152]);
+            drv_idle_loaded = 1'b1;
+        end
+        if (drv_idle_left > 0) begin
+            drv_idle_left--;
+            return;
+        end
+        if (beat[146] && mon_sides_done < drv_probe_sides) return;
+        if (drv_gap_pct > 0 && ($urandom % 100) < drv_gap_pct) return;
+        s_tup_tdata  = beat[127:0];
+        s_tup_tkeep  = beat[143:128];
+        s_tup_tuser  = beat[144];
+        s_tup_tlast  = beat[145];
+        s_tup_tvalid = 1'b1;
+        drv_offering = 1'b1;
+    endtask
+
+    // ==============================================================
+    // Result ready pattern
+    // ==============================================================
+
+    task automatic ready_drive();
+        if (ready_low_left > 0) begin
+            ready_low_left--;
+            m_res_tready = 1'b0;
+        end else if (!ready_random) begin
+            m_res_tready = 1'b1;
+        end else if (($urandom % 1000) < ready_long_permil) begin
+            ready_low_left = 20 + int'($urandom % ready_long_max);
+            m_res_tready   = 1'b0;
+        end else begin
+            m_res_tready = ($urandom % 100) < ready_high_pct;
+        end
+    endtask
+
+    // ==============================================================
+    // Result monitor
+    // ==============================================================
+
+    task automatic monitor_start(input monitor_mode_t mode);
+        mon_mode           = mode;
+        mon_ptr            = 0;
+        mon_side_loaded    = 1'b0;
+        mon_sides_done     = 0;
+        mon_sides_expected = int'(count_mem[7]);
+        mon_pending.delete();
+        mon_lane.delete();
+        mon_pending_total  = 0;
+        first_result_cycle.delete();
+    endtask
+
+    task automatic monitor_load_side();
+        int count;
+        mon_pending.delete();
+        mon_lane.delete();
+        mon_pending_total = 0;
+        count = 0;
+        while (expect_mem[mon_ptr][79:72] == 8'h01) begin
+            if (mon_pending.exists(expect_mem[mon_ptr][63:0])) begin
+                mon_pending[expect_mem[mon_ptr][63:0]]++;
+            end else begin
+                mon_pending[expect_mem[mon_ptr][63:0]] = 1;
+            end
+            mon_lane[expect_mem[mon_ptr][63:0]] = int'(expect_mem[mon_ptr][71:64]);
+            mon_pending_total++;
+            count++;
+            mon_ptr++;
+        end
+        if (expect_mem[mon_ptr][79:72] != 8'h02 || expect_mem[mon_ptr][63:0] != 64'(count)) begin
+            fail($sformatf("expect file of %s is malformed at entry %0d", case_name, mon_ptr));
+        end
+        mon_ptr++;
+        mon_side_loaded = 1'b1;
+    endtask
+
+    task automatic monitor_missing();
+        int shown;
+        shown = 0;
+        foreach (mon_pending[value]) begin
+            if (mon_pending[value] > 0 && shown < 4) begin
+                $display("    missing match probe row %08h build row %08h (lane %0d)",
+                         value[31:0], value[63:32], mon_lane[value]);
+                shown++;
+            end
+        end
+    endtask
+
+    task automatic monitor_beat();
+        logic [3:0]  filled;
+        logic [63:0] value;
+        int          last_lane;
+        filled = '0;
+        for (int slot = 0; slot < 4; slot++) begin
+            case (m_res_tkeep[8*slot +: 8])
+                8'hFF:   filled[slot] = 1'b1;
+                8'h00:   filled[slot] = 1'b0;
+                default: fail($sformatf("m_res_tkeep %08h splits slot %0d", m_res_tkeep, slot));
+            endcase
+            if (!filled[slot] && m_res_tdata[64*slot +: 64] != 64'd0) begin
+                fail($sformatf("empty slot %0d carries %016h", slot, m_res_tdata[64*slot +: 64]));
+            end
+        end
+        if (!(filled inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111})) begin
+            fail($sformatf("filled slots %04b not contiguous from slot 0", filled));
+        end
+        if (filled != 0 && cycle >= quiet_from && cycle <= quiet_to) begin
+            fail("match sent while the droop alarm should hold every lane");
+        end
+
+        if (mon_mode == MON_LOOSE) begin
+            for (int slot = 0; slot < 4; slot++) begin
+                value = m_res_tdata[64*slot +: 64];
+                if (filled[slot] && !allowed.exists(value)) begin
+                    fail($sformatf("match %016h of interrupted traffic is not in %s", value, case_name));
+                end
+            end
+            return;
+        end
+        if (mon_mode != MON_CHECK) return;
+
+        if (mon_sides_done >= mon_sides_expected) begin
+            fail($sformatf("result beat after all %0d probe sides (keep %08h last %0b)",
+                           mon_sides_expected, m_res_tkeep, m_res_tlast));
+            return;
+        end
+        if (!mon_side_loaded) monitor_load_side();
+        if (filled != 0 && !first_result_cycle.exists(mon_sides_done)) begin
+            first_result_cycle[mon_sides_done] = cycle;
+        end
+
+        last_lane = -1;
+        for (int slot = 0; slot < 4; slot++) begin
+            if (!filled[slot]) continue;
+            value = m_res_tdata[64*slot +: 64];
+            matches_received++;
+            if (mon_pending.exists(value) && mon_pending[value] > 0) begin
+                mon_pending[value]--;
+                mon_pending_total--;
+                if (mon_lane[value] <= last_lane) begin
+                    fail($sformatf("slot %0d holds lane %0d after lane %0d", slot, mon_lane[value], last_lane));
+                end
+                last_lane = mon_lane[value];
+            end else begin
+                fail($sformatf("unexpected match probe row %08h build row %08h in probe side %0d of %s",
+                               value[31:0], value[63:32], mon_sides_done, case_name));
+            end
+        end
+
+        if (filled == 0 && !m_res_tlast) fail("result beat with no match and no tlast");
+        if (m_res_tlast) begin
+            if (filled == 0) empty_last_beats++;
+            if (mon_pending_total != 0) begin
+                fail($sformatf("tlast of probe side %0d of %s with %0d matches missing",
+                               mon_sides_done, case_name, mon_pending_total));
+                monitor_missing();
+            end
+            mon_sides_done++;
+            mon_side_loaded = 1'b0;
+        end
+    endtask
+
+    task automatic monitor_sample();
+        if (prev_res_valid && !prev_res_ready && rst_n && cycle > core_fall_cycle + 1) begin
+            if (m_res_tvalid !== 1'b1) begin
+                fail("m_res_tvalid fell before the beat was taken");
+            end else if (m_res_tdata !== prev_res_data || m_res_tkeep !== prev_res_keep
+                         || m_res_tlast !== prev_res_last) begin
+                fail("result beat changed before it was taken");
+            end
+        end
+        if (m_res_tvalid === 1'b1 && m_res_tready) monitor_beat();
+        prev_res_valid = (m_res_tvalid === 1'b1);
+        prev_res_ready = m_res_tready;
+        prev_res_data  = m_res_tdata;
+        prev_res_keep  = m_res_tkeep;
+        prev_res_last  = m_res_tlast;
+    endtask
+
+    // ==============================================================
+    // Reset windows and ctl_phase
+    // ==============================================================
+
+    task automatic check_reset_windows();
+        if (!rst_n && cycle > core_fall_cycle) begin
+            if (s_tup_tready !== 1'b0) fail("s_tup_tready high in core reset");
+            if (m_res_tvalid !== 1'b0) fail("m_res_tvalid high in core reset");
+        end
+        if (rst_n && cycle >= core_rise_cycle && cycle < core_rise_cycle + 4) begin
+            if (s_tup_tready !== 1'b0) begin
+                fail($sformatf("s_tup_tready high %0d cycles after rst_n rose", cycle - core_rise_cycle));
+            end
+        end
+
+        if (ctl_phase === 1'b1) begin
+            if (!ctl_rst_n) begin
+                ctl_edges_since_fall++;
+                if (ctl_edges_since_fall >= 2 && cycle > 4) begin
+                    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+                        fail("AXI4-Lite ready or valid high in control reset");
+                    end
+                end
+            end else begin
+                ctl_edges_since_rise++;
+                if (ctl_edges_since_rise <= 2) begin
+                    if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
+                        || (s_axil_arvalid && s_axil_arready) || s_axil_bvalid || s_axil_rvalid) begin
+                        fail($sformatf("AXI4-Lite transfer on ctl_clk edge %0d after ctl_rst_n rose",
+                                       ctl_edges_since_rise));
+                    end
+                end
+            end
+        end
+
+        if (phase_check_on && ctl_phase === prev_phase) fail("ctl_phase did not toggle");
+        prev_phase = ctl_phase;
+    endtask
+
+    // ==============================================================
+    // Cycle loop
+    // ==============================================================
+
+    initial begin : cycle_loop
+        forever begin
+            @(negedge clk);
+            check_reset_windows();
+            if (s_tup_tvalid && s_tup_tready === 1'b1) stream_accepted();
+            monitor_sample();
+            @(posedge clk);
+            cycle++;
+            if (cycle >= cycle_limit) begin
+                $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
+                $display("BENCH FAIL watchdog");
+                $finish;
+            end
+            #(DRIVE_DELAY);
+            stream_drive();
+            ready_drive();
+        end
+    end
+
+    // ==============================================================
+    // Resets
+    // ==============================================================
+
+    task automatic axil_inputs_idle();
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready  = 1'b0;
+        s_axil_rready  = 1'b0;
+    endtask
+
+    task automatic core_reset_assert();
+        rst_n           = 1'b0;
+        core_fall_cycle = cycle;
+        tlast_seen      = 1'b0;
+        clear_case_counts();
+    endtask
+
+    task automatic core_reset_release();
+        rst_n           = 1'b1;
+        core_rise_cycle = cycle;
+    endtask
+
+    // A reset master drops its valids at once
+    task automatic ctl_reset_assert();
+        ctl_rst_n            = 1'b0;
+        ctl_edges_since_fall = 0;
+        axil_abort           = 1'b1;
+        axil_inputs_idle();
+    endtask
+
+    task automatic ctl_reset_release();
+        ctl_rst_n            = 1'b1;
+        ctl_edges_since_rise = 0;
+        axil_abort           = 1'b0;
+    endtask
+
+    // ctl_phase stops while both pins are low
+    task automatic both_reset_assert();
+        phase_check_on = 1'b0;
+        core_reset_assert();
+        ctl_reset_assert();
+    endtask
+
+    task automatic phase_check_resume();
+        fork
+            begin
+                ticks(5);
+                phase_check_on = 1'b1;
+            end
+        join_none
+    endtask
+
+    // ==============================================================
+    // AXI4-Lite master, stepped by ctl_phase
+    // ==============================================================
+
+    task automatic ctl_sample();
+        do @(negedge clk); while (ctl_phase !== 1'b1);
+    endtask
+
+    task automatic ctl_edge();
+        @(posedge clk);
+        #(DRIVE_DELAY);
+    endtask
+
+    task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              output bit ok);
+        bit address_done;
+        bit data_done;
+        ok = 1'b0;
+        ctl_sample();
+        ctl_edge();
+        if (axil_abort) return;
+        s_axil_awaddr  = addr;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata   = data;
+        s_axil_wstrb   = strb;
+        s_axil_wvalid  = 1'b1;
+        s_axil_bready  = 1'b1;
+        address_done   = 1'b0;
+        data_done      = 1'b0;
+        while (!(address_done && data_done)) begin
+            ctl_sample();
+            if (axil_abort) return;
+            if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
+            if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
+            if (address_done && data_done) axil_write_cycle = cycle;
+            ctl_edge();
+            if (axil_abort) return;
+            if (address_done) s_axil_awvalid = 1'b0;
+            if (data_done) s_axil_wvalid = 1'b0;
+        end
+        forever begin
+            ctl_sample();
+            if (axil_abort) return;
+            if (s_axil_bvalid === 1'b1) begin
+                if (s_axil_bresp !== 2'b00) fail($sformatf("write %03h answered bresp %0d", addr, s_axil_bresp));
+                ctl_edge();
+                if (axil_abort) return;
+                s_axil_bready = 1'b0;
+                break;
+            end
+            ctl_edge();
+            if (axil_abort) return;
+        end
+        axil_transfers++;
+        ok = 1'b1;
+    endtask
+
+    task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+        ok   = 1'b0;
+        data = 'x;
+        ctl_sample();
+        ctl_edge();
+        if (axil_abort) return;
+        s_axil_araddr  = addr;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready  = 1'b1;
+        forever begin
+            ctl_sample();
+            if (axil_abort) return;
+            if (s_axil_arready === 1'b1) begin
+                ctl_edge();
+                if (axil_abort) return;
+                s_axil_arvalid = 1'b0;
+                break;
+            end
+            ctl_edge();
+            if (axil_abort) return;
+        end
+        forever begin
+            ctl_sample();
+            if (axil_abort) return;
+            if (s_axil_rvalid === 1'b1) begin
+                data = s_axil_rdata;
+                if (s_axil_rresp !== 2'b00) fail($sformatf("read %03h answered rresp %0d", addr, s_axil_rresp));
+                ctl_edge();
+                if (axil_abort) return;
+                s_axil_rready = 1'b0;
+                break;
+            end
+            ctl_edge();
+            if (axil_abort) return;
+        end
+        axil_transfers++;
+        ok = 1'b1;
+    endtask
+
+    task automatic write_register(input logic [11:0] addr, input logic [31:0] data,
+                                  input logic [3:0] strb = 4'hF);
+        bit ok;
+        axil_write(addr, data, strb, ok);
+        if (!ok) fail($sformatf("write %03h did not complete", addr));
+    endtask
+
+    task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string what);
+        logic [31:0] data;
+        bit          ok;
+        axil_read(addr, data, ok);
+        if (!ok) fail($sformatf("read %03h did not complete", addr));
+        else if (data !== value) fail($sformatf("%s at %03h reads %08h, expected %08h", what, addr, data, value));
+    endtask
+
+    task automatic read_register(input logic [11:0] addr, output logic [31:0] data);
+        bit ok;
+        axil_read(addr, data, ok);
+        if (!ok) fail($sformatf("read %03h did not complete", addr));
+    endtask
+
+    task automatic check_counters(input string where);
+        string names [COUNTERS] = '{"BUILD_TUPLES", "PROBE_TUPLES", "MATCHES", "DROPS", "HOPS", "SIDES"};
+        for (int index = 0; index < COUNTERS; index++) begin
+            expect_register(ADDR_COUNTERS + 12'(4 * index), 32'(expected_count[index]),
+                            $sformatf("%s %s", names[index], where));
+        end
+    endtask
+
+    // Background traffic, with THRESH left uncertain by an aborted write
+    bit          background_run;
+    bit          background_idle = 1'b1;
+    logic [31:0] thresh_value = 32'h0258;
+    logic [31:0] thresh_other = 32'h0258;
+
+    task automatic axil_background();
+        logic [31:0] data;
+        logic [31:0] value;
+        bit          ok;
+        background_idle = 1'b0;
+        while (background_run) begin
+            if (axil_abort) begin
+                tick();
+                continue;
+            end
+            axil_read(ADDR_ID, data, ok);
+            if (ok && data !== ID_VALUE) fail($sformatf("ID reads %08h in background traffic", data));
+            value = 32'h0200 + 32'($urandom % 512);
+            axil_write(ADDR_THRESH, value, 4'hF, ok);
+            if (ok) begin
+                thresh_value = value;
+                thresh_other = value;
+            end else begin
+                thresh_other = value;
+            end
+            axil_read(ADDR_THRESH, data, ok);
+            if (ok && data !== thresh_value && data !== thresh_other) begin
+                fail($sformatf("THRESH reads %08h, expected %08h", data, thresh_value));
+            end
+            if (ok) begin
+                thresh_value = data;
+                thresh_other = data;
+            end
+        end
+        background_idle = 1'b1;
+    endtask
+
+    task automatic background_start();
+        background_run = 1'b1;
+        fork
+            axil_background();
+        join_none
+        tick();
+    endtask
+
+    task automatic background_stop();
+        background_run = 1'b0;
+        wait (background_idle);
+    endtask
+
+    // ==============================================================
+    // Case playback
+    // ==============================================================
+
+    task automatic play_case(input string name, input bit check_counts = 1'b1);
+        load_case(name);
+        monitor_start(MON_CHECK);
+        stream_start();
+        wait_case_done();
+        add_case_counts();
+        if (check_counts) begin
+            ticks(30);
+            check_counters(name);
+        end
+    endtask
+
+    task automatic wait_case_done();
+        while (!(drv_done && mon_sides_done >= mon_sides_expected)) tick();
+    endtask
+
+    task automatic start_noise(input string name);
+        load_case(name);
+        load_allowed();
+        monitor_start(MON_LOOSE);
+        stream_start();
+    endtask
+
+    // ==============================================================
+    // Tests
+    // ==============================================================
+
+    task automatic test_workload();
+        int rate;
+        play_case($sformatf("workload_seed%0d", seed));
+        rate = (1000 * probes_accepted) / int'(probe_last_cycle - probe_first_cycle + 1);
+        $display("probes %0d accepted in cycles %0d to %0d", probes_accepted, probe_first_cycle, probe_last_cycle);
+        $display("FIGURE probe_rate_milli %0d", rate);
+        if (rate < 2000) $display("NOTE probe rate below the specified 2000");
+    endtask
+
+    task automatic test_latency();
+        int latency;
+        int worst;
+        ticks(300);
+        play_case("latency");
+        worst = 0;
+        for (int side_index = 0; side_index < int'(count_mem[7]); side_index++) begin
+            if (!first_result_cycle.exists(side_index) || !side_accept_cycle.exists(side_index)) begin
+                fail($sformatf("no latency measured for probe side %0d", side_index));
+                continue;
+            end
+            latency = int'(first_result_cycle[side_index] - side_accept_cycle[side_index]);
+            $display("single-hit latency lane %0d: %0d cycles", side_index, latency);
+            if (latency > worst) worst = latency;
+        end
+        $display("FIGURE single_hit_latency_cycles %0d", worst);
+        if (worst > 29) $display("NOTE single-hit latency above the specified 29 cycles");
+    endtask
+
+    task automatic test_partitions();
+        drv_gap_pct = 5;
+        play_case("partitions");
+        if (empty_last_beats == 0) fail("no empty tlast beat seen");
+    endtask
+
+    task automatic test_hazards();
+        play_case("hazards");
+    endtask
+
+    task automatic test_full_lane();
+        play_case("full_lane");
+    endtask
+
+    task automatic test_backpressure();
+        ready_random      = 1'b1;
+        ready_high_pct    = 50;
+        ready_long_permil = 4;
+        ready_long_max    = 300;
+        ready_after_last  = 60;
+        drv_gap_pct       = 20;
+        play_case("backpressure");
+        if (empty_last_beats == 0) fail("no empty tlast beat seen");
+    endtask
+
+    // Core reset at several offsets into noise traffic
+    task automatic test_core_reset();
+        int offsets [5] = '{2, 41, 470, 1010, 1330};
+        int transfers;
+        background_start();
+        foreach (offsets[index]) begin
+            start_noise("reset_noise");
+            ticks(offsets[index]);
+            core_reset_assert();
+            transfers = axil_transfers;
+            ticks(16);
+            if (axil_transfers == transfers) fail("no AXI4-Lite transfer completed during the core reset");
+            core_reset_release();
+            load_case("reset_after");
+            monitor_start(MON_CHECK);
+            stream_start();
+            wait_case_done();
+            add_case_counts();
+            ticks(30);
+            background_stop();
+            check_counters($sformatf("after core reset %0d", index));
+            background_start();
+        end
+        background_stop();
+    endtask
+
+    // Control reset at each clk cycle of a transfer, core traffic running
+    task automatic test_ctl_reset();
+        logic [31:0] data;
+        logic [31:0] value;
+        bit          ok;
+        bit          written;
+        load_case("control_traffic");
+        monitor_start(MON_CHECK);
+        stream_start();
+        for (int offset = 0; offset < 16; offset++) begin
+            value   = 32'h0300 + 32'(offset);
+            written = 1'b0;
+            fork
+                begin
+                    if (offset < 8) begin
+                        axil_write(ADDR_THRESH, value, 4'hF, ok);
+                        written = ok;
+                    end else begin
+                        axil_read(ADDR_THRESH, data, ok);
+                        if (ok && data !== thresh_value) fail($sformatf("THRESH reads %08h before reset", data));
+                    end
+                end
+                begin
+                    ctl_sample();
+                    tick();
+                    ticks(offset % 8);
+                    ctl_reset_assert();
+                end
+            join
+            if (offset < 8) begin
+                thresh_other = value;
+                if (written) thresh_value = value;
+            end
+            ticks(16);
+            ctl_reset_release();
+
+            // access in the first cycle allowed
+            axil_read(ADDR_THRESH, data, ok);
+            if (!ok) fail("read after control reset did not complete");
+            else if (data !== thresh_value && data !== thresh_other) begin
+                fail($sformatf("THRESH reads %08h after control reset, expected %08h", data, thresh_value));
+            end
+            thresh_value = data;
+            thresh_other = data;
+            expect_register(ADDR_ID, ID_VALUE, "ID after control reset");
+        end
+        wait_case_done();
+        add_case_counts();
+        ticks(30);
+        check_counters("after control resets");
+    endtask
+
+    // Both resets from mid-traffic, released in each order
+    task automatic test_both_resets();
+        int offsets [3] = '{260, 900, 1200};
+        for (int order = 0; order < 3; order++) begin
+            background_start();
+            start_noise("reset_noise");
+            ticks(offsets[order]);
+            both_reset_assert();
+            ticks(16);
+            case (order)
+                0: begin
+                    core_reset_release();
+                    phase_check_resume();
+                    load_case("reset_after");
+                    monitor_start(MON_CHECK);
+                    stream_start();
+                    ticks(6);
+                    ctl_reset_release();
+                end
+                1: begin
+                    ctl_reset_release();
+                    phase_check_resume();
+                    ticks(6);
+                    core_reset_release();
+                    load_case("reset_after");
+                    monitor_start(MON_CHECK);
+                    stream_start();
+                end
+                default: begin
+                    core_reset_release();
+                    ctl_reset_release();
+                    phase_check_resume();
+                    load_case("reset_after");
+                    monitor_start(MON_CHECK);
+                    stream_start();
+                end
+            endcase
+            wait_case_done();
+            add_case_counts();
+            ticks(30);
+            background_stop();
+            check_counters($sformatf("after both resets, order %0d", order));
+            expect_register(ADDR_ID, ID_VALUE, "ID after both resets");
+        end
+    endtask
+
+    // Registers, sensor window and droop alarm
+    task automatic test_axil();
+        logic [31:0] data;
+        int unsigned droop_start;
+        int unsigned first_write;
+        int          expected_droop;
+        logic [11:0] unmapped [10] = '{12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h140,
+                                       12'h1FC, 12'h200, 12'h404, 12'h800, 12'hFFC};
+
+        hje_sensor_stim::voltage_code = 16'd700;
+        hje_sensor_stim::temp_code    = 16'd520;
+        ticks(20);
+
+        // identity and status
+        expect_register(ADDR_SENSOR + 12'h00C, 32'h0258, "THRESH after power-up");
+        expect_register(ADDR_ID, ID_VALUE, "ID");
+        expect_register(ADDR_ID + 12'h003, ID_VALUE, "ID with address bits [1:0] set");
+        write_register(ADDR_ID, 32'hFFFF_FFFF);
+        expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+        ticks(300);
+        expect_register(ADDR_STATUS, 32'h2, "STATUS of an idle engine");
+
+        // sensor window
+        expect_register(ADDR_SENSOR, VT_ID_VALUE, "VT_ID");
+        expect_register(ADDR_SENSOR + 12'h002, VT_ID_VALUE, "VT_ID with address bits [1:0] set");
+        expect_register(ADDR_SENSOR + 12'h004, 32'd700, "VOLTAGE");
+        expect_register(ADDR_SENSOR + 12'h008, 32'd520, "TEMP");
+        hje_sensor_stim::voltage_code = 16'd655;
+        hje_sensor_stim::temp_code    = 16'h0123;
+        expect_register(ADDR_SENSOR + 12'h004, 32'd655, "VOLTAGE after a change");
+        expect_register(ADDR_SENSOR + 12'h008, 32'h0123, "TEMP after a change");
+        write_register(ADDR_THRESH, 32'hABCD_0271, 4'h0);
+        expect_register(ADDR_THRESH, 32'h0271, "THRESH written with wstrb 0");
+        write_register(ADDR_SENSOR, 32'h0000_1111);
+        expect_register(ADDR_SENSOR, VT_ID_VALUE, "VT_ID after a write");
+        write_register(ADDR_CTRL, 32'h0000_0000);
+        expect_register(ADDR_CTRL, 32'h0, "CTRL");
+        for (int index = 5; index < 16; index++) begin
+            expect_register(ADDR_SENSOR + 12'(4 * index), 32'h0, $sformatf("SENSOR[%0d]", index));
+        end
+
+        // unmapped addresses
+        foreach (unmapped[index]) begin
+            write_register(unmapped[index], 32'hFFFF_FFFF);
+            expect_register(unmapped[index], 32'h0, "unmapped address");
+        end
+        expect_register(ADDR_THRESH, 32'h0271, "THRESH after unmapped writes");
+        expect_register(ADDR_ID, ID_VALUE, "ID after unmapped writes");
+
+        // counters, writes to them ignored, STAT_CLEAR and its wstrb
+        play_case("reset_after");
+        write_register(ADDR_COUNTERS, 32'h0);
+        write_register(ADDR_COUNTERS + 12'h008, 32'h5555_5555);
+        check_counters("after writes to counters");
+        write_register(ADDR_STAT_CLEAR, 32'h0000_0001, 4'b1110);
+        write_register(ADDR_STAT_CLEAR, 32'hFFFF_FFFE, 4'hF);
+        check_counters("after STAT_CLEAR writes that do not clear");
+        write_register(ADDR_STAT_CLEAR, 32'h0000_0001, 4'b0001);
+        clear_case_counts();
+        check_counters("after STAT_CLEAR");
+        expect_register(ADDR_DROOP_CYCLES, 32'h0, "DROOP_CYCLES after STAT_CLEAR");
+
+        // read and write accepted on one edge
+        same_edge_check(32'h0233);
+        same_edge_check(32'h0244);
+
+        // droop from the sensor pin
+        tick();
+        hje_sensor_stim::droop_in = 1'b1;
+        droop_start = cycle;
+        ticks(20);
+        expect_register(ADDR_STATUS, 32'h3, "STATUS with the droop alarm");
+        while (cycle < droop_start + 100) tick();
+        hje_sensor_stim::droop_in = 1'b0;
+        ticks(20);
+        expect_register(ADDR_STATUS, 32'h2, "STATUS after the droop alarm");
+        expect_register(ADDR_DROOP_CYCLES, 32'd100, "DROOP_CYCLES after 100 cycles of alarm");
+
+        // droop forced through CTRL bit 0
+        write_register(ADDR_STAT_CLEAR, 32'h1);
+        clear_case_counts();
+        write_register(ADDR_CTRL, 32'h1);
+        first_write = axil_write_cycle;
+        expect_register(ADDR_CTRL, 32'h1, "CTRL");
+        expect_register(ADDR_STATUS, 32'h3, "STATUS with CTRL bit 0 set");
+        ticks(40);
+        write_register(ADDR_CTRL, 32'h0);
+        expected_droop = int'(axil_write_cycle - first_write);
+        ticks(20);
+        expect_register(ADDR_STATUS, 32'h2, "STATUS after CTRL bit 0 cleared");
+        read_register(ADDR_DROOP_CYCLES, data);
+        if (int'(data) < expected_droop - 6 || int'(data) > expected_droop + 6) begin
+            fail($sformatf("DROOP_CYCLES %0d after CTRL held the alarm for %0d cycles", data, expected_droop));
+        end
+
+        // engine correct after throttling
+        write_register(ADDR_STAT_CLEAR, 32'h1);
+        clear_case_counts();
+        load_case("droop_traffic");
+        monitor_start(MON_CHECK);
+        stream_start();
+        wait (probes_accepted > 0);
+        ticks(100);
+        hje_sensor_stim::droop_in = 1'b1;
+        quiet_from = cycle + 150;
+        quiet_to   = cycle + 600;
+        ticks(600);
+        hje_sensor_stim::droop_in = 1'b0;
+        if (mon_sides_done >= mon_sides_expected) fail("droop traffic ended before the alarm fell");
+        wait_case_done();
+        add_case_counts();
+        ticks(30);
+        check_counters("after droop traffic");
+        expect_register(ADDR_DROOP_CYCLES, 32'd600, "DROOP_CYCLES after droop traffic");
+    endtask
+
+    task automatic same_edge_check(input logic [31:0] value);
+        logic [31:0] old_value;
+        logic [31:0] data;
+        int unsigned write_edge;
+        int unsigned read_edge;
+        bit          write_done;
+        bit          address_done;
+        bit          read_done;
+        bit          response_done;
+        bit          data_done;
+        read_register(ADDR_THRESH, old_value);
+        ctl_sample();
+        ctl_edge();
+        s_axil_awaddr  = ADDR_THRESH;
+        s_axil_wdata   = value;
+        s_axil_wstrb   = 4'hF;
+        s_axil_araddr  = ADDR_THRESH;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid  = 1'b1;
+        s_axil_arvalid = 1'b1;
+        s_axil_bready  = 1'b1;
+        s_axil_rready  = 1'b1;
+        {write_done, address_done, read_done, response_done, data_done} = '0;
+        while (!(response_done && data_done)) begin
+            ctl_sample();
+            if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
+            if (s_axil_wvalid && s_axil_wready === 1'b1) write_done = 1'b1;
+            if (s_axil_awvalid && s_axil_wvalid && address_done && write_done) write_edge = cycle;
+            if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+                read_done = 1'b1;
+                read_edge = cycle;
+            end
+            if (s_axil_bvalid === 1'b1 && s_axil_bready) response_done = 1'b1;
+            if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+                data_done = 1'b1;
+                data      = s_axil_rdata;
+            end
+            ctl_edge();
+            if (address_done) s_axil_awvalid = 1'b0;
+            if (write_done) s_axil_wvalid = 1'b0;
+            if (read_done) s_axil_arvalid = 1'b0;
+            if (response_done) s_axil_bready = 1'b0;
+            if (data_done) s_axil_rready = 1'b0;
+        end
+        if (write_edge != read_edge) begin
+            fail($sformatf("idle slave took the write on cycle %0d and the read on cycle %0d", write_edge, read_edge));
+        end else if (data !== value) begin
+            fail($sformatf("read on the write's edge returned %08h, expected %08h (old %08h)", data, value, old_value));
+        end
+    endtask
+
+    // Mixed traffic with gaps, back-pressure and short droop pulses
+    task automatic test_random();
+        int droop_total;
+        int length;
+        drv_gap_pct       = 10;
+        ready_random      = 1'b1;
+        ready_high_pct    = 70;
+        ready_long_permil = 2;
+        ready_long_max    = 100;
+        write_register(ADDR_STAT_CLEAR, 32'h1);
+        clear_case_counts();
+        load_case("random");
+        monitor_start(MON_CHECK);
+        stream_start();
+        droop_total = 0;
+        while (!(drv_done && mon_sides_done >= mon_sides_expected)) begin
+            ticks(50 + int'($urandom % 200));
+            length = 1 + int'($urandom % 40);
+            hje_sensor_stim::droop_in = 1'b1;
+            ticks(length);
+            hje_sensor_stim::droop_in = 1'b0;
+            droop_total += length;
+        end
+        add_case_counts();
+        ticks(30);
+        check_counters("after random traffic");
+        expect_register(ADDR_DROOP_CYCLES, 32'(droop_total), "DROOP_CYCLES after random droop pulses");
+    endtask
+
+    // ==============================================================
+    // Main
+    // ==============================================================
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888889;
+        void'($urandom(seed));
+
+        cycle             = 0;
+        cycle_limit       = 60000;
+        errors            = 0;
+        drv_running       = 1'b0;
+        drv_gap_pct       = 0;
+        ready_random      = 1'b0;
+        ready_after_last  = 0;
+        ready_low_left    = 0;
+        mon_mode          = MON_OFF;
+        quiet_from        = '1;
+        quiet_to          = '0;
+        matches_received  = 0;
+        tlast_seen        = 1'b0;
+        barrier_violations = 0;
+        empty_last_beats  = 0;
+        phase_check_on    = 1'b0;
+        axil_abort        = 1'b1;
+        axil_transfers    = 0;
+        core_fall_cycle   = 2;
+        core_rise_cycle   = '1;
+        ctl_edges_since_fall = 0;
+        ctl_edges_since_rise = 0;
+        prev_phase        = 1'b0;
+        prev_res_valid    = 1'b0;
+        prev_res_ready    = 1'b0;
+        clear_case_counts();
+
+        rst_n        = 1'b0;
+        ctl_rst_n    = 1'b0;
+        test_mode    = 1'b0;
+        scan_en      = 1'b0;
+        scan_in      = '0;
+        s_tup_tvalid = 1'b0;
+        m_res_tready = 1'b1;
+        axil_inputs_idle();
+        s_axil_awaddr = '0;
+        s_axil_wdata  = '0;
+        s_axil_wstrb  = '0;
+        s_axil_araddr = '0;
+        hje_sensor_stim::droop_in     = 1'b0;
+        hje_sensor_stim::voltage_code = 16'd700;
+        hje_sensor_stim::temp_code    = 16'd520;
+
+        case (test_name)
+            "workload", "partitions", "full_lane", "ctl_reset": cycle_limit = 40000;
+            default:                                             cycle_limit = 25000;
+        endcase
+
+        fork
+            forever begin
+                #(period_ns / 2.0) clk = ~clk;
+            end
+        join_none
+
+        // power-up reset, both pins together
+        ticks(20);
+        core_reset_release();
+        ctl_reset_release();
+        phase_check_resume();
+        ticks(8);
+
+        case (test_name)
+            "workload":      test_workload();
+            "latency":       test_latency();
+            "partitions":    test_partitions();
+            "hazards":       test_hazards();
+            "full_lane":     test_full_lane();
+            "backpressure": test_backpressure();
+            "core_reset":    test_core_reset();
+            "ctl_reset":     test_ctl_reset();
+            "both_resets":   test_both_resets();
+            "axil":          test_axil();
+            "random":        test_random();
+            default:         fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        ticks(20);
+        $display("test %s: %0d cycles, %0d matches received, %0d AXI4-Lite transfers",
+                 test_name, cycle, matches_received, axil_transfers);
+        if (barrier_violations > 0) begin
+            $display("%0d beats accepted right after a tlast", barrier_violations);
+        end
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    end
+
+endmodule
