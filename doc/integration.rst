@@ -41,7 +41,8 @@ arrival of ``ctl_clk`` at the block's control registers.
 =========
 
 The two reset pins may be asserted at any time and in any order, and are
-synchronized inside. The tile must hold each low for at least the minimum
+synchronized inside. At power-up both must be low together, since the
+clock divider is reset only while both are low. The tile must hold each low for at least the minimum
 lengths of the specification, section 3.2: 16 ``clk`` cycles for ``rst_n``,
 8 ``ctl_clk`` cycles for ``ctl_rst_n``, and 16 ``clk`` cycles with both low
 when both are used. The AXI4-Lite master must use ``ctl_rst_n`` as its own

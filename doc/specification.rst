@@ -119,8 +119,8 @@ which the lane received them. A build goes through these steps:
 4. The build writes the target's bucket word with its fingerprint in slot
    ``count`` and the count incremented, and writes the key word of that slot
    with its {row ID, key} in the slot's half and the other half unchanged.
-   A link is written in the same cycle as the target's words, into the
-   bucket word of the bucket that it links from.
+   A link is written in the next cycle, into the bucket word of the bucket
+   that it links from, because the bucket SRAM has a single port.
 
 Every bucket read also reads the six key words at that address, so the
 target's other half is taken from the read. Because builds do not overlap,
@@ -131,8 +131,8 @@ no chain is circular. Entries of a bucket's home can lie in any bucket of
 its chain, and a chain can run through other buckets' homes.
 
 A build that needs no chain walk takes three cycles of its lane, two of them
-on the bucket port (one read, one write). Each further bucket read adds one
-cycle. The build side therefore runs at up to 4/3 tuples a cycle over the
+on the bucket port (one read, one write). Each further bucket read, and the
+link write, adds one cycle. The build side therefore runs at up to 4/3 tuples a cycle over the
 engine and stalls the input when the queues fill.
 
 1.5 Probe
@@ -208,8 +208,8 @@ the lane's port.
  L3       bucket SRAM access, bucket word register loaded
  L4       fingerprint compare, hit mask, priority encode, key SRAM address
           and enable sampled
- L5       key SRAM access, key word register loaded
- L6       half select, 32-bit key compare, result register loaded, which
+ L5       key SRAM access, half select, entry register loaded
+ L6       32-bit key compare, result register loaded, which
           drives ``res_valid`` in cycle 6
 =======  ==================================================================
 
@@ -284,9 +284,11 @@ The limit is 29 cycles.
 --------------
 
 Each lane serves up to one bucket access and one key read a cycle. At 75%
-load with uniform keys a probe needs one bucket read, about 0.13 chain hops
-and one key read, plus 0.035 false hits, so two probes a cycle load each
-lane's bucket port to about 57% and its key port to about 52%. The queues
+load with uniform keys a probe needs one bucket read, 0.30 to 0.41 chain
+hops (chains merge and overflow cascades into the next buckets) and one key
+read, plus 0.035 false hits, so two probes a cycle load each lane's bucket
+port to about 65 to 70% and its key port to about 52%. A lane alone serves
+0.71 to 0.79 probes a cycle at that load, against the 0.5 needed. The queues
 then stay short and the input is never held off during a probe side. The
 sustained rate is two probes a cycle.
 
@@ -339,7 +341,7 @@ synchronizers. The next table lists what each reset does.
                   is lost. The core domain and its counters run on.
  both             As both of the above. The divider is held while both pins
                   are low, so ``ctl_clk`` and ``ctl_phase`` stop, and it
-                  restarts two ``clk`` edges after the first pin rises.
+                  restarts four ``clk`` edges after the first pin rises.
 ===============  ==============================================================
 
 The core reset reaches the dispatch, every bus station and every lane on
@@ -353,6 +355,12 @@ it is in reset. The minimum lengths are given in the next table.
  ``ctl_rst_n`` alone    8 ``ctl_clk`` cycles (16 ``clk`` cycles)
  both together          16 ``clk`` cycles with both low
 =====================  ==========================================
+
+At power-up both pins must be low together, because the divider and
+``ctl_phase`` are reset only by the divider hold. While the divider is held
+``ctl_phase`` is low. ``ctl_clk`` first rises on the fourth ``clk`` edge after
+the first pin rises, and ``ctl_phase`` is high in the cycle before that
+first rising edge of ``ctl_clk``.
 
 After ``rst_n`` rises, ``s_tup_tready`` may rise after 4 ``clk`` cycles; the
 lanes then spend 256 cycles on the clear, during which requests wait in
@@ -398,7 +406,12 @@ are left out of the chains.
 
 ``CONTEXTS`` is the number of probe contexts in a lane, a parameter of
 ``hje_lane`` with its default in the module. It is chosen from 8 to 16, the
-value that brings the synthesized lane nearest 22,000 cells.
+value that brings the synthesized lane nearest 22,000 cells. The first
+synthesis gave 11,024 cells at 8 contexts and about 13,300 at 16 (Yosys
+mapped to ASAP7, before scan and repair), so ``CONTEXTS`` is 16. The lane is
+still about 40% under the estimate of 22,000, because its logic is mostly
+the 16 contexts and the port registers and the rest is in its seven SRAMs.
+No logic is added to reach the estimate.
 
 The buffers are sized for one credit round trip. The longest is the
 request loop to an end lane: request register, bus station, lane input

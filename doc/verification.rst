@@ -40,19 +40,19 @@ files for each case with fixed seeds, so the output is the same on every
 run. Each case is also checked against the brute-force join when it has no
 drops. The formats are given in the next table.
 
-=======================  ======  =====================================================
- File                     Bits    Content of one line
-=======================  ======  =====================================================
- ``NAME_beats.hex``       160     idle cycles before the beat [159:152], flags
-                                  [151:144] (0 ``tuser``, 1 ``tlast``, 2 wait for every
-                                  result first, 7 end of list), ``tkeep`` [143:128],
-                                  ``tdata`` [127:0]
- ``NAME_expect.hex``      80      tag [79:72] (01 match, 02 end of probe side with the
-                                  match count, FF end of list), lane [71:64],
-                                  {build row ID, probe row ID} [63:0]
- ``NAME_count.hex``       32      the six core counters in map order, then the number
-                                  of beats and of probe sides
-=======================  ======  =====================================================
+=====================  ======  =======================================================
+ File                   Bits    Content of one line
+=====================  ======  =======================================================
+ ``NAME_beats.hex``     160     idle cycles before the beat [159:152], flags
+                                [151:144] (0 ``tuser``, 1 ``tlast``, 2 wait for every
+                                result first, 7 end of list), ``tkeep`` [143:128],
+                                ``tdata`` [127:0]
+ ``NAME_expect.hex``    80      tag [79:72] (01 match, 02 end of probe side with the
+                                match count, FF end of list), lane [71:64],
+                                {build row ID, probe row ID} [63:0]
+ ``NAME_count.hex``     32      the six core counters in map order, then the number
+                                of beats and of probe sides
+=====================  ======  =======================================================
 
 Row IDs are unique random values within a case, so every match is a
 distinct pair. Absent tuples carry random data, and many are marked by
@@ -89,20 +89,20 @@ rises.
 The reset pins are asserted shortly after a ``clk`` edge. The checks that
 the bench makes around each reset are given in the next table.
 
-===============================  ====================================================
- Window                           Check
-===============================  ====================================================
- ``rst_n`` low, from the next     ``s_tup_tready`` and ``m_res_tvalid`` low
+================================  ====================================================
+ Window                            Check
+================================  ====================================================
+ ``rst_n`` low, from the next      ``s_tup_tready`` and ``m_res_tvalid`` low
  cycle on
- first 4 cycles after ``rst_n``   ``s_tup_tready`` low
+ first 4 cycles after ``rst_n``    ``s_tup_tready`` low
  rises
- ``ctl_rst_n`` low, from the      ``awready``, ``wready``, ``arready``, ``bvalid``
- second ``ctl_clk`` edge on       and ``rvalid`` low
- first 2 ``ctl_clk`` edges        no AXI4-Lite handshake, ``bvalid`` and ``rvalid``
- after ``ctl_rst_n`` rises        low
- a ``tlast`` accepted             no beat accepted in the next 8 cycles, because the
-                                  barrier needs the end markers' round trip
-===============================  ====================================================
+ ``ctl_rst_n`` low, from the       ``awready``, ``wready``, ``arready``, ``bvalid``
+ second ``ctl_clk`` edge on        and ``rvalid`` low
+ first 2 ``ctl_clk`` edges         no AXI4-Lite handshake, ``bvalid`` and ``rvalid``
+ after ``ctl_rst_n`` rises         low
+ a ``tlast`` accepted              no beat accepted in the next 8 cycles, because the
+                                   barrier needs the end markers' round trip
+================================  ====================================================
 
 A master that is reset drops its valids at once, and the bench does the
 same. Matches that leave before a core reset are only checked to belong to
@@ -128,52 +128,52 @@ Every run starts with both reset pins low for 20 cycles and a watchdog of
 ``ctl_reset``). The runs are listed in the next table with the review
 finding that each covers.
 
-===========================  ===========================================================  ==============
- Plusargs                     Content and checks                                           Findings
-===========================  ===========================================================  ==============
- ``+test=workload``           9,216 builds of distinct uniform keys, 8,192 probes drawn    R5, L1
-                              from them, both tuples on every beat, ``m_res_tready``
-                              high; every match, the counters, ``probe_rate_milli``
- ``+test=latency``            one single-hit probe per lane into an idle engine;           latency limit
-                              ``single_hit_latency_cycles``
- ``+test=partitions``         ordinary partitions, sides of one tuple in either half,      R1, R7
-                              empty build and probe sides, no matches, matches in lane 2
-                              only, equal build keys, two build sides in a row, probe
-                              sides in a row, partial ``tkeep``, then short partitions to
-                              276 probe sides, each probing the keys built 256 probe
-                              sides before, which must not match after the wrap
- ``+test=hazards``            back-to-back builds into one bucket and one key word, an     R6, L2, S1, S2
-                              overflow into 81 followed by a build with home 81, bucket 5
-                              full, 6 at 11 and 7 at 3 with builds X and Y home 5 back to
-                              back (chain 5, 6, 7), a build at the end of a side that
-                              searches 40 full buckets, probed by the next side at once
- ``+test=full_lane``          3,112 builds into lane 0, spread unevenly so that chains     L3
-                              form, among builds of other lanes; ``DROPS`` is 40 and the
-                              next partition builds into lane 0 again
- ``+test=backpressure``       duplicate keys (about 3 matches a probe), random ready at    R7, R8
-                              50%, low stretches of up to 320 cycles, ready low for 60
-                              cycles after every probe side's last beat, input gaps
- ``+test=core_reset``         ``rst_n`` for 16 cycles at 5 offsets into traffic, beat      R4, S4
-                              offered in the first cycle after, AXI4-Lite traffic on
-                              ``ctl_phase`` throughout (a transfer must complete during
-                              each reset), counters after each
- ``+test=ctl_reset``          ``ctl_rst_n`` for 16 cycles at each of 8 ``clk`` cycles of   R2, R4
-                              a write and of a read, access at the first ``ctl_clk``
-                              edge after, THRESH kept, core traffic checked throughout
- ``+test=both_resets``        both pins for 16 cycles from traffic, released core first,   R2, R3
-                              control first (6 cycles apart) and together; traffic,
-                              AXI4-Lite and counters after each
- ``+test=axil``               ID, STATUS, every sensor register, unmapped addresses,       L6
-                              address bits [1:0], ``wstrb`` on STAT_CLEAR and SENSOR,
-                              writes to read-only registers, a read and a write on one
-                              edge, droop through the package (100 cycles) and through
-                              CTRL bit 0, ``DROOP_CYCLES``, no match for 450 cycles of a
-                              600-cycle alarm during a probe side, then every match
- ``+test=workload +seed=2``   the workload with a second key set                           R5
- ``+test=random``             30 random sides with partial ``tkeep``, duplicate keys,      R7, R8
-                              input gaps, random ready and droop pulses of 1 to 40
-                              cycles, whose sum ``DROOP_CYCLES`` must equal
-===========================  ===========================================================  ==============
+============================  =============================================================  ================
+ Plusargs                      Content and checks                                             Findings
+============================  =============================================================  ================
+ ``+test=workload``            9,216 builds of distinct uniform keys, 8,192 probes drawn      R5, L1
+                               from them, both tuples on every beat, ``m_res_tready``
+                               high; every match, the counters, ``probe_rate_milli``
+ ``+test=latency``             one single-hit probe per lane into an idle engine;             latency limit
+                               ``single_hit_latency_cycles``
+ ``+test=partitions``          ordinary partitions, sides of one tuple in either half,        R1, R7
+                               empty build and probe sides, no matches, matches in lane 2
+                               only, equal build keys, two build sides in a row, probe
+                               sides in a row, partial ``tkeep``, then short partitions to
+                               276 probe sides, each probing the keys built 256 probe
+                               sides before, which must not match after the wrap
+ ``+test=hazards``             back-to-back builds into one bucket and one key word, an       R6, L2, S1, S2
+                               overflow into 81 followed by a build with home 81, bucket 5
+                               full, 6 at 11 and 7 at 3 with builds X and Y home 5 back to
+                               back (chain 5, 6, 7), a build at the end of a side that
+                               searches 40 full buckets, probed by the next side at once
+ ``+test=full_lane``           3,112 builds into lane 0, spread unevenly so that chains       L3
+                               form, among builds of other lanes; ``DROPS`` is 40 and the
+                               next partition builds into lane 0 again
+ ``+test=backpressure``        duplicate keys (about 3 matches a probe), random ready at      R7, R8
+                               50%, low stretches of up to 320 cycles, ready low for 60
+                               cycles after every probe side's last beat, input gaps
+ ``+test=core_reset``          ``rst_n`` for 16 cycles at 5 offsets into traffic, beat        R4, S4
+                               offered in the first cycle after, AXI4-Lite traffic on
+                               ``ctl_phase`` throughout (a transfer must complete during
+                               each reset), counters after each
+ ``+test=ctl_reset``           ``ctl_rst_n`` for 16 cycles at each of 8 ``clk`` cycles of     R2, R4
+                               a write and of a read, access at the first ``ctl_clk``
+                               edge after, THRESH kept, core traffic checked throughout
+ ``+test=both_resets``         both pins for 16 cycles from traffic, released core first,     R2, R3
+                               control first (6 cycles apart) and together; traffic,
+                               AXI4-Lite and counters after each
+ ``+test=axil``                ID, STATUS, every sensor register, unmapped addresses,         L6
+                               address bits [1:0], ``wstrb`` on STAT_CLEAR and SENSOR,
+                               writes to read-only registers, a read and a write on one
+                               edge, droop through the package (100 cycles) and through
+                               CTRL bit 0, ``DROOP_CYCLES``, no match for 450 cycles of a
+                               600-cycle alarm during a probe side, then every match
+ ``+test=workload +seed=2``    the workload with a second key set                             R5
+ ``+test=random``              30 random sides with partial ``tkeep``, duplicate keys,        R7, R8
+                               input gaps, random ready and droop pulses of 1 to 40
+                               cycles, whose sum ``DROOP_CYCLES`` must equal
+============================  =============================================================  ================
 
 5. Build
 ========

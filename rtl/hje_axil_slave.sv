@@ -1,0 +1,122 @@
+// ------------------------------------------------------------------
+// hje_axil_slave.sv
+// AXI4-Lite slave, one write and one read at a time
+// ------------------------------------------------------------------
+
+module hje_axil_slave (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // AXI4-Lite port
+    // Address bits [1:0] and the upper data and strobe bits reach no
+    // register.
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [11:0] s_axil_awaddr,
+    input  logic        s_axil_awvalid,
+    output logic        s_axil_awready,
+    input  logic [31:0] s_axil_wdata,
+    input  logic [3:0]  s_axil_wstrb,
+    input  logic        s_axil_wvalid,
+    output logic        s_axil_wready,
+    output logic [1:0]  s_axil_bresp,
+    output logic        s_axil_bvalid,
+    input  logic        s_axil_bready,
+    input  logic [11:0] s_axil_araddr,
+    // verilator lint_on UNUSEDSIGNAL
+    input  logic        s_axil_arvalid,
+    output logic        s_axil_arready,
+    output logic [31:0] s_axil_rdata,
+    output logic [1:0]  s_axil_rresp,
+    output logic        s_axil_rvalid,
+    input  logic        s_axil_rready,
+
+    // Register access
+    output logic        write_enable,
+    output logic [9:0]  write_address,
+    output logic [15:0] write_data,
+    output logic        write_byte_enable,
+    output logic        read_enable,
+    output logic [9:0]  read_address,
+    input  logic        read_done,
+    input  logic [31:0] read_data
+);
+
+    logic       write_ready;
+    logic       write_busy;
+    logic       write_response;
+    logic       read_ready;
+    logic       read_accept;
+    logic       read_waiting;
+    logic [9:0] read_waiting_address;
+    logic       read_busy;
+    logic       read_response;
+
+    // Port outputs
+    // The control synchronizer output forces every ready and valid low at
+    // once when ctl_rst_n falls, ahead of the synchronous reset.
+    assign s_axil_awready = write_ready & rst_n;
+    assign s_axil_wready  = write_ready & rst_n;
+    assign s_axil_bvalid  = write_response & rst_n;
+    assign s_axil_bresp   = 2'b00;
+    assign s_axil_arready = read_ready & rst_n;
+    assign s_axil_rvalid  = read_response & rst_n;
+    assign s_axil_rresp   = 2'b00;
+
+    // Write access on the accept edge
+    assign write_enable      = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+    assign write_address     = s_axil_awaddr[11:2];
+    assign write_data        = s_axil_wdata[15:0];
+    assign write_byte_enable = s_axil_wstrb[0];
+
+    // Read access
+    // A read waits while a write accepted on the same or the previous edge
+    // takes effect, so it returns the value after the write. Otherwise it
+    // is served on its accept edge.
+    assign read_accept  = s_axil_arvalid & s_axil_arready;
+    assign read_enable  = (read_accept | read_waiting) & !write_enable & !write_busy;
+    assign read_address = read_waiting ? read_waiting_address : s_axil_araddr[11:2];
+
+    // Readies
+    // The ready registers follow the valids through reset, so a request
+    // presented during reset is accepted on the third edge after release.
+    // The outputs stay low until then because they are gated by rst_n.
+    always_ff @(posedge clk) begin
+        write_ready <= s_axil_awvalid & s_axil_wvalid & !write_enable & !write_busy & !write_response;
+        read_ready  <= s_axil_arvalid & !read_accept & !read_waiting & !read_busy & !read_response;
+    end
+
+    // Write channel
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_busy     <= 1'b0;
+            write_response <= 1'b0;
+        end else begin
+            write_busy     <= write_enable;
+            write_response <= write_busy | write_response & !s_axil_bready;
+        end
+    end
+
+    // Read channel
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_waiting  <= 1'b0;
+            read_busy     <= 1'b0;
+            read_response <= 1'b0;
+            s_axil_rdata  <= 32'd0;
+        end else begin
+            read_waiting  <= (read_accept | read_waiting) & !read_enable;
+            read_busy     <= (read_enable | read_busy) & !read_done;
+            read_response <= read_done | read_response & !s_axil_rready;
+            if (read_done) begin
+                s_axil_rdata <= read_data;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_accept) begin
+            read_waiting_address <= s_axil_araddr[11:2];
+        end
+    end
+
+endmodule

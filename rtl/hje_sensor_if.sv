@@ -1,0 +1,44 @@
+// ------------------------------------------------------------------
+// hje_sensor_if.sv
+// Register port driver for the voltage and temperature sensor
+// ------------------------------------------------------------------
+
+module hje_sensor_if (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // Access from the CSR block
+    input  logic        start,
+    input  logic        write,
+    input  logic [3:0]  address,
+    input  logic [15:0] data,
+    output logic        done,
+
+    // Sensor pins
+    output logic        sensor_sel,
+    output logic        sensor_we,
+    output logic [3:0]  sensor_addr,
+    output logic [15:0] sensor_wdata
+);
+
+    // The sensor takes the access on the edge after start and drives its
+    // read data 260 ps later, so the data is captured one edge after that.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sensor_sel <= 1'b0;
+            done       <= 1'b0;
+        end else begin
+            sensor_sel <= start;
+            done       <= sensor_sel & !sensor_we;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            sensor_we    <= write;
+            sensor_addr  <= address;
+            sensor_wdata <= data;
+        end
+    end
+
+endmodule
