@@ -149,9 +149,10 @@ on which the clear takes effect is lost.
 ========  ==================  ========  ====================================
 
 A counter read during traffic returns a value that the counter held in one
-of the two ``clk`` cycles before the read was accepted. The figures count tuples, matches and
-sides as seen at the ports, so after a workload ``BUILD_TUPLES`` and
-``PROBE_TUPLES`` equal the tuples sent and ``MATCHES`` the matches received.
+of the two ``clk`` cycles before the read was accepted. Tuples are counted when they leave the
+dispatch's input buffer, matches and sides when their beat leaves the
+dispatch, so once traffic has drained ``BUILD_TUPLES`` and ``PROBE_TUPLES``
+equal the tuples sent and ``MATCHES`` the matches received.
 A ``SENSOR`` write ignores ``wstrb`` and writes bits [15:0]. Bits that the
 table does not name read zero, ``STAT_CLEAR`` reads zero, and writes to
 read-only registers are ignored. ``DROOP_CYCLES`` counts exactly the

@@ -248,7 +248,11 @@ cycle.
 
 The dispatch captures each beat into a 6-entry input buffer, hashes both
 tuples in the next cycle and writes each present tuple into one of its
-lane's two queue SRAMs (64 words each). The two SRAMs of a lane are written
+lane's two queue SRAMs (64 words each). A beat leaves the buffer only when
+every lane's queue has room for two tuples, which keeps the hash out of the
+pop decision. Queue words are {row ID, key}, and the bucket and fingerprint
+are hashed again from the key between the queue's read register and the
+request register. The two SRAMs of a lane are written
 and read alternately, so two tuples of one beat for one lane are written in
 the same cycle and the lane's order is kept, tuple 0 first. Each cycle one
 request a lane is read, registered and sent, when the lane has a credit.
@@ -412,6 +416,12 @@ mapped to ASAP7, before scan and repair), so ``CONTEXTS`` is 16. The lane is
 still about 40% under the estimate of 22,000, because its logic is mostly
 the 16 contexts and the port registers and the rest is in its seven SRAMs.
 No logic is added to reach the estimate.
+
+The first synthesis of the dispatch gave about 9,000 cells against the
+estimate of 20,000, and the top's own logic about 3,700 generic cells
+against 10,000. Both hold every function of this specification; the
+estimates assumed wider queues and stations than the design needs, and no
+logic is added to reach them.
 
 The buffers are sized for one credit round trip. The longest is the
 request loop to an end lane: request register, bus station, lane input

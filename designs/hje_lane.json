@@ -1,0 +1,85 @@
+{
+  "top": "hje_lane",
+  "files": [
+    "rtl/hje_lane.sv",
+    "rtl/hje_lane_build_engine.sv",
+    "rtl/hje_lane_compare.sv",
+    "rtl/hje_lane_contexts.sv",
+    "rtl/hje_lane_request_buffer.sv",
+    "rtl/hje_lane_verify.sv",
+    "rtl/hje_clock_gate.sv",
+    "rtl/hje_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hje_tb",
+    "files": [
+      "rtl/hje_axil_slave.sv",
+      "rtl/hje_bus_station.sv",
+      "rtl/hje_clock_divider.sv",
+      "rtl/hje_clock_mux.sv",
+      "rtl/hje_counters.sv",
+      "rtl/hje_csr.sv",
+      "rtl/hje_dispatch.sv",
+      "rtl/hje_dispatch_barrier.sv",
+      "rtl/hje_dispatch_fifo.sv",
+      "rtl/hje_dispatch_hash.sv",
+      "rtl/hje_dispatch_inbuf.sv",
+      "rtl/hje_dispatch_packer.sv",
+      "rtl/hje_dispatch_queue.sv",
+      "rtl/hje_dispatch_steer.sv",
+      "rtl/hje_droop_path.sv",
+      "rtl/hje_event_counter.sv",
+      "rtl/hje_input_stage.sv",
+      "rtl/hje_output_stage.sv",
+      "rtl/hje_reset_sync.sv",
+      "rtl/hje_sensor_if.sv",
+      "rtl/hje_sram_64x64_2p.sv",
+      "rtl/hje_sync.sv",
+      "rtl/hje_top.sv",
+      "rtl/vt_sensor.sv",
+      "tb/hje_sensor_stim.sv",
+      "tb/hje_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hje_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hje_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
