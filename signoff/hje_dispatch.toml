@@ -23,6 +23,31 @@ name = "shift"
 sdc  = ["constraints/hje_dispatch_shift.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+# Every partition port is a register at both ends. The partition keeps
+# 250 ps of the period for its own side, the top the rest less the setup
+# uncertainty: 888.888 - 27 - 250 = 611.888 ps outside in func, and
+# 10000 - 27 - 250 = 9723 ps in shift.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6118]
+output_ns = [0.0, 0.6118]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.723]
+output_ns = [0.0, 9.723]
+
+# Registers of the top and of the neighbouring partition
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,251 @@
+.. ------------------------------------------------------------------
+.. floorplan.rst
+.. Partition floorplans, power grid, scan and port budgets
+.. ------------------------------------------------------------------
+
+#######################
+Partition floorplans
+#######################
+
+Each partition is a rectangle whose SRAMs stand upright in rows along
+its long edges, with their pin edges facing channels of standard cells
+and the rest of the logic in one band beside the rows. One side of the
+rectangle is set by an SRAM row, the other by the starting utilization,
+which is counted as OpenROAD counts it (cells with taps plus macros,
+over the core) on the synthesized netlist before scan. Both partitions
+route on M1 to M6 and bring their supplies out on M6. The figures below
+are those of the current netlists and follow them when the RTL changes.
+
+1. Partitions
+=============
+
+The next table lists the two hardened partitions.
+
+==================  ===================  =============  =============  ========
+ Partition           Die (um)             SRAMs          Start util.    Cells
+==================  ===================  =============  =============  ========
+ ``hje_lane``        171.808 x 132.840    7 x 256x128    53.0%          14,634
+ ``hje_dispatch``    107.720 x 83.700     12 x 64x64     50.9%          12,005
+==================  ===================  =============  =============  ========
+
+The cell counts are those of the current synthesis, SRAMs included, with
+``CONTEXTS`` at its RTL default of 16. Both fall short of the estimates
+(22,000 and 20,000), which leaves the floorplans smaller than the plan's
+first cut.
+
+The core is inset from the die by two rows (0.54 um) at the north and
+south edges and by four sites (0.216 um) at the east and west edges. The
+outer rails then keep their vias to the straps and never reach the die
+boundary, where they would become supply pins below M6.
+
+2. Lane
+=======
+
+2.1 SRAM row
+------------
+
+The seven SRAMs stand in one row along the south edge, with the bucket
+SRAM in the middle and three key SRAMs on each side. The SRAM pins lie
+on one vertical edge, on M4, with the address and control pins at the
+north end in R0 and MY. The three western key SRAMs are mirrored (MY),
+so that every pin edge faces inward and the address pins face the logic
+band north of the row. The row is listed in the next table from west to
+east.
+
+==============  ========  ===========  =================================
+ SRAM            Orient    Left (um)    Channel on the pin side
+==============  ========  ===========  =================================
+ ``u_key0``      MY        0.000        7.6 um, own
+ ``u_key1``      MY        24.624       7.6 um, own
+ ``u_key2``      MY        49.248       15.2 um, shared with the bucket
+ ``u_bucket``    R0        81.216       15.2 um, shared with key 2
+ ``u_key3``      R0        105.840      7.6 um, own
+ ``u_key4``      R0        130.464      7.6 um, own
+ ``u_key5``      R0        155.088      7.6 um, own
+==============  ========  ===========  =================================
+
+The width is the row: 7 x 16.72 um of SRAM and 7 x 7.6 um of channel
+give 170.24 um, and origins on a 0.432 um grid make it 171.808 um. The
+path from the bucket word register through the compare and the priority
+encoder to the key SRAM addresses is the critical path of the lane, and
+the encoder sits at the middle of the band. The outer key SRAMs have
+their address pins 69.2 um from the middle, within the 70 um that the
+path allows. The height then follows from 53% utilization.
+
+2.2 Pins
+--------
+
+Request pins are on the north edge and result pins on the south edge,
+both at the inner (east) end. Lanes 2 and 3 are placed mirrored (MY) at
+the top, so their inner end faces the dispatch as well. The pin groups
+are listed in the next table. Pins stand 0.192 um apart on M5.
+
+=======  ====================================================  ==============
+ Edge     Ports                                                 Place
+=======  ====================================================  ==============
+ north    ``clk``                                               middle
+ north    ``rst_n``, ``throttle``, ``scan_en``, ``scan_in``,    just east of
+          ``scan_out``                                          ``clk``
+ north    ``req_*``                                             east end
+ south    ``res_*``, ``stat_*``                                 east end
+=======  ====================================================  ==============
+
+3. Dispatch
+===========
+
+3.1 SRAM rows
+-------------
+
+The eight queue SRAMs stand along the north edge next to the tuple
+input, in four pairs, lanes 0 and 1 west of the ``tup_`` pins and lanes
+2 and 3 east of them. The two SRAMs of a pair face one shared channel of
+8 um. The four result FIFOs stand along the south edge in two pairs at
+the corners, each pair beside its lanes' ``lane_res_`` pins, and the
+packer fills the space between them. The FIFO row stands 4.32 um above
+the south edge, so that the 268 result pins above it can spread out on
+M2 and M4 under the SRAMs. Without that band, a trial global route on M2
+to M6 overflowed at both south corners. The SRAMs are found by their
+instance names (``u_queue`` and ``u_fifo``) and taken in lane and bank
+order.
+
+The width is the queue row: 8 x 8.36 um of SRAM, four shared channels
+of 8 um and an 8 um gap for the tuple input give 106.88 um, and the
+origin grid makes it 107.720 um. The height then follows from 51%
+utilization.
+
+3.2 Pins
+--------
+
+The pin groups are listed in the next table. Pins stand 0.096 um apart
+on M5, because the south edge carries 531 pins. Lane buses are split by
+slice, lanes 0 and 1 at the west end and lanes 2 and 3 at the east end.
+
+=======  ===============================================  ==========================
+ Edge     Ports                                            Place
+=======  ===============================================  ==========================
+ north    ``lane_req_*`` of lanes 0 and 1                  west end
+ north    ``tup_data``, with ``clk`` between its halves    middle
+ north    ``tup_present``, ``tup_probe``, ``tup_last``,    from 7 um east of the
+          ``tup_valid``, ``tup_credit``                    middle
+ north    ``rst_n``, ``scan_*``, ``stat_*``                up to 7 um west of the
+                                                           middle
+ north    ``lane_req_*`` of lanes 2 and 3                  east end
+ south    ``lane_res_*`` of lanes 0 and 1                  west end
+ south    ``out_valid``, ``out_last``, ``out_credit``,     ending 18 um west of the
+          ``out_keep[1:0]``, ``out_data[127:0]``           middle
+ south    ``out_data[255:128]``, ``out_keep[3:2]``         from 18 um east of the
+                                                           middle
+ south    ``lane_res_*`` of lanes 2 and 3                  east end
+=======  ===============================================  ==========================
+
+The sensor below the dispatch is 24 um wide with a 5 um halo, so the
+halo spans 17 um each side of the middle, and the ``out_`` groups keep
+1 um clear of it.
+
+The dispatch is 49.1 um lower than a lane. With both partitions' north
+edges in line and the south channel of 6 um, the band under the
+dispatch is 55.1 um tall, and the passage between the sensor halo and
+the dispatch is 15.1 um.
+
+4. Rows, keep-outs and taps
+===========================
+
+Every SRAM has a keep-out of 2 um on all sides, in which the rows are
+cut. Row pieces narrower than 3.1 um (one M5 strap pitch and a strap
+pair) are cut as well, because they could miss every strap. Taps
+(``TAPCELL_ASAP7_75t_L``) stand every 25 um in each row and at both ends
+of every row piece. The SRAM origins lie on whole rows and on the M4
+track grid, so every SRAM pin lies on a track in R0 and MY.
+
+5. Power grid
+=============
+
+The grid of each partition is listed in the next table. The SRAMs'
+supply stripes on M4 meet the M5 straps that run over them, and the M6
+straps are the partition's supply pins, which the top joins from M8.
+
+=======  ============  ============  ============  =============================
+ Layer    Direction     Width (um)    Pitch (um)    Use
+=======  ============  ============  ============  =============================
+ M1       horizontal    0.018         0.54          rails on the rows
+ M2       horizontal    0.018         0.54          rails over M1
+ M5       vertical      0.120         2.70          straps, also over the SRAMs
+ M6       horizontal    0.288         5.40          straps and supply pins
+=======  ============  ============  ============  =============================
+
+The M5 pitch is half the kit's 5.4 um, so that every row piece in an
+SRAM channel meets a strap pair.
+
+6. Scan
+=======
+
+Every flop except the synchronizer flops is swapped for the
+``SDFHx*`` flop of its own size and flavour before placement, with
+``SE`` on ``scan_en``. After global placement the flops are split into
+four strips of equal count from west to east, and each strip is chained
+from its ``scan_in`` pin by nearest neighbour, from ``QN`` to ``SI``, to
+its ``scan_out`` pin. The chains therefore invert. The next table gives
+the chain lengths.
+
+==================  ========  =================
+ Partition           Chains    Flops per chain
+==================  ========  =================
+ ``hje_lane``        4         800 to 801
+ ``hje_dispatch``    4         680 to 681
+==================  ========  =================
+
+7. Port budgets
+===============
+
+Every partition port is a register at both ends. Each partition keeps
+250 ps of the period for its own side of a port path (clock to pin, or
+pin to setup), and the top keeps the rest for the channel wire and its
+repeaters. The outside delay of every port is therefore the period less
+the setup uncertainty and the partition's share, measured from the
+mean clock arrival at the partition's registers. The budgets are listed
+in the next table.
+
+===================================  ============  ===========
+ Figure                               func          shift
+===================================  ============  ===========
+ Period                               888.888 ps    10,000 ps
+ Setup uncertainty                    27 ps         27 ps
+ Partition share, each side           250 ps        250 ps
+ Input and output delay (max)         611.9 ps      9,723 ps
+ Input and output delay (min)         0 ps          0 ps
+ Top share (channel and repeaters)    361.9 ps      9,473 ps
+===================================  ============  ===========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF.
+Cells and nets are derated by 5% early and late, and the SRAMs, which
+have a typical view only, by 10%. In ``func`` ``scan_en`` is held at 0
+and in ``shift`` at 1. The flow leaves ``scan_en`` free while it repairs
+slew and fanout, because case analysis hides the net from the repair.
+
+8. Checks
+=========
+
+``scripts/check_floorplan.py`` holds the placed partition and the
+flow's settings to the targets in the next table, and fails on any miss.
+
+======================  =====================================================
+ Check                   Rule
+======================  =====================================================
+ Starting utilization    within 0.5 points of 53% (lane) or 51% (dispatch)
+ Settings                top routing layer M6, four chains, keep-out of
+                         1 um or more
+ Macros                  count and master, R0 or MY, fixed, inside the die,
+                         on the M4 track grid, apart, both supplies joined
+ Arrangement             lane: one row on the south edge, bucket SRAM in the
+                         middle, address pins within 72 um of the middle;
+                         dispatch: queues in the north half, FIFOs in the
+                         south half
+ Keep-outs               no cell within the keep-out of a macro
+ Pin sides and layers    as in sections 2.2 and 3.2, no pin above M6
+ Supply pins             on M6 only
+ Scan chains             four chains from ``scan_in`` to ``scan_out``,
+                         every scan flop on one, lengths within one flop,
+                         every ``SE`` on ``scan_en``
+ Synchronizers           no synchronizer flop feeds a chain
+ Placement               every instance placed
+======================  =====================================================

@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# hje_dispatch.tcl
+# Flow settings of the dispatch partition
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+set synth_clock_ps           888.888
+set synth_abc_load_ff        3.9
+set synth_cell_target        20000
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+# The width follows the queue row and the height the utilization
+set floorplan_utilization    0.51
+set floorplan_width          row
+set floorplan_height         {}
+set route_top_layer          M6
+
+# SRAM classes by instance name, each taken in name order (lane, bank)
+set macro_master             fakeregfile_64x64
+set macro_class(queue)       *u_queue*
+set macro_class(fifo)        *u_fifo*
+
+# Channel unit and keep-out around each SRAM, in um
+set macro_channel            4.0
+set macro_halo               2.0
+
+# Row pieces narrower than one M5 strap pitch and a strap pair could
+# miss the grid, so they are cut
+set row_min_width            3.1
+
+# Queue pairs along the north edge, lanes 0 and 1 west and 2 and 3
+# east of the tuple input, which enters through a gap of two channels.
+# Result FIFOs along the south edge, each pair beside its lanes' result
+# pins. The two SRAMs of a pair face one shared channel. Each row is an
+# edge, its slots and an optional inset from the edge in um. A slot is
+# class, orientation and channels before it, where * takes the spare
+# width. The FIFO row stands 4.32 um off the edge, because the result
+# pins above it need horizontal tracks on M2 and M4 to spread out.
+set macro_rows {
+    {north {
+        {queue MY 0} {queue R0 2} {queue MY 0} {queue R0 2}
+        {queue MY 2} {queue R0 2} {queue MY 0} {queue R0 2}
+    }}
+    {south {
+        {fifo  MY 0} {fifo  R0 2}
+        {fifo  MY *} {fifo  R0 2}
+    } 4.32}
+}
+
+# Pin groups: edge, position along it (0 west or south, 1 east or
+# north, with an offset in um), alignment and port patterns in order.
+# A pattern@k keeps the lane slices k of a packed bus. The out_ groups
+# stand clear of the sensor halo, 17 um each side of the middle.
+set pin_pitch                0.096
+set pin_groups {
+    {north 0.0     start  {lane_req_*@0,1}}
+    {north 1.0     end    {lane_req_*@2,3}}
+    {north 0.5     center {tup_data*@0,1 clk tup_data*@2,3}}
+    {north 0.5+7.0 start  {tup_present* tup_probe tup_last tup_valid tup_credit}}
+    {north 0.5-7.0 end    {rst_n scan_en scan_in* scan_out* stat_*}}
+    {south 0.0     start  {lane_res_*@0,1}}
+    {south 1.0     end    {lane_res_*@2,3}}
+    {south 0.5-18.0 end   {out_valid out_last out_credit out_keep*@0,1 out_data*@0,1}}
+    {south 0.5+18.0 start {out_data*@2,3 out_keep*@2,3}}
+}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+# M5 straps at half the kit pitch, so that every row segment in an
+# SRAM channel meets one
+set pdn_m5_width             0.120
+set pdn_m5_pitch             2.700
+set pdn_m6_width             0.288
+set pdn_m6_pitch             5.400
+
+# ==================================================================
+# Scan
+# ==================================================================
+set scan_chains              4
+
+# ==================================================================
+# Placement
+# ==================================================================
+set place_density            0.62
+set place_padding            1
+set place_repair_timing      1
+set place_setup_margin       0.0

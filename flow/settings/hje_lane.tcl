@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# hje_lane.tcl
+# Flow settings of the lane partition
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+set synth_clock_ps           888.888
+set synth_abc_load_ff        3.9
+set synth_cell_target        22000
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+# The width follows the SRAM row and the height the utilization
+set floorplan_utilization    0.53
+set floorplan_width          row
+set floorplan_height         {}
+set route_top_layer          M6
+
+# SRAM classes by instance name, each taken in name order
+set macro_master             fakeram_256x128
+set macro_class(bucket)      *bucket*
+set macro_class(key)         *key*
+
+# Channel unit and keep-out around each SRAM, in um
+set macro_channel            7.6
+set macro_halo               2.0
+
+# Row pieces narrower than one M5 strap pitch and a strap pair could
+# miss the grid, so they are cut
+set row_min_width            3.1
+
+# One row along the south edge, bucket SRAM in the middle and three key
+# SRAMs each side. Every pin edge faces a channel of its own, and the
+# bucket shares the middle channel with the key SRAM west of it.
+# Each row is an edge and its slots, and each slot is class,
+# orientation and channels before it.
+set macro_rows {
+    {south {
+        {key    MY 0} {key    MY 1} {key    MY 1}
+        {bucket R0 2}
+        {key    R0 1} {key    R0 1} {key    R0 1}
+    }}
+}
+
+# Pin groups: edge, position along it (0 west or south, 1 east or
+# north), alignment at that position, and port patterns in order.
+# The inner end is east, lanes 2 and 3 are mirrored at the top.
+set pin_pitch                0.192
+set pin_groups {
+    {north 0.50 center {clk}}
+    {north 0.54 start  {rst_n throttle scan_en scan_in* scan_out*}}
+    {north 0.98 end    {req_valid req_op* req_bucket* req_fp* req_key* req_row* req_credit}}
+    {south 0.98 end    {res_valid res_end res_credit res_probe_row* res_build_row* stat_*}}
+}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+# M5 straps at half the kit pitch, so that every row segment in an
+# SRAM channel meets one
+set pdn_m5_width             0.120
+set pdn_m5_pitch             2.700
+set pdn_m6_width             0.288
+set pdn_m6_pitch             5.400
+
+# ==================================================================
+# Scan
+# ==================================================================
+set scan_chains              4
+
+# ==================================================================
+# Placement
+# ==================================================================
+set place_density            0.62
+set place_padding            1
+set place_repair_timing      1
+set place_setup_margin       0.0
