@@ -22,7 +22,7 @@ OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    = $(TIMED) openroad -no_splash -threads $(THREADS) -python -exit
 YOSYS    = $(TIMED) yosys -q
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail place \
+.PHONY: ci ci_function synth floorplan pdn scan_swap place_global scan_stitch place_detail place \
         check ci clean FORCE
 
 # ==================================================================
@@ -128,11 +128,15 @@ check: $(BUILD_DIR)/place_detail.odb
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
-	$(MAKE) -j2 ci_hje_lane ci_hje_dispatch
+	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
+
+# Lock, design, bench and mutants of the top, whose bench tests every level
+ci_function:
+	signoff run signoff/hje_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
 	$(MAKE) check LEVEL=$* THREADS=4
-	signoff run signoff/$*.toml --early build/$*/place_detail.odb
+	signoff run signoff/$*.toml --early build/$*/place_detail.odb -j 4 --out build/ci/$*_early
 
 clean:
 	rm -rf $(BUILD_DIR)
