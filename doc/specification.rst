@@ -369,7 +369,8 @@ first rising edge of ``ctl_clk``.
 After ``rst_n`` rises, ``s_tup_tready`` may rise after 4 ``clk`` cycles; the
 lanes then spend 256 cycles on the clear, during which requests wait in
 their buffers. After ``ctl_rst_n`` rises the AXI4-Lite slave accepts a
-transfer from the third ``ctl_clk`` edge on. When both are released the
+transfer from the third ``ctl_clk`` edge on, and a request held on the port
+through the reset is accepted on exactly that edge. When both are released the
 control domain finishes its reset on the first ``ctl_clk`` edges after the
 divider restarts, whichever pin rises first.
 
@@ -379,7 +380,8 @@ divider restarts, whichever pin rises first.
 The timing modes are listed in the next table. A static input ``test_mode``
 selects ``clk`` for the control domain through ``hje_clock_mux``, so every
 chain shifts at 100 MHz. Stuck-at capture runs at the shift clock with
-``scan_en`` low and ``test_mode`` high.
+``scan_en`` low and ``test_mode`` high. With ``test_mode`` high the whole control domain,
+the AXI4-Lite slave included, runs on ``clk``.
 
 =========  ============  ==========================  ================================
  Mode       ``clk``       Control domain              Case analysis

@@ -24,13 +24,17 @@ order with the chain walk and the forward search, drops a build when the
 lane has no free slot, and gives every match of every probe by walking the
 whole chain. The table is emptied at the end of every probe side, which is
 what the generation step does. The model also counts the six core counters
-of the interface document, section 2, and the bucket reads of each lane.
+of the interface document, section 2, the bucket reads of each lane and, for
+each beat, the bucket accesses of its longest build (reads, the target write
+and any link write).
 
 ``python3 model/hje_model.py`` runs the model's own test: 40 random traffic
 mixes are compared with a brute-force join, the chain case of bucket 5, 6
-and 7 is built and probed, and a lane filled past 3,072 entries must drop
-exactly the excess. A copy of the model that stops its probes after one hop
-fails this test.
+and 7 is built and probed, a build home 20 must search past bucket 21, which
+is full and linked to 30, one bucket at a time (11 reads), and a lane filled
+past 3,072 entries must drop exactly the excess. A copy of the model that
+stops its probes after one hop fails this test, and so does one whose search
+follows the link of a full bucket.
 
 2. Test cases
 =============
@@ -45,8 +49,8 @@ drops. The formats are given in the next table.
 =====================  ======  =======================================================
  ``NAME_beats.hex``     160     idle cycles before the beat [159:152], flags
                                 [151:144] (0 ``tuser``, 1 ``tlast``, 2 wait for every
-                                result first, 7 end of list), ``tkeep`` [143:128],
-                                ``tdata`` [127:0]
+                                result first, 3 hold-off check, 7 end of list),
+                                ``tkeep`` [143:128], ``tdata`` [127:0]
  ``NAME_expect.hex``    80      tag [79:72] (01 match, 02 end of probe side with the
                                 match count, FF end of list), lane [71:64],
                                 {build row ID, probe row ID} [63:0]
@@ -54,7 +58,9 @@ drops. The formats are given in the next table.
                                 of beats and of probe sides
 =====================  ======  =======================================================
 
-Row IDs are unique random values within a case, so every match is a
+A beat with the hold-off flag is offered at once, and its idle field holds
+instead the bucket accesses of the longest build in the ``tlast`` beat before
+it. Row IDs are unique random values within a case, so every match is a
 distinct pair. Absent tuples carry random data, and many are marked by
 partial ``tkeep`` patterns (for example 0x7F or 0x01 in their half).
 
@@ -75,6 +81,12 @@ reordered across ``tlast`` is caught. Each beat is also checked for whole
 slots in ``tkeep``, filled slots contiguous from slot 0, zero in empty
 slots, lanes rising from slot 0, no empty beat without ``tlast``, and a
 beat that is held while ``m_res_tready`` is low must not change.
+
+A hold-off beat must come more than its stated number of cycles after the
+``tlast`` beat before it. The build in that beat makes one bucket access a
+cycle on the single bucket port, and the barrier opens only after its last
+write (the specification, sections 1.4 and 1.6). A build that skips part of
+its search therefore lets the next side in too early.
 
 At the end of each case the six counters are read over AXI4-Lite and
 compared with the model. The AXI4-Lite master changes its inputs only just
@@ -100,16 +112,31 @@ the bench makes around each reset are given in the next table.
  second ``ctl_clk`` edge on        and ``rvalid`` low
  first 2 ``ctl_clk`` edges         no AXI4-Lite handshake, ``bvalid`` and ``rvalid``
  after ``ctl_rst_n`` rises         low
+ read or write held from two       taken on exactly the third ``ctl_clk`` edge after
+ ``ctl_clk`` edges before          ``ctl_rst_n`` rises
+ ``ctl_rst_n`` rises
  a ``tlast`` accepted              no beat accepted in the next 8 cycles, because the
                                    barrier needs the end markers' round trip
 ================================  ====================================================
 
 A master that is reset drops its valids at once, and the bench does the
-same. Matches that leave before a core reset are only checked to belong to
+same. A master on a reset of its own can instead hold a request through the
+slave's reset, which the ``ctl_reset`` run does after every other reset. Matches that leave before a core reset are only checked to belong to
 the interrupted case. Traffic after the reset is checked in full against a
 fresh model, and the counters must hold only that traffic.
 
-3.3 Figures
+3.3 Test mode
+-------------
+
+At the end of the ``axil`` run both pins are taken low, ``test_mode`` is set,
+and both pins are released. The control domain then runs on ``clk``, so the
+AXI4-Lite master steps on every ``clk`` edge and the reset checks count every
+``clk`` edge as a control edge. ``ctl_phase`` is not checked there. A read of
+ID, a write and a read of THRESH and a read of VT_ID must finish within 200
+cycles. A slave still clocked by ``ctl_clk`` sees only every second request
+edge and loses the handshake.
+
+3.4 Figures
 -----------
 
 The workload run prints ``FIGURE probe_rate_milli N``, where N is
@@ -146,7 +173,12 @@ finding that each covers.
                                overflow into 81 followed by a build with home 81, bucket 5
                                full, 6 at 11 and 7 at 3 with builds X and Y home 5 back to
                                back (chain 5, 6, 7), a build at the end of a side that
-                               searches 40 full buckets, probed by the next side at once
+                               searches 40 full buckets, probed by the next side at once;
+                               in every lane a build home 100 that searches past 101,
+                               full and linked to 142, with the hold-off check (45
+                               accesses), and 24 probes of a key held 12 times in bucket
+                               200 and twice in 207, which keep all 16 contexts busy and
+                               then hop six buckets together
  ``+test=full_lane``           3,112 builds into lane 0, spread unevenly so that chains       L3
                                form, among builds of other lanes; ``DROPS`` is 40 and the
                                next partition builds into lane 0 again
@@ -159,7 +191,9 @@ finding that each covers.
                                each reset), counters after each
  ``+test=ctl_reset``           ``ctl_rst_n`` for 16 cycles at each of 8 ``clk`` cycles of     R2, R4
                                a write and of a read, access at the first ``ctl_clk``
-                               edge after, THRESH kept, core traffic checked throughout
+                               edge after, or a read or write held through the reset and
+                               taken on the third edge, THRESH kept, core traffic checked
+                               throughout
  ``+test=both_resets``         both pins for 16 cycles from traffic, released core first,     R2, R3
                                control first (6 cycles apart) and together; traffic,
                                AXI4-Lite and counters after each
@@ -168,7 +202,8 @@ finding that each covers.
                                writes to read-only registers, a read and a write on one
                                edge, droop through the package (100 cycles) and through
                                CTRL bit 0, ``DROOP_CYCLES``, no match for 450 cycles of a
-                               600-cycle alarm during a probe side, then every match
+                               600-cycle alarm during a probe side, then every match;
+                               AXI4-Lite in test mode
  ``+test=workload +seed=2``    the workload with a second key set                             R5
  ``+test=random``              30 random sides with partial ``tkeep``, duplicate keys,        R7, R8
                                input gaps, random ready and droop pulses of 1 to 40
@@ -199,3 +234,31 @@ and the lane of each is checked only as far as the interface document
 fixes it. Reads of ``STAT_CLEAR`` are not checked because the map gives no
 value for them. The bit fields of STATUS above bit 1 and of SENSOR above
 bit 15 are expected to read zero.
+
+7. Mutation check
+=================
+
+The sign-off mutation check draws mutants from the RTL and repeats the runs
+for each. Its result with the present bench is given in the next table.
+
+===============  =======  ========  ==========  ============
+ Draw             Drawn    Caught    Required    Proved
+                                                 equivalent
+===============  =======  ========  ==========  ============
+ all modules      30       29        26          1
+ control logic    20       20        14          0
+===============  =======  ========  ==========  ============
+
+The mutant that survives is listed in the next table with the reason that
+no check at the ports can catch it.
+
+========  ====================================  =============================================
+ Mutant    Change                                Reason
+========  ====================================  =============================================
+ 14        bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
+           2 set while the register holds        match, so the change shows only while
+                                                 ``res_valid`` is low or with an end marker.
+                                                 The dispatch takes build row IDs only from
+                                                 valid matches, so no port of ``hje_top``
+                                                 differs.
+========  ====================================  =============================================

@@ -59,9 +59,9 @@ class Lane:
         self.reset()
 
     def build(self, key, row, bucket, fingerprint):
-        """Returns (dropped, bucket reads)."""
+        """Returns (dropped, bucket reads, bucket writes)."""
         if self.free == 0:
-            return True, 0
+            return True, 0, 0
 
         # chain walk
         current = bucket
@@ -70,8 +70,9 @@ class Lane:
             current = self.next[current]
             reads += 1
 
-        # search past the chain end
+        # search past the chain end, one bucket at a time whatever its link
         target = current
+        writes = 1
         if self.count[current] == SLOTS:
             target = (current + 1) % BUCKETS
             reads += 1
@@ -80,13 +81,14 @@ class Lane:
                 reads += 1
             self.linked[current] = True
             self.next[current] = target
+            writes += 1
 
         slot = self.count[target]
         self.fingerprints[target][slot] = fingerprint
         self.entries[target][slot] = (key, row)
         self.count[target] = slot + 1
         self.free -= 1
-        return False, reads
+        return False, reads, writes
 
     def probe(self, key, bucket, fingerprint):
         """Returns (build rows matched, chain hops, false hits)."""
@@ -117,7 +119,7 @@ class Lane:
 class Beat:
     """One s_tup_ beat. tuples holds (key, row) or None for each half."""
 
-    def __init__(self, tuples, probe=False, last=False, keep=None, idle=0, drain=False):
+    def __init__(self, tuples, probe=False, last=False, keep=None, idle=0, drain=False, hold_off=False):
         self.tuples = list(tuples)
         self.probe = probe
         self.last = last
@@ -129,6 +131,7 @@ class Beat:
         self.keep = keep
         self.idle = idle
         self.drain = drain
+        self.hold_off = hold_off
 
     def present(self, half):
         return ((self.keep >> (8 * half)) & 0xFF) == 0xFF
@@ -146,6 +149,7 @@ class Engine:
         self.side_matches = []
         self.sides = []
         self.bucket_reads = [0] * LANES
+        self.longest_build = []
 
     def core_reset(self):
         for lane in self.lanes:
@@ -160,6 +164,7 @@ class Engine:
             self.side_probe = beat.probe
             self.side_matches = []
 
+        longest = 0
         for key, row in beat.present_tuples():
             lane_index, bucket, fingerprint = split_hash(key)
             lane = self.lanes[lane_index]
@@ -172,10 +177,12 @@ class Engine:
                     self.side_matches.append((row, build_row, lane_index))
             else:
                 self.counters["BUILD_TUPLES"] += 1
-                dropped, reads = lane.build(key, row, bucket, fingerprint)
+                dropped, reads, writes = lane.build(key, row, bucket, fingerprint)
                 self.bucket_reads[lane_index] += reads
+                longest = max(longest, reads + writes)
                 if dropped:
                     self.counters["DROPS"] += 1
+        self.longest_build.append(longest)
 
         if beat.last:
             self.side_open = False
@@ -268,11 +275,26 @@ def self_test(seed=7):
         print("hje_model self test: chain 5, 6, 7 not formed")
         return False
 
+    # search past a full linked bucket: 22 to 29 full, 21 full and linked to
+    # 30, 20 full, then a build home 20 that reads 20 to 30 one by one
+    lane = Lane()
+    for bucket in range(22, 30):
+        for _ in range(12):
+            lane.build(bucket, bucket, bucket, 0)
+    for _ in range(13):
+        lane.build(21, 21, 21, 0)
+    for _ in range(12):
+        lane.build(20, 20, 20, 0)
+    _, reads, writes = lane.build(99, 99, 20, 7)
+    if lane.next[21] != 30 or lane.next[20] != 30 or reads != 11 or writes != 2:
+        print("hje_model self test: search past the linked bucket 21 went wrong")
+        return False
+
     # full lane drops
     lane = Lane()
     drops = 0
     for index in range(SLOTS_PER_LANE + 5):
-        dropped, _ = lane.build(index, index, index % BUCKETS, 0)
+        dropped, _, _ = lane.build(index, index, index % BUCKETS, 0)
         drops += dropped
     if drops != 5:
         print(f"hje_model self test: {drops} drops on a full lane, expected 5")

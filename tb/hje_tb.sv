@@ -143,6 +143,7 @@ module hje_tb;
     int unsigned side_accept_cycle [int];
     bit          tlast_seen;
     int unsigned tlast_cycle;
+    int unsigned accept_cycle;
     int          barrier_violations;
 
     // result ready
@@ -183,6 +184,7 @@ module hje_tb;
     bit          phase_check_on;
     bit          prev_phase;
     bit          axil_abort;
+    bit          test_mode_done;
     int unsigned axil_write_cycle;
     int          axil_transfers;
 
@@ -286,6 +288,13 @@ module hje_tb;
                                cycle - tlast_cycle));
             end
         end
+        // A hold-off beat waits at least for every bucket access of the
+        // longest build in the tlast beat before it, one access a cycle
+        if (beat_mem[drv_ptr][147] && cycle - accept_cycle <= int'(beat_mem[drv_ptr][159:152])) begin
+            fail($sformatf("beat accepted %0d cycles after the build side's tlast, whose longest build needs %0d bucket accesses",
+                           cycle - accept_cycle, beat_mem[drv_ptr][159:152]));
+        end
+        accept_cycle = cycle;
         tlast_seen = 1'b0;
         if (!drv_side_open) begin
             drv_side_open  = 1'b1;
@@ -327,7 +336,7 @@ module hje_tb;
             return;
         end
         if (!drv_idle_loaded) begin
-            drv_idle_left   = int'(beat[159:152]);
+            drv_idle_left   = beat[147] ? 0 : int'(beat[159:152]);
             drv_idle_loaded = 1'b1;
         end
         if (drv_idle_left > 0) begin
@@ -520,7 +529,7 @@ module hje_tb;
             end
         end
 
-        if (ctl_phase === 1'b1) begin
+        if (control_edge()) begin
             if (!ctl_rst_n) begin
                 ctl_edges_since_fall++;
                 if (ctl_edges_since_fall >= 2 && cycle > 4) begin
@@ -625,8 +634,13 @@ module hje_tb;
     // AXI4-Lite master, stepped by ctl_phase
     // ==============================================================
 
+    // In test mode the control domain runs on clk, so every edge counts
+    function automatic bit control_edge();
+        return test_mode || ctl_phase === 1'b1;
+    endfunction
+
     task automatic ctl_sample();
-        do @(negedge clk); while (ctl_phase !== 1'b1);
+        do @(negedge clk); while (!control_edge());
     endtask
 
     task automatic ctl_edge();
@@ -941,22 +955,101 @@ module hje_tb;
                 if (written) thresh_value = value;
             end
             ticks(16);
-            ctl_reset_release();
 
-            // access in the first cycle allowed
-            axil_read(ADDR_THRESH, data, ok);
-            if (!ok) fail("read after control reset did not complete");
-            else if (data !== thresh_value && data !== thresh_other) begin
+            // access raised in reset, or in the first cycle allowed
+            case (offset % 4)
+                1: offer_through_reset(1'b0, 32'h0, data, ok);
+                3: begin
+                    value = 32'h0380 + 32'(offset);
+                    offer_through_reset(1'b1, value, data, ok);
+                    if (ok) data = value;
+                end
+                default: begin
+                    ctl_reset_release();
+                    axil_read(ADDR_THRESH, data, ok);
+                end
+            endcase
+            if (!ok) fail("access after control reset did not complete");
+            else if (offset % 4 != 3 && data !== thresh_value && data !== thresh_other) begin
                 fail($sformatf("THRESH reads %08h after control reset, expected %08h", data, thresh_value));
             end
             thresh_value = data;
             thresh_other = data;
+            expect_register(ADDR_THRESH, thresh_value, "THRESH after control reset");
             expect_register(ADDR_ID, ID_VALUE, "ID after control reset");
         end
         wait_case_done();
         add_case_counts();
         ticks(30);
         check_counters("after control resets");
+    endtask
+
+    // A master on a reset of its own can hold a request through ctl_rst_n,
+    // and the slave must take it on exactly the third ctl_clk edge after
+    // release. The request is raised two edges before release.
+    task automatic offer_through_reset(input bit write, input logic [31:0] value,
+                                       output logic [31:0] data, output bit ok);
+        int    edge_count;
+        bit    taken;
+        string kind;
+        ok   = 1'b0;
+        data = 'x;
+        if (write) kind = "write";
+        else kind = "read";
+        ctl_sample();
+        ctl_edge();
+        if (write) begin
+            s_axil_awaddr  = ADDR_THRESH;
+            s_axil_wdata   = value;
+            s_axil_wstrb   = 4'hF;
+            s_axil_awvalid = 1'b1;
+            s_axil_wvalid  = 1'b1;
+            s_axil_bready  = 1'b1;
+        end else begin
+            s_axil_araddr  = ADDR_THRESH;
+            s_axil_arvalid = 1'b1;
+            s_axil_rready  = 1'b1;
+        end
+        ctl_sample();
+        ctl_edge();
+        ctl_reset_release();
+
+        // request
+        edge_count = 0;
+        taken      = 1'b0;
+        while (!taken && edge_count < 8) begin
+            ctl_sample();
+            edge_count++;
+            if (write) taken = s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
+            else taken = s_axil_arready === 1'b1;
+            ctl_edge();
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        s_axil_arvalid = 1'b0;
+        if (!taken) begin
+            fail($sformatf("%s held through control reset never taken", kind));
+            axil_inputs_idle();
+            return;
+        end
+        if (edge_count != 3) begin
+            fail($sformatf("%s held through control reset taken on ctl_clk edge %0d after release, expected 3",
+                           kind, edge_count));
+        end
+
+        // response
+        repeat (8) begin
+            ctl_sample();
+            if (write ? s_axil_bvalid === 1'b1 : s_axil_rvalid === 1'b1) begin
+                data = s_axil_rdata;
+                ok   = 1'b1;
+                ctl_edge();
+                break;
+            end
+            ctl_edge();
+        end
+        axil_inputs_idle();
+        if (ok) axil_transfers++;
     endtask
 
     // Both resets from mid-traffic, released in each order
@@ -1119,6 +1212,29 @@ module hje_tb;
         ticks(30);
         check_counters("after droop traffic");
         expect_register(ADDR_DROOP_CYCLES, 32'd600, "DROOP_CYCLES after droop traffic");
+
+        // test mode, set while both pins are low; the master now steps on
+        // every clk edge and a slave still on ctl_clk would drop its requests
+        both_reset_assert();
+        ticks(4);
+        test_mode = 1'b1;
+        ticks(12);
+        core_reset_release();
+        ctl_reset_release();
+        fork
+            begin
+                ticks(200);
+                if (!test_mode_done) begin
+                    fail("AXI4-Lite transfers in test mode did not finish in 200 cycles");
+                    axil_abort = 1'b1;
+                end
+            end
+        join_none
+        expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+        write_register(ADDR_THRESH, 32'h0207);
+        expect_register(ADDR_THRESH, 32'h0207, "THRESH in test mode");
+        expect_register(ADDR_SENSOR, VT_ID_VALUE, "VT_ID in test mode");
+        test_mode_done = 1'b1;
     endtask
 
     task automatic same_edge_check(input logic [31:0] value);
@@ -1228,6 +1344,7 @@ module hje_tb;
         empty_last_beats  = 0;
         phase_check_on    = 1'b0;
         axil_abort        = 1'b1;
+        test_mode_done    = 1'b0;
         axil_transfers    = 0;
         core_fall_cycle   = 2;
         core_rise_cycle   = '1;

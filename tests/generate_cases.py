@@ -20,7 +20,8 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 # ------------------------------------------------------------------
 # Beat word, 160 bits:
 #   [159:152] idle cycles before the beat is offered
-#   [151:144] flags: 0 tuser, 1 tlast, 2 wait for every result first, 7 end of list
+#   [151:144] flags: 0 tuser, 1 tlast, 2 wait for every result first,
+#             3 hold-off check, 7 end of list
 #   [143:128] tkeep
 #   [127:0]   tdata
 # Expect word, 80 bits:
@@ -32,6 +33,7 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 FLAG_PROBE = 0x01
 FLAG_LAST  = 0x02
 FLAG_DRAIN = 0x04
+FLAG_HOLD  = 0x08
 FLAG_END   = 0x80
 
 TAG_MATCH    = 0x01
@@ -54,9 +56,18 @@ def write_case(name, beats, noise):
             raise ValueError(f"{name}: model differs from the brute-force join")
 
     lines = []
-    for beat in beats:
+    for index, beat in enumerate(beats):
         flags = (FLAG_PROBE if beat.probe else 0) | (FLAG_LAST if beat.last else 0)
         flags |= FLAG_DRAIN if beat.drain else 0
+        idle = beat.idle
+
+        # A hold-off beat is offered at once, and its idle field carries the
+        # bucket accesses of the longest build in the tlast beat before it.
+        if beat.hold_off:
+            idle = engine.longest_build[index - 1]
+            if beat.idle or not beats[index - 1].last or not 0 < idle < 256:
+                raise ValueError(f"{name}: hold-off beat {index} has no build side before it")
+            flags |= FLAG_HOLD
         data = 0
         for half in range(2):
             item = beat.tuples[half]
@@ -66,7 +77,7 @@ def write_case(name, beats, noise):
                 key, row = item
                 word = (row << 32) | key
             data |= word << (64 * half)
-        lines.append(f"{beat.idle:02x}{flags:02x}{beat.keep:04x}{data:032x}")
+        lines.append(f"{idle:02x}{flags:02x}{beat.keep:04x}{data:032x}")
     lines.append(f"00{FLAG_END:02x}{0:036x}")
     with open(os.path.join(CASE_DIR, f"{name}_beats.hex"), "w") as handle:
         handle.write(header(f"{name}_beats.hex") + "\n".join(lines) + "\n")
@@ -375,6 +386,49 @@ def case_hazards():
 
     beats += side(make_rows(rows, filler + [long_key]), probe=False)
     probes = [long_key] + filler[:40]
+    beats += side(make_rows(rows, probes), probe=True)
+
+    # every lane: 102 to 141 full, 101 full and linked to 142, 100 full; then
+    # one side per lane with a build home 100 that must read 101 to 142 one by
+    # one rather than follow the link of 101
+    filler = []
+    for lane in range(model.LANES):
+        for bucket in range(102, 142):
+            filler += [pool.take(lane, bucket) for _ in range(12)]
+    generator.shuffle(filler)
+    linked = [pool.take(lane, 101) for lane in range(model.LANES) for _ in range(13)]
+    generator.shuffle(linked)
+    full = [pool.take(lane, 100) for lane in range(model.LANES) for _ in range(12)]
+    generator.shuffle(full)
+    beats += side(make_rows(rows, filler + linked + full), probe=False)
+    searchers = [pool.take(lane, 100) for lane in range(model.LANES)]
+    for lane, key in enumerate(searchers):
+        search = side(make_rows(rows, [key]), probe=False, packing="half1" if lane % 2 else "half0")
+        search[0].hold_off = lane > 0
+        beats += search
+    probes = searchers + linked + full + filler[:60]
+    generator.shuffle(probes)
+    probe_side = side(make_rows(rows, probes), probe=True)
+    probe_side[0].hold_off = True
+    beats += probe_side
+
+    # every lane: key A 12 times in bucket 200, 72 other keys home 200 in 201
+    # to 206, A twice more in 207; 24 probes of A each, which fill every
+    # context with enumeration and then hop six buckets together
+    chains = []
+    probes = []
+    for lane in range(model.LANES):
+        repeated = pool.take(lane, 200)
+        others = []
+        while len(others) < 72:
+            key = pool.take(lane, 200)
+            if model.split_hash(key)[2] != model.split_hash(repeated)[2]:
+                others.append(key)
+        chains.append([repeated] * 12 + others + [repeated] * 2)
+        probes += [repeated] * 24
+    generator.shuffle(probes)
+    builds = [key for group in zip(*chains) for key in group]
+    beats += side(make_rows(rows, builds), probe=False)
     beats += side(make_rows(rows, probes), probe=True)
     return beats
 
