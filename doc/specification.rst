@@ -431,5 +431,21 @@ register, buffer read, credit register, bus station and credit counter,
 seven cycles against eight entries. The result FIFO holds 64 matches, which
 covers the 13-cycle loop through the packer. The dispatch's 6-entry input
 buffer covers the 5-cycle loop from the top input register with one entry to
-spare, and the top output
-stage's 3 beats the loop from the packer.
+spare, and the top output stage's 3 beats the loop from the packer.
+
+Every partition port is captured straight into a register or driven
+straight from one, with one exception: ``tup_valid`` also steers the input
+buffer's write pointer and entry clock gates through a few gates, while the
+beat itself is captured straight into the buffer entry.
+
+5. Floorplan and power
+======================
+
+The die is one row of partitions, lane 0, lane 1, dispatch, lane 2 and lane
+3 from west to east, with lanes 2 and 3 mirrored so that every lane's inner
+end faces the dispatch. The top level owns the channels around them, none
+wider than 12 um, and the sensor band under the dispatch. Each lane stands
+its seven SRAMs in one row along its south edge, the dispatch its queue
+SRAMs along the north edge and its result FIFOs along the south edge. The
+partition floorplans, the top outline, the power grids and their
+derivations are given in the floorplan document.

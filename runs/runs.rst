@@ -1,0 +1,23 @@
+.. ------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ------------------------------------------------------------------
+
+####################
+Hokitika-HJE runs
+####################
+
+Every run that decided something is listed in the next table, with the
+commit that holds its inputs. Slack is at SS in ``func``; hold before the
+clock tree is with ideal clocks and means little. Areas are the placed
+design area, SRAMs included. Each run has a short record beside this file.
+
+=====  =========  ==================  ================  ==========  =====  ============  ===========  =====  ============
+ Run    Commit     Level               Stage reached     WNS (ps)    TNS    Hold (ps)     Overflow     DRC    Area (um2)
+=====  =========  ==================  ================  ==========  =====  ============  ===========  =====  ============
+ 01     fdfe38e    all                 synthesis         --          --     --            --           --     --
+ 02     716ce18    all (bench)         RTL simulation    --          --     --            --           --     --
+ 03     701fa3b    ``hje_lane``        detail place      +10.5       0      -9.8 ideal    0 (trial)    --     12,248
+ 03     701fa3b    ``hje_dispatch``    detail place      +22.2       0      -7.7 ideal    0 (trial)    --     4,765
+ 04     48ff549    all (bench)         mutants           --          --     --            --           --     --
+=====  =========  ==================  ================  ==========  =====  ============  ===========  =====  ============
