@@ -262,3 +262,30 @@ no check at the ports can catch it.
                                                  valid matches, so no port of ``hje_top``
                                                  differs.
 ========  ====================================  =============================================
+
+8. Own RTL checks
+=================
+
+Two checks need what the sign-off bench may not do: a four-state simulator,
+or a look inside the design. They share one small bench,
+``tests/sim/hje_checks_tb.sv``, which Icarus builds with the kit's cell
+models, the project's write-through model of the 256x128 SRAM and the
+sensor model, and ``make rtl_checks`` runs both. The next table lists them.
+
+================  ===========================================================  ========================
+ Check             What it does                                                 Seen to fail
+================  ===========================================================  ========================
+ ``four_state``    Powers up with both resets, then applies the core reset      credits of the input
+                   alone, the control reset alone and both together; from 24    stage left unreset
+                   cycles after the first release, every control output
+                   (``ctl_phase``, ``s_tup_tready``, ``m_res_tvalid``, the
+                   AXI4-Lite readies and valids, ``scan_out``) must be known
+                   on every falling ``clk`` edge.
+ ``droop``         Raises the sensor's alarm at nine points across the cycle    two extra registers in
+                   and counts the ``clk`` edges until each lane's throttle      the droop path (7
+                   register is set; the worst must be at most 6.                cycles)
+================  ===========================================================  ========================
+
+On the RTL of this revision the four-state check passes over 991 cycles,
+and the droop response is 5 cycles at lanes 0 and 3 and 4 cycles at lanes 1
+and 2. Both checks run on RTL only; they have not been run on the netlists.

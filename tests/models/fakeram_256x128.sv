@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.sv
+// Write-through model of the kit's 256x128 SRAM
+// ------------------------------------------------------------------
+
+// The kit's own model ORs each write into the old word, which never clears
+// the unknown power-up contents, so the project's simulations use this one.
+module fakeram_256x128 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] mem [0:255];
+
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
