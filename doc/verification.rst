@@ -286,6 +286,15 @@ sensor model, and ``make rtl_checks`` runs both. The next table lists them.
                    register is set; the worst must be at most 6.                cycles)
 ================  ===========================================================  ========================
 
+A third own check, ``scripts/scan_shift.py LEVEL DATABASE``, writes the
+netlist of a partition's database, shifts a pseudo-random sequence through
+its four chains in Icarus with ``scan_en`` high, and fails unless each
+``scan_out`` repeats its ``scan_in`` exactly the stitched length later,
+inverted once for each stage (the SDFH cells have only QN). It passes on
+the placed lane (chains of 800 and 801 flops) and dispatch (680 and 681),
+and fails with 200 errors on a copy of the lane with one ``SI`` pin cut. It
+checks the length and continuity of each chain, not the order of its flops.
+
 On the RTL of this revision the four-state check passes over 991 cycles,
 and the droop response is 5 cycles at lanes 0 and 3 and 4 cycles at lanes 1
 and 2. Both checks run on RTL only; they have not been run on the netlists.
