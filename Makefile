@@ -22,18 +22,28 @@ OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    = $(TIMED) openroad -no_splash -threads $(THREADS) -python -exit
 YOSYS    = $(TIMED) yosys -q
 
-.PHONY: ci ci_function synth floorplan pdn scan_swap place_global scan_stitch place_detail place \
+.PHONY: ci ci_function ci_top rtl_checks synth views floorplan pdn scan_swap place_global scan_stitch place_detail place \
+        cts route_global route_detail eco final slvt picture \
         check ci clean FORCE
 
 # ==================================================================
 # Sources of each level
 # ==================================================================
-LEVEL_RTL = $(sort $(wildcard rtl/$(LEVEL).sv rtl/$(LEVEL)_*.sv))
+# A level's settings may name its own sources and stage scripts
+setting = $(subst {,,$(subst },,$(shell sed -n 's/^set $(1)  *//p' $(SETTINGS))))
+
+LEVEL_RTL = $(sort $(or $(wildcard $(call setting,synth_rtl)),$(wildcard rtl/$(LEVEL).sv rtl/$(LEVEL)_*.sv)))
 WRAPPERS   = $(addprefix rtl/,hje_sram_256x128.sv hje_sram_64x64_2p.sv hje_clock_gate.sv hje_sync.sv)
-export RTL_FILES = $(LEVEL_RTL) $(WRAPPERS)
+export RTL_FILES = $(LEVEL_RTL) $(filter-out $(LEVEL_RTL),$(WRAPPERS))
 
 COMMON = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(SETTINGS)
-SDC    = $(SDC_FUNC) constraints/partition_ports.sdc
+SDC    = $(sort $(SDC_FUNC) $(wildcard constraints/$(LEVEL)_*.sdc)) constraints/partition_ports.sdc
+
+FLOORPLAN_SCRIPT = $(or $(call setting,flow_floorplan_script),floorplan.py)
+PDN_SCRIPT       = $(or $(call setting,flow_pdn_script),pdn.tcl)
+SCAN_SCRIPT      = $(or $(call setting,flow_scan_script),scan.py)
+CHECK_SCRIPT     = $(or $(call setting,flow_check_script),check_floorplan.py)
+MACRO_VIEWS      = $(call setting,flow_macro_views)
 
 # ==================================================================
 # Content stamps
@@ -80,23 +90,24 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/scan_exclude.txt &: $(BUILD_DIR)/synth.stamp
 	@grep -E "Number of cells|Chip area" $(BUILD_DIR)/synth_stat.txt | tail -2
 
 # Floorplan: die, rows, macros, pins, taps
-$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(SCRIPT_DIR)/floorplan.py $(COMMON) FORCE
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(SCRIPT_DIR)/$(FLOORPLAN_SCRIPT) $(MACRO_VIEWS) \
+        $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
-	$(call odb_python,floorplan.py,floorplan)
+	$(call odb_python,$(FLOORPLAN_SCRIPT),floorplan)
 
 # Power grid
-$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON) FORCE
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/$(PDN_SCRIPT) $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/pdn.log $(FLOW_DIR)/pdn.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/pdn.log $(FLOW_DIR)/$(PDN_SCRIPT)
 
 # Scan swap to SDFH flops
 $(BUILD_DIR)/scan_swap.stamp: $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/scan_exclude.txt \
-        $(SCRIPT_DIR)/scan.py $(COMMON) FORCE
+        $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/scan_swap.stamp
-	$(call odb_python,scan.py swap,scan_swap)
+	$(call odb_python,$(SCAN_SCRIPT) swap,scan_swap)
 
 # Global placement
 $(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/scan_swap.odb $(SDC) \
@@ -106,10 +117,10 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/place_global.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place_global.log $(FLOW_DIR)/place_global.tcl
 
 # Scan stitch by location
-$(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.odb $(SCRIPT_DIR)/scan.py $(COMMON) FORCE
+$(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.odb $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.stamp
-	$(call odb_python,scan.py stitch,scan_stitch)
+	$(call odb_python,$(SCAN_SCRIPT) stitch,scan_stitch)
 
 # Repair and detailed placement
 $(BUILD_DIR)/place_detail.stamp: $(BUILD_DIR)/scan_stitch.odb $(SDC) \
@@ -119,16 +130,122 @@ $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place_detail.log $(FLOW_DIR)/place_detail.tcl
 
 # ==================================================================
+# Views of a partition for the top
+# ==================================================================
+# Abstract and Liberty model in one session a corner, from the placed
+# database until the partition is routed
+VIEW_SOURCE ?= place_detail
+export VIEW_SOURCE
+VIEW_DIR = $(BUILD_DIR)/views
+
+views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib \
+       $(VIEW_DIR)/$(LEVEL)_tt.lib
+
+$(VIEW_DIR)/views.stamp: $(BUILD_DIR)/$(VIEW_SOURCE).odb $(SDC) $(FLOW_DIR)/views.tcl $(COMMON) FORCE
+	$(stamp)
+$(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib &: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=SS $(OPENROAD) -log $(VIEW_DIR)/views_ss.log $(FLOW_DIR)/views.tcl
+$(VIEW_DIR)/$(LEVEL)_ff.lib: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=FF $(OPENROAD) -log $(VIEW_DIR)/views_ff.log $(FLOW_DIR)/views.tcl
+$(VIEW_DIR)/$(LEVEL)_tt.lib: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=TT $(OPENROAD) -log $(VIEW_DIR)/views_tt.log $(FLOW_DIR)/views.tcl
+
+# ==================================================================
+# Clock tree, routing and final layout
+# ==================================================================
+BACKEND = $(FLOW_DIR)/load_corners.tcl $(COMMON)
+KLAYOUT = $(TIMED) klayout -zz
+
+cts:          $(BUILD_DIR)/cts.odb
+route_global: $(BUILD_DIR)/route_global.odb
+route_detail: $(BUILD_DIR)/route_detail.odb
+eco:          $(BUILD_DIR)/eco.odb
+final:        $(BUILD_DIR)/final.gds slvt picture
+
+# Clock tree and repair at both corners
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place_detail.odb $(SDC) $(FLOW_DIR)/cts.tcl $(BACKEND) FORCE
+	$(stamp)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl > /dev/null
+	@grep '^timing:' $(BUILD_DIR)/cts.log
+
+# Global route and repair on its parasitics
+$(BUILD_DIR)/route_global.stamp: $(BUILD_DIR)/cts.odb $(SDC) $(FLOW_DIR)/route_global.tcl $(BACKEND) FORCE
+	$(stamp)
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/route_global.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/route_global.log $(FLOW_DIR)/route_global.tcl > /dev/null
+	@grep '^timing:' $(BUILD_DIR)/route_global.log
+
+# Detailed route, fill and extraction
+$(BUILD_DIR)/route_detail.stamp: $(BUILD_DIR)/route_global.odb $(SDC) $(FLOW_DIR)/route_detail.tcl $(BACKEND) FORCE
+	$(stamp)
+$(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef &: $(BUILD_DIR)/route_detail.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/route_detail.log $(FLOW_DIR)/route_detail.tcl > /dev/null
+	@grep -E '^timing:|violations' $(BUILD_DIR)/route_detail.log | tail -5
+
+# Repair round on the routed database
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef $(SDC) \
+        $(FLOW_DIR)/eco.tcl $(BACKEND) FORCE
+	$(stamp)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
+	@grep -E '^(timing|eco):' $(BUILD_DIR)/eco.log
+
+# Final database and DEF, written before extraction
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(SDC) $(FLOW_DIR)/finish.tcl $(BACKEND) FORCE
+	$(stamp)
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/final.log $(FLOW_DIR)/finish.tcl > /dev/null
+	@grep '^timing:' $(BUILD_DIR)/final.log
+
+# GDS with the SRAMs as black boxes
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py
+	$(KLAYOUT) -rd design=$(LEVEL) -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
+	    -r $(SCRIPT_DIR)/stream_gds.py > $(BUILD_DIR)/gds.log 2>&1 || (tail -5 $(BUILD_DIR)/gds.log; false)
+	@grep '^gds:' $(BUILD_DIR)/gds.log
+
+slvt: $(BUILD_DIR)/final.odb
+	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py $<
+
+picture: runs/$(LEVEL)_layout.png
+runs/$(LEVEL)_layout.png: $(BUILD_DIR)/final.gds $(SCRIPT_DIR)/layout_picture.py
+	$(KLAYOUT) -rd gds_file=$< -rd png_file=$@ -rd width=800 -r $(SCRIPT_DIR)/layout_picture.py
+
+# ==================================================================
 # Checks
 # ==================================================================
 check: $(BUILD_DIR)/place_detail.odb
-	openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/check_floorplan.py \
+	openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/$(CHECK_SCRIPT) \
 	    $(BUILD_DIR)/place_detail.odb
 
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
+	$(MAKE) rtl_checks
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
+	$(MAKE) ci_top
+
+# The top on views of the placed partitions, through detailed placement
+ci_top:
+	$(MAKE) views LEVEL=hje_lane VIEW_SOURCE=place_detail THREADS=4
+	$(MAKE) views LEVEL=hje_dispatch VIEW_SOURCE=place_detail THREADS=4
+	$(MAKE) check LEVEL=hje_top THREADS=8
+	signoff run signoff/hje_top.toml --early build/hje_top/place_detail.odb -j 8 --out build/ci/hje_top_early
+
+# Own RTL checks: four-state reset and droop response, in Icarus
+KIT_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+        SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
+CHECK_SOURCES = tb/hje_sensor_stim.sv tests/sim/hje_checks_tb.sv tb/vt_sensor_model.sv \
+        $(filter-out rtl/vt_sensor.sv,$(wildcard rtl/*.sv)) views/fakeregfile_64x64.sv \
+        tests/models/fakeram_256x128.sv
+
+build/sim/checks.vvp: $(CHECK_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s hje_checks_tb $(CHECK_SOURCES) $(KIT_CELLS) > build/sim/iverilog.log 2>&1 || (tail build/sim/iverilog.log; false)
+
+rtl_checks: build/sim/checks.vvp
+	vvp -n $< +check=four_state
+	vvp -n $< +check=droop
 
 # Lock, design, bench and mutants of the top, whose bench tests every level
 ci_function:

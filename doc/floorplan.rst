@@ -249,3 +249,207 @@ flow's settings to the targets in the next table, and fails on any miss.
  Synchronizers           no synchronizer flop feeds a chain
  Placement               every instance placed
 ======================  =====================================================
+
+9. Top level
+============
+
+9.1 Outline and channels
+------------------------
+
+The partitions stand in one row from west to east: lane 0, lane 1,
+dispatch, lane 2 and lane 3. Lanes 2 and 3 are mirrored (MY), so that
+the inner end of every lane faces the dispatch, and all north edges are
+in line. The top owns the channels around and between them, which hold
+its own logic, and it routes on M1 to M7. Over a partition only M7 is
+free, so every east-west bus of the top runs in the north or south
+channel. The channels are listed in the next table.
+
+==============  ===========  ==================================================
+ Channel         Size (um)    Contents
+==============  ===========  ==================================================
+ West            10.032       AXI4-Lite slave, CSR block, divider, reset
+                              synchronizers, clock entry
+ North           11.880       request buses of lanes 0 and 3 with their bus
+                              stations, clock trunk, throttle, input register
+                              under the ``s_tup_`` pins
+ South           11.880       result buses of lanes 0 and 3 with their bus
+                              stations, output stage beside the ``m_res_``
+                              pins
+ East            10.050       rows only, as wide as the west channel so that
+                              the dispatch and the sensor share the middle
+ Gaps            4.016 to     short hops between facing partition pins
+                 4.032
+==============  ===========  ==================================================
+
+The north and south channels take the full 12 um that the limit allows,
+less the row grid, because the height of the strip is the lane height
+plus these two channels. The die is then 831.114 x 156.600 um, a ratio
+of 5.31:1 against the 5:1 of the tile plan. A narrower channel would
+move the ratio further from 5:1, and the limit forbids a wider one.
+
+Partition origins lie on the 0.048 um grid of the M5 tracks, with the
+residue (0.024 - width) for a mirrored lane, so that every partition pin
+lands on a track of the top. The lanes stand on a whole row above the
+south channel, and rows are cut 1 um around each partition.
+
+9.2 Sensor
+----------
+
+The sensor (``u_sensor``, 24 x 30 um) is placed at the middle of the die,
+5.040 um above the south edge, the first point of the M4 track grid
+above 5 um. Its 5 um halo holds a hard placement blockage and no rows.
+Signals are kept off M1 to M6 over the body and the halo by routing
+blockages, with two openings that other nets can't reach:
+
+* the pin window above the sensor's north edge, open on M4 and M5 and
+  closed by the halo on its east and west sides, and
+* two columns over the body, open on M5 and M6, which carry the supply
+  via stacks and are closed by the halo on all sides.
+
+The passage between the halo and the dispatch is 20.98 um. The
+``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
+on M5, ending and starting 18 um from the middle, so that both groups
+clear the halo (17 um each side) and lie under their half of the
+dispatch's ``out_`` pins.
+
+9.3 Pins
+--------
+
+The top pin groups are listed in the next table.
+
+=======  ===================================================  ===================
+ Edge     Ports                                                Place
+=======  ===================================================  ===================
+ west     ``clk``, ``rst_n``, ``ctl_rst_n``, ``test_mode``,    middle, 0.192 um
+          ``ctl_phase``                                        pitch on M4
+ west     ``s_axil_*``                                         from 4 um north of
+                                                               the middle
+ west     ``scan_en``, ``scan_in``, ``scan_out``               ending 4 um south
+                                                               of the middle
+ north    ``s_tup_*``                                          centred over the
+                                                               dispatch, 0.096 um
+                                                               pitch on M5
+ south    ``m_res_tready``, ``tvalid``, ``tlast``,             ending 18 um west
+          ``tkeep[15:0]``, ``tdata[127:0]``                    of the middle
+ south    ``m_res_tdata[255:128]``, ``tkeep[31:16]``           from 18 um east of
+                                                               the middle
+=======  ===================================================  ===================
+
+9.4 Power grid
+--------------
+
+The rows of the channels carry the rails and M5 straps of the
+partitions (section 5). Above them the top adds the layers in the next
+table.
+
+=======  ============  ============  ============  =================================
+ Layer    Direction     Width (um)    Pitch (um)    Use
+=======  ============  ============  ============  =================================
+ M7       vertical      0.544         18.412        landing straps over the sensor
+ M8       horizontal    1.600         24.0          pairs, VSS 5 um above VDD, in
+                                                    the channels and over the sensor
+ M9       vertical      2.000         50.0          pairs, one strap under each bump
+                                                    column, VSS 25 um east of VDD
+=======  ============  ============  ============  =================================
+
+The tile's bumps are taken as VDD and VSS arrays on a 50 um pitch, the
+VSS array shifted by 25 um in both directions, with the first VDD bump
+at (25, 25) um. Each M9 strap therefore lies under one bump column of
+its own net. The M8 pairs stand so that one pair runs in each of the
+north and south channels and two cross the sensor.
+
+The M6 supply pins of each partition meet every M9 strap that crosses
+them in a via stack, and M7 stays free for signals there. The channel
+rows reach M8 through via stacks from their M5 straps, and M8 meets M9.
+pdngen reserves M7 and M8 over a partition for its via stacks, so the
+M8 straps stop at the partition edges. The sensor has a grid of its
+own: one VDD and VSS pair of M7 landing straps at each end of its
+body, with via stacks down to its M4 stripes and vias up to the M8
+straps that cross it.
+
+9.5 Drop estimate
+-----------------
+
+The drop analysis uses the power in the next table. A partition's logic
+power is its placed netlist at SS with an input activity of 0.2, raised
+by a quarter for the clock tree and repair. The top's own cells are
+taken with their placed power in the same way.
+
+==================  ==========================  ===========
+ Instance            Basis                       Power (mW)
+==================  ==========================  ===========
+ Lane (each of 4)    7 x 4.0 SRAM, 16.2 logic    48.0
+ Dispatch            12 x 1.5 SRAM, 19.7 logic   43.0
+ Sensor              datasheet                   1.5
+ Top logic           placed, activity 0.2        27.5
+ Total                                           264.0
+==================  ==========================  ===========
+
+At 0.63 V (SS) the total is 419 mA, about 2.0 W/mm2 over the die. The
+top may drop 2.2% (13.9 mV) from the bumps to the partition pins and its
+own cells, and the sensor 2% at its own pins. The widths of M8 and M9
+in section 9.4 are first values and are not yet derived from this
+limit, because the analysis does not give a figure for the top's share
+yet (section 9.7).
+
+9.6 Scan
+--------
+
+The top's flops are swapped as in the partitions, except the
+synchronizer flops, the four flops of the clock divider and the reset
+synchronizer flops, which have no scan twin. The top has four chains of
+its own on ``scan_in[23:20]`` and ``scan_out[23:20]``: three on ``clk``
+in strips of equal count from west to east, and one in the control
+domain, whose flops are found by their clock at the output of the test
+clock mux. Each chain runs out along the south half of its strip and
+back along the north half to its output pin. The next table gives the
+chain lengths at placement.
+
+=======  ==========  =======
+ Chain    Domain      Flops
+=======  ==========  =======
+ 20       clk         498
+ 21       clk         499
+ 22       clk         499
+ 23       control     73
+=======  ==========  =======
+
+9.7 Open items
+--------------
+
+* The early drop analysis (``flow/ir_top.tcl``) gives no usable figure.
+  With one point source a bump the solver returns no voltage, and with
+  the solver's own bump array the worst node, 7.74%, is the single node
+  that it makes for each lane at the lane's centre, inside the partition
+  abstract.
+* Functional paths of the scan ports miss their budgets at placement
+  (worst -160 ps, ``scan_in[15]`` to lane 3), because they cross up to
+  650 um of the die.
+* AXI4-Lite writes reach the sensor interface registers, placed beside
+  the sensor, in the same ``ctl_clk`` cycle (worst -104 ps).
+
+9.8 Checks
+----------
+
+``scripts/check_floorplan_top.py`` holds the placed top to the rules
+in the next table and fails on any miss.
+
+=========================  ==================================================
+ Check                      Rule
+=========================  ==================================================
+ Partition row              order, orientations (lanes 2 and 3 MY), fixed,
+                            north edges in line
+ Channels                   every channel at most 12 um
+ Sensor                     at the middle, 5 um above the south edge, fixed,
+                            placement blockage over the halo, no cell in it,
+                            passage of 2 um or more to the dispatch
+ Blockages                  M1 to M6 cover 80% or more of the halo, closed
+                            on both sides of the sensor
+ Pins                       sides and places as in section 9.3, no pin above
+                            M7
+ Layers and supplies        top routing layer M7, supply pins on M9 only, M7
+                            supply shapes no longer than the sensor
+ Scan                       chains 20 to 23 unbroken, one clock domain each,
+                            no synchronizer or divider flop in a chain
+ Placement                  every instance placed
+=========================  ==================================================

@@ -47,6 +47,13 @@ set tap_master     TAPCELL_ASAP7_75t_L
 set tie_hi         {TIEHIx1_ASAP7_75t_L H}
 set tie_lo         {TIELOx1_ASAP7_75t_L L}
 
+# Fill of every flavour, because each row segment keeps the implant of
+# its neighbours
+set fill_masters {}
+foreach vt $vt_flavours {
+    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Cells kept out of synthesis and repair. The xp sizes are too weak for
 # this clock and DFFHQx4 has no scan twin.
 set dont_use_cells {

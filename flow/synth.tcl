@@ -19,14 +19,22 @@ foreach lib $slow_libs {
 }
 read_liberty -lib $lib_dir/fakeram_256x128.lib
 
-# The register file enters as its own model, kept as a black box
+# The register file enters as its own model, kept as a black box. The
+# top keeps its partitions and the sensor as black boxes too.
+set blackbox_args {}
+if {[info exists synth_blackboxes]} {
+    foreach module $synth_blackboxes {
+        lappend blackbox_args --blackboxed-module $module
+    }
+}
 read_slang -D SYNTHESIS --top $top --keep-hierarchy \
-    --blackboxed-module fakeregfile_64x64 \
+    --blackboxed-module fakeregfile_64x64 {*}$blackbox_args \
     {*}$::env(RTL_FILES) $::env(VIEWS_DIR)/fakeregfile_64x64.sv
 hierarchy -check -top $top
 
-# Synchronizer flops stay out of the scan chains
-setattr -set scan_exclude 1 {hje_sync$*/t:$dff} {hje_reset_sync$*/t:$adff}
+# Synchronizer and clock divider flops stay out of the scan chains
+setattr -set scan_exclude 1 {hje_sync$*/t:$dff} {hje_reset_sync$*/t:$adff} \
+    {hje_clock_divider*/t:$*dff}
 
 # ==================================================================
 # Generic synthesis
@@ -83,4 +91,14 @@ tee -o $out_dir/synth_stat.txt stat {*}$stat_args \
 tee -q -o $out_dir/scan_exclude.txt select -list a:scan_exclude
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v.tmp
+
+# Black boxes keep the parameter values that slang resolved, which the
+# OpenROAD netlist reader can't parse. Their views fix those values.
+set netlist [open $out_dir/synth.v.tmp]
+set text [read $netlist]
+close $netlist
+regsub -all {\n(  [\w$\\]+) #\(\n(?:    [^\n]*\n)*  \)} $text "\n\\1" text
+set netlist [open $out_dir/synth.v.tmp w]
+puts -nonewline $netlist $text
+close $netlist
 file rename -force $out_dir/synth.v.tmp $out_dir/synth.v

@@ -28,6 +28,23 @@ name = "capture"
 sdc  = ["constraints/hje_top_capture.sdc"]
 
 # ------------------------------------------------------------
+# Capture mode
+# ------------------------------------------------------------
+# Stuck-at capture runs at the shift clock with scan_en low, so it takes
+# the shift mode's clock and tester budgets.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]
@@ -47,13 +64,13 @@ model = ["tb/vt_sensor_model.sv"]
 name = "hje_lane"
 lef  = "build/hje_lane/views/hje_lane.lef"
 gds  = "build/hje_lane/final.gds"
-lib  = { slow = "build/hje_lane/views/hje_lane_ss.lib", fast = "build/hje_lane/views/hje_lane_ff.lib" }
+lib  = { slow = "build/hje_lane/views/hje_lane_ss.lib", typical = "build/hje_lane/views/hje_lane_tt.lib", fast = "build/hje_lane/views/hje_lane_ff.lib" }
 
 [[macro]]
 name = "hje_dispatch"
 lef  = "build/hje_dispatch/views/hje_dispatch.lef"
 gds  = "build/hje_dispatch/final.gds"
-lib  = { slow = "build/hje_dispatch/views/hje_dispatch_ss.lib", fast = "build/hje_dispatch/views/hje_dispatch_ff.lib" }
+lib  = { slow = "build/hje_dispatch/views/hje_dispatch_ss.lib", typical = "build/hje_dispatch/views/hje_dispatch_tt.lib", fast = "build/hje_dispatch/views/hje_dispatch_ff.lib" }
 
 # ------------------------------------------------------------
 # Scan

@@ -78,3 +78,16 @@ set place_density            0.62
 set place_padding            1
 set place_repair_timing      1
 set place_setup_margin       0.0
+
+# ==================================================================
+# Clock tree and repair
+# ==================================================================
+set cts_buffer               BUFx12_ASAP7_75t_L
+set repair_setup_margin      5.0
+set repair_hold_margin       10.0
+set repair_buffer_percent    40
+
+# ==================================================================
+# Routing
+# ==================================================================
+set route_layer_adjustment   0.25

@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------
+# hje_top_func.sdc
+# Top constraints in functional mode
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Clocks
+# ==================================================================
+create_clock -name clk -period 888.888 [get_ports clk]
+
+# The control clock is generated on the buffer after the divider
+# register, because the tree builder fails on a clock defined at the
+# register output
+create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 2 \
+    [get_pins u_divider.u_buf/Y]
+
+set_clock_uncertainty -setup 27.0 [get_clocks {clk ctl_clk}]
+set_clock_uncertainty -hold  8.0  [get_clocks {clk ctl_clk}]
+
+# ==================================================================
+# Mode
+# ==================================================================
+# The control domain runs on ctl_clk through the test clock mux
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan is off, so scan_en is held low
+set_case_analysis 0 [get_ports scan_en]
+
+# ==================================================================
+# Budgets, derates and asynchronous inputs
+# ==================================================================
+set core_in_ps      355.0
+set core_out_ps     400.0
+set control_clock   ctl_clk
+set control_in_ps   890.0
+set control_out_ps  890.0
+source constraints/hje_top_ports.sdc

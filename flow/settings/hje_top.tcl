@@ -1,0 +1,138 @@
+# ------------------------------------------------------------------
+# hje_top.tcl
+# Flow settings of the top level
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Stage scripts and views
+# ==================================================================
+set flow_floorplan_script    floorplan_top.py
+set flow_pdn_script          pdn_top.tcl
+set flow_scan_script         scan_top.py
+set flow_check_script        check_floorplan_top.py
+set flow_macro_views {
+    build/hje_lane/views/hje_lane.lef
+    build/hje_dispatch/views/hje_dispatch.lef
+    views/vt_sensor.lef
+}
+
+lappend macro_lefs {*}$flow_macro_views
+lappend macro_libs \
+    build/hje_lane/views/hje_lane_ss.lib \
+    build/hje_dispatch/views/hje_dispatch_ss.lib \
+    views/vt_sensor.lib
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+set synth_rtl                rtl/*.sv
+set synth_blackboxes         {hje_lane hje_dispatch vt_sensor}
+set synth_clock_ps           888.888
+set synth_abc_load_ff        3.9
+set synth_cell_target        10000
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+# Partitions in one row from west to east. Lanes 2 and 3 are mirrored
+# so that every lane's inner end faces the dispatch.
+set floorplan_row {
+    {u_lane0    R0}
+    {u_lane1    R0}
+    {u_dispatch R0}
+    {u_lane2    MY}
+    {u_lane3    MY}
+}
+
+# Channels in um. The north and south channels take the full 12 um, so
+# that the outline comes as near 5:1 as the partition row allows. The
+# east channel matches the west one and keeps the dispatch and the
+# sensor at the middle of the die.
+set channel_west             10.0
+set channel_east             10.0
+set channel_north            12.0
+set channel_south            12.0
+set channel_gap              4.0
+set channel_limit            12.0
+set partition_halo           1.0
+set route_top_layer          M7
+
+# Sensor at the middle of the south edge, lifted off the die edge, with
+# an empty halo that only its own signals may cross below M7
+set sensor_instance          u_sensor
+set sensor_lift              5.0
+set sensor_halo              5.0
+set sensor_blocked_layers    {M1 M2 M3 M4 M5 M6}
+
+set row_min_width            3.1
+
+# Pin groups: edge, anchor, alignment, pitch in um and port patterns in
+# order. The anchor is a fraction of the edge (0 west or south) with an
+# offset in um, or the name of a partition, whose middle it takes.
+set pin_groups {
+    {west  0.50       center 0.192 {clk rst_n ctl_rst_n test_mode ctl_phase}}
+    {west  0.50+4.0   start  0.192 {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}}
+    {west  0.50-4.0   end    0.192 {scan_en scan_in* scan_out*}}
+    {north u_dispatch center 0.096 {s_tup_tdata* s_tup_tkeep* s_tup_tuser s_tup_tlast s_tup_tvalid s_tup_tready}}
+    {south 0.50-18.0  end    0.096 {m_res_tready m_res_tvalid m_res_tlast m_res_tkeep*@0 m_res_tdata*@0}}
+    {south 0.50+18.0  start  0.096 {m_res_tdata*@1 m_res_tkeep*@1}}
+}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+# Rows in the channels take the partitions' rails and M5 straps
+set pdn_m5_width             0.120
+set pdn_m5_pitch             2.700
+
+# Bumps of the tile: VDD and VSS each on a 50 um pitch, the VSS array
+# shifted by 25 um in x and y. Every bump stands over an M9 strap of
+# its own net.
+set bump_pitch               50.0
+set bump_first_vdd           {25.0 25.0}
+set bump_size                10.0
+
+# M9 straps run under every bump column. M8 pairs stand 24 um apart,
+# VSS 5 um above VDD, so that one pair runs in each of the north and
+# south channels and two cross the sensor. The widths follow from the
+# drop analysis.
+set pdn_m8_width             1.600
+set pdn_m8_pitch             24.0
+set pdn_m8_first             {3.0 8.0}
+set pdn_m9_width             2.000
+set pdn_m9_pitch             50.0
+
+# Sensor supply: M7 landing straps over the body, one VDD and VSS pair
+# at each end, with via stacks down to its M4 stripes. The columns are
+# left open in the signal blockages over the body.
+set sensor_stack_width       1.588
+set sensor_stack_columns     {2.794 21.206}
+set sensor_m7_width          0.544
+set sensor_m7_spacing        0.500
+
+# Estimated power of each macro for the early drop analysis, in mW. A
+# lane holds 7 SRAMs of 4 mW and a dispatch 12 of 1.5 mW. Their logic
+# read 16.2 and 19.7 mW at placement (SS, input activity 0.2), which is
+# taken with a quarter more for the clock tree and repair.
+set power_estimate(hje_lane)        48.0
+set power_estimate(hje_dispatch)    43.0
+set power_estimate(vt_sensor)       1.5
+
+# ==================================================================
+# Scan
+# ==================================================================
+# The top's own chains follow the partitions' on the scan ports. Three
+# run on clk and one in the control domain, whose clock leaves the test
+# clock mux.
+set scan_first_port          20
+set scan_chains              4
+set scan_clock_chains        3
+set scan_control_clock_pin   u_clock_mux.u_mux/Y
+
+# ==================================================================
+# Placement
+# ==================================================================
+set place_density            0.55
+set place_padding            1
+set place_repair_timing      1
+set place_setup_margin       0.0

@@ -1,0 +1,334 @@
+# ------------------------------------------------------------------
+# floorplan_top.py
+# Die, partition row, sensor, pins and taps of the top
+# ------------------------------------------------------------------
+
+import fnmatch
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+level = os.environ["LEVEL"]
+build_dir = os.environ["BUILD_DIR"]
+flow_dir = os.environ["FLOW_DIR"]
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+
+tcl(f"source {flow_dir}/platform.tcl")
+tcl(f"source {os.environ['SETTINGS']}")
+
+
+def setting(name):
+    return tcl(f"set {name}")
+
+
+def natural_key(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def snap_up(microns, grid, residue=0.0):
+    return residue + math.ceil((microns - residue) / grid - 1e-9) * grid
+
+
+def snap_down(microns, grid, residue=0.0):
+    return residue + math.floor((microns - residue) / grid + 1e-9) * grid
+
+
+# ==================================================================
+# Read the netlist
+# ==================================================================
+tcl("read_lef $tech_lef")
+tcl("foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }")
+tcl(f"read_verilog {build_dir}/synth.v")
+tcl(f"link_design {level}")
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def to_dbu(microns):
+    return int(round(microns * dbu))
+
+
+def size_um(inst):
+    master = inst.getMaster()
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+row_height = float(setting("row_height"))
+site_width = float(setting("site_width"))
+
+# Rows stop two rows short of the north and south edges and four sites
+# short of the east and west edges, as in the partitions
+core_margin = 2 * row_height
+side_margin = 4 * site_width
+
+# Partition pins lie on the M5 tracks (0.012 + k * 0.048 um) of their
+# own block. An origin on this grid keeps them on the top's tracks, and
+# a mirrored block needs the residue (0.024 - width) on the same grid.
+track_pitch = 0.048
+track_offset = 0.012
+
+# ==================================================================
+# Partition row
+# ==================================================================
+row = []
+for index in range(int(tcl("llength $floorplan_row"))):
+    name, orient = tcl(f"lindex $floorplan_row {index}").split()
+    inst = block.findInst(name)
+    if inst is None or not inst.getMaster().isBlock():
+        sys.exit(f"floorplan: no partition {name}")
+    row.append((inst, orient))
+
+west = float(setting("channel_west"))
+east = float(setting("channel_east"))
+north = float(setting("channel_north"))
+south = float(setting("channel_south"))
+gap = float(setting("channel_gap"))
+limit = float(setting("channel_limit"))
+
+# The lanes stand on a whole row above the south channel, and the die
+# height is a whole number of rows
+tallest = max(size_um(inst)[1] for inst, orient in row)
+bottom = snap_down(south - core_margin, row_height) + core_margin
+rows_needed = math.floor((bottom + tallest + north - 2 * core_margin) / row_height + 1e-9)
+height = rows_needed * row_height + 2 * core_margin
+top_edge = bottom + tallest
+
+lefts = []
+x = west
+for inst, orient in row:
+    width = size_um(inst)[0]
+    residue = 0.0 if orient == "R0" else (2 * track_offset - width) % track_pitch
+    lefts.append(snap_up(x, track_pitch, residue))
+    x = lefts[-1] + width + gap
+row_end = lefts[-1] + size_um(row[-1][0])[0]
+
+# The dispatch and the sensor share the middle of the die, so the east
+# channel is what is left once the middle is fixed
+middle_inst = row[len(row) // 2][0]
+middle = lefts[len(row) // 2] + size_um(middle_inst)[0] / 2
+width = snap_up(max(2 * middle, row_end + east), site_width)
+if abs(width / 2 - middle) > 0.5:
+    sys.exit(f"floorplan: the middle partition is {width / 2 - middle:.3f} um off the middle of the die")
+
+channels = {"west": lefts[0], "east": width - row_end, "north": height - top_edge, "south": bottom}
+for number in range(len(row) - 1):
+    channels[f"gap {number}"] = lefts[number + 1] - lefts[number] - size_um(row[number][0])[0]
+for name, size in channels.items():
+    if size > limit + 1e-6:
+        sys.exit(f"floorplan: the {name} channel is {size:.3f} um, over {limit} um")
+
+tcl(f"initialize_floorplan -site $site -die_area {{0 0 {width:.3f} {height:.3f}}}"
+    f" -core_area {{{side_margin:.3f} {core_margin:.3f} {width - side_margin:.3f}"
+    f" {height - core_margin:.3f}}}")
+tcl("source $platform_dir/openRoad/make_tracks.tcl")
+
+# Every partition's north edge in line, under the north channel
+for (inst, orient), left in zip(row, lefts):
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient(orient)
+    inst.setLocation(to_dbu(left), to_dbu(top_edge - size_um(inst)[1]))
+    inst.setPlacementStatus("FIRM")
+
+# ==================================================================
+# Sensor
+# ==================================================================
+# Its M4 pins and supply stripes fall on the M4 and M5 tracks with the
+# origin on the 0.048 um grid
+sensor = block.findInst(setting("sensor_instance"))
+sensor_width, sensor_height = size_um(sensor)
+sensor_left = snap_down(width / 2 - sensor_width / 2, track_pitch)
+sensor_bottom = snap_up(float(setting("sensor_lift")), track_pitch)
+sensor.setPlacementStatus("PLACED")
+sensor.setOrient("R0")
+sensor.setLocation(to_dbu(sensor_left), to_dbu(sensor_bottom))
+sensor.setPlacementStatus("FIRM")
+
+halo = float(setting("sensor_halo"))
+keep_out = (sensor_left - halo, max(sensor_bottom - halo, 0.0),
+            sensor_left + sensor_width + halo, sensor_bottom + sensor_height + halo)
+dispatch_bottom = top_edge - size_um(middle_inst)[1]
+passage = dispatch_bottom - keep_out[3]
+if passage < 2.0:
+    sys.exit(f"floorplan: the passage between the sensor halo and the dispatch is {passage:.2f} um")
+
+# ==================================================================
+# Rows, keep-outs and taps
+# ==================================================================
+# Rows are cut around each partition and at the sensor halo. The halo
+# also gets a hard placement blockage, because tapcell only cuts rows
+# by one halo for every macro.
+partition_halo = float(setting("partition_halo"))
+tcl(f"cut_rows -halo_width_x {partition_halo} -halo_width_y {partition_halo}"
+    f" -row_min_width $row_min_width")
+for row_box in list(block.getRows()):
+    box = row_box.getBBox()
+    x0, y0, x1, y1 = box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu
+    if y1 <= keep_out[1] or y0 >= keep_out[3] or x1 <= keep_out[0] or x0 >= keep_out[2]:
+        continue
+    pieces = [(x0, keep_out[0]), (keep_out[2], x1)]
+    name, site, orient = row_box.getName(), row_box.getSite(), row_box.getOrient()
+    odb.dbRow_destroy(row_box)
+    for number, (start, end) in enumerate(pieces):
+        start = snap_up(start, site_width)
+        sites = int((end - start) / site_width + 1e-9)
+        if sites * site_width < float(setting("row_min_width")):
+            continue
+        odb.dbRow_create(block, f"{name}_{number}", site, to_dbu(start), to_dbu(y0), orient,
+                         "HORIZONTAL", sites, to_dbu(site_width))
+
+blockage = odb.dbBlockage_create(block, *[to_dbu(value) for value in keep_out])
+tcl(f"tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master"
+    f" -row_min_width $row_min_width")
+
+# ==================================================================
+# Routing blockages at the sensor
+# ==================================================================
+# Signals stay off M1 to M6 over the sensor and its halo. Above the pin
+# row the halo stays open on M4 and M5, which are closed on both sides,
+# so only the sensor's own nets can use that window. Over the body,
+# the columns of the supply via stacks stay open on M5 and M6 and are
+# closed all round by the halo.
+pin_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
+             if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
+window = (min(box.xMin() for box in pin_boxes) / dbu - 0.5, sensor_bottom + sensor_height,
+          max(box.xMax() for box in pin_boxes) / dbu + 0.5, keep_out[3])
+
+stack_columns = [float(value) for value in tcl("set sensor_stack_columns").split()]
+stack_width = float(setting("sensor_stack_width"))
+body = (sensor_left, sensor_bottom, sensor_left + sensor_width, sensor_bottom + sensor_height)
+
+
+def subtract_columns(box, columns):
+    pieces = []
+    start = box[0]
+    for centre in sorted(columns):
+        pieces.append((start, box[1], centre - stack_width / 2 - 0.2, box[3]))
+        start = centre + stack_width / 2 + 0.2
+    pieces.append((start, box[1], box[2], box[3]))
+    return [piece for piece in pieces if piece[2] > piece[0]]
+
+
+ring = [
+    (keep_out[0], keep_out[1], body[0], keep_out[3]),
+    (body[2], keep_out[1], keep_out[2], keep_out[3]),
+    (body[0], keep_out[1], body[2], body[1]),
+    (body[0], body[3], window[0], keep_out[3]),
+    (window[2], body[3], body[2], keep_out[3]),
+]
+columns = [sensor_left + value for value in stack_columns]
+obstructions = 0
+for layer_name in setting("sensor_blocked_layers").split():
+    layer = design.getTech().getDB().getTech().findLayer(layer_name)
+    boxes = list(ring)
+    if layer_name not in ("M4", "M5"):
+        boxes.append(window)
+    if layer_name in ("M5", "M6"):
+        boxes += subtract_columns(body, columns)
+    for box in boxes:
+        odb.dbObstruction_create(block, layer, *[to_dbu(value) for value in box])
+        obstructions += 1
+
+# ==================================================================
+# Pins
+# ==================================================================
+pin_layer = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
+pin_size = {"north": "0.024 0.192", "south": "0.024 0.192", "east": "0.192 0.024", "west": "0.192 0.024"}
+pin_inset = 0.096
+
+ports = sorted((bterm.getName() for bterm in block.getBTerms()
+                if bterm.getSigType() not in ("POWER", "GROUND")), key=natural_key)
+
+
+def select_ports(pattern):
+    # pattern@k keeps half k of a bus, the low half first
+    name_pattern, _, half = pattern.partition("@")
+    chosen = [port for port in ports if fnmatch.fnmatch(port, name_pattern)]
+    if not half:
+        return chosen
+    kept = []
+    buses = {}
+    for port in chosen:
+        buses.setdefault(port.split("[")[0], []).append(port)
+    for bus, bits in buses.items():
+        size = len(bits) // 2
+        kept += [f"{bus}[{bit}]" for bit in range(int(half) * size, (int(half) + 1) * size)]
+    return kept
+
+
+placed = set()
+used = {}
+for index in range(int(tcl("llength $pin_groups"))):
+    edge, anchor, align, pitch = tcl(f"lrange [lindex $pin_groups {index}] 0 3").split()
+    pitch = float(pitch)
+    patterns = tcl(f"lindex $pin_groups {index} 4").split()
+    group = []
+    for pattern in patterns:
+        found = [port for port in select_ports(pattern) if port not in placed and port not in group]
+        if not found:
+            sys.exit(f"floorplan: pin pattern {pattern} matches no free port")
+        group += found
+    along = width if edge in ("north", "south") else height
+    partition = block.findInst(anchor)
+    if partition is not None:
+        box = partition.getBBox()
+        position = (box.xMin() + box.xMax()) / 2 / dbu
+    else:
+        fraction, sign, shift = re.match(r"([\d.]+)([+-]?)([\d.]*)$", anchor).groups()
+        position = float(fraction) * along + (float(sign + shift) if shift else 0.0)
+    span = (len(group) - 1) * pitch
+    start = {"start": 0.0, "center": -span / 2, "end": -span}[align] + position
+    start = min(max(start, 1.0), along - 1.0 - span)
+    start = track_offset + round((start - track_offset) / track_pitch) * track_pitch
+    for number, port in enumerate(group):
+        offset = start + number * pitch
+        location = {"north": (offset, height - pin_inset), "south": (offset, pin_inset),
+                    "east": (width - pin_inset, offset), "west": (pin_inset, offset)}[edge]
+        tcl(f"place_pin -pin_name {{{port}}} -layer {pin_layer[edge]}"
+            f" -location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{{pin_size[edge]}}}"
+            f" -force_to_die_boundary -placed_status")
+        placed.add(port)
+        for other_port, other in used.get(edge, []):
+            if abs(other - offset) < pitch - 1e-6:
+                sys.exit(f"floorplan: pins {other_port} and {port} overlap on the {edge} edge")
+        used.setdefault(edge, []).append((port, offset))
+
+missing = [port for port in ports if port not in placed]
+if missing:
+    sys.exit(f"floorplan: ports without a pin group: {missing[:8]}")
+
+# ==================================================================
+# Report and save
+# ==================================================================
+utilization = float(tcl("rsz::utilization"))
+cell_area = sum(inst.getMaster().getArea() for inst in block.getInsts()
+                if not inst.getMaster().isBlock()) / dbu**2
+print(f"floorplan: {width:.3f} x {height:.3f} um, ratio {width / height:.2f}:1,"
+      f" utilization {utilization:.4f}")
+print("floorplan: channels " + ", ".join(f"{name} {size:.3f}" for name, size in channels.items())
+      + f", passage {passage:.3f} um")
+with open(f"{build_dir}/floorplan.rpt", "w") as report:
+    report.write(f"die_um            {width:.3f} {height:.3f}\n")
+    report.write(f"aspect_ratio      {width / height:.3f}\n")
+    report.write(f"cell_area_um2     {cell_area:.1f}\n")
+    report.write(f"utilization       {utilization:.4f}\n")
+    for name, size in channels.items():
+        report.write(f"channel {name:10s} {size:8.3f}\n")
+    report.write(f"sensor_passage    {passage:.3f}\n")
+    report.write(f"sensor_keep_out   {' '.join(f'{value:.3f}' for value in keep_out)}\n")
+    report.write(f"obstructions      {obstructions}\n")
+    for inst in [inst for inst, orient in row] + [sensor]:
+        box = inst.getBBox()
+        report.write(f"macro {inst.getName():12s} {inst.getOrient():3s}"
+                     f" {box.xMin() / dbu:9.3f} {box.yMin() / dbu:9.3f}"
+                     f" {box.xMax() / dbu:9.3f} {box.yMax() / dbu:9.3f}\n")
+
+design.writeDb(f"{build_dir}/floorplan.odb.tmp")
+os.replace(f"{build_dir}/floorplan.odb.tmp", f"{build_dir}/floorplan.odb")

@@ -1,0 +1,194 @@
+# ------------------------------------------------------------------
+# scan_top.py
+# Scan swap and domain-pure chains of the top
+# ------------------------------------------------------------------
+
+import math
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+step = sys.argv[1]
+build_dir = os.environ["BUILD_DIR"]
+source_odb = {"swap": "pdn.odb", "stitch": "place_global.odb"}[step]
+target_odb = {"swap": "scan_swap.odb", "stitch": "scan_stitch.odb"}[step]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build_dir}/{source_odb}")
+block = design.getBlock()
+db = design.getDb()
+tcl = design.evalTclString
+
+tcl(f"source {os.environ['SETTINGS']}")
+first_port = int(tcl("set scan_first_port"))
+chain_count = int(tcl("set scan_chains"))
+clock_chains = int(tcl("set scan_clock_chains"))
+control_pin = tcl("set scan_control_clock_pin")
+
+plain_flop = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$")
+scan_flop = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        sys.exit(f"scan: the level has no port {name}")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        bterm.connect(net)
+    return net
+
+
+def remove_unloaded_drivers(net):
+    # Take away the tie cells and buffers that drove a scan output
+    while net is not None:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if loads or net.getBTerms():
+            return
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        odb.dbNet_destroy(net)
+        net = None
+        for inst in drivers:
+            inputs = [iterm.getNet() for iterm in inst.getITerms()
+                      if iterm.isInputSignal() and iterm.getNet() is not None]
+            odb.dbInst_destroy(inst)
+            if len(inputs) == 1:
+                net = inputs[0]
+
+
+# ==================================================================
+# Swap: every plain flop but the synchronizers and the divider
+# ==================================================================
+if step == "swap":
+    with open(f"{build_dir}/scan_exclude.txt") as listing:
+        excluded = {plain_name(line.strip().split("/", 1)[-1]) for line in listing if line.strip()}
+
+    scan_en = port_net("scan_en")
+    swapped = 0
+    kept = []
+    for inst in list(block.getInsts()):
+        match = plain_flop.match(inst.getMaster().getName())
+        if not match:
+            continue
+        name = inst.getName()
+        if plain_name(name) in excluded:
+            kept.append(name)
+            continue
+        master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")}
+        odb.dbInst_destroy(inst)
+        replacement = odb.dbInst_create(block, master, name)
+        for pin, net in nets.items():
+            replacement.findITerm(pin).connect(net)
+        replacement.findITerm("SE").connect(scan_en)
+        swapped += 1
+
+    # Reset synchronizers are asynchronous flops, which have no scan twin
+    asynchronous = [inst.getName() for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith("DFFASRHQN")]
+    if len(kept) != len(excluded):
+        sys.exit(f"scan: {len(excluded)} excluded flops listed, {len(kept)} found")
+    tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
+    tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
+    tcl("global_connect")
+    print(f"scan: {swapped} flops swapped, {len(kept)} synchronizer and divider flops"
+          f" and {len(asynchronous)} reset synchronizer flops kept")
+
+# ==================================================================
+# Stitch: chains by clock domain, each a strip of its placed flops
+# ==================================================================
+if step == "stitch":
+    flops = [inst for inst in block.getInsts() if scan_flop.match(inst.getMaster().getName())]
+
+    def clock_root(inst):
+        # Follow the clock pin back through buffers to its source
+        net = inst.findITerm("CLK").getNet()
+        while True:
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                return "port"
+            driver = drivers[0]
+            source = driver.getInst()
+            if not re.match(r"(BUF|HB)\w+_ASAP7", source.getMaster().getName()):
+                return f"{source.getName()}/{driver.getMTerm().getName()}"
+            net = [iterm for iterm in source.getITerms() if iterm.isInputSignal()][0].getNet()
+
+    control = [inst for inst in flops if clock_root(inst) == control_pin]
+    core = [inst for inst in flops if inst not in control]
+    if len(core) < clock_chains or not control:
+        sys.exit(f"scan: {len(core)} core and {len(control)} control flops")
+
+    def centre(inst):
+        box = inst.getBBox()
+        return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+    def pin_centre(name):
+        box = block.findBTerm(name).getBBox()
+        return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+    def walk(members, start):
+        order = []
+        here = start
+        left = {inst.getName(): inst for inst in members}
+        places = {name: centre(inst) for name, inst in left.items()}
+        while left:
+            name = min(left, key=lambda key: (math.dist(here, places[key]), key))
+            order.append(left.pop(name))
+            here = places[name]
+        return order
+
+    core.sort(key=lambda inst: (centre(inst)[0], inst.getName()))
+    groups = [core[number * len(core) // clock_chains:(number + 1) * len(core) // clock_chains]
+              for number in range(clock_chains)] + [control]
+    if len(groups) != chain_count:
+        sys.exit(f"scan: {len(groups)} chains for {chain_count} scan ports")
+
+    dbu = block.getDbUnitsPerMicron()
+    report = open(f"{build_dir}/scan_chains.rpt", "w")
+    for number, members in enumerate(groups):
+        chain = first_port + number
+        domain = "control" if number == clock_chains else "clk"
+
+        # The strip is split into a south and a north half. The first is
+        # walked by nearest neighbour from the input pin, the second from
+        # the output pin and then reversed, so that the chain runs out
+        # east and comes back to its output pin on the west edge.
+        members.sort(key=lambda inst: (centre(inst)[1], inst.getName()))
+        halves = (members[:len(members) // 2], members[len(members) // 2:])
+        outward = walk(halves[0], pin_centre(f"scan_in[{chain}]"))
+        inward = walk(halves[1], pin_centre(f"scan_out[{chain}]"))
+        order = outward + inward[::-1]
+
+        net = port_net(f"scan_in[{chain}]")
+        for inst in order:
+            inst.findITerm("SI").connect(net)
+            net = inst.findITerm("QN").getNet()
+            if net is None:
+                net = odb.dbNet_create(block, f"scan_{chain}_{inst.getId()}")
+                inst.findITerm("QN").connect(net)
+        output = block.findBTerm(f"scan_out[{chain}]")
+        old_net = output.getNet()
+        output.disconnect()
+        output.connect(net)
+        if old_net is not None:
+            remove_unloaded_drivers(old_net)
+
+        wire = sum(math.dist(centre(a), centre(b)) for a, b in zip(order, order[1:])) / dbu
+        print(f"scan: chain {chain} on {domain}, {len(order)} flops, {wire:.0f} um between flops")
+        report.write(f"chain {chain} {domain} {len(order)}\n")
+        for inst in order:
+            report.write(f"  {inst.getName()}\n")
+    report.close()
+
+design.writeDb(f"{build_dir}/{target_odb}.tmp")
+os.replace(f"{build_dir}/{target_odb}.tmp", f"{build_dir}/{target_odb}")

@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# stream_gds.py
+# Final GDS from the routed DEF and cell layouts
+# ------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+vt_flavours = ["L", "R", "SL"]
+macro_masters = ["fakeram_256x128", "fakeregfile_64x64"]
+
+# The SRAM macros have no layout and stay empty cells (black boxes)
+allow_empty = re.compile(r"fake.*")
+
+# ==================================================================
+# DEF with the kit's LEF and layer map
+# ==================================================================
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vt_flavours]
+lef_files += [os.path.join(platform, "lef", f"{name}.lef") for name in macro_masters]
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# Cell views from the DEF are replaced by the kit's layouts, vias kept
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for vt in vt_flavours:
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# ==================================================================
+# Checks and write
+# ==================================================================
+output = pya.Layout()
+output.dbu = layout.dbu
+output.create_cell(design).copy_tree(layout.cell(design))
+
+errors = 0
+for cell in output.each_cell():
+    if cell.is_empty() and not allow_empty.match(cell.name):
+        print(f"gds: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print(f"gds: orphan cell {cell.name}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+output.write(gds_file)
+print(f"gds: {gds_file} with {sum(1 for _ in output.each_cell())} cells")
