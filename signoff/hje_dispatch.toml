@@ -54,6 +54,10 @@ load_ff = 4.0
 name  = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.sv"]
 
+# The bench is the top's, so it needs the other partition's memory too
+[[macro]]
+name = "fakeram_256x128"
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------

@@ -53,6 +53,11 @@ load_ff = 4.0
 [[macro]]
 name = "fakeram_256x128"
 
+# The bench is the top's, so it needs the other partition's memory too
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
