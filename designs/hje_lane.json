@@ -59,7 +59,18 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=partitions",
+      "+test=hazards",
+      "+test=full_lane",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ctl_reset",
+      "+test=both_resets",
+      "+test=axil",
+      "+test=random",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,13 +12,15 @@ commit that holds its inputs. Slack is at SS in ``func``; hold before the
 clock tree is with ideal clocks and means little. Areas are the placed
 design area, SRAMs included. Each run has a short record beside this file.
 
-=====  =========  ==================  ================  ==========  ==========  ============  ===========  =====  ============
- Run    Commit     Level               Stage reached     WNS (ps)    TNS (ps)    Hold (ps)     Overflow     DRC    Area (um2)
-=====  =========  ==================  ================  ==========  ==========  ============  ===========  =====  ============
- 01     fdfe38e    all                 synthesis         --          --          --            --           --     --
- 02     716ce18    all (bench)         RTL simulation    --          --          --            --           --     --
- 03     701fa3b    ``hje_lane``        detail place      +10.5       0           -9.8 ideal    0 (trial)    --     12,248
- 03     701fa3b    ``hje_dispatch``    detail place      +22.2       0           -7.7 ideal    0 (trial)    --     4,765
- 04     48ff549    all (bench)         mutants           --          --          --            --           --     --
- 05     8b542d9    ``hje_top``         detail place      -160.2      -2,380      -5.1 ideal    --           --     102,350
-=====  =========  ==================  ================  ==========  ==========  ============  ===========  =====  ============
+=====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
+ Run    Commit     Level               Stage reached     WNS (ps)        TNS (ps)    Hold (ps)     Overflow     DRC    Area (um2)
+=====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
+ 01     fdfe38e    all                 synthesis         --              --          --            --           --     --
+ 02     716ce18    all (bench)         RTL simulation    --              --          --            --           --     --
+ 03     701fa3b    ``hje_lane``        detail place      +10.5           0           -9.8 ideal    0 (trial)    --     12,248
+ 03     701fa3b    ``hje_dispatch``    detail place      +22.2           0           -7.7 ideal    0 (trial)    --     4,765
+ 04     48ff549    all (bench)         mutants           --              --          --            --           --     --
+ 05     8b542d9    ``hje_top``         detail place      -160.2          -2,380      -5.1 ideal    --           --     102,350
+ 06     7cddbcc    ``hje_lane``        detail route      -15.6           -105        +5.5 FF       0            0      12,619
+ 06     7cddbcc    ``hje_dispatch``    global route      -84.0 (tree)    --          +7.2 FF       9            --     --
+=====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

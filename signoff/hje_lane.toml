@@ -53,10 +53,16 @@ load_ff = 4.0
 [[macro]]
 name = "fakeram_256x128"
 
-# The bench is the top's, so it needs the other partition's memory too
+# The bench is the top's, so it needs the other macros of the top too
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "vt_sensor"
+lef   = "views/vt_sensor.lef"
+lib   = { typical = "views/vt_sensor.lib" }
+model = ["tb/vt_sensor_model.sv"]
 
 # ------------------------------------------------------------
 # Scan

@@ -1355,6 +1355,12 @@ module hje_tb;
         prev_res_ready    = 1'b0;
         clear_case_counts();
 
+        // Both pins start high and fall a moment later, because the
+        // reset synchronizers act on a falling edge and a netlist may start
+        // from any state.
+        rst_n        = 1'b1;
+        ctl_rst_n    = 1'b1;
+        #0.05;
         rst_n        = 1'b0;
         ctl_rst_n    = 1'b0;
         test_mode    = 1'b0;

@@ -18,8 +18,10 @@ and 1, the dispatch and the mirrored lanes 2 and 3 as abstracts, the
 sensor in its halo under the dispatch, and the M8 and M9 grid.
 
 **Status: not signed off.** The RTL passes its bench and the mutation
-check; every level is synthesized and placed on its floorplan. Clock trees,
-routing, GDS and the full sign-off runs are open (see below).
+check, every level is placed on its floorplan, and the lane is routed to
+GDS with a whole sign-off run that fails on 15.6 ps of setup, slews, scan
+output buffers and gate-level simulation. The dispatch stops at global
+route and the top at placement. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +33,8 @@ figure, the run that measured it and its commit.
 | Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 48ff549 | met on RTL |
 | Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 48ff549 | met on RTL |
 | Droop alarm to every lane | at most 6 cycles | 5 (lanes 0, 3), 4 (lanes 1, 2) | `make rtl_checks`, 84e7aec | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +10.5 ps, dispatch +22.2 ps, top -160.2 ps | runs 03 and 05, placement, ideal clocks | open |
+| Core clock 1.125 GHz | setup slack >= 0 | lane -15.6 ps routed (sign-off, SS, extracted); dispatch -84.0 ps after its clock tree; top -160.2 ps at placement | runs 06 and 05, 7cddbcc | open |
+| Hold | hold slack >= 0 | lane +5.5 ps routed (sign-off, FF) | run 06 | met on the lane |
 | Control clock 562.5 MHz, divided | setup slack >= 0 | AXI4-Lite write to the sensor interface -104 ps | run 05 | open |
 | Scan shift 100 MHz | chains shift | 4 chains a partition shift in simulation | `scripts/scan_shift.py`, 84e7aec | timing open |
 | Uncertainty 27 ps setup, 8 ps hold | in every mode | in every SDC | `signoff --early` sdc, 8b542d9 | met |
@@ -39,10 +42,10 @@ figure, the run that measured it and its commit.
 | Starting utilization | 53% lanes, 51% dispatch | 53.0%, 50.9% | run 03 | met |
 | Channels between partitions | at most 12 um | 11.88 um (north, south), 10.0 (west), 4.0 (gaps) | run 05 | met |
 | Layers | partitions M1-M6, top M7, M8-M9 power | set in the flow and checked at placement | runs 03, 05 | routing open |
-| SLVT share | at most 28% of cells | lane 10.5%, dispatch 15.6%, top 8.7% | runs 03, 05, placement | open until routed |
-| Static IR drop | 3% a rail, 2% at the sensor | no figure: the solver gave none with bump sources | run 05 | open |
+| SLVT share | at most 28% of cells | lane 9.6% routed, dispatch 11.8% after its tree, top 8.7% placed | runs 06, 05 | met so far |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29% (sign-off); top: no figure, the solver gave none with bump sources | runs 06, 05 | lane met, top open |
 | Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,634 (CONTEXTS 16), dispatch 12,005, top 7,474 | runs 01, 05 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | not run in full | | open |
+| Sign-off of both levels | SIGNOFF PASS | lane: FAIL (23 checks pass: lvs, drc, routing, ir, power, clocks, equiv, rtl, crossings and more); dispatch and top not run in full | run 06, 7cddbcc | open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
@@ -69,9 +72,15 @@ Closed at this revision:
 
 Open:
 
-- Clock trees, routing, fill and GDS: being brought up on the partitions
-  (see `runs/clock_tree_and_route.rst`); the top is placed only. No full
-  `signoff run` has been made at any level, so nothing is signed off.
+- The lane's whole sign-off run (`runs/06_clock_tree_and_route.rst`)
+  fails setup by 15.6 ps, 73 slews, the scan output buffers and gate-level
+  simulation, where every run hits the bench watchdog on the lane's
+  netlists although equiv and rtl prove them equal to the RTL; the cause
+  is not found yet.
+- The dispatch stops at global route with 9 overflows above its east
+  result FIFOs, a floorplan fix; the top is placed only. The stages after
+  placement were run stage by stage and not yet end to end through make,
+  and `make signoff` does not exist yet.
 - Top timing at placement: -160 ps on scan ports carried across the die
   against the func port budgets, and -104 ps on the AXI4-Lite write into
   the sensor interface. Both want register stages near the west pins.
