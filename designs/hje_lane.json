@@ -45,6 +45,7 @@
       "rtl/hje_input_stage.sv",
       "rtl/hje_output_stage.sv",
       "rtl/hje_reset_sync.sv",
+      "rtl/hje_scan_stage.sv",
       "rtl/hje_sensor_if.sv",
       "rtl/hje_sram_64x64_2p.sv",
       "rtl/hje_sync.sv",

@@ -114,12 +114,27 @@ The next table lists its signals.
 
 The slave takes one write and one read at a time. It accepts a write when
 both ``awvalid`` and ``wvalid`` are high and no write response is waiting,
-raising ``awready`` and ``wready`` together for one cycle, and gives the
-response on a later edge. It accepts a read when ``arvalid`` is high and no
-read data is waiting. Address bits [1:0] are ignored. A read of an unmapped
-address returns zero and a write to one is ignored, both with OKAY. A read
-and a write accepted on the same edge are served write first, so the read
-returns the value after the write.
+raising ``awready`` and ``wready`` together for one cycle. It accepts a read
+when ``arvalid`` is high and no read data is waiting. Address bits [1:0] are
+ignored. A read of an unmapped address returns zero and a write to one is
+ignored, both with OKAY.
+
+Every accepted request is registered in the slave, and its register access
+starts on the next ``ctl_clk`` edge. A read waits while a write accepted on
+the same or the previous edge takes effect, so a read returns the value after
+every write accepted on the same or an earlier edge, counters cleared by
+``STAT_CLEAR`` included. The next table gives the ``ctl_clk`` edge on which
+the response is raised, counted from the edge that accepted the transfer.
+
+=================================================  =================
+ Transfer                                           Response on edge
+=================================================  =================
+ Write                                              1
+ Read of a register other than ``SENSOR``           1
+ Read of ``SENSOR[n]``                              3
+ Read accepted on the same edge as a write         as above, plus 2
+ Read accepted on the edge after a write            as above, plus 1
+=================================================  =================
 
 2. Registers
 ============
@@ -149,7 +164,8 @@ on which the clear takes effect is lost.
 ========  ==================  ========  ====================================
 
 A counter read during traffic returns a value that the counter held in one
-of the two ``clk`` cycles before the read was accepted. Tuples are counted when they leave the
+of the two ``clk`` cycles before the ``ctl_clk`` edge that raises ``rvalid``.
+Tuples are counted when they leave the
 dispatch's input buffer, matches and sides when their beat leaves the
 dispatch, so once traffic has drained ``BUILD_TUPLES`` and ``PROBE_TUPLES``
 equal the tuples sent and ``MATCHES`` the matches received.

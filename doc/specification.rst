@@ -407,6 +407,15 @@ and one in the control domain. The top ports ``scan_in[23:0]`` and
 [19:16] and the top on [23:20]. Synchronizer flops and the divider register
 are left out of the chains.
 
+Each partition chain passes through one register at the top at each end,
+from ``scan_in`` to the partition and from the partition to ``scan_out``.
+These registers (``hje_scan_stage``) run on ``clk``, have no reset and are
+in no chain. They are needed because the chain ends of a partition lie up
+to 650 um from the west scan pins, too far to reach in one ``clk`` cycle
+within the ``func`` port budgets. A partition chain is therefore two flops
+longer at the top's ports than in the partition itself, and neither added
+flop inverts. The top's own chains on bits [23:20] have no such registers.
+
 4. Sizes
 ========
 

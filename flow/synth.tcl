@@ -32,9 +32,10 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy \
     {*}$::env(RTL_FILES) $::env(VIEWS_DIR)/fakeregfile_64x64.sv
 hierarchy -check -top $top
 
-# Synchronizer and clock divider flops stay out of the scan chains
+# Synchronizer, clock divider and scan pipeline flops stay out of the
+# scan chains
 setattr -set scan_exclude 1 {hje_sync$*/t:$dff} {hje_reset_sync$*/t:$adff} \
-    {hje_clock_divider*/t:$*dff}
+    {hje_clock_divider*/t:$*dff} {hje_scan_stage$*/t:$dff}
 
 # ==================================================================
 # Generic synthesis

@@ -42,12 +42,12 @@ module hje_axil_slave (
 );
 
     logic       write_ready;
+    logic       write_accept;
     logic       write_busy;
     logic       write_response;
     logic       read_ready;
     logic       read_accept;
-    logic       read_waiting;
-    logic [9:0] read_waiting_address;
+    logic       read_request;
     logic       read_busy;
     logic       read_response;
 
@@ -62,60 +62,71 @@ module hje_axil_slave (
     assign s_axil_rvalid  = read_response & rst_n;
     assign s_axil_rresp   = 2'b00;
 
-    // Write access on the accept edge
-    assign write_enable      = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
-    assign write_address     = s_axil_awaddr[11:2];
-    assign write_data        = s_axil_wdata[15:0];
-    assign write_byte_enable = s_axil_wstrb[0];
-
-    // Read access
-    // A read waits while a write accepted on the same or the previous edge
-    // takes effect, so it returns the value after the write. Otherwise it
-    // is served on its accept edge.
+    assign write_accept = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
     assign read_accept  = s_axil_arvalid & s_axil_arready;
-    assign read_enable  = (read_accept | read_waiting) & !write_enable & !write_busy;
-    assign read_address = read_waiting ? read_waiting_address : s_axil_araddr[11:2];
 
     // Readies
     // The ready registers follow the valids through reset, so a request
     // presented during reset is accepted on the third edge after release.
     // The outputs stay low until then because they are gated by rst_n.
     always_ff @(posedge clk) begin
-        write_ready <= s_axil_awvalid & s_axil_wvalid & !write_enable & !write_busy & !write_response;
-        read_ready  <= s_axil_arvalid & !read_accept & !read_waiting & !read_busy & !read_response;
+        write_ready <= s_axil_awvalid & s_axil_wvalid & !write_accept & !write_enable & !write_response;
+        read_ready  <= s_axil_arvalid & !read_accept & !read_request & !read_busy & !read_response;
     end
 
-    // Write channel
+    // Accepted requests
+    // The register access starts on the edge after the accept, from these
+    // registers beside the pins, because the port's input delay leaves too
+    // little of the cycle to reach the sensor interface.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_busy     <= 1'b0;
-            write_response <= 1'b0;
+            write_enable <= 1'b0;
+            write_busy   <= 1'b0;
+            read_request <= 1'b0;
         end else begin
-            write_busy     <= write_enable;
-            write_response <= write_busy | write_response & !s_axil_bready;
+            write_enable <= write_accept;
+            write_busy   <= write_enable;
+            read_request <= read_accept | read_request & !read_enable;
         end
     end
 
-    // Read channel
+    always_ff @(posedge clk) begin
+        if (write_accept) begin
+            write_address     <= s_axil_awaddr[11:2];
+            write_data        <= s_axil_wdata[15:0];
+            write_byte_enable <= s_axil_wstrb[0];
+        end
+        if (read_accept) begin
+            read_address <= s_axil_araddr[11:2];
+        end
+    end
+
+    // A read waits while a write accepted on the same or the previous edge
+    // takes effect, because a counter clear reaches the counters one
+    // ctl_clk cycle after the register write.
+    assign read_enable = read_request & !write_enable & !write_busy;
+
+    // Write response
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_waiting  <= 1'b0;
+            write_response <= 1'b0;
+        end else begin
+            write_response <= write_enable | write_response & !s_axil_bready;
+        end
+    end
+
+    // Read response
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             read_busy     <= 1'b0;
             read_response <= 1'b0;
             s_axil_rdata  <= 32'd0;
         end else begin
-            read_waiting  <= (read_accept | read_waiting) & !read_enable;
             read_busy     <= (read_enable | read_busy) & !read_done;
             read_response <= read_done | read_response & !s_axil_rready;
             if (read_done) begin
                 s_axil_rdata <= read_data;
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (read_accept) begin
-            read_waiting_address <= s_axil_araddr[11:2];
         end
     end
 

@@ -152,6 +152,27 @@ module hje_top (
     );
 
     // ------------------------------------------------------------------
+    // Partition scan chains
+    // ------------------------------------------------------------------
+    // Every partition chain takes one register at each end, because its
+    // ends lie up to 650 um from the west scan pins, too far for one clk
+    // cycle within the port budgets. These registers join no chain.
+    logic [19:0] partition_scan_in;
+    logic [19:0] partition_scan_out;
+
+    hje_scan_stage #(.WIDTH(20)) u_scan_in_stage (
+        .clk (clk),
+        .d   (scan_in[19:0]),
+        .q   (partition_scan_in)
+    );
+
+    hje_scan_stage #(.WIDTH(20)) u_scan_out_stage (
+        .clk (clk),
+        .d   (partition_scan_out),
+        .q   (scan_out[19:0])
+    );
+
+    // ------------------------------------------------------------------
     // Dispatch
     // ------------------------------------------------------------------
     logic [3:0]   dispatch_req_valid;
@@ -203,8 +224,8 @@ module hje_top (
         .stat_matches       (stat_matches),
         .stat_side          (stat_side),
         .scan_en            (scan_en),
-        .scan_in            (scan_in[19:16]),
-        .scan_out           (scan_out[19:16])
+        .scan_in            (partition_scan_in[19:16]),
+        .scan_out           (partition_scan_out[19:16])
     );
 
     // ------------------------------------------------------------------
@@ -310,8 +331,8 @@ module hje_top (
         .stat_drop     (lane_stat_drop[0]),
         .stat_hop      (lane_stat_hop[0]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[3:0]),
-        .scan_out      (scan_out[3:0])
+        .scan_in       (partition_scan_in[3:0]),
+        .scan_out      (partition_scan_out[3:0])
     );
 
     hje_lane u_lane1 (
@@ -333,8 +354,8 @@ module hje_top (
         .stat_drop     (lane_stat_drop[1]),
         .stat_hop      (lane_stat_hop[1]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[7:4]),
-        .scan_out      (scan_out[7:4])
+        .scan_in       (partition_scan_in[7:4]),
+        .scan_out      (partition_scan_out[7:4])
     );
 
     hje_lane u_lane2 (
@@ -356,8 +377,8 @@ module hje_top (
         .stat_drop     (lane_stat_drop[2]),
         .stat_hop      (lane_stat_hop[2]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[11:8]),
-        .scan_out      (scan_out[11:8])
+        .scan_in       (partition_scan_in[11:8]),
+        .scan_out      (partition_scan_out[11:8])
     );
 
     hje_lane u_lane3 (
@@ -379,8 +400,8 @@ module hje_top (
         .stat_drop     (lane_stat_drop[3]),
         .stat_hop      (lane_stat_hop[3]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[15:12]),
-        .scan_out      (scan_out[15:12])
+        .scan_in       (partition_scan_in[15:12]),
+        .scan_out      (partition_scan_out[15:12])
     );
 
     // Top chains, stitched after synthesis
