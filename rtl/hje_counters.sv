@@ -64,8 +64,19 @@ module hje_counters (
         end
     end
 
-    assign drop_step = 3'(drop_events[0]) + 3'(drop_events[1]) + 3'(drop_events[2]) + 3'(drop_events[3]);
-    assign hop_step  = 3'(hop_events[0]) + 3'(hop_events[1]) + 3'(hop_events[2]) + 3'(hop_events[3]);
+    // Lane event sums
+    // The lane events come from both ends of the die, so their sums take
+    // a register of their own between the event registers and the
+    // counters, which counts them one cycle later.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drop_step <= 3'd0;
+            hop_step  <= 3'd0;
+        end else begin
+            drop_step <= 3'(drop_events[0]) + 3'(drop_events[1]) + 3'(drop_events[2]) + 3'(drop_events[3]);
+            hop_step  <= 3'(hop_events[0]) + 3'(hop_events[1]) + 3'(hop_events[2]) + 3'(hop_events[3]);
+        end
+    end
 
     // Counters
     hje_event_counter #(.STEP_WIDTH(2)) u_build_tuples (

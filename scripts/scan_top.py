@@ -147,9 +147,11 @@ if step == "stitch":
             here = places[name]
         return order
 
+    # The core flops are dealt to the chains in turn along x, so that
+    # every chain starts and ends beside the scan pins on the west edge
+    # and none carries its ends across the die within the port budgets.
     core.sort(key=lambda inst: (centre(inst)[0], inst.getName()))
-    groups = [core[number * len(core) // clock_chains:(number + 1) * len(core) // clock_chains]
-              for number in range(clock_chains)] + [control]
+    groups = [core[number::clock_chains] for number in range(clock_chains)] + [control]
     if len(groups) != chain_count:
         sys.exit(f"scan: {len(groups)} chains for {chain_count} scan ports")
 

@@ -187,6 +187,7 @@ module hje_tb;
     bit          test_mode_done;
     int unsigned axil_write_cycle;
     int          axil_transfers;
+    int          ordered_lags [3];
 
     task automatic fail(input string text);
         errors++;
@@ -1155,14 +1156,24 @@ module hje_tb;
         write_register(ADDR_STAT_CLEAR, 32'h0000_0001, 4'b1110);
         write_register(ADDR_STAT_CLEAR, 32'hFFFF_FFFE, 4'hF);
         check_counters("after STAT_CLEAR writes that do not clear");
-        write_register(ADDR_STAT_CLEAR, 32'h0000_0001, 4'b0001);
+        if (expected_count[0] == 0) fail("reset_after left BUILD_TUPLES at zero");
+        expect_ordered(0, ADDR_STAT_CLEAR, 32'h0000_0001, 4'b0001, ADDR_COUNTERS, 32'h0,
+                       "BUILD_TUPLES after STAT_CLEAR");
         clear_case_counts();
         check_counters("after STAT_CLEAR");
         expect_register(ADDR_DROOP_CYCLES, 32'h0, "DROOP_CYCLES after STAT_CLEAR");
 
-        // read and write accepted on one edge
-        same_edge_check(32'h0233);
-        same_edge_check(32'h0244);
+        // single reads
+        expect_ordered(-1, ADDR_ID, 32'h0, 4'h0, ADDR_ID, ID_VALUE, "ID read alone");
+        expect_ordered(-1, ADDR_ID, 32'h0, 4'h0, ADDR_SENSOR, VT_ID_VALUE, "VT_ID read alone");
+
+        // read against a write on the same and the next two edges
+        expect_ordered(0, ADDR_THRESH, 32'h0233, 4'hF, ADDR_THRESH, 32'h0233, "THRESH after its write");
+        expect_ordered(1, ADDR_THRESH, 32'h0244, 4'hF, ADDR_THRESH, 32'h0244, "THRESH after its write");
+        expect_ordered(2, ADDR_THRESH, 32'h0255, 4'hF, ADDR_THRESH, 32'h0255, "THRESH after its write");
+        expect_ordered(0, ADDR_CTRL, 32'h0, 4'hF, ADDR_ID, ID_VALUE, "ID after a CTRL write");
+        expect_ordered(1, ADDR_CTRL, 32'h0, 4'hF, ADDR_ID, ID_VALUE, "ID after a CTRL write");
+        expect_ordered(0, ADDR_ID, 32'h0, 4'hF, ADDR_THRESH, 32'h0255, "THRESH after an ID write");
 
         // droop from the sensor pin
         tick();
@@ -1175,6 +1186,22 @@ module hje_tb;
         ticks(20);
         expect_register(ADDR_STATUS, 32'h2, "STATUS after the droop alarm");
         expect_register(ADDR_DROOP_CYCLES, 32'd100, "DROOP_CYCLES after 100 cycles of alarm");
+
+        // counter reads against STAT_CLEAR, idle and while counting
+        expect_ordered(1, ADDR_STAT_CLEAR, 32'h1, 4'hF, ADDR_DROOP_CYCLES, 32'h0,
+                       "DROOP_CYCLES after STAT_CLEAR");
+        hje_sensor_stim::droop_in = 1'b1;
+        for (int lag = 0; lag < 3; lag++) begin
+            ticks(60);
+            read_register(ADDR_DROOP_CYCLES, data);
+            if (data < 32'd40) fail($sformatf("DROOP_CYCLES %0d after 60 cycles of alarm", data));
+            counting_clear(lag);
+        end
+        hje_sensor_stim::droop_in = 1'b0;
+        ticks(20);
+        for (int lag = 0; lag < 3; lag++) begin
+            if (ordered_lags[lag] == 0) fail($sformatf("no read taken %0d edges after a write", lag));
+        end
 
         // droop forced through CTRL bit 0
         write_register(ADDR_STAT_CLEAR, 32'h1);
@@ -1237,54 +1264,130 @@ module hje_tb;
         test_mode_done = 1'b1;
     endtask
 
-    task automatic same_edge_check(input logic [31:0] value);
-        logic [31:0] old_value;
-        logic [31:0] data;
-        int unsigned write_edge;
-        int unsigned read_edge;
-        bit          write_done;
-        bit          address_done;
-        bit          read_done;
-        bit          response_done;
-        bit          data_done;
-        read_register(ADDR_THRESH, old_value);
+    // A write and a read, the read offered lag edges after the write, or a
+    // read alone for lag -1. The response table is applied to the edges on
+    // which the slave took the two, because the slave may raise its ready
+    // some edges after the valid. A response first seen at sample n was
+    // raised on edge n - 1.
+    task automatic ordered_access(input int lag, input logic [11:0] write_addr, input logic [31:0] write_data,
+                                  input logic [3:0] write_strb, input logic [11:0] read_addr,
+                                  output logic [31:0] data, output int taken_lag, output int span);
+        int edge_count;
+        int write_edge;
+        int read_edge;
+        int write_response;
+        int read_response;
+        int expected;
+        string placed;
+
+        data           = 'x;
+        taken_lag      = -1;
+        span           = 0;
+        write_edge     = -1;
+        read_edge      = -1;
+        write_response = (lag < 0) ? 0 : -1;
+        read_response  = -1;
         ctl_sample();
         ctl_edge();
-        s_axil_awaddr  = ADDR_THRESH;
-        s_axil_wdata   = value;
-        s_axil_wstrb   = 4'hF;
-        s_axil_araddr  = ADDR_THRESH;
-        s_axil_awvalid = 1'b1;
-        s_axil_wvalid  = 1'b1;
-        s_axil_arvalid = 1'b1;
-        s_axil_bready  = 1'b1;
+        if (lag >= 0) begin
+            s_axil_awaddr  = write_addr;
+            s_axil_wdata   = write_data;
+            s_axil_wstrb   = write_strb;
+            s_axil_awvalid = 1'b1;
+            s_axil_wvalid  = 1'b1;
+            s_axil_bready  = 1'b1;
+        end
+        s_axil_araddr  = read_addr;
+        s_axil_arvalid = (lag <= 0);
         s_axil_rready  = 1'b1;
-        {write_done, address_done, read_done, response_done, data_done} = '0;
-        while (!(response_done && data_done)) begin
+
+        edge_count = 0;
+        while (read_response < 0 || write_response < 0) begin
             ctl_sample();
-            if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
-            if (s_axil_wvalid && s_axil_wready === 1'b1) write_done = 1'b1;
-            if (s_axil_awvalid && s_axil_wvalid && address_done && write_done) write_edge = cycle;
-            if (s_axil_arvalid && s_axil_arready === 1'b1) begin
-                read_done = 1'b1;
-                read_edge = cycle;
+            edge_count++;
+            if (edge_count > 16) break;
+            if (s_axil_awvalid && s_axil_wvalid && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)) begin
+                if (s_axil_awready !== s_axil_wready) fail("awready and wready raised apart");
+                write_edge = edge_count;
             end
-            if (s_axil_bvalid === 1'b1 && s_axil_bready) response_done = 1'b1;
-            if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
-                data_done = 1'b1;
-                data      = s_axil_rdata;
+            if (s_axil_arvalid && s_axil_arready === 1'b1) read_edge = edge_count;
+            if (s_axil_bready && s_axil_bvalid === 1'b1) begin
+                write_response = edge_count - 1;
+                if (s_axil_bresp !== 2'b00) fail($sformatf("write %03h answered bresp %0d", write_addr, s_axil_bresp));
+            end
+            if (s_axil_rready && s_axil_rvalid === 1'b1) begin
+                read_response = edge_count - 1;
+                data          = s_axil_rdata;
+                if (s_axil_rresp !== 2'b00) fail($sformatf("read %03h answered rresp %0d", read_addr, s_axil_rresp));
             end
             ctl_edge();
-            if (address_done) s_axil_awvalid = 1'b0;
-            if (write_done) s_axil_wvalid = 1'b0;
-            if (read_done) s_axil_arvalid = 1'b0;
-            if (response_done) s_axil_bready = 1'b0;
-            if (data_done) s_axil_rready = 1'b0;
+            if (write_edge >= 0) s_axil_awvalid = 1'b0;
+            if (write_edge >= 0) s_axil_wvalid = 1'b0;
+            if (read_edge >= 0) s_axil_arvalid = 1'b0;
+            if (write_response >= 0) s_axil_bready = 1'b0;
+            if (read_response >= 0) s_axil_rready = 1'b0;
+            if (lag > 0 && edge_count == lag) s_axil_arvalid = 1'b1;
         end
-        if (write_edge != read_edge) begin
-            fail($sformatf("idle slave took the write on cycle %0d and the read on cycle %0d", write_edge, read_edge));
-        end else if (data !== value) begin
-            fail($sformatf("read on the write's edge returned %08h, expected %08h (old %08h)", data, value, old_value));
+        axil_inputs_idle();
+        if (read_response < 0 || write_response < 0) begin
+            fail($sformatf("write %03h and read %03h did not complete in 16 edges", write_addr, read_addr));
+            return;
+        end
+
+        // response edges
+        expected = (read_addr[11:6] == ADDR_SENSOR[11:6]) ? 3 : 1;
+        placed   = "alone";
+        if (lag >= 0) begin
+            axil_transfers += 2;
+            taken_lag = read_edge - write_edge;
+            span      = read_response - write_edge;
+            placed    = $sformatf("%0d edges after a write", taken_lag);
+            if (taken_lag < 0) begin
+                fail($sformatf("read %03h taken %0d edges before the write offered with it", read_addr, -taken_lag));
+                return;
+            end
+            if (taken_lag == 0) expected += 2;
+            if (taken_lag == 1) expected += 1;
+            ordered_lags[(taken_lag > 2) ? 2 : taken_lag]++;
+            if (write_response != write_edge + 1) begin
+                fail($sformatf("write %03h answered on edge %0d after it was taken, expected 1",
+                               write_addr, write_response - write_edge));
+            end
+        end else begin
+            axil_transfers++;
+        end
+        if (read_response != read_edge + expected) begin
+            fail($sformatf("read %03h taken %s answered on edge %0d after it, expected %0d",
+                           read_addr, placed, read_response - read_edge, expected));
+        end
+    endtask
+
+    task automatic expect_ordered(input int lag, input logic [11:0] write_addr, input logic [31:0] write_data,
+                                  input logic [3:0] write_strb, input logic [11:0] read_addr,
+                                  input logic [31:0] value, input string what);
+        logic [31:0] data;
+        int          taken_lag;
+        int          span;
+        ordered_access(lag, write_addr, write_data, write_strb, read_addr, data, taken_lag, span);
+        if (data !== value) begin
+            fail($sformatf("%s, taken %0d edges after the write, reads %08h, expected %08h",
+                           what, taken_lag, data, value));
+        end
+    endtask
+
+    // With the alarm held, DROOP_CYCLES counts every clk cycle. The clear
+    // cannot act before the clk edge after the one that took the write, and
+    // the value read is at most one clk cycle older than the edge that
+    // raises rvalid, so the read is at most 2 * span - 2.
+    task automatic counting_clear(input int lag);
+        logic [31:0] data;
+        int          taken_lag;
+        int          span;
+        ordered_access(lag, ADDR_STAT_CLEAR, 32'h1, 4'hF, ADDR_DROOP_CYCLES, data, taken_lag, span);
+        if (span == 0) return;
+        if ($isunknown(data) || data > 32'(2 * span - 2)) begin
+            fail($sformatf("DROOP_CYCLES taken %0d edges after STAT_CLEAR reads %0d, at most %0d after the clear",
+                           taken_lag, data, 2 * span - 2));
         end
     endtask
 
