@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# flat_load.tcl
+# Flat session of every level at one corner
+# ------------------------------------------------------------------
+
+# Sourced by sta from the project root with FLOW_DIR, FLAT_DIR (the
+# netlists and parasitics of scripts/flat_netlist.tcl) and FLAT_CORNER
+# (SS or FF) set. FLAT_SDC may replace the top's func constraints.
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/settings/hje_top.tcl
+
+set flat_dir    $::env(FLAT_DIR)
+set flat_corner $::env(FLAT_CORNER)
+set flat_sdc    [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : {constraints/hje_top_func.sdc}}]
+set partitions  {hje_lane hje_dispatch}
+
+foreach level [concat hje_top $partitions] {
+    foreach suffix {v spef parasitics} {
+        if {![file exists $flat_dir/$level.$suffix]} {
+            error "$flat_dir/$level.$suffix is missing"
+        }
+    }
+}
+
+# ==================================================================
+# Liberty
+# ==================================================================
+# The partitions are read as netlists, so their timing views stay out.
+# The SRAMs and the sensor have a typical view, read at every corner.
+foreach lib [concat [corner_libs $flat_corner] $macro_libs] {
+    if {[regexp {/(hje_lane|hje_dispatch)_\w+\.lib$} $lib]} {
+        continue
+    }
+    read_liberty $lib
+}
+
+# ==================================================================
+# Netlists
+# ==================================================================
+foreach level [concat $partitions hje_top] {
+    read_verilog $flat_dir/$level.v
+}
+link_design hje_top
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+# Every copy of a partition takes its own netlist's parasitics under
+# its instance path
+set flat_estimated {}
+set flat_copies {}
+foreach level [concat hje_top $partitions] {
+    set channel [open $flat_dir/$level.parasitics]
+    set kind [lindex [gets $channel] 0]
+    close $channel
+    if {$kind ne "extracted"} {
+        lappend flat_estimated $level
+    }
+    if {$level eq "hje_top"} {
+        read_spef $flat_dir/$level.spef
+        puts "parasitics: $level $kind"
+        continue
+    }
+    set copies [get_cells -quiet -filter "ref_name == $level" *]
+    if {[llength $copies] == 0} {
+        error "no instance of $level in hje_top"
+    }
+    foreach copy $copies {
+        set path [get_full_name $copy]
+        read_spef -path $path $flat_dir/$level.spef
+        lappend flat_copies $path
+        puts "parasitics: $path ($level) $kind"
+    }
+}
+
+# ==================================================================
+# Clocks and constraints
+# ==================================================================
+# The clocks are propagated once the top has a tree. A top without one
+# is timed with ideal clocks, which the reports state.
+set flat_tree 0
+foreach cell [get_cells -quiet clkbuf_*] {
+    set flat_tree 1
+    break
+}
+set ::clock_tree_built $flat_tree
+if {!$flat_tree} {
+    puts "clocks: ideal, the top has no clock tree"
+}
+
+read_sdc $flat_sdc
+
+# The SRAMs have a typical view only, so they take twice the derate,
+# as in the partitions' own constraints
+set flat_srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $flat_srams
+set_timing_derate -late  1.10 -cell_delay -cell_check $flat_srams
+
+# Pins of every partition copy, for the paths that cross a level
+set flat_ports [get_pins -quiet [lmap copy $flat_copies {string cat $copy /*}]]
