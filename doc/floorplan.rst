@@ -303,7 +303,7 @@ blockages, with two openings that other nets can't reach:
 
 * the pin window above the sensor's north edge, open on M4 and M5 and
   closed by the halo on its east and west sides, and
-* two columns over the body, open on M5 and M6, which carry the supply
+* three columns over the body, open on M5 and M6, which carry the supply
   via stacks and are closed by the halo on all sides.
 
 The passage between the halo and the dispatch is 20.98 um. The
@@ -342,55 +342,147 @@ The rows of the channels carry the rails and M5 straps of the
 partitions (section 5). Above them the top adds the layers in the next
 table.
 
-=======  ============  ============  ============  =================================
- Layer    Direction     Width (um)    Pitch (um)    Use
-=======  ============  ============  ============  =================================
- M7       vertical      0.544         18.412        landing straps over the sensor
- M8       horizontal    1.600         24.0          pairs, VSS 5 um above VDD, in
-                                                    the channels and over the sensor
- M9       vertical      2.000         50.0          pairs, one strap under each bump
-                                                    column, VSS 25 um east of VDD
-=======  ============  ============  ============  =================================
+=======  ============  ============  ==============  ===============================
+ Layer    Direction     Width (um)    Pitch (um)      Use
+=======  ============  ============  ==============  ===============================
+ M7       vertical      0.544         25.0            landing pairs over the
+                                                      partitions and the sensor
+ M8       horizontal    2.000         12.0, and 6.0   pairs across the die, VSS
+                                      over the        3 um above VDD
+                                      partitions
+ M9       vertical      2.000         50.0            one strap under each bump
+                                                      column, VSS 25 um east of VDD
+=======  ============  ============  ==============  ===============================
 
 The tile's bumps are taken as VDD and VSS arrays on a 50 um pitch, the
 VSS array shifted by 25 um in both directions, with the first VDD bump
-at (25, 25) um. Each M9 strap therefore lies under one bump column of
-its own net. The M8 pairs stand so that one pair runs in each of the
-north and south channels and two cross the sensor.
+at (25, 25) um and pads of 16 um. Each M9 strap lies under one bump
+column of its own net.
 
-The M6 supply pins of each partition meet every M9 strap that crosses
-them in a via stack, and M7 stays free for signals there. The channel
-rows reach M8 through via stacks from their M5 straps, and M8 meets M9.
-pdngen reserves M7 and M8 over a partition for its via stacks, so the
-M8 straps stop at the partition edges. The sensor has a grid of its
-own: one VDD and VSS pair of M7 landing straps at each end of its
-body, with via stacks down to its M4 stripes and vias up to the M8
-straps that cross it.
+The M8 pairs run the full width of the die, over the channels and the
+partitions, and meet M9 wherever they cross it. In the channels they
+stand 12 um apart, so that one pair runs in each of the north and south
+channels, and the channel rows reach them through via stacks from their
+M5 straps. Over the partitions a second set of pairs lies halfway
+between, because there M8 carries the partition current sideways to
+the landing pairs and takes no via stacks to lower layers.
 
-9.5 Drop estimate
+Each partition takes M7 landing pairs on a 25 um pitch, one pair
+straddling its middle, with vias down to its M6 supply pins and up to
+the M8 pairs. M7 is free for signals between the pairs. pdngen builds
+a grid for each partition and ends every M8 row at the last via of
+that grid, so the pieces of each row are joined across the partition
+edges after pdngen.
+
+The sensor has a grid of its own: a VDD and VSS pair of M7 landing
+straps at each end of its body and one in the middle, with via stacks
+down to its M4 stripes and vias up to the M8 pairs that cross it. The
+three stack columns are left open in the signal blockages over the
+body.
+
+9.5 Drop analysis
 -----------------
 
-The drop analysis uses the power in the next table. A partition's logic
-power is its placed netlist at SS with an input activity of 0.2, raised
-by a quarter for the clock tree and repair. The top's own cells are
-taken with their placed power in the same way.
+The static drop limit is 3% per rail. Each partition holds 0.8% of it
+inside itself, so the top may drop 2.2% (13.9 mV at 0.63 V) from the
+bumps to the partition pins and to its own cells. The sensor may drop
+2% (12.6 mV) at its own pins, and as it sits at the top level, no
+partition share adds to that.
 
-==================  ==========================  ===========
- Instance            Basis                       Power (mW)
-==================  ==========================  ===========
- Lane (each of 4)    7 x 4.0 SRAM, 16.2 logic    48.0
- Dispatch            12 x 1.5 SRAM, 19.7 logic   43.0
- Sensor              datasheet                   1.5
- Top logic           placed, activity 0.2        27.5
- Total                                           264.0
-==================  ==========================  ===========
+``make ir LEVEL=hje_top`` solves both nets of the placed database at
+SS with the bumps as the only sources, each source being the piece of
+M9 strap under a bump pad, and with the layer and cut resistances of
+sign-off. It writes the worst drop of each net, the drop at each
+partition's pins and at the sensor's pins, and
+``scripts/ir_sensor.py`` fails the run when the sensor is over its
+limit. The power is taken as in the next table.
 
-At 0.63 V (SS) the total is 419 mA, about 2.0 W/mm2 over the die. The
-top may drop 2.2% (13.9 mV) from the bumps to the partition pins and its
-own cells, and the sensor 2% at its own pins. The widths of M8 and M9
-in section 9.4 are first values and are not yet derived from this
-limit, because the analysis does not give a figure for the top's share
-yet (section 9.7).
+==================  ==========================================  ===========
+ Instance            Basis                                       Power (mW)
+==================  ==========================================  ===========
+ Lane (each of 4)    its own sign-off run, 7 x 4.0 SRAM          57.0
+ Dispatch            12 x 1.5 SRAM, 19.7 logic at placement,     43.0
+                     plus a quarter for the tree and repair
+ Sensor              datasheet                                   1.5
+ Top logic           placed, SS, input activity 0.2              31.0
+ Total                                                           303.5
+==================  ==========================================  ===========
+
+Tie cells, both resets and the droop alarm have no clock to scale an
+activity to, and the power model then gives their nets infinite power,
+so they are held still. The scan inputs are held still as well,
+because they are idle in the functional mode.
+
+The solver sees a partition as its abstract and draws the whole
+partition current from the middle of each of its M6 pins. The figure
+at a partition's pins therefore includes the M6 pins from the nearest
+landing pair to the middle and the M8 rows that carry the whole
+partition current to the middle pair. This is pessimistic against the
+spread load of a real partition, and it is the reason for the landing
+pair at the middle of each partition.
+
+M8 and M9 are already 2.0 um wide, the widest strap that the kit allows
+(``MAXWIDTH`` of M8 in the technology LEF, M8.W.5 and M9.W.5 in the
+deck), so the pitch of the M8 pairs is what the drop sets. M9 keeps one
+strap under each bump column, because a strap with no bump above it
+adds no path from the bumps to the middle of a partition. The next
+table gives the worst drop of VDD and VSS for each grid on one
+placement with the power above.
+
+==========================  ================  =================  ===============
+ Grid                        Partition pins    Sensor pins        Worst anywhere
+                             (VDD / VSS %)     (VDD / VSS %)      (VDD / VSS %)
+==========================  ================  =================  ===============
+ M8 1.6 um on 24 um in the   9.82 / 11.18      2.97 / 5.47        23.10 / 24.25
+ channels only, M6 to M9
+ stacks under each M9 strap
+ M8 1.6 um on 24 um across   8.14 / 9.64       2.94 / 4.98        8.14 / 9.64
+ the die, landing pairs
+ M8 2.0 um on 12 um across   4.44 / 5.02       2.34 / 3.29        5.10 / 5.78
+ the die, landing pairs
+ As above, 6 um over the     2.87 / 3.79       2.32 / 3.21        5.06 / 5.50
+ partitions
+ M8 2.0 um on 6 um across    2.87 / 3.77       2.04 / 2.90        3.66 / 4.25
+ the die
+==========================  ================  =================  ===============
+
+The first grid fed the west channel only through a short M9 piece and
+the rails from the north and south channels, and each partition only
+from the M9 straps, so the whole partition current spread along 2 um
+of M9 and then along its M6 pins to the middle. M8 across the die and
+the landing pairs remove both paths. After that most of the drop at a
+partition lies in the M8 rows that carry its current from the bump
+columns to the middle landing pair, so the wider and denser M8 lowers
+it. The sensor figures above were taken with the two stack columns of
+the earlier floorplan.
+
+The grid of section 9.4 is the fourth row. In the channels the pairs
+stay 12 um apart, one pair to each of the north and south channels,
+because every M8 row in a channel takes via stacks from all the M5
+straps below it and so closes M6 and M7 tracks there. The last row
+shows the price of that choice: a pitch of 6 um in the channels as
+well lowers the worst top cell from 5.5% to 4.3% and leaves the
+partition figures as they are.
+
+With the grid of section 9.4 and the sensor's third stack column, the
+placed top gives the figures in the next table.
+
+==================  ==============  ==============
+ Place               VDD drop        VSS drop
+==================  ==============  ==============
+ Lane pins           2.21 to 2.89%   2.70 to 3.37%
+ Dispatch pins       3.03%           3.92%
+ Sensor pins         1.34%           2.30%
+ Worst top cell      6.00%           4.43%
+==================  ==============  ==============
+
+None of these meets its limit except the VDD drop at the sensor. At
+303.5 mW the top draws 482 mA, about 2.3 W/mm2 over the die. The worst
+top cells stand in the top row of the north channel over the middle of
+the dispatch, under the ``s_tup_`` pins, 8.8 um along the 0.12 um M5
+straps from the VDD row of the channel's only M8 pair. At the sensor every via stack lands on an M4 stripe of
+0.12 um and passes a single V5 cut, which the kit's via rule for M5 to
+M6 allows, so the stacks hold most of its drop.
 
 9.6 Scan
 --------
@@ -417,11 +509,12 @@ chain lengths at placement.
 9.7 Open items
 --------------
 
-* The early drop analysis (``flow/ir_top.tcl``) gives no usable figure.
-  With one point source a bump the solver returns no voltage, and with
-  the solver's own bump array the worst node, 7.74%, is the single node
-  that it makes for each lane at the lane's centre, inside the partition
-  abstract.
+* The early drop analysis misses the top's share of 2.2% at the
+  partition pins (up to 3.92%) and in the channels (up to 6.00%), and
+  the sensor's 2% on VSS (2.30%), section 9.5. Denser M8 in the
+  channels, wider M5 straps there, and more stack columns over the
+  sensor are the next steps. The sensor's columns are bounded by the
+  80% blockage rule of section 9.8.
 * Functional paths of the scan ports miss their budgets at placement
   (worst -160 ps, ``scan_in[15]`` to lane 3), because they cross up to
   650 um of the die.

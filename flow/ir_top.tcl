@@ -15,7 +15,6 @@ source $platform_dir/setRC.tcl
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
-set report $::env(BUILD_DIR)/ir_$::env(IR_SOURCE).rpt
 set supply 0.63
 
 # ==================================================================
@@ -27,8 +26,8 @@ set supply 0.63
 foreach {layer ohms} {
     M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401
     M8 0.401  M9 0.401
-    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2
-    V8 6.3
+    V0 0.0    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2
+    V7 8.2    V8 6.3    V9 6.3
 } {
     [$tech findLayer $layer] setResistance $ohms
 }
@@ -36,17 +35,30 @@ foreach {layer ohms} {
 # ==================================================================
 # Power
 # ==================================================================
-# Macros draw the estimates of the settings. Placed cells draw their
-# own power at SS with an input activity of 0.2.
+# Placed cells draw their own power at SS with an input activity of
+# 0.2. Tie cells, the asynchronous resets and the droop alarm have no
+# clock to scale an activity to, and the power model then gives their
+# nets infinite switching power, so they are held still. The scan
+# inputs are idle in the functional mode.
 set_power_activity -input -activity 0.2
+set_power_activity -input_ports [get_ports scan_in*] -density 0.0
+set tie_cells [get_cells -filter "ref_name == [lindex $tie_hi 0] || ref_name == [lindex $tie_lo 0]"]
+set_power_activity -pins [get_pins -of_objects $tie_cells -filter "direction == output"] -density 0.0
+set_power_activity -input_ports [get_ports {rst_n ctl_rst_n}] -density 0.0
+set_power_activity -pins [get_pins $sensor_instance/droop] -density 0.0
 estimate_parasitics -placement
-set estimated 0.0
+
+# Macros draw the figures of the settings in place of their Liberty power
+set macro_mw 0.0
+set cell_mw 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[info exists power_estimate($master)]} {
-        set watts [expr {$power_estimate($master) / 1000.0}]
-        set_pdnsim_inst_power -inst [$inst getName] -power $watts
-        set estimated [expr {$estimated + $watts}]
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_estimate($master) / 1000.0}]
+        set macro_mw [expr {$macro_mw + $power_estimate($master)}]
+    } elseif {![$inst isBlock]} {
+        set cell [get_cells [string map {\\ {}} [$inst getName]]]
+        set cell_mw [expr {$cell_mw + 1000 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
     }
 }
 
@@ -54,12 +66,11 @@ foreach inst [$block getInsts] {
 # Bumps as sources
 # ==================================================================
 # The solver feeds a net over its pins, so the M9 pins become plain
-# wires, and the piece of M9 strap under each bump opening becomes the
-# pin. A smaller piece can miss every node of the strap, and the solver
-# then returns no voltage at all.
+# wires, and the pieces of M9 strap under each bump pad become the pin.
 proc bump_sources {net_name first_x first_y} {
-    global block tech bump_pitch bump_size pdn_m9_width
+    global block tech bump_pitch bump_size
     set net [$block findNet $net_name]
+    set m9 [$tech findLayer M9]
     set wire [odb::dbSWire_create $net ROUTED]
     foreach port [$net getBTerms] {
         foreach pin [$port getBPins] {
@@ -70,17 +81,39 @@ proc bump_sources {net_name first_x first_y} {
             odb::dbBPin_destroy $pin
         }
     }
+
+    set straps {}
+    foreach strap_wire [$net getSWires] {
+        foreach box [$strap_wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
     set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
     set die [$block getDieArea]
-    set half_x [expr {round($pdn_m9_width * 500)}]
-    set half_y [expr {round($bump_size * 500)}]
+    set half [expr {round($bump_size * 500)}]
     set count 0
     for {set x $first_x} {$x * 1000 < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
         for {set y $first_y} {$y * 1000 < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
-            set cx [expr {round($x * 1000)}]
-            set cy [expr {round($y * 1000)}]
-            odb::dbBox_create $pin [$tech findLayer M9] [expr {$cx - $half_x}] [expr {$cy - $half_y}] \
-                [expr {$cx + $half_x}] [expr {$cy + $half_y}]
+            set pad_x [expr {round($x * 1000)}]
+            set pad_y [expr {round($y * 1000)}]
+            set hits 0
+            foreach strap $straps {
+                lassign $strap x0 y0 x1 y1
+                set x0 [expr {max($x0, $pad_x - $half)}]
+                set y0 [expr {max($y0, $pad_y - $half, [$die yMin])}]
+                set x1 [expr {min($x1, $pad_x + $half)}]
+                set y1 [expr {min($y1, $pad_y + $half, [$die yMax])}]
+                if {$x0 < $x1 && $y0 < $y1} {
+                    odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+                    incr hits
+                }
+            }
+            if {$hits == 0} {
+                error "no $net_name strap under the bump at ($x, $y)"
+            }
             incr count
         }
     }
@@ -100,36 +133,57 @@ set bumps(VSS) [bump_sources VSS [expr {$vdd_x + $half_pitch}] [expr {$vdd_y + $
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set channel [open $report w]
-puts $channel [format "%-28s %s" "macro estimate (mW)" [format %.1f [expr {$estimated * 1000}]]]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [$inst getName] ne $sensor_instance} {
+        lappend partitions [$inst getName]
+    }
+}
+
+set report_file $::env(BUILD_DIR)/ir_$::env(IR_SOURCE).rpt
+set report [open $report_file.tmp w]
+puts $report [format "%-12s %.3f V" supply $supply]
+puts $report [format "%-12s %.1f mW" macros $macro_mw]
+puts $report [format "%-12s %.1f mW" cells $cell_mw]
+puts $report ""
+puts $report [format "%-4s  %-10s  %-40s  %9s  %8s" net place instance drop_mv drop_pct]
+
 foreach net {VDD VSS} {
     set voltages $::env(BUILD_DIR)/ir_$::env(IR_SOURCE)_$net.csv
     analyze_power_grid -net $net -voltage_file $voltages
 
-    # Worst drop over the grid and at the sensor's own pins
-    set sensor [$block findInst $sensor_instance]
-    set box [$sensor getBBox]
-    set worst 0.0
-    set sensor_worst 0.0
+    # Worst drop at each supply pin, kept by instance
+    array unset worst
+    set worst(*) {0.0 none}
     set file [open $voltages]
     gets $file
     while {[gets $file line] >= 0} {
-        lassign [split $line ,] node_x node_y layer voltage
+        lassign [split $line ,] inst terminal layer x y voltage
+        if {![string is double -strict $voltage] || [regexp -nocase {nan|inf} $voltage]} {
+            error "no voltage at $inst/$terminal ($voltage)"
+        }
         set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-        set worst [expr {max($worst, $drop)}]
-        set x [expr {round($node_x * 1000)}]
-        set y [expr {round($node_y * 1000)}]
-        if {$layer eq "M4" && $x >= [$box xMin] && $x <= [$box xMax]
-                && $y >= [$box yMin] && $y <= [$box yMax]} {
-            set sensor_worst [expr {max($sensor_worst, $drop)}]
+        if {![info exists worst($inst)] || $drop > $worst($inst)} {
+            set worst($inst) $drop
+        }
+        if {$drop > [lindex $worst(*) 0]} {
+            set worst(*) [list $drop $inst]
         }
     }
     close $file
-    puts $channel [format "%-28s %d" "$net bumps" $bumps($net)]
-    puts $channel [format "%-28s %.2f mV  %.3f%%" "$net worst drop" \
-        [expr {$worst * 1000}] [expr {100 * $worst / $supply}]]
-    puts $channel [format "%-28s %.2f mV  %.3f%%" "$net worst drop at sensor" \
-        [expr {$sensor_worst * 1000}] [expr {100 * $sensor_worst / $supply}]]
+
+    lassign $worst(*) drop inst
+    set rows [list [list worst $inst $drop]]
+    foreach inst $partitions {
+        lappend rows [list partition $inst $worst($inst)]
+    }
+    lappend rows [list sensor $sensor_instance $worst($sensor_instance)]
+    foreach row $rows {
+        lassign $row place inst drop
+        puts $report [format "%-4s  %-10s  %-40s  %9.2f  %8.3f" $net $place $inst \
+            [expr {1000 * $drop}] [expr {100 * $drop / $supply}]]
+    }
 }
-close $channel
-puts [exec cat $report]
+close $report
+file rename -force $report_file.tmp $report_file
+puts [exec cat $report_file]

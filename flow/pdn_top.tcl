@@ -26,7 +26,8 @@ set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
 set m9_offset [expr {[lindex $bump_first_vdd 0] - $core_x}]
 set m9_spacing [expr {$bump_pitch / 2 - $pdn_m9_width}]
-set m8_offset [expr {[lindex $pdn_m8_first 0] - $core_y}]
+set m8_first [lindex $pdn_m8_first 0]
+set m8_offset [expr {$m8_first - $core_y}]
 set m8_spacing [expr {[lindex $pdn_m8_first 1] - [lindex $pdn_m8_first 0] - $pdn_m8_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -49,11 +50,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ==================================================================
 # Partitions
 # ==================================================================
-# Each partition's M6 supply pins run under the M9 straps and meet them
-# in via stacks. M7 stays free for signals crossing the partitions.
-define_pdn_grid -name partitions -voltage_domains CORE -macro \
-    -cells {hje_lane hje_dispatch}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+# Each partition carries M8 pairs over its own area, on the rows of the
+# core's pairs and halfway between them, and M7 landing pairs that meet
+# its M6 supply pins and the M8 pairs above. One landing pair straddles
+# the middle of the partition and the rest follow at their pitch, so the
+# pattern is the same in a mirrored lane. Offsets count from the
+# instance, and the partitions stand at different heights, so each takes
+# a grid of its own. M7 stays free for signals between the landing pairs.
+set landing_step [expr {($pdn_m7_width + $pdn_m7_spacing) / 2}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock] || [$inst getName] eq $sensor_instance} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set half_width [expr {[$box getDX] / 2000.0}]
+    set m7_offset [expr {fmod($half_width - $landing_step, $pdn_m7_pitch)}]
+    set bottom [expr {[$box yMin] / 1000.0}]
+    set m8_offset [expr {fmod(fmod($m8_first - $bottom, $pdn_m8_partition_pitch) + $pdn_m8_partition_pitch,
+        $pdn_m8_partition_pitch)}]
+
+    define_pdn_grid -name $name -voltage_domains CORE -macro -instances "^$name\$" \
+        -starts_with POWER -grid_over_boundary
+    add_pdn_stripe -grid $name -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+        -pitch $pdn_m7_pitch -offset $m7_offset
+    add_pdn_stripe -grid $name -layer M8 -width $pdn_m8_width -spacing $m8_spacing \
+        -pitch $pdn_m8_partition_pitch -offset $m8_offset
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch 0.114
+    add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
+}
 
 # ==================================================================
 # Sensor
@@ -70,6 +96,122 @@ add_pdn_connect -grid sensor -layers {M4 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
+
+# ==================================================================
+# M7 landing pieces
+# ==================================================================
+# pdngen draws each landing strap over the whole partition. It is cut
+# back to pieces that run from each M6 pin to the nearest M8 row of its
+# net, so that no M7 supply shape is longer than the sensor, and the
+# vias up to M8 rows that no piece reaches are removed.
+set m7 [[ord::get_db_tech] findLayer M7]
+set longest [[[[ord::get_db_block] findInst $sensor_instance] getBBox] getDY]
+set merge_gap 1000
+foreach net_name {VDD VSS} {
+    set wire [lindex [[[ord::get_db_block] findNet $net_name] getSWires] 0]
+    set straps {}
+    set downs {}
+    set ups {}
+    foreach box [$wire getWires] {
+        if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            switch -- [[$via getBottomLayer] getName] {
+                M6 {lappend downs $box}
+                M7 {lappend ups $box}
+            }
+        } elseif {[$box getTechLayer] eq $m7 && [$box getDY] > $longest} {
+            lappend straps $box
+        }
+    }
+
+    foreach strap $straps {
+        set left [$strap xMin]
+        set right [$strap xMax]
+        set column_ups {}
+        foreach up $ups {
+            set middle [expr {([$up xMin] + [$up xMax]) / 2}]
+            if {$middle > $left && $middle < $right} {
+                lappend column_ups $up
+            }
+        }
+        set spans {}
+        foreach down $downs {
+            set middle [expr {([$down xMin] + [$down xMax]) / 2}]
+            if {$middle <= $left || $middle >= $right} {
+                continue
+            }
+            set height [expr {([$down yMin] + [$down yMax]) / 2}]
+            set nearest ""
+            foreach up $column_ups {
+                set distance [expr {abs(([$up yMin] + [$up yMax]) / 2 - $height)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $up]
+                }
+            }
+            set up [lindex $nearest 1]
+            lappend spans [list [expr {min([$down yMin], [$up yMin])}] [expr {max([$down yMax], [$up yMax])}]]
+        }
+
+        set pieces {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span bottom top
+            if {[llength $pieces] && $bottom <= [lindex $pieces end 1] + $merge_gap} {
+                lset pieces end 1 [expr {max([lindex $pieces end 1], $top)}]
+            } else {
+                lappend pieces $span
+            }
+        }
+        odb::dbSBox_destroy $strap
+        foreach piece $pieces {
+            odb::dbSBox_create $wire $m7 $left [lindex $piece 0] $right [lindex $piece 1] STRIPE
+        }
+        foreach up $column_ups {
+            set kept 0
+            foreach piece $pieces {
+                if {[$up yMin] >= [lindex $piece 0] && [$up yMax] <= [lindex $piece 1]} {
+                    set kept 1
+                }
+            }
+            if {!$kept} {
+                odb::dbSBox_destroy $up
+            }
+        }
+    }
+}
+
+# ==================================================================
+# M8 rows across the partition edges
+# ==================================================================
+# pdngen ends each M8 row at the last via of its own grid, which leaves
+# gaps at every partition edge. The pieces of a row are joined, so that
+# every M8 pair runs the width of the die.
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    array unset rows
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8} {
+                lappend rows([$box yMin],[$box yMax]) [list [$box xMin] [$box xMax] $wire]
+            }
+        }
+    }
+    foreach row [array names rows] {
+        lassign [split $row ,] y_min y_max
+        set pieces [lsort -integer -index 0 $rows($row)]
+        set reach [lindex $pieces 0 1]
+        foreach piece [lrange $pieces 1 end] {
+            lassign $piece x_min x_max wire
+            if {$x_min > $reach} {
+                odb::dbSBox_create $wire $m8 $reach $y_min $x_min $y_max STRIPE
+            }
+            set reach [expr {max($reach, $x_max)}]
+        }
+    }
+}
 
 # ==================================================================
 # Checks and save

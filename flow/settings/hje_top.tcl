@@ -86,35 +86,43 @@ set pdn_m5_width             0.120
 set pdn_m5_pitch             2.700
 
 # Bumps of the tile: VDD and VSS each on a 50 um pitch, the VSS array
-# shifted by 25 um in x and y. Every bump stands over an M9 strap of
-# its own net.
+# shifted by 25 um in x and y, with pads of 16 um. Every bump stands
+# over an M9 strap of its own net.
 set bump_pitch               50.0
 set bump_first_vdd           {25.0 25.0}
-set bump_size                10.0
+set bump_size                16.0
 
-# M9 straps run under every bump column. M8 pairs stand 24 um apart,
-# VSS 5 um above VDD, so that one pair runs in each of the north and
-# south channels and two cross the sensor. The widths follow from the
-# drop analysis.
-set pdn_m8_width             1.600
-set pdn_m8_pitch             24.0
-set pdn_m8_first             {3.0 8.0}
+# M8 and M9 at the kit's widest strap. M9 runs under every bump column.
+# M8 pairs, VSS 3 um above VDD, stand 12 um apart, so that one pair runs
+# in each of the north and south channels. Over the partitions a second
+# set of pairs halves the pitch. The drop analysis sets the pitches.
+set pdn_m8_width             2.000
+set pdn_m8_pitch             12.0
+set pdn_m8_partition_pitch   6.0
+set pdn_m8_first             {3.0 6.0}
 set pdn_m9_width             2.000
 set pdn_m9_pitch             50.0
 
-# Sensor supply: M7 landing straps over the body, one VDD and VSS pair
-# at each end, with via stacks down to its M4 stripes. The columns are
-# left open in the signal blockages over the body.
-set sensor_stack_width       1.588
-set sensor_stack_columns     {2.794 21.206}
-set sensor_m7_width          0.544
-set sensor_m7_spacing        0.500
+# M7 landing pairs over the partitions, one at the middle of each
+set pdn_m7_width             0.544
+set pdn_m7_spacing           0.500
+set pdn_m7_pitch             25.0
 
-# Estimated power of each macro for the early drop analysis, in mW. A
-# lane holds 7 SRAMs of 4 mW and a dispatch 12 of 1.5 mW. Their logic
-# read 16.2 and 19.7 mW at placement (SS, input activity 0.2), which is
-# taken with a quarter more for the clock tree and repair.
-set power_estimate(hje_lane)        48.0
+# Sensor supply: M7 landing straps over the body, one VDD and VSS pair
+# at each end and one at the middle, with via stacks down to its M4
+# stripes. The columns are left open in the signal blockages over the
+# body.
+set sensor_stack_width       1.488
+set sensor_stack_columns     {2.794 12.000 21.206}
+set sensor_m7_width          0.544
+set sensor_m7_spacing        0.400
+
+# Power of each macro for the early drop analysis, in mW. A lane takes
+# the figure of its own sign-off run (7 SRAMs of 4 mW each and the logic
+# at the bench's activity). A dispatch holds 12 SRAMs of 1.5 mW, and its
+# logic read 19.7 mW at placement (SS, input activity 0.2), taken with a
+# quarter more for the clock tree and repair.
+set power_estimate(hje_lane)        57.0
 set power_estimate(hje_dispatch)    43.0
 set power_estimate(vt_sensor)       1.5
 
