@@ -115,7 +115,9 @@ The next table lists its signals.
 The slave takes one write and one read at a time. It accepts a write when
 both ``awvalid`` and ``wvalid`` are high and no write response is waiting,
 raising ``awready`` and ``wready`` together for one cycle. It accepts a read
-when ``arvalid`` is high and no read data is waiting. Address bits [1:0] are
+when ``arvalid`` is high and no read data is waiting. The readies are
+registered, so an idle slave takes a request on the second ``ctl_clk`` edge
+that sees its valid high. Address bits [1:0] are
 ignored. A read of an unmapped address returns zero and a write to one is
 ignored, both with OKAY.
 
@@ -130,7 +132,7 @@ the response is raised, counted from the edge that accepted the transfer.
  Transfer                                           Response on edge
 =================================================  =================
  Write                                              1
- Read of a register other than ``SENSOR``           1
+ Read of any other address, unmapped included      1
  Read of ``SENSOR[n]``                              3
  Read accepted on the same edge as a write         as above, plus 2
  Read accepted on the edge after a write            as above, plus 1

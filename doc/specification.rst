@@ -323,6 +323,13 @@ Every ``clk`` register that the control domain reads changes only on the
 ``clk`` edge on which ``ctl_clk`` falls. A value from the control domain is
 registered again on ``clk`` at the top before use.
 
+The port budgets of section 7 of the floorplan assume that the registers on
+both sides of a partition port see the same mean arrival of ``clk``. The
+top's clock tree therefore takes each partition's insertion delay from its
+timing view. At every corner, every register on a port path, at either
+level, must see ``clk`` within 44.4 ps (5% of the period) of the mean
+arrival over all such registers of the chip.
+
 3.2 Resets
 ----------
 
