@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # --------------------------------------------------------------
 
-include = "signoff/hje_top.limits.toml"
+# The bump feed points are generated (scripts/bump_sources.py)
+include = ["signoff/hje_top.limits.toml", "signoff/hje_top.bumps.toml"]
 design  = "design.json"
 patience = 4
 
