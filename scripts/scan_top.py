@@ -132,20 +132,17 @@ if step == "stitch":
         box = inst.getBBox()
         return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
-    def pin_centre(name):
-        box = block.findBTerm(name).getBBox()
-        return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+    # Serpentine order: columns of 20 um from west to east, each walked
+    # south to north or north to south in turn. A nearest-neighbour walk
+    # leaves stragglers that its last hops reach across the whole die.
+    column_width = 20 * block.getDbUnitsPerMicron()
 
-    def walk(members, start):
-        order = []
-        here = start
-        left = {inst.getName(): inst for inst in members}
-        places = {name: centre(inst) for name, inst in left.items()}
-        while left:
-            name = min(left, key=lambda key: (math.dist(here, places[key]), key))
-            order.append(left.pop(name))
-            here = places[name]
-        return order
+    def serpentine(members):
+        def key(inst):
+            x, y = centre(inst)
+            column = int(x // column_width)
+            return (column, y if column % 2 == 0 else -y, inst.getName())
+        return sorted(members, key=key)
 
     # The core flops are dealt to the chains in turn along x, so that
     # every chain starts and ends beside the scan pins on the west edge
@@ -161,15 +158,12 @@ if step == "stitch":
         chain = first_port + number
         domain = "control" if number == clock_chains else "clk"
 
-        # The strip is split into a south and a north half. The first is
-        # walked by nearest neighbour from the input pin, the second from
-        # the output pin and then reversed, so that the chain runs out
-        # east and comes back to its output pin on the west edge.
+        # The chain is split into a south and a north half. It runs out
+        # east through the south half and comes back west through the
+        # north half to its output pin on the west edge.
         members.sort(key=lambda inst: (centre(inst)[1], inst.getName()))
         halves = (members[:len(members) // 2], members[len(members) // 2:])
-        outward = walk(halves[0], pin_centre(f"scan_in[{chain}]"))
-        inward = walk(halves[1], pin_centre(f"scan_out[{chain}]"))
-        order = outward + inward[::-1]
+        order = serpentine(halves[0]) + serpentine(halves[1])[::-1]
 
         net = port_net(f"scan_in[{chain}]")
         for inst in order:
@@ -185,8 +179,9 @@ if step == "stitch":
         if old_net is not None:
             remove_unloaded_drivers(old_net)
 
-        wire = sum(math.dist(centre(a), centre(b)) for a, b in zip(order, order[1:])) / dbu
-        print(f"scan: chain {chain} on {domain}, {len(order)} flops, {wire:.0f} um between flops")
+        hops = [math.dist(centre(a), centre(b)) / dbu for a, b in zip(order, order[1:])]
+        print(f"scan: chain {chain} on {domain}, {len(order)} flops, {sum(hops):.0f} um between flops,"
+              f" longest hop {max(hops):.0f} um")
         report.write(f"chain {chain} {domain} {len(order)}\n")
         for inst in order:
             report.write(f"  {inst.getName()}\n")
