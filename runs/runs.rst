@@ -23,4 +23,5 @@ design area, SRAMs included. Each run has a short record beside this file.
  05     8b542d9    ``hje_top``         detail place      -160.2          -2,380      -5.1 ideal    --           --     102,350
  06     7cddbcc    ``hje_lane``        detail route      -15.6           -105        +5.5 FF       0            0      12,619
  06     7cddbcc    ``hje_dispatch``    global route      -84.0 (tree)    --          +7.2 FF       9            --     --
+ 07     7dc56b2    ``hje_top``         detail place      0.0             0           -13.4 ideal   --           --     102,333
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
