@@ -338,26 +338,31 @@ The top pin groups are listed in the next table.
 9.4 Power grid
 --------------
 
-The rows of the channels carry the rails and M5 straps of the
-partitions (section 5). Above them the top adds the layers in the next
-table.
+The rows of the channels carry the rails of the partitions (section 5)
+and M5 straps of their own. Above them the top adds the layers in the
+next table.
 
 =======  ============  ============  ==============  ===============================
  Layer    Direction     Width (um)    Pitch (um)      Use
 =======  ============  ============  ==============  ===============================
+ M5       vertical      0.216         2.7             straps of the channel rows
  M7       vertical      0.544         25.0            landing pairs over the
                                                       partitions and the sensor
  M8       horizontal    2.000         12.0, and 6.0   pairs across the die, VSS
                                       over the        3 um above VDD
                                       partitions
- M9       vertical      2.000         50.0            one strap under each bump
-                                                      column, VSS 25 um east of VDD
+ M9       vertical      2.000         10.0 a net      one strap under each bump
+                                                      column and four more of each
+                                                      net between the columns, VSS
+                                                      5 um east of VDD
 =======  ============  ============  ==============  ===============================
 
 The tile's bumps are taken as VDD and VSS arrays on a 50 um pitch, the
 VSS array shifted by 25 um in both directions, with the first VDD bump
-at (25, 25) um and pads of 16 um. Each M9 strap lies under one bump
-column of its own net.
+at (25, 25) um and pads of 16 um. Every bump column has an M9 strap of
+its own net under it. The other straps of a net stand 10 um or more
+from its bump columns, clear of the 16 um pads, so that each pad meets
+exactly one strap of its net, as the sign-off feed points assume.
 
 The M8 pairs run the full width of the die, over the channels and the
 partitions, and meet M9 wherever they cross it. In the channels they
@@ -372,7 +377,11 @@ straddling its middle, with vias down to its M6 supply pins and up to
 the M8 pairs. M7 is free for signals between the pairs. pdngen builds
 a grid for each partition and ends every M8 row at the last via of
 that grid, so the pieces of each row are joined across the partition
-edges after pdngen.
+edges after pdngen. pdngen draws only the M9 straps under the bump
+columns. It reports an M9 strap that lies wholly inside a 4 um gap
+between partitions as a channel that it can't repair (PDN-0179), so
+the straps between the columns are drawn after it, each with the via
+arrays of pdngen's own M8 to M9 crossings.
 
 The sensor has a grid of its own: a VDD and VSS pair of M7 landing
 straps at each end of its body and one in the middle, with via stacks
@@ -413,76 +422,146 @@ activity to, and the power model then gives their nets infinite power,
 so they are held still. The scan inputs are held still as well,
 because they are idle in the functional mode.
 
-The solver sees a partition as its abstract and draws the whole
-partition current from the middle of each of its M6 pins. The figure
-at a partition's pins therefore includes the M6 pins from the nearest
-landing pair to the middle and the M8 rows that carry the whole
-partition current to the middle pair. This is pessimistic against the
-spread load of a real partition, and it is the reason for the landing
-pair at the middle of each partition.
+9.5.1 Partition current
+~~~~~~~~~~~~~~~~~~~~~~~
 
-M8 and M9 are already 2.0 um wide, the widest strap that the kit allows
+The solver reads a partition as its abstract and draws its whole
+current at one node in the middle of each M6 supply pin, at the x of
+the instance's centre. The current file of the solver shows it: along
+a lane 0 pin every segment carries a few microamperes except the two
+that end at that node, which carry 1.8 and 1.3 mA. Sign-off reads the
+top the same way. The figure at a partition's pins therefore holds
+the path from the bumps to the middle landing pair and the M6 pins
+next to it, which the partition's spread load does not use.
+
+The size of this effect was measured on one placement with the grid
+that was then in use (the first row of the next table but one). Each
+partition's power was moved from the block to loads at 5.4 um steps
+along each of its M6 pins, in equal shares, and the worst and mean
+drop over those loads are given in the next table against the drop at
+the middle node.
+
+============  =================  =================  =================
+ Partition     Middle node        Spread, worst      Spread, mean
+               (VDD / VSS %)      (VDD / VSS %)      (VDD / VSS %)
+============  =================  =================  =================
+ Lane 0        2.89 / 2.70        1.25 / 2.90        0.80 / 1.32
+ Lane 1        2.21 / 3.37        1.54 / 2.63        0.84 / 1.16
+ Dispatch      3.03 / 3.92        2.46 / 2.85        1.45 / 1.87
+ Lane 2        2.84 / 3.09        1.41 / 2.91        0.87 / 1.28
+ Lane 3        2.62 / 3.23        1.88 / 2.93        0.92 / 1.23
+============  =================  =================  =================
+
+On VDD the middle node overstates the worst pin by 0.6 to 1.6 points.
+On VSS the spread load is not much better, because its worst pins lie
+along the south edge of the lanes (y = 13 um), 37 um from the first
+VSS bump row at y = 50 um, with no VSS bump south of them. That part
+of the drop is real, and only vertical current on M9 reaches it.
+
+9.5.2 Grid steps
+~~~~~~~~~~~~~~~~
+
+M8 and M9 are 2.0 um wide, the widest strap that the kit allows
 (``MAXWIDTH`` of M8 in the technology LEF, M8.W.5 and M9.W.5 in the
-deck), so the pitch of the M8 pairs is what the drop sets. M9 keeps one
-strap under each bump column, because a strap with no bump above it
-adds no path from the bumps to the middle of a partition. The next
-table gives the worst drop of VDD and VSS for each grid on one
-placement with the power above.
+deck), so pitches and the lower layers are what the drop sets. The
+next table gives the worst drop of VDD and VSS for each grid on one
+placement with the power above. The first five rows are from earlier
+placements of the same netlist, and the rest rebuild the grid on one
+placement, so that only the grid changes between them. Rebuilt after
+placement, the grid of the fourth row reads 0.3 to 0.5 points worse
+at the sensor and at the worst cell than when the flow builds it
+before placement, so these rows are compared only with each other.
 
-==========================  ================  =================  ===============
- Grid                        Partition pins    Sensor pins        Worst anywhere
-                             (VDD / VSS %)     (VDD / VSS %)      (VDD / VSS %)
-==========================  ================  =================  ===============
- M8 1.6 um on 24 um in the   9.82 / 11.18      2.97 / 5.47        23.10 / 24.25
+============================  ================  =================  ===============
+ Grid                          Partition pins    Sensor pins        Worst top cell
+                               (VDD / VSS %)     (VDD / VSS %)      (VDD / VSS %)
+============================  ================  =================  ===============
+ M8 1.6 um on 24 um in the     9.82 / 11.18      2.97 / 5.47        23.10 / 24.25
  channels only, M6 to M9
  stacks under each M9 strap
- M8 1.6 um on 24 um across   8.14 / 9.64       2.94 / 4.98        8.14 / 9.64
+ M8 1.6 um on 24 um across     8.14 / 9.64       2.94 / 4.98        8.14 / 9.64
  the die, landing pairs
- M8 2.0 um on 12 um across   4.44 / 5.02       2.34 / 3.29        5.10 / 5.78
+ M8 2.0 um on 12 um across     4.44 / 5.02       2.34 / 3.29        5.10 / 5.78
  the die, landing pairs
- As above, 6 um over the     2.87 / 3.79       2.32 / 3.21        5.06 / 5.50
+ As above, 6 um over the       2.87 / 3.79       2.32 / 3.21        5.06 / 5.50
  partitions
- M8 2.0 um on 6 um across    2.87 / 3.77       2.04 / 2.90        3.66 / 4.25
+ M8 2.0 um on 6 um across      2.87 / 3.77       2.04 / 2.90        3.66 / 4.25
  the die
-==========================  ================  =================  ===============
+ M8 as the fourth row, M9      3.06 / 3.92       1.42 / 2.61        6.52 / 4.74
+ under the bump columns
+ only, M5 0.12 um
+ A second M9 strap of each     2.95 / 3.53       1.45 / 2.06        5.59 / 4.92
+ net in the 9 um between
+ two pads
+ As above, M5 0.216 um         2.95 / 3.52       1.46 / 2.02        4.31 / 4.03
+ M9 every 10 um a net,         2.88 / 3.40       1.42 / 1.82        4.11 / 3.90
+ M5 0.216 um
+ As above, M5 0.312 um         2.88 / 3.40       1.42 / 1.81        3.68 / 3.58
+============================  ================  =================  ===============
 
 The first grid fed the west channel only through a short M9 piece and
 the rails from the north and south channels, and each partition only
-from the M9 straps, so the whole partition current spread along 2 um
-of M9 and then along its M6 pins to the middle. M8 across the die and
-the landing pairs remove both paths. After that most of the drop at a
-partition lies in the M8 rows that carry its current from the bump
-columns to the middle landing pair, so the wider and denser M8 lowers
-it. The sensor figures above were taken with the two stack columns of
-the earlier floorplan.
+from the M9 straps. M8 across the die and the landing pairs removed
+both paths, and the wider and denser M8 lowered the drop along the M8
+rows that carry a partition's current to its middle landing pair.
 
-The grid of section 9.4 is the fourth row. In the channels the pairs
-stay 12 um apart, one pair to each of the north and south channels,
-because every M8 row in a channel takes via stacks from all the M5
-straps below it and so closes M6 and M7 tracks there. The last row
-shows the price of that choice: a pitch of 6 um in the channels as
-well lowers the worst top cell from 5.5% to 4.3% and leaves the
-partition figures as they are.
+The later rows follow the three misses of the fourth row. Zero-current
+probes on the wires of that grid show where the drop of the worst
+cell, 37.8 mV of VDD in the top row of the north channel over the
+dispatch, lies:
 
-With the grid of section 9.4 and the sensor's third stack column, the
-placed top gives the figures in the next table.
+==============================================  ===========
+ Point                                           VDD drop
+==============================================  ===========
+ M9 under the bump at (425, 125) um              0.0 mV
+ Same strap at y = 135 um                        2.0 mV
+ Same strap at the north channel M8 row          11.6 mV
+ M8 row above the middle of the dispatch         14.4 mV
+ M5 strap at the M8 row, then 3, 6 and 8.5 um    15.0, 20.1,
+ above it                                        25.6, 28.7 mV
+ Worst cell in the top row                       37.8 mV
+==============================================  ===========
+
+About a third of it lies on the one M9 strap that carries the current
+of the north channel and the top of the dispatch 22 um north of its
+bump, and the rest on the 0.12 um M5 straps and the M2 to M5 stacks
+of the channel rows under the ``s_tup_`` pins. M8 and M9 carry power
+only, so more M9 costs no signal track. M9 straps every 10 um a net
+take the sheet resistance for north and south current on M9 from 10
+to 2 ohms a square, against 1.2 for east and west current on M8 over
+the partitions, and they bring the sensor's VSS drop under its limit,
+because VSS straps now cross the sensor. An M5 strap of 0.216 um has
+0.56 times the resistance of one of 0.12 um. The 0.312 um strap gains
+0.4 points more but takes a further 0.19 um of M5 in every 2.7 um of
+channel, so it is not used. A second M8 pair in each channel was not
+taken up, because it closes M6 tracks in a further 2 um of the
+channels' 11.88 um for 1.3 to 1.4 points (fifth row against the
+fourth).
+
+The sensor's stacks each pass one V5 cut (11.8 ohms), since the M7
+straps over its body are 0.544 um wide and V5 keeps the 0.34 um cut
+pitch of the M6 to M7 connection. A wider strap or a fourth column
+would open more of M5 over the halo, which is blocked to 80.2%
+against the 80% of section 9.8, so the stacks are left as they are.
+
+With the grid of section 9.4, the placed top gives the figures in the
+next table. Its top logic reads 30.2 mW on this placement.
 
 ==================  ==============  ==============
  Place               VDD drop        VSS drop
 ==================  ==============  ==============
- Lane pins           2.21 to 2.89%   2.70 to 3.37%
- Dispatch pins       3.03%           3.92%
- Sensor pins         1.34%           2.30%
- Worst top cell      6.00%           4.43%
+ Lane pins           2.07 to 2.65%   2.37 to 2.89%
+ Dispatch pins       2.82%           3.36%
+ Sensor pins         1.32%           1.64%
+ Worst top cell      3.79%           3.66%
 ==================  ==============  ==============
 
-None of these meets its limit except the VDD drop at the sensor. At
-303.5 mW the top draws 482 mA, about 2.3 W/mm2 over the die. The worst
-top cells stand in the top row of the north channel over the middle of
-the dispatch, under the ``s_tup_`` pins, 8.8 um along the 0.12 um M5
-straps from the VDD row of the channel's only M8 pair. At the sensor every via stack lands on an M4 stripe of
-0.12 um and passes a single V5 cut, which the kit's via rule for M5 to
-M6 allows, so the stacks hold most of its drop.
+At 303.5 mW the top draws 482 mA, about 2.3 W/mm2 over the die. Only
+the sensor meets its limit. The partition figures hold the middle node
+of section 9.5.1, and on VSS the south edge of the lanes far from the
+VSS bumps. The worst top cells stand in the top rows of the north
+channel over the dispatch, under the ``s_tup_`` pins, up to 9 um along
+the M5 straps from the VDD row of the channel's only M8 pair.
 
 9.6 Scan
 --------
@@ -510,16 +589,18 @@ chain lengths at placement.
 --------------
 
 * The early drop analysis misses the top's share of 2.2% at the
-  partition pins (up to 3.92%) and in the channels (up to 6.00%), and
-  the sensor's 2% on VSS (2.30%), section 9.5. Denser M8 in the
-  channels, wider M5 straps there, and more stack columns over the
-  sensor are the next steps. The sensor's columns are bounded by the
-  80% blockage rule of section 9.8.
-* Functional paths of the scan ports miss their budgets at placement
-  (worst -160 ps, ``scan_in[15]`` to lane 3), because they cross up to
-  650 um of the die.
-* AXI4-Lite writes reach the sensor interface registers, placed beside
-  the sensor, in the same ``ctl_clk`` cycle (worst -104 ps).
+  partition pins (up to 2.82% VDD and 3.36% VSS) and in the north
+  channel (3.79% VDD, 3.66% VSS), section 9.5. The solver draws each
+  partition's current at one node in its middle, which overstates its
+  VDD figure by 0.6 to 1.6 points; the VSS drop at the lanes' south
+  edge, 37 um from the nearest VSS bump row, is real. A second M8 pair
+  in the north channel and a wider middle landing pair are the next
+  steps. The sensor meets its 2% (1.32% VDD, 1.64% VSS).
+
+The placed top met setup at SS with ideal clocks once the partition
+chains took a register at each end, the AXI4-Lite requests were
+registered beside the pins, the lane event sums took a register and the
+top's chains were dealt along x in serpentine order (run 07).
 
 9.8 Checks
 ----------

@@ -214,6 +214,60 @@ foreach net_name {VDD VSS} {
 }
 
 # ==================================================================
+# M9 straps between the bump columns
+# ==================================================================
+# pdngen treats an M9 strap that falls inside a 4 um partition gap as
+# a channel that it can't repair (PDN-0179), so the straps between the
+# bump columns are drawn here, with the via arrays that pdngen made for
+# the M8 and M9 crossings.
+set m9 [[ord::get_db_tech] findLayer M9]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set strap_half [expr {round($pdn_m9_width * 500)}]
+foreach net_name {VDD VSS} first_x [list [lindex $bump_first_vdd 0] [expr {[lindex $bump_first_vdd 0] + $bump_pitch / 2}]] {
+    set net [[ord::get_db_block] findNet $net_name]
+    set m8_rows {}
+    set strap_bottom ""
+    set strap_top 0
+    set crossing ""
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [$box getDX] == 2 * $strap_half} {
+                    set crossing $via
+                }
+            } elseif {[$box getTechLayer] eq $m8} {
+                lappend m8_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } elseif {[$box getTechLayer] eq $m9} {
+                set strap_bottom [expr {$strap_bottom eq "" ? [$box yMin] : min($strap_bottom, [$box yMin])}]
+                set strap_top [expr {max($strap_top, [$box yMax])}]
+                set strap_wire $wire
+            }
+        }
+    }
+
+    set x [expr {round(fmod($first_x, $pdn_m9_strap_pitch) * 1000)}]
+    for {} {$x + $strap_half <= $core_right} {incr x [expr {round($pdn_m9_strap_pitch * 1000)}]} {
+        set from_bump [expr {fmod(($x - $first_x * 1000) / 1000.0, $bump_pitch)}]
+        if {$x - $strap_half < $core_left || abs($from_bump) < 0.001 || abs($from_bump - $bump_pitch) < 0.001} {
+            continue
+        }
+        odb::dbSBox_create $strap_wire $m9 [expr {$x - $strap_half}] $strap_bottom \
+            [expr {$x + $strap_half}] $strap_top STRIPE
+        array unset placed
+        foreach row $m8_rows {
+            lassign $row x_min y_min x_max y_max
+            set y [expr {($y_min + $y_max) / 2}]
+            if {$x >= $x_min && $x <= $x_max && ![info exists placed($y)]} {
+                odb::dbSBox_create $strap_wire $crossing $x $y STRIPE
+                set placed($y) 1
+            }
+        }
+    }
+}
+
+# ==================================================================
 # Checks and save
 # ==================================================================
 write_db $::env(BUILD_DIR)/pdn.odb.tmp

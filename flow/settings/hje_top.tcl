@@ -81,8 +81,10 @@ set pin_groups {
 # ==================================================================
 # Power grid
 # ==================================================================
-# Rows in the channels take the partitions' rails and M5 straps
-set pdn_m5_width             0.120
+# Rows in the channels take the partitions' rails. Their M5 straps are
+# wider than the partitions' own, because the densest top logic sits
+# up to 9 um from the nearest M8 row of its channel.
+set pdn_m5_width             0.216
 set pdn_m5_pitch             2.700
 
 # Bumps of the tile: VDD and VSS each on a 50 um pitch, the VSS array
@@ -92,16 +94,19 @@ set bump_pitch               50.0
 set bump_first_vdd           {25.0 25.0}
 set bump_size                16.0
 
-# M8 and M9 at the kit's widest strap. M9 runs under every bump column.
-# M8 pairs, VSS 3 um above VDD, stand 12 um apart, so that one pair runs
-# in each of the north and south channels. Over the partitions a second
-# set of pairs halves the pitch. The drop analysis sets the pitches.
+# M8 and M9 at the kit's widest strap. M8 pairs, VSS 3 um above VDD,
+# stand 12 um apart, so that one pair runs in each of the north and
+# south channels. Over the partitions a second set of pairs halves the
+# pitch. M9 runs under every bump column, and each net takes a further
+# M9 strap every 10 um between the columns, because M8 carries current
+# only east and west and the bump rows of a net are 50 um apart.
 set pdn_m8_width             2.000
 set pdn_m8_pitch             12.0
 set pdn_m8_partition_pitch   6.0
 set pdn_m8_first             {3.0 6.0}
 set pdn_m9_width             2.000
 set pdn_m9_pitch             50.0
+set pdn_m9_strap_pitch       10.0
 
 # M7 landing pairs over the partitions, one at the middle of each
 set pdn_m7_width             0.544
