@@ -30,7 +30,9 @@ YOSYS    = $(TIMED) yosys -q
 # Sources of each level
 # ==================================================================
 # A level's settings may name its own sources and stage scripts
-setting = $(subst {,,$(subst },,$(shell sed -n 's/^set $(1)  *//p' $(SETTINGS))))
+# A setting's value may run over several lines inside braces
+setting = $(strip $(subst {,,$(subst },,$(shell awk '$$1 == "set" && $$2 == "$(1)" { on = 1; $$1 = ""; $$2 = "" } \
+    on { value = value " " $$0; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) { print value; exit } }' $(SETTINGS)))))
 
 LEVEL_RTL = $(sort $(or $(wildcard $(call setting,synth_rtl)),$(wildcard rtl/$(LEVEL).sv rtl/$(LEVEL)_*.sv)))
 WRAPPERS   = $(addprefix rtl/,hje_sram_256x128.sv hje_sram_64x64_2p.sv hje_clock_gate.sv hje_sync.sv)
@@ -44,6 +46,7 @@ PDN_SCRIPT       = $(or $(call setting,flow_pdn_script),pdn.tcl)
 SCAN_SCRIPT      = $(or $(call setting,flow_scan_script),scan.py)
 CHECK_SCRIPT     = $(or $(call setting,flow_check_script),check_floorplan.py)
 MACRO_VIEWS      = $(call setting,flow_macro_views)
+MACRO_GDS        = $(call setting,flow_macro_gds)
 
 # ==================================================================
 # Content stamps
@@ -133,22 +136,28 @@ $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.stamp
 # Views of a partition for the top
 # ==================================================================
 # Abstract and Liberty model in one session a corner, from the placed
-# database until the partition is routed
+# database until the partition is routed. From the final database
+# (VIEW_SOURCE=final) the netlist, the SDC and the extracted parasitics
+# of each corner come too.
 VIEW_SOURCE ?= place_detail
 export VIEW_SOURCE
 VIEW_DIR = $(BUILD_DIR)/views
+VIEW_ROUTED = $(filter final,$(VIEW_SOURCE))
 
-views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib \
-       $(VIEW_DIR)/$(LEVEL)_tt.lib
+view_files = $(VIEW_DIR)/$(LEVEL)_$(1).lib $(if $(VIEW_ROUTED),$(VIEW_DIR)/$(LEVEL)_$(1).spef)
+SS_VIEWS = $(VIEW_DIR)/$(LEVEL).lef $(call view_files,ss) \
+           $(if $(VIEW_ROUTED),$(VIEW_DIR)/$(LEVEL).v $(VIEW_DIR)/$(LEVEL).sdc)
+
+views: $(SS_VIEWS) $(call view_files,tt) $(call view_files,ff)
 
 $(VIEW_DIR)/views.stamp: $(BUILD_DIR)/$(VIEW_SOURCE).odb $(SDC) $(FLOW_DIR)/views.tcl $(COMMON) FORCE
 	$(stamp)
-$(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib &: $(VIEW_DIR)/views.stamp
-	VIEW_CORNER=SS $(OPENROAD) -log $(VIEW_DIR)/views_ss.log $(FLOW_DIR)/views.tcl
-$(VIEW_DIR)/$(LEVEL)_ff.lib: $(VIEW_DIR)/views.stamp
-	VIEW_CORNER=FF $(OPENROAD) -log $(VIEW_DIR)/views_ff.log $(FLOW_DIR)/views.tcl
-$(VIEW_DIR)/$(LEVEL)_tt.lib: $(VIEW_DIR)/views.stamp
-	VIEW_CORNER=TT $(OPENROAD) -log $(VIEW_DIR)/views_tt.log $(FLOW_DIR)/views.tcl
+$(SS_VIEWS) &: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=SS $(OPENROAD) -log $(VIEW_DIR)/views_ss.log $(FLOW_DIR)/views.tcl > /dev/null
+$(call view_files,tt) &: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=TT $(OPENROAD) -log $(VIEW_DIR)/views_tt.log $(FLOW_DIR)/views.tcl > /dev/null
+$(call view_files,ff) &: $(VIEW_DIR)/views.stamp
+	VIEW_CORNER=FF $(OPENROAD) -log $(VIEW_DIR)/views_ff.log $(FLOW_DIR)/views.tcl > /dev/null
 
 # ==================================================================
 # Clock tree, routing and final layout
@@ -191,16 +200,17 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
 	@grep -E '^(timing|eco):' $(BUILD_DIR)/eco.log
 
-# Final database and DEF, written before extraction
+# Final database and DEF, written before extraction, and its parasitics
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb $(SDC) $(FLOW_DIR)/finish.tcl $(BACKEND) FORCE
 	$(stamp)
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.stamp
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/final.log $(FLOW_DIR)/finish.tcl > /dev/null
 	@grep '^timing:' $(BUILD_DIR)/final.log
 
 # GDS with the SRAMs as black boxes
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py $(MACRO_GDS)
 	$(KLAYOUT) -rd design=$(LEVEL) -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
+	    -rd block_lefs="$(MACRO_VIEWS)" -rd block_gds="$(MACRO_GDS)" \
 	    -r $(SCRIPT_DIR)/stream_gds.py > $(BUILD_DIR)/gds.log 2>&1 || (tail -5 $(BUILD_DIR)/gds.log; false)
 	@grep '^gds:' $(BUILD_DIR)/gds.log
 
@@ -247,9 +257,10 @@ rtl_checks: build/sim/checks.vvp
 	vvp -n $< +check=four_state
 	vvp -n $< +check=droop
 
-# Lock, design, bench and mutants of the top, whose bench tests every level
+# Lock, design, bench, coverage and mutants of the top, whose bench
+# tests every level
 ci_function:
-	signoff run signoff/hje_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/hje_top_function
+	signoff run signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
 	$(MAKE) check LEVEL=$* THREADS=4
@@ -258,4 +269,126 @@ ci_%:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# Early drop of the top grid from the bump array on the placed
+# database, and the sensor's own limit on its report
+.PHONY: ir
+ifneq ($(filter ir,$(MAKECMDGOALS)),)
+ifneq ($(LEVEL),hje_top)
+$(error ir: the bump analysis is for LEVEL=hje_top)
+endif
+endif
+ir: $(BUILD_DIR)/place_detail.odb
+	IR_SOURCE=place_detail $(OPENROAD) -log $(BUILD_DIR)/ir_place_detail.log $(FLOW_DIR)/ir_top.tcl > /dev/null
+	@cat $(BUILD_DIR)/ir_place_detail.rpt
+	python3 $(SCRIPT_DIR)/ir_sensor.py $(BUILD_DIR)/ir_place_detail.rpt
+
 FORCE:
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+# Every level to GDS, then the sign-off command on each level and the
+# project's own checks. The checks run under -k, so that every one of
+# them runs, and the target fails at the end if a build or check failed.
+PARTITIONS     = hje_lane hje_dispatch
+OWN_DIR        = build/signoff/own
+FLAT_DIR       = build/flat
+FLAT_STA       = sta -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF_CHECKS = $(addprefix signoff_run_,$(PARTITIONS) hje_top) \
+        flat_timing_SS flat_timing_FF clock_levels_SS clock_levels_FF \
+        ir_sensor scan_shift_top $(addprefix slvt_,$(PARTITIONS) hje_top) rtl_checks
+
+.PHONY: signoff signoff_levels ir_top flat_netlists ir_sensor scan_shift_top \
+        bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift
+
+signoff:
+	@mkdir -p $(OWN_DIR)
+	status=0; \
+	$(MAKE) signoff_levels || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# Partitions to GDS and their views from the final database, then the top
+signoff_levels:
+	for level in $(PARTITIONS); do \
+	    $(MAKE) LEVEL=$$level build/$$level/final.gds && \
+	    $(MAKE) LEVEL=$$level views VIEW_SOURCE=final || exit 1; \
+	done
+	$(MAKE) LEVEL=hje_top build/hje_top/final.gds
+
+# The partitions are listed first, because the top's levels check reads
+# their runs
+signoff_run_%:
+	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+
+# Static drop of the top grid from the bump array. It takes the final
+# database as it stands, so that a check never starts a rebuild.
+ir_top:
+	IR_SOURCE=final $(OPENROAD) -log $(BUILD_DIR)/ir_final.log $(FLOW_DIR)/ir_top.tcl > /dev/null
+
+# ------------------------------------------------------------------
+# Flat timing and clocks across the levels
+# ------------------------------------------------------------------
+# Netlist and extracted parasitics of every level from its final
+# database, read by sta with each partition copy under its instance
+flat_netlists:
+	rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	for level in $(PARTITIONS) hje_top; do \
+	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl FLAT_SOURCE=build/$$level/final.odb \
+	    FLAT_DIR=$(FLAT_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    $(SCRIPT_DIR)/flat_netlist.tcl > $(FLAT_DIR)/$$level.log 2>&1 || { tail -5 $(FLAT_DIR)/$$level.log; exit 1; }; \
+	    grep '^flat_netlist:' $(FLAT_DIR)/$$level.log; \
+	done
+
+flat_timing_%: flat_netlists
+	@mkdir -p $(OWN_DIR)
+	FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$* $(FLAT_STA) $(SCRIPT_DIR)/flat_timing.tcl > $(OWN_DIR)/$@.log 2>&1; \
+	    status=$$?; grep '^flat_timing:' $(OWN_DIR)/$@.log; exit $$status
+
+clock_levels_%: flat_netlists
+	@mkdir -p $(OWN_DIR)
+	FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$* $(FLAT_STA) $(SCRIPT_DIR)/clock_levels.tcl > $(OWN_DIR)/$@.log 2>&1; \
+	    status=$$?; grep -A 40 '^clock_levels:' $(OWN_DIR)/$@.log; exit $$status
+
+# ------------------------------------------------------------------
+# Drop at the sensor, scan through the top, SLVT share
+# ------------------------------------------------------------------
+ir_sensor:
+	$(MAKE) LEVEL=hje_top ir_top
+	python3 $(SCRIPT_DIR)/ir_sensor.py build/hje_top/ir_final.rpt \
+	    --partition 'u_lane*=build/signoff/hje_lane/report.json' \
+	    --partition 'u_dispatch=build/signoff/hje_dispatch/report.json'
+
+scan_shift_top:
+	python3 $(SCRIPT_DIR)/scan_shift.py hje_top build/hje_top/final.odb \
+	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
+
+# No level above the limit keeps the whole chip under it
+slvt_%:
+	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py build/$*/final.odb
+
+# ------------------------------------------------------------------
+# Own checks on bad inputs
+# ------------------------------------------------------------------
+# Each of these must fail
+bad_flat_timing: flat_netlists
+	@mkdir -p $(OWN_DIR)
+	FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=SS $(FLAT_STA) $(SCRIPT_DIR)/flat_timing.tcl \
+	    > $(OWN_DIR)/$@.log 2>&1; status=$$?; grep '^flat_timing:' $(OWN_DIR)/$@.log; exit $$status
+
+bad_clock_levels: flat_netlists
+	@mkdir -p $(OWN_DIR)
+	FLAT_SDC=tests/cases/flat_no_clock.sdc FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=SS $(FLAT_STA) $(SCRIPT_DIR)/clock_levels.tcl \
+	    > $(OWN_DIR)/$@.log 2>&1; status=$$?; grep '^clock_levels:' $(OWN_DIR)/$@.log; exit $$status
+
+bad_ir_sensor:
+	python3 $(SCRIPT_DIR)/ir_sensor.py tests/cases/ir_sensor_over.rpt \
+	    --partition 'u_lane*=tests/cases/ir_sensor_partition.json'
+
+bad_scan_shift:
+	@mkdir -p build/scan_break/hje_lane
+	cp build/hje_lane/scan_chains.rpt build/scan_break/hje_lane/
+	SCAN_BREAK_SOURCE=build/hje_lane/final.odb SCAN_BREAK_DIR=build/scan_break/hje_lane \
+	    openroad -no_init -no_splash -exit tests/cases/scan_break_chain.tcl
+	SCAN_SHIFT_DIR=build/sim/scan_break python3 $(SCRIPT_DIR)/scan_shift.py hje_lane build/scan_break/hje_lane/final.odb

@@ -13,11 +13,15 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ==================================================================
 # The tree builder puts macros on a tree of their own, clocked well
-# apart from the registers. Their clock pins are taken off before the
-# tree is built and hung on a register leaf afterwards.
+# apart from the registers. The SRAMs' clock pins, and any others that
+# a level's settings name, are taken off before the tree is built and
+# hung on a register leaf afterwards.
+if {![info exists cts_detached_masters]} {
+    set cts_detached_masters {fakeram_256x128 fakeregfile_64x64}
+}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ni $cts_detached_masters} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -40,7 +44,9 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
 # SRAM clock leaves
 # ==================================================================
 # Leaf nets below the old clock net, found through the tree buffers,
-# that drive register clock pins
+# that drive register clock pins. Each SRAM takes the nearest one, or
+# with a level above zero the net that many buffers above it, so that
+# the SRAM is clocked earlier and its clock wire loads no leaf.
 proc register_leaves {root} {
     set leaves {}
     set pending [list $root]
@@ -85,19 +91,98 @@ proc nearest_net {nets iterm} {
     return $best
 }
 
+set own_buffers {}
 foreach {iterm root} $sram_clock_pins {
     set leaf [nearest_net [register_leaves $root] $iterm]
-    $iterm connect $leaf
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+    set net $leaf
+    for {set level 0} {$level < $cts_sram_clock_level} {incr level} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    $iterm connect $net
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$cts_sram_clock_level > 0} {
+        dict set own_buffers [[$iterm getInst] getName] [list $net $leaf]
+        dict lappend sram_pins [[$iterm getInst] getName] $name
+    }
+    puts "cts: $name on [$net getName]"
+}
+
+# Above the leaves an SRAM gets a buffer of its own, because the 25 fF
+# of each clock pin would slow a shared net. It stands beside the leaf
+# buffer, so that the net above keeps its length.
+set dbu [$block getDbUnitsPerMicron]
+dict for {inst_name nets} $own_buffers {
+    lassign $nets net leaf
+    set box [[[$leaf getFirstOutput] getInst] getBBox]
+    insert_buffer -buffer_cell $cts_buffer -net [get_nets [$net getName]] \
+        -load_pins [get_pins [string map {\\ {}} [dict get $sram_pins $inst_name]]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram
+    puts "cts: $inst_name on a buffer of its own"
 }
 
 # ==================================================================
 # Constraints on the built tree
 # ==================================================================
 set ::clock_tree_built 1
-tee -quiet -variable sdc_messages "read_sdc $::env(SDC_FUNC)"
-if {[string trim $sdc_messages] ne ""} {
-    error "constraints: $sdc_messages"
+read_constraints
+
+# ==================================================================
+# Divided clock
+# ==================================================================
+# The divider register hangs on a register leaf, so the divided clock
+# reaches its registers later than the undivided one by the divider's
+# own delay and the second tree. Its clock pin moves up the tree to the
+# buffer whose arrival brings the mean arrival of the two domains
+# together.
+proc mean_clock_arrival {clock} {
+    set total 0.0
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc align_divided_clock {register divided_clock} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set clock_pin [get_pins $register/CLK]
+    set shift [expr {[mean_clock_arrival $divided_clock] - [mean_clock_arrival clk]}]
+    set target [expr {[get_property $clock_pin arrival_max_rise] - $shift}]
+
+    # Tree buffers below the clock port, nearest arrival to the target
+    set best ""
+    set best_error inf
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            lappend pending [$output getNet]
+            set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+            if {abs($arrival - $target) < $best_error} {
+                set best [$output getNet]
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+    }
+    set iterm [[$block findInst $register] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "cts: %s moved to %s, %.1f ps up the tree" $register [$best getName] $shift]
+}
+
+if {[info exists cts_divider_register]} {
+    align_divided_clock $cts_divider_register $cts_divided_clock
 }
 
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -110,12 +195,7 @@ report_corners cts_tree $report
 # ==================================================================
 repair_timing -setup -setup_margin $repair_setup_margin
 
-# Case analysis would hide the shift paths, which need hold repair as
-# much as the functional ones, so scan_en is left free for hold
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
-    -max_buffer_percent $repair_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 
 detailed_placement
 optimize_mirroring
@@ -127,9 +207,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners cts $report
 
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 report_corners cts_scan $report min
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 foreach command {
     report_design_area

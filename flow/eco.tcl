@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # eco.tcl
-# Timing repair round on the routed database
+# Repair round on the routed database
 # ------------------------------------------------------------------
 
 set stage_input route_detail
@@ -10,33 +10,52 @@ set report $::env(BUILD_DIR)/eco.rpt
 file delete $report
 set block [ord::get_db_block]
 
+# The round works on the extracted parasitics, which match sign-off, so
+# it aims only a little above zero and leaves the rest of the layout
+set eco_setup_margin 5.0
+set eco_hold_margin  2.0
+
+# ==================================================================
+# Violations on the extracted parasitics
+# ==================================================================
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/route_detail.spef
 }
 report_corners eco_before $report
 
-# Shift paths count for hold as after the tree
+# Hold, slew and capacitance as the shift mode sees them too
 set setup_slack [sta::worst_slack_cmd max]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set hold_slack [sta::worst_slack_cmd min]
-set_case_analysis 0 [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+hold_scan_enable
+
+set summary [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $cap_violations]
+puts $summary
+set channel [open $report a]
+puts $channel $summary
+close $channel
 
 # ==================================================================
 # Repair round
 # ==================================================================
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violations > 0} {
+    remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 
-    remove_fillers
+    set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
     global_route -start_incremental
-    repair_timing -setup -setup_margin $repair_setup_margin
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
+    repair_electrical
+    repair_timing -setup -setup_margin $eco_setup_margin
+    free_scan_enable
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
         -max_buffer_percent $repair_buffer_percent
-    set_case_analysis 0 [get_ports scan_en]
+    hold_scan_enable
 
     # Only new and resized cells move
     foreach inst [$block getInsts] {
@@ -51,6 +70,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             $inst setPlacementStatus PLACED
         }
     }
+
+    # Fill closes the padding gaps, so the check after it runs without
+    set_placement_padding -global -left 0 -right 0
 
     # The router keeps old wires, so nets on changed cells lose theirs
     set changed 0
@@ -67,11 +89,20 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             }
         }
     }
-    puts "eco: $changed cells new, moved or resized"
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    puts "eco: $changed cells new, moved or resized, $removed removed"
 
     global_route -end_incremental
     detailed_route -droute_end_iter 64 -verbose 1 \
         -output_drc $::env(BUILD_DIR)/eco_drc.rpt
+    if {![design_is_routed]} {
+        error "route: nets are left unrouted"
+    }
     filler_placement $fill_masters
     check_placement -verbose
     global_connect

@@ -17,12 +17,12 @@ file rename -force $::env(BUILD_DIR)/final.odb.tmp $::env(BUILD_DIR)/final.odb
 # ==================================================================
 # Extracted timing
 # ==================================================================
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $::env(BUILD_DIR)/final.spef
 report_corners final $report
 
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 report_corners final_scan $report min
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 foreach command {
     report_design_area

@@ -38,13 +38,12 @@ file rename -force $::env(BUILD_DIR)/route_detail.odb.tmp $::env(BUILD_DIR)/rout
 # ==================================================================
 # Extracted timing
 # ==================================================================
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/route_detail.spef
+extract_corners $::env(BUILD_DIR)/route_detail.spef
 report_corners route_detail $report
 
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 report_corners route_detail_scan $report min
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 foreach command {
     report_design_area

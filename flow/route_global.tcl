@@ -25,7 +25,7 @@ report_corners route_first $report
 # ==================================================================
 # Repair on global route parasitics
 # ==================================================================
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -33,11 +33,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin
 
-# Shift paths take hold repair with the enable free, as after the tree
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin 0 \
-    -max_buffer_percent $repair_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 
 global_route -start_incremental
 detailed_placement
@@ -60,9 +56,9 @@ if {$antenna_violations > 0} {
 estimate_parasitics -global_routing
 report_corners route_global $report
 
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 report_corners route_scan $report min
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 foreach command {
     report_design_area

@@ -25,6 +25,7 @@ tcl = design.evalTclString
 
 tcl(f"source {os.environ['SETTINGS']}")
 chain_count = int(tcl("set scan_chains"))
+port_buffer_master = "BUFx2_ASAP7_75t_L"
 
 plain_flop = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 scan_flop = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
@@ -66,6 +67,42 @@ def remove_unloaded_drivers(net):
             odb.dbInst_destroy(inst)
             if len(inputs) == 1:
                 net = inputs[0]
+
+
+def port_buffer(name, net, last_flop):
+    # The last flop drives the port through a buffer beside the pin. A
+    # buffer that synthesis left on the port is kept, and a new one is
+    # made only where the port had none.
+    output = block.findBTerm(name)
+    old_net = output.getNet()
+    drivers = [] if old_net is None else [iterm for iterm in old_net.getITerms() if iterm.isOutputSignal()]
+    buffer = None
+    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        buffer = drivers[0].getInst()
+        for iterm in buffer.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                tie_net = iterm.getNet()
+                iterm.disconnect()
+                remove_unloaded_drivers(tie_net)
+    else:
+        if old_net is not None:
+            output.disconnect()
+            remove_unloaded_drivers(old_net)
+        old_net = odb.dbNet_create(block, f"{name.replace('[', '_').replace(']', '')}_port")
+        output.connect(old_net)
+        buffer = odb.dbInst_create(block, db.findMaster(port_buffer_master), f"{old_net.getName()}_buffer")
+        buffer.findITerm("Y").connect(old_net)
+    buffer.findITerm("A").connect(net)
+
+    # Placed between the pin and the last flop, legalized later
+    pin = output.getBBox()
+    flop = last_flop.getBBox()
+    core = block.getCoreArea()
+    x = min(max((pin.xMin() + flop.xMin()) // 2, core.xMin()), core.xMax() - buffer.getMaster().getWidth())
+    y = min(max((pin.yMin() + flop.yMin()) // 2, core.yMin()), core.yMax() - buffer.getMaster().getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    return buffer
 
 
 # ==================================================================
@@ -157,12 +194,7 @@ if step == "stitch":
             if net is None:
                 net = odb.dbNet_create(block, f"scan_{chain}_{len(order)}_{inst.getId()}")
                 inst.findITerm("QN").connect(net)
-        output = block.findBTerm(f"scan_out[{chain}]")
-        old_net = output.getNet()
-        output.disconnect()
-        output.connect(net)
-        if old_net is not None:
-            remove_unloaded_drivers(old_net)
+        port_buffer(f"scan_out[{chain}]", net, order[-1])
 
         dbu = block.getDbUnitsPerMicron()
         wire = sum(math.dist(centre(a), centre(b)) for a, b in zip(order, order[1:])) / dbu
@@ -173,6 +205,7 @@ if step == "stitch":
         for inst in order:
             report.write(f"  {inst.getName()}\n")
     report.close()
+    supply_connect()
 
 design.writeDb(f"{build_dir}/{target_odb}.tmp")
 os.replace(f"{build_dir}/{target_odb}.tmp", f"{build_dir}/{target_odb}")

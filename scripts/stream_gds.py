@@ -13,8 +13,12 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vt_flavours = ["L", "R", "SL"]
 macro_masters = ["fakeram_256x128", "fakeregfile_64x64"]
 
-# The SRAM macros have no layout and stay empty cells (black boxes)
-allow_empty = re.compile(r"fake.*")
+# The SRAM macros and the sensor have no layout and stay empty cells
+# (black boxes). A level with hardened blocks names their abstracts and
+# layouts.
+allow_empty = re.compile(r"fake.*|vt_sensor")
+block_lefs = globals().get("block_lefs", "").split()
+block_gds = globals().get("block_gds", "").split()
 
 # ==================================================================
 # DEF with the kit's LEF and layer map
@@ -22,6 +26,7 @@ allow_empty = re.compile(r"fake.*")
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vt_flavours]
 lef_files += [os.path.join(platform, "lef", f"{name}.lef") for name in macro_masters]
+lef_files += block_lefs
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -39,6 +44,11 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in vt_flavours:
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+# A block's layout fills its empty cell and brings the same kit cells
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in block_gds:
+    layout.read(gds, block_options)
 
 # ==================================================================
 # Checks and write

@@ -40,21 +40,26 @@ set row_min_width            3.1
 # class, orientation and channels before it, where * takes the spare
 # width. The FIFO row stands 4.32 um off the edge, because the result
 # pins above it need horizontal tracks on M2 and M4 to spread out.
+# A FIFO channel carries the pins of two SRAMs and 67 result inputs
+# with their registers, and at two units it overflowed vertically at
+# y 12 um, so it takes three.
 set macro_rows {
     {north {
         {queue MY 0} {queue R0 2} {queue MY 0} {queue R0 2}
         {queue MY 2} {queue R0 2} {queue MY 0} {queue R0 2}
     }}
     {south {
-        {fifo  MY 0} {fifo  R0 2}
-        {fifo  MY *} {fifo  R0 2}
+        {fifo  MY 0} {fifo  R0 3}
+        {fifo  MY *} {fifo  R0 3}
     } 4.32}
 }
 
 # Pin groups: edge, position along it (0 west or south, 1 east or
 # north, with an offset in um), alignment and port patterns in order.
 # A pattern@k keeps the lane slices k of a packed bus. The out_ groups
-# stand clear of the sensor halo, 17 um each side of the middle.
+# stand clear of the sensor halo, 17 um each side of the middle. The
+# result pins of each lane pair stand under its FIFO channel, so that
+# they run straight up and not under an SRAM first.
 set pin_pitch                0.096
 set pin_groups {
     {north 0.0     start  {lane_req_*@0,1}}
@@ -62,8 +67,8 @@ set pin_groups {
     {north 0.5     center {tup_data*@0,1 clk tup_data*@2,3}}
     {north 0.5+7.0 start  {tup_present* tup_probe tup_last tup_valid tup_credit}}
     {north 0.5-7.0 end    {rst_n scan_en scan_in* scan_out* stat_*}}
-    {south 0.0     start  {lane_res_*@0,1}}
-    {south 1.0     end    {lane_res_*@2,3}}
+    {south 0.0+8.0 start  {lane_res_*@0,1}}
+    {south 1.0-8.0 end    {lane_res_*@2,3}}
     {south 0.5-18.0 end   {out_valid out_last out_credit out_keep*@0,1 out_data*@0,1}}
     {south 0.5+18.0 start {out_data*@2,3 out_keep*@2,3}}
 }
@@ -95,9 +100,23 @@ set place_setup_margin       0.0
 # Clock tree and repair
 # ==================================================================
 set cts_buffer               BUFx12_ASAP7_75t_L
-set repair_setup_margin      5.0
+# Hold repair and legalization after the setup pass cost up to 18 ps at
+# global route, so setup repair aims 20 ps above zero
+set repair_setup_margin      20.0
 set repair_hold_margin       10.0
 set repair_buffer_percent    40
+
+# An SRAM input needs 50 ps of hold, and on a register leaf the SRAM
+# clock came late, so the hold misses after the tree summed to -28 ns
+# at FF. With a buffer of its own two levels above the leaf, each SRAM
+# is clocked about one stage before its registers, and the sum fell
+# to -9.6 ns.
+set cts_sram_clock_level     2
+
+# Estimated slew and load read up to a quarter low against the extracted
+# ones, so repair_design aims a fifth under the limits
+set repair_slew_margin       20
+set repair_cap_margin        20
 
 # ==================================================================
 # Routing

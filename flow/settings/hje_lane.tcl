@@ -83,9 +83,16 @@ set place_setup_margin       0.0
 # Clock tree and repair
 # ==================================================================
 set cts_buffer               BUFx12_ASAP7_75t_L
-set repair_setup_margin      5.0
+# Hold repair and legalization after the setup pass cost up to 18 ps at
+# global route, so setup repair aims 20 ps above zero
+set repair_setup_margin      20.0
 set repair_hold_margin       10.0
 set repair_buffer_percent    40
+
+# Estimated slew and load read up to a quarter low against the extracted
+# ones, so repair_design aims a fifth under the limits
+set repair_slew_margin       20
+set repair_cap_margin        20
 
 # ==================================================================
 # Routing
