@@ -21,6 +21,15 @@ set_case_analysis 0 [get_ports scan_en]
 # ==================================================================
 source constraints/partition_ports.sdc
 
+# The top's input stage stands in the north channel right above the
+# tuple pins, so its side of these paths is a register and about 20 um
+# of wire. The dispatch keeps 450 ps for its side instead of 250,
+# because the tuple valid enables the input buffer's clock gates, whose
+# clock arrives ahead of their registers.
+set tuple_share_ps 450.0
+set_input_delay {*}$at_clk -max [expr {$port_period_ps - 27.0 - $tuple_share_ps}] \
+    [get_ports {tup_valid tup_data[*] tup_present[*] tup_probe tup_last}]
+
 # The SRAM has a typical view only, so it takes twice the OCV derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeregfile_64x64]

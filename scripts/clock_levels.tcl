@@ -92,6 +92,7 @@ dict for {clock pins} $arrival {
 # setup check takes them
 puts ""
 puts [format "%-12s %-4s %6s %10s %10s  %s" level way pairs "min (ps)" "max (ps)" "largest"]
+set port_registers [dict create]
 foreach copy $flat_copies {
     set ends [find_timing_paths -through [get_pins $copy/*] -path_delay max \
         -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -111,6 +112,13 @@ foreach copy $flat_copies {
         set way [expr {[level_of $launch] eq $copy ? "out" : "in"}]
         set offset [expr {[$end target_clk_delay] - [$end source_clk_latency]}]
         dict lappend pairs $way [list $offset $launch $capture]
+        set instance [string range $capture 0 [string last / $capture]]
+        foreach name {CLK clk} {
+            if {[dict exists $arrival clk $instance$name]} {
+                dict set port_registers $instance$name 1
+            }
+        }
+        dict set port_registers $launch 1
     }
     foreach way {in out} {
         if {![dict exists $pairs $way]} {
@@ -128,10 +136,37 @@ foreach copy $flat_copies {
 }
 
 # ==================================================================
+# Port registers against their mean
+# ==================================================================
+# The specification holds every register on a port path, at either
+# level, within 5% of the period of the mean arrival over all of them
+set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set times [lmap pin [dict keys $port_registers] {dict get $arrival clk $pin}]
+if {[llength $times]} {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst ""
+    set worst_offset 0.0
+    foreach pin [dict keys $port_registers] {
+        set offset [sta::time_sta_ui [expr {[dict get $arrival clk $pin] - $mean}]]
+        if {abs($offset) >= abs($worst_offset)} {
+            set worst $pin
+            set worst_offset $offset
+        }
+    }
+    puts ""
+    puts [format "clock_levels: %d port registers, mean %.1f ps, worst %+.1f ps at %s (limit %.1f)" \
+        [llength $times] [sta::time_sta_ui $mean] $worst_offset $worst $limit]
+    if {abs($worst_offset) > $limit} {
+        lappend failed [format "port register %s is %+.1f ps from the mean, over %.1f" \
+            $worst $worst_offset $limit]
+    }
+} else {
+    lappend failed "no port register has an arrival"
+}
+
+# ==================================================================
 # Verdict
 # ==================================================================
-# The specification bounds neither spread nor alignment, so only a
-# measurement that can't be made fails
 puts ""
 set basis [expr {[llength $flat_estimated] ? "estimated for [join $flat_estimated {, }]" : "extracted"}]
 puts "clock_levels: parasitics $basis"
@@ -139,4 +174,4 @@ if {[llength $failed]} {
     puts "clock_levels: FAIL at $flat_corner, [join $failed {; }]"
     exit 1
 }
-puts "clock_levels: pass at $flat_corner, figures only"
+puts "clock_levels: pass at $flat_corner"

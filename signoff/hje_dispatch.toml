@@ -29,6 +29,15 @@ sdc  = ["constraints/hje_dispatch_shift.sdc"]
 # 250 ps of the period for its own side, the top the rest less the setup
 # uncertainty: 888.888 - 27 - 250 = 611.888 ps outside in func, and
 # 10000 - 27 - 250 = 9723 ps in shift.
+# The tuple inputs come from the top's input stage right above their
+# pins, so the dispatch keeps 450 ps of the period on its side:
+# 888.888 - 27 - 450 = 411.888 ps outside.
+[[timing.port]]
+name      = ["tup_valid", "tup_data*", "tup_present*", "tup_probe", "tup_last"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4118]
+output_ns = [0.0, 0.6118]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]

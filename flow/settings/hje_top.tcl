@@ -16,6 +16,11 @@ set flow_macro_views {
     views/vt_sensor.lef
 }
 
+set flow_macro_gds {
+    build/hje_lane/final.gds
+    build/hje_dispatch/final.gds
+}
+
 lappend macro_lefs {*}$flow_macro_views
 lappend macro_libs \
     build/hje_lane/views/hje_lane_ss.lib \
@@ -149,3 +154,26 @@ set place_density            0.55
 set place_padding            1
 set place_repair_timing      1
 set place_setup_margin       0.0
+
+# ==================================================================
+# Clock tree and repair
+# ==================================================================
+set cts_buffer               BUFx12_ASAP7_75t_L
+set repair_setup_margin      20.0
+set repair_hold_margin       10.0
+set repair_buffer_percent    40
+set repair_slew_margin       20
+set repair_cap_margin        20
+
+# The sensor's clock pin leaves the tree builder, which would clone the
+# control clock's driver for it, and hangs on a leaf of the control
+# tree. The divider register moves up the clk tree to align the two
+# domains.
+set cts_detached_masters     {vt_sensor}
+set cts_divider_register     {u_divider.divided$_SDFFE_PN0P_}
+set cts_divided_clock        ctl_clk
+
+# ==================================================================
+# Routing
+# ==================================================================
+set route_layer_adjustment   0.25
