@@ -133,7 +133,6 @@ read_constraints
 # The divider register hangs on a register leaf, so the divided clock
 # reaches its registers later than the undivided one by the divider's
 # own delay and the second tree. Its clock pin moves up the tree to the
-# buffer whose arrival brings the mean arrival of the two domains
 # together.
 proc mean_clock_arrival {clock} {
     set total 0.0
@@ -146,39 +145,39 @@ proc mean_clock_arrival {clock} {
 
 proc align_divided_clock {register divided_clock} {
     set block [ord::get_db_block]
-    estimate_parasitics -placement
-    set clock_pin [get_pins $register/CLK]
-    set shift [expr {[mean_clock_arrival $divided_clock] - [mean_clock_arrival clk]}]
-    set target [expr {[get_property $clock_pin arrival_max_rise] - $shift}]
+    set iterm [[$block findInst $register] findITerm CLK]
 
-    # Tree buffers below the clock port, nearest arrival to the target
+    # The nets above the register's own leaf, up to the clock port
+    set candidates {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend candidates $net
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$output getInst] findITerm A] getNet]
+    }
+
+    # Each is tried in turn, because the wire to a net far up the tree
+    # adds its own delay, and the one whose divided clock comes nearest
+    # the undivided one is kept
     set best ""
-    set best_error inf
-    set pending [list [[$block findBTerm clk] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-                continue
-            }
-            lappend pending [$output getNet]
-            set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-            if {abs($arrival - $target) < $best_error} {
-                set best [$output getNet]
-                set best_error [expr {abs($arrival - $target)}]
-            }
+    set best_shift inf
+    foreach net $candidates {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set shift [expr {[mean_clock_arrival $divided_clock] - [mean_clock_arrival clk]}]
+        if {abs($shift) < abs($best_shift)} {
+            set best $net
+            set best_shift $shift
         }
     }
-    set iterm [[$block findInst $register] findITerm CLK]
     $iterm disconnect
     $iterm connect $best
-    puts [format "cts: %s moved to %s, %.1f ps up the tree" $register [$best getName] $shift]
+    puts [format "cts: %s on %s, %s %.1f ps from clk" $register [$best getName] \
+        $divided_clock $best_shift]
 }
 
 if {[info exists cts_divider_register]} {

@@ -98,8 +98,29 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violatio
     puts "eco: $changed cells new, moved or resized, $removed removed"
 
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 -verbose 1 \
-        -output_drc $::env(BUILD_DIR)/eco_drc.rpt
+
+    # The router can stop on a pin without an access point on a net that
+    # kept its old wires. That pin's nets then lose their wires too, and
+    # the route runs again.
+    set attempts 0
+    while {[catch {detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $::env(BUILD_DIR)/eco_drc.rpt} message]} {
+        incr attempts
+        if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error $message
+        }
+        set pin_name [string map {\\ {}} $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        puts "eco: rerouting the nets of [$inst getName]"
+        global_route -start_incremental
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     if {![design_is_routed]} {
         error "route: nets are left unrouted"
     }

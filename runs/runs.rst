@@ -24,4 +24,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  06     7cddbcc    ``hje_lane``        detail route      -15.6           -105        +5.5 FF       0            0      12,619
  06     7cddbcc    ``hje_dispatch``    global route      -84.0 (tree)    --          +7.2 FF       9            --     --
  07     7dc56b2    ``hje_top``         detail place      0.0             0           -13.4 ideal   --           --     102,333
+ 08     446e738    ``hje_lane``        sign-off          +2.7            0           +6.1 FF       0            0      12,630
+ 08     446e738    ``hje_dispatch``    sign-off          -37.0           -202        +4.0 FF       0            0      5,038
+ 08     dcd8bf0    ``hje_top``         global route      -379.7          -199,416    -592.7 FF     0            --     103,091
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

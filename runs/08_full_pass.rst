@@ -1,0 +1,74 @@
+.. ------------------------------------------------------------------
+.. 08_full_pass.rst
+.. Partitions to GDS and the top's clock tree
+.. ------------------------------------------------------------------
+
+###########################################
+Run 08: partitions to GDS, top clock tree
+###########################################
+
+Both partitions ran from placement to GDS under ``make final`` (commit
+446e738), with the hand-off views written from the final databases by
+``make views VIEW_SOURCE=final``, and each took a whole sign-off run. The
+top then ran its clock tree and global route on those views (commits
+dcd8bf0 onwards). Timing is at SS (setup) and FF (hold) with 5% OCV, 10% on
+the typical-only SRAM views and the uncertainty; the sign-off figures are
+from extracted parasitics.
+
+============================  ==============  ===============
+ Figure                        ``hje_lane``    ``hje_dispatch``
+============================  ==============  ===============
+ Setup after the tree (ps)     +8.2            -92.8
+ Setup, global route (ps)      +3.8            -63.8
+ Overflow                      0               0 (was 9)
+ Setup, detailed route (ps)    +6.3            -42.4
+ Router violations             0               0
+ Sign-off setup, SS (ps)       +2.7            -37.0
+ Sign-off hold, FF (ps)        +6.1            +4.0
+ Sign-off drop (VDD)           0.29%           0.97% (limit 0.8%)
+ Slews over 0.32 ns            25              0
+ Cells (taps and fill aside)   18,531          15,633
+ SLVT share                    9.8%            14.2%
+ Sign-off verdict              FAIL            FAIL
+============================  ==============  ===============
+
+The lane passes 24 checks (drc, lvs, routing, ir, gatesim, equivalence,
+slack and more). The gate-level simulation had failed in run 06
+only because the lane's configuration then lacked the sensor model, so the
+stub's undriven droop output throttled every lane. Its remaining misses
+are 25 slews on one group of A2 pins that the ECO round's repair did not
+clear, and one clock pin at 159.8 ps against 60 ps at TT.
+
+The dispatch's misses were six clock-gate enable checks from ``tup_valid``
+(-37.0 ps): the input buffer's gates sit about 140 ps above their
+registers in the tree, so the 250 ps partition share cannot hold the
+gating check. The top's input stage stands right above the tuple pins, so
+the tuple inputs now keep 450 ps on the dispatch side (411.888 ps
+outside). The rerun on that budget reached -26.4 ps at detailed route; its
+first ECO round stopped on DRT-1231 (a pin without access point), and the
+round now reroutes that pin's nets and tries again. Its drop, 0.97%, is
+the dispatch's power density, about twice the lane's; no grid change was
+tried.
+
+At the top, the tree builder first cloned the control clock's driver
+beside the sensor, which put ``ctl_clk`` 1.1 ns behind ``clk``. The sensor's
+clock pin now leaves the builder and hangs on a control leaf, and the
+divider register is tried on each net above its leaf until the two
+domains' mean arrivals meet (-14.2 ps). After the tree and its repair the
+top read -40.2 ps setup and -194.6 ps hold at SS, -360.1 ps hold at FF.
+Global route then read -379.7 ps setup and -592.7 ps hold:
+
+::
+
+    Startpoint: u_core_reset_sync.rst_n$_DFF_PN0_
+    Endpoint: s_tup_tready (output port clocked by clk)
+      1122.97 1122.97   clock network delay (propagated)
+      ...
+                          -379.73   slack (VIOLATED)
+
+The registers in the west channel are clocked about 370 ps after the mean
+arrival that the port budgets count from. The tree builder's H-tree over a
+5:1 strip, with its sinks only in the channels around the partitions,
+leaves the ends of its branches far apart; a trunk along the channels with
+taps is the fix, and it was not built in this pass. Detailed routing of
+the top, its GDS and its sign-off run were not reached.

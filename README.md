@@ -17,11 +17,15 @@ The picture shows the top level placed (commit 8b542d9, run 05): lanes 0
 and 1, the dispatch and the mirrored lanes 2 and 3 as abstracts, the
 sensor in its halo under the dispatch, and the M8 and M9 grid.
 
-**Status: not signed off.** The RTL passes its bench and the mutation
-check, every level is placed on its floorplan, and the lane is routed to
-GDS with a whole sign-off run that fails on 15.6 ps of setup, slews, scan
-output buffers and gate-level simulation. The dispatch stops at global
-route and the top at placement. Every miss is listed in `signoff/pending`.
+**Status: not signed off.** Both partitions are routed to GDS under
+`make` with their hand-off views and whole sign-off runs (run 08): the
+lane fails only on 25 slews and one clock-pin slew, the dispatch on six
+clock-gate enables (-37.0 ps, fixed by a budget and rerunning) and its
+drop. The top is placed with setup met and has its clock tree and global
+route, but its tree leaves registers up to 370 ps from the mean arrival,
+so it is not routed in detail. Every miss is listed in `signoff/pending`.
+The figures below come from commits 7dc56b2 to dcd8bf0, as the table
+names.
 
 ## Targets and results
 
@@ -30,74 +34,74 @@ figure, the run that measured it and its commit.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 48ff549 | met on RTL |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 48ff549 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5 (lanes 0, 3), 4 (lanes 1, 2) | `make rtl_checks`, 84e7aec | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane -15.6 ps routed (sign-off, SS, extracted); dispatch -84.0 ps after its clock tree; top -160.2 ps at placement | runs 06 and 05, 7cddbcc | open |
-| Hold | hold slack >= 0 | lane +5.5 ps routed (sign-off, FF) | run 06 | met on the lane |
-| Control clock 562.5 MHz, divided | setup slack >= 0 | AXI4-Lite write to the sensor interface -104 ps | run 05 | open |
-| Scan shift 100 MHz | chains shift | 4 chains a partition shift in simulation | `scripts/scan_shift.py`, 84e7aec | timing open |
-| Uncertainty 27 ps setup, 8 ps hold | in every mode | in every SDC | `signoff --early` sdc, 8b542d9 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | in the top SDC; scan ports miss them in func | run 05 | open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 18d3a78 | met on RTL and lane netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 18d3a78 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, 22bac58 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps (sign-off); dispatch -37.0 ps (sign-off, before the tuple budget); top 0.0 ps placed, -379.7 ps at global route | runs 07, 08 | lane met, others open |
+| Hold | hold slack >= 0 | lane +6.1 ps, dispatch +4.0 ps (sign-off, FF); top -592.7 ps at global route | run 08 | partitions met, top open |
+| Control clock 562.5 MHz, divided | setup slack >= 0 | met at top placement; `ctl_clk` within 14 ps of `clk` after the tree | runs 07, 08 | open until routed |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the placed top and routed lane (`scan_shift.py`) | 0f9edda | final netlists open |
+| Uncertainty 27 ps setup, 8 ps hold | in every SDC | in every SDC | `signoff --early` sdc | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at top placement | run 07 | routed open |
 | Starting utilization | 53% lanes, 51% dispatch | 53.0%, 50.9% | run 03 | met |
-| Channels between partitions | at most 12 um | 11.88 um (north, south), 10.0 (west), 4.0 (gaps) | run 05 | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | set in the flow and checked at placement | runs 03, 05 | routing open |
-| SLVT share | at most 28% of cells | lane 9.6% routed, dispatch 11.8% after its tree, top 8.7% placed | runs 06, 05 | met so far |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29% (sign-off); top: no figure, the solver gave none with bump sources | runs 06, 05 | lane met, top open |
-| Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,634 (CONTEXTS 16), dispatch 12,005, top 7,474 | runs 01, 05 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | lane: FAIL (23 checks pass: lvs, drc, routing, ir, power, clocks, equiv, rtl, crossings and more); dispatch and top not run in full | run 06, 7cddbcc | open |
+| Channels between partitions | at most 12 um | 11.88 um north and south, 10.0 west, 4.0 gaps | run 05 | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6; top global route uses M2-M7 | run 08 | met so far |
+| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.2% (routed), top 13.6% (placed) | runs 07, 08 | met so far |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.97% (sign-off); top 3.79% worst cell, sensor 1.32%/1.64% (estimate at placement) | runs 08, 3646701 | sensor met, rest open |
+| Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
+| Sign-off of both levels | SIGNOFF PASS | lane FAIL (24 checks pass), dispatch FAIL, top not run | run 08 | open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
 its area is in the seven SRAMs. The SRAM views are typical only, so every
 timing figure that includes them is an estimate, and the sensor's views
-are the project's own, written from its datasheet.
+are the project's own, written from its datasheet. The top's drop figures
+are estimates at placement, and its solver draws each partition's current
+at one middle node.
 
 ## Closed and open
 
 Closed at this revision:
 
-- The specification, interface, integration notes and review table; the
-  second review's four cases are taken into the design and its tests.
+- The specification, interface, integration notes and review table.
 - The RTL of every level, with the reference model and the self-checking
-  bench: all twelve runs pass under `signoff` (lock, design, bench), the
-  mutation check catches 29 of 30 and 20 of 20 mutants, and coverage is
-  99.3% of lines and 98.5% of branches. The one survivor changes a lane
-  register only while its valid is low, which no port shows.
-- Own checks: four-state reset, droop response and scan shift, each seen
-  to fail on a broken copy.
-- Every level synthesized and placed on its floorplan with scan flops and
-  clock gates; each placed partition passes its early sign-off run, and the
-  top's passes but for the row in `signoff/pending`.
+  bench: twelve runs pass, the mutation check catches 29 of 30 and 20 of
+  20, coverage is 99.3% of lines and 98.5% of branches and runs in CI.
+  The one survivor changes a lane register only while its valid is low,
+  which no port shows.
+- The top's placed timing: register stages on the scan chains and the
+  AXI4-Lite requests, the lane event sums registered, and the top's
+  chains in serpentine order (run 07).
+- Both partitions routed to GDS under `make`, with their views, SPEF,
+  netlist and SDC, and whole sign-off runs (run 08). The lane's
+  gate-level simulation passes.
+- Own checks: four-state reset, droop response, scan shift (partitions and
+  the whole chip), flat timing, clock levels, sensor drop, SLVT share, each
+  seen to fail on a bad input; `make signoff` wires them after the levels.
 
 Open:
 
-- The lane's whole sign-off run (`runs/06_clock_tree_and_route.rst`)
-  fails setup by 15.6 ps, 73 slews, the scan output buffers and gate-level
-  simulation, where every run hits the bench watchdog on the lane's
-  netlists although equiv and rtl prove them equal to the RTL; the cause
-  is not found yet.
-- The dispatch stops at global route with 9 overflows above its east
-  result FIFOs, a floorplan fix; the top is placed only. The stages after
-  placement were run stage by stage and not yet end to end through make,
-  and `make signoff` does not exist yet.
-- Top timing at placement: -160 ps on scan ports carried across the die
-  against the func port budgets, and -104 ps on the AXI4-Lite write into
-  the sensor interface. Both want register stages near the west pins.
-- The static drop figure and the M8 and M9 strap widths derived from it,
-  and the sensor's 2% check.
-- The sensor's droop pin has no Liberty arc, so its path bound uses an
-  input delay on an inner pin (listed in `signoff/pending`).
-- Flat timing across both levels, clock skew and slew across levels, and
-  gate-level simulation have not been run.
-- RTL freeze is not declared.
+- The top's clock tree: registers in the west channel arrive about 370 ps
+  after the mean, so global route reads -379.7 ps setup and -592.7 ps hold.
+  A trunk along the channels is the next step. Detailed route, GDS and the
+  top's sign-off run follow it.
+- The dispatch's rerun on the tuple budget; its drop of 0.97%.
+- The lane's 25 slews and one clock-pin slew.
+- The top's drop share (2.2%): 3.79% at the worst top cell at placement.
+- The sensor's droop pin has no Liberty arc (a pending `sdc:no_help` row).
+- Flat timing and clock levels on routed databases of every level, and
+  RTL freeze, which waits for the top's routed timing.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI: `make ci` after installing what is missing |
-| `make ci` | own RTL checks, `signoff run --only lock,design,bench,mutants` of the top, and each partition through detailed placement with its floorplan check and `signoff run --early` |
+| `make ci` | own RTL checks, `signoff run --only lock,design,bench,coverage,mutants` of the top, each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views |
+| `make final LEVEL=hje_lane` | one level to its final database, SPEF and GDS (stages `cts`, `route_global`, `route_detail`, `eco`) |
+| `make views LEVEL=hje_lane VIEW_SOURCE=final` | a partition's abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks |
+| `make ir LEVEL=hje_top` | the top's drop analysis from the bumps and the sensor check |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
 | `make rtl_checks` | four-state reset check and droop response (Icarus) |
 | `python3 scripts/scan_shift.py LEVEL DB` | shift simulation through every chain of a database |
