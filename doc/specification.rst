@@ -452,7 +452,9 @@ spare, and the top output stage's 3 beats the loop from the packer.
 Every partition port is captured straight into a register or driven
 straight from one, with one exception: ``tup_valid`` also steers the input
 buffer's write pointer and entry clock gates through a few gates, while the
-beat itself is captured straight into the buffer entry.
+beat itself is captured straight into the buffer entry. The tuple inputs
+therefore keep 450 ps of the period inside the dispatch instead of 250, and
+the top's input stage, which stands right above them, keeps the rest.
 
 5. Floorplan and power
 ======================
@@ -465,3 +467,11 @@ its seven SRAMs in one row along its south edge, the dispatch its queue
 SRAMs along the north edge and its result FIFOs along the south edge. The
 partition floorplans, the top outline, the power grids and their
 derivations are given in the floorplan document.
+
+6. RTL freeze
+=============
+
+The RTL is frozen at commit 18d3a78, the last change that runs of the
+layout called for (the lane event sums registered for the top's placed
+timing). A later RTL change needs a reason from a report, a review or a
+failing test, and the bench, coverage and mutants run again on it.

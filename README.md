@@ -78,6 +78,8 @@ Closed at this revision:
 - Own checks: four-state reset, droop response, scan shift (partitions and
   the whole chip), flat timing, clock levels, sensor drop, SLVT share, each
   seen to fail on a bad input; `make signoff` wires them after the levels.
+- RTL freeze at commit 18d3a78 (specification, section 6); the top's open
+  items are in its clock tree and grid, not in its RTL.
 
 Open:
 
@@ -89,8 +91,7 @@ Open:
 - The lane's 25 slews and one clock-pin slew.
 - The top's drop share (2.2%): 3.79% at the worst top cell at placement.
 - The sensor's droop pin has no Liberty arc (a pending `sdc:no_help` row).
-- Flat timing and clock levels on routed databases of every level, and
-  RTL freeze, which waits for the top's routed timing.
+- Flat timing and clock levels on routed databases of every level.
 
 ## Using the repository
 
