@@ -100,8 +100,12 @@ The eight queue SRAMs stand along the north edge next to the tuple
 input, in four pairs, lanes 0 and 1 west of the ``tup_`` pins and lanes
 2 and 3 east of them. The two SRAMs of a pair face one shared channel of
 8 um. The four result FIFOs stand along the south edge in two pairs at
-the corners, each pair beside its lanes' ``lane_res_`` pins, and the
-packer fills the space between them. The FIFO row stands 4.32 um above
+the corners. The two FIFOs of a pair face one shared channel of 12 um,
+and their lanes' ``lane_res_`` pins stand above that channel, 8 um in
+from the corner, so that the result buses reach both FIFOs without
+crossing one. The packer fills the space between the pairs. With 8 um
+channels and the pins at the corners, global route left 9 overflows in
+one row above the east pair. The FIFO row stands 4.32 um above
 the south edge, so that the 268 result pins above it can spread out on
 M2 and M4 under the SRAMs. Without that band, a trial global route on M2
 to M6 overflowed at both south corners. The SRAMs are found by their
@@ -130,12 +134,14 @@ slice, lanes 0 and 1 at the west end and lanes 2 and 3 at the east end.
  north    ``rst_n``, ``scan_*``, ``stat_*``                up to 7 um west of the
                                                            middle
  north    ``lane_req_*`` of lanes 2 and 3                  east end
- south    ``lane_res_*`` of lanes 0 and 1                  west end
+ south    ``lane_res_*`` of lanes 0 and 1                  from 8 um east of the
+                                                           west end
  south    ``out_valid``, ``out_last``, ``out_credit``,     ending 18 um west of the
           ``out_keep[1:0]``, ``out_data[127:0]``           middle
  south    ``out_data[255:128]``, ``out_keep[3:2]``         from 18 um east of the
                                                            middle
- south    ``lane_res_*`` of lanes 2 and 3                  east end
+ south    ``lane_res_*`` of lanes 2 and 3                  ending 8 um west of the
+                                                           east end
 =======  ===============================================  ==========================
 
 The sensor below the dispatch is 24 um wide with a 5 um halo, so the
