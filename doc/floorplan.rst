@@ -101,8 +101,8 @@ input, in four pairs, lanes 0 and 1 west of the ``tup_`` pins and lanes
 2 and 3 east of them. The two SRAMs of a pair face one shared channel of
 8 um. The four result FIFOs stand along the south edge in two pairs at
 the corners. The two FIFOs of a pair face one shared channel of 12 um,
-and their lanes' ``lane_res_`` pins stand above that channel, 8 um in
-from the corner, so that the result buses reach both FIFOs without
+and their lanes' ``lane_res_`` pins stand on the south edge at the
+mouth of that channel, 8 um in from the corner, so that the result buses reach both FIFOs without
 crossing one. The packer fills the space between the pairs. With 8 um
 channels and the pins at the corners, global route left 9 overflows in
 one row above the east pair. The FIFO row stands 4.32 um above
