@@ -328,7 +328,10 @@ both sides of a partition port see the same mean arrival of ``clk``. The
 top's clock tree therefore takes each partition's insertion delay from its
 timing view. At every corner, every register on a port path, at either
 level, must see ``clk`` within 44.4 ps (5% of the period) of the mean
-arrival over all such registers of the chip.
+arrival over all such registers of the chip. A register's arrival is the
+midpoint of its early and late arrival, and a partition's registers count
+as its clock pin's arrival plus the midpoint of the minimum and maximum
+rising clock-tree-path arcs of its view.
 
 3.2 Resets
 ----------

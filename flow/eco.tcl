@@ -41,7 +41,14 @@ close $channel
 # ==================================================================
 # Repair round
 # ==================================================================
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violations > 0} {
+# A level's settings may hold the round back while its misses are not
+# the last few that an ECO is for
+if {![info exists eco_repair]} {
+    set eco_repair 1
+}
+if {!$eco_repair} {
+    puts "eco: round held back by the level's settings, database unchanged"
+} elseif {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violations > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -74,18 +81,40 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violatio
     # Fill closes the padding gaps, so the check after it runs without
     set_placement_padding -global -left 0 -right 0
 
-    # The router keeps old wires, so nets on changed cells lose theirs
+    # The router keeps old wires, so nets on changed cells lose theirs.
+    # A changed cell can also cover the access points of a neighbour's
+    # pin, whose old wire then stops the router (DRT-1231), so the nets of
+    # cells within two rows of a changed one lose theirs too.
     set changed 0
+    set changed_boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
             continue
         }
         incr changed
+        lappend changed_boxes [$inst getBBox]
+    }
+    set margin [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
+    set rerouted 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach changed_box $changed_boxes {
+            if {[$box xMax] >= [$changed_box xMin] - $margin && [$box xMin] <= [$changed_box xMax] + $margin
+                    && [$box yMax] >= [$changed_box yMin] - $margin && [$box yMin] <= [$changed_box yMax] + $margin} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                incr rerouted
             }
         }
     }
@@ -95,32 +124,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violatio
             incr removed
         }
     }
-    puts "eco: $changed cells new, moved or resized, $removed removed"
+    puts "eco: $changed cells new, moved or resized, $removed removed, $rerouted nets rerouted"
 
     global_route -end_incremental
 
-    # The router can stop on a pin without an access point on a net that
-    # kept its old wires. That pin's nets then lose their wires too, and
-    # the route runs again.
-    set attempts 0
-    while {[catch {detailed_route -droute_end_iter 64 -verbose 1 \
-            -output_drc $::env(BUILD_DIR)/eco_drc.rpt} message]} {
-        incr attempts
-        if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-            error $message
-        }
-        set pin_name [string map {\\ {}} $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        puts "eco: rerouting the nets of [$inst getName]"
-        global_route -start_incremental
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-    }
+    detailed_route -droute_end_iter 64 -verbose 1 \
+        -output_drc $::env(BUILD_DIR)/eco_drc.rpt
     if {![design_is_routed]} {
         error "route: nets are left unrouted"
     }

@@ -72,3 +72,30 @@ arrival that the port budgets count from. The tree builder's H-tree over a
 leaves the ends of its branches far apart; a trunk along the channels with
 taps is the fix, and it was not built in this pass. Detailed routing of
 the top, its GDS and its sign-off run were not reached.
+
+The top's tree was then read branch by branch on the same placement
+(commit 1544595), judged at the tree stage with placement parasitics.
+Most top registers (887 of 1,552) stand in the band under the dispatch, so
+the builder puts its root near x 358 um in the north channel; the clock
+port's wire runs 290 um east to it, and the west channel's registers,
+beside the port, take their clock out to the root and back through a
+170 um tail. The builder balances levels, not such tails. Three trials
+followed the stock tree:
+
+=========================================  ================  ===========  ==================
+ Tree at SS                                 Arrival min /     Registers    Partitions from
+                                            mean / max (ps)   outside      the mean (ps)
+                                                              44.4 ps
+=========================================  ================  ===========  ==================
+ Stock (as above)                           485 / 723 / 828   437          -67 to -123
+ One buffer a region as taps                125 / 518 / 759   1,532        -261 to +97
+ Six fixed H-tree levels                    485 / 744 / 893   1,108        -88 to -144
+ Taps, tree on the tap nets, delays to      684 / 895 / 956   389          0 to +16
+ the latest group at SS
+=========================================  ================  ===========  ==================
+
+The last one aligns the partitions and the group means at SS but not at
+FF, where delay chains and wire scale apart, and the 887-register group
+keeps a 160 ps spread of its own. More taps under the dispatch, balancing
+at both corners and a placed trunk along the north and south channels are
+the next steps; none of the trials reached the repository.

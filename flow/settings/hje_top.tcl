@@ -177,3 +177,11 @@ set cts_divided_clock        ctl_clk
 # Routing
 # ==================================================================
 set route_layer_adjustment   0.25
+
+# ==================================================================
+# ECO
+# ==================================================================
+# The top's misses after routing come from its clock tree, hundreds of
+# ps at both corners, which a repair round on the routed database
+# cannot close, so the round waits for a balanced tree
+set eco_repair               0
