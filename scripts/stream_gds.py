@@ -47,8 +47,32 @@ for vt in vt_flavours:
 # A block's layout fills its empty cell and brings the same kit cells
 block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+block_cells = set()
 for gds in block_gds:
+    block = pya.Layout()
+    block.read(gds)
+    block_cells.add(block.top_cell().name)
     layout.read(gds, block_options)
+
+# The DEF reader takes a flipped block's DEF location as its origin, as
+# if the block had no width. Each block instance is moved so that its
+# lower-left corner stands where the DEF places it.
+def_text = open(def_file).read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+corners = set()
+for match in re.finditer(r"-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text):
+    corners.add((match.group(1), round(int(match.group(2)) / def_units, 3),
+                 round(int(match.group(3)) / def_units, 3)))
+for instance in list(top.each_inst()):
+    origin = instance.dcplx_trans.disp
+    if (instance.cell.name, round(origin.x, 3), round(origin.y, 3)) not in corners:
+        continue
+    if instance.cell.name not in block_cells:
+        continue
+    box = instance.dbbox()
+    if abs(box.left - origin.x) > 0.0005 or abs(box.bottom - origin.y) > 0.0005:
+        instance.transform(pya.DTrans(origin.x - box.left, origin.y - box.bottom))
+        print(f"gds: {instance.cell.name} from x {box.left:.3f} to {origin.x:.3f} um")
 
 # ==================================================================
 # Checks and write
