@@ -11,11 +11,12 @@ queues and packs, and the top level (`hje_top`) holds the AXI4-Lite control
 port, the clock divider, the bus stations and the voltage and temperature
 sensor `vt_sensor`.
 
-![The top level placed on the partitions' views](runs/hje_top_placed.png)
+![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the top level placed (commit 8b542d9, run 05): lanes 0
-and 1, the dispatch and the mirrored lanes 2 and 3 as abstracts, the
-sensor in its halo under the dispatch, and the M8 and M9 grid.
+The picture shows the routed top level of run 08 (commit 42dfa0a streams
+it): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their
+own GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
+Its timing is open, as the table gives.
 
 **Status: not signed off.** Both partitions are routed to GDS under
 `make` with their hand-off views and whole sign-off runs (run 08): the
