@@ -70,8 +70,30 @@ The registers in the west channel are clocked about 370 ps after the mean
 arrival that the port budgets count from. The tree builder's H-tree over a
 5:1 strip, with its sinks only in the channels around the partitions,
 leaves the ends of its branches far apart; a trunk along the channels with
-taps is the fix, and it was not built in this pass. Detailed routing of
-the top, its GDS and its sign-off run were not reached.
+taps is the fix, and it was not built in this pass. The top was routed
+in detail with its ECO round held back (``eco_repair 0``), since a repair
+round cannot close misses of hundreds of ps that come from the tree, and
+streamed to GDS with the partitions' layouts; the GDS first put the
+flipped lanes 2 and 3 one lane west, which the stream now corrects. A
+partial sign-off run of the routed top (lock, size, placement, macros,
+grid, routing, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels) passed placement, macros, grid, corners,
+parasitics, constraints and exceptions, and gave:
+
+::
+
+    slack   setup/func/SS: -0.22089 ns, s_tup_tvalid to u_input_stage.ready
+    slack   hold/shift/SS: -0.72138 ns, scan_in[23] to u_csr.u_sensor_if.sensor_wdata[8]/SI
+    clocks  port_skew/func/SS/clk: 0.19181 ns (at most 0.044444)
+    routing rules/Short/M5: 30, clknet_3_2_0_control_clk and obstruction at 416.748 35.011 um
+    routing shorts: 1 shorts: VDD to VSS on M9 at 5.598 76.500 um
+
+The router shorts lie where the control clock and the droop net reach the
+sensor's pins across its obstruction; the supply short is on an M9 strap
+added between the bump columns at the west channel. Flat timing across
+the routed levels read -215.0 ps setup and -114.3 ps hold at SS, and the
+clock-levels check put a port register 199.1 ps from the mean. Gatesim,
+equivalence, drop, DRC and LVS of the top were not run.
 
 The top's tree was then read branch by branch on the same placement
 (commit 1544595), judged at the tree stage with placement parasitics.

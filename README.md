@@ -18,15 +18,16 @@ it): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their
 own GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
 Its timing is open, as the table gives.
 
-**Status: not signed off.** Both partitions are routed to GDS under
-`make` with their hand-off views and whole sign-off runs (run 08): the
-lane fails only on 25 slews and one clock-pin slew, the dispatch on six
-clock-gate enables (-37.0 ps, fixed by a budget and rerunning) and its
-drop. The top is placed with setup met and has its clock tree and global
-route, but its tree leaves registers up to 370 ps from the mean arrival,
-so it is not routed in detail. Every miss is listed in `signoff/pending`.
-The figures below come from commits 7dc56b2 to dcd8bf0, as the table
-names.
+**Status: not signed off.** Every level is routed to GDS (run 08). The
+lane's whole sign-off run fails only on 25 slews and one clock-pin slew;
+the dispatch's on six clock-gate enables (-37.0 ps) and its drop (0.97%),
+and its rerun on a tuple budget that fixes the enables stopped in its ECO
+round. The top is routed with its ECO held back: its clock tree leaves
+registers up to 370 ps from the mean arrival, so a partial sign-off run
+reads -220.9 ps setup and -721.4 ps shift hold, with 30 router shorts at
+the sensor's pins and one supply short. Every miss is listed in
+`signoff/pending`. The figures below come from commits 7dc56b2 to 42dfa0a,
+as the table names.
 
 ## Targets and results
 
@@ -38,19 +39,19 @@ figure, the run that measured it and its commit.
 | Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 18d3a78 | met on RTL and lane netlists |
 | Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 18d3a78 | met on RTL |
 | Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, 22bac58 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps (sign-off); dispatch -37.0 ps (sign-off, before the tuple budget); top 0.0 ps placed, -379.7 ps at global route | runs 07, 08 | lane met, others open |
-| Hold | hold slack >= 0 | lane +6.1 ps, dispatch +4.0 ps (sign-off, FF); top -592.7 ps at global route | run 08 | partitions met, top open |
-| Control clock 562.5 MHz, divided | setup slack >= 0 | met at top placement; `ctl_clk` within 14 ps of `clk` after the tree | runs 07, 08 | open until routed |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch -37.0 ps (sign-off); top 0.0 ps placed, -220.9 ps routed (partial sign-off); flat -215.0 ps | runs 07, 08 | lane met, others open |
+| Hold | hold slack >= 0 | lane +6.1 ps, dispatch +4.0 ps (sign-off, FF); top -107.4 ps func, -721.4 ps shift (partial sign-off) | run 08 | partitions met, top open |
+| Control clock 562.5 MHz, divided | setup slack >= 0 | met at top placement; `ctl_clk` within 14 ps of `clk` after the tree; routed top open with `clk` | runs 07, 08 | open |
 | Scan shift 100 MHz | chains shift | all 24 chains shift through the placed top and routed lane (`scan_shift.py`) | 0f9edda | final netlists open |
 | Uncertainty 27 ps setup, 8 ps hold | in every SDC | in every SDC | `signoff --early` sdc | met |
 | Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at top placement | run 07 | routed open |
 | Starting utilization | 53% lanes, 51% dispatch | 53.0%, 50.9% | run 03 | met |
 | Channels between partitions | at most 12 um | 11.88 um north and south, 10.0 west, 4.0 gaps | run 05 | met |
 | Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6; top global route uses M2-M7 | run 08 | met so far |
-| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.2% (routed), top 13.6% (placed) | runs 07, 08 | met so far |
+| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.2%, top 8.7% (routed) | run 08 | met |
 | Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.97% (sign-off); top 3.79% worst cell, sensor 1.32%/1.64% (estimate at placement) | runs 08, 3646701 | sensor met, rest open |
 | Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | lane FAIL (24 checks pass), dispatch FAIL, top not run | run 08 | open |
+| Sign-off of both levels | SIGNOFF PASS | lane FAIL (24 checks pass), dispatch FAIL, top FAIL on a partial run | run 08 | open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
@@ -85,14 +86,22 @@ Closed at this revision:
 Open:
 
 - The top's clock tree: registers in the west channel arrive about 370 ps
-  after the mean, so global route reads -379.7 ps setup and -592.7 ps hold.
-  A trunk along the channels is the next step. Detailed route, GDS and the
-  top's sign-off run follow it.
-- The dispatch's rerun on the tuple budget; its drop of 0.97%.
+  after the mean, so the routed top reads -220.9 ps setup and -721.4 ps
+  shift hold, and its port registers sit up to 192 ps from the mean. Taps
+  per region with delay balancing aligned the partitions at SS but not at
+  FF (run 08 record); a trunk along the channels is the next step. The
+  routed top also has 30 router shorts where nets reach the sensor's pins
+  across its obstruction, one VDD to VSS short on M9 in the west channel,
+  and 18 ports without a port buffer. Its gatesim, equivalence, drop, DRC
+  and LVS checks were not run.
+- The dispatch's rerun on the tuple budget, whose ECO round stops on
+  DRT-1231 at one input buffer pin; its drop of 0.97%.
 - The lane's 25 slews and one clock-pin slew.
 - The top's drop share (2.2%): 3.79% at the worst top cell at placement.
 - The sensor's droop pin has no Liberty arc (a pending `sdc:no_help` row).
-- Flat timing and clock levels on routed databases of every level.
+- Flat timing (-215.0 ps setup, -114.3 ps hold) and clock levels
+  (+199.1 ps against 44.4) fail on the routed levels; scan shift through
+  the final databases of every level was not run.
 
 ## Using the repository
 
