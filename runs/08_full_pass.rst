@@ -46,7 +46,11 @@ gating check. The top's input stage stands right above the tuple pins, so
 the tuple inputs now keep 450 ps on the dispatch side (411.888 ps
 outside). The rerun on that budget reached -26.4 ps at detailed route; its
 first ECO round stopped on DRT-1231 (a pin without access point), and the
-round now reroutes that pin's nets and tries again. Its drop, 0.97%, is
+round now reroutes the nets of the cells around every changed one; the
+second attempt stopped on the same pin, so the first routed database
+stands. On that database the tuple budget alone brings the dispatch to
++10.6 ps setup and +4.0 ps hold in every mode (sign-off, slack only, with
+the budget in both modes' SDC). Its drop, 0.97%, is
 the dispatch's power density, about twice the lane's; no grid change was
 tried.
 

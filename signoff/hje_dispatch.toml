@@ -45,6 +45,12 @@ input_ns  = [0.0, 0.6118]
 output_ns = [0.0, 0.6118]
 
 [[timing.port]]
+name      = ["tup_valid", "tup_data*", "tup_present*", "tup_probe", "tup_last"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.523]
+output_ns = [0.0, 9.723]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 9.723]
