@@ -298,3 +298,29 @@ checks the length and continuity of each chain, not the order of its flops.
 On the RTL of this revision the four-state check passes over 991 cycles,
 and the droop response is 5 cycles at lanes 0 and 3 and 4 cycles at lanes 1
 and 2. Both checks run on RTL only; they have not been run on the netlists.
+
+For the top, ``scripts/scan_shift.py hje_top TOP LANE DISPATCH`` traces all
+24 chains through the flat netlists of the three levels, the partition
+chains' pipeline registers at the top included, and fails on a chain that
+ends, forks, leaves on the wrong port or meets a flop twice before it
+simulates the shift. A copy of the lane with the ``SI`` pins of two flops on
+different chains swapped fails it (``make bad_scan_shift``).
+
+The checks across the levels are listed in the next table. Each reads the
+final databases, or the reports they leave, and fails when a file, report
+section or figure is missing.
+
+=====================  ==========================================================  ===========================
+ Make target            Checks                                                      Bad input that fails it
+=====================  ==========================================================  ===========================
+ ``flat_timing_SS``,    setup and hold of the top and every partition copy with     ``make bad_flat_timing``
+ ``flat_timing_FF``     its own SPEF in one sta session a corner; negative slack    (327 ps uncertainty, and
+                        or no constrained path fails                                an SDC with no clock)
+ ``clock_levels_SS``,   clock arrival of every register and macro by level, and     ``make bad_clock_levels``
+ ``clock_levels_FF``    every port-path register within 44.4 ps of their mean       (no clock)
+ ``ir_sensor``          drop at the sensor's pins from the bump-fed analysis        ``make bad_ir_sensor``
+                        at most 2% a rail, and each partition's pins with its own   (2.143% on VSS)
+                        drop added at most 3%
+ ``slvt_LEVEL``         SLVT share of the cells at most 28%                         --
+=====================  ==========================================================  ===========================
+
