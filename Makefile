@@ -38,7 +38,7 @@ LEVEL_RTL = $(sort $(or $(wildcard $(call setting,synth_rtl)),$(wildcard rtl/$(L
 WRAPPERS   = $(addprefix rtl/,hje_sram_256x128.sv hje_sram_64x64_2p.sv hje_clock_gate.sv hje_sync.sv)
 export RTL_FILES = $(LEVEL_RTL) $(filter-out $(LEVEL_RTL),$(WRAPPERS))
 
-COMMON = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(SETTINGS)
+COMMON = $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(SETTINGS) $(sort $(MACRO_LIBS))
 SDC    = $(sort $(SDC_FUNC) $(wildcard constraints/$(LEVEL)_*.sdc)) constraints/partition_ports.sdc
 
 FLOORPLAN_SCRIPT = $(or $(call setting,flow_floorplan_script),floorplan.py)
@@ -47,6 +47,11 @@ SCAN_SCRIPT      = $(or $(call setting,flow_scan_script),scan.py)
 CHECK_SCRIPT     = $(or $(call setting,flow_check_script),check_floorplan.py)
 MACRO_VIEWS      = $(call setting,flow_macro_views)
 MACRO_GDS        = $(call setting,flow_macro_gds)
+CTS_SCRIPTS      = $(call setting,flow_cts_tree_script) $(call setting,flow_cts_balance_script)
+
+# Timing views of the blocks at every corner, which the stages from
+# placement on read
+MACRO_LIBS = $(foreach lib,$(call setting,flow_macro_libs),$(lib) $(subst _ss.lib,_tt.lib,$(lib)) $(subst _ss.lib,_ff.lib,$(lib)))
 
 # ==================================================================
 # Content stamps
@@ -172,7 +177,7 @@ eco:          $(BUILD_DIR)/eco.odb
 final:        $(BUILD_DIR)/final.gds slvt picture
 
 # Clock tree and repair at both corners
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place_detail.odb $(SDC) $(FLOW_DIR)/cts.tcl $(BACKEND) FORCE
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place_detail.odb $(SDC) $(FLOW_DIR)/cts.tcl $(CTS_SCRIPTS) $(BACKEND) FORCE
 	$(stamp)
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl > /dev/null
@@ -196,8 +201,12 @@ $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef &: $(BUILD_DIR)/rou
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef $(SDC) \
         $(FLOW_DIR)/eco.tcl $(BACKEND) FORCE
 	$(stamp)
+# The router exits on DRT-1231 (a pin without an access point) where an
+# old wire blocks it, so that round runs once more with every wire taken
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null || \
+	    { grep -q DRT-1231 $(BUILD_DIR)/eco.log && mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_first.log && \
+	      ECO_REROUTE=all $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null; }
 	@grep -E '^(timing|eco):' $(BUILD_DIR)/eco.log
 
 # Final database and DEF, written before extraction, and its parasitics
@@ -304,17 +313,18 @@ SIGNOFF_CHECKS = $(addprefix signoff_run_,$(PARTITIONS) hje_top) \
 signoff:
 	@mkdir -p $(OWN_DIR)
 	status=0; \
-	$(MAKE) signoff_levels || status=1; \
+	$(MAKE) -j2 signoff_levels || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # Partitions to GDS and their views from the final database, then the top
-signoff_levels:
-	for level in $(PARTITIONS); do \
-	    $(MAKE) LEVEL=$$level build/$$level/final.gds && \
-	    $(MAKE) LEVEL=$$level views VIEW_SOURCE=final || exit 1; \
-	done
+signoff_levels: $(addprefix level_,$(PARTITIONS))
 	$(MAKE) LEVEL=hje_top build/hje_top/final.gds
+
+# The partitions build side by side under make -j
+level_%: FORCE
+	$(MAKE) LEVEL=$* build/$*/final.gds
+	$(MAKE) LEVEL=$* views VIEW_SOURCE=final
 
 # The partitions are listed first, because the top's levels check reads
 # their runs

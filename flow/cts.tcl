@@ -36,9 +36,14 @@ foreach inst [$block getInsts] {
 # ==================================================================
 # Clock tree
 # ==================================================================
+# A level's settings may name a script that builds the tree its own way
 repair_clock_inverters
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-    -sink_clustering_enable -repair_clock_nets
+if {[info exists flow_cts_tree_script]} {
+    source $flow_cts_tree_script
+} else {
+    clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+        -sink_clustering_enable -repair_clock_nets
+}
 
 # ==================================================================
 # SRAM clock leaves
@@ -182,6 +187,11 @@ proc align_divided_clock {register divided_clock} {
 
 if {[info exists cts_divider_register]} {
     align_divided_clock $cts_divider_register $cts_divided_clock
+}
+
+# Balancing of the built tree, where a level's settings name a script
+if {[info exists flow_cts_balance_script]} {
+    source $flow_cts_balance_script
 }
 
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -58,6 +58,16 @@ if {!$eco_repair} {
     set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
     global_route -start_incremental
     repair_electrical
+
+    # Nets that the repair made have no parasitics in the SPEF, so a
+    # second pass sees them on placement estimates. The lane's first
+    # round without it left 25 slews of up to 0.445 ns on such nets.
+    estimate_parasitics -placement
+    repair_electrical
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/route_detail.spef
+    }
+
     repair_timing -setup -setup_margin $eco_setup_margin
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
@@ -96,7 +106,19 @@ if {!$eco_repair} {
         lappend changed_boxes [$inst getBBox]
     }
     set margin [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
+
+    # ECO_REROUTE=all takes the wires of every signal and clock net and
+    # keeps their guides, for a round whose first try still stopped on
+    # DRT-1231
     set rerouted 0
+    if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set near 0

@@ -21,11 +21,13 @@ set flow_macro_gds {
     build/hje_dispatch/final.gds
 }
 
+set flow_macro_libs {
+    build/hje_lane/views/hje_lane_ss.lib
+    build/hje_dispatch/views/hje_dispatch_ss.lib
+}
+
 lappend macro_lefs {*}$flow_macro_views
-lappend macro_libs \
-    build/hje_lane/views/hje_lane_ss.lib \
-    build/hje_dispatch/views/hje_dispatch_ss.lib \
-    views/vt_sensor.lib
+lappend macro_libs {*}$flow_macro_libs views/vt_sensor.lib
 
 # ==================================================================
 # Synthesis
