@@ -296,40 +296,55 @@ FORCE:
 # ==================================================================
 # Sign-off
 # ==================================================================
-# Every level to GDS, then the sign-off command on each level and the
-# project's own checks. The checks run under -k, so that every one of
-# them runs, and the target fails at the end if a build or check failed.
+# Every level to GDS, the sign-off command on each level and the
+# project's own checks, as one graph under make -j3 -k. A partition's
+# sign-off run starts once the partition is built, beside the top's
+# build. Each run writes its exit status, so that a failing partition
+# run still lets the top's run follow, and the target fails at the end
+# if a build, a run or a check failed. A pass whose figures are to
+# become the record runs with SIGNOFF_ARGS=--record.
 PARTITIONS     = hje_lane hje_dispatch
+LEVELS         = $(PARTITIONS) hje_top
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_ARGS  ?=
 OWN_DIR        = build/signoff/own
 FLAT_DIR       = build/flat
 FLAT_STA       = sta -no_init -no_splash -threads $(THREADS) -exit
-SIGNOFF_CHECKS = $(addprefix signoff_run_,$(PARTITIONS) hje_top) \
+SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
         flat_timing_SS flat_timing_FF clock_levels_SS clock_levels_FF \
-        ir_sensor scan_shift_top $(addprefix slvt_,$(PARTITIONS) hje_top) rtl_checks
+        ir_sensor scan_shift_top $(addprefix slvt_,$(LEVELS)) rtl_checks
 
-.PHONY: signoff signoff_levels ir_top flat_netlists ir_sensor scan_shift_top \
+.PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top \
         bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift
 
 signoff:
 	@mkdir -p $(OWN_DIR)
+	rm -f $(addprefix build/signoff/,$(addsuffix .status,$(LEVELS)))
 	status=0; \
-	$(MAKE) -j2 signoff_levels || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -j3 -k signoff_checks || status=1; \
+	for level in $(LEVELS); do \
+	    result=$$(cat build/signoff/$$level.status 2>/dev/null || echo "not run"); \
+	    echo "signoff: $$level exit status $$result"; \
+	    [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
-# Partitions to GDS and their views from the final database, then the top
-signoff_levels: $(addprefix level_,$(PARTITIONS))
-	$(MAKE) LEVEL=hje_top build/hje_top/final.gds
+signoff_checks: $(SIGNOFF_CHECKS)
 
-# The partitions build side by side under make -j
+# The partitions build side by side, each to GDS and its views from the
+# final database, and the top follows on those views
 level_%: FORCE
 	$(MAKE) LEVEL=$* build/$*/final.gds
 	$(MAKE) LEVEL=$* views VIEW_SOURCE=final
 
-# The partitions are listed first, because the top's levels check reads
-# their runs
-signoff_run_%:
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
+	$(MAKE) LEVEL=hje_top THREADS=8 build/hje_top/final.gds
+
+# The top's levels check reads the partitions' runs
+signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
+signoff_run_%: level_%
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
 
 # Static drop of the top grid from the bump array. It takes the final
 # database as it stands, so that a check never starts a rebuild.
@@ -341,7 +356,7 @@ ir_top:
 # ------------------------------------------------------------------
 # Netlist and extracted parasitics of every level from its final
 # database, read by sta with each partition copy under its instance
-flat_netlists:
+flat_netlists: level_hje_top
 	rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
 	for level in $(PARTITIONS) hje_top; do \
@@ -364,18 +379,18 @@ clock_levels_%: flat_netlists
 # ------------------------------------------------------------------
 # Drop at the sensor, scan through the top, SLVT share
 # ------------------------------------------------------------------
-ir_sensor:
+ir_sensor: level_hje_top $(addprefix signoff_run_,$(PARTITIONS))
 	$(MAKE) LEVEL=hje_top ir_top
 	python3 $(SCRIPT_DIR)/ir_sensor.py build/hje_top/ir_final.rpt \
 	    --partition 'u_lane*=build/signoff/hje_lane/report.json' \
 	    --partition 'u_dispatch=build/signoff/hje_dispatch/report.json'
 
-scan_shift_top:
+scan_shift_top: level_hje_top
 	python3 $(SCRIPT_DIR)/scan_shift.py hje_top build/hje_top/final.odb \
 	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
 
 # No level above the limit keeps the whole chip under it
-slvt_%:
+slvt_%: level_%
 	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py build/$*/final.odb
 
 # ------------------------------------------------------------------
