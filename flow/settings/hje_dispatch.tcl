@@ -78,7 +78,10 @@ set pin_groups {
 # ==================================================================
 # M5 straps at half the kit pitch, so that every row segment in an
 # SRAM channel meets one
-set pdn_m5_width             0.120
+# Each SRAM draws 12 mA through the three M5 straps that cross it, so
+# the straps are the kit's second width. At 0.120 um the static drop on
+# an SRAM read 0.97 %, at 0.216 um it reads 0.59 %.
+set pdn_m5_width             0.216
 set pdn_m5_pitch             2.700
 set pdn_m6_width             0.288
 set pdn_m6_pitch             5.400
