@@ -81,3 +81,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY (interface, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+          "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+          "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits [1:0] are ignored, no register has bits above 15, STAT_CLEAR takes byte 0 and a SENSOR write ignores wstrb (interface, sections 1 and 2)"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sensor.droop"]
+reason = "the droop alarm is asynchronous and enters a two-flop synchronizer on clk (specification, section 1.8)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer, and with ctl_rst_n holds the divider (specification, section 3.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+reason = "the control reset is asserted asynchronously and released through its synchronizer, and with rst_n holds the divider (specification, section 3.2)"
