@@ -58,21 +58,19 @@ if {!$eco_repair} {
     set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
     global_route -start_incremental
     repair_electrical
-
-    # Nets that the repair made have no parasitics in the SPEF, so a
-    # second pass sees them on placement estimates. The lane's first
-    # round without it left 25 slews of up to 0.445 ns on such nets.
-    estimate_parasitics -placement
-    repair_electrical
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(BUILD_DIR)/route_detail.spef
-    }
-
     repair_timing -setup -setup_margin $eco_setup_margin
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
         -max_buffer_percent $repair_buffer_percent
     hold_scan_enable
+
+    # Nets that the repair made have no parasitics in the SPEF, so a
+    # last pass sees every net on placement estimates. The lane's round
+    # without it left 25 slews of up to 0.445 ns on such nets. The SPEF
+    # is not read again, because it no longer matches the netlist and
+    # timing repair then stops in the router (GRT-0703).
+    estimate_parasitics -placement
+    repair_electrical
 
     # Only new and resized cells move
     foreach inst [$block getInsts] {
