@@ -219,13 +219,24 @@ foreach net_name {VDD VSS} {
 # pdngen treats an M9 strap that falls inside a 4 um partition gap as
 # a channel that it can't repair (PDN-0179), so the straps between the
 # bump columns are drawn here, with the via arrays that pdngen made for
-# the M8 and M9 crossings.
+# the M8 and M9 crossings. A strap that would come within spacing of
+# an M9 shape of the other net is left out, because pdngen puts M9
+# pairs of its own into the west channel and into some partition gaps.
 set m9 [[ord::get_db_tech] findLayer M9]
+set m9_clearance [$m9 getSpacing]
 set core_left [$core xMin]
 set core_right [$core xMax]
 set strap_half [expr {round($pdn_m9_width * 500)}]
-foreach net_name {VDD VSS} first_x [list [lindex $bump_first_vdd 0] [expr {[lindex $bump_first_vdd 0] + $bump_pitch / 2}]] {
+foreach net_name {VDD VSS} other_name {VSS VDD} first_x [list [lindex $bump_first_vdd 0] [expr {[lindex $bump_first_vdd 0] + $bump_pitch / 2}]] {
     set net [[ord::get_db_block] findNet $net_name]
+    set other_straps {}
+    foreach wire [[[ord::get_db_block] findNet $other_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                lappend other_straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
     set m8_rows {}
     set strap_bottom ""
     set strap_top 0
@@ -251,6 +262,16 @@ foreach net_name {VDD VSS} first_x [list [lindex $bump_first_vdd 0] [expr {[lind
     for {} {$x + $strap_half <= $core_right} {incr x [expr {round($pdn_m9_strap_pitch * 1000)}]} {
         set from_bump [expr {fmod(($x - $first_x * 1000) / 1000.0, $bump_pitch)}]
         if {$x - $strap_half < $core_left || abs($from_bump) < 0.001 || abs($from_bump - $bump_pitch) < 0.001} {
+            continue
+        }
+        set crowded 0
+        foreach other $other_straps {
+            if {$x - $strap_half < [lindex $other 1] + $m9_clearance && $x + $strap_half > [lindex $other 0] - $m9_clearance} {
+                set crowded 1
+            }
+        }
+        if {$crowded} {
+            puts "pdn: no $net_name M9 strap at [expr {$x / 1000.0}] um, beside an M9 strap of $other_name"
             continue
         }
         odb::dbSBox_create $strap_wire $m9 [expr {$x - $strap_half}] $strap_bottom \

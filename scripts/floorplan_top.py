@@ -196,14 +196,22 @@ tcl(f"tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_maste
 # so only the sensor's own nets can use that window. Over the body,
 # the columns of the supply via stacks stay open on M5 and M6 and are
 # closed all round by the halo.
+#
+# The pins lie on M4 at the north edge of the body and are reached by a
+# V4 from M5. The M5 end of that via reaches below the body edge, so the
+# window starts a margin below the pin row, or every pin access on M5
+# would short to the body blockage.
 pin_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
              if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
-window = (min(box.xMin() for box in pin_boxes) / dbu - 0.5, sensor_bottom + sensor_height,
+pin_access_margin = 0.1
+pin_row = min(box.yMin() for box in pin_boxes) / dbu - pin_access_margin
+window = (min(box.xMin() for box in pin_boxes) / dbu - 0.5, pin_row,
           max(box.xMax() for box in pin_boxes) / dbu + 0.5, keep_out[3])
 
 stack_columns = [float(value) for value in tcl("set sensor_stack_columns").split()]
 stack_width = float(setting("sensor_stack_width"))
 body = (sensor_left, sensor_bottom, sensor_left + sensor_width, sensor_bottom + sensor_height)
+below_pins = (body[0], body[1], body[2], pin_row)
 
 
 def subtract_columns(box, columns):
@@ -220,8 +228,8 @@ ring = [
     (keep_out[0], keep_out[1], body[0], keep_out[3]),
     (body[2], keep_out[1], keep_out[2], keep_out[3]),
     (body[0], keep_out[1], body[2], body[1]),
-    (body[0], body[3], window[0], keep_out[3]),
-    (window[2], body[3], body[2], keep_out[3]),
+    (body[0], pin_row, window[0], keep_out[3]),
+    (window[2], pin_row, body[2], keep_out[3]),
 ]
 columns = [sensor_left + value for value in stack_columns]
 obstructions = 0
@@ -231,7 +239,7 @@ for layer_name in setting("sensor_blocked_layers").split():
     if layer_name not in ("M4", "M5"):
         boxes.append(window)
     if layer_name in ("M5", "M6"):
-        boxes += subtract_columns(body, columns)
+        boxes += subtract_columns(below_pins, columns)
     for box in boxes:
         odb.dbObstruction_create(block, layer, *[to_dbu(value) for value in box])
         obstructions += 1

@@ -187,5 +187,65 @@ if step == "stitch":
             report.write(f"  {inst.getName()}\n")
     report.close()
 
+# ==================================================================
+# Port buffers
+# ==================================================================
+# A port that meets logic gets a buffer. An input counts its loads and
+# an output its driver. The port keeps its net, and the logic moves to
+# a net of its own behind the buffer. Tied outputs and the ports named
+# in port_unbuffered stay bare. The functional ports are buffered before
+# global placement, which spreads the buffers instead of packing them
+# at the pins. The stitch buffers the scan ports and any port whose
+# buffer global placement took away.
+buffer_master = db.findMaster(tcl("set port_buffer_master"))
+unbuffered = set(tcl("set port_unbuffered").split())
+scan_port = re.compile(r"scan_(in|out)\[")
+
+# A buffer or inverter that synthesis left at a port counts as its
+# port buffer
+port_cell = re.compile(r"(BUF|INV|HB)\w+_ASAP7")
+
+added = []
+for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):
+    name = bterm.getName()
+    net = bterm.getNet()
+    direction = bterm.getIoType()
+    if name in unbuffered or net is None or bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    if scan_port.match(name) and step == "swap":
+        continue
+    iterms = list(net.getITerms())
+    facing = [iterm for iterm in iterms if (iterm.isInputSignal() if direction == "INPUT" else iterm.isOutputSignal())]
+    masters = [iterm.getInst().getMaster().getName() for iterm in facing]
+    if not facing or len(net.getBTerms()) > 1 or any(master.startswith("TIE") for master in masters):
+        continue
+    if all(port_cell.match(master) for master in masters):
+        continue
+
+    base = name.replace("[", "_").replace("]", "")
+    inner = odb.dbNet_create(block, f"{base}_inner")
+    for iterm in iterms:
+        iterm.disconnect()
+        iterm.connect(inner)
+    buffer = odb.dbInst_create(block, buffer_master, f"{base}_port_buffer")
+    buffer.findITerm("A").connect(net if direction == "INPUT" else inner)
+    buffer.findITerm("Y").connect(inner if direction == "INPUT" else net)
+    added.append(name)
+
+    # Placed beside the pin after global placement, legalized later
+    if step == "stitch":
+        pin = bterm.getBBox()
+        core = block.getCoreArea()
+        buffer.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - buffer_master.getWidth()),
+                           min(max(pin.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight()))
+        buffer.setPlacementStatus("PLACED")
+
+tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
+tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
+tcl("global_connect")
+print(f"scan: {len(added)} port buffers added")
+with open(f"{build_dir}/port_buffers_{step}.rpt", "w") as report:
+    report.writelines(f"{name}\n" for name in added)
+
 design.writeDb(f"{build_dir}/{target_odb}.tmp")
 os.replace(f"{build_dir}/{target_odb}.tmp", f"{build_dir}/{target_odb}")

@@ -149,6 +149,12 @@ set scan_chains              4
 set scan_clock_chains        3
 set scan_control_clock_pin   u_clock_mux.u_mux/Y
 
+# Every port that switches takes a buffer. The clock port feeds the
+# tree directly, and the test controls are static in every mode, so
+# those stay bare.
+set port_buffer_master       BUFx2_ASAP7_75t_L
+set port_unbuffered          {clk scan_en test_mode}
+
 # ==================================================================
 # Placement
 # ==================================================================
@@ -175,6 +181,22 @@ set cts_detached_masters     {vt_sensor}
 set cts_divider_register     {u_divider.divided$_SDFFE_PN0P_}
 set cts_divided_clock        ctl_clk
 
+# Own tree: a binary spine in the north and south channels, 16 taps
+# each, with bisected local trees below the taps. Every register sits
+# the same number of buffers below the port, and no wire between two
+# buffers is much longer than the segment, so that both corners see the
+# same balance. Partition clock pins hang where the rest of the tree
+# matches the midpoint of their views' clock tree path arcs at SS.
+set flow_cts_tree_script     flow/cts_top_tree.tcl
+set flow_cts_balance_script  flow/cts_top_balance.tcl
+set cts_tree_spine_levels    4
+set cts_tree_leaf_size       24
+set cts_tree_leaf_span       60.0
+set cts_tree_segment         60.0
+set cts_tree_clearance       1.5
+set cts_tree_trunk_offset    5.0
+set cts_divider_tolerance    10.0
+
 # ==================================================================
 # Routing
 # ==================================================================
@@ -183,7 +205,4 @@ set route_layer_adjustment   0.25
 # ==================================================================
 # ECO
 # ==================================================================
-# The top's misses after routing come from its clock tree, hundreds of
-# ps at both corners, which a repair round on the routed database
-# cannot close, so the round waits for a balanced tree
-set eco_repair               0
+set eco_repair               1

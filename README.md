@@ -113,7 +113,7 @@ Open:
 | `make ci` | own RTL checks, `signoff run --only lock,design,bench,coverage,mutants` of the top, each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views |
 | `make final LEVEL=hje_lane` | one level to its final database, SPEF and GDS (stages `cts`, `route_global`, `route_detail`, `eco`) |
 | `make views LEVEL=hje_lane VIEW_SOURCE=final` | a partition's abstract, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | every level to GDS (the partitions side by side, then the top on their final views), `signoff run` of each level as soon as it is built, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make ir LEVEL=hje_top` | the top's drop analysis from the bumps and the sensor check |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
 | `make rtl_checks` | four-state reset check and droop response (Icarus) |
