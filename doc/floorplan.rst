@@ -170,17 +170,23 @@ The grid of each partition is listed in the next table. The SRAMs'
 supply stripes on M4 meet the M5 straps that run over them, and the M6
 straps are the partition's supply pins, which the top joins from M8.
 
-=======  ============  ============  ============  =============================
- Layer    Direction     Width (um)    Pitch (um)    Use
-=======  ============  ============  ============  =============================
- M1       horizontal    0.018         0.54          rails on the rows
- M2       horizontal    0.018         0.54          rails over M1
- M5       vertical      0.120         2.70          straps, also over the SRAMs
- M6       horizontal    0.288         5.40          straps and supply pins
-=======  ============  ============  ============  =============================
+=======  ============  ==========================  ============  ============================
+ Layer    Direction     Width (um)                  Pitch (um)    Use
+=======  ============  ==========================  ============  ============================
+ M1       horizontal    0.018                       0.54          rails on the rows
+ M2       horizontal    0.018                       0.54          rails over M1
+ M5       vertical      0.120 lane, 0.216 dispatch  2.70          straps, also over the SRAMs
+ M6       horizontal    0.288                       5.40          straps and supply pins
+=======  ============  ==========================  ============  ============================
 
 The M5 pitch is half the kit's 5.4 um, so that every row piece in an
-SRAM channel meets a strap pair.
+SRAM channel meets a strap pair. The dispatch's twelve SRAMs draw 92 of
+its 101 mW, each through the three M5 straps that cross it, and with
+straps of 0.120 um its static drop read 0.97% at an SRAM against the
+0.8% limit. The M4 stripes, the M4 to M5 vias and the M5 straps took
+1.6 to 2.2 mV each of the worst 6.09 mV. The next strap width brings the
+solver's figure to 0.59% (VSS 0.58%) and takes 20.4% of the M5 tracks
+instead of 13.3%.
 
 6. Scan
 =======
@@ -312,7 +318,11 @@ blockages, with two openings that other nets can't reach:
 * three columns over the body, open on M5 and M6, which carry the supply
   via stacks and are closed by the halo on all sides.
 
-The passage between the halo and the dispatch is 20.98 um. The
+The pins lie on M4 along the body's north edge and are reached by a V4
+from M5, whose M5 end reaches below that edge. The window therefore
+starts 0.1 um below the pin row, and the M5 and M6 blockage over the
+body stops there. The passage between the halo and the dispatch is
+20.98 um. The
 ``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
 on M5, ending and starting 18 um from the middle, so that both groups
 clear the halo (17 um each side) and lie under their half of the
@@ -387,7 +397,10 @@ edges after pdngen. pdngen draws only the M9 straps under the bump
 columns. It reports an M9 strap that lies wholly inside a 4 um gap
 between partitions as a channel that it can't repair (PDN-0179), so
 the straps between the columns are drawn after it, each with the via
-arrays of pdngen's own M8 to M9 crossings.
+arrays of pdngen's own M8 to M9 crossings. pdngen also puts M9 pairs of
+its own into the west channel and some gaps, so a strap that would come
+within M9 spacing of a shape of the other net is left out (VDD at 5 and
+185 um, VSS at 360 and 470 um).
 
 The sensor has a grid of its own: a VDD and VSS pair of M7 landing
 straps at each end of its body and one in the middle, with via stacks
@@ -548,7 +561,7 @@ The sensor's stacks each pass one V5 cut (11.8 ohms), since the M7
 straps over its body are 0.544 um wide and V5 keeps the 0.34 um cut
 pitch of the M6 to M7 connection. A wider strap or a fourth column
 would open more of M5 over the halo, which is blocked to 80.2%
-against the 80% of section 9.8, so the stacks are left as they are.
+against the 80% of section 9.9, so the stacks are left as they are.
 
 With the grid of section 9.4, the placed top gives the figures in the
 next table. Its top logic reads 30.2 mW on this placement.
@@ -591,7 +604,48 @@ chain lengths at placement.
  23       control     73
 =======  ==========  =======
 
-9.7 Open items
+9.7 Clock tree and port buffers
+-------------------------------
+
+The top's clock tree is built by its own script, because the stock tree
+builder put its root in the middle of the north channel and left the
+registers of the west channel about 370 ps after the mean (run 08). A
+binary spine runs in each of the north and south channels with 16 taps
+at equal pitch, every node midway between its children, and two arms of
+equal buffer count run from a buffer beside the ``clk`` port up and down
+the west channel to the two roots. The south root stands just north of
+the sensor's halo. Below each tap the registers are bisected into
+leaves of at most 24 flops within 60 um, and every local tree is padded
+to the same depth. Each edge of one level takes the same number of
+repeaters, and no wire between two buffers is longer than 60 um, so the
+delay lies mostly in cells and both corners see the same balance. The
+control clock gets a tree of its own from the test clock mux.
+
+Each partition's ``clk`` pin hangs on the tree buffer whose arrival,
+plus the midpoint of the rising minimum and maximum clock-tree-path arcs
+of its SS view, comes nearest the mean register arrival. The divider
+register hangs on the buffer beside the port behind buffers of its own,
+added until ``ctl_clk`` is within 10 ps of ``clk``. The sensor's clock
+pin, about 400 um from the control registers, takes a repeater every
+60 um. The next table compares the stock tree with this one on the
+placement of run 08 at the tree stage, with placement parasitics.
+
+===============================================  ==============  ==============
+ Figure                                           Stock tree      Spine
+===============================================  ==============  ==============
+ ``clk`` register arrival, SS (ps)                484 to 825      862 to 915
+ ``clk`` register arrival, FF (ps)                400 to 561      534 to 571
+ Registers over 44.4 ps from the mean, SS / FF    423 / 410       1 / 1
+ Partition pin plus insertion against the mean    -67 to -123     0 to +27
+ Setup after repair, SS (ps)                      -40.2           -11.0
+===============================================  ==============  ==============
+
+The spine's insertion is about 170 ps longer at SS, which costs port
+paths some of the 5% derates. Every top port that switches takes a
+BUFx2 port buffer before global placement, except ``clk``, ``scan_en``
+and ``test_mode``.
+
+9.8 Open items
 --------------
 
 * The early drop analysis misses the top's share of 2.2% at the
@@ -608,7 +662,7 @@ chains took a register at each end, the AXI4-Lite requests were
 registered beside the pins, the lane event sums took a register and the
 top's chains were dealt along x in serpentine order (run 07).
 
-9.8 Checks
+9.9 Checks
 ----------
 
 ``scripts/check_floorplan_top.py`` holds the placed top to the rules
