@@ -312,7 +312,7 @@ FLAT_DIR       = build/flat
 FLAT_STA       = sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
         flat_timing_SS flat_timing_FF clock_levels_SS clock_levels_FF \
-        ir_sensor scan_shift_top $(addprefix slvt_,$(LEVELS)) rtl_checks
+        ir_sensor scan_shift_top $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks
 
 .PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top \
         bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift
@@ -388,6 +388,10 @@ ir_sensor: level_hje_top $(addprefix signoff_run_,$(PARTITIONS))
 scan_shift_top: level_hje_top
 	python3 $(SCRIPT_DIR)/scan_shift.py hje_top build/hje_top/final.odb \
 	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
+
+# Starting utilization, channels and pins of each level's placement
+floorplan_%: level_%
+	$(MAKE) LEVEL=$* check
 
 # No level above the limit keeps the whole chip under it
 slvt_%: level_%
