@@ -332,8 +332,9 @@ signoff:
 signoff_checks: $(SIGNOFF_CHECKS)
 
 # The partitions build side by side, each to GDS and its views from the
-# final database, and the top follows on those views
-level_%: FORCE
+# final database, and the top follows on those views. Static patterns
+# keep these rules off files such as scripts/floorplan_top.py.
+$(addprefix level_,$(PARTITIONS)): level_%: FORCE
 	$(MAKE) LEVEL=$* build/$*/final.gds
 	$(MAKE) LEVEL=$* views VIEW_SOURCE=final
 
@@ -342,7 +343,7 @@ level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
 
 # The top's levels check reads the partitions' runs
 signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
-signoff_run_%: level_%
+$(addprefix signoff_run_,$(LEVELS)): signoff_run_%: level_%
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
 
@@ -390,11 +391,11 @@ scan_shift_top: level_hje_top
 	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
 
 # Starting utilization, channels and pins of each level's placement
-floorplan_%: level_%
+$(addprefix floorplan_,$(LEVELS)): floorplan_%: level_%
 	$(MAKE) LEVEL=$* check
 
 # No level above the limit keeps the whole chip under it
-slvt_%: level_%
+$(addprefix slvt_,$(LEVELS)): slvt_%: level_%
 	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py build/$*/final.odb
 
 # ------------------------------------------------------------------
