@@ -16,39 +16,52 @@ set eco_setup_margin 5.0
 set eco_hold_margin  2.0
 
 # ==================================================================
-# Violations on the extracted parasitics
+# Repair rounds
 # ==================================================================
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/route_detail.spef
-}
-report_corners eco_before $report
-
-# Hold, slew and capacitance as the shift mode sees them too
-set setup_slack [sta::worst_slack_cmd max]
-free_scan_enable
-set hold_slack [sta::worst_slack_cmd min]
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations [sta::max_capacitance_violation_count]
-hold_scan_enable
-
-set summary [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-    [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $cap_violations]
-puts $summary
-set channel [open $report a]
-puts $channel $summary
-close $channel
-
-# ==================================================================
-# Repair round
-# ==================================================================
-# A level's settings may hold the round back while its misses are not
-# the last few that an ECO is for
+# Each round reads the parasitics of the routed database, repairs what
+# fails on them and routes the changes. Nets that a round makes are
+# routed only in that round, so their slews show in the next one; the
+# lane's single round left 25 slews of up to 0.449 ns on a net that its
+# own repair had made. A level's settings may hold the rounds back while
+# its misses are not the last few that an ECO is for.
 if {![info exists eco_repair]} {
     set eco_repair 1
 }
-if {!$eco_repair} {
-    puts "eco: round held back by the level's settings, database unchanged"
-} elseif {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $cap_violations > 0} {
+if {![info exists eco_rounds]} {
+    set eco_rounds 2
+}
+set spef $::env(BUILD_DIR)/route_detail.spef
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    report_corners eco_before_$round $report
+
+    # Hold, slew and capacitance as the shift mode sees them too
+    set setup_slack [sta::worst_slack_cmd max]
+    free_scan_enable
+    set hold_slack [sta::worst_slack_cmd min]
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations [sta::max_capacitance_violation_count]
+    hold_scan_enable
+
+    set summary [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+        $round [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $cap_violations]
+    puts $summary
+    set channel [open $report a]
+    puts $channel $summary
+    close $channel
+
+    if {!$eco_repair} {
+        puts "eco: rounds held back by the level's settings, database unchanged"
+        break
+    }
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+        puts "eco: no violation, no further round"
+        break
+    }
+
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -84,6 +97,14 @@ if {!$eco_repair} {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+    }
+
+    # A new cell that found no room among the locked ones is left on top
+    # of a neighbour (three such at the top in run 09), so the round then
+    # legalizes once more with every cell free
+    if {[catch {check_placement} message]} {
+        puts "eco: round $round, overlaps after legalization, placed again with every cell free"
+        detailed_placement
     }
 
     # Fill closes the padding gaps, so the check after it runs without
@@ -144,20 +165,25 @@ if {!$eco_repair} {
             incr removed
         }
     }
-    puts "eco: $changed cells new, moved or resized, $removed removed, $rerouted nets rerouted"
+    puts "eco: round $round, $changed cells new, moved or resized, $removed removed, $rerouted nets rerouted"
 
     global_route -end_incremental
 
     detailed_route -droute_end_iter 64 -verbose 1 \
-        -output_drc $::env(BUILD_DIR)/eco_drc.rpt
+        -output_drc $::env(BUILD_DIR)/eco_drc_$round.rpt
     if {![design_is_routed]} {
         error "route: nets are left unrouted"
     }
     filler_placement $fill_masters
     check_placement -verbose
     global_connect
-} else {
-    puts "eco: no violation, database unchanged"
+
+    # Parasitics of the routed round for the next one
+    if {$round < $eco_rounds} {
+        set spef $::env(BUILD_DIR)/eco_round$round.spef
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+    }
 }
 
 write_db $::env(BUILD_DIR)/eco.odb.tmp

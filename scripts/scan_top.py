@@ -188,6 +188,58 @@ if step == "stitch":
     report.close()
 
 # ==================================================================
+# Scan stage registers
+# ==================================================================
+# Each partition chain takes a clk register at both ends. Global
+# placement puts it midway between the scan pin on the west edge and
+# the partition, up to 700 um from the pin, and the functional mode
+# times the pin with the port budget. The register moves beside its
+# pin, and the long wire lies between it and the partition, where a
+# whole period less the partition's share is left.
+# A buffer or inverter that synthesis left at a port counts as its
+# port buffer
+port_cell = re.compile(r"(BUF|INV|HB)\w+_ASAP7")
+
+if step == "stitch":
+    stage_name = re.compile(r"u_scan_(in|out)_stage\.q\\?\[(\d+)\\?\]")
+    core = block.getCoreArea()
+    moved = 0
+    for inst in block.getInsts():
+        match = stage_name.match(inst.getName())
+        if match is None:
+            continue
+        pin = block.findBTerm(f"scan_{match.group(1)}[{match.group(2)}]").getBBox()
+
+        # The buffers and inverters that synthesis left between the
+        # register and its pin go with it
+        group = [inst]
+        if match.group(1) == "out":
+            net = inst.findITerm("QN").getNet()
+            while net is not None and len(net.getBTerms()) == 0:
+                loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+                if len(loads) != 1 or not port_cell.match(loads[0].getInst().getMaster().getName()):
+                    break
+                group.append(loads[0].getInst())
+                net = loads[0].getInst().getFirstOutput().getNet()
+        else:
+            net = inst.findITerm("D").getNet()
+            while net is not None and len(net.getBTerms()) == 0:
+                drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+                loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+                if len(drivers) != 1 or len(loads) != 1 or not port_cell.match(drivers[0].getInst().getMaster().getName()):
+                    break
+                group.append(drivers[0].getInst())
+                net = drivers[0].getInst().findITerm("A").getNet()
+
+        for member in group:
+            master = member.getMaster()
+            member.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - master.getWidth()),
+                               min(max(pin.yMin(), core.yMin()), core.yMax() - master.getHeight()))
+            member.setPlacementStatus("PLACED")
+            moved += 1
+    print(f"scan: {moved} scan stage registers and their pin cells beside their pins")
+
+# ==================================================================
 # Port buffers
 # ==================================================================
 # A port that meets logic gets a buffer. An input counts its loads and
@@ -200,10 +252,6 @@ if step == "stitch":
 buffer_master = db.findMaster(tcl("set port_buffer_master"))
 unbuffered = set(tcl("set port_unbuffered").split())
 scan_port = re.compile(r"scan_(in|out)\[")
-
-# A buffer or inverter that synthesis left at a port counts as its
-# port buffer
-port_cell = re.compile(r"(BUF|INV|HB)\w+_ASAP7")
 
 added = []
 for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):

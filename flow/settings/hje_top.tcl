@@ -129,13 +129,10 @@ set sensor_stack_columns     {2.794 12.000 21.206}
 set sensor_m7_width          0.544
 set sensor_m7_spacing        0.400
 
-# Power of each macro for the early drop analysis, in mW. A lane takes
-# the figure of its own sign-off run (7 SRAMs of 4 mW each and the logic
-# at the bench's activity). A dispatch holds 12 SRAMs of 1.5 mW, and its
-# logic read 19.7 mW at placement (SS, input activity 0.2), taken with a
-# quarter more for the clock tree and repair.
+# Power of each macro for the drop analysis, in mW, from each
+# partition's own sign-off run (run 09, SS, the bench's activity)
 set power_estimate(hje_lane)        57.0
-set power_estimate(hje_dispatch)    43.0
+set power_estimate(hje_dispatch)    100.8
 set power_estimate(vt_sensor)       1.5
 
 # ==================================================================
@@ -185,14 +182,16 @@ set cts_divided_clock        ctl_clk
 # each, with bisected local trees below the taps. Every register sits
 # the same number of buffers below the port, and no wire between two
 # buffers is much longer than the segment, so that both corners see the
-# same balance. Partition clock pins hang where the rest of the tree
+# same balance. Segments of 90 um in place of 60 took the mean insertion
+# from 948 to 850 ps at SS, and every port path loses 5% of it to each
+# derate. Partition clock pins hang where the rest of the tree
 # matches the midpoint of their views' clock tree path arcs at SS.
 set flow_cts_tree_script     flow/cts_top_tree.tcl
 set flow_cts_balance_script  flow/cts_top_balance.tcl
 set cts_tree_spine_levels    4
 set cts_tree_leaf_size       24
 set cts_tree_leaf_span       60.0
-set cts_tree_segment         60.0
+set cts_tree_segment         90.0
 set cts_tree_clearance       1.5
 set cts_tree_trunk_offset    5.0
 set cts_divider_tolerance    10.0
