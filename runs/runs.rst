@@ -28,4 +28,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  08     446e738    ``hje_dispatch``    sign-off          -37.0           -202        +4.0 FF       0            0      5,038
  08     dcd8bf0    ``hje_top``         global route      -379.7          -199,416    -592.7 FF     0            --     103,091
  08     f833a9f    ``hje_top``         partial run       -220.9          --          -107.4 SS     0            31     103,091
+ 09     5871a5f    ``hje_lane``        sign-off          +2.7            0           +5.3 FF       0            0      12,630
+ 09     5871a5f    ``hje_dispatch``    sign-off          +16.4           0           +6.3 FF       0            0      5,041
+ 09     5871a5f    ``hje_top``         detail route      -67.1           -14,886     -155.5 SS     0            0      102,668
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
