@@ -617,9 +617,14 @@ the west channel to the two roots. The south root stands just north of
 the sensor's halo. Below each tap the registers are bisected into
 leaves of at most 24 flops within 60 um, and every local tree is padded
 to the same depth. Each edge of one level takes the same number of
-repeaters, and no wire between two buffers is longer than 60 um, so the
+repeaters, and no wire between two buffers is longer than 90 um, so the
 delay lies mostly in cells and both corners see the same balance. The
-control clock gets a tree of its own from the test clock mux.
+control clock gets a tree of its own from the test clock mux. Every port
+path loses 5% of the insertion to each derate, because the port budgets
+count from a reference pin that shares little of the tree with the
+registers, so the segment is as long as the slew allows: 90 um took the
+mean insertion from 948 to 850 ps at SS against 60 um (run 09's
+placement).
 
 Each partition's ``clk`` pin hangs on the tree buffer whose arrival,
 plus the midpoint of the rising minimum and maximum clock-tree-path arcs
@@ -627,8 +632,9 @@ of its SS view, comes nearest the mean register arrival. The divider
 register hangs on the buffer beside the port behind buffers of its own,
 added until ``ctl_clk`` is within 10 ps of ``clk``. The sensor's clock
 pin, about 400 um from the control registers, takes a repeater every
-60 um. The next table compares the stock tree with this one on the
-placement of run 08 at the tree stage, with placement parasitics.
+segment. The next table compares the stock tree with the spine of 60 um
+segments on the placement of run 08 at the tree stage, with placement
+parasitics.
 
 ===============================================  ==============  ==============
  Figure                                           Stock tree      Spine
@@ -640,10 +646,12 @@ placement of run 08 at the tree stage, with placement parasitics.
  Setup after repair, SS (ps)                      -40.2           -11.0
 ===============================================  ==============  ==============
 
-The spine's insertion is about 170 ps longer at SS, which costs port
-paths some of the 5% derates. Every top port that switches takes a
-BUFx2 port buffer before global placement, except ``clk``, ``scan_en``
-and ``test_mode``.
+Every top port that switches takes a BUFx2 port buffer before global
+placement, except ``clk``, ``scan_en`` and ``test_mode``. The scan stage
+registers of the partition chains, with the buffers and inverters
+between them and their pins, stand beside their pins on the west edge,
+so that the long wire to a far partition lies on the register to
+partition path, which has the period less the partition's share.
 
 9.8 Open items
 --------------
