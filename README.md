@@ -18,16 +18,16 @@ it): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their
 own GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
 Its timing is open, as the table gives.
 
-**Status: not signed off.** Every level is routed to GDS (run 08). The
-lane's whole sign-off run fails only on 25 slews and one clock-pin slew.
-The dispatch's failed on six clock-gate enables (-37.0 ps), which the
-tuple inputs' budget closes on the same database (+10.6 ps setup, +4.0 ps
-hold in every mode), and on its drop (0.97%). The top is routed with its ECO held back: its clock tree leaves
-registers up to 370 ps from the mean arrival, so a partial sign-off run
-reads -220.9 ps setup and -721.4 ps shift hold, with 30 router shorts at
-the sensor's pins and one supply short. Every miss is listed in
-`signoff/pending`. The figures below come from commits 7dc56b2 to 42dfa0a,
-as the table names.
+**Status: not signed off.** `make signoff` ran once at every level (run
+09, commit 5871a5f). The dispatch is signed off (SIGNOFF PASS). The lane's
+run is open on 25 slews of one net that its ECO made and one clock-pin
+slew, both pending. The top, now on its own clock spine, routed with no
+router violation and -67.1 ps setup in the flow, and stopped in its ECO
+round on three overlapping cells, so its sign-off run and the checks that
+read it did not run in that pass; run 10, with the ECO in rounds, is the
+next. The routed top's last whole figures are still those of run 08.
+Every miss is listed in `signoff/pending`. The table names the run and
+commit of each figure.
 
 ## Targets and results
 
@@ -39,8 +39,8 @@ figure, the run that measured it and its commit.
 | Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 18d3a78 | met on RTL and lane netlists |
 | Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 18d3a78 | met on RTL |
 | Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, 22bac58 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch +10.6 ps with the tuple budget (sign-off); top 0.0 ps placed, -220.9 ps routed (partial sign-off); flat -215.0 ps | runs 07, 08 | partitions met, top open |
-| Hold | hold slack >= 0 | lane +6.1 ps, dispatch +4.0 ps (sign-off, FF); top -107.4 ps func, -721.4 ps shift (partial sign-off) | run 08 | partitions met, top open |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch +16.4 ps (sign-off, run 09); top -67.1 ps at detailed route (flow, run 09), -220.9 ps routed in run 08 (partial sign-off); flat -215.0 ps (run 08) | runs 08, 09 | partitions met, top open |
+| Hold | hold slack >= 0 | lane +5.3 ps, dispatch +6.3 ps (sign-off, FF, run 09); top -107.4 ps func, -721.4 ps shift (run 08, partial sign-off) | runs 08, 09 | partitions met, top open |
 | Control clock 562.5 MHz, divided | setup slack >= 0 | met at top placement; `ctl_clk` within 14 ps of `clk` after the tree; routed top open with `clk` | runs 07, 08 | open |
 | Scan shift 100 MHz | chains shift | all 24 chains shift through the placed top and routed lane (`scan_shift.py`) | 0f9edda | final netlists open |
 | Uncertainty 27 ps setup, 8 ps hold | in every SDC | in every SDC | `signoff --early` sdc | met |
@@ -49,9 +49,9 @@ figure, the run that measured it and its commit.
 | Channels between partitions | at most 12 um | 11.88 um north and south, 10.0 west, 4.0 gaps | run 05 | met |
 | Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6; top global route uses M2-M7 | run 08 | met so far |
 | SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.2%, top 8.7% (routed) | run 08 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.97% (sign-off); top 3.79% worst cell, sensor 1.32%/1.64% (estimate at placement) | runs 08, 3646701 | sensor met, rest open |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.59% (sign-off, run 09); top 3.79% worst cell, sensor 1.32%/1.64% (estimate at placement, 3646701) | runs 09, 3646701 | partitions and sensor met, top open |
 | Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | lane FAIL (24 checks pass), dispatch FAIL, top FAIL on a partial run | run 08 | open |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top not run in run 09 (ECO stopped) | run 09 | dispatch met, rest open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
