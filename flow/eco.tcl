@@ -65,7 +65,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
 
     set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
@@ -101,10 +101,44 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # A new cell that found no room among the locked ones is left on top
     # of a neighbour (three such at the top in run 09), so the round then
-    # legalizes once more with every cell free
+    # legalizes once more with the cells within 10 um of a new or resized
+    # one free. Freeing every cell also undid the mirroring of the tree
+    # stage, and the wires of unchanged nets then missed their pins.
+    set_placement_padding -global -left 0 -right 0
     if {[catch {check_placement} message]} {
-        puts "eco: round $round, overlaps after legalization, placed again with every cell free"
+        puts "eco: round $round, overlaps after legalization, placed again around the new cells"
+        set margin [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+        set new_boxes {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+                lappend new_boxes [$inst getBBox]
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set near 0
+            foreach new_box $new_boxes {
+                if {[$box xMax] >= [$new_box xMin] - $margin && [$box xMin] <= [$new_box xMax] + $margin
+                        && [$box yMax] >= [$new_box yMin] - $margin && [$box yMin] <= [$new_box yMax] + $margin} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        set_placement_padding -global -left $place_padding -right $place_padding
         detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
     }
 
     # Fill closes the padding gaps, so the check after it runs without
@@ -118,7 +152,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set changed_boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
             continue
         }
         incr changed
