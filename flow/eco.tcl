@@ -20,15 +20,14 @@ set eco_hold_margin  2.0
 # ==================================================================
 # Each round reads the parasitics of the routed database, repairs what
 # fails on them and routes the changes. Nets that a round makes are
-# routed only in that round, so their slews show in the next one; the
-# lane's single round left 25 slews of up to 0.449 ns on a net that its
-# own repair had made. A level's settings may hold the rounds back while
-# its misses are not the last few that an ECO is for.
+# routed only in that round, so their misses show only in the next one.
+# A level's settings may ask for more than one round, or hold the rounds
+# back while its misses are not the last few that an ECO is for.
 if {![info exists eco_repair]} {
     set eco_repair 1
 }
 if {![info exists eco_rounds]} {
-    set eco_rounds 2
+    set eco_rounds 1
 }
 set spef $::env(BUILD_DIR)/route_detail.spef
 
@@ -212,11 +211,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     check_placement -verbose
     global_connect
 
-    # Parasitics of the routed round for the next one
+    # Parasitics of the routed round for the next one. Extraction
+    # reorders the wires of the database it runs on, and a database
+    # written after it lost 3 wires and broke 9,000 minimum-area and
+    # corner-spacing rules at sign-off, so it runs on a copy in a
+    # session of its own.
     if {$round < $eco_rounds} {
+        set copy $::env(BUILD_DIR)/eco_round$round.odb
         set spef $::env(BUILD_DIR)/eco_round$round.spef
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef
+        write_db $copy
+        set script $::env(BUILD_DIR)/eco_extract.tcl
+        set channel [open $script w]
+        puts $channel "read_db $copy"
+        puts $channel "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+        puts $channel "write_spef $spef"
+        close $channel
+        exec openroad -no_init -no_splash -exit $script > $::env(BUILD_DIR)/eco_extract_$round.log 2>@1
     }
 }
 
