@@ -31,4 +31,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  09     5871a5f    ``hje_lane``        sign-off          +2.7            0           +5.3 FF       0            0      12,630
  09     5871a5f    ``hje_dispatch``    sign-off          +16.4           0           +6.3 FF       0            0      5,041
  09     5871a5f    ``hje_top``         detail route      -67.1           -14,886     -155.5 SS     0            0      102,668
+ 10     70531ea    ``hje_lane``        sign-off          +2.7            0           +5.3 FF       0            0      12,630
+ 10     70531ea    ``hje_dispatch``    sign-off          +16.4           0           +6.3 FF       0            0      5,041
+ 10     70531ea    ``hje_top``         sign-off          -58.7           --          -9.5 FF       0            1      102,738
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -13,21 +13,21 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 08 (commit 42dfa0a streams
-it): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their
-own GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
-Its timing is open, as the table gives.
+The picture shows the routed top level of run 10 (commit 70531ea):
+lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their own
+GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
 
-**Status: not signed off.** `make signoff` ran once at every level (run
-09, commit 5871a5f). The dispatch is signed off (SIGNOFF PASS). The lane's
-run is open on 25 slews of one net that its ECO made and one clock-pin
-slew, both pending. The top, now on its own clock spine, routed with no
-router violation and -67.1 ps setup in the flow, and stopped in its ECO
-round on three overlapping cells, so its sign-off run and the checks that
-read it did not run in that pass; run 10, with the ECO in rounds, is the
-next. The routed top's last whole figures are still those of run 08.
-Every miss is listed in `signoff/pending`. The table names the run and
-commit of each figure.
+**Status: not signed off.** `make signoff` completed at every level in
+run 10 (commit 70531ea). The dispatch is signed off (SIGNOFF PASS). The
+lane's run is open on 25 slews of one net and one clock-pin slew. The
+top, on its own clock spine, reads -58.7 ps setup and -9.5 ps hold at
+sign-off (run 08: -220.9 and -721.4 ps), and port skew now passes; it
+misses on the scan path to lane 3, on slews of the control clock's tree,
+one router short, the partitions' drop through its grid (6.3% at the
+dispatch) and the drawing of the lane in its GDS. Flat timing (-119.5 ps)
+and the clock-levels check (-101.9 ps) are open. Every miss is listed
+in `signoff/pending`, and runs/10_make_signoff.rst gives the details.
+RTL freeze stands at commit 18d3a78.
 
 ## Targets and results
 
@@ -39,19 +39,19 @@ figure, the run that measured it and its commit.
 | Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 18d3a78 | met on RTL and lane netlists |
 | Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 18d3a78 | met on RTL |
 | Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, 22bac58 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch +16.4 ps (sign-off, run 09); top -67.1 ps at detailed route (flow, run 09), -220.9 ps routed in run 08 (partial sign-off); flat -215.0 ps (run 08) | runs 08, 09 | partitions met, top open |
-| Hold | hold slack >= 0 | lane +5.3 ps, dispatch +6.3 ps (sign-off, FF, run 09); top -107.4 ps func, -721.4 ps shift (run 08, partial sign-off) | runs 08, 09 | partitions met, top open |
-| Control clock 562.5 MHz, divided | setup slack >= 0 | met at top placement; `ctl_clk` within 14 ps of `clk` after the tree; routed top open with `clk` | runs 07, 08 | open |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the placed top and routed lane (`scan_shift.py`) | 0f9edda | final netlists open |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch +16.4 ps, top -58.7 ps (sign-off); flat -119.5 ps | run 10, 70531ea | partitions met, top open |
+| Hold | hold slack >= 0 | lane +5.3 ps, dispatch +6.3 ps, top -2.2 ps func, -9.5 ps shift (sign-off, FF); flat -23.8 ps at FF | run 10, 70531ea | partitions met, top open |
+| Control clock 562.5 MHz, divided | setup slack >= 0 | met in every mode at sign-off; its tree's clock pins reach 345 ps of slew at TT (limit 60) | run 10, 70531ea | timing met, slew open |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases of every level (`make scan_shift_top`, 6,876 checks) | run 10, 70531ea | met |
 | Uncertainty 27 ps setup, 8 ps hold | in every SDC | in every SDC | `signoff --early` sdc | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at top placement | run 07 | routed open |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off except the scan path to lane 3 (-58.7 ps); port registers within 44.4 ps of the mean (sign-off clocks check) | run 10, 70531ea | open on scan_in |
 | Starting utilization | 53% lanes, 51% dispatch | 53.0%, 50.9% | run 03 | met |
 | Channels between partitions | at most 12 um | 11.88 um north and south, 10.0 west, 4.0 gaps | run 05 | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6; top global route uses M2-M7 | run 08 | met so far |
-| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.2%, top 8.7% (routed) | run 08 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.59% (sign-off, run 09); top 3.79% worst cell, sensor 1.32%/1.64% (estimate at placement, 3646701) | runs 09, 3646701 | partitions and sensor met, top open |
+| Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6, top on M2-M7 (sign-off routing check) | run 10 | met |
+| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.7%, top 12.0% | run 10 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.59% (sign-off); top 6.34% VDD, 7.48% VSS at the dispatch (sign-off); sensor 1.54% VDD, 2.09% VSS (`make ir_sensor`) | run 10 | partitions met, top and sensor open |
 | Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top not run in run 09 (ECO stopped) | run 09 | dispatch met, rest open |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top FAIL (lvs not on the pending list when it ran; its other misses open) | run 10 | dispatch met, rest open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
@@ -70,40 +70,39 @@ Closed at this revision:
   bench: twelve runs pass, the mutation check catches 29 of 30 and 20 of
   20, coverage is 99.3% of lines and 98.5% of branches and runs in CI.
   The one survivor changes a lane register only while its valid is low,
-  which no port shows.
-- The top's placed timing: register stages on the scan chains and the
-  AXI4-Lite requests, the lane event sums registered, and the top's
-  chains in serpentine order (run 07).
-- Both partitions routed to GDS under `make`, with their views, SPEF,
-  netlist and SDC, and whole sign-off runs (run 08). The lane's
-  gate-level simulation passes.
-- Own checks: four-state reset, droop response, scan shift (partitions and
-  the whole chip), flat timing, clock levels, sensor drop, SLVT share, each
-  seen to fail on a bad input; `make signoff` wires them after the levels.
-- RTL freeze at commit 18d3a78 (specification, section 6); the top's open
-  items are in its clock tree and grid, not in its RTL.
+  which no port shows. RTL freeze at commit 18d3a78 (specification,
+  section 6).
+- `make signoff` from the stages to the last own check, run once through
+  every level (run 10): the partitions build side by side, each
+  partition's sign-off run starts beside the top's build, and each level's
+  exit status is reported.
+- The dispatch: SIGNOFF PASS, with its M5 straps widened for its SRAMs'
+  current (drop 0.59% against 0.8%).
+- The top's clock spine: port registers within 44.4 ps of the mean at
+  every corner, partition pins placed by their views' insertion delay,
+  the sensor's clock on repeaters. The sensor's pin shorts, the M9
+  supply short and the ports without a buffer of run 08 are gone, and
+  the top's gatesim, equivalence, crossings and structure pass.
+- Scan shift through the final databases of every level, floorplan
+  checks, SLVT share, four-state reset and droop response.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- The top's clock tree: registers in the west channel arrive about 370 ps
-  after the mean, so the routed top reads -220.9 ps setup and -721.4 ps
-  shift hold, and its port registers sit up to 192 ps from the mean. Taps
-  per region with delay balancing aligned the partitions at SS but not at
-  FF (run 08 record); a trunk along the channels is the next step. The
-  routed top also has 30 router shorts where nets reach the sensor's pins
-  across its obstruction, one VDD to VSS short on M9 in the west channel,
-  and 18 ports without a port buffer. Its gatesim, equivalence, drop, DRC
-  and LVS checks were not run.
-- The dispatch's drop of 0.97% against 0.8%. Its rerun on the tuple
-  budget stopped in the ECO round on DRT-1231 at one input buffer pin,
-  and the ECO now reroutes the nets around changed cells; the first
-  routed database stands.
-- The lane's 25 slews and one clock-pin slew.
-- The top's drop share (2.2%): 3.79% at the worst top cell at placement.
+- The lane's 25 slews on one net that its ECO made (0.449 ns; its
+  extraction reads six times the estimate) and one clock-pin slew.
+- The top's setup of -58.7 ps on the scan path from the west pins to
+  lane 3, and hold misses of 2 to 10 ps at FF.
+- The control clock's tree (100 clock pins over 60 ps at TT) and 32 slews,
+  led by the divided clock's wire.
+- One M6 short at the sensor's halo after the top's ECO round, and the
+  GDS's drawing of the lane, which the lvs check finds to differ from its
+  library view.
+- Drop: the top's grid was sized for a dispatch of 43 mW, which reads
+  100.8 mW at sign-off, so the top reads 6.34% VDD and 7.48% VSS there
+  against 2.2%, and the sensor's VSS 2.09% against 2%.
+- Flat timing (-119.5 ps setup at SS, -23.8 ps hold at FF) and clock
+  levels (bus station registers about 100 ps early against 44.4).
 - The sensor's droop pin has no Liberty arc (a pending `sdc:no_help` row).
-- Flat timing (-215.0 ps setup, -114.3 ps hold) and clock levels
-  (+199.1 ps against 44.4) fail on the routed levels; scan shift through
-  the final databases of every level was not run.
 
 ## Using the repository
 
