@@ -27,3 +27,18 @@ hje_lane,setup_slack_ns,0.002707
 hje_lane,synth_cells,14627
 hje_lane,timed_endpoints,14912
 hje_lane,wire_length_um,197155
+hje_top,bench_probe_rate_milli,2000
+hje_top,bench_single_hit_latency_cycles,20
+hje_top,cell_area_um2,1616.09
+hje_top,core_area_um2,129188
+hje_top,die_area_um2,130152
+hje_top,excepted_endpoints,42
+hje_top,exceptions,10
+hje_top,hold_slack_ns,-0.009485
+hje_top,max_delays_ns,10.8889
+hje_top,period_ns,0.888888
+hje_top,power_mw,337.402
+hje_top,setup_slack_ns,-0.058685
+hje_top,synth_cells,7343
+hje_top,timed_endpoints,13209
+hje_top,wire_length_um,218773

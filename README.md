@@ -51,7 +51,7 @@ figure, the run that measured it and its commit.
 | SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.7%, top 12.0% | run 10 | met |
 | Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.59% (sign-off); top 6.34% VDD, 7.48% VSS at the dispatch (sign-off); sensor 1.54% VDD, 2.09% VSS (`make ir_sensor`) | run 10 | partitions met, top and sensor open |
 | Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top FAIL (lvs not on the pending list when it ran; its other misses open) | run 10 | dispatch met, rest open |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top FAIL, 19 checks pass (lvs and a stale pending row failed; routing, ir, drc, slack, clocks, electrical, sdc, levels open) | run 10 | dispatch met, rest open |
 
 The lane is about a third under its estimate even at the largest accepted
 CONTEXTS (16); its logic is the contexts and port registers, and most of
@@ -95,8 +95,9 @@ Open (each in `signoff/pending` with its figure):
 - The control clock's tree (100 clock pins over 60 ps at TT) and 32 slews,
   led by the divided clock's wire.
 - One M6 short at the sensor's halo after the top's ECO round, and the
-  GDS's drawing of the lane, which the lvs check finds to differ from its
-  library view.
+  lane as drawn in the top's GDS, which the lvs and drc checks find to
+  differ from the lane's own GDS (55,598 drc markers inside the
+  partitions' outlines, untraced).
 - Drop: the top's grid was sized for a dispatch of 43 mW, which reads
   100.8 mW at sign-off, so the top reads 6.34% VDD and 7.48% VSS there
   against 2.2%, and the sensor's VSS 2.09% against 2%.
