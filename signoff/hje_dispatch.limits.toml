@@ -6,8 +6,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size: ceiling at twice the dispatch estimate of 20,000
-cells = 40000
+# Planned size: ceiling at twice the dispatch's synthesized count of
+# 12,000, which replaces the first estimate of 20,000
+cells = 24000
 
 # ------------------------------------------------------------
 # Clocks
@@ -38,3 +39,11 @@ top_supply_layer = "M6"
 [power]
 corner                    = "SS"
 macro_mw.fakeregfile_64x64 = 1.5
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+# Frozen at RTL freeze: the die that 51% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 9050

@@ -6,8 +6,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size: ceiling at twice the lane estimate of 22,000
-cells = 44000
+# Planned size: ceiling at twice the lane's synthesized count of 14,600
+# at CONTEXTS = 16, which replaces the first estimate of 22,000
+cells = 30000
 
 # ------------------------------------------------------------
 # Clocks
@@ -38,3 +39,11 @@ top_supply_layer = "M6"
 [power]
 corner                    = "SS"
 macro_mw.fakeram_256x128  = 4.0
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+# Frozen at RTL freeze: the die that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 23000

@@ -6,13 +6,13 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size of the top's own logic: ceiling at twice the estimate of 10,000
-cells = 20000
+# Planned size of the top's own logic: ceiling at twice its synthesized
+# count of 7,300, which replaces the first estimate of 10,000
+cells = 15000
 
 # ------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------
-# In shift the control domain runs on clk through the test clock mux
 [[timing.clock]]
 name           = ["ctl_clk"]
 modes          = ["func"]
@@ -25,9 +25,11 @@ modes          = ["func"]
 period_ns      = 0.888889
 uncertainty_ns = [0.008, 0.027]
 
+# Shift and stuck-at capture run at 100 MHz, with the control domain on
+# clk through the test clock mux
 [[timing.clock]]
 name           = ["clk"]
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -41,6 +43,13 @@ modes     = ["func"]
 input_ns  = [0.0, 0.890]
 output_ns = [0.0, 0.890]
 
+# Scan ports carry no data in func and have no functional budget
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Tuple inputs 355 ps, result outputs 400 ps
 [[timing.port]]
 name      = ["*"]
@@ -48,10 +57,10 @@ modes     = ["func"]
 input_ns  = [0.0, 0.355]
 output_ns = [0.0, 0.400]
 
-# Tester budget at the 100 MHz shift clock
+# Tester budget at the 100 MHz shift and capture clock
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
@@ -86,3 +95,18 @@ min    = 2000
 [[goal]]
 figure = "bench_max_single_hit_latency_cycles"
 max    = 29
+
+# ------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------
+# Frozen at RTL freeze: the partitions at their starting utilization
+# and channels of at most 12 um, in the tile's 5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max    = 131000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "width_um / height_um"
+min    = 4.95
+max    = 5.05

@@ -29,23 +29,6 @@ name = "capture"
 sdc  = ["constraints/hje_top_capture.sdc"]
 
 # ------------------------------------------------------------
-# Capture mode
-# ------------------------------------------------------------
-# Stuck-at capture runs at the shift clock with scan_en low, so it takes
-# the shift mode's clock and tester budgets.
-[[timing.clock]]
-name           = ["clk"]
-modes          = ["capture"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.027]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["capture"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]
