@@ -24,8 +24,8 @@ The next table lists the two hardened partitions.
 ==================  ===================  =============  =============  ========
  Partition           Die (um)             SRAMs          Start util.    Cells
 ==================  ===================  =============  =============  ========
- ``hje_lane``        171.808 x 132.840    7 x 256x128    53.0%          14,634
- ``hje_dispatch``    107.720 x 83.700     12 x 64x64     50.9%          12,005
+ ``hje_lane``        165.760 x 136.620    7 x 256x128    53.0%          14,634
+ ``hje_dispatch``    107.720 x 83.430     12 x 64x64     51.1%          12,005
 ==================  ===================  =============  =============  ========
 
 The cell counts are those of the current synthesis, SRAMs included, with
@@ -55,22 +55,47 @@ east.
 ==============  ========  ===========  =================================
  SRAM            Orient    Left (um)    Channel on the pin side
 ==============  ========  ===========  =================================
- ``u_key0``      MY        0.000        7.6 um, own
- ``u_key1``      MY        24.624       7.6 um, own
- ``u_key2``      MY        49.248       15.2 um, shared with the bucket
- ``u_bucket``    R0        81.216       15.2 um, shared with key 2
- ``u_key3``      R0        105.840      7.6 um, own
- ``u_key4``      R0        130.464      7.6 um, own
- ``u_key5``      R0        155.088      7.6 um, own
+ ``u_key0``      MY        0.000        7.04 um, own
+ ``u_key1``      MY        23.760       7.04 um, own
+ ``u_key2``      MY        47.520       13.52 um, shared with the bucket
+ ``u_bucket``    R0        77.760       13.52 um, shared with key 2
+ ``u_key3``      R0        101.520      7.04 um, own
+ ``u_key4``      R0        125.280      7.04 um, own
+ ``u_key5``      R0        149.040      7.04 um, own
 ==============  ========  ===========  =================================
 
-The width is the row: 7 x 16.72 um of SRAM and 7 x 7.6 um of channel
-give 170.24 um, and origins on a 0.432 um grid make it 171.808 um. The
-path from the bucket word register through the compare and the priority
-encoder to the key SRAM addresses is the critical path of the lane, and
-the encoder sits at the middle of the band. The outer key SRAMs have
-their address pins 69.2 um from the middle, within the 70 um that the
-path allows. The height then follows from 53% utilization.
+The width is the row: 7 x 16.72 um of SRAM and channels of one unit
+(6.7 um) each, two for the shared one, with every origin rounded up to
+the 0.432 um grid, which gives 165.760 um. The height then follows from
+53% utilization.
+
+The channel unit is derived from the routed lane of run 10, whose
+channels were 7.90 um wide (a 7.6 um unit on the grid). Counting the
+vertical wires of its routed DEF that cross five lines between 10 and
+80 um above the south edge, the busiest own channels used 130 of their 219 M3 tracks and 85 of
+their 164 M5 tracks, and the shared channel 246 of 423 and 156 of 317.
+The next table gives the new widths and the share that the same demand
+takes of their tracks.
+
+==================  ============  ==================  ==================
+ Channel             Width (um)    M3 tracks used      M5 tracks used
+==================  ============  ==================  ==================
+ Own, run 10         7.90          130 of 219, 59%     85 of 164, 52%
+ Own, now            7.04          130 of 195, 67%     85 of 146, 58%
+ Shared, run 10      15.25         246 of 423, 58%     156 of 317, 49%
+ Shared, now         13.52         246 of 375, 66%     156 of 281, 55%
+==================  ============  ==================  ==================
+
+Global routing gives the router 75% of the tracks on M2 to M6 (layer
+adjustment 0.25), so every channel keeps its demand under that share.
+A unit of 6.6 um would put the key channels on the same grid points
+as 6.4 um and make the top 4.89:1, below the 4.95 that the outline
+allows, and 7.1 um would make it 5.15:1. The path from the bucket word
+register through the compare and the priority encoder to the key SRAM
+addresses is the critical path of the lane, and the encoder sits at the
+middle of the band. The outer key SRAMs have their address pins
+66.2 um from the middle (69.2 um at 7.6), within the 70 um that the
+path allows.
 
 2.2 Pins
 --------

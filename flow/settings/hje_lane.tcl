@@ -24,8 +24,12 @@ set macro_master             fakeram_256x128
 set macro_class(bucket)      *bucket*
 set macro_class(key)         *key*
 
-# Channel unit and keep-out around each SRAM, in um
-set macro_channel            7.6
+# Channel unit and keep-out around each SRAM, in um. The unit sets the
+# lane's width and with it the top's aspect ratio (floorplan, section
+# 9.1). At 7.6 um the busiest routed channels used 59% of their M3 and
+# 52% of their M5 tracks, so 6.7 um (7.04 um on the origin grid) keeps
+# them under the router's 75% share.
+set macro_channel            6.7
 set macro_halo               2.0
 
 # Row pieces narrower than one M5 strap pitch and a strap pair could
@@ -83,6 +87,10 @@ set place_setup_margin       0.0
 # Clock tree and repair
 # ==================================================================
 set cts_buffer               BUFx12_ASAP7_75t_L
+# A leaf cluster that straddles an SRAM joins registers in two channels
+# over a 23 um wire, whose clock pins reached 160 ps of slew at TT in
+# run 10. Clusters narrower than an SRAM (16.72 um) stay on one side.
+set cts_cluster_diameter     12
 # Hold repair and legalization after the setup pass cost up to 18 ps at
 # global route, so setup repair aims 20 ps above zero
 set repair_setup_margin      20.0
