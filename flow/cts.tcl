@@ -41,8 +41,12 @@ repair_clock_inverters
 if {[info exists flow_cts_tree_script]} {
     source $flow_cts_tree_script
 } else {
+    set cluster_args {}
+    if {[info exists cts_cluster_diameter]} {
+        set cluster_args [list -sink_clustering_max_diameter $cts_cluster_diameter]
+    }
     clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-        -sink_clustering_enable -repair_clock_nets
+        -sink_clustering_enable -repair_clock_nets {*}$cluster_args
 }
 
 # ==================================================================
