@@ -227,8 +227,9 @@ slvt: $(BUILD_DIR)/final.odb
 	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py $<
 
 picture: runs/$(LEVEL)_layout.png
-runs/$(LEVEL)_layout.png: $(BUILD_DIR)/final.gds $(SCRIPT_DIR)/layout_picture.py
-	$(KLAYOUT) -rd gds_file=$< -rd png_file=$@ -rd width=800 -r $(SCRIPT_DIR)/layout_picture.py
+runs/$(LEVEL)_layout.png: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(SCRIPT_DIR)/layout_picture.py
+	$(KLAYOUT) -rd gds_file=$< -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ -rd pixels=500000 \
+	    -r $(SCRIPT_DIR)/layout_picture.py
 
 # ==================================================================
 # Checks
