@@ -98,8 +98,8 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/scan_exclude.txt &: $(BUILD_DIR)/synth.stamp
 	@grep -E "Number of cells|Chip area" $(BUILD_DIR)/synth_stat.txt | tail -2
 
 # Floorplan: die, rows, macros, pins, taps
-$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(SCRIPT_DIR)/$(FLOORPLAN_SCRIPT) $(MACRO_VIEWS) \
-        $(COMMON) FORCE
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v $(SCRIPT_DIR)/$(FLOORPLAN_SCRIPT) $(SCRIPT_DIR)/flow_common.py \
+        $(MACRO_VIEWS) $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call odb_python,$(FLOORPLAN_SCRIPT),floorplan)
@@ -112,7 +112,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 
 # Scan swap to SDFH flops
 $(BUILD_DIR)/scan_swap.stamp: $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/scan_exclude.txt \
-        $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(COMMON) FORCE
+        $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(SCRIPT_DIR)/flow_common.py $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/scan_swap.stamp
 	$(call odb_python,$(SCAN_SCRIPT) swap,scan_swap)
@@ -125,7 +125,8 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/place_global.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place_global.log $(FLOW_DIR)/place_global.tcl
 
 # Scan stitch by location
-$(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.odb $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(COMMON) FORCE
+$(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.odb $(SCRIPT_DIR)/$(SCAN_SCRIPT) $(SCRIPT_DIR)/flow_common.py \
+        $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.stamp
 	$(call odb_python,$(SCAN_SCRIPT) stitch,scan_stitch)

@@ -8,7 +8,9 @@ import os
 import re
 import sys
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_common import (SCAN_FLOP, Results, Session, box_um, die_size_um, is_fixed, is_port, is_scan_input,
+                         pin_edges, sinks_through_buffers, supply_pin_layers, walk_chain)
 
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
@@ -33,52 +35,24 @@ SENSOR_HALF_WIDTH = 12.0 + 5.0
 UTILIZATION_TOLERANCE = 0.005
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
-results = []
-
-
-def check(name, failures):
-    results.append((name, failures))
-    status = "PASS" if not failures else "FAIL"
-    print(f"{status}  {name}")
-    for failure in failures[:10]:
-        print(f"      {failure}")
-    if len(failures) > 10:
-        print(f"      and {len(failures) - 10} more")
-
-
-techs = []
-
-
-def load(path):
-    techs.append(Tech())
-    design = Design(techs[-1])
-    design.readDb(path)
-    return design
-
+results = Results()
+check = results.check
 
 # ==================================================================
 # Starting utilization, on the floorplan before scan
 # ==================================================================
-floorplan = load(f"{build_dir}/floorplan.odb")
-floorplan.evalTclString(f"source {os.environ['SETTINGS']}")
-utilization = float(floorplan.evalTclString("rsz::utilization"))
+floorplan = Session(f"{build_dir}/floorplan.odb")
+utilization = float(floorplan.tcl("rsz::utilization"))
 check(f"starting utilization {utilization:.4f} against {target['utilization']}",
       [] if abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE
       else [f"off by more than {UTILIZATION_TOLERANCE}"])
-settings = {name: floorplan.evalTclString(f"set {name}")
+settings = {name: floorplan.setting(name)
             for name in ("route_top_layer", "macro_halo", "scan_chains", "floorplan_utilization")}
 
-design = load(placed_odb)
-block = design.getBlock()
+placed = Session(placed_odb, settings=False)
+block = placed.design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-width = die.xMax() / dbu
-height = die.yMax() / dbu
-
-
-def box_um(box):
-    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
-
+width, height = die_size_um(block)
 
 # ==================================================================
 # Flow settings
@@ -104,10 +78,10 @@ if sorted({inst.getMaster().getName() for inst in macros}) != [master_name] or l
     failures.append(f"expected {count} {master_name}, found {len(macros)}")
 for inst in macros:
     name = inst.getName()
-    x0, y0, x1, y1 = box_um(inst.getBBox())
+    x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
     if inst.getOrient() not in ("R0", "MY"):
         failures.append(f"{name} is {inst.getOrient()}, not upright with pins on a vertical edge")
-    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+    if not is_fixed(inst):
         failures.append(f"{name} is {inst.getPlacementStatus()}")
     if x0 < 0 or y0 < 0 or x1 > width or y1 > height:
         failures.append(f"{name} leaves the die")
@@ -119,14 +93,14 @@ for inst in macros:
             failures.append(f"{name}/{pin} is not on net {pin}")
 for index, first in enumerate(macros):
     for second in macros[index + 1:]:
-        a, b = box_um(first.getBBox()), box_um(second.getBBox())
+        a, b = box_um(first.getBBox(), dbu), box_um(second.getBBox(), dbu)
         if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
             failures.append(f"{first.getName()} overlaps {second.getName()}")
 check("macros upright, on grid, apart and supplied", failures)
 
 failures = []
 if level == "hje_lane":
-    bottoms = {round(box_um(inst.getBBox())[1], 3) for inst in macros}
+    bottoms = {round(box_um(inst.getBBox(), dbu)[1], 3) for inst in macros}
     if bottoms != {0.0}:
         failures.append(f"SRAM row not on the south edge: bottoms {sorted(bottoms)}")
     order = sorted(macros, key=lambda inst: inst.getBBox().xMin())
@@ -134,12 +108,12 @@ if level == "hje_lane":
         failures.append(f"middle SRAM is {order[len(order) // 2].getName()}, not the bucket SRAM")
     # The encoder sits at the middle of the logic band
     for inst in order:
-        pin_x = box_um(inst.findITerm("addr_in[0]").getBBox())[0]
+        pin_x = box_um(inst.findITerm("addr_in[0]").getBBox(), dbu)[0]
         if abs(pin_x - width / 2) > 72.0:
             failures.append(f"{inst.getName()} address pins {abs(pin_x - width / 2):.1f} um from the middle")
 else:
     for inst in macros:
-        x0, y0, x1, y1 = box_um(inst.getBBox())
+        x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
         if "u_queue" in inst.getName() and y0 < height / 2:
             failures.append(f"queue SRAM {inst.getName()} in the south half")
         if "u_fifo" in inst.getName() and y1 > height / 2:
@@ -151,11 +125,11 @@ check("macro arrangement", failures)
 # ==================================================================
 halo = float(settings["macro_halo"])
 failures = []
-keep_outs = [(inst.getName(), box_um(inst.getBBox())) for inst in macros]
+keep_outs = [(inst.getName(), box_um(inst.getBBox(), dbu)) for inst in macros]
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         continue
-    x0, y0, x1, y1 = box_um(inst.getBBox())
+    x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
     for name, (a0, b0, a1, b1) in keep_outs:
         if x0 < a1 + halo - 1e-3 and a0 - halo + 1e-3 < x1 and y0 < b1 + halo - 1e-3 and b0 - halo + 1e-3 < y1:
             failures.append(f"{inst.getName()} within {halo} um of {name}")
@@ -164,20 +138,6 @@ check(f"keep-out of {halo} um around every macro", failures)
 # ==================================================================
 # Pins: sides and layers
 # ==================================================================
-def pin_side(bterm):
-    x0, y0, x1, y1 = box_um(bterm.getBBox())
-    sides = []
-    if abs(y1 - height) < 0.01:
-        sides.append("north")
-    if abs(y0) < 0.01:
-        sides.append("south")
-    if abs(x1 - width) < 0.01:
-        sides.append("east")
-    if abs(x0) < 0.01:
-        sides.append("west")
-    return sides, (x0 + x1) / 2, (y0 + y1) / 2
-
-
 def bus_slice(name):
     match = re.match(r"(\w+)\[(\d+)\]$", name)
     if not match:
@@ -217,7 +177,7 @@ for bterm in block.getBTerms():
     if not bterm.getBPins():
         failures.append(f"{name} has no pin")
         continue
-    sides, x, y = pin_side(bterm)
+    sides, x, y = pin_edges(bterm, width, height, dbu)
     for pattern, side, where, text in rules:
         if fnmatch.fnmatch(name, pattern):
             if side not in sides:
@@ -228,12 +188,7 @@ check("pin sides and layers", failures)
 
 failures = []
 for net_name in ("VDD", "VSS"):
-    net = block.findNet(net_name)
-    layers = set()
-    if net is not None:
-        for bterm in net.getBTerms():
-            for bpin in bterm.getBPins():
-                layers |= {box.getTechLayer().getName() for box in bpin.getBoxes()}
+    layers = supply_pin_layers(block, net_name)
     if layers != {target["top_layer"]}:
         failures.append(f"{net_name} pins on {sorted(layers) or 'nothing'}, expected {target['top_layer']}")
 check("supply pins on the top straps", failures)
@@ -241,60 +196,19 @@ check("supply pins on the top straps", failures)
 # ==================================================================
 # Scan chains
 # ==================================================================
-scan_flop = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
-flops = {inst.getName(): inst for inst in block.getInsts() if scan_flop.match(inst.getMaster().getName())}
+flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
 chains = []
 failures = []
 seen = set()
-
-
-def through_buffers(net):
-    # Follow a net forward through inserted buffers to its sinks
-    sinks = []
-    pending = [net]
-    while pending:
-        current = pending.pop()
-        for iterm in current.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster().getName()
-            if re.match(r"(BUF|HB)\w+_ASAP7", master):
-                output = [out for out in inst.getITerms() if out.isOutputSignal()][0]
-                if output.getNet() is not None:
-                    pending.append(output.getNet())
-            else:
-                sinks.append(iterm)
-        sinks += [("port", bterm.getName()) for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
-    return sinks
-
-
 for chain in range(SCAN_CHAINS):
     start = block.findBTerm(f"scan_in[{chain}]")
     if start is None or start.getNet() is None:
         failures.append(f"scan_in[{chain}] is not connected")
         continue
-    net = start.getNet()
-    length = 0
-    ended = False
-    while not ended:
-        step = [sink for sink in through_buffers(net)
-                if isinstance(sink, tuple) and sink[1] == f"scan_out[{chain}]"
-                or not isinstance(sink, tuple) and sink.getMTerm().getName() == "SI"]
-        if len(step) != 1:
-            failures.append(f"chain {chain} forks or breaks after {length} flops")
-            break
-        if isinstance(step[0], tuple):
-            ended = True
-            break
-        inst = step[0].getInst()
-        if inst.getName() in seen:
-            failures.append(f"chain {chain} meets {inst.getName()} twice")
-            break
-        seen.add(inst.getName())
-        length += 1
-        net = inst.findITerm("QN").getNet()
-    chains.append(length)
+    members, failure = walk_chain(start.getNet(), f"scan_out[{chain}]", seen)
+    if failure:
+        failures.append(f"chain {chain} {failure}")
+    chains.append(len(members))
 
 missing = set(flops) - seen
 if missing:
@@ -306,8 +220,8 @@ for name in flops:
     if se is None:
         failures.append(f"{name}/SE is open")
 scan_en = block.findBTerm("scan_en")
-reached = {sink.getInst().getName() for sink in through_buffers(scan_en.getNet())
-           if not isinstance(sink, tuple) and sink.getMTerm().getName() == "SE"}
+reached = {sink.getInst().getName() for sink in sinks_through_buffers(scan_en.getNet())
+           if not is_port(sink) and sink.getMTerm().getName() == "SE"}
 if set(flops) - reached:
     failures.append(f"{len(set(flops) - reached)} scan flops not enabled by scan_en")
 check(f"{SCAN_CHAINS} scan chains, lengths {chains}", failures)
@@ -315,8 +229,7 @@ check(f"{SCAN_CHAINS} scan chains, lengths {chains}", failures)
 failures = [inst.getName() for inst in block.getInsts()
             if re.match(r"DFFHQN\w+_ASAP7", inst.getMaster().getName())
             and inst.findITerm("D").getNet() is not None
-            and any(not isinstance(sink, tuple) and sink.getMTerm().getName() == "SI"
-                    for sink in through_buffers(inst.findITerm("QN").getNet()))]
+            and any(is_scan_input(sink) for sink in sinks_through_buffers(inst.findITerm("QN").getNet()))]
 check("no synchronizer flop in a chain", failures)
 
 # ==================================================================
@@ -325,7 +238,4 @@ check("no synchronizer flop in a chain", failures)
 failures = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 check("every instance placed", failures)
 
-passed = sum(1 for name, failures in results if not failures)
-failed = len(results) - passed
-print(f"{passed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+results.finish()

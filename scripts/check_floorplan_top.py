@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_common import (SCAN_FLOP, Results, Session, box_um, clock_root, die_size_um, is_fixed, pin_edges,
+                         supply_pin_layers, walk_chain)
 
 build_dir = os.environ["BUILD_DIR"]
 placed_odb = sys.argv[1] if len(sys.argv) > 1 else f"{build_dir}/place_detail.odb"
@@ -24,31 +26,13 @@ SUPPLY_LAYER = "M9"
 TOP_CHAINS = range(20, 24)
 TOLERANCE = 0.05
 
-results = []
+results = Results()
+check = results.check
 
-
-def check(name, failures):
-    results.append((name, failures))
-    print(f"{'PASS' if not failures else 'FAIL'}  {name}")
-    for failure in failures[:10]:
-        print(f"      {failure}")
-    if len(failures) > 10:
-        print(f"      and {len(failures) - 10} more")
-
-
-tech = Tech()
-design = Design(tech)
-design.readDb(placed_odb)
-design.evalTclString(f"source {os.environ['SETTINGS']}")
-block = design.getBlock()
+session = Session(placed_odb)
+block = session.design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-width = die.xMax() / dbu
-height = die.yMax() / dbu
-
-
-def box_um(box):
-    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+width, height = die_size_um(block)
 
 
 def overlaps(a, b):
@@ -67,9 +51,9 @@ for name, orient in ROW:
         continue
     if inst.getOrient() != orient:
         failures.append(f"{name} is {inst.getOrient()}, not {orient}")
-    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+    if not is_fixed(inst):
         failures.append(f"{name} is {inst.getPlacementStatus()}")
-    boxes.append((name, box_um(inst.getBBox())))
+    boxes.append((name, box_um(inst.getBBox(), dbu)))
 lefts = [box[0] for name, box in boxes]
 if lefts != sorted(lefts):
     failures.append("partitions are not in row order from west to east")
@@ -96,22 +80,22 @@ check(f"channels at most {CHANNEL_LIMIT} um, outline {width:.1f} x {height:.1f} 
 # ==================================================================
 failures = []
 sensor = block.findInst(SENSOR)
-body = box_um(sensor.getBBox())
+body = box_um(sensor.getBBox(), dbu)
 if abs((body[0] + body[2]) / 2 - width / 2) > 0.5:
     failures.append(f"sensor centre {(body[0] + body[2]) / 2:.2f} um, die middle {width / 2:.2f} um")
 if body[1] < SENSOR_LIFT - 1e-6 or body[1] > SENSOR_LIFT + TOLERANCE:
     failures.append(f"sensor {body[1]:.3f} um above the south edge")
-if sensor.getPlacementStatus() not in ("FIRM", "LOCKED"):
+if not is_fixed(sensor):
     failures.append(f"sensor is {sensor.getPlacementStatus()}")
 halo = (body[0] - SENSOR_HALO, max(body[1] - SENSOR_HALO, 0.0), body[2] + SENSOR_HALO, body[3] + SENSOR_HALO)
-blocked = [box_um(blockage.getBBox()) for blockage in block.getBlockages()]
+blocked = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages()]
 if not any(b[0] <= halo[0] + 1e-3 and b[1] <= halo[1] + 1e-3 and b[2] >= halo[2] - 1e-3
            and b[3] >= halo[3] - 1e-3 for b in blocked):
     failures.append("no placement blockage covers the sensor halo")
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         continue
-    if overlaps(box_um(inst.getBBox()), halo):
+    if overlaps(box_um(inst.getBBox(), dbu), halo):
         failures.append(f"{inst.getName()} inside the sensor halo")
 dispatch = dict(boxes)["u_dispatch"]
 if dispatch[1] - halo[3] < 2.0:
@@ -124,7 +108,7 @@ check("sensor at the middle of the south edge with an empty halo", failures)
 failures = []
 area = (halo[2] - halo[0]) * (halo[3] - halo[1])
 for layer in BLOCKED_LAYERS:
-    pieces = [box_um(obstruction.getBBox()) for obstruction in block.getObstructions()
+    pieces = [box_um(obstruction.getBBox(), dbu) for obstruction in block.getObstructions()
               if obstruction.getBBox().getTechLayer().getName() == layer]
     # The sensor's own abstract obstructs M1 to M4 over its body
     if layer in ("M1", "M2", "M3", "M4"):
@@ -142,16 +126,10 @@ check("signal blockages on M1 to M6 over the sensor and its halo", failures)
 # Pins
 # ==================================================================
 def side(bterm):
-    x0, y0, x1, y1 = box_um(bterm.getBBox())
-    if abs(y1 - height) < 0.01:
-        return "north", (x0 + x1) / 2
-    if abs(y0) < 0.01:
-        return "south", (x0 + x1) / 2
-    if abs(x0) < 0.01:
-        return "west", (y0 + y1) / 2
-    if abs(x1 - width) < 0.01:
-        return "east", (y0 + y1) / 2
-    return "none", 0.0
+    edges, x, y = pin_edges(bterm, width, height, dbu)
+    if not edges:
+        return "none", 0.0
+    return edges[0], x if edges[0] in ("north", "south") else y
 
 
 rules = [
@@ -185,20 +163,19 @@ check("pin sides and layers", failures)
 # Layers and supplies
 # ==================================================================
 failures = []
-route_top = design.evalTclString("set route_top_layer")
+route_top = session.setting("route_top_layer")
 if route_top != TOP_LAYER:
     failures.append(f"route_top_layer is {route_top}, not {TOP_LAYER}")
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
-    layers = {box.getTechLayer().getName() for bterm in net.getBTerms()
-              for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+    layers = supply_pin_layers(block, net_name)
     if layers != {SUPPLY_LAYER}:
         failures.append(f"{net_name} pins on {sorted(layers) or 'nothing'}, not {SUPPLY_LAYER}")
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia() or box.getTechLayer().getName() != "M7":
                 continue
-            x0, y0, x1, y1 = box_um(box)
+            x0, y0, x1, y1 = box_um(box, dbu)
             if y1 - y0 > (body[3] - body[1]) + 1e-3:
                 failures.append(f"{net_name} M7 strap of {y1 - y0:.1f} um at x {x0:.2f}")
 check("routing to M7, supply pins on M9, M7 only in landing straps", failures)
@@ -206,70 +183,23 @@ check("routing to M7, supply pins on M9, M7 only in landing straps", failures)
 # ==================================================================
 # Top scan chains
 # ==================================================================
-scan_flop = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
 failures = []
 lengths = []
-control_root = design.evalTclString("set scan_control_clock_pin")
+control_root = session.setting("scan_control_clock_pin")
 
-
-def clock_root(inst):
-    net = inst.findITerm("CLK").getNet()
-    while True:
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if not drivers:
-            return "port"
-        source = drivers[0].getInst()
-        if not re.match(r"(BUF|HB|CKINV|INV)\w+_ASAP7", source.getMaster().getName()):
-            return f"{source.getName()}/{drivers[0].getMTerm().getName()}"
-        net = [iterm for iterm in source.getITerms() if iterm.isInputSignal()][0].getNet()
-
-
-def next_sinks(net):
-    sinks = []
-    pending = [net]
-    while pending:
-        current = pending.pop()
-        for iterm in current.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            if re.match(r"(BUF|HB)\w+_ASAP7", inst.getMaster().getName()):
-                output = [out for out in inst.getITerms() if out.isOutputSignal()][0]
-                if output.getNet() is not None:
-                    pending.append(output.getNet())
-            else:
-                sinks.append(iterm)
-        sinks += [bterm for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
-    return sinks
-
+# The clock is followed back through inverters as well as buffers
+clock_cell = re.compile(r"(BUF|HB|CKINV|INV)\w+_ASAP7")
 
 seen = set()
 for chain in TOP_CHAINS:
-    net = block.findBTerm(f"scan_in[{chain}]").getNet()
-    domains = set()
-    length = 0
-    while True:
-        step = [sink for sink in next_sinks(net)
-                if getattr(sink, "getName", None) and not hasattr(sink, "getInst")
-                and sink.getName() == f"scan_out[{chain}]"
-                or hasattr(sink, "getInst") and sink.getMTerm().getName() == "SI"]
-        if len(step) != 1:
-            failures.append(f"chain {chain} forks or breaks after {length} flops")
-            break
-        if not hasattr(step[0], "getInst"):
-            break
-        inst = step[0].getInst()
-        if inst.getName() in seen:
-            failures.append(f"chain {chain} meets {inst.getName()} twice")
-            break
-        seen.add(inst.getName())
-        domains.add("control" if clock_root(inst) == control_root else "clk")
-        length += 1
-        net = inst.findITerm("QN").getNet()
-    lengths.append(length)
+    members, failure = walk_chain(block.findBTerm(f"scan_in[{chain}]").getNet(), f"scan_out[{chain}]", seen)
+    if failure:
+        failures.append(f"chain {chain} {failure}")
+    lengths.append(len(members))
+    domains = {"control" if clock_root(inst, clock_cell) == control_root else "clk" for inst in members}
     if len(domains) > 1:
         failures.append(f"chain {chain} mixes clock domains")
-flops = {inst.getName() for inst in block.getInsts() if scan_flop.match(inst.getMaster().getName())}
+flops = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
 if flops - seen:
     failures.append(f"{len(flops - seen)} scan flops on no top chain")
 for inst in block.getInsts():
@@ -283,6 +213,4 @@ check(f"top chains {list(TOP_CHAINS)}, lengths {lengths}, one clock domain each"
 # ==================================================================
 check("every instance placed", [inst.getName() for inst in block.getInsts() if not inst.isPlaced()])
 
-passed = sum(1 for name, failures in results if not failures)
-print(f"{passed} passed, {len(results) - passed} failed")
-sys.exit(1 if len(results) - passed else 0)
+results.finish()

@@ -4,57 +4,26 @@
 # ------------------------------------------------------------------
 
 import fnmatch
-import math
 import os
-import re
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_common import (EdgePins, Session, anchor_position, core_margins, fix_macro, initialize_floorplan,
+                         insert_taps, natural_key, snap_down, snap_up)
 
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
-flow_dir = os.environ["FLOW_DIR"]
-
-tech = Tech()
-design = Design(tech)
-tcl = design.evalTclString
-
-tcl(f"source {flow_dir}/platform.tcl")
-tcl(f"source {os.environ['SETTINGS']}")
-
-
-def setting(name):
-    return tcl(f"set {name}")
-
-
-def natural_key(text):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
-
 
 # ==================================================================
 # Read the netlist
 # ==================================================================
-tcl("read_lef $tech_lef")
-tcl("foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }")
-tcl(f"read_verilog {build_dir}/synth.v")
-tcl(f"link_design {level}")
-
+session = Session(platform=True)
+session.read_netlist(build_dir, level)
+design, tcl, setting, to_dbu = session.design, session.tcl, session.setting, session.to_dbu
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-
-
-def to_dbu(microns):
-    return int(round(microns * dbu))
-
-
-def snap_down(microns, grid):
-    return int(microns / grid + 1e-9) * grid
-
-
-def snap_up(microns, grid):
-    return math.ceil(microns / grid - 1e-9) * grid
-
 
 row_height = float(setting("row_height"))
 site_width = float(setting("site_width"))
@@ -62,13 +31,7 @@ utilization = float(setting("floorplan_utilization"))
 halo = float(setting("macro_halo"))
 channel = float(setting("macro_channel"))
 
-# Rows stop two rows short of the north and south edges, so that the
-# outer rails keep their vias to the straps.
-core_margin = 2 * row_height
-
-# Rows also stop four sites short of the east and west edges, or their
-# rails would reach the boundary and become supply pins below M6
-side_margin = 4 * site_width
+core_margin, side_margin = core_margins(row_height, site_width)
 
 # Macro origins sit on whole rows and on the M4 track grid, so that
 # every SRAM pin lies on a track whatever its orientation.
@@ -162,12 +125,9 @@ def build_floorplan(die_width, die_height):
     for inst in list(block.getInsts()):
         if inst.getMaster().getName() == setting("tap_master"):
             odb.dbInst_destroy(inst)
-    tcl(f"initialize_floorplan -site $site -die_area {{0 0 {die_width:.3f} {die_height:.3f}}}"
-        f" -core_area {{{side_margin:.3f} {core_margin:.3f} {die_width - side_margin:.3f}"
-        f" {die_height - core_margin:.3f}}}")
+    initialize_floorplan(tcl, die_width, die_height, core_margin, side_margin)
     place_macros(die_width, die_height)
-    tcl(f"tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master"
-        f" -halo_width_x {halo} -halo_width_y {halo} -row_min_width $row_min_width")
+    insert_taps(tcl, halo)
     return float(tcl("rsz::utilization"))
 
 
@@ -179,10 +139,7 @@ def place_macros(die_width, die_height):
                 bottom = snap_up(inset, macro_y_grid)
             else:
                 bottom = snap_down(die_height - inset - macro_height, macro_y_grid)
-            inst.setPlacementStatus("PLACED")
-            inst.setOrient(orient)
-            inst.setLocation(to_dbu(left), to_dbu(bottom))
-            inst.setPlacementStatus("FIRM")
+            fix_macro(inst, orient, to_dbu(left), to_dbu(bottom))
 
 
 if height_fixed is None:
@@ -209,70 +166,16 @@ tcl("source $platform_dir/openRoad/make_tracks.tcl")
 # Pins
 # ==================================================================
 pin_pitch = float(setting("pin_pitch"))
-track_offset = 0.012
-track_pitch = 0.048
-pin_layer = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
-pin_size = {"north": "0.024 0.192", "south": "0.024 0.192", "east": "0.192 0.024", "west": "0.192 0.024"}
-pin_inset = 0.096
 
-ports = sorted((bterm.getName() for bterm in block.getBTerms()
-                if bterm.getSigType() not in ("POWER", "GROUND")), key=natural_key)
-
-
-def select_ports(pattern):
-    # pattern@0,1 keeps the listed lane slices of a packed lane bus
-    name_pattern, _, slices = pattern.partition("@")
-    chosen = [port for port in ports if fnmatch.fnmatch(port, name_pattern)]
-    if not slices:
-        return chosen
-    kept = []
-    buses = {}
-    for port in chosen:
-        buses.setdefault(port.split("[")[0], []).append(port)
-    for bus, bits in buses.items():
-        slice_width = len(bits) // 4
-        for lane in map(int, slices.split(",")):
-            kept += [f"{bus}[{bit}]" for bit in range(lane * slice_width, (lane + 1) * slice_width)]
-    return kept
-
-
-placed = set()
-used = {}
-group_count = int(tcl("llength $pin_groups"))
-for index in range(group_count):
+# A bus@0,1 pattern keeps lane slices 0 and 1 of a packed lane bus
+pins = EdgePins(tcl, block, width, height, bus_parts=4)
+for index in range(int(tcl("llength $pin_groups"))):
     edge = tcl(f"lindex $pin_groups {index} 0")
-    fraction, sign, shift = re.match(r"([\d.]+)([+-]?)([\d.]*)$",
-                                     tcl(f"lindex $pin_groups {index} 1")).groups()
+    anchor = tcl(f"lindex $pin_groups {index} 1")
     align = tcl(f"lindex $pin_groups {index} 2")
-    patterns = tcl(f"lindex $pin_groups {index} 3").split()
-    group = []
-    for pattern in patterns:
-        found = [port for port in select_ports(pattern) if port not in placed and port not in group]
-        if not found:
-            sys.exit(f"floorplan: pin pattern {pattern} matches no free port")
-        group += found
-    along = width if edge in ("north", "south") else height
-    span = (len(group) - 1) * pin_pitch
-    position = float(fraction) * along + (float(sign + shift) if shift else 0.0)
-    start = {"start": 0.0, "center": -span / 2, "end": -span}[align] + position
-    start = min(max(start, 1.0), along - 1.0 - span)
-    start = track_offset + round((start - track_offset) / track_pitch) * track_pitch
-    for number, port in enumerate(group):
-        offset = start + number * pin_pitch
-        location = {"north": (offset, height - pin_inset), "south": (offset, pin_inset),
-                    "east": (width - pin_inset, offset), "west": (pin_inset, offset)}[edge]
-        tcl(f"place_pin -pin_name {{{port}}} -layer {pin_layer[edge]}"
-            f" -location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{{pin_size[edge]}}}"
-            f" -force_to_die_boundary -placed_status")
-        placed.add(port)
-        for other_port, other in used.get(edge, []):
-            if abs(other - offset) < pin_pitch - 1e-6:
-                sys.exit(f"floorplan: pins {other_port} and {port} overlap on the {edge} edge")
-        used.setdefault(edge, []).append((port, offset))
-
-missing = [port for port in ports if port not in placed]
-if missing:
-    sys.exit(f"floorplan: ports without a pin group: {missing[:8]}")
+    group = pins.group(tcl(f"lindex $pin_groups {index} 3").split())
+    pins.place(edge, group, anchor_position(anchor, pins.along(edge)), align, pin_pitch)
+pins.check_complete()
 
 # ==================================================================
 # Report and save
@@ -287,5 +190,4 @@ with open(f"{build_dir}/floorplan.rpt", "w") as report:
         report.write(f"macro {inst.getName():40s} {inst.getOrient():3s}"
                      f" {box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}\n")
 
-design.writeDb(f"{build_dir}/floorplan.odb.tmp")
-os.replace(f"{build_dir}/floorplan.odb.tmp", f"{build_dir}/floorplan.odb")
+session.write(f"{build_dir}/floorplan.odb")

@@ -3,57 +3,27 @@
 # Die, partition row, sensor, pins and taps of the top
 # ------------------------------------------------------------------
 
-import fnmatch
 import math
 import os
-import re
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_common import (TRACK_OFFSET, TRACK_PITCH, EdgePins, Session, anchor_position, core_margins,
+                         fix_macro, initialize_floorplan, insert_taps, snap_down, snap_up)
 
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
-flow_dir = os.environ["FLOW_DIR"]
-
-tech = Tech()
-design = Design(tech)
-tcl = design.evalTclString
-
-tcl(f"source {flow_dir}/platform.tcl")
-tcl(f"source {os.environ['SETTINGS']}")
-
-
-def setting(name):
-    return tcl(f"set {name}")
-
-
-def natural_key(text):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
-
-
-def snap_up(microns, grid, residue=0.0):
-    return residue + math.ceil((microns - residue) / grid - 1e-9) * grid
-
-
-def snap_down(microns, grid, residue=0.0):
-    return residue + math.floor((microns - residue) / grid + 1e-9) * grid
-
 
 # ==================================================================
 # Read the netlist
 # ==================================================================
-tcl("read_lef $tech_lef")
-tcl("foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }")
-tcl(f"read_verilog {build_dir}/synth.v")
-tcl(f"link_design {level}")
-
+session = Session(platform=True)
+session.read_netlist(build_dir, level)
+design, tcl, setting, to_dbu = session.design, session.tcl, session.setting, session.to_dbu
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-
-
-def to_dbu(microns):
-    return int(round(microns * dbu))
 
 
 def size_um(inst):
@@ -64,16 +34,7 @@ def size_um(inst):
 row_height = float(setting("row_height"))
 site_width = float(setting("site_width"))
 
-# Rows stop two rows short of the north and south edges and four sites
-# short of the east and west edges, as in the partitions
-core_margin = 2 * row_height
-side_margin = 4 * site_width
-
-# Partition pins lie on the M5 tracks (0.012 + k * 0.048 um) of their
-# own block. An origin on this grid keeps them on the top's tracks, and
-# a mirrored block needs the residue (0.024 - width) on the same grid.
-track_pitch = 0.048
-track_offset = 0.012
+core_margin, side_margin = core_margins(row_height, site_width)
 
 # ==================================================================
 # Partition row
@@ -101,12 +62,15 @@ rows_needed = math.floor((bottom + tallest + north - 2 * core_margin) / row_heig
 height = rows_needed * row_height + 2 * core_margin
 top_edge = bottom + tallest
 
+# Partition pins lie on the M5 tracks of their own block. An origin on
+# this grid keeps them on the top's tracks, and a mirrored block needs
+# the residue (2 * offset - width) on the same grid.
 lefts = []
 x = west
 for inst, orient in row:
     width = size_um(inst)[0]
-    residue = 0.0 if orient == "R0" else (2 * track_offset - width) % track_pitch
-    lefts.append(snap_up(x, track_pitch, residue))
+    residue = 0.0 if orient == "R0" else (2 * TRACK_OFFSET - width) % TRACK_PITCH
+    lefts.append(snap_up(x, TRACK_PITCH, residue))
     x = lefts[-1] + width + gap
 row_end = lefts[-1] + size_um(row[-1][0])[0]
 
@@ -125,17 +89,12 @@ for name, size in channels.items():
     if size > limit + 1e-6:
         sys.exit(f"floorplan: the {name} channel is {size:.3f} um, over {limit} um")
 
-tcl(f"initialize_floorplan -site $site -die_area {{0 0 {width:.3f} {height:.3f}}}"
-    f" -core_area {{{side_margin:.3f} {core_margin:.3f} {width - side_margin:.3f}"
-    f" {height - core_margin:.3f}}}")
+initialize_floorplan(tcl, width, height, core_margin, side_margin)
 tcl("source $platform_dir/openRoad/make_tracks.tcl")
 
 # Every partition's north edge in line, under the north channel
 for (inst, orient), left in zip(row, lefts):
-    inst.setPlacementStatus("PLACED")
-    inst.setOrient(orient)
-    inst.setLocation(to_dbu(left), to_dbu(top_edge - size_um(inst)[1]))
-    inst.setPlacementStatus("FIRM")
+    fix_macro(inst, orient, to_dbu(left), to_dbu(top_edge - size_um(inst)[1]))
 
 # ==================================================================
 # Sensor
@@ -144,12 +103,9 @@ for (inst, orient), left in zip(row, lefts):
 # origin on the 0.048 um grid
 sensor = block.findInst(setting("sensor_instance"))
 sensor_width, sensor_height = size_um(sensor)
-sensor_left = snap_down(width / 2 - sensor_width / 2, track_pitch)
-sensor_bottom = snap_up(float(setting("sensor_lift")), track_pitch)
-sensor.setPlacementStatus("PLACED")
-sensor.setOrient("R0")
-sensor.setLocation(to_dbu(sensor_left), to_dbu(sensor_bottom))
-sensor.setPlacementStatus("FIRM")
+sensor_left = snap_down(width / 2 - sensor_width / 2, TRACK_PITCH)
+sensor_bottom = snap_up(float(setting("sensor_lift")), TRACK_PITCH)
+fix_macro(sensor, "R0", to_dbu(sensor_left), to_dbu(sensor_bottom))
 
 halo = float(setting("sensor_halo"))
 keep_out = (sensor_left - halo, max(sensor_bottom - halo, 0.0),
@@ -185,8 +141,7 @@ for row_box in list(block.getRows()):
                          "HORIZONTAL", sites, to_dbu(site_width))
 
 blockage = odb.dbBlockage_create(block, *[to_dbu(value) for value in keep_out])
-tcl(f"tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master"
-    f" -row_min_width $row_min_width")
+insert_taps(tcl)
 
 # ==================================================================
 # Routing blockages at the sensor
@@ -247,70 +202,20 @@ for layer_name in setting("sensor_blocked_layers").split():
 # ==================================================================
 # Pins
 # ==================================================================
-pin_layer = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
-pin_size = {"north": "0.024 0.192", "south": "0.024 0.192", "east": "0.192 0.024", "west": "0.192 0.024"}
-pin_inset = 0.096
-
-ports = sorted((bterm.getName() for bterm in block.getBTerms()
-                if bterm.getSigType() not in ("POWER", "GROUND")), key=natural_key)
-
-
-def select_ports(pattern):
-    # pattern@k keeps half k of a bus, the low half first
-    name_pattern, _, half = pattern.partition("@")
-    chosen = [port for port in ports if fnmatch.fnmatch(port, name_pattern)]
-    if not half:
-        return chosen
-    kept = []
-    buses = {}
-    for port in chosen:
-        buses.setdefault(port.split("[")[0], []).append(port)
-    for bus, bits in buses.items():
-        size = len(bits) // 2
-        kept += [f"{bus}[{bit}]" for bit in range(int(half) * size, (int(half) + 1) * size)]
-    return kept
-
-
-placed = set()
-used = {}
+# A bus@1 pattern keeps the high half of a bus. A group anchored on a
+# partition is centred on it.
+pins = EdgePins(tcl, block, width, height, bus_parts=2)
 for index in range(int(tcl("llength $pin_groups"))):
     edge, anchor, align, pitch = tcl(f"lrange [lindex $pin_groups {index}] 0 3").split()
-    pitch = float(pitch)
-    patterns = tcl(f"lindex $pin_groups {index} 4").split()
-    group = []
-    for pattern in patterns:
-        found = [port for port in select_ports(pattern) if port not in placed and port not in group]
-        if not found:
-            sys.exit(f"floorplan: pin pattern {pattern} matches no free port")
-        group += found
-    along = width if edge in ("north", "south") else height
+    group = pins.group(tcl(f"lindex $pin_groups {index} 4").split())
     partition = block.findInst(anchor)
     if partition is not None:
         box = partition.getBBox()
         position = (box.xMin() + box.xMax()) / 2 / dbu
     else:
-        fraction, sign, shift = re.match(r"([\d.]+)([+-]?)([\d.]*)$", anchor).groups()
-        position = float(fraction) * along + (float(sign + shift) if shift else 0.0)
-    span = (len(group) - 1) * pitch
-    start = {"start": 0.0, "center": -span / 2, "end": -span}[align] + position
-    start = min(max(start, 1.0), along - 1.0 - span)
-    start = track_offset + round((start - track_offset) / track_pitch) * track_pitch
-    for number, port in enumerate(group):
-        offset = start + number * pitch
-        location = {"north": (offset, height - pin_inset), "south": (offset, pin_inset),
-                    "east": (width - pin_inset, offset), "west": (pin_inset, offset)}[edge]
-        tcl(f"place_pin -pin_name {{{port}}} -layer {pin_layer[edge]}"
-            f" -location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{{pin_size[edge]}}}"
-            f" -force_to_die_boundary -placed_status")
-        placed.add(port)
-        for other_port, other in used.get(edge, []):
-            if abs(other - offset) < pitch - 1e-6:
-                sys.exit(f"floorplan: pins {other_port} and {port} overlap on the {edge} edge")
-        used.setdefault(edge, []).append((port, offset))
-
-missing = [port for port in ports if port not in placed]
-if missing:
-    sys.exit(f"floorplan: ports without a pin group: {missing[:8]}")
+        position = anchor_position(anchor, pins.along(edge))
+    pins.place(edge, group, position, align, float(pitch))
+pins.check_complete()
 
 # ==================================================================
 # Report and save
@@ -338,5 +243,4 @@ with open(f"{build_dir}/floorplan.rpt", "w") as report:
                      f" {box.xMin() / dbu:9.3f} {box.yMin() / dbu:9.3f}"
                      f" {box.xMax() / dbu:9.3f} {box.yMax() / dbu:9.3f}\n")
 
-design.writeDb(f"{build_dir}/floorplan.odb.tmp")
-os.replace(f"{build_dir}/floorplan.odb.tmp", f"{build_dir}/floorplan.odb")
+session.write(f"{build_dir}/floorplan.odb")

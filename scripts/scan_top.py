@@ -9,98 +9,39 @@ import re
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_common import (SCAN_FLOP, SCAN_STAGES, Session, centre, clock_root, link_chain, place_in_core,
+                         port_net, read_excluded, remove_unloaded_drivers, swap_flops, write_chain)
 
 step = sys.argv[1]
 build_dir = os.environ["BUILD_DIR"]
-source_odb = {"swap": "pdn.odb", "stitch": "place_global.odb"}[step]
-target_odb = {"swap": "scan_swap.odb", "stitch": "scan_stitch.odb"}[step]
+source_odb, target_odb = SCAN_STAGES[step]
 
-tech = Tech()
-design = Design(tech)
-design.readDb(f"{build_dir}/{source_odb}")
+session = Session(f"{build_dir}/{source_odb}")
+design = session.design
 block = design.getBlock()
 db = design.getDb()
-tcl = design.evalTclString
+setting = session.setting
 
-tcl(f"source {os.environ['SETTINGS']}")
-first_port = int(tcl("set scan_first_port"))
-chain_count = int(tcl("set scan_chains"))
-clock_chains = int(tcl("set scan_clock_chains"))
-control_pin = tcl("set scan_control_clock_pin")
-
-plain_flop = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$")
-scan_flop = re.compile(r"SDFHx\d_ASAP7_75t_\w+$")
-
-
-def plain_name(name):
-    return name.replace("\\", "")
-
-
-def port_net(name):
-    bterm = block.findBTerm(name)
-    if bterm is None:
-        sys.exit(f"scan: the level has no port {name}")
-    net = bterm.getNet()
-    if net is None:
-        net = odb.dbNet_create(block, name)
-        bterm.connect(net)
-    return net
-
-
-def remove_unloaded_drivers(net):
-    # Take away the tie cells and buffers that drove a scan output
-    while net is not None:
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if loads or net.getBTerms():
-            return
-        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
-        odb.dbNet_destroy(net)
-        net = None
-        for inst in drivers:
-            inputs = [iterm.getNet() for iterm in inst.getITerms()
-                      if iterm.isInputSignal() and iterm.getNet() is not None]
-            odb.dbInst_destroy(inst)
-            if len(inputs) == 1:
-                net = inputs[0]
-
+first_port = int(setting("scan_first_port"))
+chain_count = int(setting("scan_chains"))
+clock_chains = int(setting("scan_clock_chains"))
+control_pin = setting("scan_control_clock_pin")
 
 # ==================================================================
 # Swap: every plain flop but the synchronizers and the divider
 # ==================================================================
 if step == "swap":
-    with open(f"{build_dir}/scan_exclude.txt") as listing:
-        excluded = {plain_name(line.strip().split("/", 1)[-1]) for line in listing if line.strip()}
-
-    scan_en = port_net("scan_en")
-    swapped = 0
-    kept = []
-    for inst in list(block.getInsts()):
-        match = plain_flop.match(inst.getMaster().getName())
-        if not match:
-            continue
-        name = inst.getName()
-        if plain_name(name) in excluded:
-            kept.append(name)
-            continue
-        master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
-        nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
-                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")}
-        odb.dbInst_destroy(inst)
-        replacement = odb.dbInst_create(block, master, name)
-        for pin, net in nets.items():
-            replacement.findITerm(pin).connect(net)
-        replacement.findITerm("SE").connect(scan_en)
-        swapped += 1
+    excluded = read_excluded(f"{build_dir}/scan_exclude.txt")
+    swapped, kept = swap_flops(block, db, excluded, port_net(block, "scan_en"))
 
     # Reset synchronizers are asynchronous flops, which have no scan twin
     asynchronous = [inst.getName() for inst in block.getInsts()
                     if inst.getMaster().getName().startswith("DFFASRHQN")]
     if len(kept) != len(excluded):
         sys.exit(f"scan: {len(excluded)} excluded flops listed, {len(kept)} found")
-    tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
-    tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
-    tcl("global_connect")
+    session.connect_supplies()
     print(f"scan: {swapped} flops swapped, {len(kept)} synchronizer and divider flops"
           f" and {len(asynchronous)} reset synchronizer flops kept")
 
@@ -108,29 +49,12 @@ if step == "swap":
 # Stitch: chains by clock domain, each a strip of its placed flops
 # ==================================================================
 if step == "stitch":
-    flops = [inst for inst in block.getInsts() if scan_flop.match(inst.getMaster().getName())]
-
-    def clock_root(inst):
-        # Follow the clock pin back through buffers to its source
-        net = inst.findITerm("CLK").getNet()
-        while True:
-            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-            if not drivers:
-                return "port"
-            driver = drivers[0]
-            source = driver.getInst()
-            if not re.match(r"(BUF|HB)\w+_ASAP7", source.getMaster().getName()):
-                return f"{source.getName()}/{driver.getMTerm().getName()}"
-            net = [iterm for iterm in source.getITerms() if iterm.isInputSignal()][0].getNet()
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
 
     control = [inst for inst in flops if clock_root(inst) == control_pin]
     core = [inst for inst in flops if inst not in control]
     if len(core) < clock_chains or not control:
         sys.exit(f"scan: {len(core)} core and {len(control)} control flops")
-
-    def centre(inst):
-        box = inst.getBBox()
-        return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
     # Serpentine order: columns of 20 um from west to east, each walked
     # south to north or north to south in turn. A nearest-neighbour walk
@@ -139,7 +63,7 @@ if step == "stitch":
 
     def serpentine(members):
         def key(inst):
-            x, y = centre(inst)
+            x, y = centre(inst.getBBox())
             column = int(x // column_width)
             return (column, y if column % 2 == 0 else -y, inst.getName())
         return sorted(members, key=key)
@@ -147,7 +71,7 @@ if step == "stitch":
     # The core flops are dealt to the chains in turn along x, so that
     # every chain starts and ends beside the scan pins on the west edge
     # and none carries its ends across the die within the port budgets.
-    core.sort(key=lambda inst: (centre(inst)[0], inst.getName()))
+    core.sort(key=lambda inst: (centre(inst.getBBox())[0], inst.getName()))
     groups = [core[number::clock_chains] for number in range(clock_chains)] + [control]
     if len(groups) != chain_count:
         sys.exit(f"scan: {len(groups)} chains for {chain_count} scan ports")
@@ -161,17 +85,11 @@ if step == "stitch":
         # The chain is split into a south and a north half. It runs out
         # east through the south half and comes back west through the
         # north half to its output pin on the west edge.
-        members.sort(key=lambda inst: (centre(inst)[1], inst.getName()))
+        members.sort(key=lambda inst: (centre(inst.getBBox())[1], inst.getName()))
         halves = (members[:len(members) // 2], members[len(members) // 2:])
         order = serpentine(halves[0]) + serpentine(halves[1])[::-1]
 
-        net = port_net(f"scan_in[{chain}]")
-        for inst in order:
-            inst.findITerm("SI").connect(net)
-            net = inst.findITerm("QN").getNet()
-            if net is None:
-                net = odb.dbNet_create(block, f"scan_{chain}_{inst.getId()}")
-                inst.findITerm("QN").connect(net)
+        net = link_chain(block, order, port_net(block, f"scan_in[{chain}]"), f"scan_{chain}")
         output = block.findBTerm(f"scan_out[{chain}]")
         old_net = output.getNet()
         output.disconnect()
@@ -179,12 +97,11 @@ if step == "stitch":
         if old_net is not None:
             remove_unloaded_drivers(old_net)
 
-        hops = [math.dist(centre(a), centre(b)) / dbu for a, b in zip(order, order[1:])]
+        places = [centre(inst.getBBox()) for inst in order]
+        hops = [math.dist(a, b) / dbu for a, b in zip(places, places[1:])]
         print(f"scan: chain {chain} on {domain}, {len(order)} flops, {sum(hops):.0f} um between flops,"
               f" longest hop {max(hops):.0f} um")
-        report.write(f"chain {chain} {domain} {len(order)}\n")
-        for inst in order:
-            report.write(f"  {inst.getName()}\n")
+        write_chain(report, f"{chain} {domain} {len(order)}", order)
     report.close()
 
 # ==================================================================
@@ -202,7 +119,6 @@ port_cell = re.compile(r"(BUF|INV|HB)\w+_ASAP7")
 
 if step == "stitch":
     stage_name = re.compile(r"u_scan_(in|out)_stage\.q\\?\[(\d+)\\?\]")
-    core = block.getCoreArea()
     moved = 0
     for inst in block.getInsts():
         match = stage_name.match(inst.getName())
@@ -232,10 +148,7 @@ if step == "stitch":
                 net = drivers[0].getInst().findITerm("A").getNet()
 
         for member in group:
-            master = member.getMaster()
-            member.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - master.getWidth()),
-                               min(max(pin.yMin(), core.yMin()), core.yMax() - master.getHeight()))
-            member.setPlacementStatus("PLACED")
+            place_in_core(block, member, pin.xMin(), pin.yMin())
             moved += 1
     print(f"scan: {moved} scan stage registers and their pin cells beside their pins")
 
@@ -249,8 +162,8 @@ if step == "stitch":
 # global placement, which spreads the buffers instead of packing them
 # at the pins. The stitch buffers the scan ports and any port whose
 # buffer global placement took away.
-buffer_master = db.findMaster(tcl("set port_buffer_master"))
-unbuffered = set(tcl("set port_unbuffered").split())
+buffer_master = db.findMaster(setting("port_buffer_master"))
+unbuffered = set(setting("port_unbuffered").split())
 scan_port = re.compile(r"scan_(in|out)\[")
 
 added = []
@@ -280,20 +193,14 @@ for bterm in sorted(block.getBTerms(), key=lambda bterm: bterm.getName()):
     buffer.findITerm("Y").connect(inner if direction == "INPUT" else net)
     added.append(name)
 
-    # Placed beside the pin after global placement, legalized later
+    # Placed beside the pin after global placement
     if step == "stitch":
         pin = bterm.getBBox()
-        core = block.getCoreArea()
-        buffer.setLocation(min(max(pin.xMin(), core.xMin()), core.xMax() - buffer_master.getWidth()),
-                           min(max(pin.yMin(), core.yMin()), core.yMax() - buffer_master.getHeight()))
-        buffer.setPlacementStatus("PLACED")
+        place_in_core(block, buffer, pin.xMin(), pin.yMin())
 
-tcl("add_global_connection -net VDD -pin_pattern {^VDD$} -power")
-tcl("add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
-tcl("global_connect")
+session.connect_supplies()
 print(f"scan: {len(added)} port buffers added")
 with open(f"{build_dir}/port_buffers_{step}.rpt", "w") as report:
     report.writelines(f"{name}\n" for name in added)
 
-design.writeDb(f"{build_dir}/{target_odb}.tmp")
-os.replace(f"{build_dir}/{target_odb}.tmp", f"{build_dir}/{target_odb}")
+session.write(f"{build_dir}/{target_odb}")
