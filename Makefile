@@ -314,10 +314,11 @@ FLAT_DIR       = build/flat
 FLAT_STA       = sta -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
         flat_timing_SS flat_timing_FF clock_levels_SS clock_levels_FF \
-        ir_sensor scan_shift_top $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks
+        ir_sensor scan_shift_top scan_false_path $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks
 
-.PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top \
-        bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift
+.PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top scan_false_path \
+        bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift \
+        bad_scan_false_path_d_pin bad_scan_false_path_enable
 
 signoff:
 	@mkdir -p $(OWN_DIR)
@@ -392,6 +393,11 @@ scan_shift_top: level_hje_top
 	python3 $(SCRIPT_DIR)/scan_shift.py hje_top build/hje_top/final.odb \
 	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
 
+# Proof of the false path through u_lane*/scan_in[*] in func and capture
+scan_false_path: flat_netlists
+	python3 $(SCRIPT_DIR)/scan_false_path.py --top $(FLAT_DIR)/hje_top.v \
+	    $(FLAT_DIR)/hje_lane.v $(FLAT_DIR)/hje_dispatch.v
+
 # Starting utilization, channels and pins of each level's placement
 $(addprefix floorplan_,$(LEVELS)): floorplan_%: level_%
 	$(MAKE) LEVEL=$* check
@@ -413,6 +419,10 @@ bad_clock_levels: flat_netlists
 	@mkdir -p $(OWN_DIR)
 	FLAT_SDC=tests/cases/flat_no_clock.sdc FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=SS $(FLAT_STA) $(SCRIPT_DIR)/clock_levels.tcl \
 	    > $(OWN_DIR)/$@.log 2>&1; status=$$?; grep '^clock_levels:' $(OWN_DIR)/$@.log; exit $$status
+
+SCAN_FALSE_PATH_CASES = d_pin enable
+$(addprefix bad_scan_false_path_,$(SCAN_FALSE_PATH_CASES)): bad_scan_false_path_%:
+	python3 $(SCRIPT_DIR)/scan_false_path.py tests/cases/scan_false_path_$*.v
 
 bad_ir_sensor:
 	python3 $(SCRIPT_DIR)/ir_sensor.py tests/cases/ir_sensor_over.rpt \

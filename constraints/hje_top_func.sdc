@@ -26,6 +26,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan is off, so scan_en is held low
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_en low, a lane's scan_in reaches only the scan data pin of
+# its first scan flop, which then takes its functional input, so no path
+# through these pins is real in this mode. scripts/scan_false_path.py
+# proves it on the lane and top netlists (make scan_false_path). The
+# exception names the pins with -through, because the flat timing sees
+# them as hierarchical pins, which -to ignores.
+set_false_path -through [get_pins {u_lane*/scan_in[*]}]
+
 # ==================================================================
 # Budgets, derates and asynchronous inputs
 # ==================================================================

@@ -71,9 +71,8 @@ set async_bound_ps [get_property [get_clocks clk] period]
 set_max_delay $async_bound_ps -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 
-# The sensor's droop pin has no arc in its view, so the timer takes it
-# as a start point only with an arrival of its own. The zero delay on
-# clk gives it one, and the bound above it replaces the clocked check.
-set_input_delay 0.0 -clock clk [get_pins u_sensor/droop]
+# The droop paths start at the sensor's clk, through the arc of its
+# forced alarm register. The comparator drives the same pin at any
+# time, so the bound above replaces the clocked check.
 set_max_delay $async_bound_ps -ignore_clock_latency -through [get_pins u_sensor/droop]
 set_false_path -hold -through [get_pins u_sensor/droop]

@@ -306,6 +306,21 @@ ends, forks, leaves on the wrong port or meets a flop twice before it
 simulates the shift. A copy of the lane with the ``SI`` pins of two flops on
 different chains swapped fails it (``make bad_scan_shift``).
 
+The func and capture constraints of the top declare the paths through
+``u_lane*/scan_in[*]`` false. ``scripts/scan_false_path.py`` gives the
+proof on the flat netlists of the final databases. In each partition,
+every load reached from a ``scan_in`` bit through buffers, inverters and
+lockup latches must be a flop pin that the flop's Liberty function
+ignores while another of its pins holds a value, and that pin must be
+driven from the ``scan_en`` port through buffers and inverters so that it
+holds the value whenever ``scan_en`` is low (for the SDFH cells, ``SI``
+with ``SE`` at 0). At the top, every partition copy must take ``scan_en``
+from the top's port without inversion, and each ``scan_in`` pin from a
+register through buffers and inverters that reach nothing else. It fails
+on a lane whose ``scan_in`` enters a ``D`` pin and on one whose ``SE``
+pins take ``scan_en`` inverted or a data input, and on a missing file or
+a statement that it cannot read.
+
 The checks across the levels are listed in the next table. Each reads the
 final databases, or the reports they leave, and fails when a file, report
 section or figure is missing.
@@ -321,6 +336,8 @@ section or figure is missing.
  ``ir_sensor``          drop at the sensor's pins from the bump-fed analysis        ``make bad_ir_sensor``
                         at most 2% a rail, and each partition's pins with its own   (2.143% on VSS)
                         drop added at most 3%
+ ``scan_false_path``    partition scan inputs reach only scan data pins held off    ``make bad_scan_false_path_d_pin``,
+                        by ``scan_en``, which reaches every copy uninverted         ``make bad_scan_false_path_enable``
  ``slvt_LEVEL``         SLVT share of the cells at most 28%                         --
 =====================  ==========================================================  ===========================
 

@@ -4,8 +4,7 @@
    ------------------------------------------------------------------ */
 
 /* Figures from the sensor datasheet: 180 ps setup, 40 ps hold and
-   260 ps clock-to-output at every load up to the maximum capacitance.
-   The droop alarm is asynchronous and has no timing arc. */
+   260 ps clock-to-output at every load up to the maximum capacitance. */
 
 library (vt_sensor) {
   delay_model               : table_lookup;
@@ -194,11 +193,34 @@ library (vt_sensor) {
         }
       }
     }
+    /* The droop alarm is the comparator output ORed with CTRL bit 0,
+       the forced alarm, which is written on clk. The arc below is that
+       register's path and makes the pin a start point. The datasheet
+       gives no figures for it, so it takes those of rdata. The
+       comparator part is asynchronous and has no arc, so the top bounds
+       the wire from this pin to its synchronizer instead. */
     pin (droop) {
       direction          : output;
       max_capacitance    : 46.08;
       related_power_pin  : VDD;
       related_ground_pin : VSS;
+      timing () {
+        related_pin     : "clk";
+        timing_type     : rising_edge;
+        timing_sense    : non_unate;
+        cell_rise (load_template_7) {
+          values ("260, 260, 260, 260, 260, 260, 260");
+        }
+        cell_fall (load_template_7) {
+          values ("260, 260, 260, 260, 260, 260, 260");
+        }
+        rise_transition (load_template_7) {
+          values ("12, 15, 20, 31, 52, 95, 180");
+        }
+        fall_transition (load_template_7) {
+          values ("10, 13, 18, 27, 46, 84, 160");
+        }
+      }
     }
   }
 }
