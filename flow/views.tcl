@@ -33,11 +33,14 @@ source $platform_dir/setRC.tcl
 # Parasitics
 # ==================================================================
 # ASAP7 has one set of extraction rules, so every corner gets the same
-# extraction, written under its own name
+# extraction, written under its own name. extract_parasitics leaves the
+# timer without parasitics, so the written file is read back. Without
+# it the model had no wire delay (FF clock latency 101 ps against 187).
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/${level}_$suffix.spef.tmp
     file rename -force $view_dir/${level}_$suffix.spef.tmp $view_dir/${level}_$suffix.spef
+    read_spef $view_dir/${level}_$suffix.spef
 } else {
     estimate_parasitics -placement
 }

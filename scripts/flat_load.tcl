@@ -88,7 +88,28 @@ if {!$flat_tree} {
     puts "clocks: ideal, the top has no clock tree"
 }
 
-read_sdc $flat_sdc
+# The top's port budgets refer to the register nearest the mean clock
+# arrival, which sign-off measures on the top alone, with the partitions
+# as views. The flat netlist would add the partitions' own registers
+# and move the reference 61 ps later at SS, so they are hidden from that
+# measure while the constraints are read.
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+    global flat_copies
+    set found {}
+    foreach object [::sta::flat_all_registers {*}$args] {
+        if {[lindex [split [get_full_name $object] /] 0] ni $flat_copies} {
+            lappend found $object
+        }
+    }
+    return $found
+}
+set flat_sdc_status [catch {read_sdc $flat_sdc} flat_sdc_error]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
+if {$flat_sdc_status} {
+    error $flat_sdc_error
+}
 
 # The SRAMs have a typical view only, so they take twice the derate,
 # as in the partitions' own constraints
