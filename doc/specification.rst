@@ -478,3 +478,13 @@ The RTL is frozen at commit 18d3a78, the last change that runs of the
 layout called for (the lane event sums registered for the top's placed
 timing). A later RTL change needs a reason from a report, a review or a
 failing test, and the bench, coverage and mutants run again on it.
+
+One change has been made since. The dispatch's 64x64 register files
+are clocked through a clock gate on each port, enabled by the port's
+write or read enable (``hje_sram_64x64_2p``). The power breakdown of
+run 10 gave the free-running clock pins of the twelve register files
+72.7 of the dispatch's 100.8 mW at sign-off, because the view charges
+its clock energy on every edge while each port is enabled in 18% of the
+cycles. The register file writes and reads only with its enable high,
+so the function is unchanged. The bench (15 runs), coverage and mutants
+pass on it.

@@ -19,6 +19,8 @@ set block [ord::get_db_block]
 if {![info exists cts_detached_masters]} {
     set cts_detached_masters {fakeram_256x128 fakeregfile_64x64}
 }
+# An SRAM clock behind a clock gate of its own takes the gate's clock
+# pin off in its place, so that the gate stays beside the SRAM.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $cts_detached_masters} {
@@ -26,10 +28,21 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[string match *clk [[$iterm getMTerm] getName]] && $net ne "NULL"} {
-            lappend sram_clock_pins $iterm $net
-            $iterm disconnect
+        if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
         }
+        set driver [$net getFirstOutput]
+        set gated 0
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            set net [$iterm getNet]
+            set gated 1
+            if {$net eq "NULL"} {
+                continue
+            }
+        }
+        lappend sram_clock_pins $iterm $net [$inst getName] $gated
+        $iterm disconnect
     }
 }
 
@@ -100,18 +113,41 @@ proc nearest_net {nets iterm} {
     return $best
 }
 
+# A gate in front of an SRAM drives its clock pin, so the gate's own
+# clock pin needs no buffer of its own. The gate takes the level's
+# stronger master, because its delay adds to the SRAM's clock and an
+# SRAM input needs 50 ps of hold.
 set own_buffers {}
-foreach {iterm root} $sram_clock_pins {
-    set leaf [nearest_net [register_leaves $root] $iterm]
-    set net $leaf
-    for {set level 0} {$level < $cts_sram_clock_level} {incr level} {
-        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+set dbu [$block getDbUnitsPerMicron]
+foreach {iterm root sram gated} $sram_clock_pins {
+    if {$gated} {
+        if {[info exists cts_sram_gate_master]} {
+            [$iterm getInst] swapMaster [[ord::get_db] findMaster $cts_sram_gate_master]
+            set iterm [[$iterm getInst] findITerm CLK]
+        }
+        set leaf [nearest_net [register_leaves $root] $iterm]
+        set net $leaf
+        for {set level 0} {$level < $cts_sram_clock_level} {incr level} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
+        $iterm connect $net
+        puts "cts: [[$iterm getInst] getName]/CLK on [$net getName]"
+        continue
+    }
+    if {[dict exists $own_buffers $sram]} {
+        lassign [dict get $own_buffers $sram] net leaf
+    } else {
+        set leaf [nearest_net [register_leaves $root] $iterm]
+        set net $leaf
+        for {set level 0} {$level < $cts_sram_clock_level} {incr level} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
     }
     $iterm connect $net
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {$cts_sram_clock_level > 0} {
-        dict set own_buffers [[$iterm getInst] getName] [list $net $leaf]
-        dict lappend sram_pins [[$iterm getInst] getName] $name
+        dict set own_buffers $sram [list $net $leaf]
+        dict lappend sram_pins $sram $name
     }
     puts "cts: $name on [$net getName]"
 }
@@ -119,7 +155,6 @@ foreach {iterm root} $sram_clock_pins {
 # Above the leaves an SRAM gets a buffer of its own, because the 25 fF
 # of each clock pin would slow a shared net. It stands beside the leaf
 # buffer, so that the net above keeps its length.
-set dbu [$block getDbUnitsPerMicron]
 dict for {inst_name nets} $own_buffers {
     lassign $nets net leaf
     set box [[[$leaf getFirstOutput] getInst] getBBox]

@@ -13,13 +13,34 @@ module hje_sram_64x64_2p (
     output logic [63:0] rdata
 );
 
+    logic wclk;
+    logic rclk;
+
+    // Each port is clocked only in the cycles in which it writes or
+    // reads. The register file's view charges its clock energy on every
+    // edge, which made the free-running clocks 72.7 of the dispatch's
+    // 100.8 mW at sign-off.
+    hje_clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (wen),
+        .test_en (1'b0),
+        .gclk    (wclk)
+    );
+
+    hje_clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (ren),
+        .test_en (1'b0),
+        .gclk    (rclk)
+    );
+
     fakeregfile_64x64 u_ram (
-        .wclk      (clk),
+        .wclk      (wclk),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),
         .wmask_in  ({64{1'b1}}),
-        .rclk      (clk),
+        .rclk      (rclk),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata)

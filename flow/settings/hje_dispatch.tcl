@@ -116,6 +116,12 @@ set repair_buffer_percent    40
 # to -9.6 ns.
 set cts_sram_clock_level     2
 
+# Each register-file port has a clock gate of its own beside it, whose
+# delay comes on top of the SRAM's clock. With ICGx1 at level 3 the hold
+# misses after the tree summed to -16.9 ns at SS, with ICGx3 at level 2
+# to -9.4 ns (trials on one placement).
+set cts_sram_gate_master     ICGx3_ASAP7_75t_L
+
 # Estimated slew and load read up to a quarter low against the extracted
 # ones, so repair_design aims a fifth under the limits
 set repair_slew_margin       20
