@@ -42,17 +42,63 @@ top = layout.cell(design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+
+kit = pya.Layout()
 for vt in vt_flavours:
-    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
-# A block's layout fills its empty cell and brings the same kit cells
+    kit_gds = os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
+    layout.read(kit_gds)
+    kit.read(kit_gds)
+kit_cells = {cell.name: cell for cell in kit.each_cell()}
+
+# ==================================================================
+# Hardened blocks
+# ==================================================================
+def drawing(cell):
+    cell_layout = cell.layout()
+    shapes = sorted((str(cell_layout.get_info(index)), str(shape))
+                    for index in cell_layout.layer_indexes() for shape in cell.shapes(index).each())
+    children = sorted((instance.cell.name, str(instance.cell_inst)) for instance in cell.each_inst())
+    return shapes, children
+
+# Every level names its generated vias after the rule and cut array alone
+# (VIA45_1_2_58_58), so two levels can give one name different metal
+# enclosures. A block's own cells are therefore prefixed with its name
+# before its layout fills its empty cell. Kit cells and black boxes keep
+# their names, so they must be drawn as in the kit or stay empty.
 block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+block_stream = pya.SaveLayoutOptions()
+block_stream.format = "GDS2"
 block_cells = set()
+conflicts = 0
 for gds in block_gds:
     block = pya.Layout()
     block.read(gds)
-    block_cells.add(block.top_cell().name)
-    layout.read(gds, block_options)
+    block_top = block.top_cell()
+    block_cells.add(block_top.name)
+    renamed = 0
+    for cell in list(block.each_cell()):
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name in kit_cells:
+            if drawing(cell) != drawing(kit_cells[cell.name]):
+                print(f"gds: {block_top.name} draws kit cell {cell.name} otherwise than the kit")
+                conflicts += 1
+        elif allow_empty.match(cell.name):
+            if not cell.is_empty():
+                print(f"gds: {block_top.name} draws black box {cell.name}")
+                conflicts += 1
+        else:
+            prefixed = f"{block_top.name}_{cell.name}"
+            if layout.has_cell(prefixed):
+                print(f"gds: {prefixed} is already a cell of {design}")
+                conflicts += 1
+            block.rename_cell(cell.cell_index(), prefixed)
+            renamed += 1
+    layout.read_bytes(block.write_bytes(block_stream), block_options)
+    print(f"gds: {block_top.name} from {gds}, {renamed} own cells prefixed")
+if conflicts:
+    sys.exit(1)
 
 # The DEF reader takes a flipped block's DEF location as its origin, as
 # if the block had no width. Each block instance is moved so that its
