@@ -387,23 +387,27 @@ next table.
  Layer    Direction     Width (um)    Pitch (um)      Use
 =======  ============  ============  ==============  ===============================
  M5       vertical      0.216         2.7             straps of the channel rows
- M7       vertical      0.544         25.0            landing pairs over the
-                                                      partitions and the sensor
+ M7       vertical      0.544         12.5 over a     landing pairs over the
+                                      lane, 5.0       partitions and the sensor
+                                      over the
+                                      dispatch
  M8       horizontal    2.000         12.0, and 6.0   pairs across the die, VSS
                                       over the        3 um above VDD
                                       partitions
- M9       vertical      2.000         10.0 a net      one strap under each bump
-                                                      column and four more of each
-                                                      net between the columns, VSS
-                                                      5 um east of VDD
+ M9       vertical      2.000         7 straps a      the bump column's net at 0,
+                                      bump column     3 and 6 um each side under
+                                                      the pad, and 10 um each side
 =======  ============  ============  ==============  ===============================
 
 The tile's bumps are taken as VDD and VSS arrays on a 50 um pitch, the
 VSS array shifted by 25 um in both directions, with the first VDD bump
-at (25, 25) um and pads of 16 um. Every bump column has an M9 strap of
-its own net under it. The other straps of a net stand 10 um or more
-from its bump columns, clear of the 16 um pads, so that each pad meets
-exactly one strap of its net, as the sign-off feed points assume.
+at (25, 25) um and pads of 16 um. Each bump column has five M9 straps
+of its own net under its pads, 3 um apart, and one more 10 um to each
+side, so the straps of two neighbouring columns stand 3 um apart in
+the 9 um between their pads. No M9 of the other net passes under a
+pad. The sign-off feed points lie every 2 um along each of the five
+straps under a pad, 40 points a bump, and ``scripts/bump_sources.py``
+fails when a bump has no strap of its net under its middle.
 
 The M8 pairs run the full width of the die, over the channels and the
 partitions, and meet M9 wherever they cross it. In the channels they
@@ -413,25 +417,103 @@ M5 straps. Over the partitions a second set of pairs lies halfway
 between, because there M8 carries the partition current sideways to
 the landing pairs and takes no via stacks to lower layers.
 
-Each partition takes M7 landing pairs on a 25 um pitch, one pair
-straddling its middle, with vias down to its M6 supply pins and up to
-the M8 pairs. M7 is free for signals between the pairs. pdngen builds
-a grid for each partition and ends every M8 row at the last via of
-that grid, so the pieces of each row are joined across the partition
-edges after pdngen. pdngen draws only the M9 straps under the bump
-columns. It reports an M9 strap that lies wholly inside a 4 um gap
-between partitions as a channel that it can't repair (PDN-0179), so
-the straps between the columns are drawn after it, each with the via
-arrays of pdngen's own M8 to M9 crossings. pdngen also puts M9 pairs of
-its own into the west channel and some gaps, so a strap that would come
-within M9 spacing of a shape of the other net is left out (VDD at 5 and
-185 um, VSS at 360 and 470 um).
+Each partition takes M7 landing pairs, one pair straddling its middle
+and the rest at the pitch of its master, with vias down to its M6
+supply pins and up to the M8 pairs. Each landing is cut back to a
+piece from its M6 pin to the nearest M8 row of its net, and M7 is free
+for signals between the pairs. The V6 arrays use a cut pitch of 0.08
+um in both directions (the deck's V6 spacing needs 0.078 um), which
+puts 21 cuts under each landing on an M6 pin. pdngen builds a grid for
+each partition and ends every M8 row at the last via of that grid, so
+the pieces of each row are joined across the partition edges after
+pdngen.
+
+pdngen draws only the strap under each bump column. It reports an M9
+strap that lies wholly inside a 4 um gap between partitions as a
+channel that it can't repair (PDN-0179), so the other six straps of a
+column are drawn after it, each with the via arrays of pdngen's own
+M8 to M9 crossings. pdngen's repair also puts narrow M9 pairs into the
+west channel and the partition gaps, which would block those straps
+and pass under pads of the other net, so they are removed first with
+their vias and pins.
 
 The sensor has a grid of its own: a VDD and VSS pair of M7 landing
 straps at each end of its body and one in the middle, with via stacks
 down to its M4 stripes and vias up to the M8 pairs that cross it. The
 three stack columns are left open in the signal blockages over the
 body.
+
+9.4.1 Grid over the dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch draws 100.8 mW in its own sign-off run, 160 mA on each
+rail over 107.72 x 83.43 um, and brings it out on 16 M6 pins a net
+(0.288 um at 5.4 um). Its own run feeds those pins as ideal sources
+and takes the current down through 640 V5 landings a net. The median
+landing carries 0.05 mA, and the largest carry 2.1 mA each under its
+SRAMs. An M6 pin has 1.32 ohms a micron (0.380 ohm a square), so the
+top's share at such a point is set by the distance to the nearest
+landing pairs. The next table gives the terms of the path from a pin
+to the bumps for the old and the new grid.
+
+============================  =====================  =====================
+ Term                          Old grid               New grid
+============================  =====================  =====================
+ Landing pitch                 25.0 um                5.0 um
+ M6 from a 2.1 mA point        8.3 ohm, 17 mV         1.65 ohm, 3.5 mV
+ midway between landings
+ V6 cuts a landing             6 (0.34 x 0.08 um),    21 (0.08 x 0.08 um),
+                               1.37 ohm               0.39 ohm
+ M7 piece to the M8 row        up to 3 um, 2.2 ohm    as old
+ M8 over the dispatch          2.0 um pairs at 6 um   as old
+ M9 a bump column and net      2 um + 4 x 2 um        7 x 2 um, 5 of them
+                               between columns        under the pad
+ M7 supply over the dispatch   2.5% of its area       10.6% of its area
+============================  =====================  =====================
+
+The landing pitch follows from the M6 term. At 5 um a 2.1 mA point
+midway between two landings drops 3.5 mV (0.55%) on M6, and at 2.5 um
+it would drop 0.9 mV for twice the M7. The pairs take 1.6 um of every
+5 um over the dispatch, so 3.4 um (53 tracks) stay free for signals
+between them. The whole top routed 829 um of signal wire on M7 in run
+10, so the loss costs no route. The lanes draw 57.0 mW over 2.8 times
+the area, and 12.5 um serves them.
+
+M8 is left as it was. Its 2.0 um straps need 1.0 um of spacing (M8.S.8),
+so two thirds of M8 is the most it can cover, and the pairs over the
+partitions already do. East and west current across the dispatch then
+sees 0.014 ohm a micron on all VDD rows together. M9 carries the current
+north and south to the bump rows, which are 50 um apart for each net,
+and the seven straps of a column put 14 um of each net in every 50 um.
+
+The next table gives the drop on one placement (run 10's netlist and
+placement), solved with ``make ir LEVEL=hje_top`` as the solver draws a
+partition (section 9.5.1), and again with each partition's current
+moved to loads at its own V5 landings, in the shares of its own
+sign-off run. The dispatch draws 100.8 mW, and 60 mW in the last two
+columns.
+
+=================  ============  ============  ============  ============  ============  ============
+ Place              Old, middle   Old, spread   New, middle   New, spread   New, middle   New, spread
+                    node                        node                        node, 60 mW   60 mW
+                    (VDD / VSS    (VDD / VSS    (VDD / VSS    (VDD / VSS    (VDD / VSS    (VDD / VSS
+                    %)            %)            %)            %)            %)            %)
+=================  ============  ============  ============  ============  ============  ============
+ Dispatch           6.56 / 7.85   7.27 / 7.34   3.11 / 4.53   2.02 / 2.55   1.88 / 2.71   1.35 / 1.53
+ Lanes, worst       2.65 / 2.90   1.82 / 2.46   1.80 / 1.98   1.96 / 1.79   1.80 / 1.98   1.96 / 1.79
+ Sensor             1.43 / 1.87   1.37 / 1.85   1.03 / 1.23   1.03 / 1.26   1.03 / 1.23   1.03 / 1.26
+ Worst top cell     9.15 / 7.91   9.07 / 7.64   7.50 / 6.12   7.37 / 6.05   7.22 / 6.00   7.17 / 5.97
+=================  ============  ============  ============  ============  ============  ============
+
+With the spread load the dispatch is within the top's 2.2% at 60 mW
+and 0.35 points over it on VSS at 100.8 mW. At 100.8 mW the middle
+node reads 1.1 to 2.0 points higher than the spread load, because it
+puts the whole 160 mA on the landing pair at the middle of the
+dispatch. Near that pair the nearest VDD strap of M9 lies 0.5 um away
+and the nearest VSS strap 5.5 um, which is why VSS reads worse there.
+The worst top cells stand in the north channel over the dispatch under
+the ``s_tup_`` pins (section 9.5.2), and this grid does not change
+their M5 straps.
 
 9.5 Drop analysis
 -----------------
@@ -454,11 +536,10 @@ limit. The power is taken as in the next table.
  Instance            Basis                                       Power (mW)
 ==================  ==========================================  ===========
  Lane (each of 4)    its own sign-off run, 7 x 4.0 SRAM          57.0
- Dispatch            12 x 1.5 SRAM, 19.7 logic at placement,     43.0
-                     plus a quarter for the tree and repair
+ Dispatch            its own sign-off run (run 10)               100.8
  Sensor              datasheet                                   1.5
- Top logic           placed, SS, input activity 0.2              31.0
- Total                                                           303.5
+ Top logic           placed, SS, input activity 0.2              36.0
+ Total                                                           366.3
 ==================  ==========================================  ===========
 
 Tie cells, both resets and the droop alarm have no clock to scale an

@@ -53,10 +53,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each partition carries M8 pairs over its own area, on the rows of the
 # core's pairs and halfway between them, and M7 landing pairs that meet
 # its M6 supply pins and the M8 pairs above. One landing pair straddles
-# the middle of the partition and the rest follow at their pitch, so the
-# pattern is the same in a mirrored lane. Offsets count from the
-# instance, and the partitions stand at different heights, so each takes
-# a grid of its own. M7 stays free for signals between the landing pairs.
+# the middle of the partition and the rest follow at the pitch of its
+# master, so the pattern is the same in a mirrored lane. Offsets count
+# from the instance, and the partitions stand at different heights, so
+# each takes a grid of its own. M7 stays free for signals between the
+# landing pairs.
 set landing_step [expr {($pdn_m7_width + $pdn_m7_spacing) / 2}]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isBlock] || [$inst getName] eq $sensor_instance} {
@@ -64,8 +65,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set name [$inst getName]
     set box [$inst getBBox]
+    set m7_pitch [dict get $pdn_m7_pitch [[$inst getMaster] getName]]
     set half_width [expr {[$box getDX] / 2000.0}]
-    set m7_offset [expr {fmod($half_width - $landing_step, $pdn_m7_pitch)}]
+    set m7_offset [expr {fmod($half_width - $landing_step, $m7_pitch)}]
     set bottom [expr {[$box yMin] / 1000.0}]
     set m8_offset [expr {fmod(fmod($m8_first - $bottom, $pdn_m8_partition_pitch) + $pdn_m8_partition_pitch,
         $pdn_m8_partition_pitch)}]
@@ -73,10 +75,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances "^$name\$" \
         -starts_with POWER -grid_over_boundary
     add_pdn_stripe -grid $name -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
-        -pitch $pdn_m7_pitch -offset $m7_offset
+        -pitch $m7_pitch -offset $m7_offset
     add_pdn_stripe -grid $name -layer M8 -width $pdn_m8_width -spacing $m8_spacing \
         -pitch $pdn_m8_partition_pitch -offset $m8_offset
-    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $pdn_v6_cut_pitch
     add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch 0.114
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
@@ -214,16 +216,59 @@ foreach net_name {VDD VSS} {
 }
 
 # ==================================================================
-# M9 straps between the bump columns
+# M9 straps beside the bump columns
 # ==================================================================
-# pdngen treats an M9 strap that falls inside a 4 um partition gap as
-# a channel that it can't repair (PDN-0179), so the straps between the
-# bump columns are drawn here, with the via arrays that pdngen made for
-# the M8 and M9 crossings. A strap that would come within spacing of
-# an M9 shape of the other net is left out, because pdngen puts M9
-# pairs of its own into the west channel and into some partition gaps.
+# pdngen draws one M9 strap under each bump column. The further straps
+# of the column's net stand at fixed offsets from it, some under the
+# pad and some in the gap to the next column, and no strap of the
+# other net passes under a pad. They are drawn here, with the via
+# arrays that pdngen made for the M8 and M9 crossings, because pdngen
+# treats an M9 strap that falls inside a 4 um partition gap as a
+# channel that it can't repair (PDN-0179). pdngen's repair puts narrow
+# M9 pairs of its own into the west channel and the partition gaps,
+# where they would block the straps and pass under pads of the other
+# net, so they are removed first with their vias. The M8 rows already
+# cross the gaps.
 set m9 [[ord::get_db_tech] findLayer M9]
 set m9_clearance [$m9 getSpacing]
+foreach net_name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        set narrow {}
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDX] < round($pdn_m9_width * 1000)} {
+                lappend narrow $box
+            }
+        }
+        set doomed {}
+        foreach via [$wire getWires] {
+            if {![$via isVia]} {
+                continue
+            }
+            set via_master [$via getBlockVia]
+            if {$via_master eq "NULL" || [[$via_master getTopLayer] getName] ne "M9"} {
+                continue
+            }
+            foreach box $narrow {
+                if {[$via xMin] < [$box xMax] && [$via xMax] > [$box xMin] && [$via yMin] < [$box yMax] && [$via yMax] > [$box yMin]} {
+                    lappend doomed $via
+                    break
+                }
+            }
+        }
+        foreach box [concat $doomed $narrow] {
+            odb::dbSBox_destroy $box
+        }
+    }
+    foreach port [[[ord::get_db_block] findNet $net_name] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $m9 && [$box getDX] < round($pdn_m9_width * 1000)} {
+                    odb::dbBox_destroy $box
+                }
+            }
+        }
+    }
+}
 set core_left [$core xMin]
 set core_right [$core xMax]
 set strap_half [expr {round($pdn_m9_width * 500)}]
@@ -258,31 +303,32 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first_x [list [lindex $bump_firs
         }
     }
 
-    set x [expr {round(fmod($first_x, $pdn_m9_strap_pitch) * 1000)}]
-    for {} {$x + $strap_half <= $core_right} {incr x [expr {round($pdn_m9_strap_pitch * 1000)}]} {
-        set from_bump [expr {fmod(($x - $first_x * 1000) / 1000.0, $bump_pitch)}]
-        if {$x - $strap_half < $core_left || abs($from_bump) < 0.001 || abs($from_bump - $bump_pitch) < 0.001} {
-            continue
-        }
-        set crowded 0
-        foreach other $other_straps {
-            if {$x - $strap_half < [lindex $other 1] + $m9_clearance && $x + $strap_half > [lindex $other 0] - $m9_clearance} {
-                set crowded 1
+    for {set column $first_x} {$column * 1000 < $core_right} {set column [expr {$column + $bump_pitch}]} {
+        foreach offset $pdn_m9_offsets {
+            set x [expr {round(($column + $offset) * 1000)}]
+            if {$x - $strap_half < $core_left || $x + $strap_half > $core_right} {
+                continue
             }
-        }
-        if {$crowded} {
-            puts "pdn: no $net_name M9 strap at [expr {$x / 1000.0}] um, beside an M9 strap of $other_name"
-            continue
-        }
-        odb::dbSBox_create $strap_wire $m9 [expr {$x - $strap_half}] $strap_bottom \
-            [expr {$x + $strap_half}] $strap_top STRIPE
-        array unset placed
-        foreach row $m8_rows {
-            lassign $row x_min y_min x_max y_max
-            set y [expr {($y_min + $y_max) / 2}]
-            if {$x >= $x_min && $x <= $x_max && ![info exists placed($y)]} {
-                odb::dbSBox_create $strap_wire $crossing $x $y STRIPE
-                set placed($y) 1
+            set crowded 0
+            foreach other $other_straps {
+                if {$x - $strap_half < [lindex $other 1] + $m9_clearance && $x + $strap_half > [lindex $other 0] - $m9_clearance} {
+                    set crowded 1
+                }
+            }
+            if {$crowded} {
+                puts "pdn: no $net_name M9 strap at [expr {$x / 1000.0}] um, beside an M9 strap of $other_name"
+                continue
+            }
+            odb::dbSBox_create $strap_wire $m9 [expr {$x - $strap_half}] $strap_bottom \
+                [expr {$x + $strap_half}] $strap_top STRIPE
+            array unset placed
+            foreach row $m8_rows {
+                lassign $row x_min y_min x_max y_max
+                set y [expr {($y_min + $y_max) / 2}]
+                if {$x >= $x_min && $x <= $x_max && ![info exists placed($y)]} {
+                    odb::dbSBox_create $strap_wire $crossing $x $y STRIPE
+                    set placed($y) 1
+                }
             }
         }
     }

@@ -104,21 +104,27 @@ set bump_size                16.0
 # M8 and M9 at the kit's widest strap. M8 pairs, VSS 3 um above VDD,
 # stand 12 um apart, so that one pair runs in each of the north and
 # south channels. Over the partitions a second set of pairs halves the
-# pitch. M9 runs under every bump column, and each net takes a further
-# M9 strap every 10 um between the columns, because M8 carries current
-# only east and west and the bump rows of a net are 50 um apart.
+# pitch. M9 runs under every bump column, and each column's net takes
+# further M9 straps at the offsets below, two on each side under the
+# pad and one in the gap towards each neighbouring column, because M8
+# carries current only east and west. No M9 of the other net passes
+# under a pad.
 set pdn_m8_width             2.000
 set pdn_m8_pitch             12.0
 set pdn_m8_partition_pitch   6.0
 set pdn_m8_first             {3.0 6.0}
 set pdn_m9_width             2.000
 set pdn_m9_pitch             50.0
-set pdn_m9_strap_pitch       10.0
+set pdn_m9_offsets           {-10.0 -6.0 -3.0 3.0 6.0 10.0}
 
-# M7 landing pairs over the partitions, one at the middle of each
+# M7 landing pairs over the partitions, one at the middle of each and
+# the rest at the pitch of its master. The dispatch draws the most
+# current for its area, some of it in 2 mA points under its SRAMs, and
+# its M6 straps have 1.3 ohms a micron between landings.
 set pdn_m7_width             0.544
 set pdn_m7_spacing           0.500
-set pdn_m7_pitch             25.0
+set pdn_m7_pitch             {hje_lane 12.5 hje_dispatch 5.0}
+set pdn_v6_cut_pitch         {0.08 0.08}
 
 # Sensor supply: M7 landing straps over the body, one VDD and VSS pair
 # at each end and one at the middle, with via stacks down to its M4
