@@ -173,10 +173,10 @@ The sensor below the dispatch is 24 um wide with a 5 um halo, so the
 halo spans 17 um each side of the middle, and the ``out_`` groups keep
 1 um clear of it.
 
-The dispatch is 49.1 um lower than a lane. With both partitions' north
-edges in line and the south channel of 6 um, the band under the
-dispatch is 55.1 um tall, and the passage between the sensor halo and
-the dispatch is 15.1 um.
+The dispatch is 53.2 um lower than a lane. With both partitions' north
+edges in line and the south channel of 11.88 um, the band under the
+dispatch is 65.1 um tall, and the passage between the sensor halo and
+the dispatch is 25.0 um.
 
 4. Rows, keep-outs and taps
 ===========================
@@ -320,9 +320,15 @@ channel. The channels are listed in the next table.
 
 The north and south channels take the full 12 um that the limit allows,
 less the row grid, because the height of the strip is the lane height
-plus these two channels. The die is then 831.114 x 156.600 um, a ratio
-of 5.31:1 against the 5:1 of the tile plan. A narrower channel would
-move the ratio further from 5:1, and the limit forbids a wider one.
+plus these two channels. The die is then 806.922 x 160.380 um
+(129,414 um2), a ratio of 5.03:1, within the 4.95 to 5.05 and the
+131,000 um2 of the outline goals. The strip reaches 5:1 through the
+lane alone, whose channel unit sets its width (section 2.1). The
+dispatch keeps its outline of 107.72 x 83.43 um, because its width is
+the queue row of eight SRAMs with shared channels that already
+overflowed at a narrower unit (section 3.1), and a narrower, taller
+dispatch would have to move SRAMs off that row. The sensor band under
+it grows with the lane's height.
 
 Partition origins lie on the 0.048 um grid of the M5 tracks, with the
 residue (0.024 - width) for a mirrored lane, so that every partition pin
@@ -347,7 +353,7 @@ The pins lie on M4 along the body's north edge and are reached by a V4
 from M5, whose M5 end reaches below that edge. The window therefore
 starts 0.1 um below the pin row, and the M5 and M6 blockage over the
 body stops there. The passage between the halo and the dispatch is
-20.98 um. The
+25.03 um. The
 ``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
 on M5, ending and starting 18 um from the middle, so that both groups
 clear the halo (17 um each side) and lie under their half of the
