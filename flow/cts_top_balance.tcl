@@ -18,7 +18,7 @@ set divider_box [[$divider_pin getInst] getBBox]
 set divider_location [list [expr {[$divider_box xMin] / double($dbu)}] [expr {[$divider_box yMin] / double($dbu)}]]
 
 $divider_pin disconnect
-$divider_pin connect [[[lindex $tree_buffers end] getFirstOutput] getNet]
+$divider_pin connect [[$port_buffer getFirstOutput] getNet]
 estimate_parasitics -placement
 while {[slow_arrival $divider_name] < $divider_target - $cts_divider_tolerance} {
     insert_buffer -buffer_cell $cts_buffer -net [get_nets -of_objects [get_pins $divider_name]] \
@@ -35,6 +35,11 @@ while {[mean_register_arrival $cts_divided_clock] - [mean_register_arrival clk] 
         -buffer_name clkdivider -net_name clknet_divider
     estimate_parasitics -placement
 }
+foreach inst [$block getInsts] {
+    if {[string match clkdivider* [$inst getName]]} {
+        lappend divider_chain $inst
+    }
+}
 puts [format "cts: divider clock %.1f ps, %s %.1f ps from clk" [slow_arrival $divider_name] \
     $cts_divided_clock [expr {[mean_register_arrival $cts_divided_clock] - [mean_register_arrival clk]}]]
 
@@ -50,7 +55,9 @@ hang_pins
 # ==================================================================
 # The control registers stand in the west channel, up to 400 um from
 # the sensor, so the wire to its clock pin takes a repeater every
-# segment length, placed from the pin back towards the leaf driver
+# segment length, placed from the pin back towards the leaf driver. The
+# first stands close to the pin, because the wire round the sensor's
+# halo broke the slew limit.
 proc iterm_point {iterm} {
     global dbu
     set box [$iterm getBBox]
@@ -65,10 +72,10 @@ while {1} {
     lassign [iterm_point $load] load_x load_y
     lassign [iterm_point $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
-    if {$distance <= $cts_tree_segment} {
+    if {$distance <= ($sensor_repeaters ? $cts_tree_segment : $cts_sensor_reach)} {
         break
     }
-    set fraction [expr {$cts_tree_segment / $distance}]
+    set fraction [expr {($sensor_repeaters ? $cts_tree_segment : $cts_sensor_reach) / $distance}]
     set location [snap [expr {$load_x + ($driver_x - $load_x) * $fraction}] \
         [expr {$load_y + ($driver_y - $load_y) * $fraction}]]
     set load_name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]

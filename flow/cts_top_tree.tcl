@@ -229,16 +229,19 @@ dict for {height length} $longest_edge {
 # Buffers
 # ==================================================================
 # The tree is built from the leaves up. Each new buffer takes its loads
-# off the clock net, which then drives it.
+# off the tree's root net, which then drives it.
 set tree_buffers {}
+set tree_net clk
+set tree_name clktree
+set tree_list tree_buffers
 
 proc add_buffer {load_pins x y} {
-    insert_buffer -buffer_cell $::cts_buffer -net [get_nets clk] \
+    insert_buffer -buffer_cell $::cts_buffer -net [get_nets $::tree_net] \
         -load_pins $load_pins -location [list $x $y] \
-        -buffer_name clktree -net_name clknet_tree
+        -buffer_name $::tree_name -net_name clknet_[string map {clkbuf_ {} clk {}} $::tree_name]
     set net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
     set inst [[$net getFirstOutput] getInst]
-    lappend ::tree_buffers $inst
+    lappend ::$::tree_list $inst
     return [get_pins "[$inst getName]/A"]
 }
 
@@ -272,17 +275,17 @@ proc add_repeaters {pin points count} {
     return $pin
 }
 
-proc build {node height} {
+proc build {node height repeaters} {
     lassign [lindex $node 1] x y
     if {[lindex $node 0] eq "leaf"} {
         return [add_buffer [lmap sink [lindex $node 2] {lindex $sink 0}] $x $y]
     }
     set inputs {}
     foreach child [lrange $node 2 end] {
-        set pin [build $child [expr {$height - 1}]]
+        set pin [build $child [expr {$height - 1}] $repeaters]
         lassign [lindex $child 1] cx cy
         lappend inputs [add_repeaters $pin [list [list $cx $cy] [list $x $y]] \
-            [dict get $::local_repeaters $height]]
+            [dict get $repeaters $height]]
     }
     return [add_buffer $inputs $x $y]
 }
@@ -321,7 +324,7 @@ foreach side {north south} side_y [list $north_y $south_y] {
         set x [expr {($column + 0.5) * $pitch}]
         if {[dict exists $local_trees [list $side $column]]} {
             set placed [dict get $local_trees [list $side $column]]
-            set pin [build $placed $local_depth]
+            set pin [build $placed $local_depth $local_repeaters]
             lassign [lindex $placed 1] root_x root_y
             set pin [add_repeaters $pin [list [list $root_x $root_y] [list $x $side_y]] $tap_repeaters]
             lappend items [list $x $side_y [add_buffer [list $pin] {*}[snap $x $side_y]]]
@@ -395,14 +398,260 @@ foreach side {north south} {
     lappend inputs [add_repeaters [lindex [dict get $spines $side] 0 2] [dict get $arms $side] $count]
 }
 add_buffer $inputs {*}[snap $split_x $port_y]
+set port_buffer [lindex $tree_buffers end]
 puts [format "cts: arms %.0f and %.0f um with %d repeaters, %d tree buffers" \
     [path_length [dict get $arms north]] [path_length [dict get $arms south]] $count [llength $tree_buffers]]
 
 # ==================================================================
 # Control clock tree
 # ==================================================================
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-    -sink_clustering_enable -clk_nets {control_clk}
+# The test clock mux and its select inverter stand beside the divider's
+# output buffer, so that the divided clock and the select stay short.
+# Below the mux the control registers are bisected into leaves like the
+# registers below a tap.
+set divider_box [[$block findInst $cts_divider_buffer] getBBox]
+set mux_x [expr {[$divider_box xMin] / double($dbu)}]
+set mux_y [expr {[$divider_box yMin] / double($dbu)}]
+foreach {name offset} [list $cts_control_mux -1 $cts_control_select -2] {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {int([$divider_box xMin])}] \
+        [expr {int([$divider_box yMin] + $offset * $row_height * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+set control_sinks {}
+foreach iterm [[$block findNet $cts_control_net] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$iterm getBBox]
+    lappend control_sinks [list [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The west channel and the rest are bisected apart, because a leaf
+# that spans the corner into the south channel has long wires and comes
+# late. Both trees are padded to one depth and hang on the mux.
+set control_groups {}
+foreach sink $control_sinks {
+    dict lappend control_groups [expr {[lindex $sink 1] < $channel_west ? "west" : "rest"}] $sink
+}
+set control_depth 0
+set control_trees {}
+dict for {group members} $control_groups {
+    set node [bisect $members]
+    dict set control_trees $group $node
+    set control_depth [expr {max($control_depth, [depth $node])}]
+}
+set longest_edge {}
+for {set height 1} {$height <= $control_depth} {incr height} {
+    dict set longest_edge $height 0.0
+}
+dict for {group node} $control_trees {
+    set placed [pad [place_tree $node] [depth $node] $control_depth]
+    dict set control_trees $group $placed
+    edge_lengths $placed $control_depth
+}
+set control_repeaters {}
+dict for {height length} $longest_edge {
+    dict set control_repeaters $height [expr {max(0, int(ceil($length / $cts_tree_segment)) - 1)}]
+}
+
+set control_buffers {}
+set tree_net $cts_control_net
+set tree_name clkbuf_control
+set tree_list control_buffers
+dict for {group placed} $control_trees {
+    set pin [build $placed $control_depth $control_repeaters]
+    lassign [lindex $placed 1] root_x root_y
+    set length [expr {abs($root_x - $mux_x) + abs($root_y - $mux_y)}]
+    add_repeaters $pin [list [list $root_x $root_y] [list $mux_x $mux_y]] \
+        [expr {max(0, int(ceil($length / $cts_tree_segment)) - 1)}]
+}
+set tree_net clk
+set tree_name clktree
+set tree_list tree_buffers
+puts [format "cts: control tree of %d registers, %d levels, %d buffers" \
+    [llength $control_sinks] $control_depth [llength $control_buffers]]
+
+# ==================================================================
+# Leaf balance
+# ==================================================================
+# Leaves next to their tap have short wires and come early, and those
+# at the end of long ones late. Each leaf gains buffers right in front
+# of it, or loses pads above it, one buffer delay at a time, until its
+# registers' mean lies within half of one of the target. The clk
+# tree's target is the mean of its registers, since the partitions hang
+# to that. The control tree's is its latest leaf, because the divider
+# alone sets its mean and its late leaves have few pads above them.
+proc leaf_registers {inst} {
+    set pins {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc leaf_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# A pad is a tree buffer that stands beside the leaf and drives it alone
+proc pad_above {inst list_name} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        return {}
+    }
+    set pad [$driver getInst]
+    if {[lsearch -exact [set ::$list_name] $pad] < 0} {
+        return {}
+    }
+    set a [$inst getLocation]
+    set b [$pad getLocation]
+    if {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) > 2 * $::dbu} {
+        return {}
+    }
+    return $pad
+}
+
+proc leaves_below {inst list_name} {
+    set found {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [leaf_registers $current]]} {
+            lappend found $current
+        }
+        foreach iterm [[[$current getFirstOutput] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [lsearch -exact [set ::$list_name] [$iterm getInst]] >= 0} {
+                lappend pending [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+proc remove_pad {inst pad list_name} {
+    set input [[$inst findITerm A] getNet]
+    set upper [[$pad findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$pad findITerm A] disconnect
+    [$inst findITerm A] connect $upper
+    set index [lsearch -exact [set ::$list_name] $pad]
+    set ::$list_name [lreplace [set ::$list_name] $index $index]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $input
+}
+
+proc balance_leaves {list_name label mode} {
+    global tree_net tree_name tree_list
+    estimate_parasitics -placement
+    set leaves {}
+    set total 0.0
+    set count 0
+    set step {}
+    foreach inst [set ::$list_name] {
+        set pins [leaf_registers $inst]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set mean [leaf_mean $pins]
+        lappend leaves [list $inst $pins $mean]
+        set total [expr {$total + $mean * [llength $pins]}]
+        incr count [llength $pins]
+        set pad [pad_above $inst $list_name]
+        if {$pad ne "" && [llength $step] < 20} {
+            lappend step [expr {[get_property [get_pins "[$inst getName]/A"] arrival_max_rise] \
+                - [get_property [get_pins "[$pad getName]/A"] arrival_max_rise]}]
+        }
+    }
+    set target [expr {$total / $count}]
+    if {$mode eq "latest"} {
+        set target [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 2}]]
+    }
+    set step [expr {[llength $step] ? [tcl::mathop::+ {*}$step] / [llength $step] : 25.0}]
+
+    set tree_list $list_name
+    set tree_name [expr {$list_name eq "tree_buffers" ? "clktree" : "clkbuf_control"}]
+    set added 0
+    set removed 0
+    set late {}
+    foreach leaf $leaves {
+        lassign $leaf inst pins mean
+        set shift [expr {int(round(($target - $mean) / $step))}]
+        set box [$inst getBBox]
+        set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+        for {} {$shift > 0} {incr shift -1} {
+            set tree_net [[[$inst findITerm A] getNet] getName]
+            add_buffer [list [get_pins "[$inst getName]/A"]] {*}$location
+            incr added
+        }
+        if {$shift < 0} {
+            dict set late $inst $shift
+        }
+    }
+
+    # A late leaf loses the nearest pad above it under which every leaf
+    # is late as well
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {inst shift} $late {
+            if {$shift >= 0} {
+                continue
+            }
+            set node $inst
+            while {!$changed} {
+                set below [leaves_below $node $list_name]
+                if {[llength [lmap leaf $below {expr {[dict exists $late $leaf] && [dict get $late $leaf] < 0 ? [continue] : $leaf}}]]} {
+                    break
+                }
+                set pad [pad_above $node $list_name]
+                if {$pad ne ""} {
+                    remove_pad $node $pad $list_name
+                    incr removed
+                    foreach leaf $below {
+                        dict incr late $leaf
+                    }
+                    set changed 1
+                    break
+                }
+                set driver [[[$node findITerm A] getNet] getFirstOutput]
+                if {$driver eq "NULL" || [lsearch -exact [set ::$list_name] [$driver getInst]] < 0} {
+                    break
+                }
+                set node [$driver getInst]
+            }
+            if {$changed} {
+                break
+            }
+        }
+    }
+    set tree_net clk
+    set tree_name clktree
+    set tree_list tree_buffers
+
+    estimate_parasitics -placement
+    set low inf
+    set high -inf
+    foreach leaf $leaves {
+        set offset [expr {[leaf_mean [lindex $leaf 1]] - $target}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    puts [format "cts: %s leaves %d, step %.1f ps, %d buffers added and %d removed, %+.1f to %+.1f ps from %.1f ps" \
+        $label [llength $leaves] $step $added $removed $low $high $target]
+}
+
 
 # ==================================================================
 # Partition and control clock pins
@@ -428,26 +677,62 @@ proc mean_register_arrival {clock} {
     return [expr {$total / [llength $pins]}]
 }
 
-proc stage {inst} {
-    set stages 0
-    while {1} {
-        set net [[$inst findITerm A] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return $stages
+# Insertion delay of each partition at SS. A routed partition hands
+# off its netlist and parasitics, and its registers' mean clock arrival
+# is timed from them in an sta session of its own, with the clock port
+# ideal as in its timing view. The view's clock tree path arcs read 45
+# ps below that mean on the lane, so their midpoint serves only where
+# no netlist has been handed off yet.
+set insertion_script $::env(BUILD_DIR)/partition_insertion.tcl
+set channel [open $insertion_script w]
+puts $channel {
+    foreach lib $::env(INSERTION_LIBS) {
+        read_liberty $lib
+    }
+    read_verilog $::env(INSERTION_NETLIST)
+    link_design $::env(INSERTION_CELL)
+    read_spef $::env(INSERTION_SPEF)
+    create_clock -name clk -period 1000 [get_ports clk]
+    foreach port {scan_en test_mode} {
+        if {[llength [get_ports -quiet $port]]} {
+            set_case_analysis 0 [get_ports $port]
         }
-        set inst [$driver getInst]
-        incr stages
+    }
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+    set pins [all_registers -clock_pins]
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    puts "insertion: [expr {$total / [llength $pins]}] [llength $pins]"
+}
+close $channel
+set insertion_libs [corner_libs SS]
+foreach lib $macro_libs {
+    if {$lib ni $flow_macro_libs} {
+        lappend insertion_libs $lib
     }
 }
 
-# Insertion delay of each partition at SS, the midpoint of the rising
-# minimum and maximum clock tree path arcs of its timing view
 foreach lib $flow_macro_libs {
     set channel [open $lib]
     set text [read $channel]
     close $channel
     regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell_name
+    set netlist [file join [file dirname $lib] $cell_name.v]
+    set spef [string map {.lib .spef} $lib]
+    if {[file exists $netlist] && [file exists $spef]} {
+        set output [exec -ignorestderr env INSERTION_LIBS=$insertion_libs INSERTION_NETLIST=$netlist \
+            INSERTION_CELL=$cell_name INSERTION_SPEF=$spef \
+            sta -no_init -no_splash -threads $::env(THREADS) -exit $insertion_script]
+        if {![regexp {insertion: ([0-9.]+) ([0-9]+)} $output -> value registers] || $registers == 0} {
+            error "cts: no insertion delay of $cell_name from its netlist"
+        }
+        set cts_partition_delay($cell_name) $value
+        puts [format "cts: %s insertion %.1f ps, mean of %d registers" $cell_name $value $registers]
+        continue
+    }
     set arcs {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
         set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
@@ -457,23 +742,42 @@ foreach lib $flow_macro_libs {
         lappend arcs $value
     }
     set cts_partition_delay($cell_name) [expr {([lindex $arcs 0] + [lindex $arcs 1]) / 2.0}]
-    puts [format "cts: %s insertion %.1f ps" $cell_name $cts_partition_delay($cell_name)]
+    puts [format "cts: %s insertion %.1f ps, midpoint of its view's arcs" $cell_name $cts_partition_delay($cell_name)]
 }
 
-# The pins come off before the tree is timed, and are hung one by one
+# Each pin takes the latest tree buffer within reach whose clock comes
+# before the pin's target, and a chain of buffers beside the pin makes
+# up the rest, one buffer delay at a time. A pin wired straight to a
+# deep buffer far away loaded the spine and delayed the pins hung
+# before it. Chains of an earlier call are taken out first.
+set hang_buffers {}
+set divider_chain {}
+
 proc hang_pins {} {
-    global hung_pins tree_buffers cts_partition_delay dbu
+    global hung_pins tree_buffers divider_chain hang_buffers cts_partition_delay \
+        cts_buffer cts_hang_reach dbu
     foreach iterm $hung_pins {
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
     }
+    set nets [lmap inst $hang_buffers {[$inst getFirstOutput] getNet}]
+    foreach inst $hang_buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+    set hang_buffers {}
+
     estimate_parasitics -placement
     set register_mean [mean_register_arrival clk]
     set control_delay [expr {[mean_register_arrival ctl_clk] - [slow_arrival u_clock_mux.u_mux/A1]}]
-
-    # Stages and output arrivals of all tree buffers
-    set buffer_rows {}
-    foreach inst $tree_buffers {
-        lappend buffer_rows [list $inst [stage $inst] [slow_arrival "[$inst getName]/Y"]]
+    set sources {}
+    foreach inst [concat $tree_buffers $divider_chain] {
+        set box [$inst getBBox]
+        lappend sources [list $inst [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [slow_arrival "[$inst getName]/Y"]]
     }
 
     foreach iterm $hung_pins {
@@ -483,45 +787,59 @@ proc hang_pins {} {
         } else {
             set delay $control_delay
         }
+        set target [expr {$register_mean - $delay}]
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set location [snap [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        lassign $location x y
 
-        # Nearest buffer of each stage, best predicted first
-        set nearest {}
-        foreach row $buffer_rows {
-            lassign $row buffer stages arrival
-            set buffer_box [$buffer getBBox]
-            set distance [expr {(abs([$buffer_box xMin] - $x) + abs([$buffer_box yMin] - $y)) / double($dbu)}]
-            if {![dict exists $nearest $stages] || $distance < [lindex [dict get $nearest $stages] 1]} {
-                dict set nearest $stages [list $buffer $distance $arrival]
+        # Latest source before the target, the reach doubled until one is found
+        set reach $cts_hang_reach
+        set source {}
+        while {$source eq ""} {
+            if {$reach > [lindex $::die_box 2] + [lindex $::die_box 3]} {
+                error "cts: no tree buffer clocks before $target ps for [$inst getName]"
             }
+            set latest -inf
+            foreach row $sources {
+                lassign $row buffer bx by arrival
+                if {abs($bx - $x) + abs($by - $y) <= $reach && $arrival < $target && $arrival > $latest} {
+                    set source $buffer
+                    set latest $arrival
+                }
+            }
+            set reach [expr {2 * $reach}]
         }
-        set candidates {}
-        dict for {stages row} $nearest {
-            lassign $row buffer distance arrival
-            lappend candidates [list $buffer [expr {abs($arrival + $delay - $register_mean)}]]
-        }
-        set candidates [lrange [lsort -real -index 1 $candidates] 0 2]
-
-        # The best three are tried with the pin's own wire
-        set best {}
-        set best_error inf
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        foreach candidate $candidates {
-            set net [[[lindex $candidate 0] getFirstOutput] getNet]
-            $iterm connect $net
-            estimate_parasitics -placement
-            set error [expr {[slow_arrival $name] + $delay - [mean_register_arrival clk]}]
-            $iterm disconnect
-            if {abs($error) < abs($best_error)} {
-                set best $net
-                set best_error $error
+        $iterm connect [[$source getFirstOutput] getNet]
+        estimate_parasitics -placement
+
+        # Chain beside the pin
+        set step 0.0
+        set count 0
+        while {1} {
+            set arrival [slow_arrival $name]
+            if {$arrival >= $target - $step / 2.0} {
+                break
             }
+            insert_buffer -buffer_cell $cts_buffer -net [get_nets -of_objects [get_pins $name]] \
+                -load_pins [get_pins $name] -location $location \
+                -buffer_name clkhang -net_name clknet_hang
+            lappend hang_buffers [[[$iterm getNet] getFirstOutput] getInst]
+            estimate_parasitics -placement
+            set step [expr {[slow_arrival $name] - $arrival}]
+            incr count
         }
-        $iterm connect $best
-        puts [format "cts: %s on %s, %.1f ps from the register mean" $name [$best getName] $best_error]
+        puts [format "cts: %s on %s with %d buffers, %.1f ps from the register mean" $name \
+            [$source getName] $count [expr {[slow_arrival $name] + $delay - [mean_register_arrival clk]}]]
     }
 }
 
+# The leaves are balanced with the hung pins off the tree, and the pins
+# then placed against the balanced mean
+foreach iterm $hung_pins {
+    $iterm disconnect
+}
+balance_leaves tree_buffers clk mean
+balance_leaves control_buffers control latest
 hang_pins

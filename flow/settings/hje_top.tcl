@@ -184,14 +184,29 @@ set cts_detached_masters     {vt_sensor}
 set cts_divider_register     {u_divider.divided$_SDFFE_PN0P_}
 set cts_divided_clock        ctl_clk
 
+# Control domain: the test clock mux and its select inverter move next
+# to the divider's output buffer, and the tree starts at the mux
+set cts_divider_buffer       u_divider.u_buf
+set cts_control_mux          u_clock_mux.u_mux
+set cts_control_select       u_clock_mux.u_select_n
+set cts_control_net          control_clk
+
+# Partition and test clock pins hang on a tree buffer within this
+# reach in um, and the sensor's clock pin has its last repeater this
+# near
+set cts_hang_reach           40.0
+set cts_sensor_reach         20.0
+
 # Own tree: a binary spine in the north and south channels, 16 taps
 # each, with bisected local trees below the taps. Every register sits
-# the same number of buffers below the port, and no wire between two
-# buffers is much longer than the segment, so that both corners see the
-# same balance. Segments of 90 um in place of 60 took the mean insertion
-# from 948 to 850 ps at SS, and every port path loses 5% of it to each
-# derate. Partition clock pins hang where the rest of the tree
-# matches the midpoint of their views' clock tree path arcs at SS.
+# about the same number of buffers below the port, and no wire between
+# two buffers is much longer than the segment, so that both corners see
+# the same balance. Leaves then gain or lose a buffer to meet the mean
+# at SS. Segments of 90 um in place of 60 took the mean insertion from
+# 948 to 850 ps at SS, and every port path loses 5% of it to each
+# derate. Partition clock pins hang where the rest of the tree matches
+# the mean clock arrival of the partition's registers at SS, timed on
+# its handed-off netlist.
 set flow_cts_tree_script     flow/cts_top_tree.tcl
 set flow_cts_balance_script  flow/cts_top_balance.tcl
 set cts_tree_spine_levels    4
