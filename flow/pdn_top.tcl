@@ -44,7 +44,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The channel rows reach M8 through via stacks from their M5 straps.
 # The cut pitches keep the V6 and V8 arrays at the spacing of the deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# A stack is held to eight rows of cuts, so that its M6 pad stands
+# 0.614 um tall. A stack over the full 2 um of the M8 row gives a 1.974
+# um pad, which breaks the deck's 0.64 um limit on M6 (M6.W.2).
+set stack_rows 8
+set stack_pitch 0.08
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list 0.34 $stack_pitch] -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==================================================================
@@ -100,12 +105,105 @@ add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.114
 pdngen
 
 # ==================================================================
+# Channel stacks
+# ==================================================================
+# pdngen puts one stack at the middle of each crossing of an M5 strap
+# and an M8 row. Its V5 and V6 arrays are copied 0.68 um above and below
+# it, each copy with an M6 pad of its own 0.066 um clear of the middle
+# one, and its V7 array is redrawn over the whole crossing. The crossing
+# then keeps about as many cuts as one stack over the whole row.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set stack_step [expr {round(($stack_rows + 0.5) * $stack_pitch * 1000)}]
+set full_vias {}
+foreach net_name {VDD VSS} {
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
+    set at_place {}
+    set stacks {}
+    foreach box [$wire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+            continue
+        }
+        set via [$box getBlockVia]
+        dict lappend at_place [$box getViaXY] $box
+        if {[[$via getBottomLayer] getName] eq "M5" && [$via hasParams]
+                && [[$via getViaParams] getNumCutRows] == $stack_rows} {
+            lappend stacks [list [$box getViaXY] [$box getDY]]
+        }
+    }
+
+    foreach stack $stacks {
+        lassign $stack place stack_height
+        lassign $place x y
+        set boxes [dict get $at_place $place]
+        set top_box ""
+        foreach box $boxes {
+            if {[[[$box getBlockVia] getBottomLayer] getName] eq "M7"} {
+                set top_box $box
+            }
+        }
+        if {$top_box eq "" || [$top_box getDY] < 2 * $stack_step + $stack_height} {
+            continue
+        }
+
+        # V7 array over the whole crossing
+        set via [$top_box getBlockVia]
+        set name [$via getName]
+        if {![dict exists $full_vias $name]} {
+            set params [$via getViaParams]
+            set cut [$params getYCutSize]
+            set gap [$params getYCutSpacing]
+            set height [expr {[$params getNumCutRows] * ($cut + $gap) - $gap + 2 * [$params getYTopEnclosure]}]
+            set cut_rows [expr {($height - $cut) / ($cut + $gap) + 1}]
+            $params setNumCutRows $cut_rows
+            $params setYTopEnclosure [expr {($height - $cut_rows * ($cut + $gap) + $gap) / 2}]
+            set full [odb::dbVia_create $block ${name}_full]
+            $full setViaGenerateRule [$via getViaGenerateRule]
+            $full setViaParams $params
+            dict set full_vias $name $full
+        }
+        odb::dbSBox_destroy $top_box
+        odb::dbSBox_create $wire [dict get $full_vias $name] $x $y STRIPE
+
+        # V5 and V6 copies
+        lassign {0 0 0 0} pad_left pad_bottom pad_right pad_top
+        foreach box $boxes {
+            set via [$box getBlockVia]
+            if {[[$via getBottomLayer] getName] ni {M5 M6}} {
+                continue
+            }
+            foreach shape [$via getBoxes] {
+                if {[$shape getTechLayer] eq $m6} {
+                    set pad_left   [expr {min($pad_left, [$shape xMin])}]
+                    set pad_bottom [expr {min($pad_bottom, [$shape yMin])}]
+                    set pad_right  [expr {max($pad_right, [$shape xMax])}]
+                    set pad_top    [expr {max($pad_top, [$shape yMax])}]
+                }
+            }
+            foreach shift [list -$stack_step $stack_step] {
+                odb::dbSBox_create $wire $via $x [expr {$y + $shift}] STRIPE
+            }
+        }
+
+        # The two vias' M6 shapes differ in width and height, and only
+        # their common box keeps the pad a plain rectangle (M6.AUX.3).
+        foreach shift [list -$stack_step $stack_step] {
+            odb::dbSBox_create $wire $m6 [expr {$x + $pad_left}] [expr {$y + $shift + $pad_bottom}] \
+                [expr {$x + $pad_right}] [expr {$y + $shift + $pad_top}] STRIPE
+        }
+    }
+}
+
+# ==================================================================
 # M7 landing pieces
 # ==================================================================
 # pdngen draws each landing strap over the whole partition. It is cut
 # back to pieces that run from each M6 pin to the nearest M8 row of its
 # net, so that no M7 supply shape is longer than the sensor, and the
-# vias up to M8 rows that no piece reaches are removed.
+# vias up to M8 rows that no piece reaches are removed. Only vias that
+# span the strap's full width belong to it. The channel rows' stacks and
+# the sensor's columns can stand under a strap, and a piece drawn over
+# them would put a bend into their M7 (M7.AUX.3).
 set m7 [[ord::get_db_tech] findLayer M7]
 set longest [[[[ord::get_db_block] findInst $sensor_instance] getBBox] getDY]
 set merge_gap 1000
@@ -134,15 +232,13 @@ foreach net_name {VDD VSS} {
         set right [$strap xMax]
         set column_ups {}
         foreach up $ups {
-            set middle [expr {([$up xMin] + [$up xMax]) / 2}]
-            if {$middle > $left && $middle < $right} {
+            if {[$up xMin] == $left && [$up xMax] == $right} {
                 lappend column_ups $up
             }
         }
         set spans {}
         foreach down $downs {
-            set middle [expr {([$down xMin] + [$down xMax]) / 2}]
-            if {$middle <= $left || $middle >= $right} {
+            if {[$down xMin] != $left || [$down xMax] != $right} {
                 continue
             }
             set height [expr {([$down yMin] + [$down yMax]) / 2}]
