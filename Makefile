@@ -318,7 +318,7 @@ SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
 
 .PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top scan_false_path \
         bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift \
-        bad_scan_false_path_d_pin bad_scan_false_path_enable
+        bad_scan_false_path_d_pin bad_scan_false_path_enable bad_scan_false_path_stage
 
 signoff:
 	@mkdir -p $(OWN_DIR)
@@ -420,9 +420,13 @@ bad_clock_levels: flat_netlists
 	FLAT_SDC=tests/cases/flat_no_clock.sdc FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=SS $(FLAT_STA) $(SCRIPT_DIR)/clock_levels.tcl \
 	    > $(OWN_DIR)/$@.log 2>&1; status=$$?; grep '^clock_levels:' $(OWN_DIR)/$@.log; exit $$status
 
-SCAN_FALSE_PATH_CASES = d_pin enable
+SCAN_FALSE_PATH_CASES     = d_pin enable
+SCAN_FALSE_PATH_TOP_CASES = stage
 $(addprefix bad_scan_false_path_,$(SCAN_FALSE_PATH_CASES)): bad_scan_false_path_%:
 	python3 $(SCRIPT_DIR)/scan_false_path.py tests/cases/scan_false_path_$*.v
+$(addprefix bad_scan_false_path_,$(SCAN_FALSE_PATH_TOP_CASES)): bad_scan_false_path_%:
+	python3 $(SCRIPT_DIR)/scan_false_path.py --top tests/cases/scan_false_path_$*.v \
+	    tests/cases/scan_false_path_lane.v
 
 bad_ir_sensor:
 	python3 $(SCRIPT_DIR)/ir_sensor.py tests/cases/ir_sensor_over.rpt \

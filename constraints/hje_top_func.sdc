@@ -34,6 +34,14 @@ set_case_analysis 0 [get_ports scan_en]
 # them as hierarchical pins, which -to ignores.
 set_false_path -through [get_pins {u_lane*/scan_in[*]}]
 
+# Each lane scan_out bit comes from the last flop of its chain, which
+# holds functional data in this mode. The scan-out stage captures it,
+# and its registers reach only the scan_out ports, which carry no data
+# in this mode, so no path through these pins is real here.
+# scripts/scan_false_path.py proves it on the top netlist (make
+# scan_false_path). Shift and capture keep these paths timed at 10 ns.
+set_false_path -through [get_pins {u_lane*/scan_out[*]}]
+
 # ==================================================================
 # Budgets, derates and asynchronous inputs
 # ==================================================================

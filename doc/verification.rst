@@ -307,8 +307,9 @@ simulates the shift. A copy of the lane with the ``SI`` pins of two flops on
 different chains swapped fails it (``make bad_scan_shift``).
 
 The func and capture constraints of the top declare the paths through
-``u_lane*/scan_in[*]`` false. ``scripts/scan_false_path.py`` gives the
-proof on the flat netlists of the final databases. In each partition,
+``u_lane*/scan_in[*]`` false, and the func constraints also those through
+``u_lane*/scan_out[*]``. ``scripts/scan_false_path.py`` gives the proof
+of both on the flat netlists of the final databases. In each partition,
 every load reached from a ``scan_in`` bit through buffers, inverters and
 lockup latches must be a flop pin that the flop's Liberty function
 ignores while another of its pins holds a value, and that pin must be
@@ -316,10 +317,26 @@ driven from the ``scan_en`` port through buffers and inverters so that it
 holds the value whenever ``scan_en`` is low (for the SDFH cells, ``SI``
 with ``SE`` at 0). At the top, every partition copy must take ``scan_en``
 from the top's port without inversion, and each ``scan_in`` pin from a
-register through buffers and inverters that reach nothing else. It fails
-on a lane whose ``scan_in`` enters a ``D`` pin and on one whose ``SE``
-pins take ``scan_en`` inverted or a data input, and on a missing file or
-a statement that it cannot read.
+register through buffers and inverters that reach nothing else.
+
+For the scan outputs, the script follows every ``scan_out`` pin of every
+partition copy forward through buffers, inverters and lockup latches.
+Each load must be a partition ``scan_in`` pin, a flop pin that a low
+``scan_en`` holds off as above, or a data pin of a flop, whose outputs
+are then followed in the same way. Any other pin, or an output port
+other than ``scan_out``, fails the check, and so does a ``scan_out`` pin
+that reaches no ``scan_out`` port. A pass shows that in func the data a
+partition drives on ``scan_out`` is seen only at the top's ``scan_out``
+ports, which carry no data in that mode. The dispatch's pins are traced
+as well, although their paths stay timed. On the flat netlists of run 10
+each of the 20 partition ``scan_out`` pins reaches one stage register
+and then its own ``scan_out`` port.
+
+The check fails on a lane whose ``scan_in`` enters a ``D`` pin, on one
+whose ``SE`` pins take ``scan_en`` inverted or a data input, and on a top
+whose scan-out stage registers also drive a functional port, directly or
+through a further register. It also fails on a missing file or a
+statement that it cannot read.
 
 The checks across the levels are listed in the next table. Each reads the
 final databases, or the reports they leave, and fails when a file, report
@@ -337,7 +354,9 @@ section or figure is missing.
                         at most 2% a rail, and each partition's pins with its own   (2.143% on VSS)
                         drop added at most 3%
  ``scan_false_path``    partition scan inputs reach only scan data pins held off    ``make bad_scan_false_path_d_pin``,
-                        by ``scan_en``, which reaches every copy uninverted         ``make bad_scan_false_path_enable``
+                        by ``scan_en``, which reaches every copy uninverted, and    ``make bad_scan_false_path_enable``,
+                        partition scan outputs reach only registers that feed       ``make bad_scan_false_path_stage``
+                        the ``scan_out`` ports
  ``slvt_LEVEL``         SLVT share of the cells at most 28%                         --
 =====================  ==========================================================  ===========================
 

@@ -14,6 +14,17 @@ it also fails unless every copy of such a partition takes its scan_en
 from the top's scan_en port in the same way, and each of its scan_in
 pins from a register through buffers and inverters that drive nothing
 else but partition scan_in pins.
+
+At the top it then follows every scan_out pin of every partition copy
+forward through buffers, inverters and lockup latches. Each load met
+must be a partition scan_in pin, a flop pin held off by the top's
+scan_en as above, or a data pin of a flop, whose outputs are then
+followed in the same way. The trace fails if it meets any other pin or
+an output port other than scan_out, and if a scan_out pin reaches no
+scan_out port. A pass shows that, while scan_en is low, what a
+partition drives on scan_out is seen only at the top's scan_out ports.
+That those ports carry no data in func is the specification's and is
+not checked here.
 """
 
 import argparse
@@ -262,6 +273,16 @@ def ignored_while(view, pin):
     return found
 
 
+# Data pin of a flop: its next state reads the pin, and its clock and
+# asynchronous controls do not
+def register_data(view, pin):
+    flops = [attributes for kind, _, attributes in view["state"] if kind == "ff"]
+    if len(flops) != 1 or pin not in Function(flops[0].get("next_state", "0")).names():
+        return False
+    return not any(key in flops[0] and pin in Function(flops[0][key]).names()
+                   for key in ("clocked_on", "clocked_on_also", "clear", "preset"))
+
+
 # Lockup latch: the data pin of a latch whose outputs carry its state
 def latch_data(view):
     latches = [(name, attributes) for kind, name, attributes in view["state"] if kind == "latch"]
@@ -440,7 +461,9 @@ class Design:
         self.parent = {}
         for target, source in module["assigns"]:
             self.parent[self.find(target)] = self.find(source)
-        self.ports = {self.find(bit): (bit, direction) for bit, direction in module["ports"].items()}
+        self.ports = {}      # net: [(port bit, direction)]
+        for bit, direction in module["ports"].items():
+            self.ports.setdefault(self.find(bit), []).append((bit, direction))
         self.pins = {}       # net: [(instance, master, pin, direction)]
         self.cells = {}      # instance: (master, {pin: net})
         for master, instance, connections in module["instances"]:
@@ -477,8 +500,7 @@ class Design:
         drivers = []
         if net.startswith("1'b"):
             drivers.append(("constant", net))
-        if net in self.ports and self.ports[net][1] == "input":
-            drivers.append(("port", self.ports[net][0]))
+        drivers += [("port", bit) for bit, direction in self.ports.get(net, []) if direction == "input"]
         for instance, master, pin, direction in self.pins.get(net, []):
             if direction is None:
                 return ("unknown", f"{instance}/{pin} ({master}, no view)")
@@ -533,9 +555,10 @@ def through_repeaters_back(design, net):
 
 
 # Every load behind buffers, inverters and lockup latches. Returns the
-# loads met and the problems found.
+# loads met, the output ports met and the problems found.
 def loads_forward(design, net):
     loads = []
+    ports = []
     problems = []
     pending = [net]
     seen = set()
@@ -544,13 +567,12 @@ def loads_forward(design, net):
         if current in seen:
             continue
         seen.add(current)
-        if current in design.ports and design.ports[current][1] != "input":
-            problems.append(f"reaches the output port {design.ports[current][0]}")
+        ports += [bit for bit, direction in design.ports.get(current, []) if direction != "input"]
         for instance, master, pin, direction in design.pins.get(current, []):
             if direction is None:
                 problems.append(f"reaches {instance}/{pin}, whose {master} has no view")
                 continue
-            if direction != "input":
+            if direction == "output":
                 continue
             view = library.get(master)
             sense = repeater_sense(view) if view else None
@@ -564,13 +586,45 @@ def loads_forward(design, net):
                             if view["pins"].get(name, {}).get("direction") == "output"]
                 continue
             loads.append((instance, master, pin))
-    return loads, problems
+    return loads, ports, problems
 
 
 def describe(kind, what):
     if kind == "pin":
         return f"{what[0]}/{what[2]} ({what[1]})"
     return f"{kind} {what}"
+
+
+# Why scan_en low fails to hold off a flop pin: None if the flop never
+# ignores the pin, an empty list if scan_en low holds it off
+def scan_en_reasons(design, instance, master, pin):
+    held = ignored_while(library[master], pin) if master in library else []
+    if not held:
+        return None
+    reasons = []
+    for enable, value in held:
+        enable_net = design.cells[instance][1].get(enable)
+        if enable_net is None:
+            reasons.append(f"{instance}/{enable} is open")
+            continue
+        kind, what, inverted, _ = through_repeaters_back(design, enable_net)
+        if kind != "port" or what != "scan_en":
+            reasons.append(f"{instance}/{enable} is driven by {describe(kind, what)}, not by scan_en")
+        elif inverted != value:
+            reasons.append(f"{instance}/{enable} is {1 - value} while scan_en is low, so {pin} is taken")
+        else:
+            return []
+    return reasons
+
+
+def output_nets(design, instance, master):
+    view = library[master]
+    return [net for pin, net in design.cells[instance][1].items()
+            if view["pins"].get(pin, {}).get("direction") == "output"]
+
+
+def bit_order(text):
+    return [int(field) if field.isdigit() else field for field in re.split(r"(\d+)", text)]
 
 
 # ==================================================================
@@ -592,33 +646,18 @@ for name, module in partitions.items():
     if module["ports"].get("scan_en") != "input":
         failures.append(f"{name} has no scan_en input")
         continue
-    scan_enable = design.net("scan_en")
     flop_count = 0
-    for bit in sorted(scan_inputs, key=lambda text: int(re.sub(r"\D", "", text) or 0)):
-        loads, problems = loads_forward(design, design.net(bit))
+    for bit in sorted(scan_inputs, key=bit_order):
+        loads, ports, problems = loads_forward(design, design.net(bit))
         failures += [f"{name} {bit} {problem}" for problem in problems]
+        failures += [f"{name} {bit} reaches the output port {port}" for port in ports]
         if not loads:
             failures.append(f"{name} {bit} reaches no flop")
         for instance, master, pin in loads:
-            held = ignored_while(library[master], pin) if master in library else []
-            if not held:
+            reasons = scan_en_reasons(design, instance, master, pin)
+            if reasons is None:
                 failures.append(f"{name} {bit} reaches {instance}/{pin} ({master}), which is not a scan data pin")
-                continue
-            reasons = []
-            for enable, value in held:
-                enable_net = design.cells[instance][1].get(enable)
-                if enable_net is None:
-                    reasons.append(f"{instance}/{enable} is open")
-                    continue
-                kind, what, inverted, _ = through_repeaters_back(design, enable_net)
-                if kind != "port" or what != "scan_en":
-                    reasons.append(f"{instance}/{enable} is driven by {describe(kind, what)}, not by scan_en")
-                elif inverted != value:
-                    reasons.append(f"{instance}/{enable} is {1 - value} while scan_en is low, so {pin} is taken")
-                else:
-                    reasons = []
-                    break
-            if reasons:
+            elif reasons:
                 failures += [f"{name} {bit} {reason}" for reason in reasons]
             else:
                 flop_count += 1
@@ -662,13 +701,65 @@ if arguments.top:
             sources.add(design.cells[what[0]][1][what[2]])
             print(f"scan_false_path: {name} {instance}/{pin} from {describe(kind, what)} through {count} repeaters")
     for source in sorted(sources):
-        loads, problems = loads_forward(design, source)
+        loads, ports, problems = loads_forward(design, source)
         failures += [f"{name} {problem} from {source}" for problem in problems]
+        failures += [f"{name} register net {source} also reaches the output port {port}" for port in ports]
         for instance, master, pin in loads:
             if (instance, pin) not in scan_pins:
                 failures.append(f"{name} register net {source} also reaches {instance}/{pin} ({master})")
     print(f"scan_false_path: {name}: {len(copies)} partition copies, {len(scan_pins)} scan inputs "
           f"from {len(sources)} registers")
+
+    # ==============================================================
+    # Top, partition scan outputs
+    # ==============================================================
+    scan_outputs = sorted(((instance, pin, net) for instance, master in copies
+                           for pin, net in design.cells[instance][1].items()
+                           if re.fullmatch(r"scan_out(\[\d+\])?", pin)),
+                          key=lambda item: bit_order(f"{item[0]}/{item[1]}"))
+    if copies and not scan_outputs:
+        failures.append(f"{name}: no partition copy has a scan_out pin")
+    stage_registers = set()
+    for instance, pin, net in scan_outputs:
+        origin = f"{instance}/{pin}"
+        registers = set()
+        reached = set()
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            loads, ports, problems = loads_forward(design, current)
+            failures += [f"{name} {origin} {problem}" for problem in problems]
+            for port in ports:
+                if re.fullmatch(r"scan_out\[\d+\]", port):
+                    reached.add(port)
+                else:
+                    failures.append(f"{name} {origin} reaches the output port {port}")
+            for load, master, load_pin in loads:
+                if (load, load_pin) in scan_pins:
+                    continue
+                if master in partitions:
+                    failures.append(f"{name} {origin} reaches {load}/{load_pin}, an input of {master} "
+                                    "other than scan_in")
+                    continue
+                if scan_en_reasons(design, load, master, load_pin) == []:
+                    continue
+                if master in library and register_data(library[master], load_pin):
+                    registers.add(load)
+                    pending += output_nets(design, load, master)
+                    continue
+                failures.append(f"{name} {origin} reaches {load}/{load_pin} ({master}), which is neither "
+                                "a register data pin nor a scan data pin held off by scan_en")
+        if not reached:
+            failures.append(f"{name} {origin} reaches no scan_out port")
+        stage_registers |= registers
+        print(f"scan_false_path: {name} {origin}: {len(registers)} register{'s' * (len(registers) != 1)}, to "
+              + (", ".join(sorted(reached, key=bit_order)) or "no port"))
+    print(f"scan_false_path: {name}: {len(scan_outputs)} scan outputs through "
+          f"{len(stage_registers)} registers to the scan_out ports")
 
 if failures:
     for failure in failures[:40]:
