@@ -16,6 +16,268 @@ set eco_setup_margin 5.0
 set eco_hold_margin  2.0
 
 # ==================================================================
+# Repeaters on long failing nets
+# ==================================================================
+# Estimates take a net straight across an SRAM, which blocks M1 to M4,
+# while the router takes it round the end of the SRAM row or over it on
+# M5 and M6. repair_design buffers along the estimated tree, so it
+# leaves such a net as it is (run 10 lane: 202 um of wire and 8.4 kohm
+# where the estimate saw 24 um). A net with a failing pin further than
+# eco_repeater_length along its routed wire from the driver therefore
+# gets a repeater halfway along that wire, off the SRAMs, which takes
+# every load beyond it.
+if {![info exists eco_repeater_length]} {
+    set eco_repeater_length 60.0
+}
+if {![info exists eco_repeater]} {
+    set eco_repeater BUFx6f_ASAP7_75t_R
+}
+
+proc slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set names {}
+    foreach line [split $text \n] {
+        if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Wire of a net as a graph of points in database units, with edges
+# split wherever another segment ends on them
+proc wire_graph {wire} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$previous ne "" && $point ne $previous} {
+                lappend segments [concat $previous $point]
+            }
+            set previous $point
+        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set previous {}
+        }
+    }
+
+    set points {}
+    foreach segment $segments {
+        dict set points [lrange $segment 0 1] 1
+        dict set points [lrange $segment 2 3] 1
+    }
+    set edges {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on [list [list $x1 $y1] [list $x2 $y2]]
+        foreach point [dict keys $points] {
+            lassign $point x y
+            if {($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))
+                    || ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+                lappend on $point
+            }
+        }
+        set axis [expr {$x1 == $x2 ? 1 : 0}]
+        set on [lsort -unique -integer -index $axis $on]
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            set a [lindex $on [expr {$i - 1}]]
+            set b [lindex $on $i]
+            set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+            dict lappend edges $a [list $b $length]
+            dict lappend edges $b [list $a $length]
+        }
+    }
+    return $edges
+}
+
+proc nearest_point {edges xy} {
+    set best {}
+    foreach point [dict keys $edges] {
+        set gap [expr {abs([lindex $point 0] - [lindex $xy 0]) + abs([lindex $point 1] - [lindex $xy 1])}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $point
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc inside_box {point boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[lindex $point 0] >= $x1 && [lindex $point 0] <= $x2 && [lindex $point 1] >= $y1 && [lindex $point 1] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc insert_repeaters {round} {
+    global eco_repeater_length eco_repeater row_height
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($eco_repeater_length * $dbu)}]
+
+    # Macro outlines and a row around them, where no repeater can stand
+    set margin [expr {round($row_height * $dbu)}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+
+    # Failing input pins by net. Clock nets are left to the tree, as
+    # repair_design leaves them, because a repeater there shifts the
+    # latency that the tree stage balanced.
+    set clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets $net 1
+    }
+    set failing {}
+    set sta_nets {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $clock_nets $net]} {
+            continue
+        }
+        dict lappend failing $net [sta::sta_to_db_pin $pin]
+        dict set sta_nets $net [get_nets -of_objects $pin]
+    }
+
+    set inserted 0
+    dict for {net failing_iterms} $failing {
+        set sta_net [dict get $sta_nets $net]
+        set driver {}
+        set loads {}
+        foreach pin [get_pins -of_objects $sta_net] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm $pin
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+
+        # Wire length from the driver to every point
+        set edges [wire_graph [$net getWire]]
+        set source [nearest_point $edges [iterm_xy $driver]]
+        set distance [dict create $source 0]
+        set previous [dict create]
+        set open [list $source]
+        while {[llength $open] > 0} {
+            set best_index 0
+            for {set i 1} {$i < [llength $open]} {incr i} {
+                if {[dict get $distance [lindex $open $i]] < [dict get $distance [lindex $open $best_index]]} {
+                    set best_index $i
+                }
+            }
+            set point [lindex $open $best_index]
+            set open [lreplace $open $best_index $best_index]
+            foreach edge [dict get $edges $point] {
+                lassign $edge next length
+                set through [expr {[dict get $distance $point] + $length}]
+                if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                    if {![dict exists $distance $next]} {
+                        lappend open $next
+                    }
+                    dict set distance $next $through
+                    dict set previous $next $point
+                }
+            }
+        }
+
+        # Furthest failing pin
+        set far {}
+        set far_length 0
+        foreach iterm $failing_iterms {
+            set point [nearest_point $edges [iterm_xy $iterm]]
+            if {[dict exists $distance $point] && [dict get $distance $point] > $far_length} {
+                set far $point
+                set far_length [dict get $distance $point]
+            }
+        }
+        if {$far_length <= $limit} {
+            continue
+        }
+
+        # Path point nearest half the length and off the SRAMs
+        set path {}
+        for {set point $far} {$point ne $source} {set point [dict get $previous $point]} {
+            lappend path $point
+        }
+        set split {}
+        foreach point $path {
+            if {[inside_box $point $macro_boxes]} {
+                continue
+            }
+            set gap [expr {abs([dict get $distance $point] - $far_length / 2.0)}]
+            if {$split eq "" || $gap < $split_gap} {
+                set split $point
+                set split_gap $gap
+            }
+        }
+        if {$split eq ""} {
+            continue
+        }
+
+        # Loads whose wire runs through the split point
+        set moved {}
+        foreach {iterm pin} $loads {
+            set point [nearest_point $edges [iterm_xy $iterm]]
+            if {![dict exists $distance $point]} {
+                continue
+            }
+            while {$point ne $source && $point ne $split} {
+                set point [dict get $previous $point]
+            }
+            if {$point eq $split} {
+                lappend moved $pin
+            }
+        }
+        if {[llength $moved] == 0} {
+            continue
+        }
+
+        # Nets are named apart from the buffers, because a SPEF node of
+        # a net that bears an instance's name reads as a pin of it
+        set net_name [get_full_name $sta_net]
+        set location [list [expr {double([lindex $split 0]) / $dbu}] [expr {double([lindex $split 1]) / $dbu}]]
+        insert_buffer -buffer_cell $eco_repeater -net $sta_net -load_pins $moved -location $location \
+            -buffer_name eco${round}_repeater -net_name eco${round}_repeater_net
+        incr inserted
+        puts [format "eco: round %d, repeater on %s at (%.1f, %.1f) after %.0f of %.0f um, %d loads" \
+            $round $net_name {*}$location [expr {[dict get $distance $split] / double($dbu)}] \
+            [expr {$far_length / double($dbu)}] [llength $moved]]
+    }
+    return $inserted
+}
+
+# ==================================================================
 # Repair rounds
 # ==================================================================
 # Each round reads the parasitics of the routed database, repairs what
@@ -69,6 +331,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
     global_route -start_incremental
+    set repeaters [insert_repeaters $round]
     repair_electrical
     repair_timing -setup -setup_margin $eco_setup_margin
     free_scan_enable
@@ -77,10 +340,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     hold_scan_enable
 
     # Nets that the repair made have no parasitics in the SPEF, so a
-    # last pass sees every net on placement estimates. The lane's round
-    # without it left 25 slews of up to 0.445 ns on such nets. The SPEF
-    # is not read again, because it no longer matches the netlist and
-    # timing repair then stops in the router (GRT-0703).
+    # last pass sees every net on placement estimates. The SPEF is not
+    # read again, because it no longer matches the netlist and timing
+    # repair then stops in the router (GRT-0703).
     estimate_parasitics -placement
     repair_electrical
 
@@ -198,7 +460,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             incr removed
         }
     }
-    puts "eco: round $round, $changed cells new, moved or resized, $removed removed, $rerouted nets rerouted"
+    puts "eco: round $round, $changed cells new, moved or resized, $removed removed, $rerouted nets rerouted, $repeaters repeaters on long nets"
 
     global_route -end_incremental
 
