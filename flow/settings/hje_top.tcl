@@ -136,9 +136,11 @@ set sensor_m7_width          0.544
 set sensor_m7_spacing        0.400
 
 # Power of each macro for the drop analysis, in mW, from each
-# partition's own sign-off run (run 09, SS, the bench's activity)
+# partition's own sign-off run (the bench's activity): the lane from
+# run 10, the dispatch with its register-file clocks gated from run 11
+# (23.3 mW of cells and SRAMs, 12 x 1.5 mW per SRAM on top)
 set power_estimate(hje_lane)        57.0
-set power_estimate(hje_dispatch)    100.8
+set power_estimate(hje_dispatch)    41.3
 set power_estimate(vt_sensor)       1.5
 
 # ==================================================================
