@@ -255,10 +255,15 @@ def case_partitions():
     rows = Rows(generator)
     beats = []
 
+    # a probe side first after reset, on the empty table, whose keys the
+    # next probe side looks up again
+    first_probes = distinct_keys(generator, 4)
+    beats += side(make_rows(rows, first_probes), probe=True)
+
     # ordinary partition with absent probes
-    keys = distinct_keys(generator, 6)
+    keys = distinct_keys(generator, 6, first_probes)
     beats += side(make_rows(rows, keys), probe=False)
-    beats += side(make_rows(rows, keys + distinct_keys(generator, 4, keys)), probe=True)
+    beats += side(make_rows(rows, keys + distinct_keys(generator, 4, keys) + first_probes), probe=True)
 
     # sides of one tuple, in either half
     key = distinct_keys(generator, 1)[0]
