@@ -239,28 +239,50 @@ bit 15 are expected to read zero.
 =================
 
 The sign-off mutation check draws mutants from the RTL and repeats the runs
-for each. Its result with the present bench is given in the next table.
+for each. The draw depends on the RTL of the level that is signed off. Its
+result with the present bench is given in the next table for the top's
+draw and for the dispatch's, which changed with the register files' clock
+gates.
 
-===============  =======  ========  ==========  ============
- Draw             Drawn    Caught    Required    Proved
-                                                 equivalent
-===============  =======  ========  ==========  ============
- all modules      30       29        26          1
- control logic    20       20        14          0
-===============  =======  ========  ==========  ============
+======================  =======  ========  ==========  ============
+ Draw                    Drawn    Caught    Required    Proved
+                                                        equivalent
+======================  =======  ========  ==========  ============
+ top, all modules        30       29        26          1
+ top, control logic      20       20        14          0
+ dispatch, all modules   30       26        26          0
+======================  =======  ========  ==========  ============
 
-The mutant that survives is listed in the next table with the reason that
-no check at the ports can catch it.
+The first dispatch draw after the gates caught 25 of 30. Its survivor 28,
+which resets the barrier's side-start flag low, changes only a probe side
+that comes first after reset, so the ``partitions`` case now opens with
+one; it is caught there. The mutants that survive are listed in the next
+table with the reason that no check at the ports catches them.
 
 ========  ====================================  =============================================
  Mutant    Change                                Reason
 ========  ====================================  =============================================
- 14        bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
+ top 14    bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
            2 set while the register holds        match, so the change shows only while
                                                  ``res_valid`` is low or with an end marker.
                                                  The dispatch takes build row IDs only from
                                                  valid matches, so no port of ``hje_top``
                                                  differs.
+ disp. 7   bit 17 of lane 3's hash stuck at 0    Builds and probes take the same hash, so only
+                                                 the spread over buckets changes. A port shows
+                                                 it only when a lane fills up sooner, which no
+                                                 run reaches with lane 3's keys.
+ disp. 8   clock of one read gate inverted       The register file then reads at the falling
+                                                 edge, from the address and enable of the same
+                                                 cycle, so the read data is the same at the
+                                                 next rising edge in zero-delay simulation.
+                                                 Only timing shows it.
+ disp. 20  bit 21 of lane 2's request key        Stored and probing keys pass the same
+           stuck at 1                            register, so a false match needs two keys
+                                                 that differ only in bit 21 with the same
+                                                 bucket and fingerprint.
+ disp. 22  bit 2 of lane 0's fingerprint         The fingerprint only filters the key compare,
+           stuck at 0                            and builds and probes take the same one.
 ========  ====================================  =============================================
 
 8. Own RTL checks
