@@ -195,14 +195,14 @@ The grid of each partition is listed in the next table. The SRAMs'
 supply stripes on M4 meet the M5 straps that run over them, and the M6
 straps are the partition's supply pins, which the top joins from M8.
 
-=======  ============  ==========================  ============  ============================
- Layer    Direction     Width (um)                  Pitch (um)    Use
-=======  ============  ==========================  ============  ============================
- M1       horizontal    0.018                       0.54          rails on the rows
- M2       horizontal    0.018                       0.54          rails over M1
- M5       vertical      0.120 lane, 0.216 dispatch  2.70          straps, also over the SRAMs
- M6       horizontal    0.288                       5.40          straps and supply pins
-=======  ============  ==========================  ============  ============================
+=======  ============  ===========================  ============  ============================
+ Layer    Direction     Width (um)                   Pitch (um)    Use
+=======  ============  ===========================  ============  ============================
+ M1       horizontal    0.018                        0.54          rails on the rows
+ M2       horizontal    0.018                        0.54          rails over M1
+ M5       vertical      0.120 lane, 0.216 dispatch   2.70          straps, also over the SRAMs
+ M6       horizontal    0.288                        5.40          straps and supply pins
+=======  ============  ===========================  ============  ============================
 
 The M5 pitch is half the kit's 5.4 um, so that every row piece in an
 SRAM channel meets a strap pair. The dispatch's twelve SRAMs draw 92 of

@@ -257,31 +257,32 @@ The first dispatch draw after the gates caught 25 of 30. Its survivor 28,
 which resets the barrier's side-start flag low, changes only a probe side
 that comes first after reset, so the ``partitions`` case now opens with
 one; it is caught there. The mutants that survive are listed in the next
-table with the reason that no check at the ports catches them.
+table (T for the top's draw, D for the dispatch's) with the reason that
+no check at the ports catches them.
 
 ========  ====================================  =============================================
  Mutant    Change                                Reason
 ========  ====================================  =============================================
- top 14    bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
+ T14       bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
            2 set while the register holds        match, so the change shows only while
                                                  ``res_valid`` is low or with an end marker.
                                                  The dispatch takes build row IDs only from
                                                  valid matches, so no port of ``hje_top``
                                                  differs.
- disp. 7   bit 17 of lane 3's hash stuck at 0    Builds and probes take the same hash, so only
+ D7        bit 17 of lane 3's hash stuck at 0    Builds and probes take the same hash, so only
                                                  the spread over buckets changes. A port shows
                                                  it only when a lane fills up sooner, which no
                                                  run reaches with lane 3's keys.
- disp. 8   clock of one read gate inverted       The register file then reads at the falling
+ D8        clock of one read gate inverted       The register file then reads at the falling
                                                  edge, from the address and enable of the same
                                                  cycle, so the read data is the same at the
                                                  next rising edge in zero-delay simulation.
                                                  Only timing shows it.
- disp. 20  bit 21 of lane 2's request key        Stored and probing keys pass the same
+ D20       bit 21 of lane 2's request key        Stored and probing keys pass the same
            stuck at 1                            register, so a false match needs two keys
                                                  that differ only in bit 21 with the same
                                                  bucket and fingerprint.
- disp. 22  bit 2 of lane 0's fingerprint         The fingerprint only filters the key compare,
+ D22       bit 2 of lane 0's fingerprint         The fingerprint only filters the key compare,
            stuck at 0                            and builds and probes take the same one.
 ========  ====================================  =============================================
 

@@ -115,19 +115,19 @@ both are settled there now, with every other miss of the run.
 4. Own checks
 =============
 
-============================  ==========================================  =======
- Check                         Result                                      State
-============================  ==========================================  =======
- Floorplan, every level        utilization, channels, pins, chains         pass
- SLVT share                    9.8%, 14.7%, 12.0% (top)                    pass
+============================  ============================================  =======
+ Check                         Result                                       State
+============================  ============================================  =======
+ Floorplan, every level        utilization, channels, pins, chains          pass
+ SLVT share                    9.8%, 14.7%, 12.0% (top)                     pass
  Scan shift, final databases   24 chains of 101 to 803 flops, 6,876 checks  pass
- Four-state reset, droop       ``make rtl_checks``                         pass
- Flat timing, SS               setup -119.5 ps (TNS -37.2 ns), hold +14.0  fail
- Flat timing, FF               setup +69.0 ps, hold -23.8 ps               fail
- Clock levels                  -101.9 ps at SS, -69.2 ps at FF from the    fail
+ Four-state reset, droop       ``make rtl_checks``                          pass
+ Flat timing, SS               setup -119.5 ps (TNS -37.2 ns), hold +14.0   fail
+ Flat timing, FF               setup +69.0 ps, hold -23.8 ps                fail
+ Clock levels                  -101.9 ps at SS, -69.2 ps at FF from the     fail
                                mean (limit 44.4)
- Drop at the sensor            1.54% VDD, 2.09% VSS (limit 2%)             fail
-============================  ==========================================  =======
+ Drop at the sensor            1.54% VDD, 2.09% VSS (limit 2%)              fail
+============================  ============================================  =======
 
 Flat timing reads worse than the top's run because it times the
 partitions' own paths with the top's tree in front of them. The clock
