@@ -171,7 +171,9 @@ set place_setup_margin       0.0
 # ==================================================================
 # Clock tree and repair
 # ==================================================================
-set cts_buffer               BUFx12_ASAP7_75t_L
+# BUFx12f drives a spine stage about 7 ps sooner than BUFx12 at SS,
+# and every tree buffer takes it
+set cts_buffer               BUFx12f_ASAP7_75t_L
 set repair_setup_margin      20.0
 set repair_hold_margin       10.0
 set repair_buffer_percent    40
@@ -204,17 +206,18 @@ set cts_sensor_reach         20.0
 # about the same number of buffers below the port, and no wire between
 # two buffers is much longer than the segment, so that both corners see
 # the same balance. Leaves then gain or lose a buffer to meet the mean
-# at SS. Segments of 90 um in place of 60 took the mean insertion from
-# 948 to 850 ps at SS, and every port path loses 5% of it to each
-# derate. Partition clock pins hang where the rest of the tree matches
-# the mean clock arrival of the partition's registers at SS, timed on
-# its handed-off netlist.
+# at SS. Every port path loses 5% of the insertion to each derate.
+# Segments of 120 um in place of 90, with BUFx12f, took the mean
+# insertion at SS from 854 to 705 ps on placement parasitics and from
+# 900 to 750 ps after global route. Partition clock pins hang where the
+# rest of the tree matches the mean clock arrival of the partition's
+# registers at SS, timed on its handed-off netlist.
 set flow_cts_tree_script     flow/cts_top_tree.tcl
 set flow_cts_balance_script  flow/cts_top_balance.tcl
 set cts_tree_spine_levels    4
 set cts_tree_leaf_size       24
 set cts_tree_leaf_span       60.0
-set cts_tree_segment         90.0
+set cts_tree_segment         120.0
 set cts_tree_clearance       1.5
 set cts_tree_trunk_offset    5.0
 set cts_divider_tolerance    10.0
