@@ -40,7 +40,9 @@ set_false_path -through [get_pins {u_lane*/scan_in[*]}]
 # in this mode, so no path through these pins is real here.
 # scripts/scan_false_path.py proves it on the top netlist (make
 # scan_false_path). Shift and capture keep these paths timed at 10 ns.
-set_false_path -through [get_pins {u_lane*/scan_out[*]}]
+# Only setup is released, so that the scan-out stage keeps a hold check
+# here and no endpoint is left without a constraint in this mode.
+set_false_path -setup -through [get_pins {u_lane*/scan_out[*]}]
 
 # ==================================================================
 # Budgets, derates and asynchronous inputs
