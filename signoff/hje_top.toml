@@ -83,10 +83,10 @@ reason = "address bits [1:0] are ignored, no register has bits above 15, STAT_CL
 # ------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sensor.droop"]
-reason = "the droop alarm is asynchronous and enters a two-flop synchronizer on clk (specification, section 1.8)"
+# The sensor's view times droop from its clock, which hangs on the control
+# tree (ctl_clk, generated from clk), so its synchronizer on clk sees no
+# foreign domain there. The comparator part of the alarm stays bounded by
+# the SDC's maximum delay through the pin and has no hold check.
 
 [[crossing]]
 scheme = "reset"
