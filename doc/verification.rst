@@ -241,15 +241,17 @@ bit 15 are expected to read zero.
 The sign-off mutation check draws mutants from the RTL and repeats the runs
 for each. The draw depends on the RTL of the level that is signed off. Its
 result with the present bench is given in the next table for the top's
-draw and for the dispatch's, which changed with the register files' clock
-gates.
+draw and for each partition's, as run 11 drew them (the top's and the
+dispatch's changed with the register files' clock gates).
 
 ======================  =======  ========  ==========  ============
  Draw                    Drawn    Caught    Required    Proved
                                                         equivalent
 ======================  =======  ========  ==========  ============
- top, all modules        30       29        26          1
+ top, all modules        30       28        26          1
  top, control logic      20       20        14          0
+ lane, all modules       30       29        26          1
+ lane, control logic     20       17        14          0
  dispatch, all modules   30       26        26          0
 ======================  =======  ========  ==========  ============
 
@@ -257,8 +259,9 @@ The first dispatch draw after the gates caught 25 of 30. Its survivor 28,
 which resets the barrier's side-start flag low, changes only a probe side
 that comes first after reset, so the ``partitions`` case now opens with
 one; it is caught there. The mutants that survive are listed in the next
-table (T for the top's draw, D for the dispatch's) with the reason that
-no check at the ports catches them.
+table (T for the top's draw, D for the dispatch's, L for the lane's) with
+the reason that no check at the ports catches them, where one has been
+worked out.
 
 ========  ====================================  =============================================
  Mutant    Change                                Reason
@@ -269,6 +272,9 @@ no check at the ports catches them.
                                                  The dispatch takes build row IDs only from
                                                  valid matches, so no port of ``hje_top``
                                                  differs.
+ T22       enable of one read gate stuck         The register file reads only with its own
+           at 1                                  read enable, so a clock edge on every cycle
+                                                 changes no read data.
  D7        bit 17 of lane 3's hash stuck at 0    Builds and probes take the same hash, so only
                                                  the spread over buckets changes. A port shows
                                                  it only when a lane fills up sooner, which no
@@ -284,6 +290,12 @@ no check at the ports catches them.
                                                  bucket and fingerprint.
  D22       bit 2 of lane 0's fingerprint         The fingerprint only filters the key compare,
            stuck at 0                            and builds and probes take the same one.
+ L30       ``count == 4`` stuck at 0 in the      Not analysed.
+           build engine's ``read_other_half``
+ L94       bit 11 of ``free_slots - 1``          Not analysed.
+           inverted
+ L102      ``waiting`` of context 2 inverted     Not analysed.
+           after a hop
 ========  ====================================  =============================================
 
 8. Own RTL checks
