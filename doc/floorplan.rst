@@ -452,8 +452,8 @@ body.
 9.4.1 Grid over the dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dispatch draws 100.8 mW in its own sign-off run, 160 mA on each
-rail over 107.72 x 83.43 um, and brings it out on 16 M6 pins a net
+The grid was derived for the dispatch of run 10, which drew 100.8 mW in
+its own sign-off run, 160 mA on each rail over 107.72 x 83.43 um, and brings it out on 16 M6 pins a net
 (0.288 um at 5.4 um). Its own run feeds those pins as ideal sources
 and takes the current down through 640 V5 landings a net. The median
 landing carries 0.05 mA, and the largest carry 2.1 mA each under its
@@ -521,6 +521,10 @@ The worst top cells stand in the north channel over the dispatch under
 the ``s_tup_`` pins (section 9.5.2), and this grid does not change
 their M5 straps.
 
+With its register-file clocks gated the dispatch draws 41.3 mW (run 11),
+and sign-off of run 11's top reads 1.91% on VDD and 1.61% on VSS with
+this grid.
+
 9.5 Drop analysis
 -----------------
 
@@ -542,10 +546,10 @@ limit. The power is taken as in the next table.
  Instance            Basis                                       Power (mW)
 ==================  ==========================================  ===========
  Lane (each of 4)    its own sign-off run, 7 x 4.0 SRAM          57.0
- Dispatch            its own sign-off run (run 10)               100.8
+ Dispatch            its own sign-off run (run 11)               41.3
  Sensor              datasheet                                   1.5
  Top logic           placed, SS, input activity 0.2              36.0
- Total                                                           366.3
+ Total                                                           306.8
 ==================  ==========================================  ===========
 
 Tie cells, both resets and the droop alarm have no clock to scale an

@@ -78,11 +78,15 @@ The block's supply pins are its M9 straps. The tile's bump array is taken
 as VDD and VSS bumps each on a 50 um pitch, staggered by 25 um, with the
 first VDD bump at (25, 25) um and pads of 16 um. Each bump stands over
 the M9 strap of its own net, which is 2 um wide and runs the height of the
-block. The 16 um pad is an assumption of the drop analysis, and a smaller
-pad raises the drop. The static drop limit of 3% a rail is shared as 2.2% from the bumps
-to each partition's pins and to the top's own cells, and 0.8% inside each
-partition. Each 256x128 SRAM is counted at 4 mW, each 64x64 at 1.5 mW and
-the sensor at 1.5 mW.
+block, with six more straps of the same net, four under the pad and two
+beside it. The 16 um pad is an assumption of the drop analysis, and
+a smaller pad raises the drop. The static drop limit of 3% a rail is
+shared as 2.2% from the bumps to each partition's pins and to the top's
+own cells, and 0.8% inside each partition. Sign-off counts each SRAM at
+its view's power with the workload's activity and adds 4 mW for each
+256x128 SRAM and 1.5 mW for each 64x64 and for the sensor. At that count
+a lane draws 56.7 mW and the dispatch 41.3 mW (run 11), whose
+register files are clocked only in the cycles that they access.
 
 6. Hand-off views
 =================

@@ -34,4 +34,9 @@ design area, SRAMs included. Each run has a short record beside this file.
  10     70531ea    ``hje_lane``        sign-off          +2.7            0           +5.3 FF       0            0      12,630
  10     70531ea    ``hje_dispatch``    sign-off          +16.4           0           +6.3 FF       0            0      5,041
  10     70531ea    ``hje_top``         sign-off          -58.7           --          -9.5 FF       0            1      102,738
+ 11     f064ae2    ``hje_lane``        detail route      -16.1           -50         -1.8 FF       0 (trial)    0      --
+ 11     35b58bd    ``hje_dispatch``    tree (trials)     -52.6           -125        +7.6 FF       --           --     --
+ 11     fe54587    ``hje_lane``        sign-off          +4.4            0           -6.6 FF       0            0      12,501
+ 11     fe54587    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 11     fe54587    ``hje_top``         sign-off          -32.0           -36         -2.3 FF       0            TOPDRC 102,035
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

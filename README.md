@@ -13,21 +13,24 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 10 (commit 70531ea):
-lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 from their own
-GDS, the sensor in its halo under the dispatch, and the M8 and M9 grid.
+The picture shows the routed top level of run 11 (commit fe54587): lanes
+0 and 1, the dispatch and the mirrored lanes 2 and 3 with their SRAMs,
+the sensor in its halo under the dispatch, and the M8 and M9 straps of
+both supplies.
 
-**Status: not signed off.** `make signoff` completed at every level in
-run 10 (commit 70531ea). The dispatch is signed off (SIGNOFF PASS). The
-lane's run is open on 25 slews of one net and one clock-pin slew. The
-top, on its own clock spine, reads -58.7 ps setup and -9.5 ps hold at
-sign-off (run 08: -220.9 and -721.4 ps), and port skew now passes; it
-misses on the scan path to lane 3, on slews of the control clock's tree,
-one router short, the partitions' drop through its grid (6.3% at the
-dispatch) and the drawing of the lane in its GDS. Flat timing (-119.5 ps)
-and the clock-levels check (-101.9 ps) are open. Every miss is listed
-in `signoff/pending`, and runs/10_make_signoff.rst gives the details.
-RTL freeze stands at commit 18d3a78.
+**Status: not signed off.** `make signoff` ran through every level in
+run 11 from an empty build folder, on the 5:1 outline that the limits
+now require (806.9 x 160.4 um, 5.03:1). Every stage input is that of
+commit fe54587 (the partitions' stages did not change after commit
+afc536f); the top's record sign-off run used the configuration of commit
+87c791f. The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on
+hold at FF (-6.6 ps at a key SRAM's write data) and 31 clock-pin slews
+at TT, both from the clock wire of its key SRAMs. The top VERDICT_TOP:
+setup -32.0 ps on two reset paths after the ECO round, hold -2.3 ps at
+FF, output hold of the AXI4-Lite read data in shift and capture
+(-33.9 ps at FF), four slews, and the lane's verdict; its drop, clocks,
+routing, lvs, crossings and port paths pass. Every miss is listed in
+`signoff/pending`, and runs/11_outline_closure.rst gives the details.
 
 ## Targets and results
 
@@ -36,30 +39,27 @@ figure, the run that measured it and its commit.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, 18d3a78 | met on RTL and lane netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, 18d3a78 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, 22bac58 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +2.7 ps, dispatch +16.4 ps, top -58.7 ps (sign-off); flat -119.5 ps | run 10, 70531ea | partitions met, top open |
-| Hold | hold slack >= 0 | lane +5.3 ps, dispatch +6.3 ps, top -2.2 ps func, -9.5 ps shift (sign-off, FF); flat -23.8 ps at FF | run 10, 70531ea | partitions met, top open |
-| Control clock 562.5 MHz, divided | setup slack >= 0 | met in every mode at sign-off; its tree's clock pins reach 345 ps of slew at TT (limit 60) | run 10, 70531ea | timing met, slew open |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases of every level (`make scan_shift_top`, 6,876 checks) | run 10, 70531ea | met |
-| Uncertainty 27 ps setup, 8 ps hold | in every SDC | in every SDC | `signoff --early` sdc | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off except the scan path to lane 3 (-58.7 ps); port registers within 44.4 ps of the mean (sign-off clocks check) | run 10, 70531ea | open on scan_in |
-| Starting utilization | 53% lanes, 51% dispatch | 53.0%, 50.9% | run 03 | met |
-| Channels between partitions | at most 12 um | 11.88 um north and south, 10.0 west, 4.0 gaps | run 05 | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | lane and dispatch routed on M2-M6, top on M2-M7 (sign-off routing check) | run 10 | met |
-| SLVT share | at most 28% of cells | lane 9.8%, dispatch 14.7%, top 12.0% | run 10 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.29%, dispatch 0.59% (sign-off); top 6.34% VDD, 7.48% VSS at the dispatch (sign-off); sensor 1.54% VDD, 2.09% VSS (`make ir_sensor`) | run 10 | partitions met, top and sensor open |
-| Cells | estimates 22,000 / 20,000 / 10,000 | lane 14,627 (CONTEXTS 16), dispatch 12,005, top 7,349 | runs 01, 07 | below the estimates, no logic added |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN (25 of 27 checks pass); top FAIL, 19 checks pass (lvs and a stale pending row failed; routing, ir, drc, slack, clocks, electrical, sdc, levels open) | run 10 | dispatch met, rest open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 11, fe54587 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 11 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 11 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +4.4 ps, dispatch +6.9 ps, top -32.0 ps (2 endpoints); flat -33.4 ps | run 11, fe54587 | partitions met, top open |
+| Hold | hold slack >= 0 | lane -6.6 ps, dispatch +5.4 ps, top -2.3 ps (FF); top output hold in shift and capture -33.9 ps; flat -6.6 ps | run 11 | dispatch met, lane and top open |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | met in every mode; the top's clocks check passes | run 11 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`) | run 11 | SCAN_STATE |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 11 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off; port registers within 44.4 ps of the mean (clocks check) | run 11 | met |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps | run 11 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 11 | met |
+| SLVT share | at most 28% of cells | lane 9.6%, dispatch 12.7%, top 13.1% | run 11 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.22%, dispatch 0.21%, top 1.91% VDD and 1.61% VSS (sign-off); sensor 1.15% VDD, 1.24% VSS (`make ir_sensor`) | run 11 | met |
+| Power | none | lane 56.7 mW, dispatch 41.3 mW (100.8 in run 10, before its register-file clocks were gated) | run 11 | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,349 (synthesized) | run 11 | met |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top VERDICT_TOP_SHORT | run 11 | dispatch met, rest open |
 
-The lane is about a third under its estimate even at the largest accepted
-CONTEXTS (16); its logic is the contexts and port registers, and most of
-its area is in the seven SRAMs. The SRAM views are typical only, so every
-timing figure that includes them is an estimate, and the sensor's views
-are the project's own, written from its datasheet. The top's drop figures
-are estimates at placement, and its solver draws each partition's current
-at one middle node.
+The SRAM views are typical only, so every timing figure that includes them
+is an estimate, and the sensor's views are the project's own, written from
+its datasheet. The lane is about a third under its first estimate even at
+the largest accepted CONTEXTS (16).
 
 ## Closed and open
 
@@ -67,43 +67,43 @@ Closed at this revision:
 
 - The specification, interface, integration notes and review table.
 - The RTL of every level, with the reference model and the self-checking
-  bench: twelve runs pass, the mutation check catches 29 of 30 and 20 of
-  20, coverage is 99.3% of lines and 98.5% of branches and runs in CI.
-  The one survivor changes a lane register only while its valid is low,
-  which no port shows. RTL freeze at commit 18d3a78 (specification,
-  section 6).
-- `make signoff` from the stages to the last own check, run once through
-  every level (run 10): the partitions build side by side, each
-  partition's sign-off run starts beside the top's build, and each level's
-  exit status is reported.
-- The dispatch: SIGNOFF PASS, with its M5 straps widened for its SRAMs'
-  current (drop 0.59% against 0.8%).
-- The top's clock spine: port registers within 44.4 ps of the mean at
-  every corner, partition pins placed by their views' insertion delay,
-  the sensor's clock on repeaters. The sensor's pin shorts, the M9
-  supply short and the ports without a buffer of run 08 are gone, and
-  the top's gatesim, equivalence, crossings and structure pass.
-- Scan shift through the final databases of every level, floorplan
-  checks, SLVT share, four-state reset and droop response.
+  bench: twelve runs pass; the mutation check catches 29 of 30 and 20 of
+  20 of the top's draw and 26 of 30 of the dispatch's, and coverage runs
+  in CI. RTL freeze at commit 18d3a78, with one change since: the
+  dispatch's register files are clocked through a gate on each port
+  (specification, section 6).
+- The 5:1 outline: the lane's channel unit derived from its routed
+  channels (floorplan, section 2.1), every level rerun from its
+  floorplan.
+- The dispatch: SIGNOFF PASS at 41.3 mW.
+- The top: lvs and drc read the partitions drawn as in their own GDS
+  (the stream prefixes each block's own cells), its drop is within 2.2%
+  on the grid derived for the dispatch's current, its clock trees pass
+  the clocks check (control clock built from the mux beside the divider,
+  spine of BUFx12f), the scan paths to and from the lanes are false in
+  `func` with their proof (`make scan_false_path`), and the sensor's
+  droop output starts at its clock in its view.
+- The views carry wire delay, so the top balances the partitions' clocks
+  on their real insertion.
+- The own checks: floorplan, SLVT, scan shift, four-state reset and droop,
+  drop at the sensor, scan false path.
 
 Open (each in `signoff/pending` with its figure):
 
-- The lane's 25 slews on one net that its ECO made (0.449 ns; its
-  extraction reads six times the estimate) and one clock-pin slew.
-- The top's setup of -58.7 ps on the scan path from the west pins to
-  lane 3, and hold misses of 2 to 10 ps at FF.
-- The control clock's tree (100 clock pins over 60 ps at TT) and 32 slews,
-  led by the divided clock's wire.
-- One M6 short at the sensor's halo after the top's ECO round, and the
-  lane as drawn in the top's GDS, which the lvs and drc checks find to
-  differ from the lane's own GDS (55,598 drc markers inside the
-  partitions' outlines, untraced).
-- Drop: the top's grid was sized for a dispatch of 43 mW, which reads
-  100.8 mW at sign-off, so the top reads 6.34% VDD and 7.48% VSS there
-  against 2.2%, and the sensor's VSS 2.09% against 2%.
-- Flat timing (-119.5 ps setup at SS, -23.8 ps hold at FF) and clock
-  levels (bus station registers about 100 ps early against 44.4).
-- The sensor's droop pin has no Liberty arc (a pending `sdc:no_help` row).
+- The lane's hold at FF (-6.6 ps into a key SRAM) and its 31 clock-pin
+  slews: the key SRAMs' clock pins hang on a register leaf whose buffer
+  stands 60 um away. The same leaf puts lane registers 69.3 ps from the
+  mean in the clock-levels check.
+- The top's setup of -32.0 ps on two reset paths that the ECO round
+  lengthened, hold -2.3 ps at the sensor's write data, the AXI4-Lite
+  read data's output hold in shift and capture (the control tree
+  arrives early at FF there, and the flow repairs hold in `func` only),
+  and four slews on placement buffers.
+- DRC_OPEN
+- Flat timing: -33.4 ps setup at SS, -6.6 ps hold at FF (the paths
+  above).
+- The ECO stage with one corner a session has not been built into the
+  flow (section 4 of the run 11 record).
 
 ## Using the repository
 
@@ -117,6 +117,7 @@ Open (each in `signoff/pending` with its figure):
 | `make ir LEVEL=hje_top` | the top's drop analysis from the bumps and the sensor check |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
 | `make rtl_checks` | four-state reset check and droop response (Icarus) |
+| `make scan_false_path` | the proof of the top's false paths through the lanes' scan pins, on the flat netlists |
 | `python3 scripts/scan_shift.py LEVEL DB` | shift simulation through every chain of a database |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model |
 
