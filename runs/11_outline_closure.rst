@@ -227,8 +227,16 @@ levels).
 
 * The ECO with one corner a session. A structure was written on a
   branch (a slow session for setup and slews, then a fast one for hold),
-  but it needs ``flow/load_corners.tcl`` to load one corner, which every
-  stage from the tree on reads, so it was kept out of this run.
+  and needs ``flow/load_corners.tcl`` to load one corner, which every
+  stage from the tree on reads, so it was kept out of this run. On run
+  10's top the two-corner session read a false -189.9 ps hold at FF and
+  its hold repair gave up (RSZ-0064, no buffer), while the fast session
+  alone read -28.1 ps and placed 36 hold buffers. The fast session then
+  stopped before fill, because 94 nets made by the slow session had no
+  route guides; a corrected branch was not run through routing.
 * The lane's SRAM clock buffer beside the SRAM's pin, a repair after the
-  ECO's full reroute, the ECO's long-wire buffers, and hold repair of
-  the shift mode's output ports at the top.
+  ECO's full reroute, the ECO's long-wire buffers, hold repair of the
+  shift mode's output ports at the top, and the V8 markers in the north
+  channel, where the M8 rows of lane 1's and the dispatch's grids overlap
+  (151.836 to 153.836 um and 153.516 to 155.516 um) and their V8 arrays
+  under the M9 straps collide.

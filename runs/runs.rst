@@ -38,5 +38,5 @@ design area, SRAMs included. Each run has a short record beside this file.
  11     35b58bd    ``hje_dispatch``    tree (trials)     -52.6           -125        +7.6 FF       --           --     --
  11     fe54587    ``hje_lane``        sign-off          +4.4            0           -6.6 FF       0            0      12,501
  11     fe54587    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
- 11     fe54587    ``hje_top``         sign-off          -32.0           -36         -2.3 FF       0            TOPDRC 102,035
+ 11     fe54587    ``hje_top``         sign-off          -32.0           -36         -33.9 FF      0           2,317  102,035
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -25,11 +25,15 @@ commit fe54587 (the partitions' stages did not change after commit
 afc536f); the top's record sign-off run used the configuration of commit
 87c791f. The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on
 hold at FF (-6.6 ps at a key SRAM's write data) and 31 clock-pin slews
-at TT, both from the clock wire of its key SRAMs. The top VERDICT_TOP:
+at TT, both from the clock wire of its key SRAMs. The top is TOPV on
 setup -32.0 ps on two reset paths after the ECO round, hold -2.3 ps at
 FF, output hold of the AXI4-Lite read data in shift and capture
-(-33.9 ps at FF), four slews, and the lane's verdict; its drop, clocks,
-routing, lvs, crossings and port paths pass. Every miss is listed in
+(-33.9 ps at FF), four slews, V8 markers at M8/M9 crossings in the north
+channel, drc markers over the dispatch's register files that the top's
+check reads without their pins, a locked aspect-ratio goal that names
+figures sign-off does not measure, and the lane's verdict. Its drop
+(1.91%), clocks, routing, lvs, crossings, power and its port paths in
+``func`` pass. Every miss is listed in
 `signoff/pending`, and runs/11_outline_closure.rst gives the details.
 
 ## Targets and results
@@ -45,16 +49,16 @@ figure, the run that measured it and its commit.
 | Core clock 1.125 GHz | setup slack >= 0 | lane +4.4 ps, dispatch +6.9 ps, top -32.0 ps (2 endpoints); flat -33.4 ps | run 11, fe54587 | partitions met, top open |
 | Hold | hold slack >= 0 | lane -6.6 ps, dispatch +5.4 ps, top -2.3 ps (FF); top output hold in shift and capture -33.9 ps; flat -6.6 ps | run 11 | dispatch met, lane and top open |
 | Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | met in every mode; the top's clocks check passes | run 11 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`) | run 11 | SCAN_STATE |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`) | run 11 | met |
 | Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 11 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off; port registers within 44.4 ps of the mean (clocks check) | run 11 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off in `func`; port registers within 44.4 ps of the mean (clocks check); AXI4-Lite read data misses output hold in shift and capture (-33.9 ps at FF) | run 11 | met in func, test modes open |
 | Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps | run 11 floorplan check | met |
 | Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 11 | met |
 | SLVT share | at most 28% of cells | lane 9.6%, dispatch 12.7%, top 13.1% | run 11 | met |
 | Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.22%, dispatch 0.21%, top 1.91% VDD and 1.61% VSS (sign-off); sensor 1.15% VDD, 1.24% VSS (`make ir_sensor`) | run 11 | met |
 | Power | none | lane 56.7 mW, dispatch 41.3 mW (100.8 in run 10, before its register-file clocks were gated) | run 11 | -- |
 | Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,349 (synthesized) | run 11 | met |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top VERDICT_TOP_SHORT | run 11 | dispatch met, rest open |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top TOPV (24 checks pass) | run 11 | dispatch met, rest open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -99,7 +103,14 @@ Open (each in `signoff/pending` with its figure):
   read data's output hold in shift and capture (the control tree
   arrives early at FF there, and the flow repairs hold in `func` only),
   and four slews on placement buffers.
-- DRC_OPEN
+- The top's drc: 807 V8 spacing and 1,074 V8 width markers in the north
+  channel, where the M8 rows of two partition grids (lane 1 and the
+  dispatch, at different heights) overlap and their V8 arrays under the
+  M9 straps collide, and 436 M4 width markers over the dispatch's register files,
+  which the top's check reads as empty black boxes (a `tool:` row).
+- The locked goal `die_aspect_ratio` computes `width_um / height_um`,
+  figures that sign-off does not measure, so the item ends in an error;
+  the die's own figures give 5.03:1.
 - Flat timing: -33.4 ps setup at SS, -6.6 ps hold at FF (the paths
   above).
 - The ECO stage with one corner a session has not been built into the
