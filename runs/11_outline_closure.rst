@@ -169,8 +169,8 @@ session, passes. The ECO round added 92 cells and 11 repeaters and
 rerouted 783 nets. Its electrical repair put BUFx2 long-wire buffers on
 the reset's fanout (``wire6034``, ``wire6035``, 28 fF each), which cost
 the reset paths 30 ps. The four slews below are at the inputs of
-placement buffers and were not traced further. Sign-off of the top, on
-the configuration of commit 87c791f:
+placement buffers and were not traced further. Sign-off of the top (its
+last run, on the pending list of commit f917ea5):
 
 ::
 
@@ -179,7 +179,15 @@ the configuration of commit 87c791f:
     slack      output_hold/shift/FF: -0.033942 ns, u_axil_slave.s_axil_rdata[28]/QN to s_axil_rdata[28]; 37 of 353 endpoints miss
     electrical slew/func/SS: 4 pins over; worst place1925/A 0.4578 ns (at most 0.32)
     ir         drop/VDD 1.91%, drop/VSS 1.61% (at most 2.2)
-    TOPVERDICTLINE
+    drc        rule/V8.S.1-2: 807, rule/V8.W.1: 1074, rule/M4.W.3: 436 (tool row)
+    goals      die_aspect_ratio: the locked formula names width_um and height_um, which are not measured
+    SIGNOFF OPEN hje_top (not signed off): 24 passed; open: drc, slack, electrical, levels, goals
+
+The first sign-off run of the top failed crossings, because the sensor's
+view now starts droop at its clock and the droop entry matched no
+crossing, and the second failed drc and goals, whose rows were not yet
+on the pending list when it started. The third, on the same layout,
+gave the figures above.
 
 In ``func`` every port path now meets its budget. The worst of run 10,
 ``m_res_tready`` into the output stage at -58.5 ps, lost about 80 ps to

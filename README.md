@@ -21,19 +21,25 @@ both supplies.
 **Status: not signed off.** `make signoff` ran through every level in
 run 11 from an empty build folder, on the 5:1 outline that the limits
 now require (806.9 x 160.4 um, 5.03:1). Every stage input is that of
-commit fe54587 (the partitions' stages did not change after commit
-afc536f); the top's record sign-off run used the configuration of commit
-87c791f. The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on
-hold at FF (-6.6 ps at a key SRAM's write data) and 31 clock-pin slews
-at TT, both from the clock wire of its key SRAMs. The top is TOPV on
-setup -32.0 ps on two reset paths after the ECO round, hold -2.3 ps at
-FF, output hold of the AXI4-Lite read data in shift and capture
-(-33.9 ps at FF), four slews, V8 markers at M8/M9 crossings in the north
-channel, drc markers over the dispatch's register files that the top's
-check reads without their pins, a locked aspect-ratio goal that names
-figures sign-off does not measure, and the lane's verdict. Its drop
-(1.91%), clocks, routing, lvs, crossings, power and its port paths in
-``func`` pass. Every miss is listed in
+commit fe54587; the partitions' inputs did not change after commit
+afc536f, and the first start, which stopped at the top's placement check,
+was restarted on fe54587 and reused them. The dispatch's sign-off was
+repeated after a bench case for a surviving mutant was added, and the
+top's ran three times on the same layout: with the droop crossing entry
+that the new sensor view no longer needs, without it, and last with the
+pending list of commit f917ea5, whose figures the tables give.
+
+The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on hold at
+FF (-6.6 ps at a key SRAM's write data) and 31 clock-pin slews at TT,
+both from the clock wire of its key SRAMs. The top is OPEN on setup
+-32.0 ps on two reset paths after the ECO round, hold -2.3 ps at FF,
+output hold of the AXI4-Lite read data in shift and capture (-33.9 ps at
+FF), four slews, V8 markers where two partition grids' M8 rows overlap
+in the north channel, drc markers over the dispatch's register files
+that the top's check reads without their pins, a locked aspect-ratio
+goal that names figures sign-off does not measure, and the lane's
+verdict. Its drop (1.91%), clocks, routing, lvs, crossings, power and
+its port paths in `func` pass. Every miss is listed in
 `signoff/pending`, and runs/11_outline_closure.rst gives the details.
 
 ## Targets and results
@@ -58,7 +64,7 @@ figure, the run that measured it and its commit.
 | Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.22%, dispatch 0.21%, top 1.91% VDD and 1.61% VSS (sign-off); sensor 1.15% VDD, 1.24% VSS (`make ir_sensor`) | run 11 | met |
 | Power | none | lane 56.7 mW, dispatch 41.3 mW (100.8 in run 10, before its register-file clocks were gated) | run 11 | -- |
 | Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,349 (synthesized) | run 11 | met |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top TOPV (24 checks pass) | run 11 | dispatch met, rest open |
+| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top OPEN (24 checks pass) | run 11 | dispatch met, rest open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
