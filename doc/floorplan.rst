@@ -25,7 +25,7 @@ The next table lists the two hardened partitions.
  Partition           Die (um)             SRAMs          Start util.    Cells
 ==================  ===================  =============  =============  ========
  ``hje_lane``        165.760 x 136.620    7 x 256x128    53.0%          14,634
- ``hje_dispatch``    107.720 x 83.430     12 x 64x64     51.1%          12,005
+ ``hje_dispatch``    107.720 x 83.700     12 x 64x64     50.9%          12,005
 ==================  ===================  =============  =============  ========
 
 The cell counts are those of the current synthesis, SRAMs included, with
@@ -173,10 +173,10 @@ The sensor below the dispatch is 24 um wide with a 5 um halo, so the
 halo spans 17 um each side of the middle, and the ``out_`` groups keep
 1 um clear of it.
 
-The dispatch is 53.2 um lower than a lane. With both partitions' north
+The dispatch is 52.9 um lower than a lane. With both partitions' north
 edges in line and the south channel of 11.88 um, the band under the
-dispatch is 65.1 um tall, and the passage between the sensor halo and
-the dispatch is 25.0 um.
+dispatch is 64.8 um tall, and the passage between the sensor halo and
+the dispatch is 24.8 um.
 
 4. Rows, keep-outs and taps
 ===========================
@@ -205,13 +205,14 @@ straps are the partition's supply pins, which the top joins from M8.
 =======  ============  ===========================  ============  ============================
 
 The M5 pitch is half the kit's 5.4 um, so that every row piece in an
-SRAM channel meets a strap pair. The dispatch's twelve SRAMs draw 92 of
-its 101 mW, each through the three M5 straps that cross it, and with
-straps of 0.120 um its static drop read 0.97% at an SRAM against the
-0.8% limit. The M4 stripes, the M4 to M5 vias and the M5 straps took
-1.6 to 2.2 mV each of the worst 6.09 mV. The next strap width brings the
-solver's figure to 0.59% (VSS 0.58%) and takes 20.4% of the M5 tracks
-instead of 13.3%.
+SRAM channel meets a strap pair. Before its register-file clocks were
+gated, the dispatch's twelve SRAMs drew 92 of its 101 mW, each through
+the three M5 straps that cross it, and with straps of 0.120 um its
+static drop read 0.97% at an SRAM against the 0.8% limit. The M4
+stripes, the M4 to M5 vias and the M5 straps took 1.6 to 2.2 mV each of
+the worst 6.09 mV. The next strap width brought the solver's figure to
+0.59% (VSS 0.58%) and takes 20.4% of the M5 tracks instead of 13.3%. At
+41.3 mW the dispatch's drop reads 0.21% (run 11).
 
 6. Scan
 =======
@@ -324,7 +325,7 @@ plus these two channels. The die is then 806.922 x 160.380 um
 (129,414 um2), a ratio of 5.03:1, within the 4.95 to 5.05 and the
 131,000 um2 of the outline goals. The strip reaches 5:1 through the
 lane alone, whose channel unit sets its width (section 2.1). The
-dispatch keeps its outline of 107.72 x 83.43 um, because its width is
+dispatch keeps its outline of 107.72 x 83.70 um, because its width is
 the queue row of eight SRAMs with shared channels that already
 overflowed at a narrower unit (section 3.1), and a narrower, taller
 dispatch would have to move SRAMs off that row. The sensor band under
@@ -353,7 +354,7 @@ The pins lie on M4 along the body's north edge and are reached by a V4
 from M5, whose M5 end reaches below that edge. The window therefore
 starts 0.1 um below the pin row, and the M5 and M6 blockage over the
 body stops there. The passage between the halo and the dispatch is
-25.03 um. The
+24.76 um. The
 ``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
 on M5, ending and starting 18 um from the middle, so that both groups
 clear the halo (17 um each side) and lie under their half of the
@@ -453,7 +454,7 @@ body.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid was derived for the dispatch of run 10, which drew 100.8 mW in
-its own sign-off run, 160 mA on each rail over 107.72 x 83.43 um, and brings it out on 16 M6 pins a net
+its own sign-off run, 160 mA on each rail over 107.72 x 83.70 um, and brings it out on 16 M6 pins a net
 (0.288 um at 5.4 um). Its own run feeds those pins as ideal sources
 and takes the current down through 640 V5 landings a net. The median
 landing carries 0.05 mA, and the largest carry 2.1 mA each under its

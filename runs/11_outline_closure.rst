@@ -26,7 +26,7 @@ outline (section 9.1).
  Figure                          Run 10                 Run 11
 ==============================  =====================  =====================
  Lane die (um)                   171.808 x 132.840      165.760 x 136.620
- Dispatch die (um)               107.720 x 83.700       107.720 x 83.430
+ Dispatch die (um)               107.720 x 83.700       107.720 x 83.700
  Top die (um)                    831.114 x 156.600      806.922 x 160.380
  Top ratio                       5.31:1                 5.03:1
  Top area (um2)                  130,152                129,414
