@@ -153,16 +153,41 @@ foreach {iterm root sram gated} $sram_clock_pins {
 }
 
 # Above the leaves an SRAM gets a buffer of its own, because the 25 fF
-# of each clock pin would slow a shared net. It stands beside the leaf
-# buffer, so that the net above keeps its length.
+# of each clock pin would slow a shared net. By default it stands beside
+# the leaf buffer, so that the net above keeps its length. A level whose
+# SRAMs sit far from every leaf buffer places it beside the SRAM's clock
+# pin instead, in the channel, so that the wire into the SRAM stays short.
+if {![info exists cts_sram_buffer_site]} {
+    set cts_sram_buffer_site leaf
+}
 dict for {inst_name nets} $own_buffers {
     lassign $nets net leaf
-    set box [[[$leaf getFirstOutput] getInst] getBBox]
+    if {$cts_sram_buffer_site eq "pin"} {
+        set sram [$block findInst $inst_name]
+        set macro_box [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            if {[string match *clk [[$iterm getMTerm] getName]]} {
+                set pin_box [$iterm getBBox]
+            }
+        }
+        set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+        set y [$pin_box yMin]
+        if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - $offset}]
+        } else {
+            set x [expr {[$macro_box xMax] + $offset}]
+        }
+    } else {
+        set box [[[$leaf getFirstOutput] getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
     insert_buffer -buffer_cell $cts_buffer -net [get_nets [$net getName]] \
         -load_pins [get_pins [string map {\\ {}} [dict get $sram_pins $inst_name]]] \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clkbuf_sram -net_name clknet_sram
-    puts "cts: $inst_name on a buffer of its own"
+    puts [format "cts: %s on a buffer of its own at (%.1f, %.1f) um" $inst_name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # ==================================================================

@@ -91,6 +91,12 @@ set cts_buffer               BUFx12_ASAP7_75t_L
 # over a 23 um wire, whose clock pins reached 160 ps of slew at TT in
 # run 10. Clusters narrower than an SRAM (16.72 um) stay on one side.
 set cts_cluster_diameter     12
+# On the nearest register leaf, u_key0's clock pin hung 60 um from the
+# leaf buffer and was clocked 78 ps after its registers in run 11, with
+# 31 clock-pin slews over 60 ps on that leaf at TT. Each SRAM gets a
+# buffer of its own beside its clock pin, fed from the net above a leaf.
+set cts_sram_clock_level     1
+set cts_sram_buffer_site     pin
 # Hold repair and legalization after the setup pass cost up to 18 ps at
 # global route, so setup repair aims 20 ps above zero
 set repair_setup_margin      20.0
