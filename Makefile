@@ -203,11 +203,19 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.
         $(FLOW_DIR)/eco.tcl $(BACKEND) FORCE
 	$(stamp)
 # The router exits on DRT-1231 (a pin without an access point) where an
-# old wire blocks it, so that round runs once more with every wire taken
+# old wire blocks it. The round then runs again with the wires around
+# each such pin taken too, and a third time with every wire taken.
+ECO_PINS = $(BUILD_DIR)/eco_reroute_pins.txt
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
-	$(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null || \
-	    { grep -q DRT-1231 $(BUILD_DIR)/eco.log && mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_first.log && \
-	      ECO_REROUTE=all $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null; }
+	rm -f $(ECO_PINS) $(BUILD_DIR)/eco_try*.log
+	@for try in 1 2 3; do \
+	    case $$try in 2) export ECO_REROUTE_PINS=$(ECO_PINS) ;; 3) unset ECO_REROUTE_PINS; export ECO_REROUTE=all ;; esac; \
+	    $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null && break; \
+	    grep -q DRT-1231 $(BUILD_DIR)/eco.log && [ $$try -lt 3 ] || exit 1; \
+	    mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_try$$try.log; \
+	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_try$$try.log >> $(ECO_PINS); \
+	    echo "eco: try $$try stopped on DRT-1231 at $$(tail -1 $(ECO_PINS))"; \
+	done
 	@grep -E '^(timing|eco):' $(BUILD_DIR)/eco.log
 
 # Final database and DEF, written before extraction, and its parasitics

@@ -421,9 +421,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set margin [expr {round(2 * $row_height * [$block getDbUnitsPerMicron])}]
 
+    # A pin that an earlier try of this round found without an access
+    # point (DRT-1231) counts as a changed cell, so that the wires around
+    # it are taken too
+    if {[info exists ::env(ECO_REROUTE_PINS)]} {
+        set channel [open $::env(ECO_REROUTE_PINS)]
+        foreach name [split [string trim [read $channel]] \n] {
+            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $name of an earlier try"
+            }
+            lappend changed_boxes [$inst getBBox]
+            puts "eco: round $round, wires around $name taken, after DRT-1231 in an earlier try"
+        }
+        close $channel
+    }
+
     # ECO_REROUTE=all takes the wires of every signal and clock net and
-    # keeps their guides, for a round whose first try still stopped on
-    # DRT-1231
+    # keeps their guides, for a round whose earlier tries still stopped
+    # on DRT-1231
     set rerouted 0
     if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
         foreach net [$block getNets] {
