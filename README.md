@@ -122,27 +122,59 @@ Open (each in `signoff/pending` with its figure):
 - The ECO stage with one corner a session has not been built into the
   flow (section 4 of the run 11 record).
 
+## Building the deliverables
+
+The flow needs these installed tools: `signoff` (the sign-off command,
+configured in `signoff/`; `signoff help` lists its checks), OpenROAD,
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+`FLOW_HOME` must name the OpenROAD flow folder that holds
+`platforms/asap7` (`/opt/orfs/flow` on the CI machine), because every
+stage, the RTL checks and the scan simulation read the kit from there.
+Every stage writes into `build/LEVEL/`, which the flow makes (a link to a
+cache folder may stand in for `build/`), and adds its run time to
+`build/LEVEL/times.log`. `THREADS` (default 4) sets the thread count of
+every OpenROAD stage, and a level's layout repeats only at the same count.
+
+The next table gives the command for each deliverable and its time in
+run 11 (commit fe54587, six threads for each partition and eight for the
+top, on a 15-core machine). A full run takes about 6 GB of `build/`.
+
+| Deliverable | Command | Time in run 11 |
+|---|---|---|
+| RTL checks (four-state reset, droop) | `make rtl_checks` | about 1 s (not timed in run 11; measured on commit 20cd5db) |
+| Bench, coverage and mutants of every level | `make ci_function` | bench 4 min, coverage 4 min, mutants 13 min (timed in the top's sign-off run) |
+| One partition to GDS | `make final LEVEL=hje_lane THREADS=6` | lane 1 h 44 min, dispatch 1 h 16 min |
+| A partition's views for the top | `make views LEVEL=hje_lane VIEW_SOURCE=final` | under 2 min |
+| The top to GDS | `make final LEVEL=hje_top THREADS=8`, after both partitions' GDS and views | 29 min |
+| Every level, its sign-off run and the project's own checks | `make signoff THREADS=6` | about 3 h (each sign-off run about 30 min) |
+| Hand-off folder (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, manifest) | `make handoff` | not run in run 11 |
+| Layout pictures `runs/LEVEL_layout.png` | `make picture LEVEL=hje_top` | 6 to 31 s |
+
+The top reads the partitions' views and GDS, so every stage of
+`LEVEL=hje_top` from the floorplan on stops with "No rule to make target
+'build/hje_lane/views/hje_lane.lef'" until both partitions have their
+views (`VIEW_SOURCE=place_detail` is enough for a placement trial).
+`make signoff` builds them in order. `make final` also reports the SLVT
+share and redraws the committed picture in `runs/`. A dry run
+(`make -n`) of `signoff`, `ci`, `scan_false_path`, `scan_shift_top` or
+`ir_sensor` stops at the same message in an empty `build/`, because the
+dry run writes no views. The sign-off figures of a level are in
+`build/signoff/LEVEL/report.json`.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI: `make ci` after installing what is missing |
 | `make ci` | own RTL checks, `signoff run --only lock,design,bench,coverage,mutants` of the top, each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views |
-| `make final LEVEL=hje_lane` | one level to its final database, SPEF and GDS (stages `cts`, `route_global`, `route_detail`, `eco`) |
-| `make views LEVEL=hje_lane VIEW_SOURCE=final` | a partition's abstract, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | every level to GDS (the partitions side by side, then the top on their final views), `signoff run` of each level as soon as it is built, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make ir LEVEL=hje_top` | the top's drop analysis from the bumps and the sensor check |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
-| `make rtl_checks` | four-state reset check and droop response (Icarus) |
-| `make scan_false_path` | the proof of the top's false paths through the lanes' scan pins, on the flat netlists |
-| `python3 scripts/scan_shift.py LEVEL DB` | shift simulation through every chain of a database |
-| `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model |
-
-The project needs these installed tools: `signoff` (the project's sign-off
-command, configured in `signoff/`), OpenROAD, OpenSTA, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`. The build folder `build/` is made by the
-flow; a link to a cache folder may stand in for it.
+| `make cts LEVEL=hje_lane` | one level through a later stage (`cts`, `route_global`, `route_detail`, `eco`) |
+| `make ir LEVEL=hje_top` | the top's drop analysis from the bumps on its placed database, and the sensor check |
+| `make scan_false_path` | the proof of the top's false paths through the lanes' scan pins, on the flat netlists (builds every level first if it is missing) |
+| `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
+| `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
+| `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
+| `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
 
 ## Documents
 
