@@ -446,3 +446,37 @@ bad_scan_shift:
 	SCAN_BREAK_SOURCE=build/hje_lane/final.odb SCAN_BREAK_DIR=build/scan_break/hje_lane \
 	    openroad -no_init -no_splash -exit tests/cases/scan_break_chain.tcl
 	SCAN_SHIFT_DIR=build/sim/scan_break python3 $(SCRIPT_DIR)/scan_shift.py hje_lane build/scan_break/hje_lane/final.odb
+
+# ==================================================================
+# Hand-off folder
+# ==================================================================
+# Views of every level from its final database, the sensor's views and
+# the constraints of each mode with their budgets resolved, listed in a
+# manifest. The folder is written afresh on every call.
+HANDOFF_DIR   = build/handoff
+HANDOFF_LOGS  = build/handoff_logs
+HANDOFF_MODES = hje_lane_func hje_lane_shift hje_dispatch_func hje_dispatch_shift \
+        hje_top_func hje_top_shift hje_top_capture
+
+.PHONY: handoff handoff_folder
+
+handoff: level_hje_top
+	$(MAKE) LEVEL=hje_top views VIEW_SOURCE=final
+	$(MAKE) handoff_folder
+
+# Each mode takes a session of its own, because a second read_sdc adds
+# to the constraints of the first
+handoff_folder:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_LOGS)
+	for mode in $(HANDOFF_MODES); do \
+	    level=$${mode%_*}; \
+	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl BUILD_DIR=build/$$level \
+	    HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$$mode.sdc \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT_DIR)/handoff_sdc.tcl \
+	        > $(HANDOFF_LOGS)/$$mode.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$$mode.log; exit 1; }; \
+	    grep '^handoff:' $(HANDOFF_LOGS)/$$mode.log; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/lef
+	python3 $(VIEWS_DIR)/vt_sensor_lef.py $(HANDOFF_DIR)/lef/vt_sensor.lef
+	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR)

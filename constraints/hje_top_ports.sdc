@@ -24,7 +24,13 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */vt_sensor]
 # ==================================================================
 # Port drive and load
 # ==================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The session that writes the timing views leaves the clock port
+# undriven, because write_timing_model adds the driver into every arc
+if {[info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ==================================================================

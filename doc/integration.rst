@@ -388,8 +388,9 @@ The tile must provide:
 ==================
 
 ``make handoff`` gathers the views in the next table, made from each
-level's final database, into one folder, with a manifest that gives each
-file's size and SHA-256 and the commit it was built from. The top's
+level's final database, into ``build/handoff``, with a manifest that
+gives each file's size and SHA-256 and the commit it was built from. It
+builds a level first only where that level's stamps are not current. The top's
 timing figures above are those of its sign-off run, and the views carry
 the same estimates.
 
@@ -409,6 +410,16 @@ the same estimates.
                 the datasheet
  Manifest       size, SHA-256 and commit of every file
 =============  =============================================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction under each corner's name. The top's Liberty
+model of a corner is written on the partitions' models of that corner,
+and every model from constraints without a driving cell on ``clk``. Each
+SDC file is the mode's constraint file read on the level's final
+database with the SS libraries and extracted parasitics and written
+back, so that every port budget is resolved against a register near the
+mean clock arrival. The reason for each timing exception is given in
+the constraint file named on its first line.
 
 The sensor's views are estimates until the analog team's views replace
 them.

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # views.tcl
-# Hand-off views of a partition, one corner a session
+# Hand-off views of a level, one corner a session
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/platform.tcl
@@ -13,9 +13,10 @@ set view_dir $::env(BUILD_DIR)/views
 set routed   [expr {$::env(VIEW_SOURCE) eq "final"}]
 file mkdir $view_dir
 
-# One corner a session, or the fast model takes the slow clock-to-output
+# One corner a session, or the fast model takes the slow clock-to-output.
+# The top reads each partition's view of the same corner.
 foreach lib [concat [corner_libs $corner] $macro_libs] {
-    read_liberty $lib
+    read_liberty [string map [list _ss.lib _$suffix.lib] $lib]
 }
 read_db $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
 
