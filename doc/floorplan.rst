@@ -115,6 +115,18 @@ are listed in the next table. Pins stand 0.192 um apart on M5.
  south    ``res_*``, ``stat_*``                                 east end
 =======  ====================================================  ==============
 
+2.3 SRAM clocks
+---------------
+
+The tree builder would put the SRAMs on a macro tree of their own, so
+their clock pins are taken off before the tree is built. Each SRAM then
+gets a buffer of its own (the tree's BUFx12), placed in the channel
+beside its clock pin and driven from the net one level above the
+nearest register leaf. In run 11 the pins hung on that leaf instead:
+u_key0's pin stood 60 um from the leaf buffer, was clocked 78 ps after
+its registers (hold -6.6 ps at FF at its write data) and slowed 31
+register clock pins over the 60 ps limit at TT.
+
 3. Dispatch
 ===========
 
@@ -424,6 +436,21 @@ M5 straps. Over the partitions a second set of pairs lies halfway
 between, because there M8 carries the partition current sideways to
 the landing pairs and takes no via stacks to lower layers.
 
+Every M8 row of the die lies on one grid, with VDD rows at 3 um and
+VSS rows at 6 um plus whole multiples of 6 um. pdngen keeps its own
+rows 1 um clear of every partition, which takes the VSS row at 150 um
+off the north channel over the partitions, and the channel's M5 straps
+start above that row. Its channel repair then adds a VSS row of its
+own to each stretch of the channel, and in run 11 two of them stood at
+different heights (152.836 and 154.516 um) and overlapped over lane 1,
+where their V8 arrays collided under every M9 strap. Each row off the
+grid is therefore moved, with its stacks and V8 arrays, to the nearest
+place of its net on the grid that keeps 1 um from every other row and
+lies on the M5 straps of its stacks. The north channel then carries
+one VSS row at 156 um and the VDD row at 159 um. The VSS row at 150 um
+takes stacks only in the west and east channels and the gaps, and over
+the partitions its joined pieces meet only the M9 straps.
+
 Each partition takes M7 landing pairs, one pair straddling its middle
 and the rest at the pitch of its master, with vias down to its M6
 supply pins and up to the M8 pairs. Each landing is cut back to a
@@ -439,7 +466,8 @@ pdngen draws only the strap under each bump column. It reports an M9
 strap that lies wholly inside a 4 um gap between partitions as a
 channel that it can't repair (PDN-0179), so the other six straps of a
 column are drawn after it, each with the via arrays of pdngen's own
-M8 to M9 crossings. pdngen's repair also puts narrow M9 pairs into the
+M8 to M9 crossings. pdngen's strap takes the same arrays on the row
+pieces that are joined after pdngen. pdngen's repair also puts narrow M9 pairs into the
 west channel and the partition gaps, which would block those straps
 and pass under pads of the other net, so they are removed first with
 their vias and pins.
@@ -710,15 +738,15 @@ in strips of equal count from west to east, and one in the control
 domain, whose flops are found by their clock at the output of the test
 clock mux. Each chain runs out along the south half of its strip and
 back along the north half to its output pin. The next table gives the
-chain lengths at placement.
+chain lengths that the stitch stage wrote in run 11.
 
 =======  ==========  =======
  Chain    Domain      Flops
 =======  ==========  =======
- 20       clk         498
- 21       clk         499
- 22       clk         499
- 23       control     73
+ 20       clk         501
+ 21       clk         501
+ 22       clk         500
+ 23       control     101
 =======  ==========  =======
 
 9.7 Clock tree and port buffers

@@ -105,6 +105,145 @@ add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.114
 pdngen
 
 # ==================================================================
+# Channel repair rows
+# ==================================================================
+# pdngen keeps the core's M8 rows 1 um clear of every partition, which
+# takes the VSS row at 150 um out of the north channel over the
+# partitions, and the channel's M5 straps start above that row. Its
+# channel repair then adds a VSS row for each stretch of the channel
+# at a height of its own (152.836 um over lane 1 and 154.516 um
+# elsewhere), and where two of them meet their V8 arrays collide under
+# the M9 straps (V8.S.1-2, V8.W.1). Each row off the row grid is moved,
+# with its stacks and V8 arrays, to the nearest place of its net on the
+# grid that keeps the row spacing to every other row and stays on the
+# M5 straps of its stacks.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m8 [[ord::get_db_tech] findLayer M8]
+set row_pitch [expr {round($pdn_m8_partition_pitch * 1000)}]
+set row_clearance [expr {round($m8_spacing * 1000)}]
+set row_phase [dict create VDD [expr {round([lindex $pdn_m8_first 0] * 1000)}] \
+    VSS [expr {round([lindex $pdn_m8_first 1] * 1000)}]]
+set die_top [[$block getDieArea] yMax]
+
+set settled {}
+set strays {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8} {
+                continue
+            }
+            set row [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {(([$box yMin] + [$box yMax]) / 2 - [dict get $row_phase $net_name]) % $row_pitch} {
+                lappend strays [list $row $wire $box]
+            } else {
+                lappend settled $row
+            }
+        }
+    }
+}
+
+foreach stray $strays {
+    lassign $stray row wire box
+    lassign $row net_name x_min y_min x_max y_max
+    set half [expr {($y_max - $y_min) / 2}]
+    set middle [expr {$y_min + $half}]
+
+    set straps {}
+    set members {}
+    foreach net_wire [[$block findNet $net_name] getSWires] {
+        foreach shape [$net_wire getWires] {
+            if {[$shape xMin] < $x_min || [$shape xMax] > $x_max || [$shape yMin] < $y_min || [$shape yMax] > $y_max} {
+                if {![$shape isVia] && [$shape getTechLayer] eq $m5} {
+                    lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+                continue
+            }
+            if {![$shape isVia]} {
+                if {[[$shape getTechLayer] getName] in {M6 M7}} {
+                    lappend members [list $net_wire $shape ""]
+                }
+                continue
+            }
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] in {M5 M6 M7 M8}} {
+                lappend members [list $net_wire $shape $via]
+            }
+        }
+    }
+
+    set places {}
+    set phase [dict get $row_phase $net_name]
+    for {set place $phase} {$place + $half <= $die_top} {incr place $row_pitch} {
+        lappend places [list [expr {abs($place - $middle)}] $place]
+    }
+    set target ""
+    foreach candidate [lsort -integer -index 0 $places] {
+        set place [lindex $candidate 1]
+        set bottom [expr {$place - $half}]
+        set top [expr {$place + $half}]
+        set shift [expr {$place - $middle}]
+        set clear 1
+        foreach other $settled {
+            lassign $other other_net other_left other_bottom other_right other_top
+            if {$other_left >= $x_max + $row_clearance || $other_right <= $x_min - $row_clearance} {
+                continue
+            }
+            if {$other_net eq $net_name && $other_bottom == $bottom && $other_top == $top} {
+                continue
+            }
+            if {$other_bottom < $top + $row_clearance && $other_top > $bottom - $row_clearance} {
+                set clear 0
+                break
+            }
+        }
+        foreach member $members {
+            lassign $member net_wire shape via
+            if {!$clear || $via eq "" || [[$via getBottomLayer] getName] ne "M5"} {
+                continue
+            }
+            set on_strap 0
+            foreach strap $straps {
+                lassign $strap left low right high
+                if {$left <= [$shape xMin] && $right >= [$shape xMax]
+                        && $low <= [$shape yMin] + $shift && $high >= [$shape yMax] + $shift} {
+                    set on_strap 1
+                }
+            }
+            set clear $on_strap
+        }
+        if {$clear} {
+            set target $place
+            break
+        }
+    }
+    if {$target eq ""} {
+        puts "pdn: $net_name M8 row at [expr {$middle / 1000.0}] um has no place on the row grid"
+        continue
+    }
+
+    foreach member $members {
+        lassign $member net_wire shape via
+        if {$via eq ""} {
+            odb::dbSBox_create $net_wire [$shape getTechLayer] [$shape xMin] [expr {[$shape yMin] + $shift}] \
+                [$shape xMax] [expr {[$shape yMax] + $shift}] STRIPE
+        } else {
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $net_wire $via $x [expr {$y + $shift}] STRIPE
+        }
+        odb::dbSBox_destroy $shape
+    }
+    odb::dbSBox_create $wire $m8 $x_min [expr {$y_min + $shift}] $x_max [expr {$y_max + $shift}] STRIPE
+    odb::dbSBox_destroy $box
+    lappend settled [list $net_name $x_min [expr {$y_min + $shift}] $x_max [expr {$y_max + $shift}]]
+    puts "pdn: $net_name M8 row at [expr {$middle / 1000.0}] um moved to [expr {$target / 1000.0}] um with [llength $members] vias and pads"
+}
+
+# ==================================================================
 # Channel stacks
 # ==================================================================
 # pdngen puts one stack at the middle of each crossing of an M5 strap
@@ -112,7 +251,6 @@ pdngen
 # it, each copy with an M6 pad of its own 0.066 um clear of the middle
 # one, and its V7 array is redrawn over the whole crossing. The crossing
 # then keeps about as many cuts as one stack over the whole row.
-set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set stack_step [expr {round(($stack_rows + 0.5) * $stack_pitch * 1000)}]
 set full_vias {}
@@ -286,7 +424,6 @@ foreach net_name {VDD VSS} {
 # pdngen ends each M8 row at the last via of its own grid, which leaves
 # gaps at every partition edge. The pieces of a row are joined, so that
 # every M8 pair runs the width of the die.
-set m8 [[ord::get_db_tech] findLayer M8]
 foreach net_name {VDD VSS} {
     set net [[ord::get_db_block] findNet $net_name]
     array unset rows
@@ -382,12 +519,17 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first_x [list [lindex $bump_firs
     set strap_bottom ""
     set strap_top 0
     set crossing ""
+    array unset landed
+    array unset own_strap
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia]} {
                 set via [$box getBlockVia]
-                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [$box getDX] == 2 * $strap_half} {
-                    set crossing $via
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+                    if {[$box getDX] == 2 * $strap_half} {
+                        set crossing $via
+                    }
+                    lappend landed([expr {([$box yMin] + [$box yMax]) / 2}]) [list [$box xMin] [$box xMax]]
                 }
             } elseif {[$box getTechLayer] eq $m8} {
                 lappend m8_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -395,14 +537,41 @@ foreach net_name {VDD VSS} other_name {VSS VDD} first_x [list [lindex $bump_firs
                 set strap_bottom [expr {$strap_bottom eq "" ? [$box yMin] : min($strap_bottom, [$box yMin])}]
                 set strap_top [expr {max($strap_top, [$box yMax])}]
                 set strap_wire $wire
+                set own_strap([expr {([$box xMin] + [$box xMax]) / 2}]) 1
             }
         }
     }
 
+    # pdngen's own strap under the column takes arrays only where pdngen
+    # found M8, so it also gets them on the rows joined after pdngen
     for {set column $first_x} {$column * 1000 < $core_right} {set column [expr {$column + $bump_pitch}]} {
-        foreach offset $pdn_m9_offsets {
+        foreach offset [concat 0 $pdn_m9_offsets] {
             set x [expr {round(($column + $offset) * 1000)}]
             if {$x - $strap_half < $core_left || $x + $strap_half > $core_right} {
+                continue
+            }
+            if {$offset == 0} {
+                if {[info exists own_strap($x)]} {
+                    foreach row $m8_rows {
+                        lassign $row x_min y_min x_max y_max
+                        set y [expr {($y_min + $y_max) / 2}]
+                        if {$x < $x_min || $x > $x_max} {
+                            continue
+                        }
+                        set open 1
+                        if {[info exists landed($y)]} {
+                            foreach span $landed($y) {
+                                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                                    set open 0
+                                }
+                            }
+                        }
+                        if {$open} {
+                            odb::dbSBox_create $strap_wire $crossing $x $y STRIPE
+                            lappend landed($y) [list [expr {$x - $strap_half}] [expr {$x + $strap_half}]]
+                        }
+                    }
+                }
                 continue
             }
             set crowded 0
