@@ -11,9 +11,21 @@ file delete $report
 set block [ord::get_db_block]
 
 # The round works on the extracted parasitics, which match sign-off, so
-# it aims only a little above zero and leaves the rest of the layout
-set eco_setup_margin 5.0
-set eco_hold_margin  2.0
+# it aims only a little above zero and leaves the rest of the layout.
+# A level's settings may raise the hold margin where the reroute of the
+# round moves hold by more.
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 5.0
+}
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 2.0
+}
+
+# The first electrical pass reads the extraction too, so a level may give
+# it a smaller slew margin than the stages on estimates
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin $repair_slew_margin
+}
 
 # ==================================================================
 # Repeaters on long failing nets
@@ -144,9 +156,10 @@ proc insert_repeaters {round} {
         }
     }
 
-    # Failing input pins by net. Clock nets are left to the tree, as
-    # repair_design leaves them, because a repeater there shifts the
-    # latency that the tree stage balanced.
+    # Failing input pins by net, and every load of a driver that fails.
+    # Clock nets are left to the tree, as repair_design leaves them,
+    # because a repeater there shifts the latency that the tree stage
+    # balanced.
     set clock_nets {}
     foreach net [sta::find_all_clk_nets] {
         dict set clock_nets $net 1
@@ -155,14 +168,25 @@ proc insert_repeaters {round} {
     set sta_nets {}
     foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        if {[llength $pin] != 1} {
             continue
         }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $clock_nets $net]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $clock_nets $net]} {
             continue
         }
-        dict lappend failing $net [sta::sta_to_db_pin $pin]
+        if {[get_property $pin direction] eq "input"} {
+            dict lappend failing $net $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    dict lappend failing $net $load
+                }
+            }
+        } else {
+            continue
+        }
         dict set sta_nets $net [get_nets -of_objects $pin]
     }
 
@@ -278,6 +302,77 @@ proc insert_repeaters {round} {
 }
 
 # ==================================================================
+# Control outputs in the test modes
+# ==================================================================
+# In shift and capture the control registers take the core clock through
+# the test clock mux, while their output ports are timed against the
+# core clock's mean arrival, which comes later than the control tree.
+# This session times func alone, so a level's settings may name those
+# outputs, and their hold target is then raised by that offset while
+# hold is repaired. The offset is measured on the built tree with the
+# test clocking set, at the corner where it is largest.
+proc test_clock_offset {} {
+    global eco_test_port eco_test_clock eco_control_clock
+    set control_pins {}
+    foreach pin [all_registers -clock $eco_control_clock -clock_pins] {
+        dict set control_pins [get_full_name $pin] 1
+    }
+    set_case_analysis 1 [get_ports $eco_test_port]
+    lassign [::clock_arrival::measure $eco_test_clock] name pins means
+    set_case_analysis 0 [get_ports $eco_test_port]
+
+    set offset 0.0
+    dict for {corner mean} $means {
+        set total 0.0
+        set count 0
+        dict for {pin times} $pins {
+            if {[dict exists $control_pins [get_full_name $pin]]} {
+                set total [expr {$total + [dict get $times $corner]}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            set offset [expr {max($offset, $mean - $total / $count)}]
+        }
+    }
+    return [sta::time_sta_ui $offset]
+}
+
+# The delay keeps the reference pin that the constraints chose, because
+# OpenSTA fails after a referenced port delay is deleted
+proc control_hold_target {target} {
+    global eco_control_clock eco_control_outputs
+    set key [lsearch -inline -glob [array names ::clock_arrival::chosen] "$eco_control_clock,*"]
+    set_output_delay -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
+        -min [expr {-$target}] [get_ports $eco_control_outputs]
+}
+
+# Pins of a net, to tell the nets that a round changed
+proc pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $names]
+}
+
+# Buffers that a level's settings keep out of electrical and setup
+# repair. Hold repair keeps them, as its delay cells.
+if {![info exists eco_weak_buffers]} {
+    set eco_weak_buffers {}
+}
+proc bar_weak_buffers {} {
+    if {[llength $::eco_weak_buffers]} {
+        set_dont_use $::eco_weak_buffers
+    }
+}
+proc free_weak_buffers {} {
+    if {[llength $::eco_weak_buffers]} {
+        unset_dont_use $::eco_weak_buffers
+    }
+}
+
+# ==================================================================
 # Repair rounds
 # ==================================================================
 # Each round reads the parasitics of the routed database, repairs what
@@ -329,22 +424,60 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
 
+    set pins_before {}
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [pin_names $net]
+    }
+
     set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
     global_route -start_incremental
     set repeaters [insert_repeaters $round]
-    repair_electrical
+    bar_weak_buffers
+    free_scan_enable
+    repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin
+    hold_scan_enable
     repair_timing -setup -setup_margin $eco_setup_margin
+    free_weak_buffers
+
+    # Hold, with the control outputs' target of the test modes
+    if {[info exists eco_control_outputs]} {
+        set offset [test_clock_offset]
+        puts [format "eco: round %d, control outputs' hold target %.1f ps for the test clocking" $round $offset]
+        control_hold_target $offset
+    }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
         -max_buffer_percent $repair_buffer_percent
     hold_scan_enable
+    if {[info exists eco_control_outputs]} {
+        control_hold_target 0.0
+    }
 
     # Nets that the repair made have no parasitics in the SPEF, so a
-    # last pass sees every net on placement estimates. The SPEF is not
-    # read again, because it no longer matches the netlist and timing
-    # repair then stops in the router (GRT-0703).
+    # last pass sees them on placement estimates. The SPEF is not read
+    # again, because it no longer matches the netlist and timing repair
+    # then stops in the router (GRT-0703).
+    # Nets whose pins are unchanged keep their extracted timing, which
+    # the first pass already judged, so they are held out.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [pin_names $net]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "eco: round $round, last electrical pass on [expr {[llength [$block getNets]] - [llength $held]}] new or changed nets"
     estimate_parasitics -placement
+    bar_weak_buffers
     repair_electrical
+    free_weak_buffers
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
 
     # Only new and resized cells move
     foreach inst [$block getInsts] {

@@ -231,3 +231,39 @@ set route_layer_adjustment   0.25
 # ECO
 # ==================================================================
 set eco_repair               1
+
+# The round's reroute moved the sensor's write data hold by 4 ps after
+# repair (run 11), and sign-off read an input path 10 ps below the
+# round's own setup, so both margins stand above the defaults. Its
+# first electrical pass takes no slew margin, because a net that crosses
+# a partition under the limit gains nothing from a buffer, which lands
+# beside its driver.
+set eco_setup_margin         15.0
+set eco_hold_margin          6.0
+set eco_slew_margin          0
+
+# A repeater on a net that crosses a partition stands near one end, so
+# it drives most of the wire on its own
+set eco_repeater             BUFx16f_ASAP7_75t_R
+
+# Estimates and repair_design's buffering take a net straight over a
+# partition, and the legalizer then moves the buffer beside its driver
+# in the channel (run 11: a BUFx2 after a BUFx16f drove 28 fF across a
+# lane, with 0.38 ns of slew and 30 ps more on the reset paths). The
+# weak buffers are kept out of the round's electrical and setup repair.
+set eco_weak_buffers {
+    BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7*
+}
+
+# The AXI4-Lite outputs leave control registers, which the test modes
+# clock through the test clock mux ahead of the core clock's mean (about
+# 78 ps at FF in run 11), while the ports count from that mean. Their
+# hold in the test modes is repaired in the func session with that
+# offset as their hold target.
+set eco_test_port            test_mode
+set eco_test_clock           clk
+set eco_control_clock        ctl_clk
+set eco_control_outputs {
+    s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
+    s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid
+}
