@@ -13,10 +13,15 @@ set_placement_padding -global -left $place_padding -right $place_padding
 # ==================================================================
 # Global route
 # ==================================================================
-# Global route fails on any overflow left after its congestion passes
+# Global route fails on any overflow left after its congestion passes.
+# A level may ask for layers by wire resistance on its most critical nets.
 set_global_routing_layer_adjustment M2-$route_top_layer $route_layer_adjustment
 pin_access
-global_route -congestion_iterations 50 -verbose \
+set layer_args {}
+if {[info exists route_critical_percent]} {
+    set layer_args [list -resistance_aware -critical_nets_percentage $route_critical_percent]
+}
+global_route -congestion_iterations 50 -verbose {*}$layer_args \
     -congestion_report_file $::env(BUILD_DIR)/route_global_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -226,6 +226,12 @@ set cts_divider_tolerance    10.0
 # Routing
 # ==================================================================
 set route_layer_adjustment   0.25
+# Nets between the channels run round or over the partitions, and the
+# router put them on M2 to M6 (0.16% of M7 used in run 11), where their
+# far loads missed the slew limit. Layer assignment by resistance on the
+# worst tenth of the nets raised M7 use to 1.0% and setup at global route
+# from -8.0 to +3.0 ps on run 11's tree.
+set route_critical_percent   10
 
 # ==================================================================
 # ECO
