@@ -103,6 +103,11 @@ set repair_setup_margin      20.0
 set repair_hold_margin       10.0
 set repair_buffer_percent    40
 
+# The round's reroute took 4 ps of the 5 ps setup margin in a trial on
+# the tree with the SRAMs' own buffers (sign-off read +0.3 ps), so the
+# lane's round aims higher
+set eco_setup_margin         10.0
+
 # Estimated slew and load read up to a quarter low against the extracted
 # ones, so repair_design aims a fifth under the limits
 set repair_slew_margin       20
