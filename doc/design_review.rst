@@ -42,7 +42,7 @@ The findings of the first review are listed in the next table.
                     late and overwrote a beat.                        one round trip.
  R9     serious     ``out_`` at the dispatch's south middle and       ``out_`` in two groups beside the halo; passage    floorplan check in CI; halo check
                     east-west top wires would cross the sensor's      above the halo; east ``stat_`` returns through     on the routed layout (sign-off
-                    halo.                                             the north channel; signal blockages.               routing check, run 11)
+                    halo.                                             the north channel; signal blockages.               routing check, run 12)
  L1     lesser      A one-entry lane input gives 0.17 requests a      8-entry request buffer.                            ``workload``
                     cycle against 0.5 needed.
  L2     lesser      An overflow build must merge at the chain         Target is the chain tail; the link is written      ``hazards``
@@ -52,13 +52,13 @@ The findings of the first review are listed in the next table.
  L4     lesser      ``CONTEXTS`` nearest 22,000 cells could be        ``CONTEXTS`` chosen from 8 to 16.                  synthesis record in runs/
                     below 8.
  L5     lesser      The sensor's single view is typical only.         Sign-off derates it by 10%; its droop output       sign-off timing and sdc check
-                                                                      starts at its clock in the view.                   (run 11)
+                                                                      starts at its clock in the view.                   (run 12)
  L6     lesser      In zero-delay simulation ``ctl_clk`` rises        ``clk`` registers read by the control domain       ``axil``
                     after the ``clk`` registers update.               change only when ``ctl_clk`` falls.
  L7     lesser      In shift the control chain ran at 50 MHz.         ``test_mode`` selects ``clk`` through              sign-off timing in ``shift``
                                                                       ``hje_clock_mux``.
  L8     lesser      The top IR share depended on strap widths that    0.8% a partition, 2.2% at the top; strap widths    sign-off ir of each level and
-                    the plan did not derive.                          from an early drop analysis, the grid over the     ``make ir_sensor`` (run 11)
+                    the plan did not derive.                          from an early drop analysis, the grid over the     ``make ir_sensor`` (run 12)
                                                                       dispatch derived for its current (floorplan,
                                                                       section 9.4.1).
 =====  ==========  ================================================  =================================================  =====================================
@@ -82,7 +82,7 @@ for the plan.
                     linked.
  S3     serious     In stuck-at capture the control flops launch       Mode ``capture`` (``test_mode`` 1, ``scan_en``      sign-off timing in ``capture`` at
                     early through the mux, so direct CSR-to-``clk``    0, ``clk`` at 10 ns) timed for setup and hold at    both corners (constraints and
-                    paths could fail hold while ``func`` and           both corners; the limits carry it since RTL         early run and the routed run 11)
+                    paths could fail hold while ``func`` and           both corners; the limits carry it since RTL         early run and the routed run 12)
                     ``shift`` pass.                                    freeze.
  S4     serious     A core reset alone stopped ``ctl_phase`` while     ``ctl_phase`` and the divider are reset only by     ``core_reset`` (AXI4-Lite stepped on
                     the AXI4-Lite slave ran on, so a master stepped    the divider hold.                                   ``ctl_phase`` through the reset)

@@ -16,7 +16,10 @@ clocks, resets and modes in the specification, and the floorplan and grid
 are derived in the floorplan document.
 
 Every figure below is from run 11 (``make signoff`` on the stage inputs of
-commit fe54587) unless another source is named. Timing and power figures
+commit fe54587) unless another source is named. Run 12, whose layout is
+release 1.0, rebuilt the same floorplan, so the outline, pin and supply
+figures hold for it unchanged; its timing, drop and power figures are in
+the README and runs/12_closure_rerun.rst. Timing and power figures
 that include the SRAMs rest on their typical-only views, and figures that
 include the sensor rest on the project's own views written from its
 datasheet. Both kinds are estimates and are marked so where they

@@ -39,4 +39,9 @@ design area, SRAMs included. Each run has a short record beside this file.
  11     fe54587    ``hje_lane``        sign-off          +4.4            0           -6.6 FF       0            0      12,501
  11     fe54587    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  11     fe54587    ``hje_top``         sign-off          -32.0           -36         -33.9 FF      0           2,317  102,035
+ 12     c5f98f5    ``hje_lane``        sign-off (trial)  +0.3            0           +6.8 FF       0            --     --
+ 12     183fce1    ``hje_top``         global route      +3.0            0           -8.2 SS       0 (trial)    --     --
+ 12     197fb52    ``hje_lane``        sign-off          -1.2            -1          +6.8 FF       0            0      12,462
+ 12     197fb52    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 12     197fb52    ``hje_top``         sign-off          -33.3           -635        -29.5 SS      0            436    102,027
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -15,30 +15,30 @@ hje_dispatch,timed_endpoints,14038
 hje_dispatch,wire_length_um,137495
 hje_lane,bench_probe_rate_milli,2000
 hje_lane,bench_single_hit_latency_cycles,20
-hje_lane,cell_area_um2,2624.33
+hje_lane,cell_area_um2,2585.31
 hje_lane,core_area_um2,22403.9
 hje_lane,die_area_um2,22646.1
 hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
-hje_lane,hold_slack_ns,-0.006574
+hje_lane,hold_slack_ns,0.006751
 hje_lane,period_ns,0.888888
-hje_lane,power_mw,56.6588
-hje_lane,setup_slack_ns,0.004438
+hje_lane,power_mw,56.6529
+hje_lane,setup_slack_ns,-0.001177
 hje_lane,synth_cells,14627
 hje_lane,timed_endpoints,14912
-hje_lane,wire_length_um,205298
+hje_lane,wire_length_um,204766
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
-hje_top,cell_area_um2,1588.37
+hje_top,cell_area_um2,1580.21
 hje_top,core_area_um2,128474
 hje_top,die_area_um2,129414
 hje_top,excepted_endpoints,90
 hje_top,exceptions,13
-hje_top,hold_slack_ns,-0.033942
+hje_top,hold_slack_ns,-0.029511
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.312
-hje_top,setup_slack_ns,-0.03202
+hje_top,power_mw,277.25
+hje_top,setup_slack_ns,-0.033324
 hje_top,synth_cells,7343
 hje_top,timed_endpoints,13161
-hje_top,wire_length_um,214183
+hje_top,wire_length_um,218703
