@@ -302,16 +302,17 @@ proc insert_repeaters {round} {
 }
 
 # ==================================================================
-# Control outputs in the test modes
+# Control ports in the test modes
 # ==================================================================
 # In shift and capture the control registers take the core clock through
-# the test clock mux, while their output ports are timed against the
-# core clock's mean arrival, which comes later than the control tree.
-# This session times func alone, so a level's settings may name those
-# outputs, and their hold target is then raised by that offset while
-# hold is repaired. The offset is measured on the built tree with the
-# test clocking set, at the corner where it is largest.
-proc test_clock_offset {} {
+# the test clock mux, while their ports are timed against the core
+# clock's mean arrival. Where the control tree comes earlier, the outputs
+# need more hold; where it comes later, the inputs do. This session times
+# func alone, so a level's settings may name those ports, and their hold
+# targets are then raised by the offsets while hold is repaired. The
+# offsets are measured on the built tree with the test clocking set, each
+# at the corner where it is largest.
+proc test_clock_offsets {} {
     global eco_test_port eco_test_clock eco_control_clock
     set control_pins {}
     foreach pin [all_registers -clock $eco_control_clock -clock_pins] {
@@ -321,7 +322,8 @@ proc test_clock_offset {} {
     lassign [::clock_arrival::measure $eco_test_clock] name pins means
     set_case_analysis 0 [get_ports $eco_test_port]
 
-    set offset 0.0
+    set early 0.0
+    set late 0.0
     dict for {corner mean} $means {
         set total 0.0
         set count 0
@@ -332,19 +334,24 @@ proc test_clock_offset {} {
             }
         }
         if {$count > 0} {
-            set offset [expr {max($offset, $mean - $total / $count)}]
+            set early [expr {max($early, $mean - $total / $count)}]
+            set late [expr {max($late, $total / $count - $mean)}]
         }
     }
-    return [sta::time_sta_ui $offset]
+    return [list [sta::time_sta_ui $early] [sta::time_sta_ui $late]]
 }
 
-# The delay keeps the reference pin that the constraints chose, because
+# The delays keep the reference pin that the constraints chose, because
 # OpenSTA fails after a referenced port delay is deleted
-proc control_hold_target {target} {
-    global eco_control_clock eco_control_outputs
+proc control_hold_targets {output_target input_target} {
+    global eco_control_clock eco_control_outputs eco_control_inputs
     set key [lsearch -inline -glob [array names ::clock_arrival::chosen] "$eco_control_clock,*"]
     set_output_delay -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
-        -min [expr {-$target}] [get_ports $eco_control_outputs]
+        -min [expr {-$output_target}] [get_ports $eco_control_outputs]
+    if {[info exists eco_control_inputs]} {
+        set_input_delay -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
+            -min [expr {-$input_target}] [get_ports $eco_control_inputs]
+    }
 }
 
 # Pins of a net, to tell the nets that a round changed
@@ -439,18 +446,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin
     free_weak_buffers
 
-    # Hold, with the control outputs' target of the test modes
+    # Hold, with the control ports' targets of the test modes
     if {[info exists eco_control_outputs]} {
-        set offset [test_clock_offset]
-        puts [format "eco: round %d, control outputs' hold target %.1f ps for the test clocking" $round $offset]
-        control_hold_target $offset
+        lassign [test_clock_offsets] early late
+        puts [format "eco: round %d, control hold targets %.1f ps at the outputs and %.1f ps at the inputs for the test clocking" \
+            $round $early $late]
+        control_hold_targets $early $late
     }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
         -max_buffer_percent $repair_buffer_percent
     hold_scan_enable
     if {[info exists eco_control_outputs]} {
-        control_hold_target 0.0
+        control_hold_targets 0.0 0.0
     }
 
     # Nets that the repair made have no parasitics in the SPEF, so a

@@ -226,12 +226,10 @@ set cts_divider_tolerance    10.0
 # Routing
 # ==================================================================
 set route_layer_adjustment   0.25
-# Nets between the channels run round or over the partitions, and the
-# router put them on M2 to M6 (0.16% of M7 used in run 11), where their
-# far loads missed the slew limit. Layer assignment by resistance on the
-# worst tenth of the nets raised M7 use to 1.0% and setup at global route
-# from -8.0 to +3.0 ps on run 11's tree.
-set route_critical_percent   10
+# Layer assignment by resistance (route_critical_percent 10) raised
+# setup at global route from -8.0 to +3.0 ps on run 11's tree, but in
+# run 12 detailed route then read -42.0 ps and slow hold -43.1 ps, where
+# the same tree routed without it read -21.1 and +16.6 ps. It is off.
 
 # ==================================================================
 # ECO
@@ -261,15 +259,20 @@ set eco_weak_buffers {
     BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7* BUFx4f_ASAP7* BUFx5_ASAP7*
 }
 
-# The AXI4-Lite outputs leave control registers, which the test modes
-# clock through the test clock mux ahead of the core clock's mean (about
-# 78 ps at FF in run 11), while the ports count from that mean. Their
-# hold in the test modes is repaired in the func session with that
-# offset as their hold target.
+# The AXI4-Lite ports meet control registers, which the test modes clock
+# through the test clock mux, while the ports count from the core
+# clock's mean. That tree came 78 ps ahead of the mean at FF in run 11
+# (output hold), and after it at SS in run 12 (input hold -29.5 ps in
+# shift and capture). Their hold in the test modes is repaired in the
+# func session with those offsets as their hold targets.
 set eco_test_port            test_mode
 set eco_test_clock           clk
 set eco_control_clock        ctl_clk
 set eco_control_outputs {
     s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
     s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid
+}
+set eco_control_inputs {
+    s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb*
+    s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready
 }
