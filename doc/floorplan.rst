@@ -125,7 +125,9 @@ beside its clock pin and driven from the net one level above the
 nearest register leaf. In run 11 the pins hung on that leaf instead:
 u_key0's pin stood 60 um from the leaf buffer, was clocked 78 ps after
 its registers (hold -6.6 ps at FF at its write data) and slowed 31
-register clock pins over the 60 ps limit at TT.
+register clock pins over the 60 ps limit at TT. In run 12, with the
+own buffers, no clock pin of the lane was over the limit and hold at FF
+read +6.8 ps at sign-off.
 
 3. Dispatch
 ===========

@@ -20,6 +20,8 @@ import re
 import subprocess
 import sys
 
+if len(sys.argv) < 3:
+    sys.exit("usage: scan_shift.py LEVEL DATABASE [PARTITION_DATABASE ...]")
 level, database = sys.argv[1], pathlib.Path(sys.argv[2])
 partition_databases = [pathlib.Path(path) for path in sys.argv[3:]]
 work = pathlib.Path(os.environ.get("SCAN_SHIFT_DIR", f"build/sim/scan_{level}"))
