@@ -4,14 +4,15 @@
 .. ------------------------------------------------------------------
 
 ##################################################
-Run 12: closure of run 11's open rows
+Runs 12 and 13: closure of run 11's open rows
 ##################################################
 
 Run 11 left the lane OPEN on its key SRAMs' clock, and the top OPEN on
 the ECO round, the test modes' output hold and overlapping M8 rows. Each
 cause was judged in a trial on run 11's inputs, and run 12 then took
 every level through one ``make signoff THREADS=6 SIGNOFF_ARGS=--record``
-from an empty build folder on commit 197fb52.
+from an empty build folder on commit 197fb52. Run 13 rebuilt the top
+alone on commit bcf8578 after two causes found in run 12.
 
 1. Trials before the run
 ========================
@@ -171,13 +172,52 @@ proof pass. Flat timing fails on the top's input setup and on one bus
 station register into the dispatch's result FIFO at FF (-2.1 ps), and
 clock levels fails on the same station's registers (-87.7 ps at SS).
 
+2.1 Run 13: the top again
+-------------------------
+
+The top was rebuilt from its floorplan on commit bcf8578, which turns the
+resistance-aware layer assignment off and adds the AXI4-Lite inputs'
+hold target to the ECO round, on the partitions of run 12 (their only
+changed stage input, the ECO script, adds code that their settings do
+not enable). Sign-off ran on it with the pending list of run 13. The
+next table compares it with run 12.
+
+===========================================  ===================  ===================
+ Figure                                       Run 12               Run 13
+===========================================  ===================  ===================
+ Global route setup / hold SS (ps)            -2.3 / -11.5         +10.2 / +26.0
+ Detailed route setup / hold SS (ps)          -42.0 / -43.1        -21.1 / +16.6
+ After the ECO, flow's setup SS (ps)          -8.1                 +9.4
+ Sign-off setup, every mode and corner        -33.3 ps (147)       met
+ Sign-off hold FF func (ps, endpoints)        +3.7                 -6.6 (9)
+ Sign-off hold shift and capture              -29.5 ps at SS       -6.6 ps at FF (26)
+ Sign-off output hold, test modes FF (ps)     -3.5 (4)             met
+ Slew pins over 0.32 ns (SS / TT / FF)        1 / 0 / 0            2 / 1 / 1
+ Flat timing SS setup / FF hold (ps)          -33.3 / -2.1         +9.4 / -12.3
+ Clock levels worst (ps, SS / FF)             -87.7 / -52.8        -52.2 / +46.0
+===========================================  ===================  ===================
+
+The ECO measured 90.1 ps of output hold target and none at the inputs on
+this tree. What is left at the top is hold at FF on the dispatch's
+result outputs into the output stage (and, in flat timing, on the
+dispatch's queue outputs into the lane 3 station), where the flow's
+two-corner session still read -47.6 ps of fast hold after its round,
+and two slew pins on one placement buffer's net. The own checks of run
+13: floorplan, SLVT (top 12.4%), scan shift (6,876 checks), scan false
+path, drop at the sensor (1.15% VDD, 1.24% VSS) and flat setup at SS
+pass; flat hold at FF (-12.3 ps) and clock levels (-52.2 ps at SS,
++46.0 ps at FF, at lane registers) fail.
+
 3. Hand-off
 ===========
 
 ``make handoff`` built ``build/handoff`` from run 12's final databases
-with no level rebuilt (the top's views took three sessions). Its
-manifest is kept beside this record (12_handoff_manifest.txt, a copy of
-the file that scripts/handoff.py wrote).
+with no level rebuilt (the top's views took three sessions); its
+manifest is 12_handoff_manifest.txt. The folder was built again with the
+top of run 13 (the top's views, then ``make handoff_folder``), and that
+manifest, 13_handoff_manifest.txt, is the release's. Both are copies of
+the file that scripts/handoff.py wrote; the second names commit 197fb52
+with the changes that became commit bcf8578 uncommitted.
 
 4. Not done
 ===========
@@ -185,7 +225,6 @@ the file that scripts/handoff.py wrote).
 * A second ECO round of the lane that routes (section 1.5).
 * The top's ECO with one corner a session, which would keep hold repair
   off the false fast-corner misses of the two-corner session.
-* The input hold target and the layer assignment without resistance
-  awareness in a full run (both were judged in trials only).
-* The station registers' insertion at the dispatch's east side (clock
-  levels).
+* A full ``make signoff`` from an empty build folder on commit bcf8578
+  (run 13 rebuilt the top alone).
+* The cause of the clock-levels spread at the lane leaves.

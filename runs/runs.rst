@@ -44,4 +44,5 @@ design area, SRAMs included. Each run has a short record beside this file.
  12     197fb52    ``hje_lane``        sign-off          -1.2            -1          +6.8 FF       0            0      12,462
  12     197fb52    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  12     197fb52    ``hje_top``         sign-off          -33.3           -635        -29.5 SS      0            436    102,027
+ 13     bcf8578    ``hje_top``         sign-off          +9.4            0           -6.6 FF       0            436    102,032
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

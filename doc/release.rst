@@ -1,0 +1,110 @@
+.. ------------------------------------------------------------------
+.. release.rst
+.. Release 1.0 of the block and its known limits
+.. ------------------------------------------------------------------
+
+###########################
+Hokitika-HJE release 1.0
+###########################
+
+Release 1.0 is the layout of the partitions of run 12 (``make signoff``
+from an empty build folder on commit 197fb52) and of the top of run 13
+(the top rebuilt from its floorplan on commit bcf8578, on those
+partitions), recorded in runs/signoff.csv and runs/12_closure_rerun.rst.
+The partitions' stage inputs in bcf8578 differ from 197fb52 only in ECO
+code that their settings do not enable. The release commit is tagged
+``v1.0``; after bcf8578 only records, documents and the pending list
+changed. The hand-off folder was built from these final databases, and
+its manifest is kept in runs/13_handoff_manifest.txt.
+
+1. Verdicts
+===========
+
+The verdict of each level's sign-off run on the released layout is given
+in the next table.
+
+==================  ==============  ==========================================
+ Level               Verdict         Release bars (``signoff run --release``)
+==================  ==============  ==========================================
+ ``hje_dispatch``    SIGNOFF PASS    see section 1.1
+ ``hje_lane``        SIGNOFF OPEN    not run, the level is not signed off
+ ``hje_top``         SIGNOFF OPEN    not run, the level is not signed off
+==================  ==============  ==========================================
+
+1.1 Release run of the dispatch
+-------------------------------
+
+``signoff run signoff/hje_dispatch.toml --release`` was run on run 12's
+dispatch layout after run 12, with the release bars. It ended in SIGNOFF
+PASS with 29 checks passed, the record check among them (16 figures within 2% of
+runs/signoff.csv); frozen, antenna, rebuilt, levels and faults had
+nothing to judge.
+
+2. Contents of the hand-off
+===========================
+
+The hand-off folder (``build/handoff``) holds, for each of ``hje_top``,
+``hje_lane`` and ``hje_dispatch``: the GDS (the top with both partitions
+merged), the LEF abstract, the Liberty model at SS, TT and FF, the
+netlist with its scan chains, the SPEF under each corner's name and the
+constraints of each mode (``func``, ``shift`` and, at the top,
+``capture``). It also holds the sensor's LEF, Liberty model and Verilog
+stub. The integration notes describe each view and what the tile must
+provide.
+
+3. Known limits
+===============
+
+3.1 Open items
+--------------
+
+Every row of signoff/pending at the release is listed in the next table
+with its figure from run 12 (lane) or run 13 (top).
+
+===================================  ==========================================
+ Item                                 Figure and cause
+===================================  ==========================================
+ Lane output setup                    -1.2 ps at SS, one endpoint
+                                      (``res_build_row[19]``); a second ECO
+                                      round stopped on a router error
+ Top hold                             -6.6 ps at FF on the dispatch's result
+                                      outputs into the output stage (9
+                                      endpoints in func, 26 in shift and
+                                      capture)
+ Top slew                             two pins, worst 0.3411 ns (limit
+                                      0.32 ns)
+ Top levels                           the lane is not signed off
+ Top drc M4.W.3 (tool)                436 markers where the top's check leaves
+                                      the dispatch's nested register files
+                                      empty; the dispatch's own drc passes
+ Top aspect-ratio goal (lock)         the locked formula names figures that
+                                      sign-off does not measure; the die is
+                                      5.03:1
+ Flat timing (own check)              -12.3 ps hold at FF; setup passes
+ Clock levels (own check)             -52.2 ps at SS, +46.0 ps at FF at lane
+                                      registers (limit 44.4 ps)
+===================================  ==========================================
+
+3.2 Estimates
+-------------
+
+The SRAMs (``fakeram_256x128`` and ``fakeregfile_64x64``) have typical
+views only, so every timing and power figure that includes them is an
+estimate. The sensor's views are the project's own, written from its
+datasheet, so the sensor's timing, its power allowance (1.5 mW) and the
+drop at its pins are estimates. Power is taken on the bench's workload
+at SS, and each level's drop is static.
+
+3.3 Checks not run
+------------------
+
+* ``signoff run --release`` on the lane and the top, which are not
+  signed off.
+* The kit's drc deck on the whole top: sign-off ran it on 276 of the
+  die's 1,377 windows.
+* An LVS with device extraction: ASAP7 has no LVS deck here, so lvs
+  traced the GDS's metal and vias to the cells' pins, and the flow's own
+  ``make lvs`` fails as installed.
+* Antenna checks: the kit states no antenna rules.
+* ATPG and fault coverage of the scan chains: the chains were only
+  shifted (``make scan_shift_top``).

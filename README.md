@@ -13,34 +13,33 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 11 (commit fe54587): lanes
+The picture shows the routed top level of run 13 (commit bcf8578): lanes
 0 and 1, the dispatch and the mirrored lanes 2 and 3 with their SRAMs,
 the sensor in its halo under the dispatch, and the M8 and M9 straps of
 both supplies.
 
-**Status: not signed off.** `make signoff` ran through every level in
-run 11 from an empty build folder, on the 5:1 outline that the limits
-now require (806.9 x 160.4 um, 5.03:1). Every stage input is that of
-commit fe54587; the partitions' inputs did not change after commit
-afc536f, and the first start, which stopped at the top's placement check,
-was restarted on fe54587 and reused them. The dispatch's sign-off was
-repeated after a bench case for a surviving mutant was added, and the
-top's ran three times on the same layout: with the droop crossing entry
-that the new sensor view no longer needs, without it, and last with the
-pending list of commit f917ea5, whose figures the tables give.
+**Status: release 1.0, not signed off at every level.** Run 12 took every
+level through `make signoff` from an empty build folder on commit
+197fb52 (1 h 50 min), on the 5:1 outline that the limits require
+(806.9 x 160.4 um, 5.03:1). Run 13 then rebuilt the top alone on commit bcf8578, after two causes
+found in run 12 (a layer assignment that made detailed routing worse, and
+the AXI4-Lite inputs' hold in the test modes), on the partitions of run
+12, whose only changed stage input is ECO code that their settings do not
+enable. The tables give the partitions of run 12 and the top of run 13.
 
-The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on hold at
-FF (-6.6 ps at a key SRAM's write data) and 31 clock-pin slews at TT,
-both from the clock wire of its key SRAMs. The top is OPEN on setup
--32.0 ps on two reset paths after the ECO round, hold -2.3 ps at FF,
-output hold of the AXI4-Lite read data in shift and capture (-33.9 ps at
-FF), four slews, V8 markers where two partition grids' M8 rows overlap
-in the north channel, drc markers over the dispatch's register files
-that the top's check reads without their pins, a locked aspect-ratio
-goal that names figures sign-off does not measure, and the lane's
-verdict. Its drop (1.91%), clocks, routing, lvs, crossings, power and
-its port paths in `func` pass. Every miss is listed in
-`signoff/pending`, and runs/11_outline_closure.rst gives the details.
+The dispatch is signed off (SIGNOFF PASS). The lane is OPEN on one
+output path (-1.2 ps of setup at `res_build_row[19]`); its clocks,
+which hung the key SRAMs on a register leaf in run 11, are closed. The
+top is OPEN: its setup is met in every mode and corner, and what is left
+is hold at FF on the dispatch's result outputs into the output stage
+(-6.6 ps, 9 endpoints in `func`, 26 in the test modes), two slew pins on
+one net (0.341 ns against 0.32), drc markers over the dispatch's register
+files that the top's check reads without their pins (a `tool:` row), a
+locked aspect-ratio goal that names figures sign-off does not measure,
+and the lane's verdict. Its drop, clocks, routing, lvs, crossings, power
+and port paths pass.
+Every miss is listed in `signoff/pending`, runs/12_closure_rerun.rst gives
+the details, and doc/release.rst lists the known limits of the release.
 
 ## Targets and results
 
@@ -49,22 +48,22 @@ figure, the run that measured it and its commit.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 11, fe54587 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 11 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 11 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +4.4 ps, dispatch +6.9 ps, top -32.0 ps (2 endpoints); flat -33.4 ps | run 11, fe54587 | partitions met, top open |
-| Hold | hold slack >= 0 | lane -6.6 ps, dispatch +5.4 ps, top -2.3 ps (FF); top output hold in shift and capture -33.9 ps; flat -6.6 ps | run 11 | dispatch met, lane and top open |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | met in every mode; the top's clocks check passes | run 11 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`) | run 11 | met |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 11 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off in `func`; port registers within 44.4 ps of the mean (clocks check); AXI4-Lite read data misses output hold in shift and capture (-33.9 ps at FF) | run 11 | met in func, test modes open |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps | run 11 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 11 | met |
-| SLVT share | at most 28% of cells | lane 9.6%, dispatch 12.7%, top 13.1% | run 11 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.22%, dispatch 0.21%, top 1.91% VDD and 1.61% VSS (sign-off); sensor 1.15% VDD, 1.24% VSS (`make ir_sensor`) | run 11 | met |
-| Power | none | lane 56.7 mW, dispatch 41.3 mW (100.8 in run 10, before its register-file clocks were gated) | run 11 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,349 (synthesized) | run 11 | met |
-| Sign-off of both levels | SIGNOFF PASS | dispatch PASS; lane OPEN; top OPEN (24 checks pass) | run 11 | dispatch met, rest open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 12, 197fb52 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 12 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 12 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane -1.2 ps (1 endpoint), dispatch +6.9 ps, top met (+9.4 ps, every mode and corner); flat timing +9.4 ps | run 12, 197fb52, run 13 bcf8578 (top) | dispatch met, lane and top open |
+| Hold | hold slack >= 0 | lane +6.8 ps, dispatch +5.4 ps (FF); top -6.6 ps at FF (9 endpoints in `func`, 26 in shift and capture); flat -12.3 ps at FF | run 12, run 13 bcf8578 (top) | partitions met, top open |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | met in every mode; the top's clocks check passes | run 13 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks) | run 12 | met |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 12 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | met at sign-off in every mode, AXI4-Lite hold in shift and capture included; port registers up to 52.2 ps from the mean (own clock-levels check, limit 44.4 ps) | run 13 | open |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps | run 12 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 12 | met |
+| SLVT share | at most 28% of cells | lane 10.1%, dispatch 12.7%, top 13.1% | run 12 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% VDD, 1.61% VSS (sign-off); sensor 1.15% VDD, 1.24% VSS (`make ir_sensor`) | run 12, run 13 bcf8578 (top) | met |
+| Power | none | lane 56.7 mW, dispatch 41.3 mW, top in all 277.1 mW | run 12, run 13 bcf8578 (top) | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 12 | met |
+| Sign-off of every level | SIGNOFF PASS | dispatch PASS; lane OPEN; top OPEN (24 checks pass) | run 12, run 13 bcf8578 (top) | dispatch met, rest open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -77,50 +76,58 @@ Closed at this revision:
 
 - The specification, interface, integration notes and review table.
 - The RTL of every level, with the reference model and the self-checking
-  bench: twelve runs pass; the mutation check catches 29 of 30 and 20 of
-  20 of the top's draw and 26 of 30 of the dispatch's, and coverage runs
-  in CI. RTL freeze at commit 18d3a78, with one change since: the
-  dispatch's register files are clocked through a gate on each port
-  (specification, section 6).
-- The 5:1 outline: the lane's channel unit derived from its routed
-  channels (floorplan, section 2.1), every level rerun from its
-  floorplan.
+  bench: fifteen runs pass; the mutation check catches 28 of 30 and 20 of
+  20 of the top's draw, 29 of 30 and 17 of 20 of the lane's and 26 of 30
+  and 20 of 20 of the dispatch's, and coverage runs in CI. RTL freeze at
+  commit 18d3a78, with one change since: the dispatch's register files
+  are clocked through a gate on each port (specification, section 6).
+- The 5:1 outline, every level rerun from its floorplan.
 - The dispatch: SIGNOFF PASS at 41.3 mW.
-- The top: lvs and drc read the partitions drawn as in their own GDS
-  (the stream prefixes each block's own cells), its drop is within 2.2%
-  on the grid derived for the dispatch's current, its clock trees pass
-  the clocks check (control clock built from the mux beside the divider,
-  spine of BUFx12f), the scan paths to and from the lanes are false in
-  `func` with their proof (`make scan_false_path`), and the sensor's
-  droop output starts at its clock in its view.
-- The views carry wire delay, so the top balances the partitions' clocks
-  on their real insertion.
+- The lane's clocks: each SRAM has a clock buffer of its own beside its
+  pin (floorplan, section 2.3), so no clock pin is over 60 ps at TT and
+  hold passes at every corner.
+- The top: its grid puts every M8 row on one die-wide grid (no V8
+  marker), its drop is within 2.2%, its clock trees pass the clocks
+  check, lvs, routing, crossings and its port paths in `func` pass, and
+  its ECO round uses no weak buffer on the nets that cross a partition.
+- The hand-off folder (`make handoff`): GDS, LEF, Liberty at SS, TT and
+  FF, netlists, SPEF and constraints by mode of every level, the
+  sensor's views and a manifest (runs/12_handoff_manifest.txt).
 - The own checks: floorplan, SLVT, scan shift, four-state reset and droop,
   drop at the sensor, scan false path.
 
 Open (each in `signoff/pending` with its figure):
 
-- The lane's hold at FF (-6.6 ps into a key SRAM) and its 31 clock-pin
-  slews: the key SRAMs' clock pins hang on a register leaf whose buffer
-  stands 60 um away. The same leaf puts lane registers 69.3 ps from the
-  mean in the clock-levels check.
-- The top's setup of -32.0 ps on two reset paths that the ECO round
-  lengthened, hold -2.3 ps at the sensor's write data, the AXI4-Lite
-  read data's output hold in shift and capture (the control tree
-  arrives early at FF there, and the flow repairs hold in `func` only),
-  and four slews on placement buffers.
-- The top's drc: 807 V8 spacing and 1,074 V8 width markers in the north
-  channel, where the M8 rows of two partition grids (lane 1 and the
-  dispatch, at different heights) overlap and their V8 arrays under the
-  M9 straps collide, and 436 M4 width markers over the dispatch's register files,
-  which the top's check reads as empty black boxes (a `tool:` row).
+- The lane's output setup, -1.2 ps at `res_build_row[19]`. A second ECO
+  round stopped twice on a router error (DRT-1231) at one scan-enable
+  pin and is not in the flow.
+- The top's hold at FF, -6.6 ps on the dispatch's result outputs into
+  the output stage (9 endpoints in `func`, 26 in shift and capture);
+  after its ECO round the flow's two-corner session still read -47.6 ps
+  of fast hold, so its repair had not converged. Two slew pins on one
+  placement buffer's net (0.341 ns at SS).
+- The top's levels check, which reads the lane's verdict.
+- The top's drc: 436 M4 width markers over the dispatch's register files,
+  which the top's check reads as empty black boxes (a `tool:` row, tried
+  again with sign-off 1.6d); the dispatch's own drc passes.
 - The locked goal `die_aspect_ratio` computes `width_um / height_um`,
   figures that sign-off does not measure, so the item ends in an error;
   the die's own figures give 5.03:1.
-- Flat timing: -33.4 ps setup at SS, -6.6 ps hold at FF (the paths
-  above).
-- The ECO stage with one corner a session has not been built into the
-  flow (section 4 of the run 11 record).
+- Flat timing (-12.3 ps hold at FF on the dispatch's outputs into the top; setup passes) and clock levels (-52.2 ps at SS and +46.0 ps at FF at lane registers, limit 44.4 ps).
+- The ECO stage with one corner a session, which would keep hold repair
+  off the false fast-corner misses of the two-corner session, is not in
+  the flow.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`: the partitions of run 12 (commit 197fb52)
+and the top of run 13 (commit bcf8578), with the hand-off folder that
+`make handoff` builds from them (its manifest is
+runs/13_handoff_manifest.txt). The dispatch passed `signoff run
+--release`; the lane and the top are not signed off, so the release bars
+were not run on them. doc/release.rst lists the verdicts, every pending
+row with its figure, the estimates (typical-only SRAM views, the
+project's own sensor views) and the checks that were not run.
 
 ## Building the deliverables
 
@@ -186,4 +193,5 @@ dry run writes no views. The sign-off figures of a level are in
 | `doc/integration.rst` | what the tile must provide |
 | `doc/verification.rst` | reference model, bench, runs, mutants, own checks |
 | `doc/design_review.rst` | review findings, fixes and cover |
+| `doc/release.rst` | release 1.0: verdicts, hand-off, known limits |
 | `runs/runs.rst` | table of runs and their records |
