@@ -133,7 +133,7 @@ $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.stamp
 
 # Repair and detailed placement
 $(BUILD_DIR)/place_detail.stamp: $(BUILD_DIR)/scan_stitch.odb $(SDC) \
-        $(FLOW_DIR)/place_detail.tcl $(COMMON) FORCE
+        $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/port_drivers.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place_detail.log $(FLOW_DIR)/place_detail.tcl

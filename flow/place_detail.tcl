@@ -33,6 +33,15 @@ if {$place_repair_timing} {
 # ==================================================================
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
+
+# Output ports whose drivers legalization left off the way to their pins
+# (port_drivers.tcl) take them back beside it, and are legalized again
+source $::env(FLOW_DIR)/port_drivers.tcl
+if {[info exists place_port_drivers]} {
+    if {[place_port_drivers $place_port_drivers $place_port_min_gain] > 0} {
+        detailed_placement
+    }
+}
 optimize_mirroring
 check_placement -verbose
 

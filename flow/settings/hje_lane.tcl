@@ -82,6 +82,12 @@ set place_density            0.62
 set place_padding            1
 set place_repair_timing      1
 set place_setup_margin       0.0
+# The result pins lie on the south edge under the east SRAM: drivers of
+# output ports go beside the shortest way to their pins when that saves
+# more than 20 um of wire (port_drivers.tcl; run 12 lost res_build_row[19]
+# by 1.2 ps on a 255 um detour)
+set place_port_drivers       {*}
+set place_port_min_gain      20
 
 # ==================================================================
 # Clock tree and repair
