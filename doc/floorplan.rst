@@ -115,6 +115,19 @@ are listed in the next table. Pins stand 0.192 um apart on M5.
  south    ``res_*``, ``stat_*``                                 east end
 =======  ====================================================  ==============
 
+The result pins lie under the east SRAM, where there are no rows. In
+run 12, global placement put the last inverter of ``res_build_row[19]``
+between the SRAMs, and legalization moved it 67 um west to the foot of
+the logic column, so that the path ran east, down the column and back
+along the edge (255 um of wire for 172 um of distance, setup -1.2 ps at
+SS). After legalization, flow/port_drivers.tcl now moves the chain of
+single-load buffers and inverters in front of each output pin to the
+placeable point nearest the pin inside the box of the chain's source
+and the pin, where the Manhattan length is shortest, if that saves more
+than 20 um, and legalizes again. It moved four chains in the lane; in
+the trial of run 14 the lane's setup read +20.0 ps at global route
+(run 12: -21.1 ps) and +10.5 ps at sign-off.
+
 2.3 SRAM clocks
 ---------------
 
@@ -329,8 +342,8 @@ channel. The channels are listed in the next table.
                               pins
  East            10.050       rows only, as wide as the west channel so that
                               the dispatch and the sensor share the middle
- Gaps            4.016 to     short hops between facing partition pins
-                 4.032
+ Gaps            4.016 to     north-south crossings on M5 and above; M2 to
+                 4.032        M4 blocked where both partitions border them
 ==============  ===========  ==================================================
 
 The north and south channels take the full 12 um that the limit allows,
@@ -344,6 +357,18 @@ the queue row of eight SRAMs with shared channels that already
 overflowed at a narrower unit (section 3.1), and a narrower, taller
 dispatch would have to move SRAMs off that row. The sensor band under
 it grows with the lane's height.
+
+A net between the north and south channels took M3 straight down a gap,
+where no partition blocks the low layers: in the first trial of run 14,
+135 um of M3 in gap 0 read 243 ps into ``u_counters.hop_step[1]`` and
+0.36 ns of slew at SS. The gaps are therefore closed to signals on M2 to
+M4 where both partitions border them (``channel_gap_blocked_layers``),
+so that such a net takes M5 there, or M7 over a partition, at about a
+half or a third of M3's resistance per um. No partition has a pin on
+its east or west edge. On the same partitions and settings, the second
+trial, with the gaps closed, read -3.3 ps of setup at SS after detailed
+routing (first trial: -43.5 ps) and no pin over the slew limit at
+sign-off after the ECO rounds (first trial: 5 pins, up to 0.362 ns).
 
 Partition origins lie on the 0.048 um grid of the M5 tracks, with the
 residue (0.024 - width) for a mirrored lane, so that every partition pin

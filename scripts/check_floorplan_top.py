@@ -108,8 +108,11 @@ check("sensor at the middle of the south edge with an empty halo", failures)
 failures = []
 area = (halo[2] - halo[0]) * (halo[3] - halo[1])
 for layer in BLOCKED_LAYERS:
+    # Only pieces that reach into the halo count, so that the gaps'
+    # blockages between partitions close nothing here
     pieces = [box_um(obstruction.getBBox(), dbu) for obstruction in block.getObstructions()
-              if obstruction.getBBox().getTechLayer().getName() == layer]
+              if obstruction.getBBox().getTechLayer().getName() == layer
+              and overlaps(box_um(obstruction.getBBox(), dbu), halo)]
     # The sensor's own abstract obstructs M1 to M4 over its body
     if layer in ("M1", "M2", "M3", "M4"):
         pieces.append(body)

@@ -200,6 +200,27 @@ for layer_name in setting("sensor_blocked_layers").split():
         obstructions += 1
 
 # ==================================================================
+# Routing blockages in the gaps between partitions
+# ==================================================================
+# A net that crosses the die from the north channel to the south one
+# took M3 straight down a gap, where no partition blocks the low layers:
+# in a trial of run 14, 135 um of M3 in gap 0 read 243 ps into
+# u_counters.hop_step[1] at SS and 0.36 ns of slew. The gaps are closed
+# on the layers below M5 where both partitions border them, so that such
+# a net takes M5 there or M7 over a partition, at about half or a third
+# of M3's resistance. No partition has a pin on its east or west edge.
+gap_obstructions = 0
+for number in range(len(row) - 1):
+    left_inst, right_inst = row[number][0], row[number + 1][0]
+    x0 = lefts[number] + size_um(left_inst)[0]
+    x1 = lefts[number + 1]
+    y0 = top_edge - min(size_um(left_inst)[1], size_um(right_inst)[1])
+    for layer_name in setting("channel_gap_blocked_layers").split():
+        layer = design.getTech().getDB().getTech().findLayer(layer_name)
+        odb.dbObstruction_create(block, layer, to_dbu(x0), to_dbu(y0), to_dbu(x1), to_dbu(top_edge))
+        gap_obstructions += 1
+
+# ==================================================================
 # Pins
 # ==================================================================
 # A bus@1 pattern keeps the high half of a bus. A group anchored on a
@@ -237,6 +258,7 @@ with open(f"{build_dir}/floorplan.rpt", "w") as report:
     report.write(f"sensor_passage    {passage:.3f}\n")
     report.write(f"sensor_keep_out   {' '.join(f'{value:.3f}' for value in keep_out)}\n")
     report.write(f"obstructions      {obstructions}\n")
+    report.write(f"gap_obstructions  {gap_obstructions}\n")
     for inst in [inst for inst, orient in row] + [sensor]:
         box = inst.getBBox()
         report.write(f"macro {inst.getName():12s} {inst.getOrient():3s}"
