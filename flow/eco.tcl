@@ -21,6 +21,14 @@ if {![info exists eco_hold_margin]} {
     set eco_hold_margin 2.0
 }
 
+# Setup slack that a hold buffer must leave on its path. A new buffer's
+# net has no extracted parasitics in the round, and at SS a BUFx2 reads
+# three to four times its FF delay, so a margin of 0 let six hold
+# buffers onto a tuple input path that then missed setup by 56 ps.
+if {![info exists eco_hold_setup_margin]} {
+    set eco_hold_setup_margin 0.0
+}
+
 # The first electrical pass reads the extraction too, so a level may give
 # it a smaller slew margin than the stages on estimates
 if {![info exists eco_slew_margin]} {
@@ -454,7 +462,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         control_hold_targets $early $late
     }
     free_scan_enable
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
         -max_buffer_percent $repair_buffer_percent
     hold_scan_enable
     if {[info exists eco_control_outputs]} {

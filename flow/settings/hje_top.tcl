@@ -60,6 +60,9 @@ set channel_east             10.0
 set channel_north            12.0
 set channel_south            12.0
 set channel_gap              4.0
+# Signals stay off these layers in the gaps between partitions
+# (floorplan_top.py, routing blockages in the gaps)
+set channel_gap_blocked_layers {M2 M3 M4}
 set channel_limit            12.0
 set partition_halo           1.0
 set route_top_layer          M7
@@ -242,8 +245,19 @@ set eco_repair               1
 # first electrical pass takes no slew margin, because a net that crosses
 # a partition under the limit gains nothing from a buffer, which lands
 # beside its driver.
+#
+# Hold at FF on the dispatch's result outputs into the output stage
+# read -6.6 ps at sign-off in run 13 after a round aimed at +6 ps on
+# estimates of its new nets, which its reroute then missed. A second
+# round now repairs on the extraction of the first, and both aim at 15
+# ps. In a trial of run 14 that closed hold (+6.0 ps at sign-off), but
+# with no setup margin six BUFx2 went onto a tuple input path that then
+# missed setup by 56 ps after the first round (-34.3 ps after the
+# second), so a hold buffer must now leave 30 ps of setup.
 set eco_setup_margin         15.0
-set eco_hold_margin          6.0
+set eco_hold_margin          15.0
+set eco_hold_setup_margin    30.0
+set eco_rounds               2
 set eco_slew_margin          0
 
 # A repeater on a net that crosses a partition stands near one end, so
