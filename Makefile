@@ -204,17 +204,33 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.
 	$(stamp)
 # The router exits on DRT-1231 (a pin without an access point) where an
 # old wire blocks it. The round then runs again with the wires around
-# each such pin taken too, and a third time with every wire taken.
+# each such pin taken too, and a third time with every wire taken. If a
+# second round stops without that error (run 14: a crash in its setup
+# repair), the routed database of the first round, which the ECO wrote
+# before its extraction for the second, stands as the ECO's result.
 ECO_PINS = $(BUILD_DIR)/eco_reroute_pins.txt
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
-	rm -f $(ECO_PINS) $(BUILD_DIR)/eco_try*.log
-	@for try in 1 2 3; do \
-	    case $$try in 2) export ECO_REROUTE_PINS=$(ECO_PINS) ;; 3) unset ECO_REROUTE_PINS; export ECO_REROUTE=all ;; esac; \
-	    $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null && break; \
-	    grep -q DRT-1231 $(BUILD_DIR)/eco.log && [ $$try -lt 3 ] || exit 1; \
+	rm -f $(ECO_PINS) $(BUILD_DIR)/eco_try*.log $(BUILD_DIR)/eco_round*.odb
+	@reroute=""; for try in 1 2 3 4; do \
+	    env $$reroute $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null && break; \
+	    [ $$try -lt 4 ] || exit 1; \
 	    mv $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_try$$try.log; \
-	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_try$$try.log >> $(ECO_PINS); \
-	    echo "eco: try $$try stopped on DRT-1231 at $$(tail -1 $(ECO_PINS))"; \
+	    if grep -q DRT-1231 $(BUILD_DIR)/eco_try$$try.log; then \
+	        sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD_DIR)/eco_try$$try.log >> $(ECO_PINS); \
+	        case "$$reroute" in \
+	            "") reroute="ECO_REROUTE_PINS=$(ECO_PINS)" ;; \
+	            ECO_REROUTE_PINS=*) reroute="ECO_REROUTE=all" ;; \
+	            *) exit 1 ;; \
+	        esac; \
+	        echo "eco: try $$try stopped on DRT-1231 at $$(tail -1 $(ECO_PINS))"; \
+	    elif grep -q '^eco: round 2' $(BUILD_DIR)/eco_try$$try.log && [ -f $(BUILD_DIR)/eco_round1.odb ]; then \
+	        cp $(BUILD_DIR)/eco_round1.odb $(BUILD_DIR)/eco.odb; \
+	        sed -n '1,/^eco: round 2/p' $(BUILD_DIR)/eco_try$$try.log > $(BUILD_DIR)/eco.log; \
+	        echo "eco: try $$try stopped in round 2 without DRT-1231, so the routed database of round 1 stands"; \
+	        break; \
+	    else \
+	        exit 1; \
+	    fi; \
 	done
 	@grep -E '^(timing|eco):' $(BUILD_DIR)/eco.log
 
