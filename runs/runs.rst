@@ -45,4 +45,10 @@ design area, SRAMs included. Each run has a short record beside this file.
  12     197fb52    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  12     197fb52    ``hje_top``         sign-off          -33.3           -635        -29.5 SS      0            436    102,027
  13     bcf8578    ``hje_top``         sign-off          +9.4            0           -6.6 FF       0            436    102,032
+ 14     fcc562c    ``hje_lane``        sign-off (trial)  +10.5           0           +5.2 FF       0            --     --
+ 14     83f9a98    ``hje_top``         sign-off (trial)  -65.1           --          +6.9 FF       0            --     --
+ 14     83f9a98    ``hje_top``         sign-off (trial)  -34.3           --          +6.0 FF       0            --     --
+ 14     dc529fb    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 14     dc529fb    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 14     149dd78    ``hje_top``         sign-off          -0.06           -0.06       -75.4 SS      0            436    102,140
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

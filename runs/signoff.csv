@@ -15,30 +15,30 @@ hje_dispatch,timed_endpoints,14038
 hje_dispatch,wire_length_um,137495
 hje_lane,bench_probe_rate_milli,2000
 hje_lane,bench_single_hit_latency_cycles,20
-hje_lane,cell_area_um2,2585.31
+hje_lane,cell_area_um2,2588.26
 hje_lane,core_area_um2,22403.9
 hje_lane,die_area_um2,22646.1
 hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
-hje_lane,hold_slack_ns,0.006751
+hje_lane,hold_slack_ns,0.005151
 hje_lane,period_ns,0.888888
-hje_lane,power_mw,56.6529
-hje_lane,setup_slack_ns,-0.001177
+hje_lane,power_mw,56.6214
+hje_lane,setup_slack_ns,0.010504
 hje_lane,synth_cells,14627
 hje_lane,timed_endpoints,14912
-hje_lane,wire_length_um,204766
+hje_lane,wire_length_um,202835
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
-hje_top,cell_area_um2,1585.84
+hje_top,cell_area_um2,1693.36
 hje_top,core_area_um2,128474
 hje_top,die_area_um2,129414
 hje_top,excepted_endpoints,90
 hje_top,exceptions,13
-hje_top,hold_slack_ns,-0.006581
+hje_top,hold_slack_ns,-0.075431
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.133
-hje_top,setup_slack_ns,0.009426
+hje_top,power_mw,277.093
+hje_top,setup_slack_ns,-5.8e-05
 hje_top,synth_cells,7343
 hje_top,timed_endpoints,13161
-hje_top,wire_length_um,215307
+hje_top,wire_length_um,217200
