@@ -108,3 +108,18 @@ at SS, and each level's drop is static.
 * Antenna checks: the kit states no antenna rules.
 * ATPG and fault coverage of the scan chains: the chains were only
   shifted (``make scan_shift_top``).
+
+4. After release 1.0
+====================
+
+Run 14 (``make signoff`` from an empty build folder on commit dc529fb,
+resumed on commit 149dd78, runs/14_port_drivers_gaps.rst) signed off
+both partitions: the lane (setup +10.5 ps, hold +5.2 ps) and the
+dispatch (+6.9 ps, +5.4 ps). ``signoff run signoff/hje_lane.toml
+--release`` on run 14's lane ended in SIGNOFF PASS with 29 checks passed
+(the dispatch's release run of run 12 was not repeated; its sign-off
+figures in run 14 equal run 12's). Its top is not signed off, and it is not
+better than run 13's on every class (its hold at SS on a scan input into
+the sensor interface reads -75.4 ps), so release 1.0 was not replaced.
+The hand-off folder was built again from run 14's databases; its
+manifest is runs/14_handoff_manifest.txt.

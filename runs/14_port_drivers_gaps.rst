@@ -113,7 +113,12 @@ for the second round, as the ECO's result. The same command, run again
 in the same build folder on that commit, rebuilt nothing that was built,
 took the first round's database and ran to the end (45 min). The top was
 then signed off once more on the same layout with the pending rows of
-run 14 (``signoff run`` with its own ``--out``). ``make handoff`` built the
+run 14 (``signoff run`` with its own ``--out``, in a checkout of commit
+149dd78): SIGNOFF FAIL only on the record check, which compared its
+figures with run 13's record in that checkout (cell area and hold), and
+OPEN on slack, electrical, routing, drc and goals, the rows of
+signoff/pending. Run 14's record has been in runs/signoff.csv since.
+The lane passed ``signoff run --release`` too (29 checks). ``make handoff`` built the
 hand-off folder from these databases (runs/14_handoff_manifest.txt).
 
 ==================  =======================  =====================================
@@ -121,7 +126,7 @@ hand-off folder from these databases (runs/14_handoff_manifest.txt).
 ==================  =======================  =====================================
  ``hje_dispatch``    SIGNOFF PASS             none
  ``hje_lane``        SIGNOFF PASS             none
- ``hje_top``         TOP_VERDICT3             hold, setup (0.06 ps), 1 slew, 1 M6
+ ``hje_top``         FAIL (24 checks pass)    hold, setup (0.06 ps), 1 slew, 1 M6
                                               spacing, M4.W.3 (tool row),
                                               aspect-ratio goal (lock row)
 ==================  =======================  =====================================
