@@ -168,7 +168,7 @@ $(call view_files,ff) &: $(VIEW_DIR)/views.stamp
 # ==================================================================
 # Clock tree, routing and final layout
 # ==================================================================
-BACKEND = $(FLOW_DIR)/load_corners.tcl $(COMMON)
+BACKEND = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/fast_hold.tcl $(COMMON)
 KLAYOUT = $(TIMED) klayout -zz
 
 cts:          $(BUILD_DIR)/cts.odb

@@ -268,7 +268,17 @@ report_corners cts_tree $report
 # ==================================================================
 repair_timing -setup -setup_margin $repair_setup_margin
 
+# Hold at FF from a session of its own, where the level's stages time
+# the slow corner alone
+set raised {}
+if {[fast_hold_wanted]} {
+    write_db $::env(BUILD_DIR)/fast_hold_input.odb
+    set raised [raise_fast_hold_targets \
+        [fast_hold_misses fast_hold_input "" [fast_hold_target $repair_hold_margin]] \
+        [fast_hold_target $repair_hold_margin] $repair_hold_margin]
+}
 repair_hold
+lower_fast_hold_targets $raised
 
 detailed_placement
 optimize_mirroring
@@ -284,14 +294,14 @@ free_scan_enable
 report_corners cts_scan $report min
 hold_scan_enable
 
-foreach command {
+foreach command [subst {
     report_design_area
     report_clock_skew
     {report_clock_min_period}
     {report_checks -path_delay max -corner slow -fields {slew cap fanout}}
-    {report_checks -path_delay min -corner fast -fields {slew cap fanout}}
+    {report_checks -path_delay min -corner [hold_corner] -fields {slew cap fanout}}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-} {
+}] {
     tee -file $report -append $command
 }
 

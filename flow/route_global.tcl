@@ -65,13 +65,13 @@ free_scan_enable
 report_corners route_scan $report min
 hold_scan_enable
 
-foreach command {
+foreach command [subst {
     report_design_area
     report_clock_skew
     {report_checks -path_delay max -corner slow -fields {slew cap fanout}}
-    {report_checks -path_delay min -corner fast -fields {slew cap fanout}}
+    {report_checks -path_delay min -corner [hold_corner] -fields {slew cap fanout}}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-} {
+}] {
     tee -file $report -append $command
 }
 

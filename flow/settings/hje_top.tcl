@@ -172,6 +172,27 @@ set place_repair_timing      1
 set place_setup_margin       0.0
 
 # ==================================================================
+# Corners of the stages
+# ==================================================================
+# With both corners in one session, OpenSTA gave ctl_clk the slow
+# latency up to its divider at FF too (run 14: a control register's
+# clock at 633.6 ps against 416.4 ps in a session of FF alone), so that
+# hold repair met false misses of up to 190 ps at FF from the tree stage
+# on, inserted 2,299 buffers at the tree stage, and left -75.4 ps at SS
+# on scan_in[23] into the control domain. The stages therefore time the
+# slow corner alone, and hold at FF is measured in a session of that
+# corner for each mode (load_corners.tcl, fast_hold_misses). A BUFx2
+# stage read 29.1 ps at SS and 12.6 ps at FF on average in run 14's
+# sign-off reports (a ratio of 2.3), so an FF shortfall is repaired at
+# SS with a ratio of 2.5.
+# The target at FF stands below the SS margins, since the reroute of a
+# round moved hold at SS by 4 ps (run 11) and moves it less at FF.
+set flow_session_corners     {slow}
+set fast_hold_modes          {func shift capture}
+set fast_hold_ratio          2.5
+set fast_hold_target         8.0
+
+# ==================================================================
 # Clock tree and repair
 # ==================================================================
 # BUFx12f drives a spine stage about 7 ps sooner than BUFx12 at SS,
