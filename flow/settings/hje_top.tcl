@@ -172,25 +172,37 @@ set place_repair_timing      1
 set place_setup_margin       0.0
 
 # ==================================================================
-# Corners of the stages
+# Corners of the ECO
 # ==================================================================
 # With both corners in one session, OpenSTA gave ctl_clk the slow
 # latency up to its divider at FF too (run 14: a control register's
-# clock at 633.6 ps against 416.4 ps in a session of FF alone), so that
-# hold repair met false misses of up to 190 ps at FF from the tree stage
-# on, inserted 2,299 buffers at the tree stage, and left -75.4 ps at SS
-# on scan_in[23] into the control domain. The stages therefore time the
-# slow corner alone, and hold at FF is measured in a session of that
-# corner for each mode (load_corners.tcl, fast_hold_misses). A BUFx2
+# clock at 633.6 ps against 416.4 ps in a session of FF alone). Hold
+# repair met false misses of up to 190 ps at FF, so that run 14's ECO
+# inserted 2 hold buffers for 911 failing endpoints and left -75.4 ps at
+# SS on scan_in[23] into the control domain. The ECO (the stage whose
+# input is route_detail) therefore times the slow corner alone, and its
+# hold at FF is measured in a session of that corner for each mode at
+# the start of each round (load_corners.tcl, fast_hold_misses). A BUFx2
 # stage read 29.1 ps at SS and 12.6 ps at FF on average in run 14's
-# sign-off reports (a ratio of 2.3), so an FF shortfall is repaired at
-# SS with a ratio of 2.5.
-# The target at FF stands below the SS margins, since the reroute of a
-# round moved hold at SS by 4 ps (run 11) and moves it less at FF.
-set flow_session_corners     {slow}
+# sign-off reports (a ratio of 2.3), so an FF shortfall is repaired at SS
+# with a ratio of 2.5.
+#
+# The stages before it keep both corners. Run 15 timed SS alone from the
+# tree stage on, with FF hold from placement estimates at the
+# tree stage: after detailed route the top's registers came up to 39 ps
+# later at FF than those estimates gave (the spine's M4 stages), 408
+# output-stage endpoints missed hold at FF by up to 29 ps, setup read
+# -78.0 ps, and the ECO's incremental global route after the hold repair
+# had not ended after 40 minutes, so that run was stopped. The target
+# at FF is 3 ps, since a round's reroute moved hold at SS by 4 ps (run
+# 11) and moves it less at FF, and run 14's routed top missed at FF by
+# at most 7.0 ps before its ECO.
+if {[info exists stage_input] && $stage_input eq "route_detail"} {
+    set flow_session_corners {slow}
+}
 set fast_hold_modes          {func shift capture}
 set fast_hold_ratio          2.5
-set fast_hold_target         8.0
+set fast_hold_target         3.0
 
 # ==================================================================
 # Clock tree and repair
