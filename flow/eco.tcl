@@ -402,24 +402,12 @@ if {![info exists eco_rounds]} {
     set eco_rounds 1
 }
 set spef $::env(BUILD_DIR)/route_detail.spef
-set round_input route_detail
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach corner $::flow_session_corners {
         read_spef -corner $corner $spef
     }
     report_corners eco_before_$round $report
-
-    # Hold at FF from sessions of its own on the round's routed input,
-    # where the level's stages time the slow corner alone
-    set fast_misses [dict create]
-    if {[fast_hold_wanted]} {
-        set fast_misses [fast_hold_misses $round_input $spef [fast_hold_target $eco_hold_margin]]
-        set channel [open $report a]
-        puts $channel [format "eco: round %d, %d endpoints under %.1f ps of hold at FF in sessions of their own" \
-            $round [dict size $fast_misses] [fast_hold_target $eco_hold_margin]]
-        close $channel
-    }
 
     # Hold, slew and capacitance as the shift mode sees them too
     set setup_slack [sta::worst_slack_cmd max]
@@ -440,8 +428,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "eco: rounds held back by the level's settings, database unchanged"
         break
     }
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0
-            && [dict size $fast_misses] == 0} {
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
         puts "eco: no violation, no further round"
         break
     }
@@ -474,7 +461,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $round $early $late]
         control_hold_targets $early $late
     }
-    set raised [raise_fast_hold_targets $fast_misses [fast_hold_target $eco_hold_margin] $eco_hold_margin]
+    # Hold at FF from sessions of their own, where the level's ECO times
+    # the slow corner alone. They read the round's database as repaired
+    # so far, because its repeaters and setup repair moved FF hold by up
+    # to 28 ps (run 14, tuple inputs in shift): nets in the SPEF keep
+    # their extraction, new nets have none.
+    set raised {}
+    if {[fast_hold_wanted]} {
+        write_db $::env(BUILD_DIR)/eco_fast_hold.odb
+        set fast_misses [fast_hold_misses eco_fast_hold $spef [fast_hold_target $eco_hold_margin]]
+        set channel [open $report a]
+        puts $channel [format "eco: round %d, %d endpoints under %.1f ps of hold at FF in sessions of their own" \
+            $round [dict size $fast_misses] [fast_hold_target $eco_hold_margin]]
+        close $channel
+        set raised [raise_fast_hold_targets $fast_misses [fast_hold_target $eco_hold_margin] $eco_hold_margin]
+    }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
         -max_buffer_percent $repair_buffer_percent
@@ -673,7 +674,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts $channel "write_spef $spef"
         close $channel
         exec openroad -no_init -no_splash -exit $script > $::env(BUILD_DIR)/eco_extract_$round.log 2>@1
-        set round_input eco_round$round
     }
 }
 
