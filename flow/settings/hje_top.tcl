@@ -200,7 +200,14 @@ set place_setup_margin       0.0
 if {[info exists stage_input] && $stage_input eq "route_detail"} {
     set flow_session_corners {slow}
 }
-set fast_hold_modes          {func shift capture}
+# The FF sessions time func alone. With shift and capture as well, the
+# ECO of run 15 raised 154 registers, 120 of them tuple-input registers
+# whose test-mode port reference stood 26 ps earlier at FF than in func
+# (403.1 against 429.0 ps), and its incremental global route after
+# repairing 293 endpoints in the north channel had not ended after 30
+# minutes. With func alone a trial on the same database raised 39
+# registers and finished both rounds in 15 minutes.
+set fast_hold_modes          {func}
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
 
