@@ -362,6 +362,17 @@ proc control_hold_targets {output_target input_target} {
     }
 }
 
+# Raised minimum output delays of single control outputs, on top of the
+# test clocking's target
+proc control_output_extras {output_target extras} {
+    global eco_control_clock
+    set key [lsearch -inline -glob [array names ::clock_arrival::chosen] "$eco_control_clock,*"]
+    dict for {name extra} $extras {
+        set_output_delay -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
+            -min [expr {-($output_target + $extra)}] [get_ports $name]
+    }
+}
+
 # Pins of a net, to tell the nets that a round changed
 proc pin_names {net} {
     set names {}
@@ -475,6 +486,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $round [dict size $fast_misses] [fast_hold_target $eco_hold_margin]]
         close $channel
         set raised [raise_fast_hold_targets $fast_misses [fast_hold_target $eco_hold_margin] $eco_hold_margin]
+
+        # Control outputs that miss at FF in the test modes add their FF
+        # shortfall to the targets of the test clocking, which this
+        # session measures at SS alone
+        if {[info exists eco_control_outputs]} {
+            set extras [fast_hold_port_extras $fast_misses [fast_hold_target $eco_hold_margin] \
+                $eco_hold_margin $eco_control_outputs]
+            control_output_extras $early $extras
+        }
     }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \

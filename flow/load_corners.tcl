@@ -174,9 +174,15 @@ proc fast_hold_wanted {} {
 # sessions estimate the parasitics from placement.
 proc fast_hold_misses {input spef target} {
     set build $::env(BUILD_DIR)
-    set threads [expr {max(1, $::env(THREADS) / [llength $::fast_hold_modes])}]
+    set modes $::fast_hold_modes
+    set port_modes {}
+    if {[info exists ::fast_hold_port_modes]} {
+        set port_modes $::fast_hold_port_modes
+        set modes [lsort -unique [concat $modes $port_modes]]
+    }
+    set threads [expr {max(1, $::env(THREADS) / [llength $modes])}]
     set jobs {}
-    foreach mode $::fast_hold_modes {
+    foreach mode $modes {
         set sdc constraints/$::env(LEVEL)_$mode.sdc
         if {![file exists $sdc]} {
             error "fast hold: no constraints $sdc for the mode $mode"
@@ -189,7 +195,10 @@ proc fast_hold_misses {input spef target} {
     }
     exec sh -c "[join $jobs { }] wait"
     set misses [dict create]
-    foreach mode $::fast_hold_modes {
+    foreach mode $modes {
+        # A mode named only in fast_hold_port_modes gives its port
+        # endpoints alone
+        set ports_only [expr {[lsearch -exact $::fast_hold_modes $mode] < 0}]
         set status [string trim [read_file $build/fast_hold_$mode.status]]
         if {$status ne "0" || ![file exists $build/fast_hold_$mode.txt]} {
             error "fast hold: the session of the mode $mode failed (status $status, $build/fast_hold_$mode.log)"
@@ -204,6 +213,9 @@ proc fast_hold_misses {input spef target} {
                 error "fast hold: unparsed line '$line' in $build/fast_hold_$mode.txt"
             }
             lassign $line name slack
+            if {$ports_only && [string first / $name] >= 0} {
+                continue
+            }
             incr count
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
@@ -281,6 +293,34 @@ proc raise_fast_hold_targets {misses fast_target ss_target} {
     puts [format "fast hold: %d register clock pins raised for repair at SS, %d other endpoints left alone" \
         [llength $raised] $others]
     return $raised
+}
+
+# Extra hold target at SS, in ps, of each output port among the given
+# ones that misses at FF, in the same terms as the registers' raise.
+# The caller applies them as minimum output delays.
+proc fast_hold_port_extras {misses fast_target ss_target ports} {
+    set names {}
+    foreach port [get_ports $ports] {
+        lappend names [get_full_name $port]
+    }
+    set extras [dict create]
+    dict for {name slack} $misses {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1 || [get_property $port direction] ne "output"
+                || [lsearch -exact $names $name] < 0} {
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay min -to $port] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set need [expr {$::fast_hold_ratio * ($fast_target - $slack) + [get_property $path slack] - $ss_target}]
+        if {$need > 0} {
+            dict set extras $name $need
+        }
+    }
+    puts [format "fast hold: %d output ports take extra hold targets at SS" [dict size $extras]]
+    return $extras
 }
 
 proc lower_fast_hold_targets {raised} {

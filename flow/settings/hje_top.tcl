@@ -207,7 +207,14 @@ if {[info exists stage_input] && $stage_input eq "route_detail"} {
 # repairing 293 endpoints in the north channel had not ended after 30
 # minutes. With func alone a trial on the same database raised 39
 # registers and finished both rounds in 15 minutes.
+# The AXI4-Lite outputs then missed hold at FF in shift by up to 35.5 ps
+# (a one-corner sta session of a trial ECO), because the ECO measures
+# the test clocking's output targets at SS alone. The test modes' FF
+# sessions therefore give their output ports, whose FF shortfall is
+# added to those targets; a trial on the same database then read -1.1
+# ps at FF in func and shift, -4.1 ps of setup at SS.
 set fast_hold_modes          {func}
+set fast_hold_port_modes     {shift capture}
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
 
