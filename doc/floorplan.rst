@@ -819,27 +819,31 @@ parasitics.
 ===============================================  ==============  ==============
 
 The top's ECO times the slow corner alone, and its hold at FF is
-measured in sessions of the fast corner alone, one for each of ``func``,
-``shift`` and ``capture`` with ``scan_en`` free (``flow/fast_hold.tcl``),
-at the start of each round. With both corners in one session, OpenSTA
-gave ``ctl_clk`` the slow corner's latency up to the divider at FF as
-well: on run 14's routed top a control register's clock read 633.6 ps at
-FF in a session of both corners and 416.4 ps in one of FF alone. Hold
-repair then met false FF misses of up to 190 ps; run 14's ECO inserted 2
-hold buffers for 911 failing endpoints and left the real SS miss, which
-reached sign-off at -75.4 ps. Each register that misses 3 ps at FF in
-the fast sessions takes a raised hold uncertainty at its clock pin while
-hold is repaired at SS, so that the repair adds 2.5 times the FF
-shortfall (a BUFx2 stage read 29.1 ps at SS and 12.6 ps at FF on average
-in run 14's sign-off reports). Endpoints that are no register's, the
-AXI4-Lite outputs in the test modes, keep the ECO's own targets for the
-test clocking. The stages before the ECO keep both corners: run 15 timed
-SS alone from the tree stage on, and the routed spine's M4 stages then
-put the top's registers up to 39 ps later at FF than the placement
-estimates on which the tree stage had judged FF hold, so that 408
-output-stage endpoints missed hold at FF by up to 29 ps after detailed
-route. The partitions have no divided clock and keep both corners in
-every session.
+measured in sessions of the fast corner alone (``flow/fast_hold.tcl``),
+on the round's database just before hold repair. With both corners in
+one session, OpenSTA gave ``ctl_clk`` the slow corner's latency up to the
+divider at FF as well: on run 14's routed top a control register's clock
+read 633.6 ps at FF in a session of both corners and 416.4 ps in one of
+FF alone. Hold repair then met false FF misses of up to 190 ps; run 14's
+ECO inserted 2 hold buffers for 911 failing endpoints and left the real
+SS miss, which reached sign-off at -75.4 ps.
+
+Each register that misses 3 ps at FF in the ``func`` session takes a
+raised hold uncertainty at its clock pin while hold is repaired at SS,
+so that the repair adds 2.5 times the FF shortfall (a BUFx2 stage read
+29.1 ps at SS and 12.6 ps at FF on average in run 14's sign-off reports).
+The ``shift`` and ``capture`` sessions give only their output ports: the
+FF shortfall of each AXI4-Lite output, times the same ratio, is added to
+the ECO's own hold targets for the test clocking. The tuple-input
+registers are left to the stages before the ECO, because in the test
+modes their port reference stood 26 ps earlier at FF than in ``func``
+and 120 of them missed there; their hold buffers, all in the north
+channel, kept the ECO's incremental global route from ending (run 15).
+The stages before the ECO keep both corners: run 15 timed SS alone from
+the tree stage on, and the routed spine's M4 stages then put the top's
+registers up to 39 ps later at FF than the placement estimates on which
+the tree stage had judged FF hold. The partitions have no divided clock
+and keep both corners in every session.
 
 Every top port that switches takes a BUFx2 port buffer before global
 placement, except ``clk``, ``scan_en`` and ``test_mode``. The scan stage

@@ -123,3 +123,14 @@ better than run 13's on every class (its hold at SS on a scan input into
 the sensor interface reads -75.4 ps), so release 1.0 was not replaced.
 The hand-off folder was built again from run 14's databases; its
 manifest is runs/14_handoff_manifest.txt.
+
+Run 15 (``make signoff`` from an empty build folder on commit 35ffe4b,
+continued in the same folder on commits 7cd6526, d92979d and f95a0d1,
+runs/15_eco_corners.rst) signed off both partitions again, figure for
+figure as in run 14. Its top meets setup and hold in ``func`` at every
+corner (run 14's -75.4 ps at SS is closed, and no slew pin is left), but
+misses hold in shift and capture at FF (-32.0 ps on the AXI4-Lite read
+data outputs, -2.8 ps on tuple inputs) and at TT (-2.7 ps), so it is not
+signed off and release 1.0 was not replaced. The hand-off folder was
+built again from run 15's databases; its manifest is
+runs/15_handoff_manifest.txt.

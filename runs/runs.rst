@@ -51,4 +51,8 @@ design area, SRAMs included. Each run has a short record beside this file.
  14     dc529fb    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
  14     dc529fb    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  14     149dd78    ``hje_top``         sign-off          -0.06           -0.06       -75.4 SS      0            436    102,140
+ 15     35ffe4b    ``hje_top``         detail route      -78.0           -129        +10.1 SS      0 (trial)    --     --
+ 15     d92979d    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 15     d92979d    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 15     f95a0d1    ``hje_top``         sign-off          +7.1            0           -32.0 FF      0            436    102,077
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
