@@ -169,7 +169,7 @@ every OpenROAD stage, and a level's layout repeats only at the same count.
 
 The next table gives the command for each deliverable and its time in
 run 11 (commit fe54587, six threads for each partition and eight for the
-top, on a 15-core machine; run 15's last `make signoff` invocation, which rebuilt the partitions' ECO and later stages and the top from its floorplan, took 1 h 14 min). A full run takes about 6 GB of `build/`.
+top, on a 15-core machine; run 15's last `make signoff` invocation, which rebuilt the top from its floorplan and ran every sign-off and own check, took 1 h 14 min). A full run takes about 6 GB of `build/`.
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
