@@ -205,9 +205,10 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.
 # The router exits on DRT-1231 (a pin without an access point) where an
 # old wire blocks it. The round then runs again with the wires around
 # each such pin taken too, and a third time with every wire taken. If a
-# second round stops without that error (run 14: a crash in its setup
-# repair), the routed database of the first round, which the ECO wrote
-# before its extraction for the second, stands as the ECO's result.
+# later round stops without that error (run 14: a crash in its setup
+# repair), the routed database of the last round that ended, which the
+# ECO wrote before its extraction for the next, stands as the ECO's
+# result.
 ECO_PINS = $(BUILD_DIR)/eco_reroute_pins.txt
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	rm -f $(ECO_PINS) $(BUILD_DIR)/eco_try*.log $(BUILD_DIR)/eco_round*.odb
@@ -223,10 +224,11 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	            *) exit 1 ;; \
 	        esac; \
 	        echo "eco: try $$try stopped on DRT-1231 at $$(tail -1 $(ECO_PINS))"; \
-	    elif grep -q '^eco: round 2' $(BUILD_DIR)/eco_try$$try.log && [ -f $(BUILD_DIR)/eco_round1.odb ]; then \
-	        cp $(BUILD_DIR)/eco_round1.odb $(BUILD_DIR)/eco.odb; \
-	        sed -n '1,/^eco: round 2/p' $(BUILD_DIR)/eco_try$$try.log > $(BUILD_DIR)/eco.log; \
-	        echo "eco: try $$try stopped in round 2 without DRT-1231, so the routed database of round 1 stands"; \
+	    elif last=$$(ls $(BUILD_DIR)/eco_round*.odb 2>/dev/null | sed 's/.*eco_round\([0-9]*\)\.odb/\1/' | sort -n | tail -1); \
+	            [ -n "$$last" ] && grep -q "^eco: round $$((last + 1))" $(BUILD_DIR)/eco_try$$try.log; then \
+	        cp $(BUILD_DIR)/eco_round$$last.odb $(BUILD_DIR)/eco.odb; \
+	        sed -n "1,/^eco: round $$((last + 1))/p" $(BUILD_DIR)/eco_try$$try.log > $(BUILD_DIR)/eco.log; \
+	        echo "eco: try $$try stopped in round $$((last + 1)) without DRT-1231, so the routed database of round $$last stands"; \
 	        break; \
 	    else \
 	        exit 1; \

@@ -479,6 +479,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # their extraction, new nets have none.
     set raised {}
     if {[fast_hold_wanted]} {
+        # The last round may time its registers at FF in more modes
+        # (fast_hold_last_round_modes), since by then the misses it
+        # measures are the few that the earlier rounds' reroutes left
+        if {![info exists fast_hold_round_modes]} {
+            set fast_hold_round_modes $::fast_hold_modes
+        }
+        set ::fast_hold_modes $fast_hold_round_modes
+        if {$round == $eco_rounds && [info exists ::fast_hold_last_round_modes]} {
+            set ::fast_hold_modes $::fast_hold_last_round_modes
+        }
+        puts "eco: round $round, registers timed at FF in [join $::fast_hold_modes {, }]"
         write_db $::env(BUILD_DIR)/eco_fast_hold.odb
         set fast_misses [fast_hold_misses eco_fast_hold $spef [fast_hold_target $eco_hold_margin]]
         set channel [open $report a]

@@ -215,6 +215,13 @@ if {[info exists stage_input] && $stage_input eq "route_detail"} {
 # ps at FF in func and shift, -4.1 ps of setup at SS.
 set fast_hold_modes          {func}
 set fast_hold_port_modes     {shift capture}
+# The trial after two rounds still read -1.1 ps at FF in shift on tuple
+# input registers and -4.1 ps of setup at SS in func, on nets that the
+# second round made and that it timed on estimates. A third round
+# repairs on the extraction of the second, and its FF sessions time the
+# registers in every mode, because by then the tuple-input registers
+# under target at FF need little delay each (flow/eco.tcl).
+set fast_hold_last_round_modes {func shift capture}
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
 
@@ -300,11 +307,13 @@ set eco_repair               1
 # ps. In a trial of run 14 that closed hold (+6.0 ps at sign-off), but
 # with no setup margin six BUFx2 went onto a tuple input path that then
 # missed setup by 56 ps after the first round (-34.3 ps after the
-# second), so a hold buffer must now leave 30 ps of setup.
+# second), so a hold buffer must now leave 30 ps of setup. A third
+# round repairs what the second left on its new nets (see the FF
+# sessions above).
 set eco_setup_margin         15.0
 set eco_hold_margin          15.0
 set eco_hold_setup_margin    30.0
-set eco_rounds               2
+set eco_rounds               3
 set eco_slew_margin          0
 
 # A repeater on a net that crosses a partition stands near one end, so
