@@ -21,6 +21,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */vt_sensor]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */vt_sensor]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */vt_sensor]
 
+# A partition's timing view holds, for each arc, the slowest path of its
+# corner (write_timing_model writes one table an arc), so the fastest
+# path of an arc runs shorter than its view. Run 15's dispatch took
+# 160.0 ps from clk to out_data[159] at FF on its fastest path against
+# 167.3 ps in its FF view, 4.4% less, and the top's hold at FF on views
+# read +3.1 ps where the flat netlist read -2.4 ps. The views' arcs
+# therefore take an early derate of 0.90 in place of 0.95; on run 15's
+# top that read -5.0 ps on the same path, below the flat figure. The
+# flat netlist has no views, so the line applies to none of its cells.
+set partition_views [get_lib_cells -quiet {*/hje_lane */hje_dispatch}]
+if {[llength $partition_views]} {
+    set_timing_derate -early 0.90 -cell_delay $partition_views
+}
+
 # ==================================================================
 # Port drive and load
 # ==================================================================
