@@ -268,7 +268,7 @@ check: $(BUILD_DIR)/place_detail.odb
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
-	$(MAKE) rtl_checks
+	$(MAKE) rtl_checks flat_spef_test
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
 	$(MAKE) ci_top
 
@@ -289,6 +289,10 @@ CHECK_SOURCES = tb/hje_sensor_stim.sv tests/sim/hje_checks_tb.sv tb/vt_sensor_mo
 build/sim/checks.vvp: $(CHECK_SOURCES)
 	@mkdir -p $(@D)
 	iverilog -g2012 -o $@ -s hje_checks_tb $(CHECK_SOURCES) $(KIT_CELLS) > build/sim/iverilog.log 2>&1 || (tail build/sim/iverilog.log; false)
+
+# The merge of the levels' parasitics for flat timing, on small cases
+flat_spef_test:
+	python3 tests/flat_spef_test.py
 
 rtl_checks: build/sim/checks.vvp
 	vvp -n $< +check=four_state
@@ -338,11 +342,13 @@ SIGNOFF_ARGS  ?=
 OWN_DIR        = build/signoff/own
 FLAT_DIR       = build/flat
 FLAT_STA       = sta -no_init -no_splash -threads $(THREADS) -exit
+FLAT_TEST_MODES = shift capture
 SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
-        flat_timing_SS flat_timing_FF clock_levels_SS clock_levels_FF \
+        flat_timing_SS flat_timing_FF $(foreach mode,$(FLAT_TEST_MODES),$(addprefix flat_timing_$(mode)_,SS FF)) \
+        clock_levels_SS clock_levels_FF \
         ir_sensor scan_shift_top scan_false_path $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks
 
-.PHONY: signoff signoff_checks ir_top flat_netlists ir_sensor scan_shift_top scan_false_path \
+.PHONY: signoff signoff_checks ir_top flat_netlists flat_spef_test ir_sensor scan_shift_top scan_false_path \
         bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift \
         bad_scan_false_path_d_pin bad_scan_false_path_enable bad_scan_false_path_stage
 
@@ -385,7 +391,9 @@ ir_top:
 # Flat timing and clocks across the levels
 # ------------------------------------------------------------------
 # Netlist and extracted parasitics of every level from its final
-# database, read by sta with each partition copy under its instance
+# database, read by sta with each partition copy under its instance,
+# the parasitics as one file in which the nets that cross a partition
+# pin are joined
 flat_netlists: level_hje_top
 	rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
@@ -395,10 +403,21 @@ flat_netlists: level_hje_top
 	    $(SCRIPT_DIR)/flat_netlist.tcl > $(FLAT_DIR)/$$level.log 2>&1 || { tail -5 $(FLAT_DIR)/$$level.log; exit 1; }; \
 	    grep '^flat_netlist:' $(FLAT_DIR)/$$level.log; \
 	done
+	python3 $(SCRIPT_DIR)/flat_spef.py $(FLAT_DIR)/flat.spef $(FLAT_DIR)/hje_top.spef \
+	    $(foreach level,$(PARTITIONS),$(level)=$(FLAT_DIR)/$(level).spef)
 
+# Flat timing of each mode at each corner: flat_timing_SS and
+# flat_timing_FF time func, flat_timing_<mode>_<corner> the test modes
 flat_timing_%: flat_netlists
 	@mkdir -p $(OWN_DIR)
 	FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$* $(FLAT_STA) $(SCRIPT_DIR)/flat_timing.tcl > $(OWN_DIR)/$@.log 2>&1; \
+	    status=$$?; grep '^flat_timing:' $(OWN_DIR)/$@.log; exit $$status
+
+$(foreach mode,$(FLAT_TEST_MODES),$(addprefix flat_timing_$(mode)_,SS FF)): flat_netlists
+	@mkdir -p $(OWN_DIR)
+	mode=$(word 3,$(subst _, ,$@)); corner=$(word 4,$(subst _, ,$@)); \
+	FLAT_SDC=constraints/hje_top_$$mode.sdc FLAT_DIR=$(FLAT_DIR) FLAT_CORNER=$$corner $(FLAT_STA) \
+	    $(SCRIPT_DIR)/flat_timing.tcl > $(OWN_DIR)/$@.log 2>&1; \
 	    status=$$?; grep '^flat_timing:' $(OWN_DIR)/$@.log; exit $$status
 
 clock_levels_%: flat_netlists

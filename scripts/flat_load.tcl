@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/settings/hje_top.tcl
 set flat_dir    $::env(FLAT_DIR)
 set flat_corner $::env(FLAT_CORNER)
 set flat_sdc    [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : {constraints/hje_top_func.sdc}}]
+set flat_mode   [string map {hje_top_ {}} [file rootname [file tail $flat_sdc]]]
 set partitions  {hje_lane hje_dispatch}
 
 foreach level [concat hje_top $partitions] {
@@ -45,8 +46,12 @@ link_design hje_top
 # ==================================================================
 # Parasitics
 # ==================================================================
-# Every copy of a partition takes its own netlist's parasitics under
-# its instance path
+# One file holds every level's parasitics (scripts/flat_spef.py): each
+# copy's nets under its instance path, and every net that crosses a
+# partition pin as one net of both levels' pieces. Read per level, sta
+# dropped the resistors and capacitors on each port node, so a port
+# net kept only part of its wire (run 15: 3.2 fF where the pieces hold
+# 7.3 fF).
 set flat_estimated {}
 set flat_copies {}
 foreach level [concat hje_top $partitions] {
@@ -57,8 +62,6 @@ foreach level [concat hje_top $partitions] {
         lappend flat_estimated $level
     }
     if {$level eq "hje_top"} {
-        read_spef $flat_dir/$level.spef
-        puts "parasitics: $level $kind"
         continue
     }
     set copies [get_cells -quiet -filter "ref_name == $level" *]
@@ -66,12 +69,49 @@ foreach level [concat hje_top $partitions] {
         error "no instance of $level in hje_top"
     }
     foreach copy $copies {
-        set path [get_full_name $copy]
-        read_spef -path $path $flat_dir/$level.spef
-        lappend flat_copies $path
-        puts "parasitics: $path ($level) $kind"
+        lappend flat_copies [get_full_name $copy]
     }
 }
+if {![file exists $flat_dir/flat.spef]} {
+    error "$flat_dir/flat.spef is missing"
+}
+read_spef $flat_dir/flat.spef
+puts "parasitics: $flat_dir/flat.spef for hje_top and [join $flat_copies {, }]"
+
+# Every driver with a load has parasitics. Drivers with no load (the
+# tree's dummy loads, unused SRAM and port bits) have no wire to carry
+# them, and are counted.
+with_output_to_variable flat_annotation {report_parasitic_annotation -report_unannotated}
+set flat_bare 0
+set flat_unannotated {}
+foreach line [split $flat_annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set object [get_pins -quiet $name]
+    if {[llength $object] == 0} {
+        set object [get_ports -quiet $name]
+    }
+    if {[llength $object] != 1} {
+        error "parasitics: unparsed line '$line' in the annotation report"
+    }
+    if {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]]
+            + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+        incr flat_bare
+        continue
+    }
+    lappend flat_unannotated $name
+}
+if {[llength $flat_unannotated]} {
+    error "parasitics: [llength $flat_unannotated] drivers with loads have none, first [lindex $flat_unannotated 0]"
+}
+puts "parasitics: every driver with a load annotated, $flat_bare drivers without a load"
 
 # ==================================================================
 # Clocks and constraints

@@ -20,8 +20,8 @@ foreach {check label} {max setup min hold} {
     if {$worst > 1e6} {
         lappend failed "no constrained $label path"
     }
-    puts [format "flat_timing: %s %-5s  wns %9.1f ps  tns %11.1f ps" \
-        $flat_corner $label $worst $total]
+    puts [format "flat_timing: %s %s %-5s  wns %9.1f ps  tns %11.1f ps" \
+        $flat_mode $flat_corner $label $worst $total]
 }
 
 # Worst endpoints anywhere
@@ -51,7 +51,7 @@ if {!$flat_tree} {
     puts "flat_timing: ideal clocks, the top has no clock tree"
 }
 if {[llength $failed]} {
-    puts "flat_timing: FAIL at $flat_corner, [join $failed {; }]"
+    puts "flat_timing: FAIL in $flat_mode at $flat_corner, [join $failed {; }]"
     exit 1
 }
-puts "flat_timing: pass at $flat_corner"
+puts "flat_timing: pass in $flat_mode at $flat_corner"
