@@ -384,15 +384,25 @@ above 5 um. Its 5 um halo holds a hard placement blockage and no rows.
 Signals are kept off M1 to M6 over the body and the halo by routing
 blockages, with two openings that other nets can't reach:
 
-* the pin window above the sensor's north edge, open on M4 and M5 and
-  closed by the halo on its east and west sides, and
+* the pin window above the sensor's north edge, open on M4, M5 and M6
+  and closed by the halo on its east and west sides, and
 * three columns over the body, open on M5 and M6, which carry the supply
   via stacks and are closed by the halo on all sides.
 
 The pins lie on M4 along the body's north edge and are reached by a V4
 from M5, whose M5 end reaches below that edge. The window therefore
 starts 0.1 um below the pin row, and the M5 and M6 blockage over the
-body stops there. The passage between the halo and the dispatch is
+body stops there. The columns end 0.5 um above the sensor's highest
+supply pin (33.212 um on the run 15 floorplan), and a strip from there
+to the pin row is closed on M5 and M6 across the body. With the columns
+open up to the pin row, detailed route took ``sensor_rdata[1]`` from the
+window down a column on M5 and up on M6 to M7, and left its M6 via
+0.043 um from the column's edge: the one M6 spacing marker of runs 14
+and 15 (``scripts/floorplan_top.py``). Its load stood east of the halo,
+and M7 over the halo is its short way there, so the window is also open
+on M6, where a sensor net can climb to M7; with the strip closed and M6
+still closed in the window, a trial of run 16 took the net through the
+window's M6 blockage instead. The passage between the halo and the dispatch is
 24.76 um. The
 ``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
 on M5, ending and starting 18 um from the middle, so that both groups

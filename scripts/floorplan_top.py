@@ -147,26 +147,45 @@ insert_taps(tcl)
 # Routing blockages at the sensor
 # ==================================================================
 # Signals stay off M1 to M6 over the sensor and its halo. Above the pin
-# row the halo stays open on M4 and M5, which are closed on both sides,
-# so only the sensor's own nets can use that window. Over the body,
-# the columns of the supply via stacks stay open on M5 and M6 and are
-# closed all round by the halo.
+# row the halo stays open on M4, M5 and M6, which are closed on both
+# sides, so only the sensor's own nets can use that window. M6 is open
+# there so that a sensor net can climb to M7 inside the window: with it
+# closed, detailed route took sensor_rdata[1], whose load stood east of
+# the halo, through the window on M6 anyway (a short with the blockage
+# in a trial of run 16). Over the body, the columns of the supply via
+# stacks stay open on M5 and M6 and are closed all round by the halo.
 #
 # The pins lie on M4 at the north edge of the body and are reached by a
 # V4 from M5. The M5 end of that via reaches below the body edge, so the
 # window starts a margin below the pin row, or every pin access on M5
 # would short to the body blockage.
+#
+# The columns end a margin above the sensor's supply pins, and M5 and
+# M6 are closed from there to the pin row. With the columns open up to
+# the pin row, the router took sensor_rdata[1] from the window down a
+# column on M5 and up on M6 to M7, and its M6 via landed 0.043 um from
+# the column's edge, a spacing marker that detailed route left in runs
+# 14 and 15.
 pin_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
              if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
+supply_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
+                if iterm.getSigType() in ("POWER", "GROUND")]
+if not pin_boxes or not supply_boxes:
+    sys.exit("floorplan: the sensor has no signal or no supply pins")
 pin_access_margin = 0.1
 pin_row = min(box.yMin() for box in pin_boxes) / dbu - pin_access_margin
+column_margin = 0.5
+column_top = max(box.yMax() for box in supply_boxes) / dbu + column_margin
+if column_top >= pin_row:
+    sys.exit(f"floorplan: the sensor's supply pins reach {column_top:.3f} um, above its pin row")
 window = (min(box.xMin() for box in pin_boxes) / dbu - 0.5, pin_row,
           max(box.xMax() for box in pin_boxes) / dbu + 0.5, keep_out[3])
 
 stack_columns = [float(value) for value in tcl("set sensor_stack_columns").split()]
 stack_width = float(setting("sensor_stack_width"))
 body = (sensor_left, sensor_bottom, sensor_left + sensor_width, sensor_bottom + sensor_height)
-below_pins = (body[0], body[1], body[2], pin_row)
+below_pins = (body[0], body[1], body[2], column_top)
+above_columns = (body[0], column_top, body[2], pin_row)
 
 
 def subtract_columns(box, columns):
@@ -191,10 +210,11 @@ obstructions = 0
 for layer_name in setting("sensor_blocked_layers").split():
     layer = design.getTech().getDB().getTech().findLayer(layer_name)
     boxes = list(ring)
-    if layer_name not in ("M4", "M5"):
+    if layer_name not in ("M4", "M5", "M6"):
         boxes.append(window)
     if layer_name in ("M5", "M6"):
         boxes += subtract_columns(below_pins, columns)
+        boxes.append(above_columns)
     for box in boxes:
         odb.dbObstruction_create(block, layer, *[to_dbu(value) for value in box])
         obstructions += 1
