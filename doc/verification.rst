@@ -380,9 +380,13 @@ section or figure is missing.
 =====================  ==========================================================  ===========================
  Make target            Checks                                                      Bad input that fails it
 =====================  ==========================================================  ===========================
- ``flat_timing_SS``,    setup and hold of the top and every partition copy with     ``make bad_flat_timing``
- ``flat_timing_FF``     its own SPEF in one sta session a corner; negative slack    (327 ps uncertainty, and
-                        or no constrained path fails                                an SDC with no clock)
+ ``flat_timing_SS``,    setup and hold of the top and every partition copy in one   ``make bad_flat_timing``
+ ``flat_timing_FF``,    sta session a corner and mode (func, shift and capture,     (327 ps uncertainty, and
+ the same per test      as ``flat_timing_shift_SS`` and so on) on one SPEF of all   an SDC with no clock);
+ mode                   levels whose port nets join both levels' pieces             ``make flat_spef_test``
+                        (``scripts/flat_spef.py``). Negative slack, no              (a resistor without a
+                        constrained path, or a driver with a load and no            value, a partition pin
+                        parasitics fails                                            with no port net)
  ``clock_levels_SS``,   clock arrival of every register and macro by level, and     ``make bad_clock_levels``
  ``clock_levels_FF``    every port-path register within 44.4 ps of their mean       (no clock)
  ``ir_sensor``          drop at the sensor's pins from the bump-fed analysis        ``make bad_ir_sensor``
