@@ -373,6 +373,101 @@ proc control_output_extras {output_target extras} {
     }
 }
 
+# Input ports whose paths miss hold at FF in a mode that the FF sessions
+# time for ports alone (fast_hold_port_modes), in the same terms as the
+# registers' raise: the worst path from an input port to each register
+# that misses there, as this session times it at SS, gives its port an
+# extra hold target. The test modes count the tuple inputs from a port
+# reference that stood about 26 ps earlier at FF than func's (run 15),
+# so their registers miss only there; raising those registers' clock
+# pins in every mode also raised the scan paths into them (run 15: 120
+# registers, and a global route that did not end). Control inputs keep
+# the test clocking's own targets.
+proc fast_hold_input_extras {target ss_target} {
+    global eco_control_inputs
+    set extras [dict create]
+    if {![info exists ::fast_hold_port_modes]} {
+        return $extras
+    }
+    set control {}
+    if {[info exists eco_control_inputs]} {
+        foreach port [get_ports $eco_control_inputs] {
+            dict set control [get_full_name $port] 1
+        }
+    }
+    set inputs [all_inputs -no_clocks]
+    set endpoints 0
+    set delays [dict create]
+    foreach mode $::fast_hold_port_modes {
+        if {[lsearch -exact $::fast_hold_modes $mode] >= 0} {
+            continue
+        }
+        foreach line [split [string trim [read_file $::env(BUILD_DIR)/fast_hold_$mode.txt]] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                error "fast hold: unparsed line '$line' in fast_hold_$mode.txt"
+            }
+            lassign $line name slack
+            if {[string first / $name] < 0} {
+                continue
+            }
+            set path [lindex [find_timing_paths -path_delay min -from $inputs -to [get_pins $name]] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set port [get_full_name [get_property $path startpoint]]
+            if {[dict exists $control $port]} {
+                continue
+            }
+            incr endpoints
+            set delay [expr {$::fast_hold_ratio * ($target - $slack)}]
+            set need [expr {$delay + [get_property $path slack] - $ss_target}]
+            if {$need > 0 && (![dict exists $extras $port] || $need > [dict get $extras $port])} {
+                dict set extras $port $need
+                dict set delays $port $delay
+            }
+        }
+    }
+
+    # A port whose setup slack at SS would not keep the hold setup margin
+    # after that delay is left alone, because the repair would put its
+    # delay on the port's own net: in a trial of run 16, m_res_tready,
+    # which enables 512 output-stage registers, took three BUFx2 in its
+    # buffer tree, each driving 8 to 11 fF, and read -93.9 ps of setup.
+    set kept [dict create]
+    set worst 0.0
+    dict for {port need} $extras {
+        set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
+        set setup [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+        if {$setup < [dict get $delays $port] + $::eco_hold_setup_margin} {
+            puts [format "fast hold: %s left alone, %.1f ps of setup at SS for %.1f ps of delay" \
+                $port $setup [dict get $delays $port]]
+            continue
+        }
+        dict set kept $port $need
+        set worst [expr {max($worst, $need)}]
+    }
+    puts [format "fast hold: %d input ports take extra hold targets at SS for %d register endpoints, up to %.1f ps" \
+        [dict size $kept] $endpoints $worst]
+    return $kept
+}
+
+# Minimum input delays of the core clock's inputs, with the reference
+# pin that the constraints chose: the extras applied, or 0 again
+proc core_input_hold_targets {extras {restore 0}} {
+    set key [lsearch -inline -glob [array names ::clock_arrival::chosen] "$::eco_test_clock,*"]
+    if {$key eq ""} {
+        error "eco: no reference pin of $::eco_test_clock for the input delays"
+    }
+    dict for {name extra} $extras {
+        set value [expr {$restore ? 0.0 : -$extra}]
+        set_input_delay -clock $::eco_test_clock -reference_pin $::clock_arrival::chosen($key) \
+            -min $value [get_ports $name]
+    }
+}
+
 # Pins of a net, to tell the nets that a round changed
 proc pin_names {net} {
     set names {}
@@ -439,9 +534,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "eco: rounds held back by the level's settings, database unchanged"
         break
     }
+    # Where SS is clean, a level whose FF hold is measured in sessions of
+    # its own stops only if those read no miss in any mode either, on
+    # the database that this round starts from. Run 16's ECO stopped
+    # when its second round started clean at SS, and sign-off then read
+    # hold misses at FF of -1.4 ps in func and -1.8 ps (tuple inputs)
+    # and -4.1 ps (AXI4-Lite outputs) in shift and capture.
     if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
-        puts "eco: no violation, no further round"
-        break
+        set fast_left 0
+        if {[fast_hold_wanted]} {
+            set round_modes $::fast_hold_modes
+            if {[info exists ::fast_hold_port_modes]} {
+                set ::fast_hold_modes [lsort -unique [concat $::fast_hold_modes $::fast_hold_port_modes]]
+            }
+            set start [expr {$round == 1 ? "route_detail" : "eco_round[expr {$round - 1}]"}]
+            set fast_left [dict size [fast_hold_misses $start $spef 0.0]]
+            set ::fast_hold_modes $round_modes
+        }
+        if {$fast_left == 0} {
+            puts "eco: no violation, no further round"
+            break
+        }
+        set summary "eco: round $round, no violation at SS, $fast_left endpoints under 0 ps of hold at FF"
+        puts $summary
+        set channel [open $report a]
+        puts $channel $summary
+        close $channel
     }
 
     remove_fillers
@@ -506,6 +624,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 $eco_hold_margin $eco_control_outputs]
             control_output_extras $early $extras
         }
+
+        # Input ports of the core clock whose registers miss at FF in
+        # those modes alone
+        if {[info exists eco_test_clock]} {
+            set input_extras [fast_hold_input_extras [fast_hold_target $eco_hold_margin] $eco_hold_margin]
+            core_input_hold_targets $input_extras
+        }
     }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
@@ -514,6 +639,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lower_fast_hold_targets $raised
     if {[info exists eco_control_outputs]} {
         control_hold_targets 0.0 0.0
+    }
+    if {[info exists input_extras]} {
+        core_input_hold_targets $input_extras 1
+        unset input_extras
     }
 
     # Nets that the repair made have no parasitics in the SPEF, so a

@@ -215,12 +215,20 @@ if {[info exists stage_input] && $stage_input eq "route_detail"} {
 # ps at FF in func and shift, -4.1 ps of setup at SS.
 set fast_hold_modes          {func}
 set fast_hold_port_modes     {shift capture}
-# The trial after two rounds still read -1.1 ps at FF in shift on tuple
-# input registers and -4.1 ps of setup at SS in func, on nets that the
-# second round made and that it timed on estimates. A third round
-# repairs on the extraction of the second, and its FF sessions time the
-# registers in every mode, because by then the tuple-input registers
-# under target at FF need little delay each (flow/eco.tcl).
+# The test modes' FF sessions also give the core clock's input ports,
+# whose registers miss at FF there alone, an extra hold target at SS
+# (flow/eco.tcl, fast_hold_input_extras): the tuple inputs count from a
+# port reference that stood about 26 ps earlier at FF in those modes
+# than in func, and a trial on run 15's routed top read -15.9 ps at FF
+# in shift on them after an ECO that timed only their outputs there. A
+# port whose setup slack at SS would fall under eco_hold_setup_margin is
+# left out (m_res_tready, which enables 512 output-stage registers).
+#
+# The trial after two rounds still read -4.1 ps of setup at SS in func,
+# on nets that the second round made and that it timed on estimates. A
+# third round repairs on the extraction of the second, and its FF
+# sessions time the registers in every mode. A round that starts clean
+# at SS ends the ECO only if the FF sessions read no miss either.
 set fast_hold_last_round_modes {func shift capture}
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
