@@ -206,12 +206,14 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.
 # old wire blocks it. The round then runs again with the wires around
 # each such pin taken too, and a third time with every wire taken. If a
 # later round stops without that error (run 14: a crash in its setup
-# repair), the routed database of the last round that ended, which the
-# ECO wrote before its extraction for the next, stands as the ECO's
-# result.
+# repair; run 17: RSZ-0074 in the second round's setup repair, a net
+# whose global route reached 42 of its 44 pins), the rounds go on in a
+# new session from the routed database and parasitics of the last round
+# that ended, which the ECO wrote before its extraction for the next.
+# If that session stops as well, the last routed round stands.
 ECO_PINS = $(BUILD_DIR)/eco_reroute_pins.txt
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
-	rm -f $(ECO_PINS) $(BUILD_DIR)/eco_try*.log $(BUILD_DIR)/eco_round*.odb
+	rm -rf $(ECO_PINS) $(BUILD_DIR)/eco_try*.log $(BUILD_DIR)/eco_round*.odb $(BUILD_DIR)/eco_resume
 	@reroute=""; for try in 1 2 3 4; do \
 	    env $$reroute $(OPENROAD) -log $(BUILD_DIR)/eco.log $(FLOW_DIR)/eco.tcl > /dev/null && break; \
 	    [ $$try -lt 4 ] || exit 1; \
@@ -226,9 +228,21 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	        echo "eco: try $$try stopped on DRT-1231 at $$(tail -1 $(ECO_PINS))"; \
 	    elif last=$$(ls $(BUILD_DIR)/eco_round*.odb 2>/dev/null | sed 's/.*eco_round\([0-9]*\)\.odb/\1/' | sort -n | tail -1); \
 	            [ -n "$$last" ] && grep -q "^eco: round $$((last + 1))" $(BUILD_DIR)/eco_try$$try.log; then \
-	        cp $(BUILD_DIR)/eco_round$$last.odb $(BUILD_DIR)/eco.odb; \
-	        sed -n "1,/^eco: round $$((last + 1))/p" $(BUILD_DIR)/eco_try$$try.log > $(BUILD_DIR)/eco.log; \
-	        echo "eco: try $$try stopped in round $$((last + 1)) without DRT-1231, so the routed database of round $$last stands"; \
+	        resume=$(BUILD_DIR)/eco_resume; rm -rf $$resume; mkdir -p $$resume; \
+	        cp $(BUILD_DIR)/eco_round$$last.odb $$resume/route_detail.odb; \
+	        cp $(BUILD_DIR)/eco_round$$last.spef $$resume/route_detail.spef; \
+	        echo "eco: try $$try stopped in round $$((last + 1)) without DRT-1231; the rounds go on in a new session from round $$last's database"; \
+	        if env BUILD_DIR=$$resume $(OPENROAD) -log $$resume/eco.log $(FLOW_DIR)/eco.tcl > /dev/null; then \
+	            cp $$resume/eco.odb $(BUILD_DIR)/eco.odb; \
+	        else \
+	            best=$$(ls $$resume/eco_round*.odb 2>/dev/null | sed 's/.*eco_round\([0-9]*\)\.odb/\1/' | sort -n | tail -1); \
+	            if [ -n "$$best" ]; then cp $$resume/eco_round$$best.odb $(BUILD_DIR)/eco.odb; \
+	            else cp $(BUILD_DIR)/eco_round$$last.odb $(BUILD_DIR)/eco.odb; fi; \
+	            echo "eco: the new session stopped too, so the last routed round stands"; \
+	        fi; \
+	        (sed -n "1,/^eco: round $$((last + 1))/p" $(BUILD_DIR)/eco_try$$try.log; \
+	            echo "eco: rounds after $$last in a new session, numbered from 1 again"; cat $$resume/eco.log) > $(BUILD_DIR)/eco.log; \
+	        cat $$resume/eco.rpt >> $(BUILD_DIR)/eco.rpt 2>/dev/null || true; \
 	        break; \
 	    else \
 	        exit 1; \

@@ -842,13 +842,27 @@ Each register that misses 3 ps at FF in the ``func`` session takes a
 raised hold uncertainty at its clock pin while hold is repaired at SS,
 so that the repair adds 2.5 times the FF shortfall (a BUFx2 stage read
 29.1 ps at SS and 12.6 ps at FF on average in run 14's sign-off reports).
-The ``shift`` and ``capture`` sessions give only their output ports: the
-FF shortfall of each AXI4-Lite output, times the same ratio, is added to
-the ECO's own hold targets for the test clocking. The tuple-input
-registers are left to the stages before the ECO, because in the test
-modes their port reference stood 26 ps earlier at FF than in ``func``
-and 120 of them missed there; their hold buffers, all in the north
-channel, kept the ECO's incremental global route from ending (run 15).
+The ``shift`` and ``capture`` sessions give only their ports: the FF
+shortfall of each AXI4-Lite output, times the same ratio, is added to
+the ECO's own hold targets for the test clocking, and each core input
+port whose registers miss at FF in those modes alone takes an extra
+minimum input delay of the same size while hold is repaired. In the test
+modes the tuple inputs' port reference stood 26 ps earlier at FF than in
+``func``, and raising those 120 registers' clock pins in every mode
+also raised the scan paths into them, whose hold buffers in the north
+channel kept the ECO's incremental global route from ending (run 15). A
+port whose setup slack at SS would fall under the 30 ps hold setup
+margin keeps its own target (``m_res_tready``, which enables 512 output
+registers, took three slow buffers in its tree in a trial of run 16 and
+read -93.9 ps of setup). The ECO runs three rounds; the last times the
+registers at FF in every mode, and a round that starts clean at SS ends
+the ECO only if the FF sessions read no miss in any mode
+(runs/16_flat_views_test_hold.rst).
+
+The partitions' timing views hold the slowest path of their corner for
+each arc, so the top's constraints give the views' arcs an early derate
+of 0.90 in place of 0.95 (run 15's dispatch: 160.0 ps from ``clk`` to
+``out_data[159]`` on its fastest path at FF, 167.3 ps in its view).
 The stages before the ECO keep both corners: run 15 timed SS alone from
 the tree stage on, and the routed spine's M4 stages then put the top's
 registers up to 39 ps later at FF than the placement estimates on which
