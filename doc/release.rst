@@ -134,3 +134,12 @@ data outputs, -2.8 ps on tuple inputs) and at TT (-2.7 ps), so it is not
 signed off and release 1.0 was not replaced. The hand-off folder was
 built again from run 15's databases; its manifest is
 runs/15_handoff_manifest.txt.
+
+Runs 16 and 17 (runs/16_flat_views_test_hold.rst) signed off both
+partitions again, figure for figure. Run 17's top (commit a75bf77) is
+SIGNOFF OPEN: setup is met in every mode and corner, hold at SS and TT
+too, and hold at FF misses on one endpoint by 0.43 ps in every mode; its
+drc ``tool:`` row and the locked aspect-ratio goal stand as before. It
+is not signed off, so release 1.0 was not replaced. The hand-off folder
+was built again from run 17's databases; its manifest is
+runs/17_handoff_manifest.txt.

@@ -13,45 +13,47 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 15 (commit f95a0d1): lanes
+The picture shows the routed top level of run 17 (commit a75bf77): lanes
 0 and 1, the dispatch and the mirrored lanes 2 and 3 with their SRAMs,
 the sensor in its halo under the dispatch, and the M8 and M9 straps of
 both supplies.
 
-**Status: both partitions signed off, the top not; release 1.0 stands.**
-Run 15 took every level through `make signoff THREADS=6
-SIGNOFF_ARGS=--record` from an empty build folder on commit 35ffe4b; the
-same command went on in the same folder on commits 7cd6526, d92979d and
-f95a0d1, which changed only the top's ECO, its settings and
-`flow/eco.tcl`, and its last invocation ran to the end (1 h 14 min).
-runs/15_eco_corners.rst gives each step.
+**Status: both partitions signed off; the top SIGNOFF OPEN, every miss on its pending list; release 1.0 stands.**
+Run 17 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
+a75bf77 in a copy of run 16's build folder. The partitions' stages up to
+detailed route came from run 16, whose inputs are the same; their ECO,
+GDS and views were made again for a75bf77 (the views byte for byte as in
+run 16), and the top was built from its floorplan. Run 16 was a whole
+`make signoff` from an empty folder (2 h 15 min).
+runs/16_flat_views_test_hold.rst gives both runs and the analyses
+between them. The commits after a75bf77 change only records, documents
+and the texts of `signoff/pending`.
 
 - `hje_lane`: **SIGNOFF PASS** (setup +10.5 ps, hold +5.2 ps, 56.6 mW),
-  as in run 14.
+  as in runs 14 to 16.
 - `hje_dispatch`: **SIGNOFF PASS** (setup +6.9 ps, hold +5.4 ps, 41.3 mW).
-- `hje_top`: SIGNOFF FAIL, 24 checks passing. It fails only on
-  electrical, whose pending slew row had no miss left under it (the
-  slew pin of run 14 is gone), and is OPEN on slack, routing, drc and
-  goals. `func` meets setup and hold at every corner (setup +7.1 ps at
-  SS, hold +2.4 ps at FF, +21.7 ps at SS); run 14's hold miss of -75.4
-  ps is closed. Open: hold in shift and capture at FF (-32.0 ps on 37
-  AXI4-Lite read data outputs, -2.8 ps on 11 tuple inputs) and at TT
-  (-2.7 ps on 6 outputs), one M6 spacing marker at the sensor halo (the
-  same point as in run 14), the M4.W.3 `tool:` row (436 markers again)
-  and the locked aspect-ratio goal.
+- `hje_top`: SIGNOFF OPEN, 26 checks passing, open on slack, drc and
+  goals, each under its pending row (277.1 mW, drop 1.91%).
+  Setup is met in every mode and corner (+0.6 ps at SS in `func`), hold
+  at SS and TT too; hold at FF misses on one endpoint by 0.43 ps in every
+  mode (`u_dispatch/out_data[131]` into
+  `u_output_stage.spare_data[1][131]`), where the flat netlist reads
+  +1.5 ps. The test modes' hold misses of runs 15 and 16 (AXI4-Lite
+  outputs, tuple inputs) are closed, and so is the M6 marker at the
+  sensor. Open besides: the M4.W.3 `tool:` row (436 markers again) and
+  the locked aspect-ratio goal.
+- Own checks: all pass, flat timing now in every mode on merged
+  parasitics (worst +0.6 ps setup at SS, +0.8 ps hold at FF in shift and
+  capture).
 
-Run 14's hold miss had two causes: the derate on a path from a `clk`
-port reference into the divided clock's registers, which share no
-credit for their common path, and hold repair that never added the
-delay, because with both corners in one session OpenSTA gave `ctl_clk`
-the slow corner's latency up to its divider at FF too (a control
-register's clock read 633.6 ps there against 416.4 ps with FF alone), so
-that each repair met false FF misses of up to 190 ps. The top's ECO now
-times SS alone and takes hold at FF from sessions of that corner alone
-(floorplan, section 9.7). Commit 36abd61, after run 15, adds the AXI4-Lite
-outputs' FF shortfall in the test modes to the ECO's targets; a trial on
-the same routed database read -1.1 ps at FF in `func` and `shift`, and it
-has not been through `make signoff`.
+What changed since run 15: flat timing joins each partition port net's
+two pieces (it had dropped the partition's side); the top's constraints
+give the partition views' arcs an early derate of 0.90, because a view
+holds the slowest path of its corner; the sensor's pin window is open on
+M6 and its supply columns are closed above the supply pins; the ECO
+keeps its rounds going while FF misses remain, gives the test modes'
+input ports extra hold targets, and goes on in a new session after a
+crash in a later round.
 
 Release 1.0 (runs 12 and 13) was not replaced. Every miss is listed in
 `signoff/pending`, and doc/release.rst lists the known limits of the
@@ -64,22 +66,22 @@ figure, the run that measured it and its commit.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 15 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 15 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 15 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +10.5 ps, dispatch +6.9 ps, top +7.1 ps (every mode and corner); flat timing +7.1 ps at SS | run 15, d92979d (partitions), f95a0d1 (top) | met |
-| Hold | hold slack >= 0 | lane +5.2 ps, dispatch +5.4 ps (FF); top in `func` +2.4 ps (FF), +21.7 ps (SS); top in shift and capture -32.0 ps at FF (37 AXI4-Lite outputs), -2.8 ps at FF (11 tuple inputs), -2.7 ps at TT; flat +21.7 ps at SS, -3.3 ps at FF (into `u_lane3`) | run 15 | partitions and top `func` met, top test modes open |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes (clock slew 36.5 ps) | run 15 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); hold in shift at FF open (hold row) | run 15 | shift met, its hold open |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 15 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 42.0 ps of the mean (own clock-levels check, limit 44.4 ps) | run 15 | met |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 15 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check: partitions pass; the top's layers pass, one M6 spacing marker at the sensor halo | run 15 | top open |
-| SLVT share | at most 28% of cells | lane 9.8%, dispatch 12.7%, top 12.6% | run 15 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.15% VDD, 1.23% VSS (`make ir_sensor`) | run 15 | met |
-| Power | none | lane 56.6 mW, dispatch 41.3 mW, top in all 277.0 mW | run 15 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 15 | met |
-| Sign-off of every level | SIGNOFF PASS | lane PASS (also with `--release` in run 14); dispatch PASS; top FAIL (electrical, only on a pending row with nothing under it), OPEN on slack, routing, drc and goals | run 15 | partitions met, top open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 17 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 17 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 17 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +10.5 ps, dispatch +6.9 ps, top +0.6 ps (every mode and corner); flat timing +0.6 ps at SS | run 17, a75bf77 | met |
+| Hold | hold slack >= 0 | lane +5.2 ps, dispatch +5.4 ps (FF); top +19.8 ps at SS and +12.3 ps at TT in every mode, -0.43 ps at FF on one endpoint (`u_output_stage.spare_data[1][131]`) in every mode; flat timing +1.5 ps (func) and +0.8 ps (shift, capture) at FF | run 17 | partitions met, top open by 0.43 ps |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 17 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 17 | met, its hold as above |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 17 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 41.0 ps of the mean (own clock-levels check, limit 44.4 ps) | run 17 | met |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 17 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level (the sensor window's M6 marker of runs 14 and 15 is gone) | run 17 | met |
+| SLVT share | at most 28% of cells | lane 9.8%, dispatch 12.7%, top 11.9% | run 17 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.15% VDD, 1.23% VSS (`make ir_sensor`) | run 17 | met |
+| Power | none | lane 56.6 mW, dispatch 41.3 mW, top in all 277.1 mW | run 17 | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 17 | met |
+| Sign-off of every level | SIGNOFF PASS | lane PASS (also with `--release` in run 14); dispatch PASS; top OPEN: setup met everywhere, hold at FF -0.43 ps on one endpoint, the drc `tool:` row and the locked aspect-ratio goal | run 17 | partitions met, top open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -98,50 +100,47 @@ Closed at this revision:
   commit 18d3a78, with one change since: the dispatch's register files
   are clocked through a gate on each port (specification, section 6).
 - The 5:1 outline, every level rerun from its floorplan.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 and 15 (lane
+- The lane and the dispatch: SIGNOFF PASS in runs 14 to 17 (lane
   56.6 mW, dispatch 41.3 mW). The lane's output drivers are moved back
   beside the way to their pins after legalization (floorplan, section
   2.2), and each SRAM has a clock buffer of its own beside its pin
   (section 2.3).
-- The top in `func`: setup and hold met at every corner in run 15
-  (+7.1 ps setup at SS, +2.4 ps hold at FF). Its ECO times SS alone and
-  takes hold at FF from sessions of that corner alone (floorplan,
-  section 9.7), so the false FF misses of a two-corner session no longer
-  stop hold repair. No slew pin is left.
-- The top: its grid puts every M8 row on one die-wide grid (no V8
-  marker), its drop is within 2.2%, its clock trees pass the clocks
-  check, the gaps between partitions are closed to signals on M2 to M4,
-  lvs, crossings, power, levels and the other checks pass.
-- The hand-off folder (`make handoff`), built from run 15's final
-  databases: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
-  constraints by mode of every level, the sensor's views and a manifest
-  (runs/15_handoff_manifest.txt; release 1.0's is
-  runs/13_handoff_manifest.txt).
-- The own checks of run 15: floorplan, SLVT, scan shift (6,876 checks),
-  four-state reset and droop, drop at the sensor, scan false path and
-  clock levels (worst port register -42.0 ps at SS, +34.6 ps at FF,
-  limit 44.4 ps); flat timing at SS (+7.1 ps setup, +21.7 ps hold).
+- The top's setup in every mode and corner (+0.6 ps at SS), its hold at
+  SS and TT, and its hold at FF except one endpoint by 0.43 ps. The test
+  modes' hold misses of runs 15 and 16 (AXI4-Lite outputs, tuple inputs)
+  are closed: the ECO gives the test modes' input ports extra hold
+  targets and keeps its rounds going while FF misses remain (floorplan,
+  section 9.7).
+- The top's routing: the sensor's pin window is open on M6 and its
+  supply columns are closed above the supply pins, and the M6 marker of
+  runs 14 and 15 is gone (floorplan, section 9.2).
+- The top: its grid, drop (within 2.2%), clock trees, lvs, crossings,
+  power, levels and the other checks pass.
+- The own checks of run 17, all passing: floorplan, SLVT, scan shift
+  (6,876 checks), four-state reset and droop, drop at the sensor, scan
+  false path, clock levels (worst port register -41.0 ps at SS, +36.1 ps
+  at FF, limit 44.4 ps), and flat timing at both corners in func, shift
+  and capture on parasitics that join each partition port net's two
+  pieces (until run 16 the flat session dropped the partition's piece;
+  runs/16_flat_views_test_hold.rst).
+- The hand-off folder (`make handoff`) of release 1.0 and of run 15
+  (runs/15_handoff_manifest.txt); it was not built again from run 17.
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's hold in shift and capture: -32.0 ps at FF on 37 AXI4-Lite
-  read data outputs and -2.7 ps at TT on 6 of them, because the ECO
-  measured the test clocking's output targets at SS alone; -2.8 ps at
-  FF on 11 tuple inputs, whose test-mode port reference stands about 26
-  ps earlier at FF than in `func` (not traced). Commit 36abd61 adds the
-  outputs' FF shortfall to the ECO's targets (a trial read -1.1 ps) and
-  has not been through `make signoff`.
-- One M6 spacing marker between `sensor_rdata[1]` and the sensor halo's
-  obstruction, at the same point in runs 14 and 15.
+- The top's hold at FF: -0.43 ps on one endpoint in every mode
+  (`u_dispatch/out_data[131]` into `u_output_stage.spare_data[1][131]`;
+  the flat netlist reads +1.5 ps there). The ECO's round that would
+  have repaired it did not run, because the resizer stopped twice in
+  setup repair (RSZ-0074, then signal 11 in its buffer removal). Setup
+  repair without buffer removal after the first round was not tried.
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
-  again in run 15 with sign-off 1.6d); the dispatch's own drc passes.
+  again in runs 16 and 17 with sign-off 1.6d); the dispatch's own drc
+  passes.
 - The locked goal `die_aspect_ratio` computes `width_um / height_um`,
   figures that sign-off does not measure, so the item ends in an error;
   the die's own figures give 5.03:1.
-- Flat timing at FF: hold -3.3 ps (TNS -58.2 ps) from the lane 3 station
-  into `u_lane3/throttled`, which the lane's timing view reads better
-  than the flat netlist.
 
 ## Release 1.0
 
@@ -169,7 +168,7 @@ every OpenROAD stage, and a level's layout repeats only at the same count.
 
 The next table gives the command for each deliverable and its time in
 run 11 (commit fe54587, six threads for each partition and eight for the
-top, on a 15-core machine; run 15's last `make signoff` invocation, which rebuilt the top from its floorplan and ran every sign-off and own check, took 1 h 14 min). A full run takes about 6 GB of `build/`.
+top, on a 15-core machine; run 16's `make signoff` from an empty build folder took 2 h 15 min with the same thread counts). A full run takes about 6 GB of `build/`.
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
