@@ -123,8 +123,11 @@ Closed at this revision:
   and capture on parasitics that join each partition port net's two
   pieces (until run 16 the flat session dropped the partition's piece;
   runs/16_flat_views_test_hold.rst).
-- The hand-off folder (`make handoff`) of release 1.0 and of run 15
-  (runs/15_handoff_manifest.txt); it was not built again from run 17.
+- The hand-off folder (`make handoff`), built from run 17's final
+  databases: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
+  constraints by mode of every level, the sensor's views and a manifest
+  (runs/17_handoff_manifest.txt; release 1.0's is
+  runs/13_handoff_manifest.txt).
 
 Open (each in `signoff/pending` with its figure):
 
