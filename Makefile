@@ -232,7 +232,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
 	        cp $(BUILD_DIR)/eco_round$$last.odb $$resume/route_detail.odb; \
 	        cp $(BUILD_DIR)/eco_round$$last.spef $$resume/route_detail.spef; \
 	        echo "eco: try $$try stopped in round $$((last + 1)) without DRT-1231; the rounds go on in a new session from round $$last's database"; \
-	        if env BUILD_DIR=$$resume $(OPENROAD) -log $$resume/eco.log $(FLOW_DIR)/eco.tcl > /dev/null; then \
+	        if env BUILD_DIR=$$resume ECO_ROUNDS_BEFORE=$$last $(OPENROAD) -log $$resume/eco.log $(FLOW_DIR)/eco.tcl > /dev/null; then \
 	            cp $$resume/eco.odb $(BUILD_DIR)/eco.odb; \
 	        else \
 	            best=$$(ls $$resume/eco_round*.odb 2>/dev/null | sed 's/.*eco_round\([0-9]*\)\.odb/\1/' | sort -n | tail -1); \

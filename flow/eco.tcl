@@ -508,6 +508,12 @@ if {![info exists eco_rounds]} {
     set eco_rounds 1
 }
 set spef $::env(BUILD_DIR)/route_detail.spef
+# Rounds that an earlier session routed, where the rounds go on in a new
+# session after a crash (the Makefile's ECO recipe)
+set eco_rounds_before 0
+if {[info exists ::env(ECO_ROUNDS_BEFORE)]} {
+    set eco_rounds_before $::env(ECO_ROUNDS_BEFORE)
+}
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     foreach corner $::flow_session_corners {
@@ -580,7 +586,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     free_scan_enable
     repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin
     hold_scan_enable
-    repair_timing -setup -setup_margin $eco_setup_margin
+    # Setup repair leaves buffers in place in every round after the
+    # first, counted over a new session too (ECO_ROUNDS_BEFORE). Run 17's
+    # third round stopped with signal 11 in the resizer's buffer removal
+    # (UnbufferMove) on the database that the second round had routed,
+    # so the hold repair that its FF misses needed never ran. The
+    # buffers that such a round would remove are mostly the repeaters
+    # and hold buffers that the rounds before it placed and routed.
+    set setup_options {}
+    if {$round + $eco_rounds_before > 1} {
+        lappend setup_options -skip_buffer_removal
+        puts "eco: round $round, setup repair without buffer removal"
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options
     free_weak_buffers
 
     # Hold, with the control ports' targets of the test modes
