@@ -857,7 +857,11 @@ registers, took three slow buffers in its tree in a trial of run 16 and
 read -93.9 ps of setup). The ECO runs three rounds; the last times the
 registers at FF in every mode, and a round that starts clean at SS ends
 the ECO only if the FF sessions read no miss in any mode
-(runs/16_flat_views_test_hold.rst).
+(runs/16_flat_views_test_hold.rst). Setup repair in every round after
+the first, counted on across a new session, leaves the buffers in place:
+run 17's third round stopped with signal 11 in the resizer's buffer
+removal, so the hold repair that its last FF misses needed never ran
+(runs/18_eco_buffer_removal.rst).
 
 The partitions' timing views hold the slowest path of their corner for
 each arc, so the top's constraints give the views' arcs an early derate

@@ -509,13 +509,17 @@ if {![info exists eco_rounds]} {
 }
 set spef $::env(BUILD_DIR)/route_detail.spef
 # Rounds that an earlier session routed, where the rounds go on in a new
-# session after a crash (the Makefile's ECO recipe)
+# session after a crash (the Makefile's ECO recipe). Such a session
+# numbers its rounds from 1 again; eco_rounds bounds the rounds of both
+# sessions together, and the rules below that depend on a round's place
+# read its place over both.
 set eco_rounds_before 0
 if {[info exists ::env(ECO_ROUNDS_BEFORE)]} {
     set eco_rounds_before $::env(ECO_ROUNDS_BEFORE)
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
+    set overall [expr {$round + $eco_rounds_before}]
     foreach corner $::flow_session_corners {
         read_spef -corner $corner $spef
     }
@@ -594,7 +598,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # buffers that such a round would remove are mostly the repeaters
     # and hold buffers that the rounds before it placed and routed.
     set setup_options {}
-    if {$round + $eco_rounds_before > 1} {
+    if {$overall > 1} {
         lappend setup_options -skip_buffer_removal
         puts "eco: round $round, setup repair without buffer removal"
     }
@@ -615,15 +619,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # their extraction, new nets have none.
     set raised {}
     if {[fast_hold_wanted]} {
-        # The last round may time its registers at FF in more modes
-        # (fast_hold_last_round_modes), since by then the misses it
-        # measures are the few that the earlier rounds' reroutes left
+        # Later rounds may time their registers at FF in more modes
+        # (fast_hold_late_modes, from round fast_hold_late_round on, by
+        # default the last), since by then the misses they measure are
+        # the few that the earlier rounds' reroutes left
         if {![info exists fast_hold_round_modes]} {
             set fast_hold_round_modes $::fast_hold_modes
         }
         set ::fast_hold_modes $fast_hold_round_modes
-        if {$round == $eco_rounds && [info exists ::fast_hold_last_round_modes]} {
-            set ::fast_hold_modes $::fast_hold_last_round_modes
+        if {![info exists ::fast_hold_late_round]} {
+            set ::fast_hold_late_round $eco_rounds
+        }
+        if {$overall >= $::fast_hold_late_round && [info exists ::fast_hold_late_modes]} {
+            set ::fast_hold_modes $::fast_hold_late_modes
         }
         puts "eco: round $round, registers timed at FF in [join $::fast_hold_modes {, }]"
         write_db $::env(BUILD_DIR)/eco_fast_hold.odb
@@ -841,7 +849,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # written after it lost 3 wires and broke 9,000 minimum-area and
     # corner-spacing rules at sign-off, so it runs on a copy in a
     # session of its own.
-    if {$round < $eco_rounds} {
+    if {$overall < $eco_rounds} {
         set copy $::env(BUILD_DIR)/eco_round$round.odb
         set spef $::env(BUILD_DIR)/eco_round$round.spef
         write_db $copy

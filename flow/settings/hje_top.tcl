@@ -227,9 +227,11 @@ set fast_hold_port_modes     {shift capture}
 # The trial after two rounds still read -4.1 ps of setup at SS in func,
 # on nets that the second round made and that it timed on estimates. A
 # third round repairs on the extraction of the second, and its FF
-# sessions time the registers in every mode. A round that starts clean
-# at SS ends the ECO only if the FF sessions read no miss either.
-set fast_hold_last_round_modes {func shift capture}
+# sessions, and those of every round after it, time the registers in
+# every mode. A round that starts clean at SS ends the ECO only if the
+# FF sessions read no miss either.
+set fast_hold_late_modes     {func shift capture}
+set fast_hold_late_round     3
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
 
@@ -318,10 +320,18 @@ set eco_repair               1
 # second), so a hold buffer must now leave 30 ps of setup. A third
 # round repairs what the second left on its new nets (see the FF
 # sessions above).
+#
+# Run 18's third and last round closed hold at FF, but its reroute took
+# 5.9 ps from a setup path that started the round at +0.5 ps (an
+# OA211x2 driving 142 um of wire to the north edge: the same cell,
+# places and load, 5.9 ps more cell delay on the rerouted wire), and
+# sign-off read -5.3 ps at SS, which no round measured. Up to five
+# rounds run; a round that starts clean at SS and FF ends the ECO, so
+# the bound costs nothing where the third round leaves nothing.
 set eco_setup_margin         15.0
 set eco_hold_margin          15.0
 set eco_hold_setup_margin    30.0
-set eco_rounds               3
+set eco_rounds               5
 set eco_slew_margin          0
 
 # A repeater on a net that crosses a partition stands near one end, so
