@@ -861,7 +861,7 @@ the ECO only if the FF sessions read no miss in any mode
 the first, counted on across a new session, leaves the buffers in place:
 run 17's third round stopped with signal 11 in the resizer's buffer
 removal, so the hold repair that its last FF misses needed never ran
-(runs/18_eco_buffer_removal.rst).
+(runs/18_eco_rounds.rst).
 
 The partitions' timing views hold the slowest path of their corner for
 each arc, so the top's constraints give the views' arcs an early derate
