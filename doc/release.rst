@@ -143,3 +143,12 @@ drc ``tool:`` row and the locked aspect-ratio goal stand as before. It
 is not signed off, so release 1.0 was not replaced. The hand-off folder
 was built again from run 17's databases; its manifest is
 runs/17_handoff_manifest.txt.
+
+Runs 18 to 20 (runs/18_eco_rounds.rst) signed off both partitions
+again, figure for figure. Run 20's top (sign-off on commit a34164b of
+the databases that run 19 built on commit 9be4d8a) meets setup and hold
+in func, shift and capture at SS, TT and FF, and is SIGNOFF OPEN on its
+drc ``tool:`` row and the locked aspect-ratio goal alone. It is not
+signed off while those rows stand, so the release bars were not run and
+release 1.0 was not replaced. The hand-off folder was built again from
+run 19's databases; its manifest is runs/20_handoff_manifest.txt.

@@ -63,4 +63,13 @@ design area, SRAMs included. Each run has a short record beside this file.
  17    a75bf77    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
  17    a75bf77    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  17    a75bf77    ``hje_top``         sign-off          +0.6            0           -0.4 FF       0            436    102,145
+ 18    9fde81f    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 18    9fde81f    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 18    9fde81f    ``hje_top``         sign-off          -5.3            -5.3        +0.4 FF       0            436    102,150
+ 19    9be4d8a    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 19    9be4d8a    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 19    9be4d8a    ``hje_top``         sign-off          +0.6            0           +0.6 FF       0            436    102,151
+ 20    a34164b    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 20    a34164b    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 20    a34164b    ``hje_top``         sign-off          +0.6            0           +0.6 FF       0            436    102,151
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
