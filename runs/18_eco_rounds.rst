@@ -183,8 +183,20 @@ Before and after, by class, at the top's sign-off:
   not measure (the lock row); the die reads 806.922 / 160.380 = 5.03.
 * Margins: the top's worst setup path (``core_rst_n`` into
   ``u_counters.drop_step[1]``) meets by 0.6 ps and hold at FF by 0.6 ps.
-  The setup path runs through an OA211x2 in the south channel that drives
-  142 um of wire to the north edge; it was the worst path in run 16's
-  ECO trial and in runs 17 to 20, and the ECO's setup repair, aimed at 15 ps, has not moved it above
-  +0.6 ps. Its cause lies in the top's placement of ``u_counters``, which
-  was not changed in this work.
+  The setup path runs through an OA211x2 in the south channel that
+  drives 142 um of wire to the north edge; it was the worst path in run
+  16's ECO trial and in runs 17 to 20, and the ECO's setup repair, aimed
+  at 15 ps, has not moved it above +0.6 ps. Its cause lies in the top's
+  placement of ``u_counters``, which was not changed in this work: in
+  run 19's final database the OA211x2 at (165.0, 8.6 um) stands beside
+  ``drop_events[0]`` (165.2, 3.2 um), the reset's buffers and
+  ``drop_step[0]`` at the north edge above it, and ``drop_step[1]``
+  120 um further west at (39.6, 150.7 um) (``openroad`` on
+  ``final.odb``).
+* Run 20 is not a ``make signoff`` from an empty build folder: its
+  stages were reused, through copies of build folders, from run 16 (the
+  last run from an empty folder, on commits 18e8bae to 2717313) and runs
+  17 to 19, each stage where its inputs' content was unchanged. The
+  partitions' ECO, GDS and views were made again in runs 17, 18 and 19,
+  the top from synthesis in run 19. A run from an empty folder on the
+  final commit was not made.

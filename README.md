@@ -139,6 +139,12 @@ Open (each in `signoff/pending` with its figure):
   figures that sign-off does not measure, so the item ends in an error;
   the die's own figures give 5.03:1.
 
+Not made: a `make signoff` from an empty build folder on the final
+flow commit. Run 20 reused each stage whose inputs' content was
+unchanged, through copies of the build folders of runs 16 to 19; run 16
+was the last run from an empty folder (runs/18_eco_rounds.rst,
+section 4).
+
 Weaknesses, not misses: the top meets setup by 0.6 ps (the reset
 `core_rst_n` into `u_counters.drop_step[1]`, through an OA211x2 in the
 south channel that drives 142 um of wire to the north edge, the worst
