@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. 18_eco_rounds.rst
-.. The top's ECO rounds: buffer removal and the round bound, runs 18 to 20
+.. The top's ECO rounds: buffer removal and the round bound, runs 18 to 21
 .. ------------------------------------------------------------------
 
 ###########################################################################
-Runs 18 to 20: the top's ECO without buffer removal, and up to five rounds
+Runs 18 to 21: the top's ECO without buffer removal, and up to five rounds
 ###########################################################################
 
 Run 17 left both partitions signed off and the top open on one hold
@@ -198,5 +198,27 @@ Before and after, by class, at the top's sign-off:
   last run from an empty folder, on commits 18e8bae to 2717313) and runs
   17 to 19, each stage where its inputs' content was unchanged. The
   partitions' ECO, GDS and views were made again in runs 17, 18 and 19,
-  the top from synthesis in run 19. A run from an empty folder on the
-  final commit was not made.
+  the top from synthesis in run 19. Run 21 (section 5) rebuilt both
+  partitions from an empty folder; a ``make signoff`` of every level
+  from an empty folder on the final commit was not made.
+
+5. Run 21: the partitions from an empty folder
+==============================================
+
+On commit 314cffb, in an empty build folder, ``make LEVEL=hje_lane
+THREADS=6 build/hje_lane/final.gds`` and ``make ... views
+VIEW_SOURCE=final``, and the same for ``hje_dispatch``, side by side
+(about 50 minutes; the lane's ECO ran again after DRT-1231 in its first try). Compared with
+the folder that run 20 signed off (``cmp`` and ``diff``):
+
+* the flow's timing lines of tree, global route and detailed route are
+  the same at both levels;
+* the Liberty views at SS, TT and FF, the LEF and the netlist of both
+  levels are byte for byte the same; the SPEF and final DEF differ only
+  in their date lines;
+* the GDS files differ in their header dates (same size).
+
+So the partitions that run 20 signed off are what the final commit
+builds from nothing. The top was not rebuilt from an empty folder in
+this run; run 19 built it from synthesis on 9be4d8a, whose flow inputs
+are those of the final commit.

@@ -142,8 +142,10 @@ Open (each in `signoff/pending` with its figure):
 Not made: a `make signoff` from an empty build folder on the final
 flow commit. Run 20 reused each stage whose inputs' content was
 unchanged, through copies of the build folders of runs 16 to 19; run 16
-was the last run from an empty folder (runs/18_eco_rounds.rst,
-section 4).
+was the last run from an empty folder. Run 21 rebuilt both partitions
+from an empty folder on commit 314cffb, and their views, LEF and
+netlists are byte for byte those that run 20 signed off
+(runs/18_eco_rounds.rst, sections 4 and 5).
 
 Weaknesses, not misses: the top meets setup by 0.6 ps (the reset
 `core_rst_n` into `u_counters.drop_step[1]`, through an OA211x2 in the
