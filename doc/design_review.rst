@@ -82,7 +82,7 @@ for the plan.
                     linked.
  S3     serious     In stuck-at capture the control flops launch       Mode ``capture`` (``test_mode`` 1, ``scan_en``      sign-off timing in ``capture`` at
                     early through the mux, so direct CSR-to-``clk``    0, ``clk`` at 10 ns) timed for setup and hold at    both corners (constraints and
-                    paths could fail hold while ``func`` and           both corners; the limits carry it since RTL         early run, routed runs 12 and 20)
+                    paths could fail hold while ``func`` and           both corners; the limits carry it since RTL         early run, routed runs 12, 20 and 22)
                     ``shift`` pass.                                    freeze.
  S4     serious     A core reset alone stopped ``ctl_phase`` while     ``ctl_phase`` and the divider are reset only by     ``core_reset`` (AXI4-Lite stepped on
                     the AXI4-Lite slave ran on, so a master stepped    the divider hold.                                   ``ctl_phase`` through the reset)

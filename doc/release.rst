@@ -152,3 +152,11 @@ drc ``tool:`` row and the locked aspect-ratio goal alone. It is not
 signed off while those rows stand, so the release bars were not run and
 release 1.0 was not replaced. The hand-off folder was built again from
 run 19's databases; its manifest is runs/20_handoff_manifest.txt.
+
+Run 22 (runs/22_empty_folder_signoff.rst) ran ``make signoff`` from an
+empty build folder on commit 052bd33, every level from synthesis to
+sign-off in one command. Its final DEF and its Liberty views of each level are
+those of runs 19 and 20, byte for byte, and its verdicts are run 20's:
+both partitions SIGNOFF PASS, the top SIGNOFF OPEN on the same two rows.
+Release 1.0 was not replaced. The hand-off folder was built again from
+run 22's databases; its manifest is runs/22_handoff_manifest.txt.

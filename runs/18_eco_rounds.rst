@@ -169,9 +169,6 @@ Before and after, by class, at the top's sign-off:
                                  goals               goals
 ==============================  ==================  ==================  ==================
 
-3. Open after run 19
-====================
-
 4. Open after run 20
 ====================
 

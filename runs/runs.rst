@@ -74,4 +74,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  20    a34164b    ``hje_top``         sign-off          +0.6            0           +0.6 FF       0            436    102,151
  21    314cffb    ``hje_lane``        views (rebuild)   --              --          --            --           --     12,465
  21    314cffb    ``hje_dispatch``    views (rebuild)   --              --          --            --           --     5,076
+ 22    052bd33    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
+ 22    052bd33    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
+ 22    052bd33    ``hje_top``         sign-off          +0.6            0           +0.6 FF       0            436    102,151
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

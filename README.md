@@ -13,25 +13,24 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of runs 19 and 20 (commit
-9be4d8a): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3 with
-their SRAMs, the sensor in its halo under the dispatch, and the M8 and M9
-straps of both supplies.
+The picture shows the routed top level of run 22 (commit 052bd33, the
+same layout as runs 19 and 20): lanes 0 and 1, the dispatch and the
+mirrored lanes 2 and 3 with their SRAMs, the sensor in its halo under
+the dispatch, and the M8 and M9 straps of both supplies.
 
 **Status: both partitions signed off; the top SIGNOFF OPEN on its two pending rows alone (a `tool:` row and a lock row), its timing met in every mode and corner; release 1.0 stands.**
-Run 20 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
-a34164b in run 19's build folder, where every stage's inputs were the
-same, so only the sign-off ran. Run 19 had built those databases on
-commit 9be4d8a: the partitions' stages up to detailed route came from
-run 16's empty-folder `make signoff` through copies of its build folder
-(their inputs are unchanged since), their ECO, GDS and views were made
-again (the views byte for byte as in runs 16 to 18), and the top was
-built from synthesis. The commits after 9be4d8a change only records,
-documents and `signoff/pending`. runs/18_eco_rounds.rst gives runs 18
-to 20.
+Run 22 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
+052bd33 from an empty build folder, one command to the end (2 h 35 min):
+every level from synthesis to GDS, then sign-off and the own checks. The
+commits after 052bd33 change only records and documents. Its final DEF
+of each level, its Liberty views, LEF, netlists and constraints are byte
+for byte those of runs 19 and 20, and the runs/signoff.csv that it wrote
+is run 20's. runs/22_empty_folder_signoff.rst gives run 22, and
+runs/18_eco_rounds.rst the ECO changes of runs 18 to 21 that it rests
+on.
 
 - `hje_lane`: **SIGNOFF PASS** (setup +10.5 ps, hold +5.2 ps, 56.6 mW),
-  as in runs 14 to 19.
+  as in runs 14 to 20.
 - `hje_dispatch`: **SIGNOFF PASS** (setup +6.9 ps, hold +5.4 ps, 41.3 mW).
 - `hje_top`: SIGNOFF OPEN, 27 checks passing, open on drc and goals,
   each under its pending row (277.1 mW, drop 1.91%). Setup and hold are
@@ -43,16 +42,7 @@ to 20.
   (+0.6 ps setup at SS, +2.8 ps hold at FF in func, +0.4 ps in shift and
   capture).
 
-What changed since run 17: the top's ECO repairs setup without buffer
-removal after its first round (run 17's third round stopped with signal
-11 in the resizer's buffer removal), runs up to five rounds, ending at
-the first that starts clean at SS and FF, and times its registers at FF
-in every mode from the third round on. Run 18, with the first change
-alone, closed hold at FF, and its third and last round left a setup
-miss of -5.3 ps that no round measured; run 19's fourth round repaired
-it and its fifth started clean.
-
-Release 1.0 (runs 12 and 13) was not replaced: run 20's top is not
+Release 1.0 (runs 12 and 13) was not replaced: run 22's top is not
 signed off while its two pending rows stand, so the release bars were
 not run. doc/release.rst lists the known limits of the release.
 
@@ -63,22 +53,22 @@ figure, the run that measured it and its commit.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 20 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 20 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 20 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +10.5 ps, dispatch +6.9 ps, top +0.6 ps (every mode and corner); flat timing +0.6 ps at SS | run 20, a34164b | met |
-| Hold | hold slack >= 0 | lane +5.2 ps, dispatch +5.4 ps (FF); top +19.8 ps at SS, +12.3 ps at TT and +0.6 ps at FF in every mode; flat timing +2.8 ps (func) and +0.4 ps (shift, capture) at FF | run 20 | met |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 20 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 20 | met, its hold as above |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 20 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 40.9 ps of the mean (own clock-levels check, limit 44.4 ps) | run 20 | met |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 20 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level (the sensor window's M6 marker of runs 14 and 15 is gone) | run 20 | met |
-| SLVT share | at most 28% of cells | lane 9.8%, dispatch 12.7%, top 11.8% | run 20 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.146% VDD, 1.235% VSS (`make ir_sensor`) | run 20 | met |
-| Power | none | lane 56.6 mW, dispatch 41.3 mW, top in all 277.1 mW | run 20 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 20 | met |
-| Sign-off of every level | SIGNOFF PASS | lane PASS (also with `--release` in run 14); dispatch PASS; top OPEN on the drc `tool:` row and the locked aspect-ratio goal alone | run 20, a34164b | partitions met, top open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 22 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 22 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 22 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +10.5 ps, dispatch +6.9 ps, top +0.6 ps (every mode and corner); flat timing +0.6 ps at SS | run 22, 052bd33 | met |
+| Hold | hold slack >= 0 | lane +5.2 ps, dispatch +5.4 ps (FF); top +19.8 ps at SS, +12.3 ps at TT and +0.6 ps at FF in every mode; flat timing +2.8 ps (func) and +0.4 ps (shift, capture) at FF | run 22 | met |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 22 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 22 | met, its hold as above |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.03:1, 129,414 um2); lane 22,646; dispatch 9,016 | run 22 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 40.9 ps of the mean (own clock-levels check, limit 44.4 ps) | run 22 | met |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 22 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level (the sensor window's M6 marker of runs 14 and 15 is gone) | run 22 | met |
+| SLVT share | at most 28% of cells | lane 9.8%, dispatch 12.7%, top 11.8% | run 22 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.146% VDD, 1.235% VSS (`make ir_sensor`) | run 22 | met |
+| Power | none | lane 56.6 mW, dispatch 41.3 mW, top in all 277.1 mW | run 22 | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 22 | met |
+| Sign-off of every level | SIGNOFF PASS | lane PASS (also with `--release` in run 14); dispatch PASS; top OPEN on the drc `tool:` row and the locked aspect-ratio goal alone | run 22, 052bd33 | partitions met, top open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -97,13 +87,13 @@ Closed at this revision:
   commit 18d3a78, with one change since: the dispatch's register files
   are clocked through a gate on each port (specification, section 6).
 - The 5:1 outline, every level rerun from its floorplan.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 to 20 (lane
+- The lane and the dispatch: SIGNOFF PASS in runs 14 to 22 (lane
   56.6 mW, dispatch 41.3 mW). The lane's output drivers are moved back
   beside the way to their pins after legalization (floorplan, section
   2.2), and each SRAM has a clock buffer of its own beside its pin
   (section 2.3).
 - The top's timing: setup and hold in func, shift and capture at SS,
-  TT and FF (setup +0.6 ps at SS, hold +0.6 ps at FF, run 20). The test
+  TT and FF (setup +0.6 ps at SS, hold +0.6 ps at FF, runs 20 and 22). The test
   modes' hold misses of runs 15 and 16 (AXI4-Lite outputs, tuple inputs)
   are closed: the ECO gives the test modes' input ports extra hold
   targets and keeps its rounds going while FF misses remain. Run 17's
@@ -115,37 +105,32 @@ Closed at this revision:
   runs 14 and 15 is gone (floorplan, section 9.2).
 - The top: its grid, drop (within 2.2%), clock trees, lvs, crossings,
   power, levels and the other checks pass.
-- The own checks of run 20, all passing: floorplan, SLVT, scan shift
+- The own checks of run 22, all passing: floorplan, SLVT, scan shift
   (6,876 checks), four-state reset and droop, drop at the sensor, scan
   false path, clock levels (worst port register -40.9 ps at SS, +35.6 ps
   at FF, limit 44.4 ps), and flat timing at both corners in func, shift
   and capture on parasitics that join each partition port net's two
   pieces (until run 16 the flat session dropped the partition's piece;
   runs/16_flat_views_test_hold.rst).
-- The hand-off folder (`make handoff`), built from run 19's final
-  databases on commit a34164b after run 20's sign-off: GDS, LEF,
+- The hand-off folder (`make handoff`), built from run 22's final
+  databases on commit 052bd33 after its sign-off: GDS, LEF,
   Liberty at SS, TT and FF, netlists, SPEF and constraints by mode of
   every level, the sensor's views and a manifest
-  (runs/20_handoff_manifest.txt; release 1.0's is
+  (runs/22_handoff_manifest.txt; release 1.0's is
   runs/13_handoff_manifest.txt).
 
 Open (each in `signoff/pending` with its figure):
 
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
-  again in runs 16 to 20 with sign-off 1.6d); the dispatch's own drc
+  again in runs 16 to 22 with sign-off 1.6d); the dispatch's own drc
   passes.
 - The locked goal `die_aspect_ratio` computes `width_um / height_um`,
   figures that sign-off does not measure, so the item ends in an error;
   the die's own figures give 5.03:1.
 
-Not made: a `make signoff` from an empty build folder on the final
-flow commit. Run 20 reused each stage whose inputs' content was
-unchanged, through copies of the build folders of runs 16 to 19; run 16
-was the last run from an empty folder. Run 21 rebuilt both partitions
-from an empty folder on commit 314cffb, and their views, LEF and
-netlists are byte for byte those that run 20 signed off
-(runs/18_eco_rounds.rst, sections 4 and 5).
+Made: a `make signoff` from an empty build folder on the final flow
+commit (run 22, 052bd33), with the verdicts above.
 
 Weaknesses, not misses: the top meets setup by 0.6 ps (the reset
 `core_rst_n` into `u_counters.drop_step[1]`, through an OA211x2 in the
@@ -180,7 +165,7 @@ every OpenROAD stage, and a level's layout repeats only at the same count.
 
 The next table gives the command for each deliverable and its time in
 run 11 (commit fe54587, six threads for each partition and eight for the
-top, on a 15-core machine; run 16's `make signoff` from an empty build folder took 2 h 15 min with the same thread counts). A full run takes about 6 GB of `build/`.
+top, on a 15-core machine; run 22's `make signoff` from an empty build folder took 2 h 35 min with the same thread counts). A full run takes about 6 GB of `build/`.
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
