@@ -107,6 +107,6 @@ max    = 131000
 
 [[goal]]
 figure = "die_aspect_ratio"
-value  = "width_um / height_um"
+value  = "die_width_um / die_height_um"
 min    = 4.95
 max    = 5.05
