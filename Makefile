@@ -360,10 +360,11 @@ FLAT_TEST_MODES = shift capture
 SIGNOFF_CHECKS = $(addprefix signoff_run_,$(LEVELS)) \
         flat_timing_SS flat_timing_FF $(foreach mode,$(FLAT_TEST_MODES),$(addprefix flat_timing_$(mode)_,SS FF)) \
         clock_levels_SS clock_levels_FF \
-        ir_sensor scan_shift_top scan_false_path $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks
+        ir_sensor scan_shift_top scan_false_path $(addprefix slvt_,$(LEVELS)) $(addprefix floorplan_,$(LEVELS)) rtl_checks \
+        drc_pin_pads
 
 .PHONY: signoff signoff_checks ir_top flat_netlists flat_spef_test ir_sensor scan_shift_top scan_false_path \
-        bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift \
+        drc_pin_pads bad_flat_timing bad_clock_levels bad_ir_sensor bad_scan_shift bad_drc_pin_pads \
         bad_scan_false_path_d_pin bad_scan_false_path_enable bad_scan_false_path_stage
 
 signoff:
@@ -466,6 +467,18 @@ $(addprefix slvt_,$(LEVELS)): slvt_%: level_%
 	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py build/$*/final.odb
 
 # ------------------------------------------------------------------
+# Register-file pins under the top's drc
+# ------------------------------------------------------------------
+# The top's drc leaves the register files inside the dispatch GDS
+# without pins, so each of its M4.W.3 markers must stand on a dispatch
+# pad that one of those pins holds whole
+DRC_PIN_PADS = $(or $(PYTHON_EXE),python3) $(SCRIPT_DIR)/drc_pin_pads.py
+DRC_PIN_PADS_LAYOUT = build/hje_dispatch/final.def build/hje_dispatch/final.gds build/hje_top/final.def
+
+drc_pin_pads: signoff_run_hje_top
+	$(DRC_PIN_PADS) build/signoff/hje_top/drc $(DRC_PIN_PADS_LAYOUT)
+
+# ------------------------------------------------------------------
 # Own checks on bad inputs
 # ------------------------------------------------------------------
 # Each of these must fail
@@ -490,6 +503,10 @@ $(addprefix bad_scan_false_path_,$(SCAN_FALSE_PATH_TOP_CASES)): bad_scan_false_p
 bad_ir_sensor:
 	python3 $(SCRIPT_DIR)/ir_sensor.py tests/cases/ir_sensor_over.rpt \
 	    --partition 'u_lane*=tests/cases/ir_sensor_partition.json'
+
+# One marker moved onto a dispatch M4 wire off every pin
+bad_drc_pin_pads:
+	$(DRC_PIN_PADS) tests/cases/drc_pin_pads_moved/drc $(DRC_PIN_PADS_LAYOUT)
 
 bad_scan_shift:
 	@mkdir -p build/scan_break/hje_lane

@@ -124,10 +124,20 @@ Open (each in `signoff/pending` with its figure):
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
   again in runs 16 to 22 with sign-off 1.6d); the dispatch's own drc
-  passes.
-- The locked goal `die_aspect_ratio` computes `width_um / height_um`,
-  figures that sign-off does not measure, so the item ends in an error;
-  the die's own figures give 5.03:1.
+  passes. The own check `make drc_pin_pads` stands in for this item.
+  It places the twelve `fakeregfile_64x64` M4 pins from the kit's LEF
+  through the dispatch's and the top's DEF, and requires every
+  `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that one
+  pin holds whole, so that the merged M4 there is the pin stripe that
+  the dispatch's own drc passes. On run 22's files it passes with all
+  436 markers on 224 pads over VDD and VSS pins of 8 register files
+  (the deck samples windows, so only their markers are judged), and
+  `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
+
+The locked goal `die_aspect_ratio` now computes
+`die_width_um / die_height_um`, and its lock row has left
+`signoff/pending`: on run 22's die, `signoff run --only placement,goals`
+reads 5.0313 against 4.95 to 5.05 (runs/23_goal_and_drc_pins.txt).
 
 Made: a `make signoff` from an empty build folder on the final flow
 commit (run 22, 052bd33), with the verdicts above.
