@@ -52,8 +52,10 @@ drops. The formats are given in the next table.
                                 result first, 3 hold-off check, 7 end of list),
                                 ``tkeep`` [143:128], ``tdata`` [127:0]
  ``NAME_expect.hex``    80      tag [79:72] (01 match, 02 end of probe side with the
-                                match count, FF end of list), lane [71:64],
-                                {build row ID, probe row ID} [63:0]
+                                match count, FF end of list), lane [71:64] (for 02
+                                the expected latency of the side's first match in
+                                cycles, 0 if untimed), {build row ID, probe row ID}
+                                [63:0]
  ``NAME_count.hex``     32      the six core counters in map order, then the number
                                 of beats and of probe sides
 =====================  ======  =======================================================
@@ -147,6 +149,27 @@ from the edge that accepts the probe beat to the first cycle in which the
 beat holding its match is valid. The bench prints a note when a figure
 misses its target (2000 and 29), and the sign-off goals judge it.
 
+The latency run also times the first match of every probe side to the
+cycle, and fails when it comes at any other cycle than the expected
+latency in the expect file. A false hit ahead of the match or a late hop
+changes nothing but this cycle, so only an exact check shows it. The
+expected latencies are built up as the next table gives them.
+
+==========================================  ===============================
+ Part                                        Cycles
+==========================================  ===============================
+ single hit (specification, section 2.3)     20 in lanes 0 and 3, 18 in
+                                             lanes 1 and 2
+ each earlier request of the same lane in    1, because the dispatch sends
+ the side, with the beats back to back       one request a lane a cycle
+ each chain hop before the matching bucket   3, because the hop repeats L2
+                                             to L4
+ each false hit read before the match        1 (specification, section 2.1)
+==========================================  ===============================
+
+In the case no probe has a false hit ahead of its own match, so a run in
+which one appears fails.
+
 4. Runs
 =======
 
@@ -161,8 +184,13 @@ finding that each covers.
  ``+test=workload``            9,216 builds of distinct uniform keys, 8,192 probes drawn      R5, L1
                                from them, both tuples on every beat, ``m_res_tready``
                                high; every match, the counters, ``probe_rate_milli``
- ``+test=latency``             one single-hit probe per lane into an idle engine;             latency limit
-                               ``single_hit_latency_cycles``
+ ``+test=latency``             one single-hit probe per lane into an idle engine, which       latency limit
+                               gives ``single_hit_latency_cycles``, then a probe in each
+                               lane whose home holds eight entries with fingerprints one
+                               bit from its own, a probe in lane 0 one hop from home, and
+                               a fifth probe behind four busy contexts (three, one and no
+                               false hits) that takes context 4 and hops. The first match
+                               of every side must come exactly on time.
  ``+test=partitions``          ordinary partitions, sides of one tuple in either half,        R1, R7
                                empty build and probe sides, no matches, matches in lane 2
                                only, equal build keys, two build sides in a row, probe
@@ -239,10 +267,12 @@ bit 15 are expected to read zero.
 =================
 
 The sign-off mutation check draws mutants from the RTL and repeats the runs
-for each. The draw depends on the RTL of the level that is signed off. Its
-result with the present bench is given in the next table for the top's
-draw and for each partition's, as run 11 drew them (the top's and the
-dispatch's changed with the register files' clock gates).
+for each. The draw depends on the RTL of the level that is signed off. A
+mutant of the lane's draw is placed in the lane module, so all four lanes
+carry it, and the top's draw reaches into both partitions. The next table
+gives the result of a check run of bench and mutants (signoff 1.6d) on
+the working tree of this revision, after the latency run gained its exact
+timing. The release run will renew these figures.
 
 ======================  =======  ========  ==========  ============
  Draw                    Drawn    Caught    Required    Proved
@@ -251,52 +281,102 @@ dispatch's changed with the register files' clock gates).
  top, all modules        30       28        26          1
  top, control logic      20       20        14          0
  lane, all modules       30       29        26          1
- lane, control logic     20       17        14          0
- dispatch, all modules   30       26        26          0
+ lane, control logic     20       18        14          0
+ dispatch, all modules   30       28        26          0
+ dispatch, control       20       20        14          0
+ logic
 ======================  =======  ========  ==========  ============
 
-The first dispatch draw after the gates caught 25 of 30. Its survivor 28,
-which resets the barrier's side-start flag low, changes only a probe side
-that comes first after reset, so the ``partitions`` case now opens with
-one; it is caught there. The mutants that survive are listed in the next
-table (T for the top's draw, D for the dispatch's, L for the lane's) with
-the reason that no check at the ports catches them, where one has been
-worked out.
+Before the exact timing, run 22 of the same RTL left ten survivors: 28
+and 20 in the top's draws, 29 and 17 in the lane's, and 26 and 20 in the
+dispatch's. The first dispatch draw after the register files' clock gates
+caught 25 of 30. Its survivor 28, which resets the barrier's side-start
+flag low, changes only a probe side that comes first after reset, so the
+``partitions`` case opens with one and catches it. The next table lists
+each of the ten (T for the top's draw, D for the dispatch's, L for the
+lane's) with the run that now catches it or the reason that no port of
+``hje_top`` can show it.
 
 ========  ====================================  =============================================
- Mutant    Change                                Reason
+ Mutant    Change                                Case or reason
 ========  ====================================  =============================================
- T14       bit 3 of ``res_build_row`` of lane    The result register is loaded only for a
-           2 set while the register holds        match, so the change shows only while
-                                                 ``res_valid`` is low or with an end marker.
-                                                 The dispatch takes build row IDs only from
-                                                 valid matches, so no port of ``hje_top``
-                                                 differs.
- T22       enable of one read gate stuck         The register file reads only with its own
-           at 1                                  read enable, so a clock edge on every cycle
-                                                 changes no read data.
- D7        bit 17 of lane 3's hash stuck at 0    Builds and probes take the same hash, so only
-                                                 the spread over buckets changes. A port shows
-                                                 it only when a lane fills up sooner, which no
-                                                 run reaches with lane 3's keys.
- D8        clock of one read gate inverted       The register file then reads at the falling
-                                                 edge, from the address and enable of the same
-                                                 cycle, so the read data is the same at the
-                                                 next rising edge in zero-delay simulation.
-                                                 Only timing shows it.
- D20       bit 21 of lane 2's request key        Stored and probing keys pass the same
-           stuck at 1                            register, so a false match needs two keys
-                                                 that differ only in bit 21 with the same
-                                                 bucket and fingerprint.
- D22       bit 2 of lane 0's fingerprint         The fingerprint only filters the key compare,
-           stuck at 0                            and builds and probes take the same one.
- L30       ``count == 4`` stuck at 0 in the      Not analysed.
-           build engine's ``read_other_half``
- L94       bit 11 of ``free_slots - 1``          Not analysed.
-           inverted
- L102      ``waiting`` of context 2 inverted     Not analysed.
-           after a hop
+ T14       bit 3 of ``res_build_row`` of lane    Survives. The result register is loaded for
+           2 set while the register holds        each match, so the change shows only in the
+                                                 cycles after it, while ``res_valid`` is low
+                                                 or with an end marker. The dispatch's result
+                                                 register takes the bus in every cycle, but
+                                                 its FIFO writes only a valid match, so the
+                                                 value never reaches the FIFO, a port or a
+                                                 counter.
+ T22       enable of the read gate of lane 3's   Survives. The register file reads only while
+           queue bank 1 stuck at 1               its read enable is high, the same signal
+                                                 that enables the gate, so a clock edge in
+                                                 every cycle changes no read data. Only the
+                                                 power differs, and no port shows it.
+ D7        bit 17 of lane 3's request hash       Caught by ``latency`` (side 7: 21 cycles
+           stuck at 0                            for 20). Bit 17 is bit 7 of the fingerprint,
+                                                 which builds and probes take alike, so two
+                                                 fingerprints that differ only there give a
+                                                 false hit, and each costs the probe a cycle.
+ D8        clock of the read gate of lane 1's    Survives. The register file then reads at
+           queue bank 1 inverted                 the falling edge, from the address and
+                                                 enable that the rising edge before set, and
+                                                 before the write of the next rising edge,
+                                                 so it reads the same data half a cycle
+                                                 early. The read register takes that data at
+                                                 the next rising edge, as without the change.
+                                                 It takes the bank's output at the read's own
+                                                 edge only after a cycle without a read, and
+                                                 that word is either invalid or an end
+                                                 marker, whose key, bucket and fingerprint
+                                                 the lane does not use. Only timing shows the
+                                                 change, and the bench and gate simulation
+                                                 have no delays.
+ D20       bit 21 of lane 2's request key        Survives. Stored and probing keys pass the
+           stuck at 1                            same register, so only keys that differ in
+                                                 bit 21 alone could be taken for each other.
+                                                 The hash is linear, so such keys differ in
+                                                 hash by the hash of bit 21 alone, 0x2D5B1,
+                                                 whose lane bits are 01. One key goes to lane
+                                                 2 and the other to lane 3, and the lane
+                                                 returns row IDs, never keys.
+ D22       bit 2 of lane 0's fingerprint         Caught by ``latency`` (side 4: 21 cycles
+           stuck at 0                            for 20), as D7.
+ L30       ``count == 4`` stuck at 0 in the      Survives. A build into slot 4 then writes
+           build engine's ``read_other_half``    zero into the other half of key word 2
+                                                 (slot 5) instead of its old content. Slots
+                                                 fill from 0 within a generation, a probe
+                                                 reads only slots below the count, and the
+                                                 build into slot 5 writes its own entry there
+                                                 with slot 4 taken from its read, so the lost
+                                                 half is never read.
+ L94       bit 11 of ``free_slots - 1``          Survives. After an odd number n of entries
+           inverted                              written since the count was last set to
+                                                 3,072, ``free_slots`` holds 3,072 - n with
+                                                 bit 11 inverted, and after an even number
+                                                 the exact value, because decrementing an
+                                                 odd value borrows nothing above bit 0. The
+                                                 count is used only for its zero test, and
+                                                 an odd value with bit 11 inverted is never
+                                                 zero, so every drop stays as it was.
+ L102      ``waiting`` of context 2 inverted     Survives. ``waiting`` is read only in the
+           after a hop                           hop request, together with ``link``. A hop
+                                                 clears ``link``, and only the update of the
+                                                 hop's own bucket read sets it again, which
+                                                 also clears ``waiting``, so the value
+                                                 between a hop and its update is never read.
+ L106      ``waiting`` of context 4 inverted     Caught by ``latency`` (side 9: 28 cycles
+           at its register output                for 27). The inverted value also feeds the
+                                                 hold path, so ``waiting`` toggles while the
+                                                 context holds, and the hop that follows an
+                                                 update comes one cycle late.
 ========  ====================================  =============================================
+
+The check's proof decides none of T14, T22, D8, D20, L30, L94 and L102
+in its time, so they stay survivors, and the arguments above stand in for
+a proof. Each of D7, D22 and L106 was also run alone through all twelve
+runs of the bench that the check built, with its number as the
+``signoff_mutant`` plusarg, and fails in ``latency`` alone.
 
 8. Own RTL checks
 =================

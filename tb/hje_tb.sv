@@ -168,6 +168,7 @@ module hje_tb;
     int            matches_received;
     int            empty_last_beats;
     int unsigned   first_result_cycle [int];
+    int            expected_latency [int];
     int unsigned   quiet_from;
     int unsigned   quiet_to;
     bit            prev_res_valid;
@@ -386,6 +387,7 @@ module hje_tb;
         mon_lane.delete();
         mon_pending_total  = 0;
         first_result_cycle.delete();
+        expected_latency.delete();
     endtask
 
     task automatic monitor_load_side();
@@ -408,6 +410,7 @@ module hje_tb;
         if (expect_mem[mon_ptr][79:72] != 8'h02 || expect_mem[mon_ptr][63:0] != 64'(count)) begin
             fail($sformatf("expect file of %s is malformed at entry %0d", case_name, mon_ptr));
         end
+        expected_latency[mon_sides_done] = int'(expect_mem[mon_ptr][71:64]);
         mon_ptr++;
         mon_side_loaded = 1'b1;
     endtask
@@ -852,6 +855,9 @@ module hje_tb;
         if (rate < 2000) $display("NOTE probe rate below the specified 2000");
     endtask
 
+    // The first four probe sides hold one single-hit probe per lane and
+    // give the figure. Every side with an expected latency must meet it to
+    // the cycle, because a false hit or a late hop changes nothing else.
     task automatic test_latency();
         int latency;
         int worst;
@@ -864,8 +870,13 @@ module hje_tb;
                 continue;
             end
             latency = int'(first_result_cycle[side_index] - side_accept_cycle[side_index]);
-            $display("single-hit latency lane %0d: %0d cycles", side_index, latency);
-            if (latency > worst) worst = latency;
+            $display("probe side %0d: first match after %0d cycles, expected %0d", side_index, latency,
+                     expected_latency[side_index]);
+            if (expected_latency[side_index] != 0 && latency != expected_latency[side_index]) begin
+                fail($sformatf("probe side %0d: first match after %0d cycles instead of %0d",
+                               side_index, latency, expected_latency[side_index]));
+            end
+            if (side_index < 4 && latency > worst) worst = latency;
         end
         $display("FIGURE single_hit_latency_cycles %0d", worst);
         if (worst > 29) $display("NOTE single-hit latency above the specified 29 cycles");
