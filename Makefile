@@ -22,7 +22,7 @@ OPENROAD = $(TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    = $(TIMED) openroad -no_splash -threads $(THREADS) -python -exit
 YOSYS    = $(TIMED) yosys -q
 
-.PHONY: ci ci_function ci_top rtl_checks synth views floorplan pdn scan_swap place_global scan_stitch place_detail place \
+.PHONY: ci ci_function ci_top rtl_checks synth views floorplan pdn scan_swap place_global scan_stitch spares place_detail place \
         cts route_global route_detail eco final slvt picture \
         check ci clean FORCE
 
@@ -86,6 +86,7 @@ pdn:          $(BUILD_DIR)/pdn.odb
 scan_swap:    $(BUILD_DIR)/scan_swap.odb
 place_global: $(BUILD_DIR)/place_global.odb
 scan_stitch:  $(BUILD_DIR)/scan_stitch.odb
+spares:       $(BUILD_DIR)/spares.odb
 place_detail: $(BUILD_DIR)/place_detail.odb
 place:        place_detail
 
@@ -131,8 +132,15 @@ $(BUILD_DIR)/scan_stitch.stamp: $(BUILD_DIR)/place_global.odb $(SCRIPT_DIR)/$(SC
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.stamp
 	$(call odb_python,$(SCAN_SCRIPT) stitch,scan_stitch)
 
+# Spare cell clusters on the placed design, off the scan chains
+$(BUILD_DIR)/spares.stamp: $(BUILD_DIR)/scan_stitch.odb $(SDC) $(FLOW_DIR)/spares.tcl $(COMMON) FORCE
+	$(stamp)
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/spares.stamp
+	$(OPENROAD) -log $(BUILD_DIR)/spares.log $(FLOW_DIR)/spares.tcl > /dev/null
+	@grep '^spares:' $(BUILD_DIR)/spares.log
+
 # Repair and detailed placement
-$(BUILD_DIR)/place_detail.stamp: $(BUILD_DIR)/scan_stitch.odb $(SDC) \
+$(BUILD_DIR)/place_detail.stamp: $(BUILD_DIR)/spares.odb $(SDC) \
         $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/port_drivers.tcl $(COMMON) FORCE
 	$(stamp)
 $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.stamp

@@ -922,3 +922,81 @@ in the next table and fails on any miss.
                             no synchronizer or divider flop in a chain
  Placement                  every instance placed
 =========================  ==================================================
+
+10. Spare cells
+===============
+
+Every level carries clusters of spare cells, so that a late functional
+change can be made in the metal layers alone. The clusters stand where
+such a change is most likely: the AXI4-Lite slave with its registers,
+the counters and the bus stations at the top, the steering and the
+result packer in the dispatch, and context control and the build engine
+in the lane. They are placed after global placement and scan stitching
+(``flow/spares.tcl``), so no spare flop is on a scan chain, and
+detailed placement legalizes them with the rest.
+
+10.1 Cluster
+------------
+
+Each cluster holds the cells in the next table, about 10 um of row in
+all. The kit has no multiplexer cell, so the AO22 serves as one with a
+spare inverter on its select. Every cell is LVT, the flavour of most of
+the logic, in a drive that repair also uses.
+
+================  =======  ====================================
+ Cell              Count    Use
+================  =======  ====================================
+ ``INVx1``         2        inversion, mux select
+ ``NAND2x1``       2        gating, decode
+ ``NOR2x1``        2        gating, decode
+ ``AOI22x1``       1        and-or terms
+ ``OAI22x1``       1        or-and terms
+ ``AO22x1``        1        two-input multiplexer
+ ``BUFx2``         1        repeater or delay
+ ``DFFHQNx1``      2        state bit (no scan)
+ ``TIELOx1``       1        tie of every input in the cluster
+================  =======  ====================================
+
+Every input of a spare cell is tied low through the cluster's own tie
+cell, and every output is open. The gates, the tie cell and the tie net
+carry ``dont_touch``, so that repair neither removes nor resizes them.
+The flops carry no ``dont_touch``, because the tree builder stops on a
+``dont_touch`` sink (ODB-0370).
+
+A spare flop's clock pin joins the clock net that most registers of its
+region take, traced back through any clock gate to the gate's input, so
+that the flop never depends on an enable. It is then a sink of the tree
+like any other register, and a later change must not touch its clock.
+Such a change takes the flop's ``D`` off the tie net and its ``QN`` into
+the new logic, and the clock tree stays as it was built. The cost is
+one clock pin for each spare flop (78 in all) and a constant ``D`` in
+every mode.
+
+10.2 Places and counts
+----------------------
+
+A region is the set of placed cells whose instance names match its
+patterns in the level's settings. Its cells are sorted along the
+region's longer side and cut into equal slices, one for each cluster,
+and each cluster stands at the cell nearest its slice's centroid, so it
+is always on the rows that the region's logic uses. The count of each
+level is about 1% of its routed cells, as the next table gives.
+
+==================  ============================================  =========  ======  ======
+ Level               Regions (clusters)                            Clusters   Cells   Flops
+==================  ============================================  =========  ======  ======
+ ``hje_lane``        context control (7), build engine (5),        15         180     30
+                     request buffer (2), key check (1)
+ ``hje_dispatch``    steering: input buffer, steer and barrier     13         156     26
+                     (3), each lane's queue control (1 each),
+                     result packer (6)
+ ``hje_top``         AXI4-Lite slave and registers (3),            11         132     22
+                     counters (3), input stage (1), output
+                     stage (2), each bus station (1)
+==================  ============================================  =========  ======  ======
+
+The AXI4-Lite slave and the counters each have six spare flops, two in
+each of three clusters along their logic. The cell counts leave out the
+tie cells (one a cluster). Against the routed cells of run 22 (17,666
+in the lane, 16,084 in the dispatch, 13,010 at the top) the spares are
+1.02%, 0.97% and 1.01%.

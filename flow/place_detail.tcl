@@ -3,7 +3,7 @@
 # Electrical repair, detailed placement and timing at SS
 # ------------------------------------------------------------------
 
-set stage_input scan_stitch
+set stage_input spares
 source $::env(FLOW_DIR)/load.tcl
 set report $::env(BUILD_DIR)/place_detail.rpt
 

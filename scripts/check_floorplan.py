@@ -229,6 +229,7 @@ check(f"{SCAN_CHAINS} scan chains, lengths {chains}", failures)
 failures = [inst.getName() for inst in block.getInsts()
             if re.match(r"DFFHQN\w+_ASAP7", inst.getMaster().getName())
             and inst.findITerm("D").getNet() is not None
+            and inst.findITerm("QN").getNet() is not None
             and any(is_scan_input(sink) for sink in sinks_through_buffers(inst.findITerm("QN").getNet()))]
 check("no synchronizer flop in a chain", failures)
 

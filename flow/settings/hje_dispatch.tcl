@@ -99,6 +99,21 @@ set place_padding            1
 set place_repair_timing      1
 set place_setup_margin       0.0
 
+# Spare clusters: region name, cluster count and instance patterns.
+# Steering covers the input buffer, the steer and barrier logic and each
+# lane's queue control, and the packer is the result path
+# (Partition floorplans, section 10)
+# Instance names keep the netlist's escaped brackets (g_lane\[0\]), so ?? matches
+# each bracket
+set spare_regions {
+    {steer     3 {u_inbuf.* u_steer.* u_barrier.*}}
+    {queue_0   1 {g_lane??0??.*}}
+    {queue_1   1 {g_lane??1??.*}}
+    {queue_2   1 {g_lane??2??.*}}
+    {queue_3   1 {g_lane??3??.*}}
+    {packer    6 {u_packer.*}}
+}
+
 # ==================================================================
 # Clock tree and repair
 # ==================================================================

@@ -89,6 +89,16 @@ set place_setup_margin       0.0
 set place_port_drivers       {*}
 set place_port_min_gain      20
 
+# Spare clusters: region name, cluster count and instance patterns. Late
+# changes are most likely in context control and the build engine, then
+# in the request buffer and the key check (Partition floorplans, section 10)
+set spare_regions {
+    {contexts  7 {u_contexts.*}}
+    {build     5 {u_build_engine.*}}
+    {request   2 {u_request_buffer.*}}
+    {verify    1 {u_verify.* u_compare.*}}
+}
+
 # ==================================================================
 # Clock tree and repair
 # ==================================================================

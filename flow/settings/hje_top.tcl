@@ -171,6 +171,20 @@ set place_padding            1
 set place_repair_timing      1
 set place_setup_margin       0.0
 
+# Spare clusters: region name, cluster count and instance patterns. The
+# AXI4-Lite slave with its registers and the counters take three
+# clusters each, six spare flops apiece (Partition floorplans, section 10)
+# Instance names keep the netlist's escaped brackets (g_end\[0\]), so ?? matches
+# each bracket
+set spare_regions {
+    {axil      3 {u_axil_slave.* u_csr.*}}
+    {counters  3 {u_counters.*}}
+    {input     1 {u_input_stage.*}}
+    {output    2 {u_output_stage.*}}
+    {station_0 1 {g_end??0??.*}}
+    {station_3 1 {g_end??3??.*}}
+}
+
 # ==================================================================
 # Corners of the ECO
 # ==================================================================
