@@ -47,6 +47,26 @@ foreach inst [$block getInsts] {
 }
 
 # ==================================================================
+# Spare flop clock pins
+# ==================================================================
+# Spare flops join the tree only once it is built, each on the register
+# leaf nearest it, so that they change no cluster of the tree. As sinks
+# of the builder they regrouped the lane's leaves and clocked the port
+# register result_credit 23 ps early.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    lappend spare_clock_pins $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# ==================================================================
 # Clock tree
 # ==================================================================
 # A level's settings may name a script that builds the tree its own way
@@ -189,6 +209,16 @@ dict for {inst_name nets} $own_buffers {
     puts [format "cts: %s on a buffer of its own at (%.1f, %.1f) um" $inst_name \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# Spare flops on their nearest register leaf
+foreach {iterm root} $spare_clock_pins {
+    set leaf [nearest_net [register_leaves $root] $iterm]
+    if {$leaf eq ""} {
+        error "cts: no register leaf below [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $leaf
+}
+puts "cts: [expr {[llength $spare_clock_pins] / 2}] spare flops on register leaves"
 
 # ==================================================================
 # Constraints on the built tree
