@@ -48,6 +48,7 @@ CHECK_SCRIPT     = $(or $(call setting,flow_check_script),check_floorplan.py)
 MACRO_VIEWS      = $(call setting,flow_macro_views)
 MACRO_GDS        = $(call setting,flow_macro_gds)
 CTS_SCRIPTS      = $(call setting,flow_cts_tree_script) $(call setting,flow_cts_balance_script)
+RESET_SCRIPTS    = $(call setting,flow_reset_tree_script)
 
 # Timing views of the blocks at every corner, which the stages from
 # placement on read
@@ -145,6 +146,9 @@ $(BUILD_DIR)/place_detail.stamp: $(BUILD_DIR)/spares.odb $(SDC) \
 	$(stamp)
 $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/place_detail.log $(FLOW_DIR)/place_detail.tcl
+
+# A level's reset trees are built in detailed placement
+$(BUILD_DIR)/place_detail.stamp: $(RESET_SCRIPTS)
 
 # ==================================================================
 # Views of a partition for the top

@@ -963,14 +963,18 @@ carry ``dont_touch``, so that repair neither removes nor resizes them.
 The flops carry no ``dont_touch``, because the tree builder stops on a
 ``dont_touch`` sink (ODB-0370).
 
-A spare flop's clock pin joins the clock net that most registers of its
-region take, traced back through any clock gate to the gate's input, so
-that the flop never depends on an enable. It is then a sink of the tree
-like any other register, and a later change must not touch its clock.
-Such a change takes the flop's ``D`` off the tie net and its ``QN`` into
-the new logic, and the clock tree stays as it was built. The cost is
-one clock pin for each spare flop (78 in all) and a constant ``D`` in
-every mode.
+A spare flop's clock pin is placed on the clock net that most registers
+of its region take, traced back through any clock gate to the gate's
+input, so that the flop never depends on an enable. The tree stage takes
+it off again before the tree is built and hangs it on the register leaf
+nearest the flop afterwards, as it does with the SRAMs' clock pins. As
+sinks of the tree builder the spare flops regrouped the lane's leaves
+and clocked a port register 23 ps early, so they are kept out of its
+clustering. Each spare flop is then clocked like its neighbours, and a
+later change must not touch its clock. Such a change takes the flop's
+``D`` off the tie net and its ``QN`` into the new logic, and the clock
+tree stays as it was built. The cost is one clock pin on a leaf for each
+spare flop (78 in all) and a constant ``D`` in every mode.
 
 10.2 Places and counts
 ----------------------

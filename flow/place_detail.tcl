@@ -14,6 +14,13 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
 }
 
 # ==================================================================
+# Reset trees
+# ==================================================================
+if {[info exists flow_reset_tree_script]} {
+    source $flow_reset_tree_script
+}
+
+# ==================================================================
 # Repair
 # ==================================================================
 # Case analysis hides scan_en from repair_design, so its tree is built

@@ -164,6 +164,31 @@ set port_buffer_master       BUFx2_ASAP7_75t_L
 set port_unbuffered          {clk scan_en test_mode}
 
 # ==================================================================
+# Reset trees
+# ==================================================================
+# Synchronized resets: each register drives a planned tree of its own
+# (flow/reset_tree.tcl) in place of the buffers that timing-driven
+# placement put on it. Run 22's core reset ran up over the dispatch to
+# the north channel and back down across lane 0 to the lane event sums
+# in the south channel, whose gate then drove the result north again.
+set flow_reset_tree_script   flow/reset_tree.tcl
+set reset_tree_registers {
+    u_core_reset_sync.rst_n$_DFF_PN0_
+    core_rst_n$_DFF_P_
+    u_control_reset_sync.rst_n$_DFF_PN0_
+}
+# The core reset's single register, which no synchronizer stage
+# flanks, stands at the middle of its loads
+set reset_tree_centred       {core_rst_n$_DFF_P_}
+set reset_tree_buffer        BUFx12f_ASAP7_75t_SL
+set reset_tree_leaf_size     24
+set reset_tree_leaf_span     60.0
+# Repeaters stand closer than the clock tree's, because global route
+# lays the reset trunks on M2 at 46 ohm/um
+set reset_tree_segment       80.0
+set reset_tree_clearance     1.5
+
+# ==================================================================
 # Placement
 # ==================================================================
 set place_density            0.55
