@@ -825,6 +825,55 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
             }
         }
     }
+
+    # Nets on long pins
+    # The router cuts old wires at the edges of its workers. Where one runs
+    # along a long pin shape above M1 (the 1.02 um M2 strip of an SDFH
+    # flop's SE) and an edge crosses the strip, the worker beyond the edge
+    # holds a piece of the pin without any of its access points and stops
+    # on DRT-1231 (run 22: SE of u_contexts.g_context[12].probe_fp[3], 28 um
+    # from the nearest changed cell). The nets on such pins are therefore
+    # rerouted in every round, in a level whose settings give the length.
+    if {[info exists eco_long_pin]} {
+        set dbu [$block getDbUnitsPerMicron]
+        set long_limit [expr {$eco_long_pin * $dbu}]
+        set long_terms {}
+        set long_nets 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                set mterm [$iterm getMTerm]
+                set key "[$master getName]/[$mterm getName]"
+                if {![dict exists $long_terms $key]} {
+                    set long 0
+                    foreach mpin [$mterm getMPins] {
+                        foreach shape [$mpin getGeometry] {
+                            set layer [$shape getTechLayer]
+                            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2
+                                    && max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) >= $long_limit} {
+                                set long 1
+                            }
+                        }
+                    }
+                    dict set long_terms $key $long
+                }
+                if {[dict get $long_terms $key]} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                    incr long_nets
+                }
+            }
+        }
+        puts "eco: round $round, $long_nets nets on pins with shapes of $eco_long_pin um or more above M1 rerouted"
+    }
+
     set removed 0
     foreach name [dict keys $before] {
         if {[$block findInst $name] eq "NULL"} {

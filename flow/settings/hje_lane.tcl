@@ -124,6 +124,12 @@ set repair_buffer_percent    40
 # lane's round aims higher
 set eco_setup_margin         10.0
 
+# Nets on pin shapes this long above M1 (the SDFH flops' 1.02 um SE
+# strip) lose their wires in every ECO round. Run 22's first try stopped
+# on DRT-1231 where a router worker's edge crossed such a strip that an
+# old wire ran along.
+set eco_long_pin             0.5
+
 # Estimated slew and load read up to a quarter low against the extracted
 # ones, so repair_design aims a fifth under the limits
 set repair_slew_margin       20
