@@ -1001,6 +1001,7 @@ level is about 1% of its routed cells, as the next table gives.
 
 The AXI4-Lite slave and the counters each have six spare flops, two in
 each of three clusters along their logic. The cell counts leave out the
-tie cells (one a cluster). Against the routed cells of run 22 (17,666
-in the lane, 16,084 in the dispatch, 13,010 at the top) the spares are
-1.02%, 0.97% and 1.01%.
+tie cells (one a cluster). In run 23 the lane's final database holds
+17,848 cells and the dispatch's 16,259, so the spares are 1.01% and
+0.96% of them. Run 23's top did not reach a final database. Against run
+22's 13,010 routed cells at the top, its 132 spares are 1.01%.

@@ -160,3 +160,16 @@ those of runs 19 and 20, byte for byte, and its verdicts are run 20's:
 both partitions SIGNOFF PASS, the top SIGNOFF OPEN on the same two rows.
 Release 1.0 was not replaced. The hand-off folder was built again from
 run 22's databases; its manifest is runs/22_handoff_manifest.txt.
+
+Run 23 (runs/23_release_candidate.rst) was to be release 1.1: a
+``make signoff`` from an empty build folder on commit 9a644bb, with
+spare cells in every level, planned reset trees at the top, the lane's
+ECO rerouting the nets on long pin shapes, the corrected outline goal
+and the own check that stands in for the top's drc row. Both partitions
+signed off (lane setup +19.3 ps, dispatch +5.6 ps) and passed
+``signoff run --release`` with 29 checks each. The top's ECO did not
+converge: its first round's incremental global route sent nets of the
+north channel around the dispatch (414.6 um for a 14 um net), the
+second round started at -372.3 ps of setup, and its global route had
+not ended after about 40 minutes, so the run was stopped. Release 1.1
+was therefore not made, and release 1.0 stands.

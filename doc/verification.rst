@@ -270,9 +270,11 @@ The sign-off mutation check draws mutants from the RTL and repeats the runs
 for each. The draw depends on the RTL of the level that is signed off. A
 mutant of the lane's draw is placed in the lane module, so all four lanes
 carry it, and the top's draw reaches into both partitions. The next table
-gives the result of a check run of bench and mutants (signoff 1.6d) on
-the working tree of this revision, after the latency run gained its exact
-timing. The release run will renew these figures.
+gives the result with the latency run's exact timing. The lane's and the
+dispatch's rows come from their sign-off runs in run 23 (commit 9a644bb).
+Run 23 did not reach the top's sign-off run, so the top's rows come from
+a run of bench and mutants (signoff 1.6d) on the same RTL and bench
+before that commit.
 
 ======================  =======  ========  ==========  ============
  Draw                    Drawn    Caught    Required    Proved
@@ -476,6 +478,23 @@ section or figure is missing.
                         by ``scan_en``, which reaches every copy uninverted, and    ``make bad_scan_false_path_enable``,
                         partition scan outputs reach only registers that feed       ``make bad_scan_false_path_stage``
                         the ``scan_out`` ports
+ ``drc_pin_pads``       every ``rule/M4.W.3`` marker of the top's drc on dispatch   ``make bad_drc_pin_pads``
+                        M4 that one M4 pin of a register file holds whole, the      (one marker moved onto a
+                        pins placed from the kit's LEF through the dispatch's and   dispatch M4 wire)
+                        the top's DEF. A count other than the run's item, or a
+                        marker on no M4, fails
  ``slvt_LEVEL``         SLVT share of the cells at most 28%                         --
 =====================  ==========================================================  ===========================
+
+The top's drc reads the register files inside the dispatch GDS as empty
+cells, so their pins are missing there and each M4 pad over a pin is
+taken as a wire of its own. ``scripts/drc_pin_pads.py`` judges those
+markers against the pins instead. The markers come from
+``violations.txt``, and their count must match the ``rule/M4.W.3`` item
+of the same run. The M4 layer is read from the kit's layer map and the
+pins from the kit's LEF. A marker passes only if the merged dispatch M4
+under it lies inside one pin rectangle. On run 22's files all 436
+markers pass, on 224 pads and 101 of the 2,940 placed pin rectangles.
+Only the markers of the windows that the deck ran on are judged, and M4
+from the top's own GDS is not read.
 

@@ -77,4 +77,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  22    052bd33    ``hje_lane``        sign-off          +10.5           0           +5.2 FF       0            0      12,465
  22    052bd33    ``hje_dispatch``    sign-off          +6.9            0           +5.4 FF       0            0      5,076
  22    052bd33    ``hje_top``         sign-off          +0.6            0           +0.6 FF       0            436    102,151
+ 23    9a644bb    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 23    9a644bb    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
+ 23    9a644bb    ``hje_top``         detailed route    +5.0            0           -97.8 SS      0            --     102,100
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

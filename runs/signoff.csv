@@ -1,32 +1,32 @@
 name,figure,value
 hje_dispatch,bench_probe_rate_milli,2000
 hje_dispatch,bench_single_hit_latency_cycles,20
-hje_dispatch,cell_area_um2,2202.21
+hje_dispatch,cell_area_um2,2223.17
 hje_dispatch,core_area_um2,8860.5
 hje_dispatch,die_area_um2,9016.16
 hje_dispatch,excepted_endpoints,0
 hje_dispatch,exceptions,2
-hje_dispatch,hold_slack_ns,0.005382
+hje_dispatch,hold_slack_ns,0.003936
 hje_dispatch,period_ns,0.888888
-hje_dispatch,power_mw,41.3147
-hje_dispatch,setup_slack_ns,0.006924
+hje_dispatch,power_mw,41.3569
+hje_dispatch,setup_slack_ns,0.005578
 hje_dispatch,synth_cells,12015
 hje_dispatch,timed_endpoints,14038
-hje_dispatch,wire_length_um,137495
+hje_dispatch,wire_length_um,137850
 hje_lane,bench_probe_rate_milli,2000
 hje_lane,bench_single_hit_latency_cycles,20
-hje_lane,cell_area_um2,2588.26
+hje_lane,cell_area_um2,2607.21
 hje_lane,core_area_um2,22403.9
 hje_lane,die_area_um2,22646.1
 hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
-hje_lane,hold_slack_ns,0.005151
+hje_lane,hold_slack_ns,0.005832
 hje_lane,period_ns,0.888888
-hje_lane,power_mw,56.6214
-hje_lane,setup_slack_ns,0.010504
+hje_lane,power_mw,56.6288
+hje_lane,setup_slack_ns,0.01933
 hje_lane,synth_cells,14627
 hje_lane,timed_endpoints,14912
-hje_lane,wire_length_um,202835
+hje_lane,wire_length_um,202544
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
 hje_top,cell_area_um2,1704.74

@@ -1,0 +1,141 @@
+.. ------------------------------------------------------------------
+.. 23_release_candidate.rst
+.. Run 23: release candidate 1.1 from an empty build folder
+.. ------------------------------------------------------------------
+
+####################################################################
+Run 23: release candidate 1.1 from an empty build folder
+####################################################################
+
+Run 23 is the first ``make signoff`` with spare cells in every level
+(Partition floorplans, section 10), the spare flops hung on their leaves
+after the tree, planned reset trees at the top, the lane's ECO rerouting
+the nets on long pin shapes, and the own check ``drc_pin_pads``. Both
+partitions signed off, and each passed the release bars. The top's ECO
+did not converge, and the run was stopped in its second round, so release
+1.1 was not made.
+
+1. What was run
+===============
+
+On commit 9a644bb, in a new worktree whose ``build`` link points to an
+empty folder::
+
+    make signoff THREADS=6 SIGNOFF_ARGS=--record
+
+It started at 20:39. The partitions were built side by side to GDS and
+views, and their sign-off runs followed. The top was built through
+detailed route, and its ECO was stopped at 23:03 in its second round
+(section 4), which ended the run. The top's sign-off run, its IR
+analysis and the own checks across the levels were not reached.
+
+The lane's first sign-off run failed its lock check alone: the copy of
+the shared lock that the worktree's parent folder holds for worktrees
+outside the repository still had the old outline goal
+(``width_um / height_um``). The copy was refreshed from the shared
+lock, and the lane's sign-off run was repeated on the same databases,
+with ``--record``. The dispatch's run started after the refresh.
+
+2. Partitions
+=============
+
+The lane's ECO routed in its first try, for the first time since run 12
+(no DRT-1231, no ``eco_try1.log``). Its round destroyed the wires of 142
+nets on long pin shapes besides those near changed cells and took
+1,169 s, against 922 s and 1,077 s for run 22's two tries. The
+dispatch's ECO took 962 s.
+
+The sign-off figures of both partitions are compared with run 22's in
+the next table.
+
+=====================  ===============  ===============  ===============  ===============
+ Figure                 Lane, run 22     Lane, run 23     Dispatch, 22     Dispatch, 23
+=====================  ===============  ===============  ===============  ===============
+ Verdict                SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+ Setup slack, SS        +10.5 ps         +19.3 ps         +6.9 ps          +5.6 ps
+ Hold slack, FF         +5.2 ps          +5.8 ps          +5.4 ps          +3.9 ps
+ Placed cells           17,666           17,848           16,084           16,259
+ Cell area              2,588.3 um2      2,607.2 um2      2,202.2 um2      2,223.2 um2
+ Wire length            202,835 um       202,544 um       137,495 um       137,850 um
+ Power                  56.62 mW         56.63 mW         41.31 mW         41.36 mW
+ Static drop            0.251%           0.263%           0.212%           0.213%
+ SLVT share             9.8%             9.9%             12.7%            12.5%
+ Mutants, all           29 of 30         29 of 30         26 of 30         28 of 30
+ Mutants, control       17 of 20         18 of 20         20 of 20         20 of 20
+=====================  ===============  ===============  ===============  ===============
+
+``signoff run --release`` on each partition's run 23 databases ended in
+SIGNOFF PASS with 29 checks passed, the record check among them (16
+figures within 2% of runs/signoff.csv); frozen, antenna, rebuilt, levels
+and faults had nothing to judge.
+
+The spare cells of the final databases were counted by instance name:
+180 in the lane (30 flops, 15 clusters, 1.01% of 17,848 cells) and 156
+in the dispatch (26 flops, 13 clusters, 0.96% of 16,259), each with its
+tie cell. Every gate and tie keeps ``dont_touch``, no flop has it, every
+input is on its cluster's tie net, every output is open, and every spare
+flop's clock pin is on a clock leaf net.
+
+3. The top before its ECO
+=========================
+
+The top's stages read as in the next table against run 22 (the flow's
+``timing:`` lines, SS unless marked).
+
+=============================  ==================  ==================
+ Stage                          Run 22              Run 23
+=============================  ==================  ==================
+ Tree, setup                    -14.6 ps            -0.2 ps
+ Global route, setup            -2.3 ps             -3.5 ps
+ Detailed route, setup          -4.6 ps             +5.0 ps
+ Detailed route, hold           -68.0 ps            -97.8 ps
+ Detailed route, hold at FF     -182.2 ps,          -206.0 ps,
+                                TNS -838.3 ps       TNS -2,465.6 ps
+=============================  ==================  ==================
+
+The reset trees placed 61 buffers and moved ``core_rst_n`` to
+(362.1, 150.3) um, in the north channel above the dispatch. The top's
+132 spare cells stand in 11 clusters, one of them
+(``spare_input_0``) among the tuple input registers at (408, 153) um.
+
+4. The top's ECO
+================
+
+Round 1 started at +23.5 ps setup and -97.8 ps hold at SS. Its hold
+targets differed from run 22's: no input port took an extra hold target
+at SS (run 22: 125 ports for 446 register endpoints), so the FF misses
+at the tuple inputs were repaired by buffers at the registers. The round
+put 913 hold buffers in the north channel above the dispatch (x 350 to
+460 um), where 506 had stood, against 130 more in run 22's round 1.
+
+Its incremental global route then sent nets of that channel around the
+whole dispatch. ``s_tup_tdata[92]`` runs from its pin at (405.2,
+160.2) um to its new hold buffer at (416.8, 158.2) um, 14 um away, but
+its guides lead down the dispatch's west side, along y = 64 um under it
+on M2 and up its east side: 414.6 um of wire (3.3 um before the round).
+The scan net ``_01183_`` between two tuple registers 8 um apart took the
+same 414.6 um. Round 2 therefore started at -372.3 ps setup (TNS
+-3,391.3 ps), with 78 slew violations and repeaters on nets of 390 to
+414 um. Its incremental global route had not ended after about 40
+minutes, as in run 15, so the run was stopped.
+
+The cause is open. The detour shows that the incremental global route
+found no horizontal room in the 12 um north channel between the tuple
+pins and the new buffers once round 1's hold buffers stood there. Why the
+hold targets moved from the ports to the registers is not known: the
+reset trees changed the placement around the tuple inputs (the core
+reset register now stands 40 um west of them) and the tree stage read
+14 ps better, and either can have moved the FF hold misses off the
+ports. A build of the top without the reset trees, on run 23's
+partitions, was started to separate the two.
+
+5. Not run
+==========
+
+* The top's ECO to its end, its final database, GDS, IR analysis and
+  sign-off run.
+* The own checks across the levels: flat timing, clock levels, sensor
+  drop, scan shift through the top, scan false path, ``drc_pin_pads``,
+  and the top's floorplan and SLVT checks. The partitions' floorplan and
+  SLVT checks and the four-state reset and droop checks ran and passed.
+* ``make handoff``.

@@ -18,38 +18,44 @@ same layout as runs 19 and 20): lanes 0 and 1, the dispatch and the
 mirrored lanes 2 and 3 with their SRAMs, the sensor in its halo under
 the dispatch, and the M8 and M9 straps of both supplies.
 
-**Status: both partitions signed off; the top SIGNOFF OPEN on its two pending rows alone (a `tool:` row and a lock row), its timing met in every mode and corner; release 1.0 stands.**
-Run 22 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
-052bd33 from an empty build folder, one command to the end (2 h 35 min):
-every level from synthesis to GDS, then sign-off and the own checks. The
-commits after 052bd33 change only records and documents. Its final DEF
-of each level, its Liberty views, LEF, netlists and constraints are byte
-for byte those of runs 19 and 20, and the runs/signoff.csv that it wrote
-is run 20's. runs/22_empty_folder_signoff.rst gives run 22, and
-runs/18_eco_rounds.rst the ECO changes of runs 18 to 21 that it rests
-on.
+**Status: both partitions signed off with spare cells (run 23, 9a644bb) and pass the release bars; the top's last complete run (run 22, 052bd33) is SIGNOFF OPEN on its drc `tool:` row alone; run 23's top ECO did not converge, so release 1.1 is not made and release 1.0 stands.**
 
-- `hje_lane`: **SIGNOFF PASS** (setup +10.5 ps, hold +5.2 ps, 56.6 mW),
-  as in runs 14 to 20.
-- `hje_dispatch`: **SIGNOFF PASS** (setup +6.9 ps, hold +5.4 ps, 41.3 mW).
-- `hje_top`: SIGNOFF OPEN, 27 checks passing, open on drc and goals,
-  each under its pending row (277.1 mW, drop 1.91%). Setup and hold are
-  met in func, shift and capture at SS, TT and FF (setup +0.6 ps at SS,
-  hold +0.6 ps at FF). Open: the M4.W.3 `tool:` row (436 markers) and the
-  locked aspect-ratio goal, which names figures that sign-off does not
-  measure (the die reads 5.03:1).
-- Own checks: all pass, flat timing in every mode on merged parasitics
-  (+0.6 ps setup at SS, +2.8 ps hold at FF in func, +0.4 ps in shift and
-  capture).
+Run 23 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
+9a644bb from an empty build folder, the release candidate 1.1: spare
+cells in every level, planned reset trees at the top, the lane's ECO
+rerouting nets on long pin shapes, the corrected outline goal and the
+own check `drc_pin_pads` (runs/23_release_candidate.rst).
 
-Release 1.0 (runs 12 and 13) was not replaced: run 22's top is not
-signed off while its two pending rows stand, so the release bars were
-not run. doc/release.rst lists the known limits of the release.
+- `hje_lane`: **SIGNOFF PASS** (setup +19.3 ps, hold +5.8 ps, 56.6 mW,
+  run 23), and `signoff run --release` passes (29 checks). Its ECO
+  routed in its first try.
+- `hje_dispatch`: **SIGNOFF PASS** (setup +5.6 ps, hold +3.9 ps,
+  41.4 mW, run 23), and `signoff run --release` passes (29 checks).
+- `hje_top`, run 23: built through detailed route (setup +5.0 ps at
+  SS); its ECO's first round routed nets of the north channel around
+  the dispatch (414.6 um for a 14 um net), the second round started at
+  -372.3 ps and its global route did not end, so the run was stopped
+  before the top's sign-off and the own checks across the levels. The
+  cause is open (runs/23_release_candidate.rst, section 4).
+- `hje_top`, run 22 (052bd33, without spares and reset trees): SIGNOFF
+  OPEN, 27 checks passing, setup and hold met in func, shift and capture
+  at SS, TT and FF (setup +0.6 ps at SS, hold +0.6 ps at FF), 277.1 mW,
+  drop 1.91%; open on the M4.W.3 `tool:` row (436 markers), which the
+  own check `drc_pin_pads` stands in for, and on the outline goal, whose
+  lock has since been corrected (5.0313 on run 22's die).
+- Own checks of run 22: all pass, flat timing in every mode on merged
+  parasitics (+0.6 ps setup at SS, +2.8 ps hold at FF in func, +0.4 ps
+  in shift and capture).
+
+Release 1.0 (runs 12 and 13) was not replaced: no top is signed off
+while its `tool:` row stands, and run 23's top did not finish. doc/release.rst lists the known limits
+of the release.
 
 ## Targets and results
 
 The next table compares each target of the specification with the measured
-figure, the run that measured it and its commit.
+figure, the run that measured it and its commit. The figures are run
+22's unless a row names run 23, whose top did not finish.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -68,7 +74,7 @@ figure, the run that measured it and its commit.
 | Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.25%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.146% VDD, 1.235% VSS (`make ir_sensor`) | run 22 | met |
 | Power | none | lane 56.6 mW, dispatch 41.3 mW, top in all 277.1 mW | run 22 | -- |
 | Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 22 | met |
-| Sign-off of every level | SIGNOFF PASS | lane PASS (also with `--release` in run 14); dispatch PASS; top OPEN on the drc `tool:` row and the locked aspect-ratio goal alone | run 22, 052bd33 | partitions met, top open |
+| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS with spare cells, each also with `--release` (run 23, 9a644bb); top OPEN on the drc `tool:` row and the then locked aspect-ratio goal (run 22, 052bd33); run 23's top stopped in its ECO | runs 22 and 23 | partitions met, top open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -81,14 +87,23 @@ Closed at this revision:
 
 - The specification, interface, integration notes and review table.
 - The RTL of every level, with the reference model and the self-checking
-  bench: fifteen runs pass; the mutation check catches 28 of 30 and 20 of
-  20 of the top's draw, 29 of 30 and 17 of 20 of the lane's and 26 of 30
-  and 20 of 20 of the dispatch's, and coverage runs in CI. RTL freeze at
+  bench: fifteen runs pass; the latency run times every probe side's
+  first match to the cycle, and the mutation check catches 28 of 30 and
+  20 of 20 of the top's draw (a check run on 9a644bb's RTL and bench),
+  29 of 30 and 18 of 20 of the lane's and 28 of 30 and 20 of 20 of the
+  dispatch's (run 23); the seven survivors have complete arguments
+  (doc/verification.rst, section 7), and coverage runs in CI. RTL freeze at
   commit 18d3a78, with one change since: the dispatch's register files
   are clocked through a gate on each port (specification, section 6).
 - The 5:1 outline, every level rerun from its floorplan.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 to 22 (lane
-  56.6 mW, dispatch 41.3 mW). The lane's output drivers are moved back
+- The lane and the dispatch: SIGNOFF PASS in runs 14 to 23 (lane
+  56.6 mW, dispatch 41.4 mW), in run 23 with spare cells (180 in 15
+  clusters in the lane, 156 in 13 in the dispatch, about 1% of their
+  cells; floorplan, section 10) and with `signoff run --release`
+  passing. The lane's ECO routes in its first try: the nets on the SDFH
+  flops' 1.02 um SE strips lose their wires in every round, since a
+  router worker's edge across such a strip stopped run 22's first try on
+  DRT-1231. The lane's output drivers are moved back
   beside the way to their pins after legalization (floorplan, section
   2.2), and each SRAM has a clock buffer of its own beside its pin
   (section 2.3).
@@ -119,7 +134,16 @@ Closed at this revision:
   (runs/22_handoff_manifest.txt; release 1.0's is
   runs/13_handoff_manifest.txt).
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, or listed here):
+
+- Release 1.1: run 23's top ECO did not converge (section 4 of
+  runs/23_release_candidate.rst). With the spare cells (132 in 11
+  clusters) and the planned reset trees, its first round put 913 hold
+  buffers in the north channel above the dispatch, where run 22's put
+  130, and the incremental global route then sent nets there around the
+  dispatch. Why the FF hold targets moved from the tuple input ports to
+  their registers is not yet known, and the top was not signed off with
+  these changes.
 
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
@@ -139,15 +163,23 @@ The locked goal `die_aspect_ratio` now computes
 `signoff/pending`: on run 22's die, `signoff run --only placement,goals`
 reads 5.0313 against 4.95 to 5.05 (runs/23_goal_and_drc_pins.txt).
 
-Made: a `make signoff` from an empty build folder on the final flow
-commit (run 22, 052bd33), with the verdicts above.
+Made: run 22 (052bd33), a `make signoff` from an empty build folder that
+ran to the end, with the verdicts above; run 23 (9a644bb), the same
+command on the release candidate, signed off both partitions and was
+stopped in the top's ECO.
 
 Weaknesses, not misses: the top meets setup by 0.6 ps (the reset
 `core_rst_n` into `u_counters.drop_step[1]`, through an OA211x2 in the
 south channel that drives 142 um of wire to the north edge, the worst
-path since run 16's ECO trial) and hold at FF by 0.6 ps. The cause of
-the first lies in the top's placement of `u_counters`, which was not
-changed (runs/18_eco_rounds.rst, section 4).
+path since run 16's ECO trial) and hold at FF by 0.6 ps in run 22. The
+cause of the first was the reset's unplanned buffering by global
+placement: from `core_rst_n` it ran over the dispatch to the north
+channel and back south. The planned reset trees of 1ef2cb8 took that
+path to +172.1 ps and every core reset path above 50 ps at global
+route, but the top has not been signed off with them (run 23). The
+reset-tree script repeats the obstacle and snap procedures of the top's
+clock-tree script; they were left apart so as not to change the top's
+tree stage of run 23.
 
 ## Release 1.0
 
