@@ -171,5 +171,8 @@ signed off (lane setup +19.3 ps, dispatch +5.6 ps) and passed
 converge: its first round's incremental global route sent nets of the
 north channel around the dispatch (414.6 um for a 14 um net), the
 second round started at -372.3 ps of setup, and its global route had
-not ended after about 40 minutes, so the run was stopped. Release 1.1
-was therefore not made, and release 1.0 stands.
+not ended after about 40 minutes, so the run was stopped. Builds of the
+top after the stop trace this to the top's spare clusters under the
+clock root's net, which slowed the tree at FF and moved hold misses to
+the tuple registers. Release 1.1 was therefore not made, and release
+1.0 stands.

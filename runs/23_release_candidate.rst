@@ -119,17 +119,61 @@ same 414.6 um. Round 2 therefore started at -372.3 ps setup (TNS
 414 um. Its incremental global route had not ended after about 40
 minutes, as in run 15, so the run was stopped.
 
-The cause is open. The detour shows that the incremental global route
-found no horizontal room in the 12 um north channel between the tuple
-pins and the new buffers once round 1's hold buffers stood there. Why the
-hold targets moved from the ports to the registers is not known: the
-reset trees changed the placement around the tuple inputs (the core
-reset register now stands 40 um west of them) and the tree stage read
-14 ps better, and either can have moved the FF hold misses off the
-ports. A build of the top without the reset trees, on run 23's
-partitions, was started to separate the two.
+The detour shows that the incremental global route found no horizontal
+room in the 12 um north channel between the tuple pins and the new
+buffers once round 1's hold buffers stood there. Section 5 traces why
+those buffers were needed.
 
-5. Not run
+5. Diagnosis after the stop
+===========================
+
+The FF hold misses at the start of the ECO were listed again on each
+run's routed top, in a session of the FF corner alone with the routed
+parasitics (``flow/fast_hold.tcl``, target 3 ps). In run 22, func had
+107 misses, none at the tuple inputs (the output stage's
+``spare_data`` and ``head_data`` held 91). In run 23, func had 147, 131
+of them at ``u_input_stage.tup_data`` (worst -24.5 ps), which the ECO
+repairs at the registers and not through the ports' targets. At FF the
+tuple registers' clock arrived at 489.0 ps against a mean of 481.6 ps
+over all registers, where run 22 had 463.6 against 473.1: they moved
+17 ps later against the rest.
+
+The top's own tree has the same buffers, places and wire lengths in
+both runs, but its second net (from the root buffer beside the ``clk``
+port up the west edge to the north channel, 198.8 um) reads 29.4 fF in
+run 23's extraction against 22.5 fF in run 22's, at the same
+resistance, and takes 47.7 ps at FF against 36.3 ps. The spare clusters
+of the AXI4-Lite slave and the counters stand under that net, at x 0 to
+6 um. Three builds of the top on run 23's partitions, each through
+detailed route, separated the causes (the second net's capacitance and
+the tuple registers' hold at FF are read as above).
+
+==============================  ===========  ======================  ==========================
+ Top build                       Second net   ``tup_data[92]`` hold   ECO round 2 starts at
+                                              at FF
+==============================  ===========  ======================  ==========================
+ Run 22, no spares, no trees     22.5 fF      +20.6 ps                -5.8 ps
+ Run 23, spares and trees        29.4 fF      -15.0 ps                -372.3 ps
+ Spares, no reset trees          32.7 fF      -8.4 ps                 -364.8 ps
+ Reset trees, no top spares      24.1 fF      +14.3 ps                -14.4 ps
+ Spares kept out of the west     --           +19.9 ps                not run
+ edge, reset trees
+==============================  ===========  ======================  ==========================
+
+The top's spare clusters are therefore the cause, and the reset trees
+are not: without the top's spares the ECO's second round starts at
+-14.4 ps with hold met at SS. Keeping the clusters out of the strip
+under the root net (x below 10 um above y = 75 um, and the corner up to
+x = 30 um in the north channel) brought the tuple registers back to
+11.5 ps before the mean, but the func misses at FF rose to 303, 266 of
+them in the output stage (worst -15.6 ps against -10.7 ps in run 22),
+whose two clusters stand in the south channel under the tree's other
+arm. That trial was not taken into the flow. The spare cells at the top
+need a place or a shielding of the tree's nets that leaves its
+extraction as it was; the partitions' spares changed nothing of the
+kind (both signed off).
+
+6. Not run
 ==========
 
 * The top's ECO to its end, its final database, GDS, IR analysis and

@@ -35,8 +35,9 @@ own check `drc_pin_pads` (runs/23_release_candidate.rst).
   SS); its ECO's first round routed nets of the north channel around
   the dispatch (414.6 um for a 14 um net), the second round started at
   -372.3 ps and its global route did not end, so the run was stopped
-  before the top's sign-off and the own checks across the levels. The
-  cause is open (runs/23_release_candidate.rst, section 4).
+  before the top's sign-off and the own checks across the levels. Its
+  cause is the top's spare clusters under the clock root's net
+  (runs/23_release_candidate.rst, section 5).
 - `hje_top`, run 22 (052bd33, without spares and reset trees): SIGNOFF
   OPEN, 27 checks passing, setup and hold met in func, shift and capture
   at SS, TT and FF (setup +0.6 ps at SS, hold +0.6 ps at FF), 277.1 mW,
@@ -136,14 +137,18 @@ Closed at this revision:
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- Release 1.1: run 23's top ECO did not converge (section 4 of
-  runs/23_release_candidate.rst). With the spare cells (132 in 11
-  clusters) and the planned reset trees, its first round put 913 hold
-  buffers in the north channel above the dispatch, where run 22's put
-  130, and the incremental global route then sent nets there around the
-  dispatch. Why the FF hold targets moved from the tuple input ports to
-  their registers is not yet known, and the top was not signed off with
-  these changes.
+- Release 1.1: run 23's top ECO did not converge
+  (runs/23_release_candidate.rst, sections 4 and 5). The top's spare
+  clusters of the AXI4-Lite slave and the counters stand under the clock
+  root's net up the west edge, which read 29.4 fF against 22.5 fF in run
+  22, so the tuple registers were clocked 17 ps later against the mean
+  at FF, 131 func hold misses appeared there, and the ECO's hold buffers
+  crowded the north channel until its global route detoured around the
+  dispatch. A top with the reset trees and without its spares started
+  the ECO's second round at -14.4 ps, as run 22 did; a trial keeping
+  the clusters off the west edge fixed the tuple registers but raised
+  the output stage's misses. The place of the top's spares (or a
+  shielding of the tree's nets) is the next step, then the release run.
 
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
