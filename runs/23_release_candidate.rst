@@ -174,7 +174,12 @@ whose two clusters stand in the south channel under the tree's other
 arm. That trial was not taken into the flow. The spare cells at the top
 need a place or a shielding of the tree's nets that leaves its
 extraction as it was; the partitions' spares changed nothing of the
-kind (both signed off).
+kind (both signed off). A last trial gave the top tree's 427 nets a
+spacing rule of one free track each side (spares as in run 23): the
+tree came 90 ps faster at FF (mean 390.7 ps), the tuple registers still
+6 ps after the mean, 128 of 142 func misses at FF sat there (worst
+-24.9 ps) and the FF hold TNS read -4,844.7 ps at detailed route, so a
+spacing rule alone is no fix.
 
 6. Not run
 ==========
