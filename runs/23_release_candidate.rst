@@ -164,8 +164,9 @@ The top's spare clusters are therefore the cause, and the reset trees
 are not: without the top's spares the ECO's second round starts at
 -14.4 ps with hold met at SS. That build's ECO stopped twice on
 DRT-1231 at ``u_input_stage.tup_valid$_SDFF_PN0_/SI`` (in rounds 1 and
-2 of its first two tries) and was in its third try, with every wire
-taken, when this record was written, so its end is not known. Keeping the clusters out of the strip
+2 of its first two tries). Its third try, with every wire taken,
+started round 3 at +10.0 ps setup and +21.7 ps hold at SS and was then
+stopped, so its end is not known. Keeping the clusters out of the strip
 under the root net (x below 10 um above y = 75 um, and the corner up to
 x = 30 um in the north channel) brought the tuple registers back to
 11.5 ps before the mean, but the func misses at FF rose to 303, 266 of
