@@ -828,6 +828,26 @@ parasitics.
  Setup after repair, SS (ps)                      -40.2           -11.0
 ===============================================  ==============  ==============
 
+The arms' nets, the port buffer's among them (nine nets of up to
+200 um), carry a spacing rule of one free track on each side
+(``cts_arm_spacing``). They run beside the channels' signal bundles, and
+without the rule their coupling changed with every routing: the port
+buffer's net read 22.5 fF in run 22 and 29.4 fF in run 23, whose spare
+clusters under it moved the bundles, and the north arm's stage took
+47.7 ps at FF against 36.3 ps. That put the tuple registers 17 ps later
+against the mean and gave 131 hold misses at FF at detailed route, whose
+repair crowded the north channel (runs/23_release_candidate.rst,
+section 5). With the rule on run 23's partitions and placement, the
+port buffer's net read 19.3 fF, the mean ``clk`` register arrival at FF
+fell from 481.6 to 421.8 ps, the FF misses in ``func`` at detailed route
+fell to 66 (53 tuple registers, worst -4.7 ps there), and the ECO closed
+in one round (166 cells; +25.5 ps setup and +18.3 ps hold at SS, no
+miss under 3 ps at FF in any mode). The same rule on all 427 tree nets
+had made the routed tree 90 ps faster than the tree stage's estimates
+had balanced it, and the FF hold TNS at detailed route read -4,844.7 ps
+(runs/23_release_candidate.rst, section 5); on the arms alone every
+register and partition below them shifts alike.
+
 The top's ECO times the slow corner alone, and its hold at FF is
 measured in sessions of the fast corner alone (``flow/fast_hold.tcl``),
 on the round's database just before hold repair. With both corners in

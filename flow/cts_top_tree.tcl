@@ -393,12 +393,30 @@ set arms [dict create \
         [list [expr {$middle_x - $sensor_jog}] $south_y] [list $split_x $south_y] [list $split_x $port_y]]]
 set longest [tcl::mathfunc::max [path_length [dict get $arms north]] [path_length [dict get $arms south]]]
 set count [expr {max(0, int(ceil($longest / $cts_tree_segment)) - 1)}]
+set arm_first [llength $tree_buffers]
 set inputs {}
 foreach side {north south} {
     lappend inputs [add_repeaters [lindex [dict get $spines $side] 0 2] [dict get $arms $side] $count]
 }
 add_buffer $inputs {*}[snap $split_x $port_y]
 set port_buffer [lindex $tree_buffers end]
+
+# The arms' nets, the port buffer's among them, run up to 200 um beside
+# the channels' signal bundles. Their coupling set the north arm's delay
+# at FF 11 ps apart between two routings of one placement (run 23), and
+# so the skew between the north and south halves. A spacing rule keeps
+# a free track on each side of them, so that their extraction no longer
+# rests on the neighbours that the router puts there.
+if {[info exists cts_arm_spacing]} {
+    create_ndr -name arm_spacing -spacing $cts_arm_spacing
+    set arm_nets {}
+    foreach inst [lrange $tree_buffers $arm_first end] {
+        set net [[$inst findITerm Y] getNet]
+        assign_ndr -ndr arm_spacing -net [$net getName]
+        lappend arm_nets [$net getName]
+    }
+    puts "cts: spacing rule on [llength $arm_nets] arm nets: $arm_nets"
+}
 puts [format "cts: arms %.0f and %.0f um with %d repeaters, %d tree buffers" \
     [path_length [dict get $arms north]] [path_length [dict get $arms south]] $count [llength $tree_buffers]]
 

@@ -327,6 +327,8 @@ set cts_tree_segment         120.0
 set cts_tree_clearance       1.5
 set cts_tree_trunk_offset    5.0
 set cts_divider_tolerance    10.0
+# One free track each side of the arms' nets (flow/cts_top_tree.tcl)
+set cts_arm_spacing          {M4 0.072 M5 0.072 M6 0.096 M7 0.096}
 
 # ==================================================================
 # Routing
