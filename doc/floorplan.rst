@@ -883,6 +883,27 @@ run 17's third round stopped with signal 11 in the resizer's buffer
 removal, so the hold repair that its last FF misses needed never ran
 (runs/18_eco_rounds.rst).
 
+In the test modes the AXI4-Lite inputs count from a ``clk`` register's
+pin, while the control registers take the clock through the test clock
+mux's own buffer chain beside the port: the two clock paths share
+nothing below the port buffer, so the derates open their whole window
+(at SS about 10% of 620 ps), and the test clocking's targets, which are
+means without derates, leave that window out. With the arms' spacing
+rule the routed ``clk`` tree came earlier against the chain (control
+registers 31 ps after the ``clk`` mean at SS and 33 ps before it at FF
+in ``shift``), and sign-off read -31.6 ps at SS in ``shift`` and
+``capture`` on ``s_axil_bready`` after an ECO whose input target was
+24.8 ps. Each round therefore also times every control input in
+sessions of ``shift`` and ``capture`` at SS alone
+(``slow_hold_port_modes``, ``flow/eco.tcl``); an input under the hold
+margin there takes an extra minimum input delay in the round's own
+session, the difference between its slack there and in the test mode,
+so that the repair adds the test mode's shortfall, and a round that
+starts clean ends the ECO only if those sessions read no input under
+0 ps. The ECO also repairs slew with a margin of 10% at SS, since
+sign-off read 0.3271 ns at FF (0.3158 ns at SS) on a load of
+``m_res_tready``'s 161 um enable net.
+
 The partitions' timing views hold the slowest path of their corner for
 each arc, so the top's constraints give the views' arcs an early derate
 of 0.90 in place of 0.95 (run 15's dispatch: 160.0 ps from ``clk`` to

@@ -362,15 +362,28 @@ proc control_hold_targets {output_target input_target} {
     }
 }
 
-# Raised minimum output delays of single control outputs, on top of the
-# test clocking's target
-proc control_output_extras {output_target extras} {
+# Raised minimum output or input delays (command set_output_delay or
+# set_input_delay) of single control ports, on top of the test
+# clocking's target
+proc control_delay_extras {command target extras} {
     global eco_control_clock
     set key [lsearch -inline -glob [array names ::clock_arrival::chosen] "$eco_control_clock,*"]
     dict for {name extra} $extras {
-        set_output_delay -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
-            -min [expr {-($output_target + $extra)}] [get_ports $name]
+        $command -clock $eco_control_clock -reference_pin $::clock_arrival::chosen($key) \
+            -min [expr {-($target + $extra)}] [get_ports $name]
     }
+}
+
+# Whether a port's worst setup path at SS keeps the hold setup margin
+# after a delay in ps; a port without room is named and left alone
+proc setup_room {label port delay} {
+    set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
+    set setup [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+    if {$setup < $delay + $::eco_hold_setup_margin} {
+        puts [format "%s: %s left alone, %.1f ps of setup at SS for %.1f ps of delay" $label $port $setup $delay]
+        return 0
+    }
+    return 1
 }
 
 # Input ports whose paths miss hold at FF in a mode that the FF sessions
@@ -439,11 +452,7 @@ proc fast_hold_input_extras {target ss_target} {
     set kept [dict create]
     set worst 0.0
     dict for {port need} $extras {
-        set path [lindex [find_timing_paths -path_delay max -from [get_ports $port]] 0]
-        set setup [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
-        if {$setup < [dict get $delays $port] + $::eco_hold_setup_margin} {
-            puts [format "fast hold: %s left alone, %.1f ps of setup at SS for %.1f ps of delay" \
-                $port $setup [dict get $delays $port]]
+        if {![setup_room "fast hold" $port [dict get $delays $port]]} {
             continue
         }
         dict set kept $port $need
@@ -466,6 +475,88 @@ proc core_input_hold_targets {extras {restore 0}} {
         set_input_delay -clock $::eco_test_clock -reference_pin $::clock_arrival::chosen($key) \
             -min $value [get_ports $name]
     }
+}
+
+# Hold of the control inputs in the test modes at SS. There the AXI4-Lite
+# inputs count from a clk register's pin, and the control registers take
+# the clock through the test clock mux's own chain, so that the two clock
+# paths share nothing below the port buffer and the derates open the
+# whole window; the targets of the test clocking are means without
+# derates. In a trial of run 23's partitions with the arms' spacing rule,
+# the ECO's input target was 24.8 ps and sign-off still read -31.6 ps at
+# SS in shift and capture on s_axil_bready. A session of each mode in
+# slow_hold_port_modes at SS alone, on the round's database, gives each
+# control input its worst hold slack there (flow/fast_hold.tcl).
+proc slow_test_port_slacks {input spef} {
+    set build $::env(BUILD_DIR)
+    set jobs {}
+    set modes $::slow_hold_port_modes
+    set threads [expr {max(1, $::env(THREADS) / [llength $modes])}]
+    foreach mode $modes {
+        set sdc constraints/$::env(LEVEL)_$mode.sdc
+        if {![file exists $sdc]} {
+            error "slow hold: no constraints $sdc for the mode $mode"
+        }
+        file delete $build/slow_hold_$mode.txt $build/slow_hold_$mode.status
+        lappend jobs "{ SESSION_CORNERS=slow FAST_HOLD_CORNER=slow SDC_FUNC=$sdc FAST_HOLD_INPUT=$input\
+            FAST_HOLD_SPEF='$spef' FAST_HOLD_TARGET=0 FAST_HOLD_FROM='$::eco_control_inputs'\
+            FAST_HOLD_OUT=$build/slow_hold_$mode.txt\
+            openroad -no_init -no_splash -threads $threads -exit $::env(FLOW_DIR)/fast_hold.tcl\
+            > $build/slow_hold_$mode.log 2>&1; echo \$? > $build/slow_hold_$mode.status; } &"
+    }
+    exec sh -c "[join $jobs { }] wait"
+    set slacks [dict create]
+    foreach mode $modes {
+        set status [string trim [read_file $build/slow_hold_$mode.status]]
+        if {$status ne "0" || ![file exists $build/slow_hold_$mode.txt]} {
+            error "slow hold: the session of the mode $mode failed (status $status, $build/slow_hold_$mode.log)"
+        }
+        set count 0
+        foreach line [split [string trim [read_file $build/slow_hold_$mode.txt]] \n] {
+            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                error "slow hold: unparsed line '$line' in $build/slow_hold_$mode.txt"
+            }
+            lassign $line name slack
+            incr count
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
+        }
+        if {$count == 0} {
+            error "slow hold: the session of the mode $mode timed no control input"
+        }
+    }
+    return $slacks
+}
+
+# Control inputs under the target in a test mode at SS take an extra
+# minimum input delay on top of the test clocking's target, so that the
+# repair in this session adds their shortfall: the extra is this
+# session's slack on the port's worst path less the test mode's. A port
+# whose setup slack at SS would not keep the hold setup margin after the
+# shortfall is left alone and named.
+proc control_input_extras {slacks target} {
+    set extras [dict create]
+    dict for {name slack} $slacks {
+        if {$slack >= $target} {
+            continue
+        }
+        set port [get_ports $name]
+        set path [lindex [find_timing_paths -path_delay min -from $port] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set extra [expr {[get_property $path slack] - $slack}]
+        if {$extra <= 0} {
+            continue
+        }
+        if {[setup_room "slow hold" $name [expr {$target - $slack}]]} {
+            dict set extras $name $extra
+        }
+    }
+    puts [format "slow hold: %d control inputs under %.1f ps in the test modes at SS take extra targets, up to %.1f ps" \
+        [dict size $extras] $target [tcl::mathfunc::max 0.0 {*}[dict values $extras]]]
+    return $extras
 }
 
 # Pins of a net, to tell the nets that a round changed
@@ -561,11 +652,22 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
             set fast_left [dict size [fast_hold_misses $start $spef 0.0]]
             set ::fast_hold_modes $round_modes
         }
+        if {[info exists ::slow_hold_port_modes] && [info exists eco_control_inputs]} {
+            set start [expr {$round == 1 ? "route_detail" : "eco_round[expr {$round - 1}]"}]
+            set slow_left 0
+            dict for {name slack} [slow_test_port_slacks $start $spef] {
+                if {$slack < 0.0} {
+                    incr slow_left
+                }
+            }
+            puts "eco: round $round, $slow_left control inputs under 0 ps of hold at SS in the test modes"
+            incr fast_left $slow_left
+        }
         if {$fast_left == 0} {
             puts "eco: no violation, no further round"
             break
         }
-        set summary "eco: round $round, no violation at SS, $fast_left endpoints under 0 ps of hold at FF"
+        set summary "eco: round $round, no violation at SS, $fast_left endpoints under 0 ps of hold at FF or control inputs under 0 ps at SS in the test modes"
         puts $summary
         set channel [open $report a]
         puts $channel $summary
@@ -648,7 +750,7 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
         if {[info exists eco_control_outputs]} {
             set extras [fast_hold_port_extras $fast_misses [fast_hold_target $eco_hold_margin] \
                 $eco_hold_margin $eco_control_outputs]
-            control_output_extras $early $extras
+            control_delay_extras set_output_delay $early $extras
         }
 
         # Input ports of the core clock whose registers miss at FF in
@@ -657,6 +759,13 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
             set input_extras [fast_hold_input_extras [fast_hold_target $eco_hold_margin] $eco_hold_margin]
             core_input_hold_targets $input_extras
         }
+    }
+    # Control inputs that miss in the test modes at SS
+    # (slow_test_port_slacks), on the round's database as repaired so far
+    if {[info exists ::slow_hold_port_modes] && [info exists eco_control_inputs] && [info exists eco_control_outputs]} {
+        write_db $::env(BUILD_DIR)/eco_slow_hold.odb
+        set control_extras [control_input_extras [slow_test_port_slacks eco_slow_hold $spef] $eco_hold_margin]
+        control_delay_extras set_input_delay $late $control_extras
     }
     free_scan_enable
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \

@@ -152,8 +152,8 @@ insert_taps(tcl)
 # there so that a sensor net can climb to M7 inside the window: with it
 # closed, detailed route took sensor_rdata[1], whose load stood east of
 # the halo, through the window on M6 anyway (a short with the blockage
-# in a trial of run 16). Over the body, the columns of the supply via
-# stacks stay open on M5 and M6 and are closed all round by the halo.
+# in a trial of run 16). Over the body, M5 and M6 stay open only round
+# the supply pins, and the halo closes them all round.
 #
 # The pins lie on M4 at the north edge of the body and are reached by a
 # V4 from M5. The M5 end of that via reaches below the body edge, so the
@@ -166,6 +166,15 @@ insert_taps(tcl)
 # column on M5 and up on M6 to M7, and its M6 via landed 0.043 um from
 # the column's edge, a spacing marker that detailed route left in runs
 # 14 and 15.
+#
+# The supply reaches its pins on M7 stripes, and M5 and M6 carry only
+# the via pads on the pins, so M5 and M6 are open only round each supply
+# pin, by a margin narrower than a wire and its two spacings. With the
+# whole column open on both layers, detailed route took sensor_rdata[0]
+# down from M7 beside the VSS pad at (413.1, 32.6) um and back up, and
+# left its M6 via 0.043 um from the column's edge (the same marker, in
+# trials of the top on run 23's partitions); with the pads' holes alone
+# no signal wire fits under M7 there.
 pin_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
              if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
 supply_boxes = [iterm.getBBox() for iterm in sensor.getITerms()
@@ -181,21 +190,56 @@ if column_top >= pin_row:
 window = (min(box.xMin() for box in pin_boxes) / dbu - 0.5, pin_row,
           max(box.xMax() for box in pin_boxes) / dbu + 0.5, keep_out[3])
 
-stack_columns = [float(value) for value in tcl("set sensor_stack_columns").split()]
-stack_width = float(setting("sensor_stack_width"))
 body = (sensor_left, sensor_bottom, sensor_left + sensor_width, sensor_bottom + sensor_height)
 below_pins = (body[0], body[1], body[2], column_top)
 above_columns = (body[0], column_top, body[2], pin_row)
 
+# A hole where each via column crosses a supply pin stripe, 0.04 um
+# wider on every side: a signal wire with its spacing on both sides
+# needs 0.072 um on M5 and 0.096 um on M6, and the pads keep more than
+# the minimum spacing to the edge
+stack_columns = [float(value) for value in tcl("set sensor_stack_columns").split()]
+stack_width = float(setting("sensor_stack_width"))
+pad_margin = 0.04
+# The sensor stands in R0, so its pin shapes move by its origin alone
+if sensor.getOrient() != "R0":
+    sys.exit(f"floorplan: the sensor stands in {sensor.getOrient()}, not R0")
+origin_y = sensor.getOrigin()[1]
+pin_stripes = []
+for iterm in sensor.getITerms():
+    if iterm.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for mpin in iterm.getMTerm().getMPins():
+        for shape in mpin.getGeometry():
+            pin_stripes.append(((origin_y + shape.yMin()) / dbu, (origin_y + shape.yMax()) / dbu))
+if not pin_stripes:
+    sys.exit("floorplan: the sensor's supply pins have no shapes")
+pad_holes = [(sensor_left + centre - stack_width / 2 - pad_margin, y0 - pad_margin,
+              sensor_left + centre + stack_width / 2 + pad_margin, y1 + pad_margin)
+             for centre in stack_columns for y0, y1 in pin_stripes]
 
-def subtract_columns(box, columns):
+
+def subtract_holes(box, holes):
+    """Pieces of box outside every hole, row by row of the holes' edges"""
+    xs = sorted({box[0], box[2]} | {min(max(h[i], box[0]), box[2]) for h in holes for i in (0, 2)})
+    ys = sorted({box[1], box[3]} | {min(max(h[i], box[1]), box[3]) for h in holes for i in (1, 3)})
     pieces = []
-    start = box[0]
-    for centre in sorted(columns):
-        pieces.append((start, box[1], centre - stack_width / 2 - 0.2, box[3]))
-        start = centre + stack_width / 2 + 0.2
-    pieces.append((start, box[1], box[2], box[3]))
-    return [piece for piece in pieces if piece[2] > piece[0]]
+    for y0, y1 in zip(ys, ys[1:]):
+        if y1 <= y0:
+            continue
+        start = None
+        for x0, x1 in zip(xs, xs[1:]):
+            inside = any(h[0] <= x0 and x1 <= h[2] and h[1] <= y0 and y1 <= h[3] for h in holes)
+            if x1 <= x0:
+                continue
+            if not inside and start is None:
+                start = x0
+            if inside and start is not None:
+                pieces.append((start, y0, x0, y1))
+                start = None
+        if start is not None:
+            pieces.append((start, y0, xs[-1], y1))
+    return pieces
 
 
 ring = [
@@ -205,7 +249,6 @@ ring = [
     (body[0], pin_row, window[0], keep_out[3]),
     (window[2], pin_row, body[2], keep_out[3]),
 ]
-columns = [sensor_left + value for value in stack_columns]
 obstructions = 0
 for layer_name in setting("sensor_blocked_layers").split():
     layer = design.getTech().getDB().getTech().findLayer(layer_name)
@@ -213,7 +256,7 @@ for layer_name in setting("sensor_blocked_layers").split():
     if layer_name not in ("M4", "M5", "M6"):
         boxes.append(window)
     if layer_name in ("M5", "M6"):
-        boxes += subtract_columns(below_pins, columns)
+        boxes += subtract_holes(below_pins, pad_holes)
         boxes.append(above_columns)
     for box in boxes:
         odb.dbObstruction_create(block, layer, *[to_dbu(value) for value in box])

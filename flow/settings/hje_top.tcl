@@ -270,6 +270,10 @@ set fast_hold_port_modes     {shift capture}
 # every mode. A round that starts clean at SS ends the ECO only if the
 # FF sessions read no miss either.
 set fast_hold_late_modes     {func shift capture}
+# The control inputs' hold in the test modes at SS, in sessions of their
+# own (flow/eco.tcl, slow_test_port_slacks): the test clocking's targets
+# are means without derates, and the two clock paths share nothing
+set slow_hold_port_modes     {shift capture}
 set fast_hold_late_round     3
 set fast_hold_ratio          2.5
 set fast_hold_target         3.0
@@ -373,7 +377,12 @@ set eco_setup_margin         15.0
 set eco_hold_margin          15.0
 set eco_hold_setup_margin    30.0
 set eco_rounds               5
-set eco_slew_margin          0
+# The ECO repairs slew at SS alone. Sign-off read 0.3271 ns at FF on a
+# load of m_res_tready's enable net (161 um, 70 loads), where SS read
+# 0.3158 ns (trial on run 23's partitions with the arms' spacing rule):
+# on long wires the fast corner's slew ran 3.5% over the slow one's. A
+# margin of 10% keeps both under the 0.32 ns limit.
+set eco_slew_margin          10
 
 # A repeater on a net that crosses a partition stands near one end, so
 # it drives most of the wire on its own
