@@ -1042,7 +1042,13 @@ level is about 1% of its routed cells, as the next table gives.
 
 The AXI4-Lite slave and the counters each have six spare flops, two in
 each of three clusters along their logic. The cell counts leave out the
-tie cells (one a cluster). In run 23 the lane's final database holds
-17,848 cells and the dispatch's 16,259, so the spares are 1.01% and
-0.96% of them. Run 23's top did not reach a final database. Against run
-22's 13,010 routed cells at the top, its 132 spares are 1.01%.
+tie cells (one a cluster). In run 25 (commit 9906b41, as in run 23)
+the lane's final database holds 17,848 cells and the dispatch's 16,259,
+so the spares are 1.01% and 0.96% of them; the top's holds 12,425 cells
+without taps and fill, so its 132 spares are 1.06%. Each level's mix in
+run 25's final databases, counted by instance name: two INVx1, two
+NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AO22x1 and one BUFx2
+and two DFFHQNx1 in each cluster, with its TIELOx1. Every gate and tie
+keeps ``dont_touch``, no flop has it, every input is on its cluster's
+tie net, every output is open, and every spare flop's clock pin is on a
+clock leaf net.

@@ -176,3 +176,19 @@ top after the stop trace this to the top's spare clusters under the
 clock root's net, which slowed the tree at FF and moved hold misses to
 the tuple registers. Release 1.1 was therefore not made, and release
 1.0 stands.
+
+Run 25 (runs/25_release.rst) was to be release 1.1 again: ``make
+signoff`` from an empty build folder on commit 9906b41, after trials on
+run 23's partitions had found the fix for run 23's top (a spacing rule
+on the top tree's arms, the ECO's hold sessions of the test modes at SS
+for the control inputs, a slew margin in the ECO, and M5 and M6 over the
+sensor open only round its supply pins). Both partitions signed off
+again, figure for figure as in run 23, and passed ``signoff run
+--release`` with 29 checks each. The top is SIGNOFF OPEN on its drc
+``tool:`` row alone (setup +18.3 ps at SS, hold +0.05 ps at FF, 277.1
+mW, drop 1.91%), and every own check passes but one: ``clock_levels``
+reads +49.2 ps at SS and +46.5 ps at FF at a lane 2 port register
+against 44.4 ps, where run 22 passed. Release 1.1 keeps every check of
+run 22, so it was not made, and release 1.0 stands. The hand-off folder
+was built from run 25's databases; its manifest is
+runs/25_handoff_manifest.txt.

@@ -271,10 +271,9 @@ for each. The draw depends on the RTL of the level that is signed off. A
 mutant of the lane's draw is placed in the lane module, so all four lanes
 carry it, and the top's draw reaches into both partitions. The next table
 gives the result with the latency run's exact timing. The lane's and the
-dispatch's rows come from their sign-off runs in run 23 (commit 9a644bb).
-Run 23 did not reach the top's sign-off run, so the top's rows come from
-a run of bench and mutants (signoff 1.6d) on the same RTL and bench
-before that commit.
+dispatch's rows come from their sign-off runs in run 25 (commit 9906b41,
+the same figures as run 23), and the top's rows from the top's sign-off
+run in run 25 (signoff 1.6d).
 
 ======================  =======  ========  ==========  ============
  Draw                    Drawn    Caught    Required    Proved

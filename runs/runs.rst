@@ -80,4 +80,8 @@ design area, SRAMs included. Each run has a short record beside this file.
  23    9a644bb    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
  23    9a644bb    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
  23    9a644bb    ``hje_top``         detailed route    +5.0            0           -97.8 SS      0            --     102,100
+ 24    e5c6fe4    all                 stopped           --              --          --            --           --     --
+ 25    9906b41    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 25    9906b41    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
+ 25    9906b41    ``hje_top``         sign-off          +18.3           0           +0.05 FF      0            436    102,121
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
