@@ -386,8 +386,10 @@ blockages, with two openings that other nets can't reach:
 
 * the pin window above the sensor's north edge, open on M4, M5 and M6
   and closed by the halo on its east and west sides, and
-* three columns over the body, open on M5 and M6, which carry the supply
-  via stacks and are closed by the halo on all sides.
+* holes over the body on M5 and M6 where the three supply columns cross
+  the sensor's twelve M4 supply pin stripes, each 0.04 um wider than the
+  column and the stripe on every side, which hold the via pads and are
+  closed by the halo on all sides.
 
 The pins lie on M4 along the body's north edge and are reached by a V4
 from M5, whose M5 end reaches below that edge. The window therefore
@@ -402,8 +404,16 @@ and 15 (``scripts/floorplan_top.py``). Its load stood east of the halo,
 and M7 over the halo is its short way there, so the window is also open
 on M6, where a sensor net can climb to M7; with the strip closed and M6
 still closed in the window, a trial of run 16 took the net through the
-window's M6 blockage instead. The passage between the halo and the dispatch is
-24.76 um. The
+window's M6 blockage instead. The supply reaches its pins on M7 stripes,
+and M5 and M6 carry only the via pads on the pins, so the columns were
+later narrowed to those holes: with each column open on M5 and M6 from
+the body's south edge up, detailed route took ``sensor_rdata[0]`` down
+from M7 beside a VSS via pad at (413.1, 32.6) um and up again, and left
+its M6 via 0.043 um from the column's edge (trials on run 23's
+partitions). A signal wire with its spacing on both sides needs 0.072 um
+on M5 and 0.096 um on M6, more than a hole leaves beside a pad, and run
+25's detailed route left no marker. The passage between the halo and the
+dispatch is 24.76 um. The
 ``m_res_`` pins stand in two groups of 147 and 144 pins, 0.096 um apart
 on M5, ending and starting 18 um from the middle, so that both groups
 clear the halo (17 um each side) and lie under their half of the
