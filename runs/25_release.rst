@@ -227,7 +227,17 @@ top from its tree stage with the rule on the port buffer's net alone
 (the net that run 23's spares had loaded), 6 threads. At detailed route
 it read +1.0 ps setup at SS, 39 misses under 3 ps at FF in ``func`` (16
 in the bus stations, 15 tuple registers), and the lanes' clock pins at
-SS read 515.0, 535.1, 519.6 and 501.0 ps.
+SS read 515.0, 535.1, 519.6 and 501.0 ps: a spread of 34.1 ps between
+the lanes, against 30.7 ps in run 22 and 35.6 ps in run 25, with lane 1
+latest this time. The ECO does not move the clock tree, so the spread
+stays; the trial was stopped in its ECO's third round, before its
+clock-levels check. The arms' rule is therefore not what spreads the
+lanes: each routing of the spine below the hang points places them
+differently by some 30 to 36 ps, and the check leaves them about 10 ps
+of room each side. The next step is to hang the partitions' clock pins
+on the routed extraction (a step of the ECO on the clock pins' chains,
+or a spacing rule on the spine's nets as well), judged by
+``clock_levels`` on a trial before the release run is repeated.
 
 6. Release bars and hand-off
 ============================
