@@ -49,6 +49,8 @@ MACRO_VIEWS      = $(call setting,flow_macro_views)
 MACRO_GDS        = $(call setting,flow_macro_gds)
 CTS_SCRIPTS      = $(call setting,flow_cts_tree_script) $(call setting,flow_cts_balance_script)
 RESET_SCRIPTS    = $(call setting,flow_reset_tree_script)
+CLOCK_TRIM       = $(call setting,flow_clock_trim_script)
+PARTITION_TIMING = $(if $(call setting,flow_macro_libs),$(FLOW_DIR)/partition_insertion.tcl)
 
 # Timing views of the blocks at every corner, which the stages from
 # placement on read
@@ -190,7 +192,8 @@ eco:          $(BUILD_DIR)/eco.odb
 final:        $(BUILD_DIR)/final.gds slvt picture
 
 # Clock tree and repair at both corners
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place_detail.odb $(SDC) $(FLOW_DIR)/cts.tcl $(CTS_SCRIPTS) $(BACKEND) FORCE
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place_detail.odb $(SDC) $(FLOW_DIR)/cts.tcl $(CTS_SCRIPTS) $(PARTITION_TIMING) \
+        $(BACKEND) FORCE
 	$(stamp)
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW_DIR)/cts.tcl > /dev/null
@@ -203,12 +206,18 @@ $(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/route_global.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route_global.log $(FLOW_DIR)/route_global.tcl > /dev/null
 	@grep '^timing:' $(BUILD_DIR)/route_global.log
 
-# Detailed route, fill and extraction
-$(BUILD_DIR)/route_detail.stamp: $(BUILD_DIR)/route_global.odb $(SDC) $(FLOW_DIR)/route_detail.tcl $(BACKEND) FORCE
+# Detailed route, fill and extraction. A level may trim its routed
+# clock tree in a session of both corners, which rewrites the database
+# and leaves its wires and parasitics as they are.
+$(BUILD_DIR)/route_detail.stamp: $(BUILD_DIR)/route_global.odb $(SDC) $(FLOW_DIR)/route_detail.tcl $(CLOCK_TRIM) \
+        $(PARTITION_TIMING) $(BACKEND) FORCE
 	$(stamp)
 $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef &: $(BUILD_DIR)/route_detail.stamp
 	$(OPENROAD) -log $(BUILD_DIR)/route_detail.log $(FLOW_DIR)/route_detail.tcl > /dev/null
 	@grep -E '^timing:|violations' $(BUILD_DIR)/route_detail.log | tail -5
+	$(if $(CLOCK_TRIM),SESSION_CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/clock_trim.log $(CLOCK_TRIM) > /dev/null \
+	    || { rm -f $(BUILD_DIR)/route_detail.odb; exit 1; })
+	$(if $(CLOCK_TRIM),@grep '^clock trim: worst' $(BUILD_DIR)/clock_trim.log)
 
 # Repair round on the routed database
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef $(SDC) \

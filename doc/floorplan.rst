@@ -858,6 +858,38 @@ had balanced it, and the FF hold TNS at detailed route read -4,844.7 ps
 (runs/23_release_candidate.rst, section 5); on the arms alone every
 register and partition below them shifts alike.
 
+The spine's own nets keep the default spacing, and their routed
+coupling still moves the partitions against each other. On run 25's
+routed top the north spine's stages carried 10 to 22 fF of coupling
+each (60 to 80% of their capacitance), lane 2's path 20 fF more than
+lane 1's, and the lanes' ``clk`` pins came 448.8, 462.8, 484.4 and
+464.3 ps at SS where the tree stage had placed them within 14 ps of
+each other. A lane keeps about 36 ps of the 44.4 ps window for its own
+port registers, so lane 2's registers stood up to 49.2 ps from the mean
+(``clock_levels``). The routed tree is therefore trimmed in a session
+of both corners right after extraction (``flow/clock_trim.tcl``). The
+port registers of the top, found from the timing paths into and out of
+the partitions' pins, and those of each partition, at their insertion
+from their own netlist and parasitics, are measured at SS and FF, and
+each offset from the mean beyond 20 ps (``clock_trim_goal``) is squared
+into a penalty. For the sink furthest from the mean, every tree buffer
+on its clock path is tried one flavour step toward the mean (R, L, SL,
+with L the tree's own), and the swap that lowers the penalty most, by
+at least 1% of it, is kept. A flavour swap leaves every pin and wire
+where it was, so the extraction stands and the ECO starts from the
+trimmed database. Buffers above more than a quarter of the sinks
+(``clock_trim_share``), the arms and the spines' upper nodes, are not
+swapped. A first trim without that limit swapped the north arm to SL,
+which moved the tuple input registers 2 to 4 ps earlier at FF against
+their port reference, and the ECO's third round, repairing 17 input
+hold misses in ``shift`` and ``capture``, ended in global route
+congestion. On run 25's routed top the trim swapped eleven buffers
+(four on lane 2's path to SL, seven on early leaves and on the hang
+buffers of lanes 0 and 3 to R) and moved the worst port register from
++42.5 to -31.6 ps at SS and from +43.9 to +31.8 ps at FF by its own
+measure. An SL stage gains about 5 ps at SS but only 2 ps at FF, so FF
+sets how far the trim can go.
+
 The top's ECO times the slow corner alone, and its hold at FF is
 measured in sessions of the fast corner alone (``flow/fast_hold.tcl``),
 on the round's database just before hold repair. With both corners in

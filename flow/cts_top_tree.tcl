@@ -701,31 +701,6 @@ proc mean_register_arrival {clock} {
 # ideal as in its timing view. The view's clock tree path arcs read 45
 # ps below that mean on the lane, so their midpoint serves only where
 # no netlist has been handed off yet.
-set insertion_script $::env(BUILD_DIR)/partition_insertion.tcl
-set channel [open $insertion_script w]
-puts $channel {
-    foreach lib $::env(INSERTION_LIBS) {
-        read_liberty $lib
-    }
-    read_verilog $::env(INSERTION_NETLIST)
-    link_design $::env(INSERTION_CELL)
-    read_spef $::env(INSERTION_SPEF)
-    create_clock -name clk -period 1000 [get_ports clk]
-    foreach port {scan_en test_mode} {
-        if {[llength [get_ports -quiet $port]]} {
-            set_case_analysis 0 [get_ports $port]
-        }
-    }
-    set_propagated_clock [all_clocks]
-    report_worst_slack -max
-    set pins [all_registers -clock_pins]
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    puts "insertion: [expr {$total / [llength $pins]}] [llength $pins]"
-}
-close $channel
 set insertion_libs [corner_libs SS]
 foreach lib $macro_libs {
     if {$lib ni $flow_macro_libs} {
@@ -743,7 +718,7 @@ foreach lib $flow_macro_libs {
     if {[file exists $netlist] && [file exists $spef]} {
         set output [exec -ignorestderr env INSERTION_LIBS=$insertion_libs INSERTION_NETLIST=$netlist \
             INSERTION_CELL=$cell_name INSERTION_SPEF=$spef \
-            sta -no_init -no_splash -threads $::env(THREADS) -exit $insertion_script]
+            sta -no_init -no_splash -threads $::env(THREADS) -exit $::env(FLOW_DIR)/partition_insertion.tcl]
         if {![regexp {insertion: ([0-9.]+) ([0-9]+)} $output -> value registers] || $registers == 0} {
             error "cts: no insertion delay of $cell_name from its netlist"
         }

@@ -334,6 +334,14 @@ set cts_divider_tolerance    10.0
 # One free track each side of the arms' nets (flow/cts_top_tree.tcl)
 set cts_arm_spacing          {M4 0.072 M5 0.072 M6 0.096 M7 0.096}
 
+# Flavour trim of the routed tree (flow/clock_trim.tcl): offsets from the
+# port registers' mean beyond the goal are squared into the penalty
+set flow_clock_trim_script   flow/clock_trim.tcl
+set clock_trim_goal          20.0
+set clock_trim_gain          0.01
+set clock_trim_share         0.25
+set clock_trim_steps         60
+
 # ==================================================================
 # Routing
 # ==================================================================
