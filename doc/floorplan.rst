@@ -884,11 +884,17 @@ which moved the tuple input registers 2 to 4 ps earlier at FF against
 their port reference, and the ECO's third round, repairing 17 input
 hold misses in ``shift`` and ``capture``, ended in global route
 congestion. On run 25's routed top the trim swapped eleven buffers
-(four on lane 2's path to SL, seven on early leaves and on the hang
-buffers of lanes 0 and 3 to R) and moved the worst port register from
+(four on lane 2's path in the north spine to SL, and to R the hang
+buffers of lanes 0 and 3, three nodes of the south spine, a north tap
+buffer and a south leaf buffer) and moved the worst port register from
 +42.5 to -31.6 ps at SS and from +43.9 to +31.8 ps at FF by its own
 measure. An SL stage gains about 5 ps at SS but only 2 ps at FF, so FF
-sets how far the trim can go.
+sets how far the trim can go. In run 26 the trim reached -33.1 and
++32.7 ps, but the ECO's hold buffers and their wires then came beside
+the north spine, whose root's net gained 4 fF of coupling, and lanes 2
+and 3 came 11 ps later at FF: ``clock_levels`` read +45.4 ps at FF
+(runs/26_release.rst, section 4). The spine's nets therefore need a
+spacing rule of their own as well.
 
 The top's ECO times the slow corner alone, and its hold at FF is
 measured in sessions of the fast corner alone (``flow/fast_hold.tcl``),
@@ -1084,11 +1090,12 @@ level is about 1% of its routed cells, as the next table gives.
 
 The AXI4-Lite slave and the counters each have six spare flops, two in
 each of three clusters along their logic. The cell counts leave out the
-tie cells (one a cluster). In run 25 (commit 9906b41, as in run 23)
-the lane's final database holds 17,848 cells and the dispatch's 16,259,
-so the spares are 1.01% and 0.96% of them; the top's holds 12,425 cells
-without taps and fill, so its 132 spares are 1.06%. Each level's mix in
-run 25's final databases, counted by instance name: two INVx1, two
+tie cells (one a cluster). In run 26 (commit 6ab1be1, as in runs 23
+and 25) the lane's final database holds 17,848 cells and the dispatch's
+16,259, so the spares are 1.01% and 0.96% of them; the top's holds
+12,563 cells without taps and fill, so its 132 spares are 1.05% (run
+25: 12,425 and 1.06%). Each level's mix in
+run 26's final databases, counted by instance name: two INVx1, two
 NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AO22x1 and one BUFx2
 and two DFFHQNx1 in each cluster, with its TIELOx1. Every gate and tie
 keeps ``dont_touch``, no flop has it, every input is on its cluster's

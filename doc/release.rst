@@ -192,3 +192,17 @@ against 44.4 ps, where run 22 passed. Release 1.1 keeps every check of
 run 22, so it was not made, and release 1.0 stands. The hand-off folder
 was built from run 25's databases; its manifest is
 runs/25_handoff_manifest.txt.
+
+Run 26 (runs/26_release.rst) was to be release 1.1 a third time:
+``make signoff`` from an empty build folder on commit 6ab1be1, whose
+top trims its routed clock tree by buffer flavour at SS and FF before
+the ECO. Both partitions signed off again, figure for figure, and
+passed ``signoff run --release`` with 29 checks each. The top is SIGNOFF
+OPEN on its drc ``tool:`` row alone (setup +19.0 ps at SS, hold +2.2 ps
+at FF, 277.1 mW, drop 1.91%), and every own check passes but one:
+``clock_levels`` passes at SS (-33.4 ps) and reads +45.4 ps at FF at the
+same lane 2 port register, against 44.4 ps, because the ECO's routing
+beside the north spine moved lanes 2 and 3 11 ps later at FF after the
+trim. Release 1.1 was therefore not made, and release 1.0 stands. The
+hand-off folder was built from run 26's databases; its manifest is
+runs/26_handoff_manifest.txt.

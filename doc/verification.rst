@@ -271,9 +271,9 @@ for each. The draw depends on the RTL of the level that is signed off. A
 mutant of the lane's draw is placed in the lane module, so all four lanes
 carry it, and the top's draw reaches into both partitions. The next table
 gives the result with the latency run's exact timing. The lane's and the
-dispatch's rows come from their sign-off runs in run 25 (commit 9906b41,
-the same figures as run 23), and the top's rows from the top's sign-off
-run in run 25 (signoff 1.6d).
+dispatch's rows come from their sign-off runs in run 26 (commit 6ab1be1,
+the same figures as runs 23 and 25), and the top's rows from the top's
+sign-off run in run 26 (signoff 1.6d), the same as in run 25.
 
 ======================  =======  ========  ==========  ============
  Draw                    Drawn    Caught    Required    Proved

@@ -84,4 +84,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  25    9906b41    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
  25    9906b41    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
  25    9906b41    ``hje_top``         sign-off          +18.3           0           +0.05 FF      0            436    102,121
+ 26    6ab1be1    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 26    6ab1be1    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
+ 26    6ab1be1    ``hje_top``         sign-off          +19.0           0           +2.2 FF       0            436    102,129
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -29,17 +29,17 @@ hje_lane,timed_endpoints,14912
 hje_lane,wire_length_um,202544
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
-hje_top,cell_area_um2,1674.24
+hje_top,cell_area_um2,1682.72
 hje_top,core_area_um2,128474
 hje_top,die_area_um2,129414
 hje_top,die_aspect_ratio,5.03131
 hje_top,excepted_endpoints,90
 hje_top,exceptions,13
-hje_top,hold_slack_ns,5.3e-05
+hje_top,hold_slack_ns,0.002203
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.094
-hje_top,setup_slack_ns,0.018341
+hje_top,power_mw,277.132
+hje_top,setup_slack_ns,0.018984
 hje_top,synth_cells,7343
 hje_top,timed_endpoints,13161
-hje_top,wire_length_um,215874
+hje_top,wire_length_um,217144

@@ -18,61 +18,60 @@ picture is byte for byte that of run 22): lanes 0 and 1, the dispatch
 and the mirrored lanes 2 and 3 with their SRAMs, the sensor in its halo
 under the dispatch, and the M8 and M9 straps of both supplies.
 
-**Status: run 25 (commit 9906b41, `make signoff` from an empty build folder) signs off both partitions, which pass the release bars, and leaves the top SIGNOFF OPEN on its drc `tool:` row alone; one own check, `clock_levels`, fails at a lane 2 port register (+49.2 ps against 44.4 ps), so release 1.1 is not made and release 1.0 stands.**
+**Status: run 26 (commit 6ab1be1, `make signoff` from an empty build folder) signs off both partitions, which pass the release bars, and leaves the top SIGNOFF OPEN on its drc `tool:` row alone; one own check, `clock_levels`, fails at FF at a lane 2 port register (+45.4 ps against 44.4 ps), so release 1.1 is not made and release 1.0 stands.**
 
-Run 25 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
-9906b41 from an empty build folder (runs/25_release.rst): spare cells in
-every level, planned reset trees at the top, a spacing rule on the top
-clock tree's arms, the ECO's hold sessions of the test modes at SS, and
-the own check `drc_pin_pads`.
+Run 26 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
+6ab1be1 from an empty build folder (runs/26_release.rst): run 25's
+design with the routed top clock tree trimmed by buffer flavour at both
+corners before the ECO.
 
 - `hje_lane`: **SIGNOFF PASS** (setup +19.3 ps, hold +5.8 ps, 56.6 mW),
   and `signoff run --release` passes (29 checks).
 - `hje_dispatch`: **SIGNOFF PASS** (setup +5.6 ps, hold +3.9 ps,
   41.4 mW), and `signoff run --release` passes (29 checks).
 - `hje_top`: **SIGNOFF OPEN**, 28 checks passing: setup and hold met in
-  func, shift and capture at SS, TT and FF (setup +18.3 ps at SS, hold
-  +0.05 ps at FF), 277.1 mW, drop 1.91%, the outline goal 5.0313; open
+  func, shift and capture at SS, TT and FF (setup +19.0 ps at SS, hold
+  +2.2 ps at FF), 277.1 mW, drop 1.91%, the outline goal 5.0313; open
   on the M4.W.3 `tool:` row (436 markers), which the own check
   `drc_pin_pads` stands in for. The release bars were not run on it,
   since no level passes them while a `tool:` row stands.
-- Own checks of run 25: all pass (flat timing in every mode at both
-  corners, +18.1 ps setup at SS and +0.1 ps hold at FF; scan shift,
+- Own checks of run 26: all pass (flat timing in every mode at both
+  corners, +19.1 ps setup at SS and +3.6 ps hold at FF; scan shift,
   6,876 checks; scan false path; floorplans; SLVT; four-state reset and
-  droop; drop at the sensor; `drc_pin_pads`) except `clock_levels`:
-  the lane 2 port register `u_verify.res_build_row[1]` stands +49.2 ps
-  from the mean at SS and +46.5 ps at FF, against 44.4 ps (run 22:
-  -40.9 and +35.6 ps).
+  droop; drop at the sensor; `drc_pin_pads`) except `clock_levels` at
+  FF: the lane 2 port register `u_verify.res_build_row[1]` stands
+  +45.4 ps from the mean (limit 44.4 ps; -33.4 ps worst at SS passes;
+  run 25: +49.2 ps at SS and +46.5 ps at FF).
 
 Release 1.0 (runs 12 and 13) was not replaced: release 1.1 keeps every
-check of run 22, and run 25 misses `clock_levels`. doc/release.rst lists
-the known limits of the release.
+check of run 22, and run 26 misses `clock_levels` at FF. doc/release.rst
+lists the known limits of the release.
 
 ## Targets and results
 
 The next table compares each target of the specification with the measured
 figure, the run that measured it and its commit. The figures are run
-25's (commit 9906b41).
+26's (commit 6ab1be1).
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 25 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 25 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 25 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +5.6 ps, top +18.3 ps (every mode and corner); flat timing +18.1 ps at SS | run 25, 9906b41 | met |
-| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +3.9 ps (FF); top +18.1 ps (func) and +12.1 ps (shift, capture) at SS, +9.2 ps at TT, +0.05 ps at FF; flat timing +0.1 ps at FF in every mode | run 25 | met |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 25 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 25 | met |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 9,016 | run 25 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): +49.2 ps at SS, +46.5 ps at FF at a lane 2 port register | run 25 | budgets met at sign-off; the own check misses |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 25 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 25 | met |
-| SLVT share | at most 28% of cells | lane 9.9%, dispatch 12.5%, top 15.7% | run 25 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.149% VDD, 1.240% VSS (`make ir_sensor`) | run 25 | met |
-| Power | none | lane 56.6 mW, dispatch 41.4 mW, top in all 277.1 mW | run 25 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 25 | met |
-| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.96%), top 132 (22, 11, 1.06%) | run 25 final databases | met |
-| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS, each also with `--release`; top OPEN on the drc `tool:` row | run 25, 9906b41 | partitions met, top open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 26 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 26 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 26 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +5.6 ps, top +19.0 ps (every mode and corner); flat timing +19.1 ps at SS | run 26, 6ab1be1 | met |
+| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +3.9 ps (FF); top +17.6 ps at SS in every mode, +9.4 ps at TT, +2.2 ps at FF; flat timing +3.6 ps at FF in every mode | run 26 | met |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 26 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 26 | met |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 9,016 | run 26 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): -33.4 ps at SS, +45.4 ps at FF at a lane 2 port register | run 26 | budgets met at sign-off; the own check misses at FF |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 26 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 26 | met |
+| SLVT share | at most 28% of cells | lane 9.9%, dispatch 12.5%, top 14.0% | run 26 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.149% VDD, 1.238% VSS (`make ir_sensor`) | run 26 | met |
+| Power | none | lane 56.6 mW, dispatch 41.4 mW, top in all 277.1 mW | run 26 | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 26 | met |
+| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.96%), top 132 (22, 11, 1.05%) | run 26 final databases | met |
+| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS, each also with `--release`; top OPEN on the drc `tool:` row | run 26, 6ab1be1 | partitions met, top open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -88,7 +87,7 @@ Closed at this revision:
   bench: fifteen runs pass; the latency run times every probe side's
   first match to the cycle, and the mutation check catches 28 of 30 and
   20 of 20 of the top's draw, 29 of 30 and 18 of 20 of the lane's and
-  28 of 30 and 20 of 20 of the dispatch's (run 25); the seven survivors
+  28 of 30 and 20 of 20 of the dispatch's (runs 25 and 26); the seven survivors
   have complete arguments (doc/verification.rst, section 7), and
   coverage runs in CI. RTL freeze at commit 18d3a78, with one change
   since: the dispatch's register files are clocked through a gate on
@@ -100,8 +99,8 @@ Closed at this revision:
   multiplexer, a buffer and two flops, inputs on a tie cell, gates
   `dont_touch`, flops free and hung on a clock leaf; the AXI4-Lite
   slave and the counters have six spare flops each.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 to 25, in runs 23
-  and 25 with spare cells and with `signoff run --release` passing. The
+- The lane and the dispatch: SIGNOFF PASS in runs 14 to 26, in runs 23,
+  25 and 26 with spare cells and with `signoff run --release` passing. The
   lane's ECO routes in its first try: the nets on the SDFH flops' 1.02
   um SE strips lose their wires in every round, since a router worker's
   edge across such a strip stopped run 22's first try on DRT-1231. The
@@ -109,12 +108,13 @@ Closed at this revision:
   after legalization (floorplan, section 2.2), and each SRAM has a clock
   buffer of its own beside its pin (section 2.3).
 - The top's timing: setup and hold in func, shift and capture at SS,
-  TT and FF (run 25). The top tree's arms carry a spacing rule, so their
-  extraction no longer follows the router's neighbours (run 23's spare
-  clusters had slowed the north arm by 11 ps at FF); the ECO closed in
-  one round. The ECO times the control inputs in shift and capture at
-  SS in sessions of their own, and repairs slew with a 10% margin
-  (floorplan, section 9.7).
+  TT and FF (runs 25 and 26). The top tree's arms carry a spacing rule,
+  so their extraction no longer follows the router's neighbours (run
+  23's spare clusters had slowed the north arm by 11 ps at FF). The ECO
+  times the control inputs in shift and capture at SS in sessions of
+  their own, and repairs slew with a 10% margin. The routed tree is
+  trimmed by buffer flavour at SS and FF before the ECO, against the
+  mean of the port registers (floorplan, section 9.7).
 - The top's resets: planned reset trees from the synchronizers; the
   reset path into `u_counters.drop_step[1]` of run 22 (+0.6 ps) is no
   longer among the worst paths (runs/25_top_paths.txt).
@@ -124,46 +124,54 @@ Closed at this revision:
   trials on run 23's partitions are gone; floorplan, section 9.2).
 - The top: its grid, drop (within 2.2%), clock trees, lvs, crossings,
   power, levels, goals and the other checks pass.
-- The hand-off folder (`make handoff`), built from run 25's final
-  databases on commit 9906b41 after its sign-off: GDS, LEF, Liberty at
+- The hand-off folder (`make handoff`), built from run 26's final
+  databases on commit 6ab1be1 after its sign-off: GDS, LEF, Liberty at
   SS, TT and FF (each corner in a session of its own, with the clock
   port undriven), netlists, SPEF and constraints by mode of every
   level, the sensor's views and a manifest
-  (runs/25_handoff_manifest.txt; release 1.0's is
+  (runs/26_handoff_manifest.txt; release 1.0's is
   runs/13_handoff_manifest.txt).
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- Release 1.1: the own check `clock_levels` fails in run 25 (+49.2 ps
-  at SS, +46.5 ps at FF at `u_lane2/u_verify.res_build_row[1]`, limit
-  44.4 ps). The tree stage hangs the partitions' clock pins by placement
-  estimates; in run 25 every lane's clock pin came 39 to 57 ps earlier
-  than in run 22, lane 2 least, through the routed spine below the hang
-  points (runs/25_release.rst, section 4). The lanes' balance must be
-  judged on the routed extraction, and then the release run repeated.
+- Release 1.1: the own check `clock_levels` fails at FF in run 26
+  (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`, limit 44.4 ps; it
+  passes at SS with -33.4 ps). The trim of the routed tree had brought
+  the port registers to -33.1 and +32.7 ps by its own measure, but the
+  ECO's hold buffers beside the north spine added 4 fF of coupling to
+  its root's net and put lanes 2 and 3 11 ps later at FF; the four
+  buffers on lane 2's path are SL already, and an SL stage gains only
+  2 ps at FF (runs/26_release.rst, section 4). The spine's nets need a
+  spacing rule like the arms', with the tree stage and the trim taking
+  the faster spine into account, and then the release run repeated.
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
-  again in runs 16 to 25 with sign-off 1.6d); the dispatch's own drc
+  again in runs 16 to 26 with sign-off 1.6d); the dispatch's own drc
   passes. The own check `make drc_pin_pads` stands in for this item.
   It places the twelve `fakeregfile_64x64` M4 pins from the kit's LEF
   through the dispatch's and the top's DEF, and requires every
   `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that one
   pin holds whole, so that the merged M4 there is the pin stripe that
-  the dispatch's own drc passes. On run 25's files it passes with all
+  the dispatch's own drc passes. On run 26's files it passes with all
   436 markers on 224 pads over VDD and VSS pins of 8 register files
   (the deck samples windows, so only their markers are judged), and
   `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
 
-Made: run 25 (9906b41), a `make signoff` from an empty build folder that
-ran to the end, with the verdicts above; run 24 (e5c6fe4) was stopped
+Made: run 26 (6ab1be1), a `make signoff` from an empty build folder that
+ran to the end, with the verdicts above; run 25 (9906b41) missed
+`clock_levels` at SS and FF; run 24 (e5c6fe4) was stopped
 in the partitions' stages when a trial's sign-off had shown three misses
 that it would repeat; run 22 (052bd33) is the last run before spare
 cells.
 
-Weaknesses, not misses: the top meets hold at FF by 0.05 ps (the
-sensor's write data) and the tuple inputs by 0.2 ps in shift and
-capture; the ECO's FF sessions aim at 3 ps and read no miss under 0 ps,
-and sign-off's extraction reads a little less. The reset-tree script
+Weaknesses, not misses: the top meets hold at FF by 2.2 ps (a dispatch
+output into lane 3's bus station); the ECO's FF sessions aim at 3 ps
+and read no miss under 0 ps, and sign-off's extraction reads a little
+less. The clock trim measures the routed database before the ECO, so
+the ECO's own routing can move the partitions' clocks again (run 26);
+its partitions' port registers are found from the netlist cones, 161 a
+lane and 1,679 in the dispatch, where the own check counts 155 and
+1,419 from timing paths. The reset-tree script
 repeats the obstacle and snap procedures of the top's clock-tree
 script; they were left apart so as not to change the top's tree stage.
 
