@@ -893,8 +893,11 @@ sets how far the trim can go. In run 26 the trim reached -33.1 and
 +32.7 ps, but the ECO's hold buffers and their wires then came beside
 the north spine, whose root's net gained 4 fF of coupling, and lanes 2
 and 3 came 11 ps later at FF: ``clock_levels`` read +45.4 ps at FF
-(runs/26_release.rst, section 4). The spine's nets therefore need a
-spacing rule of their own as well.
+(runs/26_release.rst, section 4). A trial with the arms' rule on the
+spine's nets as well kept the lanes within 13 ps at FF, but the ruled
+spine routed faster than the tree stage's estimates, on which the leaves
+and hang points are balanced, and the top's registers stood up to
+83.5 ps from the mean at SS (section 6 there).
 
 The top's ECO times the slow corner alone, and its hold at FF is
 measured in sessions of the fast corner alone (``flow/fast_hold.tcl``),

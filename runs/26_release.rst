@@ -179,9 +179,9 @@ lanes within the window at FF against a routing change of 10 ps. The
 spine's nets need their coupling fixed, so that neither the first
 routing nor the ECO's can move them: a spacing rule on the spine's nets
 (the arms have one), with the tree stage's estimates and the trim taking
-the faster spine into account. That has not been tried on this top
-since run 23, when the rule on all 427 tree nets made the routed tree
-90 ps faster than its estimates.
+the faster spine into account. Run 23's trial put the rule on all 427
+tree nets and made the routed tree 90 ps faster than its estimates; the
+trial of section 6 puts it on the spine alone.
 
 5. Release bars and hand-off
 ============================
@@ -199,7 +199,28 @@ manifest names one uncommitted change, runs/signoff.csv, which
 run. The top's layout picture was not drawn again; runs/hje_top_layout.png
 stays run 25's.
 
-6. Not run
+6. Trial: a spacing rule on the spine's nets
+============================================
+
+After run 26 a trial rebuilt the top from its floorplan on hard links of
+run 26's partition folders, with 8 threads, with the arms' spacing rule
+also on the 54 nets of the two spines (the taps' nets and every level's
+nodes and repeaters), in a worktree of its own and not committed. At
+detailed route the lanes' clock pins at FF read 308.2, 317.6, 321.3
+and 313.4 ps, 13 ps apart where run 26's read 20 ps apart after its
+trim and 34 ps on its final database, so the rule keeps the spine's
+coupling from spreading the lanes. The faster spine, however, no longer
+matched the tree stage's estimates, on which the leaves and hang points
+had been balanced: the trim started at -83.5 ps at SS and -50.2 ps at FF
+(the scan stage registers and lane 3's station registers early) and
+ended at -72.0 and -40.7 ps after 46 swaps, and FF hold at detailed
+route read -289.5 ps with -5,382 ps TNS (run 26: -246.3 and -2,596 ps).
+The trial was stopped in its ECO. A spine rule therefore needs the tree
+stage to estimate the ruled spine's wires as they will route (less
+capacitance than ``set_wire_rc -clock -layer M5`` gives), so that its
+hang points and leaf balance hold after routing.
+
+7. Not run
 ==========
 
 * ``signoff run --release`` on the top (see section 5).

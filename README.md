@@ -141,9 +141,12 @@ Open (each in `signoff/pending` with its figure, or listed here):
   ECO's hold buffers beside the north spine added 4 fF of coupling to
   its root's net and put lanes 2 and 3 11 ps later at FF; the four
   buffers on lane 2's path are SL already, and an SL stage gains only
-  2 ps at FF (runs/26_release.rst, section 4). The spine's nets need a
-  spacing rule like the arms', with the tree stage and the trim taking
-  the faster spine into account, and then the release run repeated.
+  2 ps at FF (runs/26_release.rst, section 4). A trial with the arms'
+  spacing rule on the spine's nets too held the lanes within 13 ps at
+  FF, but put the top's registers up to 83.5 ps from the mean at SS,
+  because the tree stage balances on estimates of unruled wires
+  (section 6 there). The tree stage must estimate the ruled spine, and
+  the release run be repeated.
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
   again in runs 16 to 26 with sign-off 1.6d); the dispatch's own drc
