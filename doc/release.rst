@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Release 1.0 of the block and its known limits
+.. Releases of the block and their known limits
 .. ------------------------------------------------------------------
 
 ###########################
-Hokitika-HJE release 1.0
+Hokitika-HJE releases
 ###########################
 
 Release 1.0 is the layout of the partitions of run 12 (``make signoff``
@@ -203,6 +203,118 @@ at FF, 277.1 mW, drop 1.91%), and every own check passes but one:
 ``clock_levels`` passes at SS (-33.4 ps) and reads +45.4 ps at FF at the
 same lane 2 port register, against 44.4 ps, because the ECO's routing
 beside the north spine moved lanes 2 and 3 11 ps later at FF after the
-trim. Release 1.1 was therefore not made, and release 1.0 stands. The
-hand-off folder was built from run 26's databases; its manifest is
+trim. Three well-founded attempts at that check had then missed it
+(the arms' spacing rule of run 25, this trim, and a trial with a
+spacing rule on the spine's nets in runs/26_release.rst, section 6), so
+the check stands in signoff/pending with its figure and cause, and
+release 1.1 was made from run 26 (section 5). The hand-off folder was built from run 26's
+databases; its manifest is runs/26_handoff_manifest.txt.
+
+5. Release 1.1
+==============
+
+Release 1.1 is the layout of run 26, a ``make signoff`` from an empty
+build folder on commit 6ab1be1, recorded in runs/signoff.csv and
+runs/26_release.rst. The commit is the release's name, because tags do
+not carry into a clone. Against release 1.0 it brings spare cells in
+every level, planned reset trees and a trimmed clock tree at the top,
+the corrected outline goal and the own check ``drc_pin_pads``, and both
+partitions and the top meet setup and hold in every mode and corner.
+It is not signed off: the top is SIGNOFF OPEN, and one own check misses
+(section 5.3).
+
+5.1 Verdicts
+------------
+
+The verdict of each level's sign-off run on the released layout is given
+in the next table. The release bars were run again on run 26's
+partition databases with the pending list of the release, which adds
+the ``clock_levels`` row; both passed again with 29 checks, the record
+check among them, and frozen, antenna, rebuilt, levels and faults had
+nothing to judge.
+
+==================  ==============  ==========================================
+ Level               Verdict         Release bars (``signoff run --release``)
+==================  ==============  ==========================================
+ ``hje_lane``        SIGNOFF PASS    SIGNOFF PASS, 29 checks
+ ``hje_dispatch``    SIGNOFF PASS    SIGNOFF PASS, 29 checks
+ ``hje_top``         SIGNOFF OPEN    not run: no level passes them while a
+                                     ``tool:`` row stands
+==================  ==============  ==========================================
+
+The top is open on its drc ``tool:`` row alone, with 28 checks passed
+(setup +19.0 ps at SS, hold +2.2 ps at FF, 277.1 mW, drop 1.91%, the
+outline goal 5.0313). Every own check of ``make signoff`` passes on run
+26's databases except ``clock_levels`` at FF.
+
+5.2 Spare cells and mutants
+---------------------------
+
+The spare cells of each level in run 26's final databases are given in
+the next table (Partition floorplans, section 10). Each cluster holds
+two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an AO22, a
+buffer and two flops.
+
+==================  ========  ========  ==========  ==================
+ Level               Cells     Flops     Clusters    Share of cells
+==================  ========  ========  ==========  ==================
+ ``hje_lane``        180       30        15          1.01%
+ ``hje_dispatch``    156       26        13          0.96%
+ ``hje_top``         132       22        11          1.05%
+==================  ========  ========  ==========  ==================
+
+The mutation check of run 26 caught 29 of 30 mutants of the lane and 18
+of 20 of its control draw, 28 of 30 and 20 of 20 of the dispatch, and
+28 of 30 and 20 of 20 of the top. The seven survivors have complete
+arguments in doc/verification.rst, section 7.
+
+5.3 Known limits
+----------------
+
+Every row of signoff/pending at the release is listed in the next table
+with its figure from run 26.
+
+===================================  ==========================================
+ Item                                 Figure and cause
+===================================  ==========================================
+ Top drc M4.W.3 (tool)                436 markers where the top's check leaves
+                                      the dispatch's nested register files
+                                      empty; the dispatch's own drc passes,
+                                      and the own check ``drc_pin_pads``
+                                      finds every marker on a register-file
+                                      pin
+ Clock levels (own check)             +45.4 ps at FF at
+                                      ``u_lane2/u_verify.res_build_row[1]``
+                                      (limit 44.4 ps; -33.4 ps at SS
+                                      passes); the ECO's hold buffers added
+                                      4 fF of coupling to the north spine's
+                                      root net after the trim and moved
+                                      lanes 2 and 3 11 ps later at FF
+===================================  ==========================================
+
+Flat timing passes in every mode at both corners, so the miss costs no
+slack, but a port register of lane 2 stands 1.0 ps outside the
+alignment that the port budgets assume.
+
+The estimates of section 3.2 stand: the SRAMs have typical views only,
+the sensor's views are the project's own, and every timing, power and
+drop figure that includes them is an estimate.
+
+These checks were not run:
+
+* ``signoff run --release`` on the top (section 5.1).
+* The kit's drc deck on the whole top: sign-off runs it on a sample of
+  the die's windows.
+* An LVS with device extraction: ASAP7 has no LVS deck here, so lvs
+  traced the GDS's metal and vias to the cells' pins, and the flow's own
+  ``make lvs`` fails as installed.
+* Antenna checks: the kit states no antenna rules.
+* ATPG and fault coverage of the scan chains: the chains were only
+  shifted (``make scan_shift_top``).
+
+5.4 Hand-off
+------------
+
+``make handoff`` built the hand-off folder from run 26's final databases
+after its sign-off, with the contents of section 2. Its manifest is
 runs/26_handoff_manifest.txt.

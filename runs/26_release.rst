@@ -190,7 +190,10 @@ trial of section 6 puts it on the spine alone.
 top is SIGNOFF OPEN on its ``tool:`` row, so the release bars were not
 run on it: no level passes them while such a row stands. Release 1.1
 keeps every check of run 22, and run 26 misses ``clock_levels`` at FF by
-1.0 ps, so release 1.1 was not made and release 1.0 stands.
+1.0 ps, so release 1.1 was not made at first and release 1.0 stood.
+With the trial of section 6 the check had missed three well-founded
+attempts, so it went into signoff/pending with its figure and cause,
+and release 1.1 was then made from this run (Releases, section 5).
 
 ``make handoff`` ran on run 26's databases after its sign-off and built
 the hand-off folder; its manifest is runs/26_handoff_manifest.txt. The

@@ -13,12 +13,12 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 25 (commit 9906b41; the
-picture is byte for byte that of run 22): lanes 0 and 1, the dispatch
+The picture shows the routed top level of release 1.1 (run 26, commit
+6ab1be1): lanes 0 and 1, the dispatch
 and the mirrored lanes 2 and 3 with their SRAMs, the sensor in its halo
 under the dispatch, and the M8 and M9 straps of both supplies.
 
-**Status: run 26 (commit 6ab1be1, `make signoff` from an empty build folder) signs off both partitions, which pass the release bars, and leaves the top SIGNOFF OPEN on its drc `tool:` row alone; one own check, `clock_levels`, fails at FF at a lane 2 port register (+45.4 ps against 44.4 ps), so release 1.1 is not made and release 1.0 stands.**
+**Status: release 1.1 is run 26 (commit 6ab1be1, `make signoff` from an empty build folder). It is not signed off: both partitions are signed off and pass the release bars, the top is SIGNOFF OPEN on its drc `tool:` row alone, and one own check, `clock_levels`, misses at FF at a lane 2 port register (+45.4 ps against 44.4 ps) after three attempts, so it stands in `signoff/pending`.**
 
 Run 26 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
 6ab1be1 from an empty build folder (runs/26_release.rst): run 25's
@@ -43,9 +43,12 @@ corners before the ECO.
   +45.4 ps from the mean (limit 44.4 ps; -33.4 ps worst at SS passes;
   run 25: +49.2 ps at SS and +46.5 ps at FF).
 
-Release 1.0 (runs 12 and 13) was not replaced: release 1.1 keeps every
-check of run 22, and run 26 misses `clock_levels` at FF. doc/release.rst
-lists the known limits of the release.
+Three well-founded attempts have missed `clock_levels` (the arms'
+spacing rule of run 25, the trim of run 26, and a trial with a spacing
+rule on the spine's nets), so the release went on from run 26, the best
+routed database, with the check in `signoff/pending`. doc/release.rst,
+section 5, gives release 1.1's verdicts, spare cells, mutation figures
+and known limits.
 
 ## Targets and results
 
@@ -134,9 +137,9 @@ Closed at this revision:
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- Release 1.1: the own check `clock_levels` fails at FF in run 26
-  (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`, limit 44.4 ps; it
-  passes at SS with -33.4 ps). The trim of the routed tree had brought
+- `clock_levels` (a pending row since release 1.1): the own check fails
+  at FF in run 26 (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`,
+  limit 44.4 ps; it passes at SS with -33.4 ps). The trim of the routed tree had brought
   the port registers to -33.1 and +32.7 ps by its own measure, but the
   ECO's hold buffers beside the north spine added 4 fF of coupling to
   its root's net and put lanes 2 and 3 11 ps later at FF; the four
@@ -145,8 +148,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
   spacing rule on the spine's nets too held the lanes within 13 ps at
   FF, but put the top's registers up to 83.5 ps from the mean at SS,
   because the tree stage balances on estimates of unruled wires
-  (section 6 there). The tree stage must estimate the ruled spine, and
-  the release run be repeated.
+  (section 6 there). A fix must let the tree stage estimate the ruled
+  spine; release 1.1's base layers keep the miss.
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
   again in runs 16 to 26 with sign-off 1.6d); the dispatch's own drc
@@ -178,7 +181,16 @@ lane and 1,679 in the dispatch, where the own check counts 155 and
 repeats the obstacle and snap procedures of the top's clock-tree
 script; they were left apart so as not to change the top's tree stage.
 
-## Release 1.0
+## Releases
+
+Release 1.1 is commit 6ab1be1, the layout of run 26 (tags do not carry
+into a clone, so the commit is its name), with the hand-off folder that
+`make handoff` built from run 26's final databases (its manifest is
+runs/26_handoff_manifest.txt). Both partitions passed `signoff run
+--release`; the top is not signed off, so the release bars were not run
+on it. doc/release.rst, section 5, lists its verdicts, spare cells,
+mutation figures, pending rows, estimates and the checks that were not
+run.
 
 Release 1.0 is tagged `v1.0`: the partitions of run 12 (commit 197fb52)
 and the top of run 13 (commit bcf8578), with the hand-off folder that
