@@ -100,14 +100,16 @@ The next table lists its signals.
  ``s_axil_wstrb``      in     [3:0], a byte is written when its bit is set
  ``s_axil_wvalid``     in
  ``s_axil_wready``     out
- ``s_axil_bresp``      out    [1:0], always 0 (OKAY)
+ ``s_axil_bresp``      out    [1:0], 0 (OKAY), or 2 (SLVERR) for a write
+                              to an unmapped address
  ``s_axil_bvalid``     out
  ``s_axil_bready``     in
  ``s_axil_araddr``     in     [11:0]
  ``s_axil_arvalid``    in
  ``s_axil_arready``    out
  ``s_axil_rdata``      out    [31:0]
- ``s_axil_rresp``      out    [1:0], always 0 (OKAY)
+ ``s_axil_rresp``      out    [1:0], 0 (OKAY), or 2 (SLVERR) for a read
+                              of an unmapped address
  ``s_axil_rvalid``     out
  ``s_axil_rready``     in
 ====================  =====  ==============================================
@@ -117,26 +119,30 @@ both ``awvalid`` and ``wvalid`` are high and no write response is waiting,
 raising ``awready`` and ``wready`` together for one cycle. It accepts a read
 when ``arvalid`` is high and no read data is waiting. The readies are
 registered, so an idle slave takes a request on the second ``ctl_clk`` edge
-that sees its valid high. Address bits [1:0] are
-ignored. A read of an unmapped address returns zero and a write to one is
-ignored, both with OKAY.
+that sees its valid high. Address bits [1:0] are ignored. A read of an
+unmapped address (section 2) returns zero with SLVERR, and a write to one is
+ignored and answered with SLVERR. Every mapped address is answered with
+OKAY, writes to read-only registers and reads of ``STAT_CLEAR`` included.
 
 Every accepted request is registered in the slave, and its register access
 starts on the next ``ctl_clk`` edge. A read waits while a write accepted on
 the same or the previous edge takes effect, so a read returns the value after
 every write accepted on the same or an earlier edge, counters cleared by
-``STAT_CLEAR`` included. The next table gives the ``ctl_clk`` edge on which
-the response is raised, counted from the edge that accepted the transfer.
+``STAT_CLEAR`` included. The next table gives the response of each transfer
+and the ``ctl_clk`` edge on which it is raised, counted from the edge that
+accepted the transfer.
 
-=================================================  =================
- Transfer                                           Response on edge
-=================================================  =================
- Write                                              1
- Read of any other address, unmapped included      1
- Read of ``SENSOR[n]``                              3
- Read accepted on the same edge as a write         as above, plus 2
- Read accepted on the edge after a write            as above, plus 1
-=================================================  =================
+============================================  =================  ==================
+ Transfer                                      Response           Raised on edge
+============================================  =================  ==================
+ Write to a mapped address                     OKAY               1
+ Write to an unmapped address                  SLVERR             1
+ Read of ``SENSOR[n]``                         OKAY               3
+ Read of any other mapped address              OKAY               1
+ Read of an unmapped address                   SLVERR, data 0     1
+ Read accepted on the same edge as a write     as above           as above, plus 2
+ Read accepted on the edge after a write       as above           as above, plus 1
+============================================  =================  ==================
 
 2. Registers
 ============
@@ -173,7 +179,9 @@ dispatch, so once traffic has drained ``BUILD_TUPLES`` and ``PROBE_TUPLES``
 equal the tuples sent and ``MATCHES`` the matches received.
 A ``SENSOR`` write ignores ``wstrb`` and writes bits [15:0]. Bits that the
 table does not name read zero, ``STAT_CLEAR`` reads zero, and writes to
-read-only registers are ignored. ``DROOP_CYCLES`` counts exactly the
+read-only registers are ignored. The words that the table does not list are
+unmapped: 0x00C, 0x02C to 0x0FC, and 0x140 to 0xFFC. Every bit of the 12-bit
+address above bits [1:0] is decoded, so no register has an alias. ``DROOP_CYCLES`` counts exactly the
 ``clk`` cycles in which the synchronized alarm is high.
 
 3. Sensor
@@ -317,6 +325,8 @@ address or resource.
  Matches of different lanes in one beat            lane 0 first, then by lane
  Bucket port, key port                             fixed orders in the specification
  AXI4-Lite read and write on one edge              write first
+ AXI4-Lite write and read of one unmapped          the write changes nothing, both are
+ address on one edge                               answered with SLVERR, the read with 0
  ``STAT_CLEAR`` and a counted event on one edge    the event is lost
  ``SENSOR`` write and read of one register         write first when accepted on one edge
  Droop alarm and a build in flight                 the build's write completes

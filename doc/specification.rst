@@ -190,6 +190,17 @@ key reads go on. From a rising edge of the alarm at the sensor pin to the
 first cycle in which the farthest lane's ``throttle`` register is high takes
 at most 5 cycles of ``clk`` (limit 6).
 
+1.9 Control port
+----------------
+
+The AXI4-Lite slave decodes every bit of a request's 12-bit address above
+bits [1:0]. A request to an address of the register map is answered with
+OKAY. A request to an unmapped address changes nothing and is answered with
+SLVERR, and a read of one returns zero, so that software sees a wrong
+register address as a bus error. Both responses are raised on the same
+``ctl_clk`` edge. The register map, its unmapped words and the response
+edges are given in the interface document, sections 1.4 and 2.
+
 2. Pipelines
 ============
 
