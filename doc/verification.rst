@@ -26,15 +26,21 @@ whole chain. The table is emptied at the end of every probe side, which is
 what the generation step does. The model also counts the six core counters
 of the interface document, section 2, the bucket reads of each lane and, for
 each beat, the bucket accesses of its longest build (reads, the target write
-and any link write).
+and any link write). For the AXI4-Lite port it holds the register map of the
+interface document, section 2, and gives the response of a read or write of
+any 12-bit address and the value that a read returns from an engine idle
+since power-up.
 
 ``python3 model/hje_model.py`` runs the model's own test: 40 random traffic
 mixes are compared with a brute-force join, the chain case of bucket 5, 6
 and 7 is built and probed, a build home 20 must search past bucket 21, which
 is full and linked to 30, one bucket at a time (11 reads), and a lane filled
-past 3,072 entries must drop exactly the excess. A copy of the model that
-stops its probes after one hop fails this test, and so does one whose search
-follows the link of a full bucket.
+past 3,072 entries must drop exactly the excess. The register map must hold
+26 words, with the edges 0x008, 0x028 and 0x13C mapped and 0x00C, 0x02C,
+0x0FC, 0x140 and 0x50C unmapped. A copy of the model that stops its probes
+after one hop fails this test, and so do one whose search follows the link
+of a full bucket, one with a 17-word sensor window and one that answers an
+unmapped read with OKAY.
 
 2. Test cases
 =============
@@ -42,7 +48,9 @@ follows the link of a full bucket.
 ``python3 tests/generate_cases.py`` runs the model test, then writes three
 files for each case with fixed seeds, so the output is the same on every
 run. Each case is also checked against the brute-force join when it has no
-drops. The formats are given in the next table.
+drops. It also writes ``axil_map.hex``, a walk over the edges of the
+register map with the model's response and read value for each access. The
+formats are given in the next table.
 
 =====================  ======  =======================================================
  File                   Bits    Content of one line
@@ -58,6 +66,10 @@ drops. The formats are given in the next table.
                                 [63:0]
  ``NAME_count.hex``     32      the six core counters in map order, then the number
                                 of beats and of probe sides
+ ``axil_map.hex``       64      kind [63:56] (00 read, 01 write, FF end of list),
+                                response [55:52] (0 OKAY, 2 SLVERR), 1 in [51:48]
+                                when the read data is checked, byte address [47:32],
+                                read data expected or write data [31:0]
 =====================  ======  =======================================================
 
 A beat with the hold-off flag is offered at once, and its idle field holds
@@ -65,6 +77,15 @@ instead the bucket accesses of the longest build in the ``tlast`` beat before
 it. Row IDs are unique random values within a case, so every match is a
 distinct pair. Absent tuples carry random data, and many are marked by
 partial ``tkeep`` patterns (for example 0x7F or 0x01 in their half).
+
+The register walk writes 0xFFFFFFFF to and then reads each of 34 addresses:
+the last mapped and the first unmapped word of each range, ``SENSOR[15]``
+and the word after it, several of these with address bits [1:0] set, and
+unmapped words that differ from ``ID``, ``STATUS``, ``DROOP_CYCLES``,
+``THRESH`` or ``CTRL`` in one upper address bit. It then reads ``THRESH``,
+``CTRL``, ``STATUS`` and ``VOLTAGE``, so that a write that reached a
+register through an alias shows. ``VOLTAGE`` comes from the bench's sensor
+stimulus, so its data is not checked.
 
 3. Testbench
 ============

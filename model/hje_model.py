@@ -200,6 +200,66 @@ class Engine:
 
 
 # ------------------------------------------------------------------
+# Control registers
+# ------------------------------------------------------------------
+# Values are those of an engine idle since power-up, before any traffic
+# or register write. None marks a sensor code that the testbench sets.
+
+RESP_OKAY   = 0
+RESP_SLVERR = 2
+
+ADDRESS_BITS = 12
+SENSOR_BASE  = 0x100
+SENSOR_WORDS = 16
+
+REGISTERS = {
+    0x000: ("ID",           0x484A4501),
+    0x004: ("STATUS",       0x00000002),
+    0x008: ("STAT_CLEAR",   0x00000000),
+    0x010: ("BUILD_TUPLES", 0x00000000),
+    0x014: ("PROBE_TUPLES", 0x00000000),
+    0x018: ("MATCHES",      0x00000000),
+    0x01C: ("DROPS",        0x00000000),
+    0x020: ("HOPS",         0x00000000),
+    0x024: ("SIDES",        0x00000000),
+    0x028: ("DROOP_CYCLES", 0x00000000),
+}
+
+SENSOR_REGISTERS = {
+    0: ("VT_ID",   0x5654),
+    1: ("VOLTAGE", None),
+    2: ("TEMP",    None),
+    3: ("THRESH",  0x0258),
+    4: ("CTRL",    0x0000),
+}
+
+
+def register_word(address):
+    return address & ((1 << ADDRESS_BITS) - 1) & ~0x3
+
+
+def register_mapped(address):
+    word = register_word(address)
+    return word in REGISTERS or SENSOR_BASE <= word < SENSOR_BASE + 4 * SENSOR_WORDS
+
+
+def register_read(address):
+    """Returns (response, data) of a read; data is None where the bench sets it."""
+    word = register_word(address)
+    if word in REGISTERS:
+        return RESP_OKAY, REGISTERS[word][1]
+    if register_mapped(word):
+        number = (word - SENSOR_BASE) // 4
+        return RESP_OKAY, SENSOR_REGISTERS.get(number, ("", 0))[1]
+    return RESP_SLVERR, 0
+
+
+def register_write(address):
+    """Returns the response of a write; an unmapped write changes nothing."""
+    return RESP_OKAY if register_mapped(address) else RESP_SLVERR
+
+
+# ------------------------------------------------------------------
 # Brute-force join for checking the model
 # ------------------------------------------------------------------
 
@@ -298,6 +358,17 @@ def self_test(seed=7):
         drops += dropped
     if drops != 5:
         print(f"hje_model self test: {drops} drops on a full lane, expected 5")
+        return False
+
+    # register map: 26 words, address bits [1:0] ignored
+    mapped = [address for address in range(1 << ADDRESS_BITS) if register_mapped(address)]
+    edges = [(0x008, True), (0x00C, False), (0x028, True), (0x02C, False), (0x0FC, False),
+             (0x13F, True), (0x140, False), (0x50C, False)]
+    if len(mapped) != 4 * 26 or any(register_mapped(address) != expected for address, expected in edges):
+        print("hje_model self test: register map edges went wrong")
+        return False
+    if register_read(0x143) != (RESP_SLVERR, 0) or register_write(0x00A) != RESP_OKAY:
+        print("hje_model self test: register responses went wrong")
         return False
 
     print("hje_model self test passed")

@@ -30,6 +30,12 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 #             first match in cycles, or 0 where the case does not time it
 #   [63:0]    {build row ID, probe row ID}
 # Count word, 32 bits, in the order of COUNTER_NAMES, then beats and probe sides.
+# Register access word, 64 bits:
+#   [63:56]   kind: 00 read, 01 write, FF end of list
+#   [55:52]   response, 0 OKAY or 2 SLVERR
+#   [51:48]   1 when the read data is checked
+#   [47:32]   byte address
+#   [31:0]    read data expected, or write data
 
 FLAG_PROBE = 0x01
 FLAG_LAST  = 0x02
@@ -684,6 +690,54 @@ def case_random():
 
 
 # ------------------------------------------------------------------
+# Register map edges
+# ------------------------------------------------------------------
+ACCESS_READ  = 0x00
+ACCESS_WRITE = 0x01
+ACCESS_END   = 0xFF
+
+# The last mapped and the first unmapped word of each range, each also with
+# address bits [1:0] set, then words that differ from a register in one
+# upper bit
+MAP_EDGES = [
+    0x000, 0x003, 0x008, 0x00B, 0x00C, 0x00F, 0x010, 0x028, 0x02A, 0x02C, 0x02F,
+    0x030, 0x0FC, 0x0FE, 0x100, 0x101, 0x13C, 0x13F, 0x140, 0x142, 0x1FC, 0x200,
+    0xFFC, 0xFFF, 0x400, 0x404, 0x800, 0x428, 0x14C, 0x18C, 0x30C, 0x50C, 0x90C, 0x510,
+]
+
+# Read last, so that a write that reached a register shows
+MAP_READ_BACK = [0x10C, 0x110, 0x004, 0x104]
+
+
+def write_register_case(name, accesses):
+    lines = []
+    for kind, address, data in accesses:
+        if kind == ACCESS_WRITE:
+            response = model.register_write(address)
+            checked = 0
+        else:
+            response, value = model.register_read(address)
+            checked = 0 if value is None else 1
+            data = value or 0
+        lines.append(f"{kind:02x}{response:x}{checked:x}{address:04x}{data:08x}")
+    lines.append(f"{ACCESS_END:02x}{0:014x}")
+    with open(os.path.join(CASE_DIR, f"{name}.hex"), "w") as handle:
+        handle.write(header(f"{name}.hex") + "\n".join(lines) + "\n")
+    errors = sum(1 for line in lines if line[2] == "2")
+    print(f"{name:16s} accesses {len(accesses):6d}  SLVERR {errors:4d}")
+
+
+def case_axil_map():
+    accesses = []
+    for address in MAP_EDGES:
+        accesses.append((ACCESS_WRITE, address, 0xFFFFFFFF))
+        accesses.append((ACCESS_READ, address, 0))
+    for address in MAP_READ_BACK:
+        accesses.append((ACCESS_READ, address, 0))
+    return accesses
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
@@ -707,6 +761,7 @@ def main():
     write_case("control_traffic", case_control_traffic(), random.Random(10))
     write_case("droop_traffic", case_droop_traffic(), random.Random(11))
     write_case("random", case_random(), random.Random(12))
+    write_register_case("axil_map", case_axil_map())
     return 0
 
 
