@@ -333,6 +333,36 @@ rtl_checks: build/sim/checks.vvp
 	vvp -n $< +check=four_state
 	vvp -n $< +check=droop
 
+# ------------------------------------------------------------------
+# Bench outside the sign-off command
+# ------------------------------------------------------------------
+# Built as the sign-off builds it. BENCH_RTL and BENCH_TB name the folders
+# that it reads, so that a patched copy can stand in for rtl/ or tb/. A
+# run given as TEST:SEED takes that seed.
+BENCH_RTL  ?= rtl
+BENCH_TB   ?= tb
+BENCH_DIR  ?= build/bench
+BENCH_RUNS ?= workload latency partitions hazards full_lane backpressure core_reset ctl_reset both_resets \
+        axil random workload:2
+BENCH_SOURCES = $(BENCH_TB)/hje_sensor_stim.sv $(BENCH_TB)/vt_sensor_model.sv \
+        $(filter-out %/vt_sensor.sv,$(wildcard $(BENCH_RTL)/*.sv)) $(BENCH_TB)/hje_tb.sv \
+        views/fakeregfile_64x64.sv tests/models/fakeram_256x128.sv $(KIT_CELLS)
+
+.PHONY: bench
+$(BENCH_DIR)/obj/Vhje_tb: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module hje_tb -Mdir $(BENCH_DIR)/obj \
+	    $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 || (tail $(BENCH_DIR)/verilator.log; false)
+
+bench: $(BENCH_DIR)/obj/Vhje_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" != "$$run" ] || seed=1; \
+	    $< +test=$$test +seed=$$seed > $(BENCH_DIR)/$$test.$$seed.log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.$$seed.log | tail -1); \
+	    echo "bench: $$test seed $$seed: $${result:-BENCH FAIL without a verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
 # Lock, design, bench, coverage and mutants of the top, whose bench
 # tests every level
 ci_function:
@@ -569,3 +599,4 @@ handoff_folder:
 	@mkdir -p $(HANDOFF_DIR)/lef
 	python3 $(VIEWS_DIR)/vt_sensor_lef.py $(HANDOFF_DIR)/lef/vt_sensor.lef
 	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR)
+

@@ -252,6 +252,7 @@ dry run writes no views. The sign-off figures of a level are in
 | `make scan_false_path` | the proof of the top's false paths through the lanes' scan pins, on the flat netlists (builds every level first if it is missing) |
 | `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
 | `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
+| `make bench` | the top's bench, built with Verilator as the sign-off builds it, every run of `design.json` (about 1 min); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
 
