@@ -600,3 +600,20 @@ handoff_folder:
 	python3 $(VIEWS_DIR)/vt_sensor_lef.py $(HANDOFF_DIR)/lef/vt_sensor.lef
 	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR)
 
+
+# ==================================================================
+# ECO: SLVERR for unmapped AXI4-Lite addresses
+# ==================================================================
+# rtl/ stays frozen. The patch applies to a copy in build/eco, and fails
+# rather than apply with fuzz to RTL that has moved since.
+ECO_DIR       = build/eco
+ECO_RTL_PATCH = eco/axil_slverr.patch
+ECO_PATCH     = patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DIR)
+
+.PHONY: eco_copy
+
+eco_copy:
+	rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/
+	$(ECO_PATCH) < $(ECO_RTL_PATCH)
