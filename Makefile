@@ -604,16 +604,36 @@ handoff_folder:
 # ==================================================================
 # ECO: SLVERR for unmapped AXI4-Lite addresses
 # ==================================================================
-# rtl/ stays frozen. The patch applies to a copy in build/eco, and fails
-# rather than apply with fuzz to RTL that has moved since.
-ECO_DIR       = build/eco
-ECO_RTL_PATCH = eco/axil_slverr.patch
-ECO_PATCH     = patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DIR)
+# rtl/ and tb/ stay frozen. The patches apply to copies in build/eco, and
+# fail rather than apply with fuzz to files that have moved since. The
+# ECO's bench and four-state check run on the patched copies.
+ECO_DIR         = build/eco
+ECO_RTL_PATCH   = eco/axil_slverr.patch
+ECO_BENCH_PATCH = eco/axil_slverr_bench.patch
+ECO_PATCH       = patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DIR)
 
-.PHONY: eco_copy
+.PHONY: eco_copy eco_bench eco_rtl_checks bad_eco_bench
 
 eco_copy:
-	rm -rf $(ECO_DIR)/rtl
-	@mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	@mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb $(ECO_DIR)/
+	cp -r tests/sim $(ECO_DIR)/tests/
 	$(ECO_PATCH) < $(ECO_RTL_PATCH)
+	$(ECO_PATCH) < $(ECO_BENCH_PATCH)
+
+eco_bench: eco_copy
+	$(MAKE) bench BENCH_RTL=$(ECO_DIR)/rtl BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench
+
+# Every RTL file but the sensor's stub is named hje_*.sv
+eco_rtl_checks: eco_copy
+	iverilog -g2012 -o $(ECO_DIR)/checks.vvp -s hje_checks_tb $(ECO_DIR)/tb/hje_sensor_stim.sv \
+	    $(ECO_DIR)/tests/sim/hje_checks_tb.sv $(ECO_DIR)/tb/vt_sensor_model.sv $(ECO_DIR)/rtl/hje_*.sv \
+	    views/fakeregfile_64x64.sv tests/models/fakeram_256x128.sv $(KIT_CELLS) > $(ECO_DIR)/iverilog.log 2>&1 \
+	    || (tail $(ECO_DIR)/iverilog.log; false)
+	vvp -n $(ECO_DIR)/checks.vvp +check=four_state
+	vvp -n $(ECO_DIR)/checks.vvp +check=droop
+
+# The ECO's bench on the frozen RTL must fail
+bad_eco_bench: eco_copy
+	$(MAKE) bench BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench_frozen

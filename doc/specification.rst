@@ -499,3 +499,18 @@ its clock energy on every edge while each port is enabled in 18% of the
 cycles. The register file writes and reads only with its enable high,
 so the function is unchanged. The bench (15 runs), coverage and mutants
 pass on it.
+
+The SLVERR response to unmapped addresses (section 1.9) is made as an
+engineering change in the metal layers of the frozen design's database,
+because the tile's software must see a wrong register address as a bus
+error. ``rtl/`` and ``tb/`` therefore stay as frozen and answer OKAY to
+every access. The RTL change is the patch ``eco/axil_slverr.patch``, which
+``make eco_copy`` applies to a copy in ``build/eco``. The CSR block decodes
+the word address against its map, and the slave gates the result with
+``bvalid`` and ``rvalid``. No request is accepted while a response waits,
+so the slave's address registers still hold the answered address and the
+change adds no flop. The added logic maps to 24 cells with the flow's
+library, or to 36 cells (14 INV, 8 NAND2, 14 NOR2) with the spare clusters'
+cell types alone, while the three clusters of the AXI4-Lite region hold 30
+gates. The database script of the change and its sign-off configuration
+are not yet written.

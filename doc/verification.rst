@@ -518,3 +518,61 @@ markers pass, on 224 pads and 101 of the 2,940 placed pin rectangles.
 Only the markers of the windows that the deck ran on are judged, and M4
 from the top's own GDS is not read.
 
+
+9. ECO bench
+============
+
+The SLVERR response to unmapped addresses (specification, sections 1.9
+and 6) is an engineering change on the frozen design, so its bench change
+is the patch ``eco/axil_slverr_bench.patch`` to ``tb/hje_tb.sv`` and
+``tests/sim/hje_checks_tb.sv``. ``make eco_copy`` applies it and the RTL
+patch to copies in ``build/eco``. Every AXI4-Lite access of the patched
+bench states its expected response, OKAY unless the access says otherwise.
+The checks that it adds are given in the next table.
+
+=================  ==================================================================
+ Run                Checks added
+=================  ==================================================================
+ ``axil``           first access after power-up an unmapped write and read on one
+                    edge; the walk of ``axil_map.hex`` one access at a time with the
+                    response edge of every read, then back to back on the write
+                    channel, on the read channel and on both at once; each of an
+                    unmapped write, an unmapped read, a write of ``THRESH``, a read
+                    of ``SENSOR[15]`` and a ``STAT_CLEAR`` write against the other
+                    on the same edge and one and two edges apart
+ ``ctl_reset``      32 offsets instead of 16: the reset also cuts an unmapped write
+                    and an unmapped read at each of 8 ``clk`` cycles; after the
+                    reset, a mapped read first, an unmapped read or write first, or
+                    an unmapped read or write held through the reset and taken on
+                    the third edge; ``THRESH`` unchanged by unmapped writes
+ ``core_reset``,    background traffic starts with an unmapped read and write after
+ ``both_resets``    each reset and every fourth round; each reset must be followed
+                    by at least one SLVERR answer
+ ``four_state``     ``s_axil_bresp`` and ``s_axil_rresp`` among the control outputs
+                    that must be known
+=================  ==================================================================
+
+The next table gives the results of the runs made on the revision that
+adds the bench patch.
+
+=========================  ============================  ===========================================
+ Command                    RTL and bench                 Result
+=========================  ============================  ===========================================
+ ``make bench``             frozen RTL, frozen bench      12 of 12 runs pass
+ ``make eco_bench``         patched RTL, patched bench    12 of 12 runs pass
+ ``make bad_eco_bench``     frozen RTL, patched bench     fails in ``axil``, ``ctl_reset``,
+                                                          ``core_reset`` and ``both_resets``
+ ``make eco_rtl_checks``    patched RTL, patched checks   four-state and droop pass
+=========================  ============================  ===========================================
+
+On the frozen RTL every error that the patched bench reports is an OKAY
+where SLVERR is expected. The frozen bench fails in ``axil`` on the patched
+RTL, since it expects OKAY everywhere. Five changed copies of the patched
+RTL were each run through ``axil``, ``ctl_reset`` and ``core_reset``, and
+``axil`` fails on every one: a sensor decode that ignores address bits [9:8],
+a sensor window of 17 words, ``bresp`` taken from the read decode,
+``STAT_CLEAR`` left out of the map and ``DROOP_CYCLES`` left out of the map.
+The four-state check fails on a copy whose ``rresp`` is not gated by
+``rvalid``, because the read address register has no reset. The patched bench
+has not run under the sign-off command, and no coverage or mutant figure
+exists for it.

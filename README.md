@@ -162,6 +162,13 @@ Open (each in `signoff/pending` with its figure, or listed here):
   436 markers on 224 pads over VDD and VSS pins of 8 register files
   (the deck samples windows, so only their markers are judged), and
   `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
+- The SLVERR response to unmapped AXI4-Lite addresses (specification,
+  sections 1.9 and 6) is prepared as patches in `eco/`: the patched bench
+  passes on the patched copy and fails on the frozen RTL
+  (doc/verification.rst, section 9). The metal-only ECO script on
+  release 1.1's top and its sign-off configuration are not written, and
+  `signoff/hje_top.toml` still allows `s_axil_bresp` and `s_axil_rresp`
+  as constant outputs, which holds for the frozen design only.
 
 Made: run 26 (6ab1be1), a `make signoff` from an empty build folder that
 ran to the end, with the verdicts above; run 25 (9906b41) missed
@@ -253,6 +260,7 @@ dry run writes no views. The sign-off figures of a level are in
 | `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
 | `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
 | `make bench` | the top's bench, built with Verilator as the sign-off builds it, every run of `design.json` (about 1 min); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
+| `make eco_bench` | the ECO's bench on the patched copies of `rtl/` and `tb/` in `build/eco` (`make eco_copy` applies `eco/*.patch`); `make bad_eco_bench` runs it on the frozen RTL and must fail; `make eco_rtl_checks` runs the four-state and droop checks on the copies |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
 
