@@ -303,7 +303,7 @@ check: $(BUILD_DIR)/place_detail.odb
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
-	$(MAKE) rtl_checks flat_spef_test
+	$(MAKE) rtl_checks eco_rtl_checks flat_spef_test
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
 	$(MAKE) ci_top
 
@@ -365,7 +365,7 @@ bench: $(BENCH_DIR)/obj/Vhje_tb
 
 # Lock, design, bench, coverage and mutants of the top, whose bench
 # tests every level
-ci_function:
+ci_function: eco_copy
 	signoff run signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
@@ -393,6 +393,10 @@ FORCE:
 # ==================================================================
 # Sign-off
 # ==================================================================
+# The released top is release 1.1's layout with the change in its metal
+# layers (CHANGE_DIR, below)
+TOP_DIR = $(CHANGE_DIR)
+
 # Every level to GDS, the sign-off command on each level and the
 # project's own checks, as one graph under make -j3 -k. A partition's
 # sign-off run starts once the partition is built, beside the top's
@@ -441,6 +445,7 @@ $(addprefix level_,$(PARTITIONS)): level_%: FORCE
 
 level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
 	$(MAKE) LEVEL=hje_top THREADS=8 build/hje_top/final.gds
+	$(MAKE) LEVEL=hje_top THREADS=8 change
 
 # The top's levels check reads the partitions' runs
 signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
@@ -464,7 +469,8 @@ flat_netlists: level_hje_top
 	rm -rf $(FLAT_DIR)
 	@mkdir -p $(FLAT_DIR)
 	for level in $(PARTITIONS) hje_top; do \
-	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl FLAT_SOURCE=build/$$level/final.odb \
+	    source=build/$$level; [ $$level != hje_top ] || source=$(TOP_DIR); \
+	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl FLAT_SOURCE=$$source/final.odb \
 	    FLAT_DIR=$(FLAT_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    $(SCRIPT_DIR)/flat_netlist.tcl > $(FLAT_DIR)/$$level.log 2>&1 || { tail -5 $(FLAT_DIR)/$$level.log; exit 1; }; \
 	    grep '^flat_netlist:' $(FLAT_DIR)/$$level.log; \
@@ -495,13 +501,14 @@ clock_levels_%: flat_netlists
 # Drop at the sensor, scan through the top, SLVT share
 # ------------------------------------------------------------------
 ir_sensor: level_hje_top $(addprefix signoff_run_,$(PARTITIONS))
-	$(MAKE) LEVEL=hje_top ir_top
-	python3 $(SCRIPT_DIR)/ir_sensor.py build/hje_top/ir_final.rpt \
+	env $(CHANGE_ENV) IR_SOURCE=final openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    -log $(TOP_DIR)/ir_final.log $(FLOW_DIR)/ir_top.tcl > /dev/null
+	python3 $(SCRIPT_DIR)/ir_sensor.py $(TOP_DIR)/ir_final.rpt \
 	    --partition 'u_lane*=build/signoff/hje_lane/report.json' \
 	    --partition 'u_dispatch=build/signoff/hje_dispatch/report.json'
 
 scan_shift_top: level_hje_top
-	python3 $(SCRIPT_DIR)/scan_shift.py hje_top build/hje_top/final.odb \
+	python3 $(SCRIPT_DIR)/scan_shift.py hje_top $(TOP_DIR)/final.odb \
 	    $(foreach level,$(PARTITIONS),build/$(level)/final.odb)
 
 # Proof of the false path through u_lane*/scan_in[*] in func and capture
@@ -515,7 +522,7 @@ $(addprefix floorplan_,$(LEVELS)): floorplan_%: level_%
 
 # No level above the limit keeps the whole chip under it
 $(addprefix slvt_,$(LEVELS)): slvt_%: level_%
-	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py build/$*/final.odb
+	openroad -no_splash -exit -python $(SCRIPT_DIR)/slvt_share.py $(if $(filter hje_top,$*),$(TOP_DIR),build/$*)/final.odb
 
 # ------------------------------------------------------------------
 # Register-file pins under the top's drc
@@ -524,7 +531,7 @@ $(addprefix slvt_,$(LEVELS)): slvt_%: level_%
 # without pins, so each of its M4.W.3 markers must stand on a dispatch
 # pad that one of those pins holds whole
 DRC_PIN_PADS = $(or $(PYTHON_EXE),python3) $(SCRIPT_DIR)/drc_pin_pads.py
-DRC_PIN_PADS_LAYOUT = build/hje_dispatch/final.def build/hje_dispatch/final.gds build/hje_top/final.def
+DRC_PIN_PADS_LAYOUT = build/hje_dispatch/final.def build/hje_dispatch/final.gds $(TOP_DIR)/final.def
 
 drc_pin_pads: signoff_run_hje_top
 	$(DRC_PIN_PADS) build/signoff/hje_top/drc $(DRC_PIN_PADS_LAYOUT)
@@ -580,7 +587,7 @@ HANDOFF_MODES = hje_lane_func hje_lane_shift hje_dispatch_func hje_dispatch_shif
 .PHONY: handoff handoff_folder
 
 handoff: level_hje_top
-	$(MAKE) LEVEL=hje_top views VIEW_SOURCE=final
+	$(MAKE) LEVEL=hje_top THREADS=$(THREADS) change_views
 	$(MAKE) handoff_folder
 
 # Each mode takes a session of its own, because a second read_sdc adds
@@ -589,8 +596,8 @@ handoff_folder:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_LOGS)
 	for mode in $(HANDOFF_MODES); do \
-	    level=$${mode%_*}; \
-	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl BUILD_DIR=build/$$level \
+	    level=$${mode%_*}; folder=build/$$level; [ $$level != hje_top ] || folder=$(TOP_DIR); \
+	    LEVEL=$$level SETTINGS=flow/settings/$$level.tcl BUILD_DIR=$$folder \
 	    HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$$mode.sdc \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT_DIR)/handoff_sdc.tcl \
 	        > $(HANDOFF_LOGS)/$$mode.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$$mode.log; exit 1; }; \
@@ -598,7 +605,7 @@ handoff_folder:
 	done
 	@mkdir -p $(HANDOFF_DIR)/lef
 	python3 $(VIEWS_DIR)/vt_sensor_lef.py $(HANDOFF_DIR)/lef/vt_sensor.lef
-	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR)
+	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR) --top $(TOP_DIR)
 
 
 # ==================================================================
@@ -612,15 +619,19 @@ ECO_RTL_PATCH   = eco/axil_slverr.patch
 ECO_BENCH_PATCH = eco/axil_slverr_bench.patch
 ECO_PATCH       = patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DIR)
 
-.PHONY: eco_copy eco_bench eco_rtl_checks bad_eco_bench
+.PHONY: eco_copy eco_bench eco_rtl_checks bad_eco_bench change change_timing change_views eco_route_test bad_eco_route
 
-eco_copy:
+eco_copy: $(ECO_DIR)/copy.stamp
+
+$(ECO_DIR)/copy.stamp: $(wildcard rtl/*.sv tb/* tests/sim/*) design.json $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
 	@mkdir -p $(ECO_DIR)/tests
 	cp -r rtl tb $(ECO_DIR)/
 	cp -r tests/sim $(ECO_DIR)/tests/
 	$(ECO_PATCH) < $(ECO_RTL_PATCH)
 	$(ECO_PATCH) < $(ECO_BENCH_PATCH)
+	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#' -e 's#"tb/#"$(ECO_DIR)/tb/#' design.json > $(ECO_DIR)/design.json
+	$(stamp)
 
 eco_bench: eco_copy
 	$(MAKE) bench BENCH_RTL=$(ECO_DIR)/rtl BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench
@@ -637,3 +648,99 @@ eco_rtl_checks: eco_copy
 # The ECO's bench on the frozen RTL must fail
 bad_eco_bench: eco_copy
 	$(MAKE) bench BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench_frozen
+
+# ------------------------------------------------------------------
+# The change in the top's metal layers
+# ------------------------------------------------------------------
+# The released top (build/hje_top, rebuilt from the frozen RTL and
+# scripts) is the start. The patched RTL is synthesized as the top is,
+# the changed points' cones are mapped onto spare gate types, wired onto
+# the placed spares, and routed with every other wire held. The result
+# takes the top's final steps in build/hje_top_eco.
+CHANGE_DIR      = build/hje_top_eco
+CHANGE_SETTINGS = flow/settings/hje_top_eco.tcl
+CHANGE_ENV      = LEVEL=hje_top BUILD_DIR=$(CHANGE_DIR) SETTINGS=flow/settings/hje_top.tcl \
+                  SDC_FUNC=constraints/hje_top_func.sdc SDC_SHIFT=constraints/hje_top_shift.sdc \
+                  ECO_SETTINGS=$(CHANGE_SETTINGS)
+CHANGE_TIMED    = /usr/bin/time -f "%e s hje_top_eco $(@F)" -a -o $(CHANGE_DIR)/times.log
+CHANGE_RTL      = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
+
+change: $(CHANGE_DIR)/final.gds change_timing
+
+$(CHANGE_DIR)/synth.stamp: $(ECO_DIR)/copy.stamp $(VIEWS_DIR)/fakeregfile_64x64.sv $(FLOW_DIR)/synth.tcl \
+        $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/platform.tcl flow/settings/hje_top.tcl
+	$(stamp_synth)
+$(CHANGE_DIR)/synth.v: $(CHANGE_DIR)/synth.stamp
+	env $(CHANGE_ENV) RTL_FILES="$(CHANGE_RTL)" $(CHANGE_TIMED) yosys -q -l $(CHANGE_DIR)/synth.log \
+	    -c $(FLOW_DIR)/synth.tcl
+
+# Cones of the changed points, mapped onto the spare clusters' types
+$(CHANGE_DIR)/cone/cone_mapped.json: $(CHANGE_DIR)/synth.v $(FLOW_DIR)/eco_map.tcl $(SCRIPT_DIR)/eco_cone.py \
+        $(CHANGE_SETTINGS) $(MACRO_LIBS)
+	@mkdir -p $(CHANGE_DIR)/cone
+	env $(CHANGE_ENV) ECO_CONE_DIR=$(CHANGE_DIR)/cone $(CHANGE_TIMED) yosys -q -l $(CHANGE_DIR)/cone/map.log \
+	    -c $(FLOW_DIR)/eco_map.tcl
+	@grep -E '^eco (cone|map):' $(CHANGE_DIR)/cone/map.log | tail -2
+
+# Cones wired onto the spares of the released top
+$(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt &: build/hje_top/final.odb $(CHANGE_DIR)/cone/cone_mapped.json \
+        $(SCRIPT_DIR)/eco_edit.py
+	$(CHANGE_TIMED) openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/eco_edit.py \
+	    build/hje_top/final.odb $(CHANGE_DIR)/cone $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt \
+	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr > $(CHANGE_DIR)/edit.log 2>&1 || (tail -5 $(CHANGE_DIR)/edit.log; false)
+	@grep '^eco edit:' $(CHANGE_DIR)/edit.log
+
+# Changed nets routed with every other wire held
+$(CHANGE_DIR)/eco.odb: $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt $(FLOW_DIR)/eco_route.tcl $(COMMON)
+	env $(CHANGE_ENV) ECO_INPUT=$(CHANGE_DIR)/edit.odb ECO_NETS=$(CHANGE_DIR)/nets.txt ECO_OUTPUT=$@ \
+	    ECO_SCRATCH=$(CHANGE_DIR)/route $(CHANGE_TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    -log $(CHANGE_DIR)/route.log $(FLOW_DIR)/eco_route.tcl > /dev/null
+	@grep '^eco_route:' $(CHANGE_DIR)/route.log | tail -3
+
+# Final database, DEF, parasitics and GDS, as the top's
+$(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.spef &: $(CHANGE_DIR)/eco.odb $(SDC) \
+        $(FLOW_DIR)/finish.tcl $(BACKEND)
+	env $(CHANGE_ENV) $(CHANGE_TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    -log $(CHANGE_DIR)/final.log $(FLOW_DIR)/finish.tcl > /dev/null
+	@grep '^timing:' $(CHANGE_DIR)/final.log
+
+$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py $(MACRO_GDS)
+	$(CHANGE_TIMED) klayout -zz -rd design=hje_top -rd def_file=$(CHANGE_DIR)/final.def -rd gds_file=$@ \
+	    -rd block_lefs="$(MACRO_VIEWS)" -rd block_gds="$(MACRO_GDS)" \
+	    -r $(SCRIPT_DIR)/stream_gds.py > $(CHANGE_DIR)/gds.log 2>&1 || (tail -5 $(CHANGE_DIR)/gds.log; false)
+	@grep '^gds:' $(CHANGE_DIR)/gds.log
+
+# Changed paths at SS and FF, each corner in a session of its own
+change_timing: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.spef $(FLOW_DIR)/eco_timing.tcl
+	for corner in slow fast; do \
+	    env $(CHANGE_ENV) SESSION_CORNERS=$$corner openroad -no_init -no_splash -threads $(THREADS) -exit \
+	        -log $(CHANGE_DIR)/timing_$$corner.log $(FLOW_DIR)/eco_timing.tcl > /dev/null || exit 1; \
+	    grep '^eco timing:' $(CHANGE_DIR)/timing_$$corner.log; \
+	done
+
+# Hand-off views of the changed top, one corner a session
+change_views: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.spef $(FLOW_DIR)/views.tcl
+	for corner in SS TT FF; do \
+	    env $(CHANGE_ENV) VIEW_SOURCE=final VIEW_CORNER=$$corner openroad -no_init -no_splash -threads $(THREADS) \
+	        -exit -log $(CHANGE_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl > /dev/null || exit 1; \
+	done
+
+# The router on a small edit of the released top (tests/cases), and on a
+# list that names a net the design lacks, which must fail
+ECO_ROUTE_TEST = build/eco_route_test
+ECO_ROUTE_ENV  = env $(CHANGE_ENV) BUILD_DIR=$(ECO_ROUTE_TEST) ECO_INPUT=$(ECO_ROUTE_TEST)/input.odb
+ECO_ROUTE_RUN  = openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/eco_route.tcl
+
+eco_route_test: build/hje_top/final.odb
+	@mkdir -p $(ECO_ROUTE_TEST)
+	ECO_BASE=$< ECO_INPUT=$(ECO_ROUTE_TEST)/input.odb ECO_NETS=$(ECO_ROUTE_TEST)/nets.txt \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit tests/cases/eco_route_edit.tcl > $(ECO_ROUTE_TEST)/edit.log
+	$(ECO_ROUTE_ENV) ECO_NETS=$(ECO_ROUTE_TEST)/nets.txt ECO_OUTPUT=$(ECO_ROUTE_TEST)/output.odb \
+	    ECO_SCRATCH=$(ECO_ROUTE_TEST)/scratch $(ECO_ROUTE_RUN) > $(ECO_ROUTE_TEST)/route.log 2>&1 || (tail -5 $(ECO_ROUTE_TEST)/route.log; false)
+	@grep '^eco_route:' $(ECO_ROUTE_TEST)/route.log | tail -1
+
+bad_eco_route: eco_route_test
+	(cat $(ECO_ROUTE_TEST)/nets.txt; echo u_axil_slave.no_such_net) > $(ECO_ROUTE_TEST)/nets_bad.txt
+	$(ECO_ROUTE_ENV) ECO_NETS=$(ECO_ROUTE_TEST)/nets_bad.txt ECO_OUTPUT=$(ECO_ROUTE_TEST)/output_bad.odb \
+	    ECO_SCRATCH=$(ECO_ROUTE_TEST)/scratch_bad $(ECO_ROUTE_RUN) > $(ECO_ROUTE_TEST)/route_bad.log 2>&1; \
+	    status=$$?; grep 'eco_route:' $(ECO_ROUTE_TEST)/route_bad.log; exit $$status

@@ -54,11 +54,12 @@ def fail(message):
 # ==================================================================
 # Files of the folder and their sources
 # ==================================================================
-def sources(build):
+def sources(build, top):
     files = []
     for level in LEVELS:
-        views = build / level / "views"
-        files.append((f"gds/{level}.gds", build / level / "final.gds"))
+        folder = top if level == "hje_top" else build / level
+        views = folder / "views"
+        files.append((f"gds/{level}.gds", folder / "final.gds"))
         files.append((f"lef/{level}.lef", views / f"{level}.lef"))
         for corner in CORNERS:
             files.append((f"lib/{level}_{corner}.lib", views / f"{level}_{corner}.lib"))
@@ -139,11 +140,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--top", type=Path, default=Path("build/hje_top"), help="folder of the released top")
     arguments = parser.parse_args()
     folder = arguments.folder
 
     # Copies, after every source is found
-    files = sources(arguments.build)
+    files = sources(arguments.build, arguments.top)
     missing = [str(source) for _, source in files if not source.is_file() or not source.stat().st_size]
     if missing:
         fail("missing or empty: " + " ".join(missing))
