@@ -303,7 +303,7 @@ check: $(BUILD_DIR)/place_detail.odb
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
-	$(MAKE) rtl_checks eco_rtl_checks flat_spef_test
+	$(MAKE) rtl_checks eco_rtl_checks eco_bench flat_spef_test
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
 	$(MAKE) ci_top
 
@@ -365,7 +365,7 @@ bench: $(BENCH_DIR)/obj/Vhje_tb
 
 # Lock, design, bench, coverage and mutants of the top, whose bench
 # tests every level
-ci_function: eco_copy
+ci_function:
 	signoff run signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
@@ -393,9 +393,10 @@ FORCE:
 # ==================================================================
 # Sign-off
 # ==================================================================
-# The released top is release 1.1's layout with the change in its metal
-# layers (CHANGE_DIR, below)
-TOP_DIR = $(CHANGE_DIR)
+# Folder of the top that the own checks and the hand-off read: release
+# 1.1's layout, or its metal-only change (CHANGE_DIR, below) once that
+# is made
+TOP_DIR ?= build/hje_top
 
 # Every level to GDS, the sign-off command on each level and the
 # project's own checks, as one graph under make -j3 -k. A partition's
@@ -445,7 +446,6 @@ $(addprefix level_,$(PARTITIONS)): level_%: FORCE
 
 level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
 	$(MAKE) LEVEL=hje_top THREADS=8 build/hje_top/final.gds
-	$(MAKE) LEVEL=hje_top THREADS=8 change
 
 # The top's levels check reads the partitions' runs
 signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
@@ -501,7 +501,7 @@ clock_levels_%: flat_netlists
 # Drop at the sensor, scan through the top, SLVT share
 # ------------------------------------------------------------------
 ir_sensor: level_hje_top $(addprefix signoff_run_,$(PARTITIONS))
-	env $(CHANGE_ENV) IR_SOURCE=final openroad -no_init -no_splash -threads $(THREADS) -exit \
+	env $(CHANGE_ENV) BUILD_DIR=$(TOP_DIR) IR_SOURCE=final openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    -log $(TOP_DIR)/ir_final.log $(FLOW_DIR)/ir_top.tcl > /dev/null
 	python3 $(SCRIPT_DIR)/ir_sensor.py $(TOP_DIR)/ir_final.rpt \
 	    --partition 'u_lane*=build/signoff/hje_lane/report.json' \
@@ -587,7 +587,7 @@ HANDOFF_MODES = hje_lane_func hje_lane_shift hje_dispatch_func hje_dispatch_shif
 .PHONY: handoff handoff_folder
 
 handoff: level_hje_top
-	$(MAKE) LEVEL=hje_top THREADS=$(THREADS) change_views
+	$(if $(filter $(CHANGE_DIR),$(TOP_DIR)),$(MAKE) LEVEL=hje_top THREADS=$(THREADS) change_views,$(MAKE) LEVEL=hje_top views VIEW_SOURCE=final)
 	$(MAKE) handoff_folder
 
 # Each mode takes a session of its own, because a second read_sdc adds
@@ -667,9 +667,13 @@ CHANGE_RTL      = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(filter rtl/%,$(RTL_FILES))
 
 change: $(CHANGE_DIR)/final.gds change_timing
 
-$(CHANGE_DIR)/synth.stamp: $(ECO_DIR)/copy.stamp $(VIEWS_DIR)/fakeregfile_64x64.sv $(FLOW_DIR)/synth.tcl \
+# The patched files come with the copy, and the stamp takes their content
+$(CHANGE_RTL): $(ECO_DIR)/copy.stamp ;
+
+$(CHANGE_DIR)/synth.stamp: $(CHANGE_RTL) $(VIEWS_DIR)/fakeregfile_64x64.sv $(FLOW_DIR)/synth.tcl \
         $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/platform.tcl flow/settings/hje_top.tcl
 	$(stamp_synth)
+$(CHANGE_DIR)/synth.stamp: FORCE
 $(CHANGE_DIR)/synth.v: $(CHANGE_DIR)/synth.stamp
 	env $(CHANGE_ENV) RTL_FILES="$(CHANGE_RTL)" $(CHANGE_TIMED) yosys -q -l $(CHANGE_DIR)/synth.log \
 	    -c $(FLOW_DIR)/synth.tcl
@@ -684,18 +688,33 @@ $(CHANGE_DIR)/cone/cone_mapped.json: $(CHANGE_DIR)/synth.v $(FLOW_DIR)/eco_map.t
 
 # Cones wired onto the spares of the released top
 $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt &: build/hje_top/final.odb $(CHANGE_DIR)/cone/cone_mapped.json \
-        $(SCRIPT_DIR)/eco_edit.py
+        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS)
 	$(CHANGE_TIMED) openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/eco_edit.py \
 	    build/hje_top/final.odb $(CHANGE_DIR)/cone $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt \
 	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr > $(CHANGE_DIR)/edit.log 2>&1 || (tail -5 $(CHANGE_DIR)/edit.log; false)
 	@grep '^eco edit:' $(CHANGE_DIR)/edit.log
 
-# Changed nets routed with every other wire held
-$(CHANGE_DIR)/eco.odb: $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt $(FLOW_DIR)/eco_route.tcl $(COMMON)
-	env $(CHANGE_ENV) ECO_INPUT=$(CHANGE_DIR)/edit.odb ECO_NETS=$(CHANGE_DIR)/nets.txt ECO_OUTPUT=$@ \
-	    ECO_SCRATCH=$(CHANGE_DIR)/route $(CHANGE_TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    -log $(CHANGE_DIR)/route.log $(FLOW_DIR)/eco_route.tcl > /dev/null
-	@grep '^eco_route:' $(CHANGE_DIR)/route.log | tail -3
+# Changed nets routed with every other wire held. The router does not
+# keep corner spacing from the held wires, so its check runs on the
+# spliced database, and each marker on a changed net is kept out of the
+# next try.
+CHANGE_ROUTE = env $(CHANGE_ENV) ECO_NETS=$(CHANGE_DIR)/nets.txt ECO_SCRATCH=$(CHANGE_DIR)/route \
+               ECO_KEEPOUT=$(CHANGE_DIR)/keepout.txt ECO_OUTPUT=$(CHANGE_DIR)/eco_try.odb
+
+$(CHANGE_DIR)/eco.odb: $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt $(FLOW_DIR)/eco_route.tcl \
+        $(FLOW_DIR)/eco_check.tcl $(COMMON)
+	rm -f $(CHANGE_DIR)/keepout.txt $(CHANGE_DIR)/route*.log $(CHANGE_DIR)/check*.log
+	@for try in 1 2; do \
+	    $(CHANGE_ROUTE) ECO_INPUT=$(CHANGE_DIR)/edit.odb $(CHANGE_TIMED) openroad -no_init -no_splash \
+	        -threads $(THREADS) -exit -log $(CHANGE_DIR)/route_$$try.log $(FLOW_DIR)/eco_route.tcl > /dev/null || exit 1; \
+	    if $(CHANGE_ROUTE) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(CHANGE_DIR)/check_$$try.log \
+	            $(FLOW_DIR)/eco_check.tcl > /dev/null; then \
+	        mv $(CHANGE_DIR)/eco_try.odb $@; cp $(CHANGE_DIR)/route_$$try.log $(CHANGE_DIR)/route.log; \
+	        grep '^eco_route: total' $(CHANGE_DIR)/route_$$try.log; grep '^eco check:' $(CHANGE_DIR)/check_$$try.log; \
+	        exit 0; \
+	    fi; \
+	    grep 'eco check:' $(CHANGE_DIR)/check_$$try.log; \
+	done; exit 1
 
 # Final database, DEF, parasitics and GDS, as the top's
 $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.spef &: $(CHANGE_DIR)/eco.odb $(SDC) \
@@ -703,6 +722,7 @@ $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.spef &: $(CH
 	env $(CHANGE_ENV) $(CHANGE_TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    -log $(CHANGE_DIR)/final.log $(FLOW_DIR)/finish.tcl > /dev/null
 	@grep '^timing:' $(CHANGE_DIR)/final.log
+	cp build/hje_top/scan_chains.rpt $(CHANGE_DIR)/
 
 $(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py $(MACRO_GDS)
 	$(CHANGE_TIMED) klayout -zz -rd design=hje_top -rd def_file=$(CHANGE_DIR)/final.def -rd gds_file=$@ \

@@ -5,6 +5,9 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(SETTINGS)
+if {[info exists ::env(ECO_SETTINGS)]} {
+    source $::env(ECO_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 set scratch $::env(ECO_SCRATCH)
 file mkdir $scratch
@@ -283,6 +286,50 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $held nets held as special wiring, [dict size $changed] to route"
 
+# The router keeps the corner spacing of M2 and M3 (20 nm) from routed
+# wires but not from special wiring, so a changed wire can end too near
+# a held wire's corner. The router's check on the spliced database finds
+# such places (ECO_KEEPOUT: held net, layer and the marker's middle in
+# database units, one a line). In a later try each held shape at such a
+# place gets an obstruction over it, wider by the difference between
+# the corner spacing and the minimum spacing, so that a changed wire
+# keeps the corner spacing from every side of it.
+set keepout_margin 1
+if {[info exists ::env(ECO_KEEPOUT)] && [file exists $::env(ECO_KEEPOUT)]} {
+    set channel [open $::env(ECO_KEEPOUT)]
+    set places [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    set keepouts 0
+    foreach place $places {
+        lassign $place name layer_name x y
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $changed $name]} {
+            error "eco_route: $name of $::env(ECO_KEEPOUT) is no held net"
+        }
+        set found 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+                set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+                if {$dx <= 30 && $dy <= 30} {
+                    odb::dbObstruction_create $block [$box getTechLayer] \
+                        [expr {[$box xMin] - $keepout_margin}] [expr {[$box yMin] - $keepout_margin}] \
+                        [expr {[$box xMax] + $keepout_margin}] [expr {[$box yMax] + $keepout_margin}]
+                    incr found
+                }
+            }
+        }
+        if {$found == 0} {
+            error "eco_route: no $layer_name shape of $name near $x $y"
+        }
+        incr keepouts $found
+    }
+    puts "eco_route: $keepouts held shapes at [llength $places] places kept clear by the changed nets"
+}
+
 # ==================================================================
 # Global and detailed route
 # ==================================================================
@@ -348,9 +395,12 @@ proc copy_wire {source net} {
             set layer [$tech findLayer [[$decoder getLayer] getName]]
             set path [list $layer [$decoder getWireType]]
         } elseif {$op == $odb::dbWireDecoder_RULE} {
+            # The changed nets' own spacing rule stays in the scratch session
             set rule [$block findNonDefaultRule [[[$decoder getRule] getNonDefaultRule] getName]]
-            $encoder newPath {*}$path [$rule getLayerRule [lindex $path 0]]
-            set path {}
+            if {$rule ne "NULL"} {
+                $encoder newPath {*}$path [$rule getLayerRule [lindex $path 0]]
+                set path {}
+            }
         } elseif {$op == $odb::dbWireDecoder_POINT} {
             $encoder addPoint {*}[$decoder getPoint]
         } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {

@@ -265,7 +265,9 @@ for source in [database] + partition_databases:
     if not report.exists():
         fail(f"{report} is missing")
     found = re.findall(r"^chain (\d+) (?:\w+ )?(\d+)$", report.read_text(), re.M)
-    reports[source.parent.name] = {int(chain): int(length) for chain, length in found}
+    # A partition's folder bears its level's name; the top's may not
+    name = level if source == database else source.parent.name
+    reports[name] = {int(chain): int(length) for chain, length in found}
 masters = {inst: master for master, inst, _ in modules[level]["instances"]}
 for index, (flops, inverted, partitions) in enumerate(chains):
     stitched = [(level, "", index)] if not partitions else []
