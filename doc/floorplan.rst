@@ -1104,3 +1104,142 @@ and two DFFHQNx1 in each cluster, with its TIELOx1. Every gate and tie
 keeps ``dont_touch``, no flop has it, every input is on its cluster's
 tie net, every output is open, and every spare flop's clock pin is on a
 clock leaf net.
+
+11. Metal-only change
+=====================
+
+The SLVERR response to unmapped AXI4-Lite addresses (specification,
+sections 1.9 and 6) is to be made in the top's metal layers on release
+1.1's layout. The partitions do not change. The RTL, the scripts and
+the settings of the released layout stay as they are, and the change
+is the RTL patch ``eco/axil_slverr.patch``, which ``make eco_copy``
+applies to a copy in ``build/eco``. ``make change`` (``LEVEL=hje_top``)
+makes it in ``build/hje_top_eco``, and ``signoff/hje_top_eco.toml``
+signs it off against its start. Neither is part of ``make signoff``
+yet, for the reasons of section 11.4.
+
+11.1 Start
+----------
+
+The start is release 1.1's top in ``build/hje_top``, which ``make``
+rebuilds from the committed RTL and scripts, since the change edits
+none of the stage inputs of release 1.1 (commit 6ab1be1). A rebuild of
+that commit from an empty build folder (``make level_hje_top
+THREADS=6``, the thread counts of ``make signoff``) gave both
+partitions exactly as run 26 gave them: the same DEF at every stage
+compared, the same Liberty views, and GDS that differ only in the dates
+of their headers. The top did not repeat. Its netlist and every stage
+up to detailed placement gave the same database, but the tree stage
+mirrored seven cells the other way (the tree buffers
+``clkbuf_control3283``, ``3366``, ``3367``, ``clktree2964``, ``2965``
+and ``3342`` and the hold buffer ``hold5344``), its worst hold TNS at
+FF read -1,336.3 ps against -1,336.2,
+and the routing and the trim differed from there on (the trim's
+result read -28.8 and +34.1 ps against -33.1 and +32.7 ps). Release
+1.1's top therefore cannot yet be rebuilt byte for byte, and the cause
+in the tree stage is open (section 11.4).
+
+11.2 Steps
+----------
+
+``make change`` makes the change in the steps of the next table, with
+the settings of ``flow/settings/hje_top_eco.tcl``.
+
+====================================  ==========================================
+ Step                                  What it does
+====================================  ==========================================
+ ``flow/synth.tcl``                    synthesizes the patched RTL as the top
+                                       is synthesized, into the netlist that
+                                       equivalence judges the change against
+ ``flow/eco_map.tcl``,                 cuts the fan-in cones of the changed
+ ``scripts/eco_cone.py``               points (``s_axil_bresp[1]``,
+                                       ``s_axil_rresp[1]``) back to registers,
+                                       macros and ports, and maps them with
+                                       ABC onto the spare clusters' gate types
+                                       alone, in the mapping that takes the
+                                       fewest clusters
+ ``scripts/eco_edit.py``               places each gate of the cone on a free
+                                       spare of its type near its neighbours,
+                                       takes the spare's inputs off the tie
+                                       net, connects the cone, moves each
+                                       changed point's load onto it and sweeps
+                                       the nets that the change leaves without
+                                       a load
+ ``flow/eco_route.tcl``                routes the changed nets in a scratch
+                                       session in which every other net is a
+                                       special net with its wires as they are,
+                                       and copies the new wires back
+ ``flow/eco_check.tcl``                runs the router's check on the spliced
+                                       database round the changed nets; a
+                                       marker on a changed net fails the try,
+                                       and the held shape there is obstructed
+                                       in a second try
+ ``flow/finish.tcl``, GDS              final database, DEF, extraction and
+                                       GDS, as for the top
+====================================  ==========================================
+
+No cell is added, moved or resized. A cone input is the base's net on
+the same register's ``QN``, so the cone takes the inversion of the
+scan flops into its mapping. The two tie cells that drove the response
+codes' port buffers lose their nets and stay placed, unconnected.
+The router checks that every held net keeps its wire byte for byte,
+that no cell moved, that every changed net is connected and that
+detailed route leaves no violation, and fails otherwise (``make
+bad_eco_route`` names a net that the design lacks).
+
+11.3 Trial on release 1.1's top
+-------------------------------
+
+A trial ran ``make change`` on a copy of run 26's databases. The cones
+hold 57 cells of the new netlist between 23 register pins. The mapping
+takes 26 gates (six INVx1, ten NAND2x1, eight NOR2x1 and two OAI22x1)
+in five clusters, all three of the AXI4-Lite slave and two of the
+counters' (``spare_axil_0`` to ``2``, ``spare_counters_0`` and ``1``),
+the farthest about 35 um above the slave's logic. The first try routed
+the 54 changed nets, 1,151 um of wire on M1 to M4, and 13,565 nets kept
+their wires.
+
+The changed paths end at the response codes' ports, under the AXI4-Lite
+budget of 890 ps on ``ctl_clk``. Their slack in sessions of one corner
+on the first try's layout is given in the next table.
+
+======================  ===================  ===================
+ Port                    SS setup / hold      FF setup / hold
+======================  ===================  ===================
+ ``s_axil_bresp[1]``     +285.4 / +210.8 ps   +557.2 / +104.7 ps
+ ``s_axil_rresp[1]``     +487.5 / +164.1 ps   +664.6 / +82.7 ps
+======================  ===================  ===================
+
+``signoff run signoff/hje_top_eco.toml`` on that layout passed every
+check but three. frozen passed with its four items (cells added 0,
+removed 2, resized 0, moved 0, nets rerouted 56: the 54 changed nets
+and the two swept ones); the two removed cells are the tie cells that
+lost their nets, which base_layers still finds in place. equiv, rtl,
+bench, coverage, gatesim and mutants passed on the patched RTL and
+bench, setup and hold as in release 1.1 (+19.0 ps at SS, +2.2 ps at
+FF). routing and drc failed on six corner-spacing markers (20 nm on M2
+and M3) between changed and held wires, and record on the new netlist's
+cell count (7,608 against 7,343), which a release run records anew.
+The own checks on that layout passed as for release 1.1: flat timing in
+every mode at both corners, the scan false-path proof and the SLVT
+share, with ``clock_levels`` failing at FF by the same +45.4 ps, since
+the change moves no clock.
+
+11.4 Open items
+---------------
+
+* Corner spacing: the router keeps no corner spacing from special
+  wiring, and its own check in the scratch session does not see it
+  either, so the six markers of the first try come to light only on the
+  spliced database. The second try, with each held shape there
+  obstructed 1 nm wider than itself, left one spacing violation at the
+  output pin of ``spare_axil_2_nand_1`` (net ``eco_slverr_31``), whose
+  only landing stands 3 nm diagonal to the end of a held M2 wire.
+  A spacing rule of twice the minimum on the changed nets left 149
+  violations after 23 iterations, and on the six nets of the markers 10.
+* The top's tree stage does not repeat between two builds (section
+  11.1), so the start of the change cannot be rebuilt byte for byte.
+* ``make signoff`` builds and signs off release 1.1's top. ``make change``
+  and ``signoff run signoff/hje_top_eco.toml``, with ``TOP_DIR`` set to
+  ``build/hje_top_eco`` for the own checks, are run by hand until the
+  change routes clean.

@@ -50,6 +50,11 @@ routed database, with the check in `signoff/pending`. doc/release.rst,
 section 5, gives release 1.1's verdicts, spare cells, mutation figures
 and known limits.
 
+The specification now answers an unmapped AXI4-Lite address with
+SLVERR. Release 1.1's layout answers every access OKAY, as the frozen
+RTL does; the change is release 1.2, which is not made (see the open
+items below).
+
 ## Targets and results
 
 The next table compares each target of the specification with the measured
@@ -162,13 +167,23 @@ Open (each in `signoff/pending` with its figure, or listed here):
   436 markers on 224 pads over VDD and VSS pins of 8 register files
   (the deck samples windows, so only their markers are judged), and
   `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
-- The SLVERR response to unmapped AXI4-Lite addresses (specification,
-  sections 1.9 and 6) is prepared as patches in `eco/`: the patched bench
-  passes on the patched copy and fails on the frozen RTL
-  (doc/verification.rst, section 9). The metal-only ECO script on
-  release 1.1's top and its sign-off configuration are not written, and
-  `signoff/hje_top.toml` still allows `s_axil_bresp` and `s_axil_rresp`
-  as constant outputs, which holds for the frozen design only.
+- Release 1.2, the SLVERR response to unmapped AXI4-Lite addresses
+  (specification, sections 1.9 and 6) in the top's metal layers, is
+  not made. The RTL and bench changes are patches in `eco/`, which pass
+  on the patched copies and fail on the frozen RTL (doc/verification.rst,
+  section 9). `make change LEVEL=hje_top` makes the change on release
+  1.1's top and `signoff/hje_top_eco.toml` signs it off against its
+  start (floorplan, section 11). A trial on run 26's databases used 26
+  spare gates in five clusters, met timing on the changed paths (setup
+  +285.4 ps at SS, hold +82.7 ps at FF) and passed frozen, equiv, rtl,
+  bench, coverage and mutants under sign-off, but the held-wire router
+  left six corner-spacing markers (20 nm, M2 and M3) that routing and
+  drc fail, and a second try with the held shapes obstructed left one
+  violation at a spare's output pin. The top's tree stage also did not
+  repeat in a rebuild of release 1.1 (seven cells mirrored the other
+  way, where both partitions repeated exactly), so the change's start
+  cannot yet be rebuilt byte for byte. `make signoff` therefore still
+  builds and signs off release 1.1's top.
 
 Made: run 26 (6ab1be1), a `make signoff` from an empty build folder that
 ran to the end, with the verdicts above; run 25 (9906b41) missed
@@ -260,6 +275,7 @@ dry run writes no views. The sign-off figures of a level are in
 | `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
 | `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
 | `make bench` | the top's bench, built with Verilator as the sign-off builds it, every run of `design.json` (about 1 min); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
+| `make change LEVEL=hje_top` | the metal-only change on release 1.1's top into `build/hje_top_eco`, with the timing of the changed paths at SS and FF; `signoff run signoff/hje_top_eco.toml` signs it off, and `TOP_DIR=build/hje_top_eco` points the own checks at it; `make eco_route_test` routes a small test edit and `make bad_eco_route` must fail |
 | `make eco_bench` | the ECO's bench on the patched copies of `rtl/` and `tb/` in `build/eco` (`make eco_copy` applies `eco/*.patch`); `make bad_eco_bench` runs it on the frozen RTL and must fail; `make eco_rtl_checks` runs the four-state and droop checks on the copies |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
