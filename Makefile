@@ -32,7 +32,7 @@ YOSYS    = $(TIMED) yosys -q
 # A level's settings may name its own sources and stage scripts
 # A setting's value may run over several lines inside braces
 setting = $(strip $(subst {,,$(subst },,$(shell awk '$$1 == "set" && $$2 == "$(1)" { on = 1; $$1 = ""; $$2 = "" } \
-    on { value = value " " $$0; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) { print value; exit } }' $(SETTINGS)))))
+    on { value = value " " $$0; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) { print value; exit } }' $(or $(2),$(SETTINGS))))))
 
 LEVEL_RTL = $(sort $(or $(wildcard $(call setting,synth_rtl)),$(wildcard rtl/$(LEVEL).sv rtl/$(LEVEL)_*.sv)))
 WRAPPERS   = $(addprefix rtl/,hje_sram_256x128.sv hje_sram_64x64_2p.sv hje_clock_gate.sv hje_sync.sv)
@@ -688,10 +688,11 @@ $(CHANGE_DIR)/cone/cone_mapped.json: $(CHANGE_DIR)/synth.v $(FLOW_DIR)/eco_map.t
 
 # Cones wired onto the spares of the released top
 $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt &: build/hje_top/final.odb $(CHANGE_DIR)/cone/cone_mapped.json \
-        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS)
+        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS) $(CHANGE_SETTINGS)
 	$(CHANGE_TIMED) openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/eco_edit.py \
 	    build/hje_top/final.odb $(CHANGE_DIR)/cone $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt \
-	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr > $(CHANGE_DIR)/edit.log 2>&1 || (tail -5 $(CHANGE_DIR)/edit.log; false)
+	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr --exclude $(filter spare_%,$(call setting,eco_spare_exclude,$(CHANGE_SETTINGS))) \
+	    > $(CHANGE_DIR)/edit.log 2>&1 || (tail -5 $(CHANGE_DIR)/edit.log; false)
 	@grep '^eco edit:' $(CHANGE_DIR)/edit.log
 
 # Changed nets routed with every other wire held. The router does not
@@ -704,7 +705,7 @@ CHANGE_ROUTE = env $(CHANGE_ENV) ECO_NETS=$(CHANGE_DIR)/nets.txt ECO_SCRATCH=$(C
 $(CHANGE_DIR)/eco.odb: $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt $(FLOW_DIR)/eco_route.tcl \
         $(FLOW_DIR)/eco_check.tcl $(COMMON)
 	rm -f $(CHANGE_DIR)/keepout.txt $(CHANGE_DIR)/route*.log $(CHANGE_DIR)/check*.log
-	@for try in 1 2; do \
+	@for try in 1 2 3 4 5 6 7 8; do \
 	    $(CHANGE_ROUTE) ECO_INPUT=$(CHANGE_DIR)/edit.odb $(CHANGE_TIMED) openroad -no_init -no_splash \
 	        -threads $(THREADS) -exit -log $(CHANGE_DIR)/route_$$try.log $(FLOW_DIR)/eco_route.tcl > /dev/null || exit 1; \
 	    if $(CHANGE_ROUTE) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(CHANGE_DIR)/check_$$try.log \

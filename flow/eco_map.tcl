@@ -97,9 +97,10 @@ foreach gate [dict keys $eco_spare_gates] {
     }
 }
 # Every mapping takes few clusters when the types are used in the
-# ratio of a cluster. ABC maps for area, and each round sets a type's
-# area to the clusters that its count took in the round before, so the
-# mapping with the fewest clusters, then the fewest cells, is kept.
+# ratio of a cluster, an excluded spare counting as used. ABC maps for
+# area, and each round sets a type's area to the clusters that its
+# count took in the round before, so the mapping with the fewest
+# clusters, then the fewest cells, is kept.
 design -save cone
 set weights [dict map {gate count} $eco_spare_gates {expr {1.0}}]
 set best {}
@@ -131,7 +132,8 @@ for {set round 1} {$round <= $eco_map_rounds} {incr round} {
         set count 0
         regexp "\"$gate\": *(\\d+)" $text -> count
         dict set counts $gate $count
-        set clusters [expr {max($clusters, ($count + $size - 1) / $size)}]
+        set taken [expr {$count + [llength [lsearch -all -exact [dict values $eco_spare_exclude] $gate]]}]
+        set clusters [expr {max($clusters, ($taken + $size - 1) / $size)}]
         incr cells $count
     }
     puts "eco map: round $round, $cells cells in $clusters clusters, $counts"

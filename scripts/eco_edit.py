@@ -18,6 +18,7 @@ parser.add_argument("output", help="edited database")
 parser.add_argument("nets", help="list of the nets to route")
 parser.add_argument("report")
 parser.add_argument("--prefix", required=True, help="start of the new nets' names")
+parser.add_argument("--exclude", nargs="*", default=[], help="spares not to use")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -117,7 +118,7 @@ for name, point in interface["outputs"].items():
 # A free spare has every input on a cluster's tie net and no output net
 free = {}
 for inst in block.getInsts():
-    if not inst.getName().startswith("spare_"):
+    if not inst.getName().startswith("spare_") or inst.getName() in arguments.exclude:
         continue
     inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]

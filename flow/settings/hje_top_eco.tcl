@@ -28,3 +28,10 @@ set eco_spare_gates {
 # Mapping rounds: each round prices a gate type by the clusters that its
 # count took in the round before
 set eco_map_rounds           8
+
+# Spares left out of the change, with their types. The output pin of
+# spare_axil_2_nand_1 is reached only from an M2 landing 3 nm inside the
+# corner spacing of the end of a held M2 wire (net _03015_).
+set eco_spare_exclude {
+    spare_axil_2_nand_1  NAND2x1_ASAP7_75t_L
+}
