@@ -1136,8 +1136,14 @@ and ``3342`` and the hold buffer ``hold5344``), its worst hold TNS at
 FF read -1,336.3 ps against -1,336.2,
 and the routing and the trim differed from there on (the trim's
 result read -28.8 and +34.1 ps against -33.1 and +32.7 ps). Release
-1.1's top therefore cannot yet be rebuilt byte for byte, and the cause
-in the tree stage is open (section 11.4).
+1.1's top therefore cannot yet be rebuilt byte for byte. Two more
+runs of the tree stage on the same placement flipped three or four of
+the same seven cells, and two runs without its final
+``optimize_mirroring`` gave the same database byte for byte, so the
+mirroring step's tie-break is the cause. The later stages repeat: run
+on release 1.1's own tree-stage database, global route through the
+final stage gave release 1.1's final DEF line for line
+(runs/27_rebuild_and_change.rst).
 
 11.2 Steps
 ----------
@@ -1159,7 +1165,9 @@ the settings of ``flow/settings/hje_top_eco.tcl``.
                                        alone, in the mapping that takes the
                                        fewest clusters
  ``scripts/eco_edit.py``               places each gate of the cone on a free
-                                       spare of its type near its neighbours,
+                                       spare of its type near its neighbours
+                                       (spares that the settings exclude,
+                                       with their reason, stay free),
                                        takes the spare's inputs off the tie
                                        net, connects the cone, moves each
                                        changed point's load onto it and sweeps
@@ -1173,7 +1181,7 @@ the settings of ``flow/settings/hje_top_eco.tcl``.
                                        database round the changed nets; a
                                        marker on a changed net fails the try,
                                        and the held shape there is obstructed
-                                       in a second try
+                                       in every later try, up to eight
  ``flow/finish.tcl``, GDS              final database, DEF, extraction and
                                        GDS, as for the top
 ====================================  ==========================================
@@ -1185,61 +1193,73 @@ codes' port buffers lose their nets and stay placed, unconnected.
 The router checks that every held net keeps its wire byte for byte,
 that no cell moved, that every changed net is connected and that
 detailed route leaves no violation, and fails otherwise (``make
-bad_eco_route`` names a net that the design lacks).
+bad_eco_route`` names a net that the design lacks). The router keeps
+no corner spacing (20 nm on M2 and M3) from special wiring, and its own
+check in that session misses such corners too, so they come to light
+only in the check on the spliced database, where every net is a routed
+net again.
 
 11.3 Trial on release 1.1's top
 -------------------------------
 
-A trial ran ``make change`` on a copy of run 26's databases. The cones
-hold 57 cells of the new netlist between 23 register pins. The mapping
-takes 26 gates (six INVx1, ten NAND2x1, eight NOR2x1 and two OAI22x1)
+Trials ran ``make change`` on a copy of run 26's databases
+(runs/27_rebuild_and_change.rst). The cones hold 57 cells of the new
+netlist between 23 register pins. The first trial mapped them onto 26
+gates and routed 54 nets in one try, and sign-off failed routing and
+drc on six corner-spacing markers between changed and held wires. The
+output pin of ``spare_axil_2_nand_1`` can be reached only from an M2
+landing 3 nm inside the corner spacing of a held wire's end, so the
+settings exclude that spare, and the mapping counts it as used.
+
+In the trial of the flow as it stands, the mapping takes 27 gates
+(seven INVx1, eight NAND2x1, ten NOR2x1, one AOI22x1 and one OAI22x1)
 in five clusters, all three of the AXI4-Lite slave and two of the
 counters' (``spare_axil_0`` to ``2``, ``spare_counters_0`` and ``1``),
-the farthest about 35 um above the slave's logic. The first try routed
-the 54 changed nets, 1,151 um of wire on M1 to M4, and 13,565 nets kept
-their wires.
+the farthest about 35 um above the slave's logic. The router's check
+found 14, 3, 2 and 4 markers on the first four tries and none on the
+fifth, with 23 held shapes obstructed. The 55 changed nets have 1,263
+um of wire, and 13,565 nets kept their wires.
 
 The changed paths end at the response codes' ports, under the AXI4-Lite
 budget of 890 ps on ``ctl_clk``. Their slack in sessions of one corner
-on the first try's layout is given in the next table.
+is given in the next table.
 
 ======================  ===================  ===================
  Port                    SS setup / hold      FF setup / hold
 ======================  ===================  ===================
- ``s_axil_bresp[1]``     +285.4 / +210.8 ps   +557.2 / +104.7 ps
- ``s_axil_rresp[1]``     +487.5 / +164.1 ps   +664.6 / +82.7 ps
+ ``s_axil_bresp[1]``     +402.0 / +242.7 ps   +627.0 / +126.7 ps
+ ``s_axil_rresp[1]``     +456.5 / +165.2 ps   +648.7 / +83.1 ps
 ======================  ===================  ===================
 
-``signoff run signoff/hje_top_eco.toml`` on that layout passed every
-check but three. frozen passed with its four items (cells added 0,
-removed 2, resized 0, moved 0, nets rerouted 56: the 54 changed nets
-and the two swept ones); the two removed cells are the tie cells that
-lost their nets, which base_layers still finds in place. equiv, rtl,
-bench, coverage, gatesim and mutants passed on the patched RTL and
-bench, setup and hold as in release 1.1 (+19.0 ps at SS, +2.2 ps at
-FF). routing and drc failed on six corner-spacing markers (20 nm on M2
-and M3) between changed and held wires, and record on the new netlist's
-cell count (7,608 against 7,343), which a release run records anew.
-The own checks on that layout passed as for release 1.1: flat timing in
-every mode at both corners, the scan false-path proof and the SLVT
-share, with ``clock_levels`` failing at FF by the same +45.4 ps, since
-the change moves no clock.
+``signoff run signoff/hje_top_eco.toml`` on that layout passed 29
+checks, routing among them, and is open on the drc ``tool:`` row of
+release 1.1 (436 markers). frozen passed with its four items: cells
+added 0, removed 2, resized 0 and moved 0, and nets rerouted 57, the
+55 changed nets and the two swept ones. The two removed cells are the
+tie cells that lost their nets, which base_layers still finds in place.
+equiv, rtl, bench, coverage, gate simulation and mutants passed on the
+patched RTL and bench, and setup and hold read as in release 1.1
+(+19.0 ps at SS, +2.2 ps at FF). record failed on the new netlist's
+cell count alone (7,608 against 7,343), which a release run records
+anew. The own checks with ``TOP_DIR`` on the change passed as for
+release 1.1: flat timing in every mode at both corners, scan shift
+through all 24 chains (6,876 checks), the scan false-path proof and the
+SLVT share (14.0%), with ``clock_levels`` failing at FF by the same
++45.4 ps, since the change moves no clock. ``ir_sensor`` and
+``drc_pin_pads`` were not run on it.
 
 11.4 Open items
 ---------------
 
-* Corner spacing: the router keeps no corner spacing from special
-  wiring, and its own check in the scratch session does not see it
-  either, so the six markers of the first try come to light only on the
-  spliced database. The second try, with each held shape there
-  obstructed 1 nm wider than itself, left one spacing violation at the
-  output pin of ``spare_axil_2_nand_1`` (net ``eco_slverr_31``), whose
-  only landing stands 3 nm diagonal to the end of a held M2 wire.
-  A spacing rule of twice the minimum on the changed nets left 149
-  violations after 23 iterations, and on the six nets of the markers 10.
-* The top's tree stage does not repeat between two builds (section
-  11.1), so the start of the change cannot be rebuilt byte for byte.
+* The top's tree stage does not repeat between two builds, because
+  ``optimize_mirroring`` breaks ties in a varying order (section 11.1),
+  so the start of the change cannot be rebuilt byte for byte. Release
+  1.1's orientations of those cells would have to be kept beside the
+  flow and set again after that step, since leaving the step out
+  changes the released layout.
 * ``make signoff`` builds and signs off release 1.1's top. ``make change``
   and ``signoff run signoff/hje_top_eco.toml``, with ``TOP_DIR`` set to
   ``build/hje_top_eco`` for the own checks, are run by hand until the
-  change routes clean.
+  start repeats.
+* The held clock arms lose their spacing rule in the router's session,
+  so a changed wire keeps only the minimum spacing from them.

@@ -173,19 +173,24 @@ Open (each in `signoff/pending` with its figure, or listed here):
   on the patched copies and fail on the frozen RTL (doc/verification.rst,
   section 9). `make change LEVEL=hje_top` makes the change on release
   1.1's top and `signoff/hje_top_eco.toml` signs it off against its
-  start (floorplan, section 11). A trial on run 26's databases used 26
-  spare gates in five clusters, met timing on the changed paths (setup
-  +285.4 ps at SS, hold +82.7 ps at FF) and passed frozen, equiv, rtl,
-  bench, coverage and mutants under sign-off, but the held-wire router
-  left six corner-spacing markers (20 nm, M2 and M3) that routing and
-  drc fail, and a second try with the held shapes obstructed left one
-  violation at a spare's output pin. The top's tree stage also did not
-  repeat in a rebuild of release 1.1 (seven cells mirrored the other
-  way, where both partitions repeated exactly), so the change's start
-  cannot yet be rebuilt byte for byte. `make signoff` therefore still
-  builds and signs off release 1.1's top.
+  start (floorplan, section 11). On run 26's databases it maps the
+  cones onto 27 spare gates in five clusters, routes the 55 changed
+  nets with every other wire held (the fifth try clears the router's
+  corner-spacing markers) and meets the changed paths' timing (setup
+  +402.0 ps at SS, hold +83.1 ps at FF); `signoff run signoff/hje_top_eco.toml` then passes 29 checks,
+  routing and frozen among them (no cell added, moved or resized, 57
+  nets rerouted), is open on the drc `tool:` row, and fails record only
+  on the new netlist's cell count, which a release run records anew. The top's
+  tree stage does not repeat between builds (`optimize_mirroring`
+  flips seven tie cells either way, while the later stages and both
+  partitions repeat exactly), so the change's start cannot yet be
+  rebuilt byte for byte, and `make signoff` still builds and signs off
+  release 1.1's top.
 
-Made: run 26 (6ab1be1), a `make signoff` from an empty build folder that
+Made: run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
+6ab1be1 to GDS, which repeated both partitions exactly and the top up
+to detailed placement, and the trial of the metal change on run 26's
+databases; run 26 (6ab1be1), a `make signoff` from an empty build folder that
 ran to the end, with the verdicts above; run 25 (9906b41) missed
 `clock_levels` at SS and FF; run 24 (e5c6fe4) was stopped
 in the partitions' stages when a trial's sign-off had shown three misses
