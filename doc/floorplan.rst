@@ -1128,22 +1128,24 @@ that commit from an empty build folder (``make level_hje_top
 THREADS=6``, the thread counts of ``make signoff``) gave both
 partitions exactly as run 26 gave them: the same DEF at every stage
 compared, the same Liberty views, and GDS that differ only in the dates
-of their headers. The top did not repeat. Its netlist and every stage
-up to detailed placement gave the same database, but the tree stage
-mirrored seven cells the other way (the tree buffers
-``clkbuf_control3283``, ``3366``, ``3367``, ``clktree2964``, ``2965``
-and ``3342`` and the hold buffer ``hold5344``), its worst hold TNS at
-FF read -1,336.3 ps against -1,336.2,
-and the routing and the trim differed from there on (the trim's
-result read -28.8 and +34.1 ps against -33.1 and +32.7 ps). Release
-1.1's top therefore cannot yet be rebuilt byte for byte. Two more
-runs of the tree stage on the same placement flipped three or four of
-the same seven cells, and two runs without its final
+of their headers. The top did not repeat. Its netlist and every stage up to detailed
+placement gave the same database, but the tree stage mirrored seven
+cells the other way (the tree buffers ``clkbuf_control3283``,
+``3366``, ``3367``, ``clktree2964``, ``2965`` and ``3342`` and the hold
+buffer ``hold5344``), and the routing and the trim differed from there
+on. Two more runs of the tree stage on the same placement flipped three
+or four of the same seven cells, and two runs without its final
 ``optimize_mirroring`` gave the same database byte for byte, so the
 mirroring step's tie-break is the cause. The later stages repeat: run
 on release 1.1's own tree-stage database, global route through the
-final stage gave release 1.1's final DEF line for line
-(runs/27_rebuild_and_change.rst).
+final stage gave release 1.1's final DEF line for line.
+
+The top's settings therefore keep the seven cells' orientations of
+release 1.1 (``cts_kept_orientations``), and the tree stage sets each
+back in place after the mirroring. Two runs of the stage so made gave
+release 1.1's tree-stage database byte for byte
+(runs/27_rebuild_and_change.rst). A whole rebuild of the top with them
+has not been run.
 
 11.2 Steps
 ----------
@@ -1251,15 +1253,13 @@ SLVT share (14.0%), with ``clock_levels`` failing at FF by the same
 11.4 Open items
 ---------------
 
-* The top's tree stage does not repeat between two builds, because
-  ``optimize_mirroring`` breaks ties in a varying order (section 11.1),
-  so the start of the change cannot be rebuilt byte for byte. Release
-  1.1's orientations of those cells would have to be kept beside the
-  flow and set again after that step, since leaving the step out
-  changes the released layout.
+* A whole rebuild of the top with the kept orientations, compared with
+  release 1.1, has not been run (section 11.1). Another tie that the
+  four runs of the tree stage did not show would let the top differ
+  again.
 * ``make signoff`` builds and signs off release 1.1's top. ``make change``
   and ``signoff run signoff/hje_top_eco.toml``, with ``TOP_DIR`` set to
-  ``build/hje_top_eco`` for the own checks, are run by hand until the
-  start repeats.
+  ``build/hje_top_eco`` for the own checks, are run by hand until a
+  release run takes them.
 * The held clock arms lose their spacing rule in the router's session,
   so a changed wire keeps only the minimum spacing from them.

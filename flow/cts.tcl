@@ -312,6 +312,27 @@ lower_fast_hold_targets $raised
 
 detailed_placement
 optimize_mirroring
+
+# Mirroring breaks ties between equal wire lengths in an order that
+# differs from run to run. A level's settings may name the cells of such
+# ties with the orientation that its release has, and each is set back
+# to it in place.
+if {[info exists cts_kept_orientations]} {
+    set block [ord::get_db_block]
+    foreach {name orientation} $cts_kept_orientations {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "cts: no cell $name to keep the orientation of"
+        }
+        set box [$inst getBBox]
+        set left [$box xMin]
+        set bottom [$box yMin]
+        $inst setOrient $orientation
+        lassign [$inst getLocation] x y
+        set box [$inst getBBox]
+        $inst setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
+    }
+}
 check_placement -verbose
 
 # ==================================================================

@@ -70,6 +70,15 @@ own tree-stage database. The trim read -41.4 and +43.8 ps before and
 DEF equals run 26's line for line. Only the mirroring in the tree stage
 keeps release 1.1's top from repeating.
 
+The tree stage now sets the seven cells back to release 1.1's
+orientation after the mirroring, each in place
+(``cts_kept_orientations`` in the top's settings). Two runs of the
+stage so made, and a third with the committed scripts, gave run 26's
+tree-stage database byte for byte. A first version of the step, which
+set the orientation without keeping the cell's place, shifted five of
+them by a cell width. A whole rebuild of the top with the step was not
+run.
+
 3. Trial of the change
 ======================
 

@@ -181,11 +181,13 @@ Open (each in `signoff/pending` with its figure, or listed here):
   routing and frozen among them (no cell added, moved or resized, 57
   nets rerouted), is open on the drc `tool:` row, and fails record only
   on the new netlist's cell count, which a release run records anew. The top's
-  tree stage does not repeat between builds (`optimize_mirroring`
-  flips seven tie cells either way, while the later stages and both
-  partitions repeat exactly), so the change's start cannot yet be
-  rebuilt byte for byte, and `make signoff` still builds and signs off
-  release 1.1's top.
+  tree stage did not repeat between builds (`optimize_mirroring`
+  flipped seven tie cells either way, while the later stages and both
+  partitions repeat exactly); the top's settings now keep those cells'
+  orientations of release 1.1, with which the tree stage gave release
+  1.1's database byte for byte, but a whole rebuild of the top has not
+  been run. `make signoff` still builds and signs off release 1.1's
+  top, and no release run has taken the change.
 
 Made: run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
 6ab1be1 to GDS, which repeated both partitions exactly and the top up
