@@ -307,12 +307,14 @@ ci:
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
 	$(MAKE) ci_top
 
-# The top on views of the placed partitions, through detailed placement
+# The top on views of the placed partitions, through detailed placement;
+# the early run judges release 1.1's top, since the change starts from
+# its routed layout
 ci_top:
 	$(MAKE) views LEVEL=hje_lane VIEW_SOURCE=place_detail THREADS=4
 	$(MAKE) views LEVEL=hje_dispatch VIEW_SOURCE=place_detail THREADS=4
 	$(MAKE) check LEVEL=hje_top THREADS=8
-	signoff run signoff/hje_top.toml --early build/hje_top/place_detail.odb -j 8 --out build/ci/hje_top_early
+	signoff run signoff/hje_top_base.toml --early build/hje_top/place_detail.odb -j 8 --out build/ci/hje_top_early
 
 # Own RTL checks: four-state reset and droop response, in Icarus
 KIT_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
@@ -363,9 +365,9 @@ bench: $(BENCH_DIR)/obj/Vhje_tb
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# Lock, design, bench, coverage and mutants of the top, whose bench
-# tests every level
-ci_function:
+# Lock, design, bench, coverage and mutants of the top with its change
+# (the patched RTL and bench of build/eco), whose bench tests every level
+ci_function: eco_copy
 	signoff run signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
@@ -393,10 +395,12 @@ FORCE:
 # ==================================================================
 # Sign-off
 # ==================================================================
-# Folder of the top that the own checks and the hand-off read: release
-# 1.1's layout, or its metal-only change (CHANGE_DIR, below) once that
-# is made
-TOP_DIR ?= build/hje_top
+# Folder of the top that the own checks and the hand-off read: the
+# metal-only change (CHANGE_DIR, below) of release 1.1's layout, which
+# build/hje_top holds. TOP_DIR=build/hje_top with
+# TOP_SIGNOFF=signoff/hje_top_base.toml judges release 1.1's top.
+TOP_DIR     ?= build/hje_top_eco
+TOP_SIGNOFF ?= signoff/hje_top.toml
 
 # Every level to GDS, the sign-off command on each level and the
 # project's own checks, as one graph under make -j3 -k. A partition's
@@ -446,12 +450,14 @@ $(addprefix level_,$(PARTITIONS)): level_%: FORCE
 
 level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
 	$(MAKE) LEVEL=hje_top THREADS=8 build/hje_top/final.gds
+	$(if $(filter $(CHANGE_DIR),$(TOP_DIR)),$(MAKE) LEVEL=hje_top THREADS=8 change)
 
 # The top's levels check reads the partitions' runs
 signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
 $(addprefix signoff_run_,$(LEVELS)): signoff_run_%: level_%
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
+	signoff run $(if $(filter hje_top,$*),$(TOP_SIGNOFF),signoff/$*.toml) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/$*; echo $$? > build/signoff/$*.status
 
 # Static drop of the top grid from the bump array. It takes the final
 # database as it stands, so that a check never starts a rebuild.
@@ -688,7 +694,7 @@ $(CHANGE_DIR)/cone/cone_mapped.json: $(CHANGE_DIR)/synth.v $(FLOW_DIR)/eco_map.t
 
 # Cones wired onto the spares of the released top
 $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt &: build/hje_top/final.odb $(CHANGE_DIR)/cone/cone_mapped.json \
-        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS) $(CHANGE_SETTINGS)
+        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS)
 	$(CHANGE_TIMED) openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/eco_edit.py \
 	    build/hje_top/final.odb $(CHANGE_DIR)/cone $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt \
 	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr --exclude $(filter spare_%,$(call setting,eco_spare_exclude,$(CHANGE_SETTINGS))) \

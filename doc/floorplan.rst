@@ -1114,9 +1114,13 @@ sections 1.9 and 6) is to be made in the top's metal layers on release
 the settings of the released layout stay as they are, and the change
 is the RTL patch ``eco/axil_slverr.patch``, which ``make eco_copy``
 applies to a copy in ``build/eco``. ``make change`` (``LEVEL=hje_top``)
-makes it in ``build/hje_top_eco``, and ``signoff/hje_top_eco.toml``
-signs it off against its start. Neither is part of ``make signoff``
-yet, for the reasons of section 11.4.
+makes it in ``build/hje_top_eco``, and ``signoff/hje_top.toml`` signs
+it off against its start. ``make signoff`` builds release 1.1's top in
+``build/hje_top``, makes the change, and runs the sign-off command and
+the own checks on the changed top (``TOP_DIR``).
+``signoff/hje_top_base.toml`` judges release 1.1's top itself; both
+configurations read their common part from
+``signoff/hje_top.common.toml``.
 
 11.1 Start
 ----------
@@ -1233,7 +1237,8 @@ is given in the next table.
  ``s_axil_rresp[1]``     +456.5 / +165.2 ps   +648.7 / +83.1 ps
 ======================  ===================  ===================
 
-``signoff run signoff/hje_top_eco.toml`` on that layout passed 29
+``signoff run signoff/hje_top_eco.toml`` (now ``signoff/hje_top.toml``)
+on that layout passed 29
 checks, routing among them, and is open on the drc ``tool:`` row of
 release 1.1 (436 markers). frozen passed with its four items: cells
 added 0, removed 2, resized 0 and moved 0, and nets rerouted 57, the
@@ -1257,9 +1262,7 @@ SLVT share (14.0%), with ``clock_levels`` failing at FF by the same
   release 1.1, has not been run (section 11.1). Another tie that the
   four runs of the tree stage did not show would let the top differ
   again.
-* ``make signoff`` builds and signs off release 1.1's top. ``make change``
-  and ``signoff run signoff/hje_top_eco.toml``, with ``TOP_DIR`` set to
-  ``build/hje_top_eco`` for the own checks, are run by hand until a
-  release run takes them.
+* Until a release run takes the change, its figures are those of the
+  trials on run 26's databases.
 * The held clock arms lose their spacing rule in the router's session,
   so a changed wire keeps only the minimum spacing from them.

@@ -573,7 +573,7 @@ RTL were each run through ``axil``, ``ctl_reset`` and ``core_reset``, and
 a sensor window of 17 words, ``bresp`` taken from the read decode,
 ``STAT_CLEAR`` left out of the map and ``DROOP_CYCLES`` left out of the map.
 The four-state check fails on a copy whose ``rresp`` is not gated by
-``rvalid``, because the read address register has no reset. Under the sign-off command (``signoff run signoff/hje_top_eco.toml`` on
+``rvalid``, because the read address register has no reset. Under the sign-off command (``signoff run signoff/hje_top_eco.toml``, now ``signoff/hje_top.toml``, on
 a trial of the change on run 26's databases, Partition floorplans,
 section 11.3) the patched bench passed its 15 items on the patched RTL,
 coverage passed its three items, gate simulation its 24, and the

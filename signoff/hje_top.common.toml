@@ -1,31 +1,9 @@
 # --------------------------------------------------------------
-# hje_top_eco.toml
-# Sign-off of the top after its metal-only change
+# hje_top.common.toml
+# Sign-off settings that the changed top (hje_top.toml) and release
+# 1.1's top (hje_top_base.toml) share: modes, macros, scan, structure
+# and crossings
 # --------------------------------------------------------------
-
-# The bump feed points are generated (scripts/bump_sources.py)
-# The top is release 1.1's layout changed in its metal layers (SLVERR on
-# unmapped AXI4-Lite addresses): make eco_copy writes the patched RTL and
-# bench, with their design file, into build/eco
-include  = ["signoff/hje_top.limits.toml", "signoff/hje_top.bumps.toml"]
-name     = "hje_top"
-design   = "build/eco/design.json"
-patience = 4
-
-[files]
-synth = "build/hje_top_eco/synth.v"
-odb   = "build/hje_top_eco/final.odb"
-gds   = "build/hje_top_eco/final.gds"
-
-# ------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------
-# The start is release 1.1's top, rebuilt from the frozen RTL and
-# scripts. The change rewires placed spare gates and routes their nets,
-# so every cell, pin and the outline stay as they were.
-[frozen]
-start = "build/hje_top/final.odb"
-keep  = ["base_layers", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------
 # Modes
@@ -82,11 +60,6 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # ------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "a response is OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each code is always 0 (interface, section 1)"
-
 [[allow]]
 what   = "unread_input"
 names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",

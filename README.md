@@ -172,12 +172,12 @@ Open (each in `signoff/pending` with its figure, or listed here):
   not made. The RTL and bench changes are patches in `eco/`, which pass
   on the patched copies and fail on the frozen RTL (doc/verification.rst,
   section 9). `make change LEVEL=hje_top` makes the change on release
-  1.1's top and `signoff/hje_top_eco.toml` signs it off against its
-  start (floorplan, section 11). On run 26's databases it maps the
+  1.1's top and `signoff/hje_top.toml` signs it off against its
+  start (floorplan, section 11); `make signoff` now takes both. On run 26's databases it maps the
   cones onto 27 spare gates in five clusters, routes the 55 changed
   nets with every other wire held (the fifth try clears the router's
   corner-spacing markers) and meets the changed paths' timing (setup
-  +402.0 ps at SS, hold +83.1 ps at FF); `signoff run signoff/hje_top_eco.toml` then passes 29 checks,
+  +402.0 ps at SS, hold +83.1 ps at FF); `signoff run` (then `signoff/hje_top_eco.toml`) passes 29 checks,
   routing and frozen among them (no cell added, moved or resized, 57
   nets rerouted), is open on the drc `tool:` row, and fails record only
   on the new netlist's cell count, which a release run records anew. The top's
@@ -186,8 +186,7 @@ Open (each in `signoff/pending` with its figure, or listed here):
   partitions repeat exactly); the top's settings now keep those cells'
   orientations of release 1.1, with which the tree stage gave release
   1.1's database byte for byte, but a whole rebuild of the top has not
-  been run. `make signoff` still builds and signs off release 1.1's
-  top, and no release run has taken the change.
+  been run, and no release run has taken the change.
 
 Made: run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
 6ab1be1 to GDS, which repeated both partitions exactly and the top up
@@ -282,7 +281,7 @@ dry run writes no views. The sign-off figures of a level are in
 | `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
 | `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
 | `make bench` | the top's bench, built with Verilator as the sign-off builds it, every run of `design.json` (about 1 min); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
-| `make change LEVEL=hje_top` | the metal-only change on release 1.1's top into `build/hje_top_eco`, with the timing of the changed paths at SS and FF; `signoff run signoff/hje_top_eco.toml` signs it off, and `TOP_DIR=build/hje_top_eco` points the own checks at it; `make eco_route_test` routes a small test edit and `make bad_eco_route` must fail |
+| `make change LEVEL=hje_top` | the metal-only change on release 1.1's top into `build/hje_top_eco`, with the timing of the changed paths at SS and FF (part of `make signoff`); `signoff run signoff/hje_top.toml` signs it off, and `signoff/hje_top_base.toml` judges release 1.1's top in `build/hje_top` (with `TOP_DIR=build/hje_top TOP_SIGNOFF=signoff/hje_top_base.toml`, `make signoff` runs the own checks on it too); `make eco_route_test` routes a small test edit and `make bad_eco_route` must fail |
 | `make eco_bench` | the ECO's bench on the patched copies of `rtl/` and `tb/` in `build/eco` (`make eco_copy` applies `eco/*.patch`); `make bad_eco_bench` runs it on the frozen RTL and must fail; `make eco_rtl_checks` runs the four-state and droop checks on the copies |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
