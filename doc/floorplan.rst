@@ -1146,10 +1146,14 @@ final stage gave release 1.1's final DEF line for line.
 
 The top's settings therefore keep the seven cells' orientations of
 release 1.1 (``cts_kept_orientations``), and the tree stage sets each
-back in place after the mirroring. Two runs of the stage so made gave
-release 1.1's tree-stage database byte for byte
-(runs/27_rebuild_and_change.rst). A whole rebuild of the top with them
-has not been run.
+back in place after the mirroring. With them, run 28 (``make signoff``
+from an empty build folder on commit d40c325, runs/28_release.rst)
+gave both partitions and the top exactly as release 1.1: the same
+netlists, the same tree-stage databases byte for byte, the same final
+DEF without its date lines and the same GDS without the dates of its
+headers. So a fresh clone, shallow or not and without tags, rebuilds
+the start with ``make``: the RTL of release 1.1 is ``rtl/`` as
+committed, and the change lives only in ``eco/``.
 
 11.2 Steps
 ----------
@@ -1255,14 +1259,21 @@ SLVT share (14.0%), with ``clock_levels`` failing at FF by the same
 +45.4 ps, since the change moves no clock. ``ir_sensor`` and
 ``drc_pin_pads`` were not run on it.
 
-11.4 Open items
+11.4 Release run
+----------------
+
+Run 28 took the change in ``make signoff`` (runs/28_release.rst,
+release 1.2). ``make change`` at eight threads on the rebuilt start
+gave the same final DEF and GDS as the trial of section 11.3 at four
+threads: the same 27 spares, the same five tries and the same timing
+of the changed paths. ``signoff run signoff/hje_top.toml`` passed 29
+checks, frozen (0 cells added, 2 removed, 0 resized, 0 moved, 57 nets
+rerouted), equiv and routing among them, and is open on the drc
+``tool:`` row alone; every own check passed on the changed top except
+``clock_levels`` at FF (+45.4 ps, as release 1.1).
+
+11.5 Open items
 ---------------
 
-* A whole rebuild of the top with the kept orientations, compared with
-  release 1.1, has not been run (section 11.1). Another tie that the
-  four runs of the tree stage did not show would let the top differ
-  again.
-* Until a release run takes the change, its figures are those of the
-  trials on run 26's databases.
 * The held clock arms lose their spacing rule in the router's session,
   so a changed wire keeps only the minimum spacing from them.

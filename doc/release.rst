@@ -318,3 +318,119 @@ These checks were not run:
 ``make handoff`` built the hand-off folder from run 26's final databases
 after its sign-off, with the contents of section 2. Its manifest is
 runs/26_handoff_manifest.txt.
+
+6. Release 1.2
+==============
+
+Release 1.2 is the layout of run 28, a ``make signoff`` from an empty
+build folder on commit d40c325, recorded in runs/signoff.csv and
+runs/28_release.rst. The commit is the release's name, because tags do
+not carry into a clone. Release 1.1 stays buildable from commit
+6ab1be1.
+
+6.1 The change
+--------------
+
+An access to an unmapped AXI4-Lite address is now answered with SLVERR:
+a read returns zero with ``rresp`` 2'b10, a write is ignored and
+answered with ``bresp`` 2'b10, and every mapped address keeps OKAY
+(Specification, sections 1.9 and 6; Interface, section 1). The change
+is made in the top's metal layers alone, on release 1.1's base layers
+and spare cells; the partitions do not change. ``make signoff`` rebuilds
+release 1.1's top from the committed files, which in run 28 gave its
+final DEF and GDS exactly as release 1.1 (Partition floorplans, section
+11.1), and ``make change`` then:
+
+* synthesizes the patched RTL (``eco/axil_slverr.patch``, applied to a
+  copy in ``build/eco``), cuts the fan-in cones of ``s_axil_bresp[1]``
+  and ``s_axil_rresp[1]`` (57 cells of the new netlist between 23
+  register and macro pins) and maps them onto the spare clusters' gate
+  types;
+* wires 27 spare gates, in five clusters of the AXI4-Lite slave and the
+  counters, into 55 nets, and sweeps the two tie nets that the response
+  codes' port buffers no longer need;
+* routes the 55 nets in the metal layers with every other wire held
+  (1,263 um of new wire, clean at the router's fifth try).
+
+The spares used are given in the next table.
+
+==========================  ================================================
+ Cluster                     Gates used
+==========================  ================================================
+ ``spare_axil_0``            INVx1 1, NAND2x1 1, NOR2x1 2
+ ``spare_axil_1``            INVx1 2, NAND2x1 2, NOR2x1 2, AOI22x1 1
+ ``spare_axil_2``            INVx1 2, NAND2x1 1, NOR2x1 2, OAI22x1 1
+                             (``spare_axil_2_nand_1`` is left out: its
+                             output can be reached only 3 nm inside a held
+                             wire's corner spacing)
+ ``spare_counters_0``        INVx1 2, NAND2x1 2, NOR2x1 2
+ ``spare_counters_1``        NAND2x1 2, NOR2x1 2
+==========================  ================================================
+
+No spare flop is used, so no flop joins the clock and ``[frozen]`` lists
+no exception. The changed paths end at the response codes' ports under
+the AXI4-Lite budget of 890 ps; their slack in sessions of one corner is
++402.0 ps setup and +242.7 ps hold at SS and +627.0 / +126.7 ps at FF
+on ``s_axil_bresp[1]``, and +456.5 / +165.2 ps at SS and +648.7 / +83.1
+ps at FF on ``s_axil_rresp[1]``. Timing was met by the choice of spares
+and the routing alone.
+
+6.2 Verdicts
+------------
+
+==================  ==============  ==========================================
+ Level               Verdict         Release bars (``signoff run --release``)
+==================  ==============  ==========================================
+ ``hje_lane``        SIGNOFF PASS    SIGNOFF PASS, 29 checks
+ ``hje_dispatch``    SIGNOFF PASS    SIGNOFF PASS, 29 checks
+ ``hje_top``         SIGNOFF OPEN    not run: no level passes them while a
+                                     ``tool:`` row stands
+==================  ==============  ==========================================
+
+The partitions repeat release 1.1 figure for figure (lane setup +19.3
+ps, hold +5.8 ps; dispatch +5.6 ps, +3.9 ps). The changed top is open
+on its drc ``tool:`` row alone, as release 1.1, with 29 checks passed
+(setup +19.0 ps at SS, hold +2.2 ps at FF, 277.1 mW, drop 1.91%, the
+outline goal 5.0313). Its ``[frozen]`` check against the rebuilt start
+passed base layers, pins, pin order and outline with no change; its
+figures are cells added 0, removed 2, resized 0 and moved 0, and nets
+rerouted 57. The two removed cells are the swept tie cells, which lost
+their nets and stay in place, and the 57 nets are the 55 changed nets
+and the two swept ones. Equivalence judged the layout against the new
+netlist and passed; the patched bench, coverage, gate simulation and
+the mutation check (28 of 30 and 20 of 20 of the top; lane 29 of 30
+and 18 of 20, dispatch 28 of 30 and 20 of 20) passed. The
+``constant_output`` entry of the top now names only bit 0 of ``bresp``
+and ``rresp``, which is 0 in both OKAY and SLVERR.
+
+Every own check of ``make signoff`` passes on the changed top except
+``clock_levels`` at FF, which misses by the same +45.4 ps as release
+1.1, since the change moves no clock.
+
+6.3 Known limits
+----------------
+
+The rows of signoff/pending at the release are those of release 1.1
+(section 5.3), with run 28's figures unchanged: the top's drc M4.W.3
+``tool:`` row (436 markers; ``drc_pin_pads`` stands in and passes) and
+``clock_levels`` (+45.4 ps at FF against 44.4 ps). The estimates and the
+checks not run of section 5.3 stand, ``signoff run --release`` on the
+top among them. Further limits of the change:
+
+* The router's session holds the clock arms' wires but not their
+  spacing rule, so a changed wire keeps only the minimum spacing from
+  them.
+* The two swept tie cells stay placed with no net; sign-off counts them
+  as removed.
+* The change's figures rest on the same typical-only SRAM views and the
+  project's own sensor views as release 1.1, so its timing, power and
+  drop figures are estimates.
+
+6.4 Hand-off
+------------
+
+``make handoff`` built the hand-off folder from run 28's final databases
+after its sign-off: the partitions' files and the changed top's GDS,
+LEF, netlist, SPEF, Liberty at SS, TT and FF (each corner in a session
+of its own) and constraints, with the contents of section 2. Its
+manifest is runs/28_handoff_manifest.txt.

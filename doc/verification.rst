@@ -579,4 +579,7 @@ section 11.3) the patched bench passed its 15 items on the patched RTL,
 coverage passed its three items, gate simulation its 24, and the
 mutation check caught 28 of 30 mutants and 20 of 20 of the control
 draw; its two survivors are T14 and T22 of section 7, which are not
-in the changed logic.
+in the changed logic. The release run of the change (run 28, commit d40c325,
+runs/28_release.rst) gave the same figures under ``signoff run
+signoff/hje_top.toml``: bench 15 items, coverage three, gate simulation
+24, mutants 28 of 30 and 20 of 20.

@@ -90,4 +90,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  27    6ab1be1    all (rebuild)       final GDS         +22.6 (top)     0           --            --           --     --
  27    1e4f1d9    ``hje_top`` change  sign-off (trial)  +19.0           0           +2.2 FF       0            442    102,129
  27    a1c1fcf    ``hje_top`` change  sign-off (trial)  +19.0           0           +2.2 FF       0            436    102,129
+ 28    d40c325    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 28    d40c325    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
+ 28    d40c325    ``hje_top`` change  sign-off          +19.0           0           +2.2 FF       0            436    102,129
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -38,8 +38,8 @@ hje_top,exceptions,13
 hje_top,hold_slack_ns,0.002203
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.132
-hje_top,setup_slack_ns,0.018984
-hje_top,synth_cells,7343
-hje_top,timed_endpoints,13161
-hje_top,wire_length_um,217144
+hje_top,power_mw,277.133
+hje_top,setup_slack_ns,0.018979
+hje_top,synth_cells,7608
+hje_top,timed_endpoints,13167
+hje_top,wire_length_um,218202

@@ -13,73 +13,81 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of release 1.1 (run 26, commit
-6ab1be1): lanes 0 and 1, the dispatch
-and the mirrored lanes 2 and 3 with their SRAMs, the sensor in its halo
-under the dispatch, and the M8 and M9 straps of both supplies.
+The picture shows the routed top level of release 1.2 (run 28, commit
+d40c325): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3
+with their SRAMs, the sensor in its halo under the dispatch, and the M8
+and M9 straps of both supplies. Drawn from the changed top, it is byte
+for byte the picture of release 1.1, since the change's 1,263 um of new
+wire do not show at that scale.
 
-**Status: release 1.1 is run 26 (commit 6ab1be1, `make signoff` from an empty build folder). It is not signed off: both partitions are signed off and pass the release bars, the top is SIGNOFF OPEN on its drc `tool:` row alone, and one own check, `clock_levels`, misses at FF at a lane 2 port register (+45.4 ps against 44.4 ps) after three attempts, so it stands in `signoff/pending`.**
+**Status: release 1.2 is run 28 (commit d40c325, `make signoff` from an empty build folder): release 1.1's top with the SLVERR response to unmapped AXI4-Lite addresses made in its metal layers alone. It is not signed off: both partitions are signed off and pass the release bars, the changed top is SIGNOFF OPEN on its drc `tool:` row alone, and the own check `clock_levels` misses at FF at a lane 2 port register (+45.4 ps against 44.4 ps), as in release 1.1, so it stands in `signoff/pending`.**
 
-Run 26 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
-6ab1be1 from an empty build folder (runs/26_release.rst): run 25's
-design with the routed top clock tree trimmed by buffer flavour at both
-corners before the ECO.
+Run 28 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
+d40c325 from an empty build folder (runs/28_release.rst). It rebuilt
+release 1.1 exactly (both partitions and the top: final DEF and GDS
+equal to run 26's but for dates), made the change on that top with
+`make change`, and signed off the changed top against it.
 
 - `hje_lane`: **SIGNOFF PASS** (setup +19.3 ps, hold +5.8 ps, 56.6 mW),
   and `signoff run --release` passes (29 checks).
 - `hje_dispatch`: **SIGNOFF PASS** (setup +5.6 ps, hold +3.9 ps,
   41.4 mW), and `signoff run --release` passes (29 checks).
-- `hje_top`: **SIGNOFF OPEN**, 28 checks passing: setup and hold met in
-  func, shift and capture at SS, TT and FF (setup +19.0 ps at SS, hold
-  +2.2 ps at FF), 277.1 mW, drop 1.91%, the outline goal 5.0313; open
-  on the M4.W.3 `tool:` row (436 markers), which the own check
-  `drc_pin_pads` stands in for. The release bars were not run on it,
-  since no level passes them while a `tool:` row stands.
-- Own checks of run 26: all pass (flat timing in every mode at both
-  corners, +19.1 ps setup at SS and +3.6 ps hold at FF; scan shift,
-  6,876 checks; scan false path; floorplans; SLVT; four-state reset and
-  droop; drop at the sensor; `drc_pin_pads`) except `clock_levels` at
-  FF: the lane 2 port register `u_verify.res_build_row[1]` stands
-  +45.4 ps from the mean (limit 44.4 ps; -33.4 ps worst at SS passes;
-  run 25: +49.2 ps at SS and +46.5 ps at FF).
+- `hje_top` (changed): **SIGNOFF OPEN**, 29 checks passing: frozen
+  against release 1.1's top (base layers, pins, pin order and outline
+  unchanged; cells added 0, removed 2, resized 0, moved 0; 57 nets
+  rerouted), equivalence with the new netlist, the patched bench,
+  coverage and mutants, routing, and setup and hold in func, shift and
+  capture at SS, TT and FF (setup +19.0 ps at SS, hold +2.2 ps at FF),
+  277.1 mW, drop 1.91%, the outline goal 5.0313; open on the M4.W.3
+  `tool:` row (436 markers), which the own check `drc_pin_pads` stands
+  in for. The release bars were not run on it, since no level passes
+  them while a `tool:` row stands.
+- The change: 27 spare gates in five clusters of the AXI4-Lite slave and
+  the counters (seven INVx1, eight NAND2x1, ten NOR2x1, one AOI22x1,
+  one OAI22x1), 55 nets, 1,263 um of new wire; the changed paths meet
+  setup by +402.0 ps at SS and hold by +83.1 ps at FF (worst of
+  `s_axil_bresp[1]` and `s_axil_rresp[1]`).
+- Own checks of run 28: all pass on the changed top (flat timing in
+  every mode at both corners, +19.1 ps setup at SS and +3.6 ps hold at
+  FF; scan shift, 6,876 checks; scan false path; floorplans; SLVT;
+  four-state reset and droop; drop at the sensor; `drc_pin_pads`)
+  except `clock_levels` at FF: `u_lane2/u_verify.res_build_row[1]`
+  stands +45.4 ps from the mean (limit 44.4 ps; -33.4 ps worst at SS
+  passes), as in release 1.1, since the change moves no clock.
 
 Three well-founded attempts have missed `clock_levels` (the arms'
 spacing rule of run 25, the trim of run 26, and a trial with a spacing
-rule on the spine's nets), so the release went on from run 26, the best
-routed database, with the check in `signoff/pending`. doc/release.rst,
-section 5, gives release 1.1's verdicts, spare cells, mutation figures
-and known limits.
-
-The specification now answers an unmapped AXI4-Lite address with
-SLVERR. Release 1.1's layout answers every access OKAY, as the frozen
-RTL does; the change is release 1.2, which is not made (see the open
-items below).
+rule on the spine's nets), so it stays in `signoff/pending` with its
+figure and cause; a metal-only release keeps release 1.1's clock tree.
+doc/release.rst, section 6, gives release 1.2's change, spares,
+verdicts and known limits.
 
 ## Targets and results
 
 The next table compares each target of the specification with the measured
 figure, the run that measured it and its commit. The figures are run
-26's (commit 6ab1be1).
+28's (commit d40c325).
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 26 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 26 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 26 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +5.6 ps, top +19.0 ps (every mode and corner); flat timing +19.1 ps at SS | run 26, 6ab1be1 | met |
-| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +3.9 ps (FF); top +17.6 ps at SS in every mode, +9.4 ps at TT, +2.2 ps at FF; flat timing +3.6 ps at FF in every mode | run 26 | met |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 26 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 26 | met |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 9,016 | run 26 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): -33.4 ps at SS, +45.4 ps at FF at a lane 2 port register | run 26 | budgets met at sign-off; the own check misses at FF |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 26 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 26 | met |
-| SLVT share | at most 28% of cells | lane 9.9%, dispatch 12.5%, top 14.0% | run 26 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.149% VDD, 1.238% VSS (`make ir_sensor`) | run 26 | met |
-| Power | none | lane 56.6 mW, dispatch 41.4 mW, top in all 277.1 mW | run 26 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,343 (synthesized) | run 26 | met |
-| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.96%), top 132 (22, 11, 1.05%) | run 26 final databases | met |
-| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS, each also with `--release`; top OPEN on the drc `tool:` row | run 26, 6ab1be1 | partitions met, top open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 28 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 28 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 28 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +5.6 ps, top +19.0 ps (every mode and corner); flat timing +19.1 ps at SS | run 28, d40c325 | met |
+| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +3.9 ps (FF); top +17.6 ps at SS in every mode, +9.4 ps at TT, +2.2 ps at FF; flat timing +3.6 ps at FF in every mode | run 28 | met |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 28 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 28 | met |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 9,016 | run 28 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): -33.4 ps at SS, +45.4 ps at FF at a lane 2 port register | run 28 | budgets met at sign-off; the own check misses at FF |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 28 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 28 | met |
+| SLVT share | at most 28% of cells | lane 9.9%, dispatch 12.5%, top 14.0% | run 28 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.149% VDD, 1.238% VSS (`make ir_sensor`) | run 28 | met |
+| Power | none | lane 56.6 mW, dispatch 41.4 mW, top in all 277.1 mW | run 28 | -- |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,608 (synthesized with the change; 7,343 in release 1.1) | run 28 | met |
+| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.96%), top 132 (22, 11, 1.05%) | run 28 final databases | met |
+| Unmapped AXI4-Lite address answered SLVERR (release 1.2) | `rresp`/`bresp` 2'b10, mapped addresses OKAY | the patched bench passes on the patched RTL (sign-off bench, 15 items) and fails on the frozen one in `axil`, `ctl_reset`, `core_reset` and `both_resets` (`make bad_eco_bench`); equivalence of the changed layout with the new netlist passes; changed paths +402.0 ps setup at SS, +83.1 ps hold at FF | run 28 | met |
+| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS, each also with `--release`; changed top OPEN on the drc `tool:` row | run 28, d40c325 | partitions met, top open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -95,7 +103,7 @@ Closed at this revision:
   bench: fifteen runs pass; the latency run times every probe side's
   first match to the cycle, and the mutation check catches 28 of 30 and
   20 of 20 of the top's draw, 29 of 30 and 18 of 20 of the lane's and
-  28 of 30 and 20 of 20 of the dispatch's (runs 25 and 26); the seven survivors
+  28 of 30 and 20 of 20 of the dispatch's (runs 25, 26 and 28); the seven survivors
   have complete arguments (doc/verification.rst, section 7), and
   coverage runs in CI. RTL freeze at commit 18d3a78, with one change
   since: the dispatch's register files are clocked through a gate on
@@ -107,8 +115,8 @@ Closed at this revision:
   multiplexer, a buffer and two flops, inputs on a tie cell, gates
   `dont_touch`, flops free and hung on a clock leaf; the AXI4-Lite
   slave and the counters have six spare flops each.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 to 26, in runs 23,
-  25 and 26 with spare cells and with `signoff run --release` passing. The
+- The lane and the dispatch: SIGNOFF PASS in runs 14 to 28, in runs 23,
+  25, 26 and 28 with spare cells and with `signoff run --release` passing. The
   lane's ECO routes in its first try: the nets on the SDFH flops' 1.02
   um SE strips lose their wires in every round, since a router worker's
   edge across such a strip stopped run 22's first try on DRT-1231. The
@@ -116,7 +124,7 @@ Closed at this revision:
   after legalization (floorplan, section 2.2), and each SRAM has a clock
   buffer of its own beside its pin (section 2.3).
 - The top's timing: setup and hold in func, shift and capture at SS,
-  TT and FF (runs 25 and 26). The top tree's arms carry a spacing rule,
+  TT and FF (runs 25, 26 and 28). The top tree's arms carry a spacing rule,
   so their extraction no longer follows the router's neighbours (run
   23's spare clusters had slowed the north arm by 11 ps at FF). The ECO
   times the control inputs in shift and capture at SS in sessions of
@@ -132,18 +140,33 @@ Closed at this revision:
   trials on run 23's partitions are gone; floorplan, section 9.2).
 - The top: its grid, drop (within 2.2%), clock trees, lvs, crossings,
   power, levels, goals and the other checks pass.
-- The hand-off folder (`make handoff`), built from run 26's final
-  databases on commit 6ab1be1 after its sign-off: GDS, LEF, Liberty at
+- Release 1.2 (the SLVERR response to unmapped AXI4-Lite addresses,
+  specification sections 1.9 and 6): the RTL and bench
+  changes are patches in `eco/`, which pass on the patched copies and
+  fail on the frozen RTL (doc/verification.rst, section 9). `make
+  signoff` rebuilds release 1.1's top (run 28 gave its final DEF and
+  GDS exactly; the top's settings keep the orientations of seven tie
+  cells that the tree stage's mirroring step flipped from run to run),
+  and `make change LEVEL=hje_top` maps the changed cones onto 27 spare
+  gates in five clusters, routes the 55 changed nets in the metal
+  layers with every other wire held, and checks the result with the
+  router on the spliced database (floorplan, section 11).
+  `signoff/hje_top.toml` signs the changed top off against its start
+  with `[frozen]` and equivalence with the new netlist;
+  `signoff/hje_top_base.toml` judges release 1.1's top.
+- The hand-off folder (`make handoff`), built from run 28's final
+  databases on commit d40c325 after its sign-off: GDS, LEF, Liberty at
   SS, TT and FF (each corner in a session of its own, with the clock
   port undriven), netlists, SPEF and constraints by mode of every
-  level, the sensor's views and a manifest
-  (runs/26_handoff_manifest.txt; release 1.0's is
+  level (the top's from the changed top), the sensor's views and a
+  manifest (runs/28_handoff_manifest.txt; release 1.1's is
+  runs/26_handoff_manifest.txt, release 1.0's
   runs/13_handoff_manifest.txt).
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
 - `clock_levels` (a pending row since release 1.1): the own check fails
-  at FF in run 26 (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`,
+  at FF in runs 26 and 28 (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`,
   limit 44.4 ps; it passes at SS with -33.4 ps). The trim of the routed tree had brought
   the port registers to -33.1 and +32.7 ps by its own measure, but the
   ECO's hold buffers beside the north spine added 4 fF of coupling to
@@ -154,45 +177,31 @@ Open (each in `signoff/pending` with its figure, or listed here):
   FF, but put the top's registers up to 83.5 ps from the mean at SS,
   because the tree stage balances on estimates of unruled wires
   (section 6 there). A fix must let the tree stage estimate the ruled
-  spine; release 1.1's base layers keep the miss.
+  spine; release 1.1's base layers, and so release 1.2, keep the miss.
 - The top's drc: 436 M4 width markers over the dispatch's register files,
   which the top's check reads as empty black boxes (a `tool:` row, tried
-  again in runs 16 to 26 with sign-off 1.6d); the dispatch's own drc
+  again in runs 16 to 28 with sign-off 1.6d); the dispatch's own drc
   passes. The own check `make drc_pin_pads` stands in for this item.
   It places the twelve `fakeregfile_64x64` M4 pins from the kit's LEF
   through the dispatch's and the top's DEF, and requires every
   `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that one
   pin holds whole, so that the merged M4 there is the pin stripe that
-  the dispatch's own drc passes. On run 26's files it passes with all
+  the dispatch's own drc passes. On run 28's files it passes with all
   436 markers on 224 pads over VDD and VSS pins of 8 register files
   (the deck samples windows, so only their markers are judged), and
   `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
-- Release 1.2, the SLVERR response to unmapped AXI4-Lite addresses
-  (specification, sections 1.9 and 6) in the top's metal layers, is
-  not made. The RTL and bench changes are patches in `eco/`, which pass
-  on the patched copies and fail on the frozen RTL (doc/verification.rst,
-  section 9). `make change LEVEL=hje_top` makes the change on release
-  1.1's top and `signoff/hje_top.toml` signs it off against its
-  start (floorplan, section 11); `make signoff` now takes both. On run 26's databases it maps the
-  cones onto 27 spare gates in five clusters, routes the 55 changed
-  nets with every other wire held (the fifth try clears the router's
-  corner-spacing markers) and meets the changed paths' timing (setup
-  +402.0 ps at SS, hold +83.1 ps at FF); `signoff run` (then `signoff/hje_top_eco.toml`) passes 29 checks,
-  routing and frozen among them (no cell added, moved or resized, 57
-  nets rerouted), is open on the drc `tool:` row, and fails record only
-  on the new netlist's cell count, which a release run records anew. The top's
-  tree stage did not repeat between builds (`optimize_mirroring`
-  flipped seven tie cells either way, while the later stages and both
-  partitions repeat exactly); the top's settings now keep those cells'
-  orientations of release 1.1, with which the tree stage gave release
-  1.1's database byte for byte, but a whole rebuild of the top has not
-  been run, and no release run has taken the change.
+- The metal change's router holds the clock arms' wires but not their
+  spacing rule, so a changed wire keeps only the minimum spacing from
+  them; the two tie cells that the change leaves without a net stay
+  placed, and sign-off counts them as removed.
 
-Made: run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
+Made: run 28 (d40c325, runs/28_release.rst), release 1.2, a `make
+signoff` from an empty build folder that rebuilt release 1.1 exactly and
+took the change, with the verdicts above; run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
 6ab1be1 to GDS, which repeated both partitions exactly and the top up
 to detailed placement, and the trial of the metal change on run 26's
-databases; run 26 (6ab1be1), a `make signoff` from an empty build folder that
-ran to the end, with the verdicts above; run 25 (9906b41) missed
+databases; run 26 (6ab1be1), release 1.1, a `make signoff` from an empty
+build folder that ran to the end (doc/release.rst, section 5); run 25 (9906b41) missed
 `clock_levels` at SS and FF; run 24 (e5c6fe4) was stopped
 in the partitions' stages when a trial's sign-off had shown three misses
 that it would repeat; run 22 (052bd33) is the last run before spare
@@ -210,6 +219,21 @@ repeats the obstacle and snap procedures of the top's clock-tree
 script; they were left apart so as not to change the top's tree stage.
 
 ## Releases
+
+Release 1.2 is commit d40c325, the layout of run 28: release 1.1's
+partitions and top, with the top changed in its metal layers alone to
+answer unmapped AXI4-Lite addresses with SLVERR, and the hand-off folder
+that `make handoff` built from run 28's final databases (its manifest
+is runs/28_handoff_manifest.txt). Both partitions passed `signoff run
+--release`; the changed top is SIGNOFF OPEN on the drc `tool:` row, so
+the release bars were not run on it. doc/release.rst, section 6, gives
+the change, the spares used, the frozen figures, the timing of the
+changed paths, the verdicts and the known limits. Release 1.1 stays
+buildable from its commit: `git checkout 6ab1be1` and `make signoff`
+(or `TOP_DIR=build/hje_top TOP_SIGNOFF=signoff/hje_top_base.toml make
+signoff` on this commit, which builds the same layout and judges it with
+release 1.1's configuration; its record check then compares with release
+1.2's rows of runs/signoff.csv and fails on the cell count).
 
 Release 1.1 is commit 6ab1be1, the layout of run 26 (tags do not carry
 into a clone, so the commit is its name), with the hand-off folder that
