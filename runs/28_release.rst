@@ -54,6 +54,13 @@ So the kept orientations of the seven tie cells
 top repeat: ``make`` on the committed files gives release 1.1's layout,
 which is the change's start.
 
+After the run, ``signoff run signoff/hje_top_base.toml`` (release 1.1's
+configuration) judged that start with every check but drc and mutants
+(``--only``, as those two take the longest): 27 checks passed (setup
++19.0 ps at SS, hold +2.2 ps at FF, 277.1 mW), and record failed on the
+synthesized cell count alone (7,343 against release 1.2's recorded
+7,608), as it must once the change's figures are recorded.
+
 3. The change
 =============
 

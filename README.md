@@ -229,11 +229,13 @@ is runs/28_handoff_manifest.txt). Both partitions passed `signoff run
 the release bars were not run on it. doc/release.rst, section 6, gives
 the change, the spares used, the frozen figures, the timing of the
 changed paths, the verdicts and the known limits. Release 1.1 stays
-buildable from its commit: `git checkout 6ab1be1` and `make signoff`
-(or `TOP_DIR=build/hje_top TOP_SIGNOFF=signoff/hje_top_base.toml make
-signoff` on this commit, which builds the same layout and judges it with
-release 1.1's configuration; its record check then compares with release
-1.2's rows of runs/signoff.csv and fails on the cell count).
+buildable: on this commit `make signoff` builds its layout exactly in
+`build/hje_top` before the change (run 28), and `TOP_DIR=build/hje_top
+TOP_SIGNOFF=signoff/hje_top_base.toml make signoff` judges it with
+release 1.1's configuration (its record check then compares with release
+1.2's rows of runs/signoff.csv and fails on the cell count). Its own
+commit 6ab1be1 builds too, but there the top's tree stage may mirror
+seven tie cells the other way (run 27), which later commits prevent.
 
 Release 1.1 is commit 6ab1be1, the layout of run 26 (tags do not carry
 into a clone, so the commit is its name), with the hand-off folder that
