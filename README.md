@@ -270,7 +270,7 @@ every OpenROAD stage, and a level's layout repeats only at the same count.
 
 The next table gives the command for each deliverable and its time in
 run 11 (commit fe54587, six threads for each partition and eight for the
-top, on a 15-core machine; run 22's `make signoff` from an empty build folder took 2 h 35 min with the same thread counts). A full run takes about 6 GB of `build/`.
+top, on a 15-core machine; run 22's `make signoff` from an empty build folder took 2 h 35 min with the same thread counts, and run 28's, with the metal change, 2 h 6 min). A full run takes about 6 GB of `build/`.
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
@@ -299,7 +299,7 @@ dry run writes no views. The sign-off figures of a level are in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI: `make ci` after installing what is missing |
-| `make ci` | own RTL checks, `signoff run --only lock,design,bench,coverage,mutants` of the top, each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views |
+| `make ci` | own RTL checks on the frozen and the patched RTL, the patched bench, `signoff run --only lock,design,bench,coverage,mutants` of the changed top (patched RTL and bench), each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views with `signoff run --early` of `signoff/hje_top_base.toml` |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
 | `make cts LEVEL=hje_lane` | one level through a later stage (`cts`, `route_global`, `route_detail`, `eco`) |
 | `make ir LEVEL=hje_top` | the top's drop analysis from the bumps on its placed database, and the sensor check |
