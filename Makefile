@@ -303,18 +303,16 @@ check: $(BUILD_DIR)/place_detail.odb
 # Both partitions side by side, four threads each, through detailed
 # placement, their floorplan checks and the early sign-off run
 ci:
-	$(MAKE) rtl_checks eco_rtl_checks eco_bench flat_spef_test
+	$(MAKE) rtl_checks bench flat_spef_test
 	$(MAKE) -j3 ci_function ci_hje_lane ci_hje_dispatch
 	$(MAKE) ci_top
 
-# The top on views of the placed partitions, through detailed placement;
-# the early run judges release 1.1's top, since the change starts from
-# its routed layout
+# The top on views of the placed partitions, through detailed placement
 ci_top:
 	$(MAKE) views LEVEL=hje_lane VIEW_SOURCE=place_detail THREADS=4
 	$(MAKE) views LEVEL=hje_dispatch VIEW_SOURCE=place_detail THREADS=4
 	$(MAKE) check LEVEL=hje_top THREADS=8
-	signoff run signoff/hje_top_base.toml --early build/hje_top/place_detail.odb -j 8 --out build/ci/hje_top_early
+	signoff run signoff/hje_top.toml --early build/hje_top/place_detail.odb -j 8 --out build/ci/hje_top_early
 
 # Own RTL checks: four-state reset and droop response, in Icarus
 KIT_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
@@ -365,9 +363,9 @@ bench: $(BENCH_DIR)/obj/Vhje_tb
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# Lock, design, bench, coverage and mutants of the top with its change
-# (the patched RTL and bench of build/eco), whose bench tests every level
-ci_function: eco_copy
+# Lock, design, bench, coverage and mutants of the top, whose bench
+# tests every level
+ci_function:
 	signoff run signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/hje_top_function
 
 ci_%:
@@ -395,11 +393,8 @@ FORCE:
 # ==================================================================
 # Sign-off
 # ==================================================================
-# Folder of the top that the own checks and the hand-off read: the
-# metal-only change (CHANGE_DIR, below) of release 1.1's layout, which
-# build/hje_top holds. TOP_DIR=build/hje_top with
-# TOP_SIGNOFF=signoff/hje_top_base.toml judges release 1.1's top.
-TOP_DIR     ?= build/hje_top_eco
+# Folder of the top that the own checks and the hand-off read
+TOP_DIR     ?= build/hje_top
 TOP_SIGNOFF ?= signoff/hje_top.toml
 
 # Every level to GDS, the sign-off command on each level and the
@@ -450,7 +445,6 @@ $(addprefix level_,$(PARTITIONS)): level_%: FORCE
 
 level_hje_top: $(addprefix level_,$(PARTITIONS)) FORCE
 	$(MAKE) LEVEL=hje_top THREADS=8 build/hje_top/final.gds
-	$(if $(filter $(CHANGE_DIR),$(TOP_DIR)),$(MAKE) LEVEL=hje_top THREADS=8 change)
 
 # The top's levels check reads the partitions' runs
 signoff_run_hje_top: $(addprefix signoff_run_,$(PARTITIONS))
@@ -507,7 +501,8 @@ clock_levels_%: flat_netlists
 # Drop at the sensor, scan through the top, SLVT share
 # ------------------------------------------------------------------
 ir_sensor: level_hje_top $(addprefix signoff_run_,$(PARTITIONS))
-	env $(CHANGE_ENV) BUILD_DIR=$(TOP_DIR) IR_SOURCE=final openroad -no_init -no_splash -threads $(THREADS) -exit \
+	env LEVEL=hje_top SETTINGS=flow/settings/hje_top.tcl SDC_FUNC=constraints/hje_top_func.sdc \
+	    SDC_SHIFT=constraints/hje_top_shift.sdc BUILD_DIR=$(TOP_DIR) IR_SOURCE=final openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    -log $(TOP_DIR)/ir_final.log $(FLOW_DIR)/ir_top.tcl > /dev/null
 	python3 $(SCRIPT_DIR)/ir_sensor.py $(TOP_DIR)/ir_final.rpt \
 	    --partition 'u_lane*=build/signoff/hje_lane/report.json' \
@@ -593,7 +588,7 @@ HANDOFF_MODES = hje_lane_func hje_lane_shift hje_dispatch_func hje_dispatch_shif
 .PHONY: handoff handoff_folder
 
 handoff: level_hje_top
-	$(if $(filter $(CHANGE_DIR),$(TOP_DIR)),$(MAKE) LEVEL=hje_top THREADS=$(THREADS) change_views,$(MAKE) LEVEL=hje_top views VIEW_SOURCE=final)
+	$(MAKE) LEVEL=hje_top views VIEW_SOURCE=final
 	$(MAKE) handoff_folder
 
 # Each mode takes a session of its own, because a second read_sdc adds
@@ -612,162 +607,3 @@ handoff_folder:
 	@mkdir -p $(HANDOFF_DIR)/lef
 	python3 $(VIEWS_DIR)/vt_sensor_lef.py $(HANDOFF_DIR)/lef/vt_sensor.lef
 	python3 $(SCRIPT_DIR)/handoff.py $(HANDOFF_DIR) --top $(TOP_DIR)
-
-
-# ==================================================================
-# ECO: SLVERR for unmapped AXI4-Lite addresses
-# ==================================================================
-# rtl/ and tb/ stay frozen. The patches apply to copies in build/eco, and
-# fail rather than apply with fuzz to files that have moved since. The
-# ECO's bench and four-state check run on the patched copies.
-ECO_DIR         = build/eco
-ECO_RTL_PATCH   = eco/axil_slverr.patch
-ECO_BENCH_PATCH = eco/axil_slverr_bench.patch
-ECO_PATCH       = patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_DIR)
-
-.PHONY: eco_copy eco_bench eco_rtl_checks bad_eco_bench change change_timing change_views eco_route_test bad_eco_route
-
-eco_copy: $(ECO_DIR)/copy.stamp
-
-$(ECO_DIR)/copy.stamp: $(wildcard rtl/*.sv tb/* tests/sim/*) design.json $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
-	@mkdir -p $(ECO_DIR)/tests
-	cp -r rtl tb $(ECO_DIR)/
-	cp -r tests/sim $(ECO_DIR)/tests/
-	$(ECO_PATCH) < $(ECO_RTL_PATCH)
-	$(ECO_PATCH) < $(ECO_BENCH_PATCH)
-	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#' -e 's#"tb/#"$(ECO_DIR)/tb/#' design.json > $(ECO_DIR)/design.json
-	$(stamp)
-
-eco_bench: eco_copy
-	$(MAKE) bench BENCH_RTL=$(ECO_DIR)/rtl BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench
-
-# Every RTL file but the sensor's stub is named hje_*.sv
-eco_rtl_checks: eco_copy
-	iverilog -g2012 -o $(ECO_DIR)/checks.vvp -s hje_checks_tb $(ECO_DIR)/tb/hje_sensor_stim.sv \
-	    $(ECO_DIR)/tests/sim/hje_checks_tb.sv $(ECO_DIR)/tb/vt_sensor_model.sv $(ECO_DIR)/rtl/hje_*.sv \
-	    views/fakeregfile_64x64.sv tests/models/fakeram_256x128.sv $(KIT_CELLS) > $(ECO_DIR)/iverilog.log 2>&1 \
-	    || (tail $(ECO_DIR)/iverilog.log; false)
-	vvp -n $(ECO_DIR)/checks.vvp +check=four_state
-	vvp -n $(ECO_DIR)/checks.vvp +check=droop
-
-# The ECO's bench on the frozen RTL must fail
-bad_eco_bench: eco_copy
-	$(MAKE) bench BENCH_TB=$(ECO_DIR)/tb BENCH_DIR=$(ECO_DIR)/bench_frozen
-
-# ------------------------------------------------------------------
-# The change in the top's metal layers
-# ------------------------------------------------------------------
-# The released top (build/hje_top, rebuilt from the frozen RTL and
-# scripts) is the start. The patched RTL is synthesized as the top is,
-# the changed points' cones are mapped onto spare gate types, wired onto
-# the placed spares, and routed with every other wire held. The result
-# takes the top's final steps in build/hje_top_eco.
-CHANGE_DIR      = build/hje_top_eco
-CHANGE_SETTINGS = flow/settings/hje_top_eco.tcl
-CHANGE_ENV      = LEVEL=hje_top BUILD_DIR=$(CHANGE_DIR) SETTINGS=flow/settings/hje_top.tcl \
-                  SDC_FUNC=constraints/hje_top_func.sdc SDC_SHIFT=constraints/hje_top_shift.sdc \
-                  ECO_SETTINGS=$(CHANGE_SETTINGS)
-CHANGE_TIMED    = /usr/bin/time -f "%e s hje_top_eco $(@F)" -a -o $(CHANGE_DIR)/times.log
-CHANGE_RTL      = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(filter rtl/%,$(RTL_FILES)))
-
-change: $(CHANGE_DIR)/final.gds change_timing
-
-# The patched files come with the copy, and the stamp takes their content
-$(CHANGE_RTL): $(ECO_DIR)/copy.stamp ;
-
-$(CHANGE_DIR)/synth.stamp: $(CHANGE_RTL) $(VIEWS_DIR)/fakeregfile_64x64.sv $(FLOW_DIR)/synth.tcl \
-        $(FLOW_DIR)/abc_delay.script $(FLOW_DIR)/platform.tcl flow/settings/hje_top.tcl
-	$(stamp_synth)
-$(CHANGE_DIR)/synth.stamp: FORCE
-$(CHANGE_DIR)/synth.v: $(CHANGE_DIR)/synth.stamp
-	env $(CHANGE_ENV) RTL_FILES="$(CHANGE_RTL)" $(CHANGE_TIMED) yosys -q -l $(CHANGE_DIR)/synth.log \
-	    -c $(FLOW_DIR)/synth.tcl
-
-# Cones of the changed points, mapped onto the spare clusters' types
-$(CHANGE_DIR)/cone/cone_mapped.json: $(CHANGE_DIR)/synth.v $(FLOW_DIR)/eco_map.tcl $(SCRIPT_DIR)/eco_cone.py \
-        $(CHANGE_SETTINGS) $(MACRO_LIBS)
-	@mkdir -p $(CHANGE_DIR)/cone
-	env $(CHANGE_ENV) ECO_CONE_DIR=$(CHANGE_DIR)/cone $(CHANGE_TIMED) yosys -q -l $(CHANGE_DIR)/cone/map.log \
-	    -c $(FLOW_DIR)/eco_map.tcl
-	@grep -E '^eco (cone|map):' $(CHANGE_DIR)/cone/map.log | tail -2
-
-# Cones wired onto the spares of the released top
-$(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt &: build/hje_top/final.odb $(CHANGE_DIR)/cone/cone_mapped.json \
-        $(SCRIPT_DIR)/eco_edit.py $(CHANGE_SETTINGS)
-	$(CHANGE_TIMED) openroad -no_splash -threads $(THREADS) -python -exit $(SCRIPT_DIR)/eco_edit.py \
-	    build/hje_top/final.odb $(CHANGE_DIR)/cone $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt \
-	    $(CHANGE_DIR)/edit.rpt --prefix eco_slverr --exclude $(filter spare_%,$(call setting,eco_spare_exclude,$(CHANGE_SETTINGS))) \
-	    > $(CHANGE_DIR)/edit.log 2>&1 || (tail -5 $(CHANGE_DIR)/edit.log; false)
-	@grep '^eco edit:' $(CHANGE_DIR)/edit.log
-
-# Changed nets routed with every other wire held. The router does not
-# keep corner spacing from the held wires, so its check runs on the
-# spliced database, and each marker on a changed net is kept out of the
-# next try.
-CHANGE_ROUTE = env $(CHANGE_ENV) ECO_NETS=$(CHANGE_DIR)/nets.txt ECO_SCRATCH=$(CHANGE_DIR)/route \
-               ECO_KEEPOUT=$(CHANGE_DIR)/keepout.txt ECO_OUTPUT=$(CHANGE_DIR)/eco_try.odb
-
-$(CHANGE_DIR)/eco.odb: $(CHANGE_DIR)/edit.odb $(CHANGE_DIR)/nets.txt $(FLOW_DIR)/eco_route.tcl \
-        $(FLOW_DIR)/eco_check.tcl $(COMMON)
-	rm -f $(CHANGE_DIR)/keepout.txt $(CHANGE_DIR)/route*.log $(CHANGE_DIR)/check*.log
-	@for try in 1 2 3 4 5 6 7 8; do \
-	    $(CHANGE_ROUTE) ECO_INPUT=$(CHANGE_DIR)/edit.odb $(CHANGE_TIMED) openroad -no_init -no_splash \
-	        -threads $(THREADS) -exit -log $(CHANGE_DIR)/route_$$try.log $(FLOW_DIR)/eco_route.tcl > /dev/null || exit 1; \
-	    if $(CHANGE_ROUTE) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(CHANGE_DIR)/check_$$try.log \
-	            $(FLOW_DIR)/eco_check.tcl > /dev/null; then \
-	        mv $(CHANGE_DIR)/eco_try.odb $@; cp $(CHANGE_DIR)/route_$$try.log $(CHANGE_DIR)/route.log; \
-	        grep '^eco_route: total' $(CHANGE_DIR)/route_$$try.log; grep '^eco check:' $(CHANGE_DIR)/check_$$try.log; \
-	        exit 0; \
-	    fi; \
-	    grep 'eco check:' $(CHANGE_DIR)/check_$$try.log; \
-	done; exit 1
-
-# Final database, DEF, parasitics and GDS, as the top's
-$(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.def $(CHANGE_DIR)/final.spef &: $(CHANGE_DIR)/eco.odb $(SDC) \
-        $(FLOW_DIR)/finish.tcl $(BACKEND)
-	env $(CHANGE_ENV) $(CHANGE_TIMED) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    -log $(CHANGE_DIR)/final.log $(FLOW_DIR)/finish.tcl > /dev/null
-	@grep '^timing:' $(CHANGE_DIR)/final.log
-	cp build/hje_top/scan_chains.rpt $(CHANGE_DIR)/
-
-$(CHANGE_DIR)/final.gds: $(CHANGE_DIR)/final.def $(SCRIPT_DIR)/stream_gds.py $(MACRO_GDS)
-	$(CHANGE_TIMED) klayout -zz -rd design=hje_top -rd def_file=$(CHANGE_DIR)/final.def -rd gds_file=$@ \
-	    -rd block_lefs="$(MACRO_VIEWS)" -rd block_gds="$(MACRO_GDS)" \
-	    -r $(SCRIPT_DIR)/stream_gds.py > $(CHANGE_DIR)/gds.log 2>&1 || (tail -5 $(CHANGE_DIR)/gds.log; false)
-	@grep '^gds:' $(CHANGE_DIR)/gds.log
-
-# Changed paths at SS and FF, each corner in a session of its own
-change_timing: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.spef $(FLOW_DIR)/eco_timing.tcl
-	for corner in slow fast; do \
-	    env $(CHANGE_ENV) SESSION_CORNERS=$$corner openroad -no_init -no_splash -threads $(THREADS) -exit \
-	        -log $(CHANGE_DIR)/timing_$$corner.log $(FLOW_DIR)/eco_timing.tcl > /dev/null || exit 1; \
-	    grep '^eco timing:' $(CHANGE_DIR)/timing_$$corner.log; \
-	done
-
-# Hand-off views of the changed top, one corner a session
-change_views: $(CHANGE_DIR)/final.odb $(CHANGE_DIR)/final.spef $(FLOW_DIR)/views.tcl
-	for corner in SS TT FF; do \
-	    env $(CHANGE_ENV) VIEW_SOURCE=final VIEW_CORNER=$$corner openroad -no_init -no_splash -threads $(THREADS) \
-	        -exit -log $(CHANGE_DIR)/views_$$corner.log $(FLOW_DIR)/views.tcl > /dev/null || exit 1; \
-	done
-
-# The router on a small edit of the released top (tests/cases), and on a
-# list that names a net the design lacks, which must fail
-ECO_ROUTE_TEST = build/eco_route_test
-ECO_ROUTE_ENV  = env $(CHANGE_ENV) BUILD_DIR=$(ECO_ROUTE_TEST) ECO_INPUT=$(ECO_ROUTE_TEST)/input.odb
-ECO_ROUTE_RUN  = openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/eco_route.tcl
-
-eco_route_test: build/hje_top/final.odb
-	@mkdir -p $(ECO_ROUTE_TEST)
-	ECO_BASE=$< ECO_INPUT=$(ECO_ROUTE_TEST)/input.odb ECO_NETS=$(ECO_ROUTE_TEST)/nets.txt \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit tests/cases/eco_route_edit.tcl > $(ECO_ROUTE_TEST)/edit.log
-	$(ECO_ROUTE_ENV) ECO_NETS=$(ECO_ROUTE_TEST)/nets.txt ECO_OUTPUT=$(ECO_ROUTE_TEST)/output.odb \
-	    ECO_SCRATCH=$(ECO_ROUTE_TEST)/scratch $(ECO_ROUTE_RUN) > $(ECO_ROUTE_TEST)/route.log 2>&1 || (tail -5 $(ECO_ROUTE_TEST)/route.log; false)
-	@grep '^eco_route:' $(ECO_ROUTE_TEST)/route.log | tail -1
-
-bad_eco_route: eco_route_test
-	(cat $(ECO_ROUTE_TEST)/nets.txt; echo u_axil_slave.no_such_net) > $(ECO_ROUTE_TEST)/nets_bad.txt
-	$(ECO_ROUTE_ENV) ECO_NETS=$(ECO_ROUTE_TEST)/nets_bad.txt ECO_OUTPUT=$(ECO_ROUTE_TEST)/output_bad.odb \
-	    ECO_SCRATCH=$(ECO_ROUTE_TEST)/scratch_bad $(ECO_ROUTE_RUN) > $(ECO_ROUTE_TEST)/route_bad.log 2>&1; \
-	    status=$$?; grep 'eco_route:' $(ECO_ROUTE_TEST)/route_bad.log; exit $$status

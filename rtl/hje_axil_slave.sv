@@ -38,7 +38,9 @@ module hje_axil_slave (
     output logic        read_enable,
     output logic [9:0]  read_address,
     input  logic        read_done,
-    input  logic [31:0] read_data
+    input  logic [31:0] read_data,
+    input  logic        write_unmapped,
+    input  logic        read_unmapped
 );
 
     logic       write_ready;
@@ -57,10 +59,15 @@ module hje_axil_slave (
     assign s_axil_awready = write_ready & rst_n;
     assign s_axil_wready  = write_ready & rst_n;
     assign s_axil_bvalid  = write_response & rst_n;
-    assign s_axil_bresp   = 2'b00;
     assign s_axil_arready = read_ready & rst_n;
     assign s_axil_rvalid  = read_response & rst_n;
-    assign s_axil_rresp   = 2'b00;
+
+    // Error responses
+    // No new request is accepted while a response waits, so the address
+    // registers still hold the address of the answered transfer and the
+    // code is decoded from them. SLVERR is 2'b10.
+    assign s_axil_bresp = {s_axil_bvalid & write_unmapped, 1'b0};
+    assign s_axil_rresp = {s_axil_rvalid & read_unmapped, 1'b0};
 
     assign write_accept = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
     assign read_accept  = s_axil_arvalid & s_axil_arready;

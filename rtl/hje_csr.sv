@@ -16,6 +16,8 @@ module hje_csr (
     input  logic [9:0]  read_address,
     output logic        read_done,
     output logic [31:0] read_data,
+    output logic        write_unmapped,
+    output logic        read_unmapped,
 
     // Counters and status on the core clock
     input  logic [31:0] build_tuple_count,
@@ -59,7 +61,20 @@ module hje_csr (
     logic        sensor_done;
     logic [31:0] register_data;
 
+    // Mapped words
+    function automatic logic mapped(input logic [9:0] address);
+        case (address)
+            ADDRESS_ID, ADDRESS_STATUS, ADDRESS_STAT_CLEAR: return 1'b1;
+            ADDRESS_BUILD_TUPLES, ADDRESS_PROBE_TUPLES:     return 1'b1;
+            ADDRESS_MATCHES, ADDRESS_DROPS, ADDRESS_HOPS:   return 1'b1;
+            ADDRESS_SIDES, ADDRESS_DROOP_CYCLES:            return 1'b1;
+            default:                                        return address[9:4] == ADDRESS_SENSOR;
+        endcase
+    endfunction
+
     // Address decode
+    assign write_unmapped = !mapped(write_address);
+    assign read_unmapped  = !mapped(read_address);
     assign write_sensor = write_enable && write_address[9:4] == ADDRESS_SENSOR;
     assign read_sensor  = read_enable && read_address[9:4] == ADDRESS_SENSOR;
 

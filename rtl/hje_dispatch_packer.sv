@@ -22,7 +22,7 @@ module hje_dispatch_packer (
     output logic         stat_side
 );
 
-    logic [1:0]   credits;
+    logic [2:0]   credits;
     logic         credit_in;
     logic         credit_ready;
     logic         last_now;
@@ -34,9 +34,10 @@ module hje_dispatch_packer (
     // ------------------------------------------------------------------
     // Beat decision
     // ------------------------------------------------------------------
-    // A returned credit is spent in the cycle it is captured, which takes one
-    // cycle off the loop through the output stage.
-    assign credit_ready = credits != 2'd0 || credit_in;
+    // The loop through the output stage takes four cycles, so the packer
+    // starts with four credits. A returned credit is spent in the cycle it
+    // is captured, which takes one cycle off the loop.
+    assign credit_ready = credits != 3'd0 || credit_in;
     assign last_now     = drain && !(|pending);
     assign send         = credit_ready && ((|head_valid) || last_now);
     assign take         = head_valid & {4{send}};
@@ -67,7 +68,7 @@ module hje_dispatch_packer (
     // ------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits      <= 2'd3;
+            credits      <= 3'd4;
             credit_in    <= 1'b0;
             out_valid    <= 1'b0;
             out_last     <= 1'b0;
@@ -76,7 +77,7 @@ module hje_dispatch_packer (
             stat_side    <= 1'b0;
         end else begin
             credit_in    <= out_credit;
-            credits      <= credits - 2'(send) + 2'(credit_in);
+            credits      <= credits - 3'(send) + 3'(credit_in);
             out_valid    <= send;
             out_last     <= last_sent;
             out_keep     <= packed_keep;

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // hje_output_stage.sv
-// Three-beat result buffer driving the result port
+// Four-beat result buffer driving the result port
 // ------------------------------------------------------------------
 
 module hje_output_stage (
@@ -23,26 +23,32 @@ module hje_output_stage (
     input  logic         m_res_tready
 );
 
-    // The head register drives the port and two spare entries hold the
-    // beats that arrive while it waits, so the dispatch's three credits
-    // cover the whole credit loop.
+    // The head register drives the port and three spare entries hold the
+    // beats that arrive while it waits. The four entries match the
+    // dispatch's four credits, one for each cycle of the credit loop.
+    localparam int SPARES = 3;
+
     logic         head_valid;
     logic [255:0] head_data;
     logic [3:0]   head_keep;
     logic         head_last;
 
-    logic [255:0] spare_data [2];
-    logic [3:0]   spare_keep [2];
-    logic         spare_last [2];
+    logic [255:0] spare_data [SPARES];
+    logic [3:0]   spare_keep [SPARES];
+    logic         spare_last [SPARES];
     logic [1:0]   spare_count;
-    logic         spare_write_index;
-    logic         spare_read_index;
+    logic [1:0]   spare_write_index;
+    logic [1:0]   spare_read_index;
 
     logic         pop;
     logic         head_free;
     logic         head_from_spare;
     logic         head_from_input;
     logic         spare_write;
+
+    function automatic logic [1:0] next_index(input logic [1:0] index);
+        return (index == 2'(SPARES - 1)) ? 2'd0 : index + 2'd1;
+    endfunction
 
     // Port
     assign m_res_tvalid = head_valid & port_enable;
@@ -64,14 +70,18 @@ module hje_output_stage (
         if (!rst_n) begin
             head_valid        <= 1'b0;
             spare_count       <= 2'd0;
-            spare_write_index <= 1'b0;
-            spare_read_index  <= 1'b0;
+            spare_write_index <= 2'd0;
+            spare_read_index  <= 2'd0;
             out_credit        <= 1'b0;
         end else begin
             head_valid        <= head_from_spare || head_from_input || !head_free;
             spare_count       <= spare_count + {1'b0, spare_write} - {1'b0, head_from_spare};
-            spare_write_index <= spare_write_index ^ spare_write;
-            spare_read_index  <= spare_read_index ^ head_from_spare;
+            if (spare_write) begin
+                spare_write_index <= next_index(spare_write_index);
+            end
+            if (head_from_spare) begin
+                spare_read_index <= next_index(spare_read_index);
+            end
             out_credit        <= pop;
         end
     end

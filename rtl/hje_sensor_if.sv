@@ -21,17 +21,25 @@ module hje_sensor_if (
     output logic [15:0] sensor_wdata
 );
 
+    logic selected;
+
     // The sensor takes the access on the edge after start and drives its
     // read data 260 ps later, so the data is captured one edge after that.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sensor_sel <= 1'b0;
-            done       <= 1'b0;
+            selected <= 1'b0;
+            done     <= 1'b0;
         end else begin
-            sensor_sel <= start;
-            done       <= sensor_sel & !sensor_we;
+            selected <= start;
+            done     <= selected & !sensor_we;
         end
     end
+
+    // The clock stops while both reset pins are low, so the first clock
+    // edge after power-up both resets selected and lets the sensor sample
+    // it. The select is gated with rst_n, asserted asynchronously, to keep
+    // that edge from taking an access with power-up values.
+    assign sensor_sel = selected & rst_n;
 
     always_ff @(posedge clk) begin
         if (start) begin

@@ -483,6 +483,8 @@ module hje_top (
     logic [9:0]  read_address;
     logic        read_done;
     logic [31:0] read_data;
+    logic        write_unmapped;
+    logic        read_unmapped;
 
     hje_axil_slave u_axil_slave (
         .clk               (control_clk),
@@ -511,7 +513,9 @@ module hje_top (
         .read_enable       (read_enable),
         .read_address      (read_address),
         .read_done         (read_done),
-        .read_data         (read_data)
+        .read_data         (read_data),
+        .write_unmapped    (write_unmapped),
+        .read_unmapped     (read_unmapped)
     );
 
     hje_csr u_csr (
@@ -525,6 +529,8 @@ module hje_top (
         .read_address      (read_address),
         .read_done         (read_done),
         .read_data         (read_data),
+        .write_unmapped    (write_unmapped),
+        .read_unmapped     (read_unmapped),
         .build_tuple_count (build_tuple_count),
         .probe_tuple_count (probe_tuple_count),
         .match_count       (match_count),

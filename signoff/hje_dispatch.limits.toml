@@ -47,3 +47,12 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "die_area_um2"
 max    = 9050
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# Power recovery (release 1.3): the workload's power at the corner
+# above, with the 1.5 mW of each register file still added in full
+[[goal]]
+figure = "power_mw"
+max    = 40.0

@@ -47,3 +47,12 @@ macro_mw.fakeram_256x128  = 4.0
 [[goal]]
 figure = "die_area_um2"
 max    = 23000
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# Power recovery (release 1.3): the workload's power at the corner
+# above, with the 4 mW of each SRAM still added in full
+[[goal]]
+figure = "power_mw"
+max    = 44.0

@@ -110,3 +110,12 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 4.95
 max    = 5.05
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# Power recovery (release 1.3): the workload's power of the whole
+# engine at the corner above, partitions included
+[[goal]]
+figure = "power_mw"
+max    = 225.0
