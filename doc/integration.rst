@@ -224,10 +224,9 @@ tile must hold each low for at least the lengths in the next table
 The AXI4-Lite master must use ``ctl_rst_n`` as its own ARESETn. While both
 pins are low, ``ctl_clk`` stops and ``ctl_phase`` stays low, so the master
 can't follow ``ctl_phase`` until the divider restarts four ``clk`` edges
-after the first pin rises. After ``rst_n`` rises, ``s_tup_tready`` may
-rise after 4 ``clk`` cycles. The lanes then clear their tables for 256
-cycles, during which requests wait in their buffers, and ``s_tup_tready``
-falls when those fill.
+after the first pin rises. The edge on which ``s_tup_tready`` rises after
+``rst_n``, and the table clear that follows, are given in the
+specification, section 3.2.
 
 Each reset pin is held to one ``clk`` period (888.888 ps) from the pin to
 its synchronizer, without clock latency, and has no hold check. Because

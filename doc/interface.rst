@@ -119,18 +119,23 @@ both ``awvalid`` and ``wvalid`` are high and no write response is waiting,
 raising ``awready`` and ``wready`` together for one cycle. It accepts a read
 when ``arvalid`` is high and no read data is waiting. The readies are
 registered, so an idle slave takes a request on the second ``ctl_clk`` edge
-that sees its valid high. Address bits [1:0] are ignored. A read of an
-unmapped address (section 2) returns zero with SLVERR, and a write to one is
-ignored and answered with SLVERR. Every mapped address is answered with
-OKAY, writes to read-only registers and reads of ``STAT_CLEAR`` included.
+that sees its valid high. A request that is already on the bus when the
+response of the same kind (write or read) is taken is accepted on the
+second ``ctl_clk`` edge after the edge that took the response. Address bits
+[1:0] are ignored. A read of an unmapped address (section 2) returns zero
+with SLVERR, and a write to one is ignored and answered with SLVERR. Every
+mapped address is answered with OKAY, writes to read-only registers and
+reads of ``STAT_CLEAR`` included.
 
 Every accepted request is registered in the slave, and its register access
 starts on the next ``ctl_clk`` edge. A read waits while a write accepted on
 the same or the previous edge takes effect, so a read returns the value after
 every write accepted on the same or an earlier edge, counters cleared by
-``STAT_CLEAR`` included. The next table gives the response of each transfer
-and the ``ctl_clk`` edge on which it is raised, counted from the edge that
-accepted the transfer.
+``STAT_CLEAR`` included. A read returns no write accepted on a later edge,
+so a ``SENSOR`` read accepted before a write of the same register returns
+the old value. The next table gives the response of each transfer and the
+``ctl_clk`` edge on which it is raised, counted from the edge that accepted
+the transfer.
 
 ============================================  =================  ==================
  Transfer                                      Response           Raised on edge
@@ -157,7 +162,7 @@ on which the clear takes effect is lost.
 ========  ==================  ========  ====================================
  0x000     ``ID``              RO        0x484A4501
  0x004     ``STATUS``          RO        bit 0: droop alarm (synchronized);
-                                         bit 1: tuple input ready
+                                         bit 1: ``s_tup_tready``
  0x008     ``STAT_CLEAR``      WO        bit 0: clear all counters
  0x010     ``BUILD_TUPLES``    RO        build tuples accepted
  0x014     ``PROBE_TUPLES``    RO        probe tuples accepted
@@ -205,8 +210,11 @@ the next table.
  ``VDD``, ``VSS``    --     supply, M4 stripes inside the outline
 ==================  =====  ===============================================
 
-Inputs need 180 ps of setup and 40 ps of hold. The register set is given in
-the next table.
+Inputs need 180 ps of setup and 40 ps of hold. ``sel`` is gated with the
+control reset, which is asserted asynchronously, so the sensor takes no
+access while that reset is asserted, including the first ``ctl_clk`` edge
+after the power-up hold, and sees none before the first AXI4-Lite request to
+the ``SENSOR`` window. The register set is given in the next table.
 
 =====  =============  ========  ================================================
  n      Name           Access    Description
@@ -215,11 +223,17 @@ the next table.
  1      ``VOLTAGE``    RO        supply code, 1 mV a step
  2      ``TEMP``       RO        temperature code, 0.125 C a step, offset -40 C
  3      ``THRESH``     RW        droop threshold code, reset 0x0258
- 4      ``CTRL``       RW        bit 0: alarm forced high (test)
+ 4      ``CTRL``       RW        bit 0: alarm forced high (test), reset 0
 =====  =============  ========  ================================================
 
 Other register numbers read zero. The sensor resets its writable registers
-at power-up only.
+at power-up only. The alarm's relation to ``THRESH`` is the sensor's own,
+set by its datasheet. The block only writes and reads the register, so the
+block's behaviour does not depend on the value. In the project's sensor model
+``droop`` follows a write of ``CTRL`` bit 0 from the sensor clock edge that
+takes the write, the second ``ctl_clk`` edge after the edge that accepted
+it at the control port, so that the droop limit of the specification,
+section 1.8, can be checked from the control port.
 
 4. Partition buses
 ==================
@@ -293,7 +307,7 @@ with lane k in the k-th slice.
  ``out_data``                 out    [255:0], as ``m_res_tdata``
  ``out_keep``                 out    [3:0], slot j filled
  ``out_last``                 out    last beat of a probe side
- ``out_credit``               in     one output stage entry freed (3 beats)
+ ``out_credit``               in     one output stage entry freed (4 beats)
  ``stat_build_tuples``        out    [1:0], build tuples accepted this cycle
  ``stat_probe_tuples``        out    [1:0], probe tuples accepted this cycle
  ``stat_matches``             out    [2:0], matches in the beat sent this cycle

@@ -97,7 +97,9 @@ probe side each lane increments its generation, which empties its table
 without a write. When the generation wraps from 255 to 0, and after every
 core reset, the lane writes all 256 bucket words as empty words of the
 current generation (the clear, 256 cycles) before it serves any request,
-because older words could otherwise read as current.
+because older words could otherwise read as current. The core reset sets
+the generation to 0, so the first wrap clear follows the 256th probe side
+after the reset.
 
 Each lane also counts its free slots, which is 3,072 after a clear or a
 generation step and falls by one for each entry written.
@@ -177,8 +179,9 @@ with the probe row ID in the low 32 bits. Each beat takes at most one match
 from each lane, from the head of the lane's result FIFO, and the lanes fill
 the slots in order, lane 0 first. Once all four lanes have answered the
 end-of-probe marker, ``tlast`` is set on the beat that carries the side's
-last matches, or on a beat with ``tkeep`` all low if none is left. Build
-sides produce no output beat.
+last matches, or on a beat with ``tkeep`` all low if none is left. A beat
+without ``tlast`` carries at least one match, so a beat with ``tkeep`` all
+low always carries ``tlast``. Build sides produce no output beat.
 
 1.8 Droop throttle
 ------------------
@@ -251,8 +254,11 @@ The key port grants one read a cycle, in this order:
 A probe in L4 that is not granted, or that has more than one hit, keeps its
 remaining hits in its context and enumerates them. A key read for a probe
 is issued only with a result credit in hand, and the credit is given back
-at once when the key differs. Each extra hit or chain hop costs its lane one
-cycle.
+at once when the key differs. Chain hops take the bucket port and hits the
+key port, and the two ports work in parallel. Each extra hit or chain hop
+therefore costs its lane at most one cycle, and the busier of the two ports
+sets the lane's rate, so a probe with three hits and one hop costs its lane
+three cycles, not four.
 
 2.2 Dispatch
 ------------
@@ -299,13 +305,16 @@ The limit is 29 cycles.
 --------------
 
 Each lane serves up to one bucket access and one key read a cycle. At 75%
-load with uniform keys a probe needs one bucket read, 0.30 to 0.41 chain
-hops (chains merge and overflow cascades into the next buckets) and one key
-read, plus 0.035 false hits, so two probes a cycle load each lane's bucket
-port to about 65 to 70% and its key port to about 52%. A lane alone serves
-0.71 to 0.79 probes a cycle at that load, against the 0.5 needed. The queues
-then stay short and the input is never held off during a probe side. The
-sustained rate is two probes a cycle.
+load with uniform keys a probe typically needs one bucket read, 0.30 to 0.41
+chain hops (chains merge and overflow cascades into the next buckets) and
+one key read, plus 0.035 false hits, so two probes a cycle load each lane's
+bucket port to about 65 to 70% and its key port to about 52%. The bucket
+port is the busier, so a lane alone serves 1/(1 + hops) probes a cycle,
+0.71 to 0.79 at those figures. The figures are typical values, not bounds.
+From one random table to the next the hops range from about 0.2 to 0.6 a
+probe, and a lane then serves about 0.63 to 0.83 probes a cycle, still
+above the 0.5 needed. The queues therefore stay short and the input is never
+held off during a probe side. The sustained rate is two probes a cycle.
 
 3. Clocks, resets and modes
 ===========================
@@ -363,7 +372,9 @@ synchronizers. The next table lists what each reset does.
                   sensor interface. ``s_axil_awready``, ``wready``,
                   ``arready``, ``bvalid`` and ``rvalid`` are low from the
                   ``ctl_clk`` edge after the pin falls. A transfer in flight
-                  is lost. The core domain and its counters run on.
+                  gets no response, and the effect of an accepted, unanswered
+                  write is free (it may or may not take effect). The core
+                  domain and its counters run on.
  both             As both of the above. The divider is held while both pins
                   are low, so ``ctl_clk`` and ``ctl_phase`` stop, and it
                   restarts four ``clk`` edges after the first pin rises.
@@ -387,13 +398,15 @@ At power-up both pins must be low together, because the divider and
 the first pin rises, and ``ctl_phase`` is high in the cycle before that
 first rising edge of ``ctl_clk``.
 
-After ``rst_n`` rises, ``s_tup_tready`` may rise after 4 ``clk`` cycles; the
-lanes then spend 256 cycles on the clear, during which requests wait in
-their buffers. After ``ctl_rst_n`` rises the AXI4-Lite slave accepts a
-transfer from the third ``ctl_clk`` edge on, and a request held on the port
-through the reset is accepted on exactly that edge. When both are released the
-control domain finishes its reset on the first ``ctl_clk`` edges after the
-divider restarts, whichever pin rises first.
+``s_tup_tready`` rises on the fourth ``clk`` edge after ``rst_n`` rises, or
+on the fifth if the pin rises inside the setup window of its synchronizer.
+The lanes then spend 256 cycles on the clear, during which requests wait
+in their buffers, and ``s_tup_tready`` falls if the lane buffers and the
+dispatch's queues fill. After ``ctl_rst_n`` rises the AXI4-Lite slave
+accepts a transfer from the third ``ctl_clk`` edge on, and a request held on
+the port through the reset is accepted on exactly that edge. When both are
+released the control domain finishes its reset on the first ``ctl_clk``
+edges after the divider restarts, whichever pin rises first.
 
 3.3 Modes
 ---------
@@ -401,8 +414,10 @@ divider restarts, whichever pin rises first.
 The timing modes are listed in the next table. A static input ``test_mode``
 selects ``clk`` for the control domain through ``hje_clock_mux``, so every
 chain shifts at 100 MHz. Stuck-at capture runs at the shift clock with
-``scan_en`` low and ``test_mode`` high. With ``test_mode`` high the whole control domain,
-the AXI4-Lite slave included, runs on ``clk``.
+``scan_en`` low and ``test_mode`` high. With ``test_mode`` high the whole
+control domain, the AXI4-Lite slave included, runs on ``clk``, and only scan
+shift and capture are defined. Register accesses, ``STAT_CLEAR`` and the
+counters are defined with ``test_mode`` low.
 
 =========  ============  ==========================  ================================
  Mode       ``clk``       Control domain              Case analysis
@@ -456,12 +471,20 @@ estimates assumed wider queues and stations than the design needs, and no
 logic is added to reach them.
 
 The buffers are sized for one credit round trip. The longest is the
-request loop to an end lane: request register, bus station, lane input
-register, buffer read, credit register, bus station and credit counter,
-seven cycles against eight entries. The result FIFO holds 64 matches, which
-covers the 13-cycle loop through the packer. The dispatch's 6-entry input
-buffer covers the 5-cycle loop from the top input register with one entry to
-spare, and the top output stage's 3 beats the loop from the packer.
+request loop to an end lane: queue read, read register, request register,
+bus station, lane input register, buffer pop, credit register, bus station
+and credit counter, eight cycles against eight entries, so a lane can take
+a request in every cycle. The result FIFO holds 64 matches, one for each of
+the lane's result credits, against a loop of ten cycles to an end lane. The
+dispatch's 6-entry input buffer covers the 5-cycle loop from the top input
+register with one entry to spare. The loop from the packer through the top's output stage takes four
+cycles. The packer decides to send in cycle t, its output register drives
+``out_valid`` in t+1, the output stage's head register drives
+``m_res_tvalid`` in t+2, where the beat is taken, the stage registers
+``out_credit`` in t+3, and the packer registers the credit and spends it in
+t+4. The packer therefore starts with four credits and the output stage
+holds four beats (a head register and three spare entries), so the result
+port can carry a beat in every cycle.
 
 Every partition port is captured straight into a register or driven
 straight from one, with one exception: ``tup_valid`` also steers the input
@@ -485,32 +508,28 @@ derivations are given in the floorplan document.
 6. RTL freeze
 =============
 
-The RTL is frozen at commit 18d3a78, the last change that runs of the
+The RTL was frozen at commit 18d3a78, the last change that runs of the
 layout called for (the lane event sums registered for the top's placed
 timing). A later RTL change needs a reason from a report, a review or a
-failing test, and the bench, coverage and mutants run again on it.
+failing test, and the bench, coverage and mutants run again on it. The
+changes made since are listed in the next table.
 
-One change has been made since. The dispatch's 64x64 register files
-are clocked through a clock gate on each port, enabled by the port's
-write or read enable (``hje_sram_64x64_2p``). The power breakdown of
-run 10 gave the free-running clock pins of the twelve register files
-72.7 of the dispatch's 100.8 mW at sign-off, because the view charges
-its clock energy on every edge while each port is enabled in 18% of the
-cycles. The register file writes and reads only with its enable high,
-so the function is unchanged. The bench (15 runs), coverage and mutants
-pass on it.
+=========================================  ==============================================
+ Change                                     Reason
+=========================================  ==============================================
+ The dispatch's register files are          Power. The view charges a free-running clock
+ clocked through a clock gate on each       pin's energy on every edge, which gave the
+ port, enabled by the port's write or       register files 72.7 of the dispatch's
+ read enable (``hje_sram_64x64_2p``).       100.8 mW in run 10, while each port is
+                                            enabled in 18% of the cycles.
+ Unmapped AXI4-Lite addresses are           The tile's software must see a wrong register
+ answered SLVERR (section 1.9).             address as a bus error.
+ The sensor's ``sel`` is gated with the     The control clock stops while both reset pins
+ control reset, which is asserted           are low, so its first edge after power-up
+ asynchronously.                            both reset the select register and let the
+                                            sensor take an access with power-up values.
+ The packer starts with four credits and    The loop between them takes four cycles
+ the output stage holds four beats.         (section 4), so three credits carried only
+                                            three beats in four cycles.
+=========================================  ==============================================
 
-The SLVERR response to unmapped addresses (section 1.9) is made as an
-engineering change in the metal layers of the frozen design's database,
-because the tile's software must see a wrong register address as a bus
-error. ``rtl/`` and ``tb/`` therefore stay as frozen and answer OKAY to
-every access. The RTL change is the patch ``eco/axil_slverr.patch``, which
-``make eco_copy`` applies to a copy in ``build/eco``. The CSR block decodes
-the word address against its map, and the slave gates the result with
-``bvalid`` and ``rvalid``. No request is accepted while a response waits,
-so the slave's address registers still hold the answered address and the
-change adds no flop. The added logic maps to 24 cells with the flow's
-library, or to 36 cells (14 INV, 8 NAND2, 14 NOR2) with the spare clusters'
-cell types alone, while the three clusters of the AXI4-Lite region hold 30
-gates. The database script of the change and its sign-off configuration
-are not yet written.

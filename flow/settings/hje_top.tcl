@@ -290,20 +290,6 @@ set repair_buffer_percent    40
 set repair_slew_margin       20
 set repair_cap_margin        20
 
-# Tie cells of the tree stage's mirroring, with their orientation in
-# release 1.1 (run 26, commit 6ab1be1), so that the top repeats that
-# release. Four runs of the stage on one placement flipped these seven
-# and no other cell.
-set cts_kept_orientations {
-    clkbuf_control3283  MX
-    clkbuf_control3366  R0
-    clkbuf_control3367  R180
-    clktree2964         MX
-    clktree2965         MY
-    clktree3342         R180
-    hold5344            MY
-}
-
 # The sensor's clock pin leaves the tree builder, which would clone the
 # control clock's driver for it, and hangs on a leaf of the control
 # tree. The divider register moves up the clk tree to align the two
