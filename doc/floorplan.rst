@@ -1108,58 +1108,22 @@ clock leaf net.
 11. Metal-only change
 =====================
 
-The SLVERR response to unmapped AXI4-Lite addresses (specification,
-sections 1.9 and 6) is to be made in the top's metal layers on release
-1.1's layout. The partitions do not change. The RTL, the scripts and
-the settings of the released layout stay as they are, and the change
-is the RTL patch ``eco/axil_slverr.patch``, which ``make eco_copy``
-applies to a copy in ``build/eco``. ``make change`` (``LEVEL=hje_top``)
-makes it in ``build/hje_top_eco``, and ``signoff/hje_top.toml`` signs
-it off against its start. ``make signoff`` builds release 1.1's top in
-``build/hje_top``, makes the change, and runs the sign-off command and
-the own checks on the changed top (``TOP_DIR``).
-``signoff/hje_top_base.toml`` judges release 1.1's top itself; both
-configurations read their common part from
-``signoff/hje_top.common.toml``.
+Release 1.2 made the SLVERR response to unmapped AXI4-Lite addresses
+(specification, section 1.9) in the metal layers of release 1.1's top,
+on spare gates, with the RTL change as the patch ``eco/axil_slverr.patch``
+and its bench change as ``eco/axil_slverr_bench.patch``. The present
+RTL holds the response, so the layout is built from it and ``make`` runs
+none of the change's steps. The scripts, settings and patches of the
+change stay in the tree and run at commit d40c325 (``make change
+LEVEL=hje_top`` there), whose run records give the trial
+(runs/27_rebuild_and_change.rst) and the release run
+(runs/28_release.rst).
 
-11.1 Start
+11.1 Steps
 ----------
 
-The start is release 1.1's top in ``build/hje_top``, which ``make``
-rebuilds from the committed RTL and scripts, since the change edits
-none of the stage inputs of release 1.1 (commit 6ab1be1). A rebuild of
-that commit from an empty build folder (``make level_hje_top
-THREADS=6``, the thread counts of ``make signoff``) gave both
-partitions exactly as run 26 gave them: the same DEF at every stage
-compared, the same Liberty views, and GDS that differ only in the dates
-of their headers. The top did not repeat. Its netlist and every stage up to detailed
-placement gave the same database, but the tree stage mirrored seven
-cells the other way (the tree buffers ``clkbuf_control3283``,
-``3366``, ``3367``, ``clktree2964``, ``2965`` and ``3342`` and the hold
-buffer ``hold5344``), and the routing and the trim differed from there
-on. Two more runs of the tree stage on the same placement flipped three
-or four of the same seven cells, and two runs without its final
-``optimize_mirroring`` gave the same database byte for byte, so the
-mirroring step's tie-break is the cause. The later stages repeat: run
-on release 1.1's own tree-stage database, global route through the
-final stage gave release 1.1's final DEF line for line.
-
-The top's settings therefore keep the seven cells' orientations of
-release 1.1 (``cts_kept_orientations``), and the tree stage sets each
-back in place after the mirroring. With them, run 28 (``make signoff``
-from an empty build folder on commit d40c325, runs/28_release.rst)
-gave both partitions and the top exactly as release 1.1: the same
-netlists, the same tree-stage databases byte for byte, the same final
-DEF without its date lines and the same GDS without the dates of its
-headers. So a fresh clone, shallow or not and without tags, rebuilds
-the start with ``make``: the RTL of release 1.1 is ``rtl/`` as
-committed, and the change lives only in ``eco/``.
-
-11.2 Steps
-----------
-
-``make change`` makes the change in the steps of the next table, with
-the settings of ``flow/settings/hje_top_eco.tcl``.
+At commit d40c325, ``make change`` makes the change in the steps of the
+next table, with the settings of ``flow/settings/hje_top_eco.tcl``.
 
 ====================================  ==========================================
  Step                                  What it does
@@ -1209,70 +1173,7 @@ check in that session misses such corners too, so they come to light
 only in the check on the spliced database, where every net is a routed
 net again.
 
-11.3 Trial on release 1.1's top
--------------------------------
-
-Trials ran ``make change`` on a copy of run 26's databases
-(runs/27_rebuild_and_change.rst). The cones hold 57 cells of the new
-netlist between 23 register pins. The first trial mapped them onto 26
-gates and routed 54 nets in one try, and sign-off failed routing and
-drc on six corner-spacing markers between changed and held wires. The
-output pin of ``spare_axil_2_nand_1`` can be reached only from an M2
-landing 3 nm inside the corner spacing of a held wire's end, so the
-settings exclude that spare, and the mapping counts it as used.
-
-In the trial of the flow as it stands, the mapping takes 27 gates
-(seven INVx1, eight NAND2x1, ten NOR2x1, one AOI22x1 and one OAI22x1)
-in five clusters, all three of the AXI4-Lite slave and two of the
-counters' (``spare_axil_0`` to ``2``, ``spare_counters_0`` and ``1``),
-the farthest about 35 um above the slave's logic. The router's check
-found 14, 3, 2 and 4 markers on the first four tries and none on the
-fifth, with 23 held shapes obstructed. The 55 changed nets have 1,263
-um of wire, and 13,565 nets kept their wires.
-
-The changed paths end at the response codes' ports, under the AXI4-Lite
-budget of 890 ps on ``ctl_clk``. Their slack in sessions of one corner
-is given in the next table.
-
-======================  ===================  ===================
- Port                    SS setup / hold      FF setup / hold
-======================  ===================  ===================
- ``s_axil_bresp[1]``     +402.0 / +242.7 ps   +627.0 / +126.7 ps
- ``s_axil_rresp[1]``     +456.5 / +165.2 ps   +648.7 / +83.1 ps
-======================  ===================  ===================
-
-``signoff run signoff/hje_top_eco.toml`` (now ``signoff/hje_top.toml``)
-on that layout passed 29
-checks, routing among them, and is open on the drc ``tool:`` row of
-release 1.1 (436 markers). frozen passed with its four items: cells
-added 0, removed 2, resized 0 and moved 0, and nets rerouted 57, the
-55 changed nets and the two swept ones. The two removed cells are the
-tie cells that lost their nets, which base_layers still finds in place.
-equiv, rtl, bench, coverage, gate simulation and mutants passed on the
-patched RTL and bench, and setup and hold read as in release 1.1
-(+19.0 ps at SS, +2.2 ps at FF). record failed on the new netlist's
-cell count alone (7,608 against 7,343), which a release run records
-anew. The own checks with ``TOP_DIR`` on the change passed as for
-release 1.1: flat timing in every mode at both corners, scan shift
-through all 24 chains (6,876 checks), the scan false-path proof and the
-SLVT share (14.0%), with ``clock_levels`` failing at FF by the same
-+45.4 ps, since the change moves no clock. ``ir_sensor`` and
-``drc_pin_pads`` were not run on it.
-
-11.4 Release run
-----------------
-
-Run 28 took the change in ``make signoff`` (runs/28_release.rst,
-release 1.2). ``make change`` at eight threads on the rebuilt start
-gave the same final DEF and GDS as the trial of section 11.3 at four
-threads: the same 27 spares, the same five tries and the same timing
-of the changed paths. ``signoff run signoff/hje_top.toml`` passed 29
-checks, frozen (0 cells added, 2 removed, 0 resized, 0 moved, 57 nets
-rerouted), equiv and routing among them, and is open on the drc
-``tool:`` row alone; every own check passed on the changed top except
-``clock_levels`` at FF (+45.4 ps, as release 1.1).
-
-11.5 Open items
+11.2 Open items
 ---------------
 
 * The held clock arms lose their spacing rule in the router's session,
