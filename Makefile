@@ -332,18 +332,21 @@ flat_spef_test:
 rtl_checks: build/sim/checks.vvp
 	vvp -n $< +check=four_state
 	vvp -n $< +check=droop
+	vvp -n $< +check=sensor +release=both
+	vvp -n $< +check=sensor +release=control
 
 # ------------------------------------------------------------------
 # Bench outside the sign-off command
 # ------------------------------------------------------------------
 # Built as the sign-off builds it. BENCH_RTL and BENCH_TB name the folders
 # that it reads, so that a patched copy can stand in for rtl/ or tb/. A
-# run given as TEST:SEED takes that seed.
+# run given as TEST:SEED takes that seed, and one given as
+# TEST:SEED:random also starts from Verilator's random state of that seed.
 BENCH_RTL  ?= rtl
 BENCH_TB   ?= tb
 BENCH_DIR  ?= build/bench
-BENCH_RUNS ?= workload latency partitions hazards full_lane backpressure core_reset ctl_reset both_resets \
-        axil random workload:2
+BENCH_RUNS ?= workload latency partitions hazards full_lane backpressure core_reset ctl_reset \
+        both_resets:1:random axil random workload:2
 BENCH_SOURCES = $(BENCH_TB)/hje_sensor_stim.sv $(BENCH_TB)/vt_sensor_model.sv \
         $(filter-out %/vt_sensor.sv,$(wildcard $(BENCH_RTL)/*.sv)) $(BENCH_TB)/hje_tb.sv \
         views/fakeregfile_64x64.sv tests/models/fakeram_256x128.sv $(KIT_CELLS)
@@ -356,8 +359,9 @@ $(BENCH_DIR)/obj/Vhje_tb: $(BENCH_SOURCES)
 
 bench: $(BENCH_DIR)/obj/Vhje_tb
 	@status=0; for run in $(BENCH_RUNS); do \
-	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" != "$$run" ] || seed=1; \
-	    $< +test=$$test +seed=$$seed > $(BENCH_DIR)/$$test.$$seed.log 2>&1; \
+	    set -- $$(echo $$run | tr : ' '); test=$$1; seed=$${2:-1}; start=; \
+	    [ "$$3" != random ] || start="+verilator+rand+reset+2 +verilator+seed+$$seed"; \
+	    $< +test=$$test +seed=$$seed $$start > $(BENCH_DIR)/$$test.$$seed.log 2>&1; \
 	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.$$seed.log | tail -1); \
 	    echo "bench: $$test seed $$seed: $${result:-BENCH FAIL without a verdict}"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \

@@ -205,13 +205,24 @@ finding that each covers.
  ``+test=workload``            9,216 builds of distinct uniform keys, 8,192 probes drawn      R5, L1
                                from them, both tuples on every beat, ``m_res_tready``
                                high; every match, the counters, ``probe_rate_milli``
- ``+test=latency``             one single-hit probe per lane into an idle engine, which       latency limit
-                               gives ``single_hit_latency_cycles``, then a probe in each
-                               lane whose home holds eight entries with fingerprints one
-                               bit from its own, a probe in lane 0 one hop from home, and
+ ``+test=latency``             one single-hit probe per lane into an idle engine, which       latency limit,
+                               gives ``single_hit_latency_cycles``, then a probe in each      output loop,
+                               lane whose home holds eight entries with fingerprints one      request loop,
+                               bit from its own, a probe in lane 0 one hop from home, and     input loop
                                a fifth probe behind four busy contexts (three, one and no
                                false hits) that takes context 4 and hops. The first match
-                               of every side must come exactly on time.
+                               of every side must come exactly on time. Then three rate
+                               parts follow, each after 300 idle cycles. Result rate:
+                               1,024 builds (64 keys a lane, each four times), then the
+                               256 keys probed once each, two a beat, ``m_res_tready``
+                               high, with ``tlast`` within 287 cycles of the first probe
+                               beat and no idle cycle between the first and last full
+                               beat. Lane rate: 600 single-hit probes into one lane, for
+                               each lane in turn, with ``tlast`` within 630 cycles and no
+                               idle cycle between the first and last match beat. Input
+                               rate: 4,000 probes of random keys on an empty table, two a
+                               beat, with no cycle of ``s_tup_tvalid`` high and
+                               ``s_tup_tready`` low.
  ``+test=partitions``          ordinary partitions, sides of one tuple in either half,        R1, R7
                                empty build and probe sides, no matches, matches in lane 2
                                only, equal build keys, two build sides in a row, probe
@@ -243,9 +254,17 @@ finding that each covers.
                                edge after, or a read or write held through the reset and
                                taken on the third edge, THRESH kept, core traffic checked
                                throughout
- ``+test=both_resets``         both pins for 16 cycles from traffic, released core first,     R2, R3
-                               control first (6 cycles apart) and together; traffic,
-                               AXI4-Lite and counters after each
+ ``+test=both_resets``         a power-up with both pins released together (from a           R2, R3, sensor
+                               random register state in ``make bench``, see below),           reset
+                               the first ``ctl_clk`` edge on the
+                               fourth ``clk`` edge, and ``THRESH`` 0x0258 and ``CTRL`` 0
+                               read before any write; then 36 warm power-ups with both
+                               pins pulled low during a ``THRESH`` write, a ``THRESH``
+                               read or a ``CTRL`` read at 12 ``clk`` offsets and released
+                               together, core first and control first in turn, each read
+                               back after; then both pins for 16 cycles from traffic,
+                               released core first, control first (6 cycles apart) and
+                               together, with traffic, AXI4-Lite and counters after each
  ``+test=axil``                ID, STATUS, every sensor register, unmapped addresses,         L6
                                address bits [1:0], ``wstrb`` on STAT_CLEAR and SENSOR,
                                writes to read-only registers, a read and a write on one
@@ -259,6 +278,37 @@ finding that each covers.
                                cycles, whose sum ``DROOP_CYCLES`` must equal
 ============================  =============================================================  ================
 
+The bounds of the rate parts follow from the specification. A lane makes
+one key read a cycle (section 2.1), so 256 reads in each lane end 255
+cycles after the first, and the match of the last one leaves within the
+latency limit of 29 cycles, with two cycles for the end marker: 287. In
+the lane part 600 probes end 599 cycles after the first, which gives 630.
+The parts can also be run alone for debugging, as ``+test=result_rate``,
+``+test=lane_rate``, ``+test=input_rate`` and ``+test=sensor_power_up``,
+which takes the release order of its cold power-up from ``+seed``. These
+are not among the twelve runs.
+
+Every run also watches the sensor pins, and the sensor model
+``tb/vt_sensor_model.sv`` makes the watch, because it sees its own pins
+and the bench does not look inside the design. On each rising edge of its
+clock, ``sel`` must be a known 0 while ``ctl_rst_n`` is low and on the two
+edges after it rises, and otherwise high only for a ``SENSOR`` request
+that the slave has taken and not yet served. Through the package
+``hje_sensor_stim`` the bench gives the model the level of ``ctl_rst_n``,
+a count of its falls and a count of the ``SENSOR`` requests taken at the
+AXI4-Lite port. The window restarts on a fall, because the clock stops
+while both pins are low. The model records each access that breaks the
+rule, an unknown ``sel`` included, with a count and a description in the
+package, and the bench fails on every one. ``make bench`` gives the
+``both_resets`` run a random start state under Verilator
+(``+verilator+rand+reset+2 +verilator+seed+1``). The sign-off bench runs
+it from the simulator's own start, because its gate simulation sets the
+random and all-ones starts itself and a seed in the run would override
+them. Verilator can make a clock edge from the
+initial values before the pins fall, and the sensor model may take an
+access on it. Such edges are only counted, and after one with an access
+the read-back of the cold power-up is skipped with a note.
+
 5. Build
 ========
 
@@ -269,16 +319,18 @@ The bench is built as the sign-off builds it, from the project's root::
 
 with ``rtl/vt_sensor.sv`` left out, the kit's cell models and SRAM model
 (with writes that replace the word) and ``views/fakeregfile_64x64.sv``.
-The package ``hje_sensor_stim`` must come before the bench. Each run reads
-its case files from ``tests/cases/`` and fails when they are missing.
+The package ``hje_sensor_stim`` must come before the sensor model and the
+bench. Each run reads its case files from ``tests/cases/`` and fails when
+they are missing.
 
 6. Limits of the bench
 ======================
 
-The bench sees the ports only. It cannot measure the droop delay to each
-lane's ``throttle`` register, so that figure comes from a simulation of the
-project's own. It checks that no match leaves during a long alarm, but not
-that bucket reads stop within 6 cycles. The order of matches within a side
+The bench sees the ports only, and the sensor model its own pins. The
+bench cannot measure the droop delay to each lane's ``throttle`` register,
+so that figure comes from a simulation of the project's own. It checks
+that no match leaves during a long alarm, but not that bucket reads stop
+within 6 cycles. The order of matches within a side
 and the lane of each is checked only as far as the interface document
 fixes it. Reads of ``STAT_CLEAR`` are not checked because the map gives no
 value for them. The bit fields of STATUS above bit 1 and of SENSOR above
@@ -403,11 +455,15 @@ runs of the bench that the check built, with its number as the
 8. Own RTL checks
 =================
 
-Two checks need what the sign-off bench may not do: a four-state simulator,
-or a look inside the design. They share one small bench,
+Three checks need what the sign-off bench may not do: a four-state
+simulator, or a look inside the design. They share one small bench,
 ``tests/sim/hje_checks_tb.sv``, which Icarus builds with the kit's cell
 models, the project's write-through model of the 256x128 SRAM and the
-sensor model, and ``make rtl_checks`` runs both. The next table lists them.
+sensor model, and ``make rtl_checks`` runs them (``sensor`` twice, with
+``+release=both`` and ``+release=control``). In every check the sensor's
+``sel`` must be a known 0 on every rising edge of the sensor's clock,
+since the bench makes no AXI4-Lite request. That bench watches the pins
+itself and leaves the sensor model's watch off. The next table lists them.
 
 ================  ===========================================================  ========================
  Check             What it does                                                 Seen to fail
@@ -421,6 +477,11 @@ sensor model, and ``make rtl_checks`` runs both. The next table lists them.
  ``droop``         Raises the sensor's alarm at nine points across the cycle    two extra registers in
                    and counts the ``clk`` edges until each lane's throttle      the droop path (7
                    register is set; the worst must be at most 6.                cycles)
+ ``sensor``        Powers up from X with both pins low for 16 cycles,           the sensor select
+                   releases both together or the control pin first, and         register without the
+                   requires no ``ctl_clk`` edge while both are low and the      gate (X on the first
+                   first one on the fourth ``clk`` edge after the first pin     edge); a divider
+                   rises; then 100 cycles of the ``sel`` watch.                 without its start cycle
 ================  ===========================================================  ========================
 
 A third own check, ``scripts/scan_shift.py LEVEL DATABASE``, writes the
@@ -432,9 +493,8 @@ the placed lane (chains of 800 and 801 flops) and dispatch (680 and 681),
 and fails with 200 errors on a copy of the lane with one ``SI`` pin cut. It
 checks the length and continuity of each chain, not the order of its flops.
 
-On the RTL of this revision the four-state check passes over 991 cycles,
-and the droop response is 5 cycles at lanes 0 and 3 and 4 cycles at lanes 1
-and 2. Both checks run on RTL only; they have not been run on the netlists.
+The droop response is 5 cycles at lanes 0 and 3 and 4 cycles at lanes 1
+and 2. The checks run on RTL only; they have not been run on the netlists.
 
 For the top, ``scripts/scan_shift.py hje_top TOP LANE DISPATCH`` traces all
 24 chains through the flat netlists of the three levels, the partition
@@ -519,16 +579,13 @@ Only the markers of the windows that the deck ran on are judged, and M4
 from the top's own GDS is not read.
 
 
-9. ECO bench
-============
+9. SLVERR checks
+================
 
-The SLVERR response to unmapped addresses (specification, sections 1.9
-and 6) is an engineering change on the frozen design, so its bench change
-is the patch ``eco/axil_slverr_bench.patch`` to ``tb/hje_tb.sv`` and
-``tests/sim/hje_checks_tb.sv``. ``make eco_copy`` applies it and the RTL
-patch to copies in ``build/eco``. Every AXI4-Lite access of the patched
-bench states its expected response, OKAY unless the access says otherwise.
-The checks that it adds are given in the next table.
+The SLVERR response to unmapped addresses (specification, section 1.9)
+is checked by the bench. Every AXI4-Lite access of the bench states its
+expected response, OKAY unless the access says otherwise. The checks
+that the response adds are given in the next table.
 
 =================  ==================================================================
  Run                Checks added
@@ -552,34 +609,14 @@ The checks that it adds are given in the next table.
                     that must be known
 =================  ==================================================================
 
-The next table gives the results of the runs made on the revision that
-adds the bench patch.
-
-=========================  ============================  ===========================================
- Command                    RTL and bench                 Result
-=========================  ============================  ===========================================
- ``make bench``             frozen RTL, frozen bench      12 of 12 runs pass
- ``make eco_bench``         patched RTL, patched bench    12 of 12 runs pass
- ``make bad_eco_bench``     frozen RTL, patched bench     fails in ``axil``, ``ctl_reset``,
-                                                          ``core_reset`` and ``both_resets``
- ``make eco_rtl_checks``    patched RTL, patched checks   four-state and droop pass
-=========================  ============================  ===========================================
-
-On the frozen RTL every error that the patched bench reports is an OKAY
-where SLVERR is expected. The frozen bench fails in ``axil`` on the patched
-RTL, since it expects OKAY everywhere. Five changed copies of the patched
-RTL were each run through ``axil``, ``ctl_reset`` and ``core_reset``, and
-``axil`` fails on every one: a sensor decode that ignores address bits [9:8],
-a sensor window of 17 words, ``bresp`` taken from the read decode,
-``STAT_CLEAR`` left out of the map and ``DROOP_CYCLES`` left out of the map.
-The four-state check fails on a copy whose ``rresp`` is not gated by
-``rvalid``, because the read address register has no reset. Under the sign-off command (``signoff run signoff/hje_top_eco.toml``, now ``signoff/hje_top.toml``, on
-a trial of the change on run 26's databases, Partition floorplans,
-section 11.3) the patched bench passed its 15 items on the patched RTL,
-coverage passed its three items, gate simulation its 24, and the
-mutation check caught 28 of 30 mutants and 20 of 20 of the control
-draw; its two survivors are T14 and T22 of section 7, which are not
-in the changed logic. The release run of the change (run 28, commit d40c325,
-runs/28_release.rst) gave the same figures under ``signoff run
-signoff/hje_top.toml``: bench 15 items, coverage three, gate simulation
-24, mutants 28 of 30 and 20 of 20.
+These checks were first written as a patch to the bench of release 1.1,
+and at commit d40c325 they fail on release 1.1's RTL in ``axil``,
+``ctl_reset``, ``core_reset`` and ``both_resets`` (``make bad_eco_bench``
+there), where every error is an OKAY where SLVERR is expected. Five
+changed copies of the RTL with the response were each run through
+``axil``, ``ctl_reset`` and ``core_reset``, and ``axil`` fails on every
+one: a sensor decode that ignores address bits [9:8], a sensor window of
+17 words, ``bresp`` taken from the read decode, ``STAT_CLEAR`` left out of
+the map and ``DROOP_CYCLES`` left out of the map. The four-state check
+fails on a copy whose ``rresp`` is not gated by ``rvalid``, because the
+read address register has no reset.

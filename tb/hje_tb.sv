@@ -29,8 +29,19 @@ module hje_tb;
     localparam logic [11:0] ADDR_SENSOR       = 12'h100;
     localparam logic [11:0] ADDR_THRESH       = 12'h10C;
     localparam logic [11:0] ADDR_CTRL         = 12'h110;
+    localparam logic [11:0] ADDR_UNMAPPED     = 12'h00C;
+    localparam logic [11:0] ADDR_ABOVE_SENSOR = 12'h140;
+    localparam logic [11:0] ADDR_THRESH_ALIAS = 12'h50C;
+
+    localparam logic [1:0]  RESP_OKAY   = 2'b00;
+    localparam logic [1:0]  RESP_SLVERR = 2'b10;
+
+    localparam int MAP_MAX = 256;
 
     localparam int COUNTERS = 6;
+
+    localparam logic [5:0] SENSOR_WINDOW = 6'h04;
+    localparam int         LATENCY_LIMIT = 29;
 
     // ==============================================================
     // Design under test
@@ -189,6 +200,22 @@ module hje_tb;
     int unsigned axil_write_cycle;
     int          axil_transfers;
     int          ordered_lags [3];
+    int          slverr_answers;
+
+    // rates
+    typedef struct {
+        int unsigned cycle;
+        int          side;
+        int          count;
+        bit          last;
+    } port_cycle_t;
+
+    bit          rate_trace_on;
+    port_cycle_t port_trace [$];
+    int          input_held [int];
+
+    // sensor pins
+    int unsigned sensor_faults_seen   = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -510,6 +537,7 @@ module hje_tb;
                 fail("result beat changed before it was taken");
             end
         end
+        if (rate_trace_on && mon_mode == MON_CHECK) rate_sample();
         if (m_res_tvalid === 1'b1 && m_res_tready) monitor_beat();
         prev_res_valid = (m_res_tvalid === 1'b1);
         prev_res_ready = m_res_tready;
@@ -558,6 +586,34 @@ module hje_tb;
     endtask
 
     // ==============================================================
+    // Sensor pins
+    // ==============================================================
+
+    // The sensor model watches its pins and judges each clock edge by the
+    // state of the control port that the bench gives it here
+    always @(ctl_rst_n) hje_sensor_stim::control_reset_n = ctl_rst_n;
+    always @(negedge ctl_rst_n) hje_sensor_stim::control_reset_falls++;
+
+    // requests taken on the control edge after this sample
+    task automatic sensor_request_sample();
+        if (!control_edge()) return;
+        if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1
+            && s_axil_awaddr[11:6] == SENSOR_WINDOW) hje_sensor_stim::requests_taken++;
+        if (s_axil_arvalid && s_axil_arready === 1'b1 && s_axil_araddr[11:6] == SENSOR_WINDOW) begin
+            hje_sensor_stim::requests_taken++;
+        end
+    endtask
+
+    task automatic sensor_fault_check();
+        int unsigned count;
+        count = hje_sensor_stim::faults - sensor_faults_seen;
+        if (count == 0) return;
+        sensor_faults_seen = hje_sensor_stim::faults;
+        if (count == 1) fail($sformatf("sensor pins, %s", hje_sensor_stim::last_fault));
+        else fail($sformatf("sensor pins, %0d faults, the last on %s", count, hje_sensor_stim::last_fault));
+    endtask
+
+    // ==============================================================
     // Cycle loop
     // ==============================================================
 
@@ -565,6 +621,11 @@ module hje_tb;
         forever begin
             @(negedge clk);
             check_reset_windows();
+            sensor_request_sample();
+            sensor_fault_check();
+            if (s_tup_tvalid && s_tup_tready !== 1'b1 && drv_side_open && drv_side_probe) begin
+                input_held[drv_probe_sides]++;
+            end
             if (s_tup_tvalid && s_tup_tready === 1'b1) stream_accepted();
             monitor_sample();
             @(posedge clk);
@@ -600,8 +661,9 @@ module hje_tb;
     endtask
 
     task automatic core_reset_release();
-        rst_n           = 1'b1;
-        core_rise_cycle = cycle;
+        rst_n               = 1'b1;
+        core_rise_cycle     = cycle;
+        background_unmapped = 1'b1;
     endtask
 
     // A reset master drops its valids at once
@@ -634,6 +696,42 @@ module hje_tb;
         join_none
     endtask
 
+    // Release after both pins were low: together (order 0), core first (1)
+    // or control first (2), the second pin six cycles after the first.
+    // axil_abort stays set, so that a transfer cut by the reset can return
+    // before the master goes on.
+    task automatic both_reset_release(input int order);
+        int edges_before;
+        int clk_edges;
+        edges_before = hje_sensor_stim::edges;
+        if (order != 2) core_reset_release();
+        if (order != 1) begin
+            ctl_rst_n            = 1'b1;
+            ctl_edges_since_rise = 0;
+        end
+        phase_check_resume();
+
+        // divider restart
+        clk_edges = 0;
+        while (hje_sensor_stim::edges == edges_before && clk_edges < 8) begin
+            tick();
+            clk_edges++;
+        end
+        if (clk_edges != 4) begin
+            fail($sformatf("first control clock edge on clk edge %0d after the first pin rose, expected 4",
+                           clk_edges));
+        end
+
+        if (order == 0) return;
+        ticks(2);
+        if (order == 1) begin
+            ctl_rst_n            = 1'b1;
+            ctl_edges_since_rise = 0;
+        end else begin
+            core_reset_release();
+        end
+    endtask
+
     // ==============================================================
     // AXI4-Lite master, stepped by ctl_phase
     // ==============================================================
@@ -653,7 +751,7 @@ module hje_tb;
     endtask
 
     task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                              output bit ok);
+                              output bit ok, input logic [1:0] response = RESP_OKAY);
         bit address_done;
         bit data_done;
         ok = 1'b0;
@@ -683,7 +781,9 @@ module hje_tb;
             ctl_sample();
             if (axil_abort) return;
             if (s_axil_bvalid === 1'b1) begin
-                if (s_axil_bresp !== 2'b00) fail($sformatf("write %03h answered bresp %0d", addr, s_axil_bresp));
+                if (s_axil_bresp !== response) begin
+                    fail($sformatf("write %03h answered bresp %0d, expected %0d", addr, s_axil_bresp, response));
+                end
                 ctl_edge();
                 if (axil_abort) return;
                 s_axil_bready = 1'b0;
@@ -693,10 +793,12 @@ module hje_tb;
             if (axil_abort) return;
         end
         axil_transfers++;
+        if (response == RESP_SLVERR) slverr_answers++;
         ok = 1'b1;
     endtask
 
-    task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+    task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output bit ok,
+                             input logic [1:0] response = RESP_OKAY);
         ok   = 1'b0;
         data = 'x;
         ctl_sample();
@@ -722,7 +824,9 @@ module hje_tb;
             if (axil_abort) return;
             if (s_axil_rvalid === 1'b1) begin
                 data = s_axil_rdata;
-                if (s_axil_rresp !== 2'b00) fail($sformatf("read %03h answered rresp %0d", addr, s_axil_rresp));
+                if (s_axil_rresp !== response) begin
+                    fail($sformatf("read %03h answered rresp %0d, expected %0d", addr, s_axil_rresp, response));
+                end
                 ctl_edge();
                 if (axil_abort) return;
                 s_axil_rready = 1'b0;
@@ -732,20 +836,22 @@ module hje_tb;
             if (axil_abort) return;
         end
         axil_transfers++;
+        if (response == RESP_SLVERR) slverr_answers++;
         ok = 1'b1;
     endtask
 
     task automatic write_register(input logic [11:0] addr, input logic [31:0] data,
-                                  input logic [3:0] strb = 4'hF);
+                                  input logic [3:0] strb = 4'hF, input logic [1:0] response = RESP_OKAY);
         bit ok;
-        axil_write(addr, data, strb, ok);
+        axil_write(addr, data, strb, ok, response);
         if (!ok) fail($sformatf("write %03h did not complete", addr));
     endtask
 
-    task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string what);
+    task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string what,
+                                   input logic [1:0] response = RESP_OKAY);
         logic [31:0] data;
         bit          ok;
-        axil_read(addr, data, ok);
+        axil_read(addr, data, ok, response);
         if (!ok) fail($sformatf("read %03h did not complete", addr));
         else if (data !== value) fail($sformatf("%s at %03h reads %08h, expected %08h", what, addr, data, value));
     endtask
@@ -767,19 +873,40 @@ module hje_tb;
     // Background traffic, with THRESH left uncertain by an aborted write
     bit          background_run;
     bit          background_idle = 1'b1;
+    bit          background_unmapped;
     logic [31:0] thresh_value = 32'h0258;
     logic [31:0] thresh_other = 32'h0258;
 
+    task automatic thresh_check(input logic [31:0] data, input string where);
+        if (data !== thresh_value && data !== thresh_other) begin
+            fail($sformatf("THRESH reads %08h %s, expected %08h", data, where, thresh_value));
+        end
+        thresh_value = data;
+        thresh_other = data;
+    endtask
+
+    // The first round after each reset, and every fourth, starts with
+    // unmapped accesses
     task automatic axil_background();
         logic [31:0] data;
         logic [31:0] value;
         bit          ok;
+        int          round;
         background_idle = 1'b0;
+        round           = 0;
         while (background_run) begin
             if (axil_abort) begin
+                background_unmapped = 1'b1;
                 tick();
                 continue;
             end
+            if (background_unmapped || round % 4 == 0) begin
+                background_unmapped = 1'b0;
+                axil_read(ADDR_UNMAPPED, data, ok, RESP_SLVERR);
+                if (ok && data !== 32'h0) fail($sformatf("unmapped read %08h in background traffic", data));
+                axil_write(ADDR_THRESH_ALIAS, 32'hFFFF_FFFF, 4'hF, ok, RESP_SLVERR);
+            end
+            round++;
             axil_read(ADDR_ID, data, ok);
             if (ok && data !== ID_VALUE) fail($sformatf("ID reads %08h in background traffic", data));
             value = 32'h0200 + 32'($urandom % 512);
@@ -840,6 +967,230 @@ module hje_tb;
         load_allowed();
         monitor_start(MON_LOOSE);
         stream_start();
+    endtask
+
+    // ==============================================================
+    // Register map walk
+    // ==============================================================
+
+    logic [63:0] map_mem [0:MAP_MAX-1];
+    int          map_count;
+
+    task automatic load_map();
+        $readmemh("tests/cases/axil_map.hex", map_mem);
+        map_count = 0;
+        while (map_count < MAP_MAX && map_mem[map_count][63:56] !== 8'hFF) map_count++;
+        if (map_count == 0 || map_count == MAP_MAX) fail("case axil_map not read, run tests/generate_cases.py");
+    endtask
+
+    function automatic bit map_write(input int index);
+        return map_mem[index][56];
+    endfunction
+
+    function automatic logic [11:0] map_address(input int index);
+        return map_mem[index][43:32];
+    endfunction
+
+    function automatic logic [1:0] map_response(input int index);
+        return map_mem[index][53:52];
+    endfunction
+
+    function automatic int map_next(input int index, input bit write);
+        int next;
+        next = index;
+        while (next < map_count && map_write(next) != write) next++;
+        return next;
+    endfunction
+
+    task automatic map_check_data(input int index, input logic [31:0] data, input string how);
+        if (map_mem[index][48] && data !== map_mem[index][31:0]) begin
+            fail($sformatf("map read %03h %s reads %08h, expected %08h", map_address(index), how, data,
+                           map_mem[index][31:0]));
+        end
+    endtask
+
+    // One access at a time, each read with its response edge checked
+    task automatic map_walk();
+        logic [31:0] data;
+        int          taken_lag;
+        int          span;
+        for (int index = 0; index < map_count; index++) begin
+            if (map_write(index)) begin
+                write_register(map_address(index), map_mem[index][31:0], 4'hF, map_response(index));
+            end else begin
+                ordered_access(-1, ADDR_ID, 32'h0, 4'h0, map_address(index), data, taken_lag, span,
+                               RESP_OKAY, map_response(index));
+                map_check_data(index, data, "alone");
+            end
+        end
+    endtask
+
+    // Back to back: the valid stays high and the next request follows on
+    // the edge after each handshake. A response must belong to the oldest
+    // request taken and not yet answered.
+    task automatic map_burst(input bit write);
+        int    offer;
+        int    answer;
+        int    taken;
+        int    answered;
+        int    quiet;
+        bit    handshake;
+        string kind;
+        if (write) kind = "write";
+        else kind = "read";
+        offer    = map_next(0, write);
+        answer   = offer;
+        taken    = 0;
+        answered = 0;
+        ctl_sample();
+        ctl_edge();
+        if (write) begin
+            s_axil_bready  = 1'b1;
+            s_axil_awaddr  = map_address(offer);
+            s_axil_wdata   = map_mem[offer][31:0];
+            s_axil_wstrb   = 4'hF;
+            s_axil_awvalid = offer < map_count;
+            s_axil_wvalid  = offer < map_count;
+        end else begin
+            s_axil_rready  = 1'b1;
+            s_axil_araddr  = map_address(offer);
+            s_axil_arvalid = offer < map_count;
+        end
+        quiet = 0;
+        while (answer < map_count && quiet < 16) begin
+            ctl_sample();
+            quiet++;
+            if (write) handshake = s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1;
+            else handshake = s_axil_arvalid && s_axil_arready === 1'b1;
+            if (write ? s_axil_bvalid === 1'b1 : s_axil_rvalid === 1'b1) begin
+                if (answered >= taken) fail($sformatf("%s burst: response without a request", kind));
+                if ((write ? s_axil_bresp : s_axil_rresp) !== map_response(answer)) begin
+                    fail($sformatf("%s %03h back to back answered %0d, expected %0d", kind, map_address(answer),
+                                   write ? s_axil_bresp : s_axil_rresp, map_response(answer)));
+                end
+                if (!write) map_check_data(answer, s_axil_rdata, "back to back");
+                answered++;
+                axil_transfers++;
+                answer = map_next(answer + 1, write);
+                quiet  = 0;
+            end
+            ctl_edge();
+            if (handshake) begin
+                taken++;
+                offer = map_next(offer + 1, write);
+                if (write) begin
+                    s_axil_awaddr  = map_address(offer);
+                    s_axil_wdata   = map_mem[offer][31:0];
+                    s_axil_awvalid = offer < map_count;
+                    s_axil_wvalid  = offer < map_count;
+                end else begin
+                    s_axil_araddr  = map_address(offer);
+                    s_axil_arvalid = offer < map_count;
+                end
+            end
+        end
+        if (write) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid  = 1'b0;
+            s_axil_bready  = 1'b0;
+        end else begin
+            s_axil_arvalid = 1'b0;
+            s_axil_rready  = 1'b0;
+        end
+        if (answer < map_count) fail($sformatf("%s burst stopped after %0d responses", kind, answered));
+    endtask
+
+    // ==============================================================
+    // Rates
+    // ==============================================================
+
+    // Each rate part keeps its own trace, from its case on
+    task automatic rate_start();
+        rate_trace_on = 1'b1;
+        port_trace.delete();
+        input_held.delete();
+    endtask
+
+    // One entry a cycle: matches in the beat taken, -1 with m_res_tvalid
+    // low, -2 with the beat held by m_res_tready
+    task automatic rate_sample();
+        port_cycle_t entry;
+        entry.cycle = cycle;
+        entry.side  = mon_sides_done;
+        entry.last  = 1'b0;
+        if (m_res_tvalid !== 1'b1) begin
+            entry.count = -1;
+        end else if (!m_res_tready) begin
+            entry.count = -2;
+        end else begin
+            entry.count = $countones(m_res_tkeep) / 8;
+            entry.last  = m_res_tlast;
+        end
+        port_trace.push_back(entry);
+    endtask
+
+    // A probe side from its first accepted beat to its tlast beat, and the
+    // idle port cycles between its first and last busy beat: a full beat,
+    // or with full_only clear any beat with a match
+    task automatic rate_check(input int side_index, input int limit, input bit full_only, input int idle_limit);
+        int          beats;
+        int          full;
+        int          total;
+        int          idle;
+        int          idle_running;
+        int          span;
+        int          held;
+        bit          busy_seen;
+        bit          last_seen;
+        int unsigned last_cycle;
+        string       busy;
+
+        beats        = 0;
+        full         = 0;
+        total        = 0;
+        idle         = 0;
+        idle_running = 0;
+        busy_seen    = 1'b0;
+        last_seen    = 1'b0;
+        last_cycle   = 0;
+        foreach (port_trace[index]) begin
+            if (port_trace[index].side != side_index) continue;
+            if (port_trace[index].count == -1) begin
+                if (busy_seen) idle_running++;
+                continue;
+            end
+            if (port_trace[index].count < 0) continue;
+            beats++;
+            total += port_trace[index].count;
+            if (port_trace[index].count == 4) full++;
+            if (port_trace[index].count == 4 || (!full_only && port_trace[index].count > 0)) begin
+                busy_seen = 1'b1;
+                idle      = idle_running;
+            end
+            if (port_trace[index].last) begin
+                last_seen  = 1'b1;
+                last_cycle = port_trace[index].cycle;
+            end
+        end
+        if (!last_seen || !side_accept_cycle.exists(side_index)) begin
+            fail($sformatf("probe side %0d of %s not timed", side_index, case_name));
+            return;
+        end
+
+        span = int'(last_cycle - side_accept_cycle[side_index]);
+        held = input_held.exists(side_index) ? input_held[side_index] : 0;
+        busy = full_only ? "full" : "match";
+        $display("probe side %0d: %0d matches in %0d beats (%0d full), tlast %0d cycles after the first beat, limit %0d",
+                 side_index, total, beats, full, span, limit);
+        $display("probe side %0d: %0d idle port cycles between the first and last %s beat, %0d input cycles held off",
+                 side_index, idle, busy, held);
+        if (span > limit) begin
+            fail($sformatf("probe side %0d of %s took %0d cycles, limit %0d", side_index, case_name, span, limit));
+        end
+        if (idle > idle_limit) begin
+            fail($sformatf("probe side %0d of %s: %0d idle port cycles between the first and last %s beat",
+                           side_index, case_name, idle, busy));
+        end
     endtask
 
     // ==============================================================
@@ -920,6 +1271,7 @@ module hje_tb;
             ticks(16);
             if (axil_transfers == transfers) fail("no AXI4-Lite transfer completed during the core reset");
             core_reset_release();
+            transfers = slverr_answers;
             load_case("reset_after");
             monitor_start(MON_CHECK);
             stream_start();
@@ -927,33 +1279,46 @@ module hje_tb;
             add_case_counts();
             ticks(30);
             background_stop();
+            if (slverr_answers == transfers) fail($sformatf("no unmapped access answered after core reset %0d", index));
             check_counters($sformatf("after core reset %0d", index));
             background_start();
         end
         background_stop();
     endtask
 
-    // Control reset at each clk cycle of a transfer, core traffic running
+    // Control reset at each clk cycle of a transfer, core traffic running.
+    // The transfers cut are a write and a read of THRESH, then a write and
+    // a read of an unmapped address.
     task automatic test_ctl_reset();
         logic [31:0] data;
         logic [31:0] value;
         bit          ok;
         bit          written;
+        bit          unmapped;
         load_case("control_traffic");
         monitor_start(MON_CHECK);
         stream_start();
-        for (int offset = 0; offset < 16; offset++) begin
-            value   = 32'h0300 + 32'(offset);
-            written = 1'b0;
+        for (int offset = 0; offset < 32; offset++) begin
+            unmapped = offset >= 16;
+            value    = 32'h0300 + 32'(offset);
+            written  = 1'b0;
             fork
                 begin
-                    if (offset < 8) begin
-                        axil_write(ADDR_THRESH, value, 4'hF, ok);
-                        written = ok;
-                    end else begin
-                        axil_read(ADDR_THRESH, data, ok);
-                        if (ok && data !== thresh_value) fail($sformatf("THRESH reads %08h before reset", data));
-                    end
+                    case (offset / 8)
+                        0: begin
+                            axil_write(ADDR_THRESH, value, 4'hF, ok);
+                            written = ok;
+                        end
+                        1: begin
+                            axil_read(ADDR_THRESH, data, ok);
+                            if (ok && data !== thresh_value) fail($sformatf("THRESH reads %08h before reset", data));
+                        end
+                        2: axil_write(ADDR_ABOVE_SENSOR, value, 4'hF, ok, RESP_SLVERR);
+                        default: begin
+                            axil_read(ADDR_ABOVE_SENSOR, data, ok, RESP_SLVERR);
+                            if (ok && data !== 32'h0) fail($sformatf("unmapped read %08h before reset", data));
+                        end
+                    endcase
                 end
                 begin
                     ctl_sample();
@@ -970,24 +1335,45 @@ module hje_tb;
 
             // access raised in reset, or in the first cycle allowed
             case (offset % 4)
-                1: offer_through_reset(1'b0, 32'h0, data, ok);
+                1: begin
+                    if (unmapped) begin
+                        offer_through_reset(1'b0, ADDR_UNMAPPED, 32'h0, RESP_SLVERR, data, ok);
+                        if (ok && data !== 32'h0) fail($sformatf("unmapped read %08h after control reset", data));
+                    end else begin
+                        offer_through_reset(1'b0, ADDR_THRESH, 32'h0, RESP_OKAY, data, ok);
+                        if (ok) thresh_check(data, "after control reset");
+                    end
+                end
+                2: begin
+                    ctl_reset_release();
+                    if (unmapped) begin
+                        axil_write(ADDR_THRESH_ALIAS, 32'hFFFF_FFFF, 4'hF, ok, RESP_SLVERR);
+                    end else begin
+                        axil_read(ADDR_UNMAPPED, data, ok, RESP_SLVERR);
+                        if (ok && data !== 32'h0) fail($sformatf("unmapped read %08h after control reset", data));
+                    end
+                end
                 3: begin
                     value = 32'h0380 + 32'(offset);
-                    offer_through_reset(1'b1, value, data, ok);
-                    if (ok) data = value;
+                    if (unmapped) begin
+                        offer_through_reset(1'b1, ADDR_THRESH_ALIAS, value, RESP_SLVERR, data, ok);
+                    end else begin
+                        offer_through_reset(1'b1, ADDR_THRESH, value, RESP_OKAY, data, ok);
+                        if (ok) begin
+                            thresh_value = value;
+                            thresh_other = value;
+                        end
+                    end
                 end
                 default: begin
                     ctl_reset_release();
                     axil_read(ADDR_THRESH, data, ok);
+                    if (ok) thresh_check(data, "after control reset");
                 end
             endcase
             if (!ok) fail("access after control reset did not complete");
-            else if (offset % 4 != 3 && data !== thresh_value && data !== thresh_other) begin
-                fail($sformatf("THRESH reads %08h after control reset, expected %08h", data, thresh_value));
-            end
-            thresh_value = data;
-            thresh_other = data;
-            expect_register(ADDR_THRESH, thresh_value, "THRESH after control reset");
+            read_register(ADDR_THRESH, data);
+            thresh_check(data, "after control reset");
             expect_register(ADDR_ID, ID_VALUE, "ID after control reset");
         end
         wait_case_done();
@@ -999,8 +1385,8 @@ module hje_tb;
     // A master on a reset of its own can hold a request through ctl_rst_n,
     // and the slave must take it on exactly the third ctl_clk edge after
     // release. The request is raised two edges before release.
-    task automatic offer_through_reset(input bit write, input logic [31:0] value,
-                                       output logic [31:0] data, output bit ok);
+    task automatic offer_through_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                       input logic [1:0] response, output logic [31:0] data, output bit ok);
         int    edge_count;
         bit    taken;
         string kind;
@@ -1011,14 +1397,14 @@ module hje_tb;
         ctl_sample();
         ctl_edge();
         if (write) begin
-            s_axil_awaddr  = ADDR_THRESH;
+            s_axil_awaddr  = address;
             s_axil_wdata   = value;
             s_axil_wstrb   = 4'hF;
             s_axil_awvalid = 1'b1;
             s_axil_wvalid  = 1'b1;
             s_axil_bready  = 1'b1;
         end else begin
-            s_axil_araddr  = ADDR_THRESH;
+            s_axil_araddr  = address;
             s_axil_arvalid = 1'b1;
             s_axil_rready  = 1'b1;
         end
@@ -1053,6 +1439,10 @@ module hje_tb;
         repeat (8) begin
             ctl_sample();
             if (write ? s_axil_bvalid === 1'b1 : s_axil_rvalid === 1'b1) begin
+                if ((write ? s_axil_bresp : s_axil_rresp) !== response) begin
+                    fail($sformatf("%s %03h held through control reset answered %0d, expected %0d", kind, address,
+                                   write ? s_axil_bresp : s_axil_rresp, response));
+                end
                 data = s_axil_rdata;
                 ok   = 1'b1;
                 ctl_edge();
@@ -1062,17 +1452,20 @@ module hje_tb;
         end
         axil_inputs_idle();
         if (ok) axil_transfers++;
+        if (ok && response == RESP_SLVERR) slverr_answers++;
     endtask
 
     // Both resets from mid-traffic, released in each order
     task automatic test_both_resets();
         int offsets [3] = '{260, 900, 1200};
+        int errors_before;
         for (int order = 0; order < 3; order++) begin
             background_start();
             start_noise("reset_noise");
             ticks(offsets[order]);
             both_reset_assert();
             ticks(16);
+            errors_before = slverr_answers;
             case (order)
                 0: begin
                     core_reset_release();
@@ -1105,6 +1498,9 @@ module hje_tb;
             add_case_counts();
             ticks(30);
             background_stop();
+            if (slverr_answers == errors_before) begin
+                fail($sformatf("no unmapped access answered after both resets, order %0d", order));
+            end
             check_counters($sformatf("after both resets, order %0d", order));
             expect_register(ADDR_ID, ID_VALUE, "ID after both resets");
         end
@@ -1116,12 +1512,15 @@ module hje_tb;
         int unsigned droop_start;
         int unsigned first_write;
         int          expected_droop;
-        logic [11:0] unmapped [10] = '{12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h140,
-                                       12'h1FC, 12'h200, 12'h404, 12'h800, 12'hFFC};
 
+        load_map();
         hje_sensor_stim::voltage_code = 16'd700;
         hje_sensor_stim::temp_code    = 16'd520;
         ticks(20);
+
+        // first access after power-up, on both channels at once
+        expect_ordered(0, ADDR_UNMAPPED, 32'hFFFF_FFFF, 4'hF, ADDR_ABOVE_SENSOR, 32'h0,
+                       "unmapped read after power-up", RESP_SLVERR, RESP_SLVERR);
 
         // identity and status
         expect_register(ADDR_SENSOR + 12'h00C, 32'h0258, "THRESH after power-up");
@@ -1131,6 +1530,15 @@ module hje_tb;
         expect_register(ADDR_ID, ID_VALUE, "ID after a write");
         ticks(300);
         expect_register(ADDR_STATUS, 32'h2, "STATUS of an idle engine");
+
+        // map edges alone, then back to back on each channel and on both
+        map_walk();
+        map_burst(1'b1);
+        map_burst(1'b0);
+        fork
+            map_burst(1'b1);
+            map_burst(1'b0);
+        join
 
         // sensor window
         expect_register(ADDR_SENSOR, VT_ID_VALUE, "VT_ID");
@@ -1152,10 +1560,8 @@ module hje_tb;
         end
 
         // unmapped addresses
-        foreach (unmapped[index]) begin
-            write_register(unmapped[index], 32'hFFFF_FFFF);
-            expect_register(unmapped[index], 32'h0, "unmapped address");
-        end
+        write_register(ADDR_THRESH_ALIAS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+        expect_register(ADDR_THRESH_ALIAS, 32'h0, "unmapped address", RESP_SLVERR);
         expect_register(ADDR_THRESH, 32'h0271, "THRESH after unmapped writes");
         expect_register(ADDR_ID, ID_VALUE, "ID after unmapped writes");
 
@@ -1185,6 +1591,20 @@ module hje_tb;
         expect_ordered(0, ADDR_CTRL, 32'h0, 4'hF, ADDR_ID, ID_VALUE, "ID after a CTRL write");
         expect_ordered(1, ADDR_CTRL, 32'h0, 4'hF, ADDR_ID, ID_VALUE, "ID after a CTRL write");
         expect_ordered(0, ADDR_ID, 32'h0, 4'hF, ADDR_THRESH, 32'h0255, "THRESH after an ID write");
+
+        // unmapped against mapped on the same and the next two edges
+        for (int lag = 0; lag < 3; lag++) begin
+            expect_ordered(lag, ADDR_THRESH_ALIAS, 32'hFFFF_FFFF, 4'hF, ADDR_THRESH, 32'h0255,
+                           "THRESH after a write to its unmapped alias", RESP_SLVERR, RESP_OKAY);
+            expect_ordered(lag, ADDR_THRESH, 32'h0255, 4'hF, ADDR_THRESH_ALIAS, 32'h0,
+                           "unmapped alias after a THRESH write", RESP_OKAY, RESP_SLVERR);
+            expect_ordered(lag, ADDR_UNMAPPED, 32'hFFFF_FFFF, 4'hF, ADDR_UNMAPPED, 32'h0,
+                           "unmapped address after its write", RESP_SLVERR, RESP_SLVERR);
+            expect_ordered(lag, ADDR_ABOVE_SENSOR, 32'hFFFF_FFFF, 4'hF, ADDR_SENSOR + 12'h03C, 32'h0,
+                           "SENSOR[15] after a write above it", RESP_SLVERR, RESP_OKAY);
+            expect_ordered(lag, ADDR_STAT_CLEAR, 32'h0, 4'hF, ADDR_ABOVE_SENSOR, 32'h0,
+                           "unmapped read after a STAT_CLEAR write", RESP_OKAY, RESP_SLVERR);
+        end
 
         // droop from the sensor pin
         tick();
@@ -1282,7 +1702,9 @@ module hje_tb;
     // raised on edge n - 1.
     task automatic ordered_access(input int lag, input logic [11:0] write_addr, input logic [31:0] write_data,
                                   input logic [3:0] write_strb, input logic [11:0] read_addr,
-                                  output logic [31:0] data, output int taken_lag, output int span);
+                                  output logic [31:0] data, output int taken_lag, output int span,
+                                  input logic [1:0] bresp_expected = RESP_OKAY,
+                                  input logic [1:0] rresp_expected = RESP_OKAY);
         int edge_count;
         int write_edge;
         int read_edge;
@@ -1324,12 +1746,18 @@ module hje_tb;
             if (s_axil_arvalid && s_axil_arready === 1'b1) read_edge = edge_count;
             if (s_axil_bready && s_axil_bvalid === 1'b1) begin
                 write_response = edge_count - 1;
-                if (s_axil_bresp !== 2'b00) fail($sformatf("write %03h answered bresp %0d", write_addr, s_axil_bresp));
+                if (s_axil_bresp !== bresp_expected) begin
+                    fail($sformatf("write %03h answered bresp %0d, expected %0d", write_addr, s_axil_bresp,
+                                   bresp_expected));
+                end
             end
             if (s_axil_rready && s_axil_rvalid === 1'b1) begin
                 read_response = edge_count - 1;
                 data          = s_axil_rdata;
-                if (s_axil_rresp !== 2'b00) fail($sformatf("read %03h answered rresp %0d", read_addr, s_axil_rresp));
+                if (s_axil_rresp !== rresp_expected) begin
+                    fail($sformatf("read %03h answered rresp %0d, expected %0d", read_addr, s_axil_rresp,
+                                   rresp_expected));
+                end
             end
             ctl_edge();
             if (write_edge >= 0) s_axil_awvalid = 1'b0;
@@ -1375,11 +1803,14 @@ module hje_tb;
 
     task automatic expect_ordered(input int lag, input logic [11:0] write_addr, input logic [31:0] write_data,
                                   input logic [3:0] write_strb, input logic [11:0] read_addr,
-                                  input logic [31:0] value, input string what);
+                                  input logic [31:0] value, input string what,
+                                  input logic [1:0] bresp_expected = RESP_OKAY,
+                                  input logic [1:0] rresp_expected = RESP_OKAY);
         logic [31:0] data;
         int          taken_lag;
         int          span;
-        ordered_access(lag, write_addr, write_data, write_strb, read_addr, data, taken_lag, span);
+        ordered_access(lag, write_addr, write_data, write_strb, read_addr, data, taken_lag, span,
+                       bresp_expected, rresp_expected);
         if (data !== value) begin
             fail($sformatf("%s, taken %0d edges after the write, reads %08h, expected %08h",
                            what, taken_lag, data, value));
@@ -1431,6 +1862,115 @@ module hje_tb;
         expect_register(ADDR_DROOP_CYCLES, 32'(droop_total), "DROOP_CYCLES after random droop pulses");
     endtask
 
+    // Power-up values read before any write. Then both pins cut a THRESH
+    // write, a THRESH read or a CTRL read at each clk cycle of it and rise
+    // in each order, so that the control clock stops with a sensor access
+    // in flight. The sensor keeps its registers through these resets, and a
+    // cut write may or may not take effect.
+    task automatic test_sensor_power_up();
+        logic [31:0] data;
+        logic [31:0] value;
+        bit          ok;
+        bit          done;
+        int          cut;
+        if (!$test$plusargs("verilator+rand+reset+2")) begin
+            $display("NOTE power-up from the simulator's initial state, without +verilator+rand+reset+2");
+        end
+        if (hje_sensor_stim::early_accesses == 0) begin
+            expect_register(ADDR_THRESH, 32'h0258, "THRESH after power-up");
+            expect_register(ADDR_CTRL, 32'h0, "CTRL after power-up");
+        end else begin
+            $display("NOTE sensor access on an edge of the initial values, power-up values not checked");
+            read_register(ADDR_THRESH, thresh_value);
+            thresh_other = thresh_value;
+            write_register(ADDR_CTRL, 32'h0);
+        end
+
+        cut = 0;
+        for (int round = 0; round < 36; round++) begin
+            value = 32'h0200 + 32'(round);
+            done  = 1'b0;
+            if (round < 12) thresh_other = value;
+            fork
+                begin
+                    case (round / 12)
+                        0: begin
+                            axil_write(ADDR_THRESH, value, 4'hF, ok);
+                            if (ok) thresh_value = value;
+                        end
+                        1:       axil_read(ADDR_THRESH, data, ok);
+                        default: axil_read(ADDR_CTRL, data, ok);
+                    endcase
+                    done = 1'b1;
+                end
+            join_none
+            ctl_sample();
+            tick();
+            ticks(round % 12);
+            if (hje_sensor_stim::select_pin === 1'b1) cut++;
+            both_reset_assert();
+            ticks(16);
+            both_reset_release(round % 3);
+            wait (done);
+            axil_abort = 1'b0;
+            ticks(8);
+            read_register(ADDR_THRESH, data);
+            thresh_check(data, "after both resets");
+            expect_register(ADDR_CTRL, 32'h0, "CTRL after both resets");
+        end
+        if (cut == 0) fail("no sensor access in flight when both pins fell");
+        $display("sensor: %0d control clock edges, %0d in reset, %0d accesses, %0d cut by both pins",
+                 hje_sensor_stim::edges, hje_sensor_stim::edges_in_reset, hje_sensor_stim::accesses, cut);
+    endtask
+
+    // Each lane holds 64 probes of four hits, 256 key reads at one a cycle
+    // (Specification, section 2.1). The case gives every lane a probe in the
+    // first two beats and never lets one run dry, so the last match reaches
+    // the port at most 1 + 255 + 29 cycles after the side's first beat
+    // (latency limit, section 2.3), and the tlast beat at most two cycles
+    // later, behind the lane's end marker. Four credits cover the loop from
+    // the packer (section 4), so the port must carry a beat in every cycle
+    // between the first and the last full beat.
+    task automatic test_result_rate();
+        // past the clear
+        ticks(300);
+        rate_start();
+        play_case("result_rate");
+        rate_check(0, 1 + 255 + LATENCY_LIMIT + 2, 1'b1, 0);
+    endtask
+
+    // A lane serves one single-hit probe a cycle, one bucket read and one
+    // key read (section 2.4), and takes a request in every cycle, end lanes
+    // included (section 4). 600 matches thus leave it in 600 cycles, the
+    // first within the latency limit, and the tlast beat follows the last
+    // within two cycles. The port must carry a beat in every cycle from the
+    // first match to the last.
+    task automatic test_lane_rate();
+        // past the clear
+        ticks(300);
+        rate_start();
+        play_case("lane_rate");
+        for (int lane = 0; lane < 4; lane++) begin
+            rate_check(lane, 599 + LATENCY_LIMIT + 2, 1'b0, 0);
+        end
+    endtask
+
+    // With no match to send, a probe side over all lanes costs each lane one
+    // bucket read a tuple, and the input is never held off during a probe
+    // side (section 2.4)
+    task automatic test_input_rate();
+        int held;
+
+        // past the clear
+        ticks(300);
+        rate_start();
+        play_case("input_rate");
+        held = input_held.exists(0) ? input_held[0] : 0;
+        $display("probe side 0: %0d beats accepted in %0d cycles, %0d cycles held off",
+                 count_mem[6], probe_last_cycle - probe_first_cycle + 1, held);
+        if (held != 0) fail($sformatf("tuple input held off for %0d cycles during the probe side", held));
+    endtask
+
     // ==============================================================
     // Main
     // ==============================================================
@@ -1460,6 +2000,7 @@ module hje_tb;
         axil_abort        = 1'b1;
         test_mode_done    = 1'b0;
         axil_transfers    = 0;
+        slverr_answers    = 0;
         core_fall_cycle   = 2;
         core_rise_cycle   = '1;
         ctl_edges_since_fall = 0;
@@ -1467,17 +2008,19 @@ module hje_tb;
         prev_phase        = 1'b0;
         prev_res_valid    = 1'b0;
         prev_res_ready    = 1'b0;
+        rate_trace_on     = 1'b0;
         clear_case_counts();
 
         // Both pins start high and fall a moment later, because the
         // reset synchronizers act on a falling edge and a netlist may start
-        // from any state.
+        // from any state. test_mode is static, so it is set first.
         rst_n        = 1'b1;
         ctl_rst_n    = 1'b1;
+        test_mode    = 1'b0;
         #0.05;
         rst_n        = 1'b0;
         ctl_rst_n    = 1'b0;
-        test_mode    = 1'b0;
+        hje_sensor_stim::watch_on = 1'b1;
         scan_en      = 1'b0;
         scan_in      = '0;
         s_tup_tvalid = 1'b0;
@@ -1502,29 +2045,52 @@ module hje_tb;
             end
         join_none
 
-        // power-up reset, both pins together
+        // power-up reset, both pins together. The sensor power-up test
+        // checks the first control clock edge, and alone it takes the
+        // release order from its seed.
         ticks(20);
-        core_reset_release();
-        ctl_reset_release();
-        phase_check_resume();
+        if (test_name == "sensor_power_up") begin
+            both_reset_release(seed % 3);
+            axil_abort = 1'b0;
+        end else if (test_name == "both_resets") begin
+            both_reset_release(0);
+            axil_abort = 1'b0;
+        end else begin
+            core_reset_release();
+            ctl_reset_release();
+            phase_check_resume();
+        end
         ticks(8);
 
         case (test_name)
-            "workload":      test_workload();
-            "latency":       test_latency();
-            "partitions":    test_partitions();
-            "hazards":       test_hazards();
-            "full_lane":     test_full_lane();
-            "backpressure": test_backpressure();
-            "core_reset":    test_core_reset();
-            "ctl_reset":     test_ctl_reset();
-            "both_resets":   test_both_resets();
-            "axil":          test_axil();
-            "random":        test_random();
-            default:         fail($sformatf("unknown test %s", test_name));
+            "workload":        test_workload();
+            "latency": begin
+                test_latency();
+                test_result_rate();
+                test_lane_rate();
+                test_input_rate();
+            end
+            "partitions":      test_partitions();
+            "hazards":         test_hazards();
+            "full_lane":       test_full_lane();
+            "backpressure":    test_backpressure();
+            "core_reset":      test_core_reset();
+            "ctl_reset":       test_ctl_reset();
+            "both_resets": begin
+                test_sensor_power_up();
+                test_both_resets();
+            end
+            "axil":            test_axil();
+            "random":          test_random();
+            "sensor_power_up": test_sensor_power_up();
+            "result_rate":     test_result_rate();
+            "lane_rate":       test_lane_rate();
+            "input_rate":      test_input_rate();
+            default:           fail($sformatf("unknown test %s", test_name));
         endcase
 
         ticks(20);
+        sensor_fault_check();
         $display("test %s: %0d cycles, %0d matches received, %0d AXI4-Lite transfers",
                  test_name, cycle, matches_received, axil_transfers);
         if (barrier_violations > 0) begin

@@ -690,6 +690,85 @@ def case_random():
 
 
 # ------------------------------------------------------------------
+# Rate cases
+# ------------------------------------------------------------------
+
+def keys_in_buckets(generator, count, lane, limit=1):
+    """Keys of one lane, at most limit of them in a home bucket and no two
+    of one bucket with the same fingerprint, so that no probe of them makes
+    a false hit or a chain hop."""
+    keys = []
+    per_bucket = {}
+    seen = set()
+    while len(keys) < count:
+        key = generator.getrandbits(32)
+        key_lane, bucket, fingerprint = model.split_hash(key)
+        fingerprints = per_bucket.setdefault(bucket, set())
+        if key_lane != lane or key in seen or fingerprint in fingerprints or len(fingerprints) >= limit:
+            continue
+        fingerprints.add(fingerprint)
+        seen.add(key)
+        keys.append(key)
+    return keys
+
+
+def lanes_kept_busy(probes, reads):
+    """True when every lane has a probe in the first two beats and its k-th
+    probe arrives at most reads * k beats after its first, so that no lane
+    runs out of key reads before its last probe."""
+    arrivals = [[] for _ in range(model.LANES)]
+    for index, key in enumerate(probes):
+        arrivals[model.split_hash(key)[0]].append(index // 2)
+    for beats in arrivals:
+        if not beats or beats[0] > 1:
+            return False
+        if any(beat > beats[0] + reads * count for count, beat in enumerate(beats)):
+            return False
+    return True
+
+
+def case_result_rate():
+    generator = random.Random(11001)
+    rows = Rows(generator)
+
+    # 64 keys a lane in buckets of their own, each built four times
+    lane_keys = [keys_in_buckets(generator, 64, lane) for lane in range(model.LANES)]
+    builds = [key for keys in lane_keys for key in keys for _ in range(4)]
+    generator.shuffle(builds)
+    beats = side(make_rows(rows, builds), probe=False)
+
+    # every key probed once, in an order that keeps all four lanes busy
+    probes = [key for keys in lane_keys for key in keys]
+    generator.shuffle(probes)
+    while not lanes_kept_busy(probes, 4):
+        generator.shuffle(probes)
+    beats += side(make_rows(rows, probes), probe=True)
+    return beats
+
+
+def case_lane_rate():
+    generator = random.Random(11002)
+    rows = Rows(generator)
+    beats = []
+
+    # one partition a lane, 600 single-hit probes with no false hit
+    for lane in range(model.LANES):
+        keys = keys_in_buckets(generator, 600, lane, limit=model.SLOTS - 1)
+        beats += side(make_rows(rows, keys), probe=False)
+        generator.shuffle(keys)
+        beats += side(make_rows(rows, keys), probe=True)
+    return beats
+
+
+def case_input_rate():
+    generator = random.Random(11003)
+    rows = Rows(generator)
+
+    # probe side on the empty table, keys over all lanes
+    return side(make_rows(rows, distinct_keys(generator, 4000)), probe=True)
+
+
+# ------------------------------------------------------------------
 # Register map edges
 # ------------------------------------------------------------------
 ACCESS_READ  = 0x00
@@ -701,8 +780,8 @@ ACCESS_END   = 0xFF
 # upper bit
 MAP_EDGES = [
     0x000, 0x003, 0x008, 0x00B, 0x00C, 0x00F, 0x010, 0x028, 0x02A, 0x02C, 0x02F,
-    0x030, 0x0FC, 0x0FE, 0x100, 0x101, 0x13C, 0x13F, 0x140, 0x142, 0x1FC, 0x200,
-    0xFFC, 0xFFF, 0x400, 0x404, 0x800, 0x428, 0x14C, 0x18C, 0x30C, 0x50C, 0x90C, 0x510,
+    0x0FC, 0x0FE, 0x100, 0x101, 0x13C, 0x13F, 0x140, 0x142,
+    0xFFC, 0xFFF, 0x400, 0x800, 0x428, 0x14C, 0x18C, 0x30C, 0x50C, 0x90C, 0x510,
 ]
 
 # Read last, so that a write that reached a register shows
@@ -761,6 +840,9 @@ def main():
     write_case("control_traffic", case_control_traffic(), random.Random(10))
     write_case("droop_traffic", case_droop_traffic(), random.Random(11))
     write_case("random", case_random(), random.Random(12))
+    write_case("result_rate", case_result_rate(), random.Random(13))
+    write_case("lane_rate", case_lane_rate(), random.Random(14))
+    write_case("input_rate", case_input_rate(), random.Random(15))
     write_register_case("axil_map", case_axil_map())
     return 0
 

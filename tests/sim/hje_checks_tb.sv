@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // hje_checks_tb.sv
-// Four-state reset check and droop response
+// Four-state reset, sensor pins and droop response
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -74,9 +74,9 @@ module hje_checks_tb;
     );
 
     // Control outputs
-    wire [8:0] control = {ctl_phase, s_tup_tready, m_res_tvalid, s_axil_awready,
-                          s_axil_wready, s_axil_bvalid, s_axil_arready,
-                          s_axil_rvalid, ^scan_out};
+    wire [12:0] control = {ctl_phase, s_tup_tready, m_res_tvalid, s_axil_awready,
+                           s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+                           s_axil_rvalid, s_axil_rresp, ^scan_out};
 
     always @(negedge clk) begin
         if (checking) begin
@@ -88,6 +88,21 @@ module hje_checks_tb;
         end
     end
 
+    // Sensor pins
+    // No AXI4-Lite request is made here, so the sensor must see sel low on
+    // every edge of its clock, the first edge after power-up included. An
+    // unknown sel is an error, although the sensor model skips it.
+    integer sensor_edges = 0;
+
+    always @(posedge dut.u_sensor.clk) begin
+        sensor_edges = sensor_edges + 1;
+        if (dut.u_sensor.sel !== 1'b0) begin
+            $display("FAIL at %0t ps: sensor sel %b on control clock edge %0d, with no request",
+                     $time, dut.u_sensor.sel, sensor_edges);
+            failed = 1'b1;
+        end
+    end
+
     task automatic cycles(input integer count);
         repeat (count) @(posedge clk);
     endtask
@@ -95,17 +110,65 @@ module hje_checks_tb;
     // Reset sequence
     // The pins start high, because a reset synchronizer acts on a falling
     // edge and the simulator sees none on a value held from time zero.
-    task automatic power_up;
+    task automatic both_pins_low;
         rst_n     = 1'b1;
         ctl_rst_n = 1'b1;
         #1;
         rst_n     = 1'b0;
         ctl_rst_n = 1'b0;
         cycles(16);
+    endtask
+
+    task automatic power_up;
+        both_pins_low();
         rst_n     = 1'b1;
         cycles(2);
         ctl_rst_n = 1'b1;
         cycles(24);
+    endtask
+
+    // Power-up with the pins released together or the control pin first.
+    // ctl_clk must stay still while both are low and first rise on the
+    // fourth clk edge after the first pin rises.
+    task automatic sensor_power_up;
+        string  order;
+        integer edges;
+        if (!$value$plusargs("release=%s", order)) order = "both";
+        both_pins_low();
+        if (sensor_edges != 0) begin
+            $display("FAIL: %0d control clock edges while both reset pins are low", sensor_edges);
+            failed = 1'b1;
+        end
+
+        // release
+        #0.1;
+        if (order == "both") begin
+            rst_n     = 1'b1;
+            ctl_rst_n = 1'b1;
+        end else if (order == "control") begin
+            ctl_rst_n = 1'b1;
+        end else begin
+            $fatal(1, "unknown release order %s", order);
+        end
+        edges = 0;
+        while (sensor_edges == 0 && edges < 8) begin
+            @(posedge clk);
+            edges = edges + 1;
+            #0.01;
+        end
+        if (edges != 4) begin
+            $display("FAIL: first control clock edge on clk edge %0d after the first pin rose, expected 4", edges);
+            failed = 1'b1;
+        end
+        if (order == "control") begin
+            cycles(2);
+            #0.1 rst_n = 1'b1;
+        end
+        checking = 1'b1;
+        cycles(100);
+
+        if (failed) $fatal(1, "SENSOR FAIL, release %s, %0d control clock edges", order, sensor_edges);
+        $display("SENSOR PASS, release %s, %0d control clock edges with sel low", order, sensor_edges);
     endtask
 
     // Four-state check of the control outputs
@@ -189,6 +252,7 @@ module hje_checks_tb;
         if (!$value$plusargs("check=%s", check)) check = "four_state";
         if (check == "four_state") four_state();
         else if (check == "droop") droop();
+        else if (check == "sensor") sensor_power_up();
         else $fatal(1, "unknown check %s", check);
         $finish;
     end
