@@ -94,6 +94,10 @@ set scan_chains              4
 # ==================================================================
 # Placement
 # ==================================================================
+# The tuple inputs reach the six input buffer entries with no gate
+# between, so each takes a buffer at its port
+set port_buffer_inputs       {tup_*}
+set port_buffer_master       BUFx2_ASAP7_75t_L
 set place_density            0.62
 set place_padding            1
 set place_repair_timing      1
