@@ -487,7 +487,9 @@ holds four beats (a head register and three spare entries), so the result
 port can carry a beat in every cycle.
 
 Every partition port is captured straight into a register or driven
-straight from one, with one exception: ``tup_valid`` also steers the input
+straight from one, buffers aside (the dispatch's tuple inputs each take a
+buffer at the port, since each meets six buffer entries), with one
+exception: ``tup_valid`` also steers the input
 buffer's write pointer and entry clock gates through a few gates, while the
 beat itself is captured straight into the buffer entry. The tuple inputs
 therefore keep 450 ps of the period inside the dispatch instead of 250, and

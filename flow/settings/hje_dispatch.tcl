@@ -128,6 +128,18 @@ set repair_setup_margin      20.0
 set repair_hold_margin       10.0
 set repair_buffer_percent    40
 
+# The ECO times the slow corner alone and the fast corner's hold in a
+# session of its own, as sign-off does, because the port budgets'
+# reference register is picked from the corners of the session. In one
+# session of both corners run 29's ECO read the tuple inputs' hold at
+# +2.3 ps at SS and +1.6 ps at FF, where sign-off read -1.9 and -2.6 ps.
+if {[info exists stage_input] && $stage_input eq "route_detail"} {
+    set flow_session_corners {slow}
+}
+set fast_hold_modes          {func}
+set fast_hold_ratio          2.5
+set fast_hold_target         3.0
+
 # An SRAM input needs 50 ps of hold, and on a register leaf the SRAM
 # clock came late, so the hold misses after the tree summed to -28 ns
 # at FF. With a buffer of its own two levels above the leaf, each SRAM
