@@ -327,7 +327,7 @@ build folder on commit d40c325, recorded in runs/signoff.csv and
 runs/28_release.rst. The commit is the release's name, because tags do
 not carry into a clone. Release 1.1 stays buildable: ``make signoff`` on
 d40c325 builds its layout exactly before the change (section 6.1), and
-``signoff/hje_top_base.toml`` judges it; its own commit 6ab1be1 builds
+``signoff/hje_top_base.toml`` of that commit judges it; its own commit 6ab1be1 builds
 too, but there the top's tree stage may mirror seven tie cells the
 other way (runs/27_rebuild_and_change.rst).
 

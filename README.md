@@ -274,7 +274,7 @@ top, on a 15-core machine; run 22's `make signoff` from an empty build folder to
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
-| RTL checks (four-state reset, droop) | `make rtl_checks` | about 1 s (not timed in run 11; measured on commit 20cd5db) |
+| RTL checks (four-state reset, droop, sensor pins) | `make rtl_checks` | about 1 s (not timed in run 11; measured on commit 20cd5db) |
 | Bench, coverage and mutants of every level | `make ci_function` | bench 4 min, coverage 4 min, mutants 13 min (timed in the top's sign-off run) |
 | One partition to GDS | `make final LEVEL=hje_lane THREADS=6` | lane 1 h 44 min, dispatch 1 h 16 min |
 | A partition's views for the top | `make views LEVEL=hje_lane VIEW_SOURCE=final` | under 2 min |
@@ -299,16 +299,14 @@ dry run writes no views. The sign-off figures of a level are in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI: `make ci` after installing what is missing |
-| `make ci` | own RTL checks on the frozen and the patched RTL, the patched bench, `signoff run --only lock,design,bench,coverage,mutants` of the changed top (patched RTL and bench), each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views with `signoff run --early` of `signoff/hje_top_base.toml` |
+| `make ci` | own RTL checks (four-state reset, droop, sensor pins at power-up), the bench outside the sign-off command, the merge test of flat parasitics, `signoff run --only lock,design,bench,coverage,mutants` of the top, each partition through detailed placement with its floorplan check and `signoff run --early`, and the top placed on their views with `signoff run --early` |
 | `make place LEVEL=hje_lane` | one level through detailed placement (also `synth`, `floorplan`, `pdn`, ...) |
 | `make cts LEVEL=hje_lane` | one level through a later stage (`cts`, `route_global`, `route_detail`, `eco`) |
 | `make ir LEVEL=hje_top` | the top's drop analysis from the bumps on its placed database, and the sensor check |
 | `make scan_false_path` | the proof of the top's false paths through the lanes' scan pins, on the flat netlists (builds every level first if it is missing) |
 | `make scan_shift_top` | shift simulation through all 24 chains of the final databases (builds every level first if it is missing) |
 | `python3 scripts/scan_shift.py LEVEL DB [PARTITION_DB ...]` | shift simulation through every chain of one database; the top takes its partitions' databases after its own |
-| `make bench` | the top's bench, built with Verilator as the sign-off builds it, every run of `design.json` (about 1 min); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
-| `make change LEVEL=hje_top` | the metal-only change on release 1.1's top into `build/hje_top_eco`, with the timing of the changed paths at SS and FF (part of `make signoff`); `signoff run signoff/hje_top.toml` signs it off, and `signoff/hje_top_base.toml` judges release 1.1's top in `build/hje_top` (with `TOP_DIR=build/hje_top TOP_SIGNOFF=signoff/hje_top_base.toml`, `make signoff` runs the own checks on it too); `make eco_route_test` routes a small test edit and `make bad_eco_route` must fail |
-| `make eco_bench` | the ECO's bench on the patched copies of `rtl/` and `tb/` in `build/eco` (`make eco_copy` applies `eco/*.patch`); `make bad_eco_bench` runs it on the frozen RTL and must fail; `make eco_rtl_checks` runs the four-state and droop checks on the copies |
+| `make bench` | the top's bench, built with Verilator as the sign-off builds it, the twelve runs of `design.json` (about 1 min, `both_resets` from a random start state); `BENCH_RTL` and `BENCH_TB` name other folders for `rtl/` and `tb/` |
 | `python3 tests/generate_cases.py` | regenerates `tests/cases/` from the reference model (about 20 s) |
 | `make signoff SIGNOFF_ARGS=--record` | as `make signoff`, and renews `runs/signoff.csv` |
 
@@ -322,5 +320,5 @@ dry run writes no views. The sign-off figures of a level are in
 | `doc/integration.rst` | what the tile must provide |
 | `doc/verification.rst` | reference model, bench, runs, mutants, own checks |
 | `doc/design_review.rst` | review findings, fixes and cover |
-| `doc/release.rst` | release 1.0: verdicts, hand-off, known limits |
+| `doc/release.rst` | releases 1.0 to 1.3: verdicts, hand-off, known limits |
 | `runs/runs.rst` | table of runs and their records |
