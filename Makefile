@@ -221,7 +221,7 @@ $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef &: $(BUILD_DIR)/rou
 
 # Repair round on the routed database
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route_detail.odb $(BUILD_DIR)/route_detail.spef $(SDC) \
-        $(FLOW_DIR)/eco.tcl $(BACKEND) FORCE
+        $(FLOW_DIR)/eco.tcl $(wildcard $(FLOW_DIR)/settings/eco/$(LEVEL).tcl) $(BACKEND) FORCE
 	$(stamp)
 # The router exits on DRT-1231 (a pin without an access point) where an
 # old wire blocks it. The round then runs again with the wires around

@@ -6,6 +6,10 @@
 set stage_input route_detail
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
+set eco_settings $::env(FLOW_DIR)/settings/eco/$::env(LEVEL).tcl
+if {[file exists $eco_settings]} {
+    source $eco_settings
+}
 set report $::env(BUILD_DIR)/eco.rpt
 file delete $report
 set block [ord::get_db_block]
@@ -25,6 +29,12 @@ if {![info exists eco_hold_margin]} {
 # net has no extracted parasitics in the round, and at SS a BUFx2 reads
 # three to four times its FF delay, so a margin of 0 let six hold
 # buffers onto a tuple input path that then missed setup by 56 ps.
+# Hold that a round must read before the ECO ends, at SS in the round
+# and at FF in its fast sessions
+if {![info exists eco_hold_floor]} {
+    set eco_hold_floor 0.0
+}
+
 if {![info exists eco_hold_setup_margin]} {
     set eco_hold_setup_margin 0.0
 }
@@ -641,7 +651,7 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
     # when its second round started clean at SS, and sign-off then read
     # hold misses at FF of -1.4 ps in func and -1.8 ps (tuple inputs)
     # and -4.1 ps (AXI4-Lite outputs) in shift and capture.
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+    if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_floor && $slew_violations == 0 && $cap_violations == 0} {
         set fast_left 0
         if {[fast_hold_wanted]} {
             set round_modes $::fast_hold_modes
@@ -649,7 +659,7 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
                 set ::fast_hold_modes [lsort -unique [concat $::fast_hold_modes $::fast_hold_port_modes]]
             }
             set start [expr {$round == 1 ? "route_detail" : "eco_round[expr {$round - 1}]"}]
-            set fast_left [dict size [fast_hold_misses $start $spef 0.0]]
+            set fast_left [dict size [fast_hold_misses $start $spef $eco_hold_floor]]
             set ::fast_hold_modes $round_modes
         }
         if {[info exists ::slow_hold_port_modes] && [info exists eco_control_inputs]} {
