@@ -14,53 +14,37 @@ sensor `vt_sensor`.
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
 The picture shows the routed top level of release 1.2 (run 28, commit
-d40c325): lanes 0 and 1, the dispatch and the mirrored lanes 2 and 3
-with their SRAMs, the sensor in its halo under the dispatch, and the M8
-and M9 straps of both supplies. Drawn from the changed top, it is byte
-for byte the picture of release 1.1, since the change's 1,263 um of new
-wire do not show at that scale.
+d40c325); run 29's top was not drawn into runs/.
 
-**Status: release 1.2 is run 28 (commit d40c325, `make signoff` from an empty build folder): release 1.1's top with the SLVERR response to unmapped AXI4-Lite addresses made in its metal layers alone. It is not signed off: both partitions are signed off and pass the release bars, the changed top is SIGNOFF OPEN on its drc `tool:` row alone, and the own check `clock_levels` misses at FF at a lane 2 port register (+45.4 ps against 44.4 ps), as in release 1.1, so it stands in `signoff/pending`.**
+**Status (commit 4d848e6 and after): release 1.3 is not signed off.
+The RTL holds the SLVERR response, the sensor's `sel` gated with the
+control reset, and four result credits with a four-beat output stage
+(Specification, sections 4 and 6). Run 29 (runs/29_release.rst) laid
+out the changed levels: the lane repeats release 1.2 and is SIGNOFF
+OPEN on its power goal alone (+19.3 ps setup, +5.8 ps hold, 56.6 mW
+against 44.0); the dispatch, with a buffer at each tuple input, is
+SIGNOFF FAIL on hold at the tuple inputs (-2.6 ps at FF, -1.9 ps at
+SS), now listed in `signoff/pending`; the top, built on that dispatch
+layout (commit 7eb1744), meets setup +18.1 ps and hold +4.2 ps and is
+open on the drc `tool:` row (442 markers), its power goal (277.2 mW
+against 225.0) and the levels check. Commit 4d848e6 gives the
+dispatch's ECO a 6 ps hold floor; no run has been made on it. The
+figures below the table are release 1.2's (run 28) unless a row names
+run 29.**
 
-Run 28 ran `make signoff THREADS=6 SIGNOFF_ARGS=--record` on commit
-d40c325 from an empty build folder (runs/28_release.rst). It rebuilt
-release 1.1 exactly (both partitions and the top: final DEF and GDS
-equal to run 26's but for dates), made the change on that top with
-`make change`, and signed off the changed top against it.
+The bench (twelve runs), coverage and mutants pass on the new RTL
+under `signoff run --only lock,design,bench,coverage,mutants`
+(survivors: the lane's `res_build_row` stuck-at and a register-file
+clock-gate enable, the two of doc/verification.rst, section 7); the new
+checks fail on the RTL before the fix (runs/29_release.rst, section 1).
+CI (`.ci/run` in a clone with an empty HOME) ran through `make ci` on
+commit 934a293 with every step passing; it has not been run on 4d848e6,
+which changes the ECO stage only.
 
-- `hje_lane`: **SIGNOFF PASS** (setup +19.3 ps, hold +5.8 ps, 56.6 mW),
-  and `signoff run --release` passes (29 checks).
-- `hje_dispatch`: **SIGNOFF PASS** (setup +5.6 ps, hold +3.9 ps,
-  41.4 mW), and `signoff run --release` passes (29 checks).
-- `hje_top` (changed): **SIGNOFF OPEN**, 29 checks passing: frozen
-  against release 1.1's top (base layers, pins, pin order and outline
-  unchanged; cells added 0, removed 2, resized 0, moved 0; 57 nets
-  rerouted), equivalence with the new netlist, the patched bench,
-  coverage and mutants, routing, and setup and hold in func, shift and
-  capture at SS, TT and FF (setup +19.0 ps at SS, hold +2.2 ps at FF),
-  277.1 mW, drop 1.91%, the outline goal 5.0313; open on the M4.W.3
-  `tool:` row (436 markers), which the own check `drc_pin_pads` stands
-  in for. The release bars were not run on it, since no level passes
-  them while a `tool:` row stands.
-- The change: 27 spare gates in five clusters of the AXI4-Lite slave and
-  the counters (seven INVx1, eight NAND2x1, ten NOR2x1, one AOI22x1,
-  one OAI22x1), 55 nets, 1,263 um of new wire; the changed paths meet
-  setup by +402.0 ps at SS and hold by +83.1 ps at FF (worst of
-  `s_axil_bresp[1]` and `s_axil_rresp[1]`).
-- Own checks of run 28: all pass on the changed top (flat timing in
-  every mode at both corners, +19.1 ps setup at SS and +3.6 ps hold at
-  FF; scan shift, 6,876 checks; scan false path; floorplans; SLVT;
-  four-state reset and droop; drop at the sensor; `drc_pin_pads`)
-  except `clock_levels` at FF: `u_lane2/u_verify.res_build_row[1]`
-  stands +45.4 ps from the mean (limit 44.4 ps; -33.4 ps worst at SS
-  passes), as in release 1.1, since the change moves no clock.
-
-Three well-founded attempts have missed `clock_levels` (the arms'
-spacing rule of run 25, the trim of run 26, and a trial with a spacing
-rule on the spine's nets), so it stays in `signoff/pending` with its
-figure and cause; a metal-only release keeps release 1.1's clock tree.
-doc/release.rst, section 6, gives release 1.2's change, spares,
-verdicts and known limits.
+The scripts and patches of release 1.2's metal-only change (`eco/`,
+`flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
+stay in the tree outside the build and CI; they run at commit d40c325
+(`make change LEVEL=hje_top` there).
 
 ## Targets and results
 
