@@ -39,20 +39,20 @@ in those parts.
 Their effect on the bench, on the RTL before and after the fix, is given
 in the next table.
 
-==============================  =============================  ======================
- Check                           Before                         After
-==============================  =============================  ======================
- ``latency``, result rate        362 cycles (limit 287),        276 cycles, 0 idle
-                                 84 idle port cycles
- ``latency``, 600 probes a lane  816 to 818 cycles (limit 630)  617 to 619 cycles
- ``both_resets``, sensor pins    7 errors (first control edge   pass
-                                 of the power-up, six warm
-                                 power-ups)
- ``ctl_reset``, sensor pins      4 accesses with ``ctl_rst_n``  pass
-                                 low
- Icarus checks (four-state,      ``sel`` unknown on the first   pass
- droop, sensor)                  control edge
-==============================  =============================  ======================
+================================  ===============================  ======================
+ Check                             Before                           After
+================================  ===============================  ======================
+ ``latency``, result rate          362 cycles (limit 287),          276 cycles, 0 idle
+                                   84 idle port cycles
+ ``latency``, 600 probes a lane    816 to 818 cycles (limit 630)    617 to 619 cycles
+ ``both_resets``, sensor pins      7 errors (first control edge     pass
+                                   of the power-up, six warm
+                                   power-ups)
+ ``ctl_reset``, sensor pins        4 accesses with ``ctl_rst_n``    pass
+                                   low
+ Icarus checks (four-state,        ``sel`` unknown on the first     pass
+ droop, sensor)                    control edge
+================================  ===============================  ======================
 
 2. Run
 ======
