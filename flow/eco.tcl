@@ -25,16 +25,16 @@ if {![info exists eco_hold_margin]} {
     set eco_hold_margin 2.0
 }
 
-# Setup slack that a hold buffer must leave on its path. A new buffer's
-# net has no extracted parasitics in the round, and at SS a BUFx2 reads
-# three to four times its FF delay, so a margin of 0 let six hold
-# buffers onto a tuple input path that then missed setup by 56 ps.
 # Hold that a round must read before the ECO ends, at SS in the round
 # and at FF in its fast sessions
 if {![info exists eco_hold_floor]} {
     set eco_hold_floor 0.0
 }
 
+# Setup slack that a hold buffer must leave on its path. A new buffer's
+# net has no extracted parasitics in the round, and at SS a BUFx2 reads
+# three to four times its FF delay, so a margin of 0 let six hold
+# buffers onto a tuple input path that then missed setup by 56 ps.
 if {![info exists eco_hold_setup_margin]} {
     set eco_hold_setup_margin 0.0
 }
@@ -621,9 +621,7 @@ if {[info exists ::env(ECO_ROUNDS_BEFORE)]} {
 
 for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
     set overall [expr {$round + $eco_rounds_before}]
-    foreach corner $::flow_session_corners {
-        read_spef -corner $corner $spef
-    }
+    read_parasitics $spef
     report_corners eco_before_$round $report
 
     # Hold, slew and capacitance as the shift mode sees them too

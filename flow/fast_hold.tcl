@@ -22,7 +22,7 @@ if {$flow_session_corners ne $hold_corner} {
     error "fast hold: the session times $flow_session_corners, not the $hold_corner corner alone"
 }
 if {$::env(FAST_HOLD_SPEF) ne ""} {
-    read_spef -corner $hold_corner $::env(FAST_HOLD_SPEF)
+    read_parasitics $::env(FAST_HOLD_SPEF) $hold_corner
 } else {
     estimate_parasitics -placement
 }

@@ -85,14 +85,32 @@ set_dont_use $dont_use_cells
 # ==================================================================
 # Slack straight after extraction in a session of two corners read
 # about 20 ps away from sign-off, while the SPEF read back into each
-# corner matched it
+# corner matched it.
+#
+# The port budgets count from a reference register that the constraints
+# choose on the clock arrivals of the session at the time they are read
+# (at_mean_arrival): the register whose arrival, midway between early
+# and late, lies nearest the mean. Sign-off reads the extraction first
+# and the constraints after it. A session that reads a SPEF therefore
+# reads the constraints again after it: on run 29's routed dispatch the
+# register chosen on the stage's estimates started the tuple inputs'
+# hold paths 4.2 ps later at FF than the one chosen on the extraction,
+# and the ECO read +1.6 ps of hold where sign-off read -2.6 ps.
+proc read_parasitics {spef {corners {}}} {
+    if {$corners eq ""} {
+        set corners $::flow_session_corners
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    read_constraints
+}
+
 proc extract_corners {spef} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    foreach corner $::flow_session_corners {
-        read_spef -corner $corner $spef
-    }
+    read_parasitics $spef
 }
 
 # ==================================================================
