@@ -287,6 +287,19 @@ have a typical view only, by 10%. In ``func`` ``scan_en`` is held at 0
 and in ``shift`` at 1. The flow leaves ``scan_en`` free while it repairs
 slew and fanout, because case analysis hides the net from the repair.
 
+The mean is taken over the registers' clock arrivals, each midway
+between its early and late arrival, and the budgets count from the
+register whose arrival lies nearest it, chosen when the constraints are
+read. Its early arrival, which starts an input's hold path, stands
+about 5% under the mean: on run 29's routed dispatch at FF the mean was
+118.9 ps and the chosen register's early arrival 109.8 ps. Sign-off
+reads its extraction before the constraints, so every flow session that
+times a SPEF reads the constraints again after it
+(``read_parasitics``, ``flow/load_corners.tcl``). Before that rule the
+ECO chose the register on the stage's estimates, one whose early
+arrival was 114.0 ps, and read the tuple inputs' hold 4.2 ps better
+than sign-off did.
+
 8. Checks
 =========
 
