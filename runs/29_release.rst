@@ -78,12 +78,16 @@ The dispatch took three layouts, summarized in the next table.
             sessions of their own                   one-corner FF session read no miss
 =========  ======================================  ==========================================
 
-Sign-off extracts each corner on its own (its parasitics folder holds a
-separate FF extraction), while the flow reads one extraction at both
-corners, which is taken as the cause of the 4.2 ps between the two
-readings. Commit 4d848e6 holds the dispatch's ECO rounds until hold
-reads 6 ps at SS and in the FF sessions and repairs to 8 ps. It has not
-been run.
+The cause was taken at the time to be the extraction: sign-off's
+parasitics folder holds a file for each corner, while the flow reads one
+extraction at both. That was wrong: sign-off extracts once with one rule
+file and writes the same parasitics for each corner. The cause, found in
+run 30 (runs/30_release.rst, section 1), is the register that the
+constraints choose as the port reference, which the flow chose before it
+read the extraction. Commit 4d848e6, which held the dispatch's ECO
+rounds until hold read 6 ps, was started in run 30's first attempt and
+stopped in its ECO stage once that cause was found; its settings were
+replaced.
 
 The top was built on 7eb1744's dispatch (``make signoff`` on that
 commit). Its ECO stopped twice on DRT-1231 (pins of the new output-stage

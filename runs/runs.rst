@@ -93,4 +93,10 @@ design area, SRAMs included. Each run has a short record beside this file.
  28    d40c325    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
  28    d40c325    ``hje_dispatch``    sign-off          +5.6            0           +3.9 FF       0            0      5,097
  28    d40c325    ``hje_top`` change  sign-off          +19.0           0           +2.2 FF       0            436    102,129
+ 29    654f195    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 29    7eb1744    ``hje_dispatch``    sign-off          +13.2           0           -2.6 FF       0            0      5,086
+ 29    7eb1744    ``hje_top``         sign-off          +18.1           0           +4.2 FF       0            442    102,250
+ 30    7d64363    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 30    7d64363    ``hje_dispatch``    sign-off          +13.2           0           +4.2 FF       0            0      5,090
+ 30    7d64363    ``hje_top``         sign-off          +16.7           0           +0.07 FF      0            456    102,272
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============
