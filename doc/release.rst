@@ -437,3 +437,68 @@ after its sign-off: the partitions' files and the changed top's GDS,
 LEF, netlist, SPEF, Liberty at SS, TT and FF (each corner in a session
 of its own) and constraints, with the contents of section 2. Its
 manifest is runs/28_handoff_manifest.txt.
+
+7. Release 1.3
+==============
+
+Release 1.3 takes two RTL fixes and the SLVERR response into the sources
+(Specification, section 6): the sensor's ``sel`` is gated with the
+control reset, so that the sensor takes no access with power-up values
+on the first control clock edge, and the packer starts with four result
+credits against a four-beat output stage, so that the result port
+carries a beat in every cycle while matches wait. The SLVERR response to
+unmapped AXI4-Lite addresses, release 1.2's metal-only change, is now in
+``rtl/`` and ``tb/``. Every level was laid out again: the dispatch and
+the top take the RTL changes, and the lane, whose RTL did not change,
+repeats release 1.2's layout. Its layout is that of run 30, a ``make signoff`` on commit 7d64363
+(runs/30_release.rst), whose flow reads the constraints after the
+extraction in every session that times a SPEF.
+
+7.1 Verdicts
+------------
+
+==================  ==============  ==========================================
+ Level               Verdict         Open or failing
+==================  ==============  ==========================================
+ ``hje_lane``        SIGNOFF OPEN    power goal (56.6 mW against 44.0 mW)
+ ``hje_dispatch``    SIGNOFF OPEN    power goal (41.0 mW against 40.0 mW)
+ ``hje_top``         SIGNOFF FAIL    electrical: slew 0.3314 ns at FF on 29
+                                     pins (limit 0.32 ns); open on drc
+                                     (``tool:`` row), levels and the power
+                                     goal
+==================  ==============  ==========================================
+
+Setup and hold are met at every level in every mode and corner: lane
++19.3 ps and +5.8 ps, dispatch +13.2 ps and +4.2 ps (FF), top +16.7 ps
+and +0.07 ps (FF). Every own check of ``make signoff`` passes on run
+30's top, ``clock_levels`` among them (+31.8 ps at SS, +32.9 ps at FF
+against 44.4 ps), which had missed since release 1.1. Commit ba832f7
+holds the top's ECO rounds until the worst slew keeps the 10% margin
+that its repair works to, the fix for the slew miss (run 31).
+
+7.2 Known limits
+----------------
+
+The open items, each with its figure (all but the last have a row in
+signoff/pending):
+
+* the power goals of the locked limits, missed at every level (lane
+  56.6 mW against 44.0 mW, dispatch 41.0 mW against 40.0 mW, top
+  277.4 mW against 225.0 mW); the power work is deferred;
+* the top's levels check, open while both partitions are OPEN on their
+  power goals;
+* the top's drc M4.W.3 ``tool:`` row (456 markers); ``drc_pin_pads``
+  stands in and passes;
+* the top's slew at FF (run 30), which fails sign-off and has no
+  pending row.
+
+The SRAM views are typical only and the sensor's views are the
+project's own, so every timing, power and drop figure that includes
+them is an estimate. ``signoff run --release`` was not run on any level
+of release 1.3, since no level passes sign-off.
+
+7.3 Hand-off
+------------
+
+No hand-off folder has been built for release 1.3; release 1.2's
+(runs/28_handoff_manifest.txt) is the last.

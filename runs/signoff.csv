@@ -1,18 +1,18 @@
 name,figure,value
 hje_dispatch,bench_probe_rate_milli,2000
 hje_dispatch,bench_single_hit_latency_cycles,20
-hje_dispatch,cell_area_um2,2223.17
-hje_dispatch,core_area_um2,8860.5
-hje_dispatch,die_area_um2,9016.16
+hje_dispatch,cell_area_um2,2216.63
+hje_dispatch,core_area_um2,8831.54
+hje_dispatch,die_area_um2,8987.08
 hje_dispatch,excepted_endpoints,0
 hje_dispatch,exceptions,2
-hje_dispatch,hold_slack_ns,0.003936
+hje_dispatch,hold_slack_ns,0.004151
 hje_dispatch,period_ns,0.888888
-hje_dispatch,power_mw,41.3569
-hje_dispatch,setup_slack_ns,0.005578
-hje_dispatch,synth_cells,12015
-hje_dispatch,timed_endpoints,14038
-hje_dispatch,wire_length_um,137850
+hje_dispatch,power_mw,41.0483
+hje_dispatch,setup_slack_ns,0.013209
+hje_dispatch,synth_cells,11979
+hje_dispatch,timed_endpoints,14042
+hje_dispatch,wire_length_um,127992
 hje_lane,bench_probe_rate_milli,2000
 hje_lane,bench_single_hit_latency_cycles,20
 hje_lane,cell_area_um2,2607.21
@@ -22,24 +22,24 @@ hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
 hje_lane,hold_slack_ns,0.005832
 hje_lane,period_ns,0.888888
-hje_lane,power_mw,56.6288
+hje_lane,power_mw,56.6285
 hje_lane,setup_slack_ns,0.01933
 hje_lane,synth_cells,14627
 hje_lane,timed_endpoints,14912
 hje_lane,wire_length_um,202544
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
-hje_top,cell_area_um2,1682.72
+hje_top,cell_area_um2,1854.9
 hje_top,core_area_um2,128474
 hje_top,die_area_um2,129414
 hje_top,die_aspect_ratio,5.03131
 hje_top,excepted_endpoints,90
 hje_top,exceptions,13
-hje_top,hold_slack_ns,0.002203
+hje_top,hold_slack_ns,6.8e-05
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.133
-hje_top,setup_slack_ns,0.018979
-hje_top,synth_cells,7608
-hje_top,timed_endpoints,13167
-hje_top,wire_length_um,218202
+hje_top,power_mw,277.354
+hje_top,setup_slack_ns,0.016722
+hje_top,synth_cells,8273
+hje_top,timed_endpoints,14751
+hje_top,wire_length_um,222665

@@ -13,33 +13,37 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of release 1.2 (run 28, commit
-d40c325); run 29's top was not drawn into runs/.
+The picture shows the routed top level of run 30 (commit 7d64363).
 
-**Status (commit 4d848e6 and after): release 1.3 is not signed off.
-The RTL holds the SLVERR response, the sensor's `sel` gated with the
-control reset, and four result credits with a four-beat output stage
-(Specification, sections 4 and 6). Run 29 (runs/29_release.rst) laid
-out the changed levels: the lane repeats release 1.2 and is SIGNOFF
-OPEN on its power goal alone (+19.3 ps setup, +5.8 ps hold, 56.6 mW
-against 44.0); the dispatch, with a buffer at each tuple input, is
-SIGNOFF FAIL on hold at the tuple inputs (-2.6 ps at FF, -1.9 ps at
-SS), now listed in `signoff/pending`; the top, built on that dispatch
-layout (commit 7eb1744), meets setup +18.1 ps and hold +4.2 ps and is
-open on the drc `tool:` row (442 markers), its power goal (277.2 mW
-against 225.0) and the levels check. Commit 4d848e6 gives the
-dispatch's ECO a 6 ps hold floor; no run has been made on it. The
-figures below the table are release 1.2's (run 28) unless a row names
-run 29.**
+**Status (figures from run 30, `make signoff THREADS=6
+SIGNOFF_ARGS=--record` on commit 7d64363, runs/30_release.rst): release
+1.3 is laid out and not signed off.** The RTL holds the SLVERR response,
+the sensor's `sel` gated with the control reset, and four result credits
+with a four-beat output stage (Specification, sections 4 and 6).
 
-The bench (twelve runs), coverage and mutants pass on the new RTL
-under `signoff run --only lock,design,bench,coverage,mutants`
-(survivors: the lane's `res_build_row` stuck-at and a register-file
-clock-gate enable, the two of doc/verification.rst, section 7); the new
-checks fail on the RTL before the fix (runs/29_release.rst, section 1).
-CI (`.ci/run` in a clone with an empty HOME) ran through `make ci` on
-commit 934a293 with every step passing; it has not been run on 4d848e6,
-which changes the ECO stage only.
+- `hje_lane`: SIGNOFF OPEN on its power goal alone (setup +19.3 ps,
+  hold +5.8 ps, 56.6 mW against the goal of 44.0 mW); its layout is
+  release 1.2's.
+- `hje_dispatch`: SIGNOFF OPEN on its power goal alone (setup +13.2 ps,
+  hold +4.2 ps at FF, 41.0 mW against 40.0 mW).
+- `hje_top`: SIGNOFF FAIL on electrical: 29 pins of the input stage's
+  accept net over the slew limit at FF (0.3314 ns against 0.32 ns);
+  open on the drc `tool:` row (456 markers), the levels check (both
+  partitions OPEN) and its power goal (277.4 mW against 225.0 mW).
+  Setup +16.7 ps and hold +0.07 ps at FF in func, shift and capture.
+- Every own check passes on run 30's top, `clock_levels` among them
+  (+31.8 ps at SS, +32.9 ps at FF against 44.4 ps).
+
+Commit ba832f7 holds the top's ECO rounds until the worst slew keeps
+the top's 10% margin at SS, the fix for run 30's slew miss; run 31 on
+it had not ended when these figures were written.
+
+The bench (twelve runs), coverage and mutants pass on the release 1.3
+RTL in every sign-off run of run 30 (survivors: the lane's
+`res_build_row` stuck-at and a register-file clock-gate enable, the two
+of doc/verification.rst, section 7); the new checks fail on the RTL before
+the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an empty HOME)
+ran through `make ci` on commit 3461d08 with no failing step.
 
 The scripts and patches of release 1.2's metal-only change (`eco/`,
 `flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
@@ -50,28 +54,31 @@ stay in the tree outside the build and CI; they run at commit d40c325
 
 The next table compares each target of the specification with the measured
 figure, the run that measured it and its commit. The figures are run
-28's (commit d40c325).
+30's (commit 7d64363) unless a row says otherwise.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 28 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 (end lanes), 18 (inner) | bench `latency`, run 28 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 28 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +5.6 ps, top +19.0 ps (every mode and corner); flat timing +19.1 ps at SS | run 28, d40c325 | met |
-| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +3.9 ps (FF); top +17.6 ps at SS in every mode, +9.4 ps at TT, +2.2 ps at FF; flat timing +3.6 ps at FF in every mode | run 28 | met |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 28 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,876 checks); setup met in shift and capture, hold as in the hold row | run 28 | met |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 9,016 | run 28 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): -33.4 ps at SS, +45.4 ps at FF at a lane 2 port register | run 28 | budgets met at sign-off; the own check misses at FF |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 4.02 gaps (closed to signals on M2 to M4) | run 28 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 28 | met |
-| SLVT share | at most 28% of cells | lane 9.9%, dispatch 12.5%, top 14.0% | run 28 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.91% (sign-off); sensor 1.149% VDD, 1.238% VSS (`make ir_sensor`) | run 28 | met |
-| Power | none | lane 56.6 mW, dispatch 41.4 mW, top in all 277.1 mW | run 28 | -- |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 12,015, top 7,608 (synthesized with the change; 7,343 in release 1.1) | run 28 | met |
-| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.96%), top 132 (22, 11, 1.05%) | run 28 final databases | met |
-| Unmapped AXI4-Lite address answered SLVERR (release 1.2) | `rresp`/`bresp` 2'b10, mapped addresses OKAY | the patched bench passes on the patched RTL (sign-off bench, 15 items) and fails on the frozen one in `axil`, `ctl_reset`, `core_reset` and `both_resets` (`make bad_eco_bench`); equivalence of the changed layout with the new netlist passes; changed paths +402.0 ps setup at SS, +83.1 ps hold at FF | run 28 | met |
-| Sign-off of every level | SIGNOFF PASS | lane and dispatch PASS, each also with `--release`; changed top OPEN on the drc `tool:` row | run 28, d40c325 | partitions met, top open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 30 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 | bench `latency`, run 30 | met on RTL |
+| Result port: a beat in every cycle while matches wait | 1,024 matches of 256 probes in at most 287 cycles; 600 single-hit probes a lane in at most 630 | 276 cycles with no idle port cycle; 617 to 619 cycles a lane | bench `latency`, runs/29_release.rst (same RTL); passes in run 30 | met on RTL |
+| Sensor after power-up | THRESH 0x0258, CTRL 0, no sensor access before an AXI4-Lite request | bench `both_resets` (power-up and 36 warm power-ups) and `ctl_reset` pass; `sel` low on 50 and 51 control clock edges in reset (Icarus check) | run 30 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 30 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +13.2 ps, top +16.7 ps (every mode and corner); flat timing +16.7 ps at SS | run 30 | met |
+| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +4.2 ps (FF); top +23.2 ps at SS, +14.8 ps at TT, +0.07 ps at FF in every mode; flat timing +3.0 ps at FF in every mode | run 30 | met |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 30 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,611 checks); setup met in shift and capture, hold as in the hold row | run 30 | met |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 8,987 | run 30 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): +31.8 ps at SS, +32.9 ps at FF | run 30 | met |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 10.05 east, 4.02 gaps (closed to signals on M2 to M4) | run 30 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 30 | met |
+| SLVT share | at most 28% of cells | lane 9.9%, dispatch 11.8%, top 11.2% | run 30 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.92% (sign-off); sensor 1.144% VDD, 1.200% VSS (`make ir_sensor`) | run 30 | met |
+| Power (goals of the locked limits) | lane 44.0, dispatch 40.0, top 225.0 mW | lane 56.6 mW, dispatch 41.0 mW, top in all 277.4 mW | run 30 | missed; power work deferred, rows in `signoff/pending` |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 11,979, top 8,273 synthesized | run 30 | met |
+| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.97%), top 132 (22, 11, 0.98%) | run 30 final databases | met |
+| Unmapped AXI4-Lite address answered SLVERR | `rresp`/`bresp` 2'b10, mapped addresses OKAY | in the RTL; bench runs `axil`, `ctl_reset`, `core_reset` and `both_resets` pass | run 30 | met on RTL |
+| Slew | at most 0.32 ns | partitions pass; top 0.3314 ns at FF on 29 pins | run 30 | missed at the top |
+| Sign-off of every level | SIGNOFF PASS | lane and dispatch OPEN on their power goals; top FAIL on slew | run 30 | open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -84,125 +91,76 @@ Closed at this revision:
 
 - The specification, interface, integration notes and review table.
 - The RTL of every level, with the reference model and the self-checking
-  bench: fifteen runs pass; the latency run times every probe side's
-  first match to the cycle, and the mutation check catches 28 of 30 and
-  20 of 20 of the top's draw, 29 of 30 and 18 of 20 of the lane's and
-  28 of 30 and 20 of 20 of the dispatch's (runs 25, 26 and 28); the seven survivors
-  have complete arguments (doc/verification.rst, section 7), and
-  coverage runs in CI. RTL freeze at commit 18d3a78, with one change
-  since: the dispatch's register files are clocked through a gate on
-  each port (specification, section 6).
-- The 5:1 outline, every level rerun from its floorplan, and the locked
-  goal `die_aspect_ratio` (`die_width_um / die_height_um`, 5.0313).
-- Spare cells in every level (floorplan, section 10): clusters of two
-  inverters, two NAND2, two NOR2, an AOI22, an OAI22, an AO22 as the
-  multiplexer, a buffer and two flops, inputs on a tie cell, gates
-  `dont_touch`, flops free and hung on a clock leaf; the AXI4-Lite
-  slave and the counters have six spare flops each.
-- The lane and the dispatch: SIGNOFF PASS in runs 14 to 28, in runs 23,
-  25, 26 and 28 with spare cells and with `signoff run --release` passing. The
-  lane's ECO routes in its first try: the nets on the SDFH flops' 1.02
-  um SE strips lose their wires in every round, since a router worker's
-  edge across such a strip stopped run 22's first try on DRT-1231. The
-  lane's output drivers are moved back beside the way to their pins
-  after legalization (floorplan, section 2.2), and each SRAM has a clock
-  buffer of its own beside its pin (section 2.3).
+  bench: twelve runs pass; the latency run times every probe side's
+  first match to the cycle and the result port's rate, the sensor model
+  watches its pins on every edge, and the mutation check's survivors
+  have complete arguments (doc/verification.rst, section 7); coverage
+  runs in CI.
+- Release 1.3's RTL fixes (Specification, section 6): the sensor's
+  `sel` gated with the control reset, four result credits and a
+  four-beat output stage, and the SLVERR response in `rtl/` and `tb/`.
+- The 5:1 outline, and the locked goal `die_aspect_ratio`
+  (`die_width_um / die_height_um`, 5.0313).
+- Spare cells in every level (floorplan, section 10).
+- The flow reads the constraints after the extraction in every session
+  that times a SPEF, as sign-off does, so the port reference register is
+  the same (floorplan, section 7); the dispatch's hold miss of run 29
+  came from that difference.
+- The lane and the dispatch: every check but their power goals passes
+  (run 30).
 - The top's timing: setup and hold in func, shift and capture at SS,
-  TT and FF (runs 25, 26 and 28). The top tree's arms carry a spacing rule,
-  so their extraction no longer follows the router's neighbours (run
-  23's spare clusters had slowed the north arm by 11 ps at FF). The ECO
-  times the control inputs in shift and capture at SS in sessions of
-  their own, and repairs slew with a 10% margin. The routed tree is
-  trimmed by buffer flavour at SS and FF before the ECO, against the
-  mean of the port registers (floorplan, section 9.7).
-- The top's resets: planned reset trees from the synchronizers; the
-  reset path into `u_counters.drop_step[1]` of run 22 (+0.6 ps) is no
-  longer among the worst paths (runs/25_top_paths.txt).
-- The top's routing: the sensor's pin window is open on M6, and over
-  its body M5 and M6 are open only round the supply pins, so no signal
-  wire fits in the supply columns (the M6 markers of runs 14, 15 and of
-  trials on run 23's partitions are gone; floorplan, section 9.2).
-- The top: its grid, drop (within 2.2%), clock trees, lvs, crossings,
-  power, levels, goals and the other checks pass.
-- Release 1.2 (the SLVERR response to unmapped AXI4-Lite addresses,
-  specification sections 1.9 and 6): the RTL and bench
-  changes are patches in `eco/`, which pass on the patched copies and
-  fail on the frozen RTL (doc/verification.rst, section 9). `make
-  signoff` rebuilds release 1.1's top (run 28 gave its final DEF and
-  GDS exactly; the top's settings keep the orientations of seven tie
-  cells that the tree stage's mirroring step flipped from run to run),
-  and `make change LEVEL=hje_top` maps the changed cones onto 27 spare
-  gates in five clusters, routes the 55 changed nets in the metal
-  layers with every other wire held, and checks the result with the
-  router on the spliced database (floorplan, section 11).
-  `signoff/hje_top.toml` signs the changed top off against its start
-  with `[frozen]` and equivalence with the new netlist;
-  `signoff/hje_top_base.toml` judges release 1.1's top.
-- The hand-off folder (`make handoff`), built from run 28's final
-  databases on commit d40c325 after its sign-off: GDS, LEF, Liberty at
-  SS, TT and FF (each corner in a session of its own, with the clock
-  port undriven), netlists, SPEF and constraints by mode of every
-  level (the top's from the changed top), the sensor's views and a
-  manifest (runs/28_handoff_manifest.txt; release 1.1's is
-  runs/26_handoff_manifest.txt, release 1.0's
-  runs/13_handoff_manifest.txt).
+  TT and FF (run 30); flat timing and clock levels pass.
+- The top's grid, drop, clock trees, lvs, crossings, routing and the
+  other checks pass, except those listed below.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- `clock_levels` (a pending row since release 1.1): the own check fails
-  at FF in runs 26 and 28 (+45.4 ps at `u_lane2/u_verify.res_build_row[1]`,
-  limit 44.4 ps; it passes at SS with -33.4 ps). The trim of the routed tree had brought
-  the port registers to -33.1 and +32.7 ps by its own measure, but the
-  ECO's hold buffers beside the north spine added 4 fF of coupling to
-  its root's net and put lanes 2 and 3 11 ps later at FF; the four
-  buffers on lane 2's path are SL already, and an SL stage gains only
-  2 ps at FF (runs/26_release.rst, section 4). A trial with the arms'
-  spacing rule on the spine's nets too held the lanes within 13 ps at
-  FF, but put the top's registers up to 83.5 ps from the mean at SS,
-  because the tree stage balances on estimates of unruled wires
-  (section 6 there). A fix must let the tree stage estimate the ruled
-  spine; release 1.1's base layers, and so release 1.2, keep the miss.
-- The top's drc: 436 M4 width markers over the dispatch's register files,
-  which the top's check reads as empty black boxes (a `tool:` row, tried
-  again in runs 16 to 28 with sign-off 1.6d); the dispatch's own drc
-  passes. The own check `make drc_pin_pads` stands in for this item.
-  It places the twelve `fakeregfile_64x64` M4 pins from the kit's LEF
-  through the dispatch's and the top's DEF, and requires every
-  `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that one
-  pin holds whole, so that the merged M4 there is the pin stripe that
-  the dispatch's own drc passes. On run 28's files it passes with all
-  436 markers on 224 pads over VDD and VSS pins of 8 register files
-  (the deck samples windows, so only their markers are judged), and
-  `make bad_drc_pin_pads` fails on a marker moved onto a dispatch wire.
-- The metal change's router holds the clock arms' wires but not their
-  spacing rule, so a changed wire keeps only the minimum spacing from
-  them; the two tie cells that the change leaves without a net stay
-  placed, and sign-off counts them as removed.
+- The top's slew at FF (run 30): 29 pins of the input stage's accept
+  net at up to 0.3314 ns against 0.32 ns, where SS read 0.308 ns inside
+  the ECO's 10% margin; commit ba832f7 holds the ECO until the margin
+  holds (run 31).
+- The power goals of the locked limits, missed at every level (lane
+  56.6 mW against 44.0, dispatch 41.0 against 40.0, top 277.4 against
+  225.0); the power work is deferred (`signoff/pending`).
+- The top's levels check, open while both partitions are OPEN on their
+  power goals.
+- The top's drc: 456 M4 width markers over the dispatch's register
+  files, which the top's check reads as empty black boxes (a `tool:`
+  row, tried again in every run up to run 30 with sign-off 1.6d); the
+  dispatch's own drc passes. The own check `make drc_pin_pads` stands in
+  for this item. It places the twelve `fakeregfile_64x64` M4 pins from
+  the kit's LEF through the dispatch's and the top's DEF, and requires
+  every `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that
+  one pin holds whole, so that the merged M4 there is the pin stripe
+  that the dispatch's own drc passes. On run 30's files it passes with
+  all 456 markers on 234 pads over VDD and VSS pins of 8 register files,
+  and `make bad_drc_pin_pads` fails on a marker moved onto a dispatch
+  wire.
+- Release 1.3's hand-off folder and `signoff run --release` have not
+  been run, since no level passes sign-off.
 
-Made: run 28 (d40c325, runs/28_release.rst), release 1.2, a `make
-signoff` from an empty build folder that rebuilt release 1.1 exactly and
-took the change, with the verdicts above; run 27 (runs/27_rebuild_and_change.rst), a rebuild of commit
-6ab1be1 to GDS, which repeated both partitions exactly and the top up
-to detailed placement, and the trial of the metal change on run 26's
-databases; run 26 (6ab1be1), release 1.1, a `make signoff` from an empty
-build folder that ran to the end (doc/release.rst, section 5); run 25 (9906b41) missed
-`clock_levels` at SS and FF; run 24 (e5c6fe4) was stopped
-in the partitions' stages when a trial's sign-off had shown three misses
-that it would repeat; run 22 (052bd33) is the last run before spare
-cells.
+Made: run 30 (7d64363, runs/30_release.rst), release 1.3's layout with
+the figures above; run 29 (runs/29_release.rst), the first layout of
+release 1.3's RTL, whose dispatch missed hold; run 28 (d40c325,
+runs/28_release.rst), release 1.2; run 26 (6ab1be1), release 1.1.
 
-Weaknesses, not misses: the top meets hold at FF by 2.2 ps (a dispatch
-output into lane 3's bus station); the ECO's FF sessions aim at 3 ps
-and read no miss under 0 ps, and sign-off's extraction reads a little
-less. The clock trim measures the routed database before the ECO, so
-the ECO's own routing can move the partitions' clocks again (run 26);
-its partitions' port registers are found from the netlist cones, 161 a
-lane and 1,679 in the dispatch, where the own check counts 155 and
-1,419 from timing paths. The reset-tree script
-repeats the obstacle and snap procedures of the top's clock-tree
-script; they were left apart so as not to change the top's tree stage.
+Weaknesses, not misses: the top meets hold at FF by 0.07 ps and flat
+timing by 3.0 ps. The lane's and the dispatch's ECOs stopped on DRT-1231 in
+their first try in runs 29 to 31 and routed in their second. The clock trim
+measures the routed database before the ECO, so the ECO's own routing
+can move the partitions' clocks again; its partitions' port registers
+are found from the netlist cones, where the own check counts them from
+timing paths. The reset-tree script repeats the obstacle and snap
+procedures of the top's clock-tree script; they were left apart so as
+not to change the top's tree stage.
 
 ## Releases
+
+Release 1.3 (the RTL fixes of commit 224a728 and the flow of commit
+7d64363 and later) is laid out and not signed off: run 30's lane and
+dispatch are OPEN on their power goals alone and its top fails on slew
+at FF (doc/release.rst, section 7). Its hand-off folder has not been
+built.
 
 Release 1.2 is commit d40c325, the layout of run 28: release 1.1's
 partitions and top, with the top changed in its metal layers alone to
