@@ -45,14 +45,6 @@ if {![info exists eco_slew_margin]} {
     set eco_slew_margin $repair_slew_margin
 }
 
-# Slew margin, in percent of the limit, that the worst pin must keep
-# at the start of a round before the ECO ends. With 0 a round ends it
-# once no pin is over its limit, so a net that an earlier round made on
-# estimates may end between the margin and the limit.
-if {![info exists eco_slew_stop_margin]} {
-    set eco_slew_stop_margin 0.0
-}
-
 # ==================================================================
 # Repeaters on long failing nets
 # ==================================================================
@@ -637,13 +629,11 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
     free_scan_enable
     set hold_slack [sta::worst_slack_cmd min]
     set slew_violations [sta::max_slew_violation_count]
-    set slew_slack_share [sta::max_slew_check_slack_limit]
     set cap_violations [sta::max_capacitance_violation_count]
     hold_scan_enable
 
-    set summary [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, worst slew slack %.1f%% of its limit" \
-        $round [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $cap_violations \
-        [expr {100.0 * $slew_slack_share}]]
+    set summary [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+        $round [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $cap_violations]
     puts $summary
     set channel [open $report a]
     puts $channel $summary
@@ -659,8 +649,7 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
     # when its second round started clean at SS, and sign-off then read
     # hold misses at FF of -1.4 ps in func and -1.8 ps (tuple inputs)
     # and -4.1 ps (AXI4-Lite outputs) in shift and capture.
-    if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_floor && $slew_violations == 0 && $cap_violations == 0
-            && $slew_slack_share >= $eco_slew_stop_margin / 100.0} {
+    if {$setup_slack >= 0 && $hold_slack >= 1e-12 * $eco_hold_floor && $slew_violations == 0 && $cap_violations == 0} {
         set fast_left 0
         if {[fast_hold_wanted]} {
             set round_modes $::fast_hold_modes
