@@ -472,15 +472,15 @@ Setup and hold are met at every level in every mode and corner: lane
 +19.3 ps and +5.8 ps, dispatch +13.2 ps and +4.2 ps (FF), top +16.7 ps
 and +0.07 ps (FF). Every own check of ``make signoff`` passes on run
 30's top, ``clock_levels`` among them (+31.8 ps at SS, +32.9 ps at FF
-against 44.4 ps), which had missed since release 1.1. Commit ba832f7
-holds the top's ECO rounds until the worst slew keeps the 10% margin
-that its repair works to, the fix for the slew miss (run 31).
+against 44.4 ps), which had missed since release 1.1. A stop rule that
+held the top's ECO rounds until the worst slew kept the 10% margin of
+its repair (ba832f7, run 31) changed nothing and was reverted
+(runs/30_release.rst, section 4).
 
 7.2 Known limits
 ----------------
 
-The open items, each with its figure (all but the last have a row in
-signoff/pending):
+The open items, each with its figure and a row in signoff/pending:
 
 * the power goals of the locked limits, missed at every level (lane
   56.6 mW against 44.0 mW, dispatch 41.0 mW against 40.0 mW, top
@@ -489,8 +489,9 @@ signoff/pending):
   power goals;
 * the top's drc M4.W.3 ``tool:`` row (456 markers); ``drc_pin_pads``
   stands in and passes;
-* the top's slew at FF (run 30), which fails sign-off and has no
-  pending row.
+* the top's slew at FF (runs 30 and 31: 0.3314 ns against 0.32 ns on
+  29 loads of the input stage's accept net), which failed run 30's
+  sign-off before its row was written.
 
 The SRAM views are typical only and the sensor's views are the
 project's own, so every timing, power and drop figure that includes

@@ -124,8 +124,23 @@ the port registers at +23.7 ps (SS) and +31.8 ps (FF) by its own
 measure, and the check reads +31.8 and +32.9 ps after the ECO. Why the
 ECO moved the lanes less than in run 26 was not examined.
 
-4. Next
-=======
+4. Run 31: a slew stop margin for the top's ECO
+===============================================
 
-Commit ba832f7 holds the top's ECO rounds until the worst slew keeps the
-10% margin at SS (run 31).
+Commit ba832f7 made the top's ECO go on until the worst pin kept the 10%
+slew margin of its repair at SS (``eco_slew_stop_margin``). Run 31 ran
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on it in a copy of run
+30's build folder: the lane and the dispatch repeated run 30's final DEF,
+and the top's ECO ran all five rounds (3,052.6 s). From round 3 on it
+read the worst pin at 1.3% of slew slack at SS (``u_lane0``'s
+``req_fp[4]`` input, 0.316 ns), and rounds 4 and 5 changed nothing:
+``repair_design`` judges a net on its own estimates of the routed wires,
+not on the round's extraction, so a pin that is inside the margin only
+in the extraction is never repaired. Sign-off's FF report read the same
+29 pins at up to 0.3314 ns as run 30, and hold 0.0 ps at FF; the run was
+stopped during the top's sign-off, and commit fdfd82a reverts ba832f7.
+
+The slew miss stays listed in signoff/pending. A repair must act on the
+extracted slew itself, for example by the ECO's repeater rule for long
+failing nets, taken to pins that are over the margin in the extraction;
+that has not been tried.

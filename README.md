@@ -34,16 +34,17 @@ with a four-beat output stage (Specification, sections 4 and 6).
 - Every own check passes on run 30's top, `clock_levels` among them
   (+31.8 ps at SS, +32.9 ps at FF against 44.4 ps).
 
-Commit ba832f7 holds the top's ECO rounds until the worst slew keeps
-the top's 10% margin at SS, the fix for run 30's slew miss; run 31 on
-it had not ended when these figures were written.
+A fix tried for the top's slew (commit ba832f7, run 31: ECO rounds held
+until the worst slew keeps the 10% margin at SS) changed nothing, since
+the ECO's repair judges nets on its own estimates, and was reverted
+(fdfd82a); the miss is listed in `signoff/pending` since run 31.
 
 The bench (twelve runs), coverage and mutants pass on the release 1.3
 RTL in every sign-off run of run 30 (survivors: the lane's
 `res_build_row` stuck-at and a register-file clock-gate enable, the two
 of doc/verification.rst, section 7); the new checks fail on the RTL before
 the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an empty HOME)
-ran through `make ci` on commit 3461d08 with no failing step.
+ran through `make ci` on commit 3461d08 with no failing step; CI_FINAL
 
 The scripts and patches of release 1.2's metal-only change (`eco/`,
 `flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
@@ -77,7 +78,7 @@ figure, the run that measured it and its commit. The figures are run
 | Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 11,979, top 8,273 synthesized | run 30 | met |
 | Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.97%), top 132 (22, 11, 0.98%) | run 30 final databases | met |
 | Unmapped AXI4-Lite address answered SLVERR | `rresp`/`bresp` 2'b10, mapped addresses OKAY | in the RTL; bench runs `axil`, `ctl_reset`, `core_reset` and `both_resets` pass | run 30 | met on RTL |
-| Slew | at most 0.32 ns | partitions pass; top 0.3314 ns at FF on 29 pins | run 30 | missed at the top |
+| Slew | at most 0.32 ns | partitions pass; top 0.3314 ns at FF on 29 pins | runs 30 and 31 | missed at the top |
 | Sign-off of every level | SIGNOFF PASS | lane and dispatch OPEN on their power goals; top FAIL on slew | run 30 | open |
 
 The SRAM views are typical only, so every timing figure that includes them
@@ -115,10 +116,13 @@ Closed at this revision:
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- The top's slew at FF (run 30): 29 pins of the input stage's accept
-  net at up to 0.3314 ns against 0.32 ns, where SS read 0.308 ns inside
-  the ECO's 10% margin; commit ba832f7 holds the ECO until the margin
-  holds (run 31).
+- The top's slew at FF (runs 30 and 31): 29 pins of the input stage's
+  accept net at up to 0.3314 ns against 0.32 ns, where SS reads 0.308 ns,
+  inside the 10% margin that the ECO repairs to; the ECO's
+  `repair_design` judges the net on its own estimates of the routed
+  wires and leaves it. A stop rule on the extracted margin (ba832f7,
+  run 31) changed nothing and was reverted; a repair that acts on the
+  extracted slew has not been tried.
 - The power goals of the locked limits, missed at every level (lane
   56.6 mW against 44.0, dispatch 41.0 against 40.0, top 277.4 against
   225.0); the power work is deferred (`signoff/pending`).
@@ -140,7 +144,9 @@ Open (each in `signoff/pending` with its figure, or listed here):
   been run, since no level passes sign-off.
 
 Made: run 30 (7d64363, runs/30_release.rst), release 1.3's layout with
-the figures above; run 29 (runs/29_release.rst), the first layout of
+the figures above; run 31 (ba832f7, the same record, section 4), a slew
+stop rule for the top's ECO that changed nothing, stopped in the top's
+sign-off; run 29 (runs/29_release.rst), the first layout of
 release 1.3's RTL, whose dispatch missed hold; run 28 (d40c325,
 runs/28_release.rst), release 1.2; run 26 (6ab1be1), release 1.1.
 
