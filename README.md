@@ -44,7 +44,7 @@ RTL in every sign-off run of run 30 (survivors: the lane's
 `res_build_row` stuck-at and a register-file clock-gate enable, the two
 of doc/verification.rst, section 7); the new checks fail on the RTL before
 the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an empty HOME)
-ran through `make ci` on commit 3461d08 with no failing step; CI_FINAL
+ran through `make ci` on commit 3461d08 with no failing step, and exited 0 on commit fdfd82a; the commits after it change records, documents and `signoff/pending` only.
 
 The scripts and patches of release 1.2's metal-only change (`eco/`,
 `flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
