@@ -63,13 +63,67 @@ if {![info exists eco_repeater]} {
     set eco_repeater BUFx6f_ASAP7_75t_R
 }
 
-proc slew_violators {} {
-    tee -quiet -variable text {report_check_types -max_slew -violators}
-    set names {}
-    foreach line [split $text \n] {
-        if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
-            lappend names $name
+# The round times SS alone where a level's settings say so, while
+# sign-off reads the slew limit at FF too, where a net whose slew comes
+# from its wire reads higher: on run 30's top the input stage's accept
+# net read 0.308 ns at SS and 0.331 ns at FF against 0.32 ns.
+# repair_design keeps its margin only on its own estimates of the wires,
+# so a level may name a margin in percent of the limit here: pins that
+# the extraction puts within it count as failing for the rules below.
+if {![info exists eco_repeater_slew_margin]} {
+    set eco_repeater_slew_margin 0
+}
+
+# A failing net whose pins all lie within eco_repeater_length along its
+# wire gets no repeater from the length rule, though its slew may come
+# from many loads on thin wire: run 30's accept net took 121 loads in a
+# box of 24 by 7 um behind one BUFx12f, with 10.4 kohm of M1 to M3 in
+# the extraction. A level may name a fanout here (0 leaves it off): the
+# loads of such a net are cut into groups of at most that many along
+# the longer side of their box, and every group but the one nearest the
+# driver gets a repeater at its centre.
+if {![info exists eco_split_fanout]} {
+    set eco_split_fanout 0
+}
+
+# Pins that fail the slew limit, or with a margin in percent, that come
+# within that share of it. The report lists pins by slack, so it is read
+# again with a longer list while its last row is still inside the margin;
+# a line that is no row, header or rule stops the round.
+proc slew_violators {{margin 0}} {
+    if {$margin <= 0} {
+        tee -quiet -variable text {report_check_types -max_slew -violators}
+        set names {}
+        foreach line [split $text \n] {
+            if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
+                lappend names $name
+            }
         }
+        return [lsort -unique $names]
+    }
+    set count 1000
+    while {1} {
+        tee -quiet -variable text "report_check_types -max_slew -max_count $count"
+        set names {}
+        set rows 0
+        set last_inside 0
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} \
+                    $line -> name limit slew slack]} {
+                incr rows
+                set last_inside [expr {$slack < $margin / 100.0 * $limit}]
+                if {$last_inside} {
+                    lappend names $name
+                }
+            } elseif {[string trim $line] ni {"" "max slew"} && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+                    && ![regexp {^-+$} $line]} {
+                error "eco: slew report line not read: $line"
+            }
+        }
+        if {$rows < $count || !$last_inside} {
+            break
+        }
+        set count [expr {4 * $count}]
     }
     return [lsort -unique $names]
 }
@@ -157,8 +211,66 @@ proc inside_box {point boxes} {
     return 0
 }
 
-proc insert_repeaters {round} {
-    global eco_repeater_length eco_repeater row_height
+# Loads of a short net cut into groups along the longer side of their
+# box; every group but the one whose centre lies nearest the driver gets
+# a repeater at its centre, unless that centre lies on a macro or its
+# row round it, where the group stays on the driver
+proc split_loads {round sta_net driver loads macro_boxes dry} {
+    global eco_repeater eco_split_fanout
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points {}
+    foreach {iterm pin} $loads {
+        lappend points [concat [iterm_xy $iterm] [list $pin]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set count [llength $points]
+    set groups [expr {($count + $eco_split_fanout - 1) / $eco_split_fanout}]
+    set centres {}
+    set members {}
+    for {set g 0} {$g < $groups} {incr g} {
+        set group [lrange $points [expr {$g * $count / $groups}] [expr {($g + 1) * $count / $groups - 1}]]
+        set x [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / double([llength $group])}]]}]
+        set y [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / double([llength $group])}]]}]
+        lappend centres [list $x $y]
+        lappend members [lmap p $group {lindex $p 2}]
+    }
+    lassign [iterm_xy $driver] dx dy
+    set nearest 0
+    for {set g 1} {$g < $groups} {incr g} {
+        lassign [lindex $centres $g] x y
+        lassign [lindex $centres $nearest] nx ny
+        if {abs($x - $dx) + abs($y - $dy) < abs($nx - $dx) + abs($ny - $dy)} {
+            set nearest $g
+        }
+    }
+    set net_name [get_full_name $sta_net]
+    set inserted 0
+    for {set g 0} {$g < $groups} {incr g} {
+        if {$g == $nearest || [inside_box [lindex $centres $g] $macro_boxes]} {
+            continue
+        }
+        incr inserted
+        if {$dry} {
+            continue
+        }
+        lassign [lindex $centres $g] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        insert_buffer -buffer_cell $eco_repeater -net $sta_net -load_pins [lindex $members $g] -location $location \
+            -buffer_name eco${round}_repeater -net_name eco${round}_repeater_net
+        puts [format "eco: round %d, repeater on %s at (%.1f, %.1f) for a group of %d of its %d loads" \
+            $round $net_name {*}$location [llength [lindex $members $g]] $count]
+    }
+    return $inserted
+}
+
+# With dry set, the repeaters that the rules would insert are counted
+# and none is inserted
+proc insert_repeaters {round {dry 0}} {
+    global eco_repeater_length eco_repeater row_height eco_repeater_slew_margin eco_split_fanout
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set limit [expr {round($eco_repeater_length * $dbu)}]
@@ -184,7 +296,7 @@ proc insert_repeaters {round} {
     }
     set failing {}
     set sta_nets {}
-    foreach name [slew_violators] {
+    foreach name [slew_violators $eco_repeater_slew_margin] {
         set pin [get_pins -quiet $name]
         if {[llength $pin] != 1} {
             continue
@@ -264,6 +376,9 @@ proc insert_repeaters {round} {
             }
         }
         if {$far_length <= $limit} {
+            if {$eco_split_fanout > 0 && [llength $loads] / 2 > $eco_split_fanout} {
+                incr inserted [split_loads $round $sta_net $driver $loads $macro_boxes $dry]
+            }
             continue
         }
 
@@ -305,6 +420,10 @@ proc insert_repeaters {round} {
             continue
         }
 
+        if {$dry} {
+            incr inserted
+            continue
+        }
         # Nets are named apart from the buffers, because a SPEF node of
         # a net that bears an instance's name reads as a pin of it
         set net_name [get_full_name $sta_net]
@@ -671,11 +790,20 @@ for {set round 1} {$round + $eco_rounds_before <= $eco_rounds} {incr round} {
             puts "eco: round $round, $slow_left control inputs under 0 ps of hold at SS in the test modes"
             incr fast_left $slow_left
         }
-        if {$fast_left == 0} {
+        # Pins within the level's slew margin go on to a round of their
+        # own where the repeater rules take them: run 30's accept net
+        # read under the margin at SS on the routed database and within
+        # it after the first round's reroute, when no pin failed.
+        set margin_left 0
+        if {$eco_repeater_slew_margin > 0} {
+            set margin_left [insert_repeaters $round 1]
+            puts "eco: round $round, $margin_left repeaters for pins within the slew margin of $eco_repeater_slew_margin%"
+        }
+        if {$fast_left == 0 && $margin_left == 0} {
             puts "eco: no violation, no further round"
             break
         }
-        set summary "eco: round $round, no violation at SS, $fast_left endpoints under 0 ps of hold at FF or control inputs under 0 ps at SS in the test modes"
+        set summary "eco: round $round, no violation at SS, $fast_left endpoints under 0 ps of hold at FF or control inputs under 0 ps at SS in the test modes, $margin_left repeaters for pins within the slew margin"
         puts $summary
         set channel [open $report a]
         puts $channel $summary
