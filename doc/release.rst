@@ -450,32 +450,31 @@ carries a beat in every cycle while matches wait. The SLVERR response to
 unmapped AXI4-Lite addresses, release 1.2's metal-only change, is now in
 ``rtl/`` and ``tb/``. Every level was laid out again: the dispatch and
 the top take the RTL changes, and the lane, whose RTL did not change,
-repeats release 1.2's layout. Its layout is that of run 30, a ``make signoff`` on commit 7d64363
-(runs/30_release.rst), whose flow reads the constraints after the
-extraction in every session that times a SPEF.
+repeats release 1.2's layout. Its layout is that of run 33, a ``make
+signoff`` on commit 8ba3345 from an empty build folder
+(runs/33_release.rst), whose flow reads the constraints after the
+extraction in every session that times a SPEF and whose ECO repairs the
+pins that the extraction puts within a level's slew margin.
 
 7.1 Verdicts
 ------------
 
 ==================  ==============  ==========================================
- Level               Verdict         Open or failing
+ Level               Verdict         Open
 ==================  ==============  ==========================================
  ``hje_lane``        SIGNOFF OPEN    power goal (56.6 mW against 44.0 mW)
  ``hje_dispatch``    SIGNOFF OPEN    power goal (41.0 mW against 40.0 mW)
- ``hje_top``         SIGNOFF FAIL    electrical: slew 0.3314 ns at FF on 29
-                                     pins (limit 0.32 ns); open on drc
-                                     (``tool:`` row), levels and the power
-                                     goal
+ ``hje_top``         SIGNOFF OPEN    drc (``tool:`` row, 456 markers),
+                                     levels (both partitions OPEN) and the
+                                     power goal (277.3 mW against 225.0 mW)
 ==================  ==============  ==========================================
 
 Setup and hold are met at every level in every mode and corner: lane
-+19.3 ps and +5.8 ps, dispatch +13.2 ps and +4.2 ps (FF), top +16.7 ps
-and +0.07 ps (FF). Every own check of ``make signoff`` passes on run
-30's top, ``clock_levels`` among them (+31.8 ps at SS, +32.9 ps at FF
-against 44.4 ps), which had missed since release 1.1. A stop rule that
-held the top's ECO rounds until the worst slew kept the 10% margin of
-its repair (ba832f7, run 31) changed nothing and was reverted
-(runs/30_release.rst, section 4).
++19.3 ps and +5.8 ps, dispatch +13.2 ps and +4.2 ps (FF), top +19.5 ps
+and +4.3 ps (FF). The top's worst slew is 0.2877 ns at SS and 0.2765 ns
+at FF against 0.32 ns. Every own check of ``make signoff`` passes on run
+33's top, ``clock_levels`` among them (+39.6 ps at SS, +39.0 ps at FF
+against 44.4 ps).
 
 7.2 Known limits
 ----------------
@@ -484,14 +483,11 @@ The open items, each with its figure and a row in signoff/pending:
 
 * the power goals of the locked limits, missed at every level (lane
   56.6 mW against 44.0 mW, dispatch 41.0 mW against 40.0 mW, top
-  277.4 mW against 225.0 mW); the power work is deferred;
+  277.3 mW against 225.0 mW); the power work is deferred;
 * the top's levels check, open while both partitions are OPEN on their
   power goals;
 * the top's drc M4.W.3 ``tool:`` row (456 markers); ``drc_pin_pads``
-  stands in and passes;
-* the top's slew at FF (runs 30 and 31: 0.3314 ns against 0.32 ns on
-  29 loads of the input stage's accept net), which failed run 30's
-  sign-off before its row was written.
+  stands in and passes.
 
 The SRAM views are typical only and the sensor's views are the
 project's own, so every timing, power and drop figure that includes
@@ -501,5 +497,8 @@ of release 1.3, since no level passes sign-off.
 7.3 Hand-off
 ------------
 
-No hand-off folder has been built for release 1.3; release 1.2's
-(runs/28_handoff_manifest.txt) is the last.
+``make handoff`` built the hand-off folder from run 33's final databases
+in the run's clone (runs/33_handoff_manifest.txt, 37 files; the tree held
+the clone's uncommitted runs/signoff.csv and the signoff/pending that
+runs/33_release.rst, section 2.3, gives). No level passes sign-off, so
+it carries an OPEN release.

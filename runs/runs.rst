@@ -100,4 +100,7 @@ design area, SRAMs included. Each run has a short record beside this file.
  30    7d64363    ``hje_dispatch``    sign-off          +13.2           0           +4.2 FF       0            0      5,090
  30    7d64363    ``hje_top``         sign-off          +16.7           0           +0.07 FF      0            456    102,272
  31    ba832f7    ``hje_top``         ECO, slack only   +16.7 (ECO)     0           0.0 FF        0            --     --
+ 33    8ba3345    ``hje_lane``        sign-off          +19.3           0           +5.8 FF       0            0      12,484
+ 33    8ba3345    ``hje_dispatch``    sign-off          +13.2           0           +4.2 FF       0            0      5,090
+ 33    8ba3345    ``hje_top``         sign-off          +19.5           0           +4.3 FF       0            456    102,270
 =====  =========  ==================  ================  ==============  ==========  ============  ===========  =====  ============

@@ -29,17 +29,17 @@ hje_lane,timed_endpoints,14912
 hje_lane,wire_length_um,202544
 hje_top,bench_probe_rate_milli,2000
 hje_top,bench_single_hit_latency_cycles,20
-hje_top,cell_area_um2,1854.9
+hje_top,cell_area_um2,1852.61
 hje_top,core_area_um2,128474
 hje_top,die_area_um2,129414
 hje_top,die_aspect_ratio,5.03131
 hje_top,excepted_endpoints,90
 hje_top,exceptions,13
-hje_top,hold_slack_ns,6.8e-05
+hje_top,hold_slack_ns,0.004337
 hje_top,max_delays_ns,10.8889
 hje_top,period_ns,0.888888
-hje_top,power_mw,277.354
-hje_top,setup_slack_ns,0.016722
+hje_top,power_mw,277.34
+hje_top,setup_slack_ns,0.019501
 hje_top,synth_cells,8273
 hje_top,timed_endpoints,14751
-hje_top,wire_length_um,222665
+hje_top,wire_length_um,222447

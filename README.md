@@ -13,38 +13,44 @@ sensor `vt_sensor`.
 
 ![The routed top level with its partitions](runs/hje_top_layout.png)
 
-The picture shows the routed top level of run 30 (commit 7d64363).
+The picture shows the routed top level of run 33 (commit 8ba3345).
 
-**Status (figures from run 30, `make signoff THREADS=6
-SIGNOFF_ARGS=--record` on commit 7d64363, runs/30_release.rst): release
-1.3 is laid out and not signed off.** The RTL holds the SLVERR response,
-the sensor's `sel` gated with the control reset, and four result credits
-with a four-beat output stage (Specification, sections 4 and 6).
+**Status (figures from run 33, `make signoff THREADS=6
+SIGNOFF_ARGS=--record` on commit 8ba3345 from an empty build folder,
+runs/33_release.rst): release 1.3 is laid out and not signed off; no
+level fails, and each is open only on items listed in `signoff/pending`.**
+The RTL holds the SLVERR response, the sensor's `sel` gated with the
+control reset, and four result credits with a four-beat output stage
+(Specification, sections 4 and 6).
 
 - `hje_lane`: SIGNOFF OPEN on its power goal alone (setup +19.3 ps,
   hold +5.8 ps, 56.6 mW against the goal of 44.0 mW); its layout is
   release 1.2's.
 - `hje_dispatch`: SIGNOFF OPEN on its power goal alone (setup +13.2 ps,
   hold +4.2 ps at FF, 41.0 mW against 40.0 mW).
-- `hje_top`: SIGNOFF FAIL on electrical: 29 pins of the input stage's
-  accept net over the slew limit at FF (0.3314 ns against 0.32 ns);
-  open on the drc `tool:` row (456 markers), the levels check (both
-  partitions OPEN) and its power goal (277.4 mW against 225.0 mW).
-  Setup +16.7 ps and hold +0.07 ps at FF in func, shift and capture.
-- Every own check passes on run 30's top, `clock_levels` among them
-  (+31.8 ps at SS, +32.9 ps at FF against 44.4 ps).
+- `hje_top`: SIGNOFF OPEN on the drc `tool:` row (456 markers), the
+  levels check (both partitions OPEN) and its power goal (277.3 mW
+  against 225.0 mW). Setup +19.5 ps and hold +4.3 ps at FF in func,
+  shift and capture; worst slew 0.2877 ns against 0.32 ns. Its first
+  sign-off in run 33 read FAIL only on the three stale slew rows of
+  runs 30 and 31, which were removed before the sign-off whose verdict
+  this is (runs/33_release.rst, section 2.3).
+- Every own check passes on run 33's top, `clock_levels` among them
+  (+39.6 ps at SS, +39.0 ps at FF against 44.4 ps).
 
-A fix tried for the top's slew (commit ba832f7, run 31: ECO rounds held
-until the worst slew keeps the 10% margin at SS) changed nothing, since
-the ECO's repair judges nets on its own estimates, and was reverted
-(fdfd82a); the miss is listed in `signoff/pending` since run 31.
+The top's slew miss of runs 30 and 31 (0.3314 ns at FF on the input
+stage's accept net) is repaired by the ECO's repeater rules of commit
+8ba3345: pins that the extraction puts within a level's slew margin
+count as failing, and a short net with many loads is split into groups
+behind repeaters.
 
 The bench (twelve runs), coverage and mutants pass on the release 1.3
-RTL in every sign-off run of run 30 (survivors: the lane's
+RTL in every sign-off run of run 33 (survivors: the lane's
 `res_build_row` stuck-at and a register-file clock-gate enable, the two
 of doc/verification.rst, section 7); the new checks fail on the RTL before
-the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an empty HOME)
-ran through `make ci` on commit 3461d08 with no failing step, and exited 0 on commit fdfd82a; the commits after it change records, documents and `signoff/pending` only.
+the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an
+empty HOME) exited 0 on commit 8ba3345; the commits after it change
+records, documents and `signoff/pending` only.
 
 The scripts and patches of release 1.2's metal-only change (`eco/`,
 `flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
@@ -55,31 +61,31 @@ stay in the tree outside the build and CI; they run at commit d40c325
 
 The next table compares each target of the specification with the measured
 figure, the run that measured it and its commit. The figures are run
-30's (commit 7d64363) unless a row says otherwise.
+33's (commit 8ba3345) unless a row says otherwise.
 
 | Target (SS, 0.63 V, 100 C) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 30 | met on RTL and netlists |
-| Single-hit latency | at most 29 cycles | 20 | bench `latency`, run 30 | met on RTL |
-| Result port: a beat in every cycle while matches wait | 1,024 matches of 256 probes in at most 287 cycles; 600 single-hit probes a lane in at most 630 | 276 cycles with no idle port cycle; 617 to 619 cycles a lane | bench `latency`, runs/29_release.rst (same RTL); passes in run 30 | met on RTL |
-| Sensor after power-up | THRESH 0x0258, CTRL 0, no sensor access before an AXI4-Lite request | bench `both_resets` (power-up and 36 warm power-ups) and `ctl_reset` pass; `sel` low on 50 and 51 control clock edges in reset (Icarus check) | run 30 | met on RTL |
-| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 30 | met on RTL |
-| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +13.2 ps, top +16.7 ps (every mode and corner); flat timing +16.7 ps at SS | run 30 | met |
-| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +4.2 ps (FF); top +23.2 ps at SS, +14.8 ps at TT, +0.07 ps at FF in every mode; flat timing +3.0 ps at FF in every mode | run 30 | met |
-| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 30 | met |
-| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,611 checks); setup met in shift and capture, hold as in the hold row | run 30 | met |
-| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 8,987 | run 30 | met |
-| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): +31.8 ps at SS, +32.9 ps at FF | run 30 | met |
-| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 10.05 east, 4.02 gaps (closed to signals on M2 to M4) | run 30 floorplan check | met |
-| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 30 | met |
-| SLVT share | at most 28% of cells | lane 9.9%, dispatch 11.8%, top 11.2% | run 30 | met |
-| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.92% (sign-off); sensor 1.144% VDD, 1.200% VSS (`make ir_sensor`) | run 30 | met |
-| Power (goals of the locked limits) | lane 44.0, dispatch 40.0, top 225.0 mW | lane 56.6 mW, dispatch 41.0 mW, top in all 277.4 mW | run 30 | missed; power work deferred, rows in `signoff/pending` |
-| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 11,979, top 8,273 synthesized | run 30 | met |
-| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.97%), top 132 (22, 11, 0.98%) | run 30 final databases | met |
-| Unmapped AXI4-Lite address answered SLVERR | `rresp`/`bresp` 2'b10, mapped addresses OKAY | in the RTL; bench runs `axil`, `ctl_reset`, `core_reset` and `both_resets` pass | run 30 | met on RTL |
-| Slew | at most 0.32 ns | partitions pass; top 0.3314 ns at FF on 29 pins | runs 30 and 31 | missed at the top |
-| Sign-off of every level | SIGNOFF PASS | lane and dispatch OPEN on their power goals; top FAIL on slew | run 30 | open |
+| Sustained probe rate | 2 probes a cycle (2000 milli) | 2000 milli | bench `workload`, run 33 | met on RTL and netlists |
+| Single-hit latency | at most 29 cycles | 20 | bench `latency`, run 33 | met on RTL |
+| Result port: a beat in every cycle while matches wait | 1,024 matches of 256 probes in at most 287 cycles; 600 single-hit probes a lane in at most 630 | 276 cycles with no idle port cycle; 617 to 619 cycles a lane | bench `latency`, run 33 | met on RTL |
+| Sensor after power-up | THRESH 0x0258, CTRL 0, no sensor access before an AXI4-Lite request | bench `both_resets` (power-up and 36 warm power-ups) and `ctl_reset` pass; `sel` low on 50 and 51 control clock edges in reset (Icarus check) | run 33 | met on RTL |
+| Droop alarm to every lane | at most 6 cycles | 5, 4, 4, 5 | `make rtl_checks`, run 33 | met on RTL |
+| Core clock 1.125 GHz | setup slack >= 0 | lane +19.3 ps, dispatch +13.2 ps, top +19.5 ps (every mode and corner); flat timing +18.9 ps at SS | run 33 | met |
+| Hold | hold slack >= 0 | lane +5.8 ps, dispatch +4.2 ps (FF); top +21.4 ps at SS, +13.9 ps at TT, +4.3 ps at FF in every mode; flat timing +4.2 ps at FF in every mode | run 33 | met |
+| Control clock 562.5 MHz, divided | setup slack >= 0, clock-pin slew at TT at most 60 ps | setup and hold met in `func`; the top's clocks check passes | run 33 | met |
+| Scan shift 100 MHz | chains shift | all 24 chains shift through the final databases (`make scan_shift_top`, 6,611 checks); setup met in shift and capture, hold as in the hold row | run 33 | met |
+| Outline | top 4.95 to 5.05:1 and at most 131,000 um2; lane 23,000, dispatch 9,050 um2 | 806.9 x 160.4 um (5.0313:1, 129,414 um2, the locked goal passes); lane 22,646; dispatch 8,987 | run 33 | met |
+| Tuples 355 ps in, results 400 ps out, AXI4-Lite 890 ps | port budgets | setup met at sign-off; port registers within 44.4 ps of the mean (own clock-levels check): +39.6 ps at SS, +39.0 ps at FF | run 33 | met |
+| Channels between partitions | at most 12 um | 11.88 north and south, 10.03 west, 10.05 east, 4.02 gaps (closed to signals on M2 to M4) | run 33 floorplan check | met |
+| Layers | partitions M1-M6, top M7, M8-M9 power | sign-off routing check passes at every level | run 33 | met |
+| SLVT share | at most 28% of cells | lane 9.9%, dispatch 11.8%, top 11.3% | run 33 | met |
+| Static IR drop | 3% a rail (0.8% a partition, 2.2% top), 2% at the sensor | lane 0.26%, dispatch 0.21%, top 1.92% (sign-off); sensor 1.143% VDD, 1.199% VSS (`make ir_sensor`) | run 33 | met |
+| Power (goals of the locked limits) | lane 44.0, dispatch 40.0, top 225.0 mW | lane 56.6 mW, dispatch 41.0 mW, top in all 277.3 mW | run 33 | missed; power work deferred, rows in `signoff/pending` |
+| Cells | ceilings 30,000 / 24,000 / 15,000 | lane 14,627, dispatch 11,979, top 8,273 synthesized | run 33 | met |
+| Spare cells | about 1% of each level | lane 180 (30 flops, 15 clusters, 1.01%), dispatch 156 (26, 13, 0.97%), top 132 (22, 11, 0.98%) | run 33 spares stages | met |
+| Unmapped AXI4-Lite address answered SLVERR | `rresp`/`bresp` 2'b10, mapped addresses OKAY | in the RTL; bench runs `axil`, `ctl_reset`, `core_reset` and `both_resets` pass | run 33 | met on RTL |
+| Slew | at most 0.32 ns | every level passes; top worst 0.2877 ns at SS, 0.2765 ns at FF | run 33 | met |
+| Sign-off of every level | SIGNOFF PASS | lane and dispatch OPEN on their power goals; top OPEN on the drc `tool:` row, levels and its power goal | run 33 | open |
 
 The SRAM views are typical only, so every timing figure that includes them
 is an estimate, and the sensor's views are the project's own, written from
@@ -108,51 +114,55 @@ Closed at this revision:
   the same (floorplan, section 7); the dispatch's hold miss of run 29
   came from that difference.
 - The lane and the dispatch: every check but their power goals passes
-  (run 30).
+  (run 33).
 - The top's timing: setup and hold in func, shift and capture at SS,
-  TT and FF (run 30); flat timing and clock levels pass.
+  TT and FF (run 33); flat timing and clock levels pass.
+- The top's slew and capacitance at every corner (run 33): the ECO's
+  repeater rules for pins within the slew margin on the extraction and
+  for short nets with many loads (commit 8ba3345) repaired the input
+  stage's accept net, which had read 0.3314 ns at FF in runs 30 and 31.
 - The top's grid, drop, clock trees, lvs, crossings, routing and the
   other checks pass, except those listed below.
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- The top's slew at FF (runs 30 and 31): 29 pins of the input stage's
-  accept net at up to 0.3314 ns against 0.32 ns, where SS reads 0.308 ns,
-  inside the 10% margin that the ECO repairs to; the ECO's
-  `repair_design` judges the net on its own estimates of the routed
-  wires and leaves it. A stop rule on the extracted margin (ba832f7,
-  run 31) changed nothing and was reverted; a repair that acts on the
-  extracted slew has not been tried.
 - The power goals of the locked limits, missed at every level (lane
-  56.6 mW against 44.0, dispatch 41.0 against 40.0, top 277.4 against
+  56.6 mW against 44.0, dispatch 41.0 against 40.0, top 277.3 against
   225.0); the power work is deferred (`signoff/pending`).
 - The top's levels check, open while both partitions are OPEN on their
   power goals.
 - The top's drc: 456 M4 width markers over the dispatch's register
   files, which the top's check reads as empty black boxes (a `tool:`
-  row, tried again in every run up to run 30 with sign-off 1.6d); the
+  row, tried again in every run up to run 33 with sign-off 1.6d); the
   dispatch's own drc passes. The own check `make drc_pin_pads` stands in
   for this item. It places the twelve `fakeregfile_64x64` M4 pins from
   the kit's LEF through the dispatch's and the top's DEF, and requires
   every `rule/M4.W.3` marker of the top's drc to lie on dispatch M4 that
   one pin holds whole, so that the merged M4 there is the pin stripe
-  that the dispatch's own drc passes. On run 30's files it passes with
+  that the dispatch's own drc passes. On run 33's files it passes with
   all 456 markers on 234 pads over VDD and VSS pins of 8 register files,
   and `make bad_drc_pin_pads` fails on a marker moved onto a dispatch
   wire.
-- Release 1.3's hand-off folder and `signoff run --release` have not
-  been run, since no level passes sign-off.
+- `signoff run --release` has not been run on release 1.3, since no
+  level passes sign-off. The hand-off folder was built from run 33's
+  final databases (`make handoff`; manifest runs/33_handoff_manifest.txt).
 
-Made: run 30 (7d64363, runs/30_release.rst), release 1.3's layout with
-the figures above; run 31 (ba832f7, the same record, section 4), a slew
+Made: run 33 (8ba3345, runs/33_release.rst), release 1.3's layout from
+an empty build folder with the figures above; run 30 (7d64363,
+runs/30_release.rst), release 1.3's layout whose top missed slew at FF;
+run 31 (ba832f7, the same record, section 4), a slew
 stop rule for the top's ECO that changed nothing, stopped in the top's
 sign-off; run 29 (runs/29_release.rst), the first layout of
 release 1.3's RTL, whose dispatch missed hold; run 28 (d40c325,
 runs/28_release.rst), release 1.2; run 26 (6ab1be1), release 1.1.
 
-Weaknesses, not misses: the top meets hold at FF by 0.07 ps and flat
-timing by 3.0 ps. The lane's and the dispatch's ECOs stopped on DRT-1231 in
-their first try in runs 29 to 31 and routed in their second. The clock trim
+Weaknesses, not misses: the top meets hold at FF by 4.3 ps and flat
+timing by 4.2 ps. The dispatch's ECO stopped on DRT-1231 in its first try
+in runs 29 to 33 and routed in its second; the lane's did so in runs 29
+to 31 and routed in its first try in run 33. The flow's two-corner final
+report of the top reads -77.7 ps of hold at FF, where the one-corner
+sessions of the ECO and sign-off read none under 0 ps (divided-clock
+latency mixing, floorplan, section 9.7). The clock trim
 measures the routed database before the ECO, so the ECO's own routing
 can move the partitions' clocks again; its partitions' port registers
 are found from the netlist cones, where the own check counts them from
@@ -163,10 +173,11 @@ not to change the top's tree stage.
 ## Releases
 
 Release 1.3 (the RTL fixes of commit 224a728 and the flow of commit
-7d64363 and later) is laid out and not signed off: run 30's lane and
-dispatch are OPEN on their power goals alone and its top fails on slew
-at FF (doc/release.rst, section 7). Its hand-off folder has not been
-built.
+8ba3345) is laid out and not signed off: run 33's lane and dispatch are
+OPEN on their power goals alone and its top is OPEN on the drc `tool:`
+row, the levels check and its power goal (doc/release.rst, section 7).
+`make handoff` built its hand-off folder from run 33's final databases
+(its manifest is runs/33_handoff_manifest.txt, 37 files).
 
 Release 1.2 is commit d40c325, the layout of run 28: release 1.1's
 partitions and top, with the top changed in its metal layers alone to
@@ -218,7 +229,7 @@ every OpenROAD stage, and a level's layout repeats only at the same count.
 
 The next table gives the command for each deliverable and its time in
 run 11 (commit fe54587, six threads for each partition and eight for the
-top, on a 15-core machine; run 22's `make signoff` from an empty build folder took 2 h 35 min with the same thread counts, and run 28's, with the metal change, 2 h 6 min). A full run takes about 6 GB of `build/`.
+top, on a 15-core machine; run 22's `make signoff` from an empty build folder took 2 h 35 min with the same thread counts, run 28's, with the metal change, 2 h 6 min, and run 33's, from an empty build folder, 4 h 32 min, of which the partitions' detailed routes took 41 and 66 min and their ECOs 39 and 46 min). A full run takes about 6 GB of `build/`.
 
 | Deliverable | Command | Time in run 11 |
 |---|---|---|
@@ -227,7 +238,7 @@ top, on a 15-core machine; run 22's `make signoff` from an empty build folder to
 | One partition to GDS | `make final LEVEL=hje_lane THREADS=6` | lane 1 h 44 min, dispatch 1 h 16 min |
 | A partition's views for the top | `make views LEVEL=hje_lane VIEW_SOURCE=final` | under 2 min |
 | The top to GDS | `make final LEVEL=hje_top THREADS=8`, after both partitions' GDS and views | 29 min |
-| Every level, its sign-off run and the project's own checks | `make signoff THREADS=6` | about 3 h (each sign-off run about 30 min) |
+| Every level, its sign-off run and the project's own checks | `make signoff THREADS=6` | about 3 h (each sign-off run about 30 min); 4 h 32 min in run 33 |
 | Hand-off folder (GDS, LEF, Liberty, netlists, SPEF, SDC, sensor views, manifest) | `make handoff` | not run in run 11 |
 | Layout pictures `runs/LEVEL_layout.png` | `make picture LEVEL=hje_top` | 6 to 31 s |
 
