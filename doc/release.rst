@@ -450,7 +450,8 @@ carries a beat in every cycle while matches wait. The SLVERR response to
 unmapped AXI4-Lite addresses, release 1.2's metal-only change, is now in
 ``rtl/`` and ``tb/``. Every level was laid out again: the dispatch and
 the top take the RTL changes, and the lane, whose RTL did not change,
-repeats release 1.2's layout. Its layout is that of run 33, a ``make
+was built again from the same inputs (its sign-off figures repeat run
+30's). The layout is that of run 33, a ``make
 signoff`` on commit 8ba3345 from an empty build folder
 (runs/33_release.rst), whose flow reads the constraints after the
 extraction in every session that times a SPEF and whose ECO repairs the

@@ -24,8 +24,9 @@ control reset, and four result credits with a four-beat output stage
 (Specification, sections 4 and 6).
 
 - `hje_lane`: SIGNOFF OPEN on its power goal alone (setup +19.3 ps,
-  hold +5.8 ps, 56.6 mW against the goal of 44.0 mW); its layout is
-  release 1.2's.
+  hold +5.8 ps, 56.6 mW against the goal of 44.0 mW); its RTL is
+  release 1.2's and its sign-off figures repeat run 30's (the final DEF
+  was not compared).
 - `hje_dispatch`: SIGNOFF OPEN on its power goal alone (setup +13.2 ps,
   hold +4.2 ps at FF, 41.0 mW against 40.0 mW).
 - `hje_top`: SIGNOFF OPEN on the drc `tool:` row (456 markers), the
