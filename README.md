@@ -50,8 +50,8 @@ RTL in every sign-off run of run 33 (survivors: the lane's
 `res_build_row` stuck-at and a register-file clock-gate enable, the two
 of doc/verification.rst, section 7); the new checks fail on the RTL before
 the fix (runs/29_release.rst, section 1). CI (`.ci/run` in a clone with an
-empty HOME) exited 0 on commit 8ba3345; the commits after it change
-records, documents and `signoff/pending` only.
+empty HOME) exited 0 on commits 8ba3345 and 2c90d98 (run 33's record);
+the commits after it change the README and the release notes only.
 
 The scripts and patches of release 1.2's metal-only change (`eco/`,
 `flow/eco_*.tcl`, `scripts/eco_*.py`, `flow/settings/hje_top_eco.tcl`)
